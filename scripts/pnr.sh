@@ -1,0 +1,18 @@
+#!/bin/sh
+# Place and route the whole design: pnr.sh SEED [extra nextpnr options]
+set -eu
+seed=$1
+shift
+out=build/pnr/seed$seed
+mkdir -p $out
+start=$(date +%s)
+status=0
+nextpnr-ecp5 --85k --speed 7 --package CABGA554 --json build/synth/wb_top.json \
+  --lpf fpga/wb_top.lpf --placer static --seed "$seed" "$@" \
+  --write $out/routed.json --textcfg $out/wb_top.config --report $out/report.json \
+  --log $out/nextpnr.log || status=$?
+echo "seconds $(( $(date +%s) - start ))" > $out/runtime.txt
+if [ -f $out/routed.json ]; then
+  python3 scripts/placement_png.py $out/routed.json $out/placement.png > $out/placement_units.txt
+fi
+exit $status

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Run the tests listed in manifest files and print one summary line."""
+import argparse
+import glob
+import os
+import subprocess
+import sys
+import time
+
+
+def parse_manifest(path):
+    tests = []
+    with open(path) as manifest:
+        for number, line in enumerate(manifest, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.split(" | ")]
+            if len(fields) == 2:
+                name, command = fields
+                miss = None
+            elif len(fields) == 3 and fields[1].startswith("miss:"):
+                name, miss, command = fields
+                miss = miss[len("miss:"):].strip()
+            else:
+                sys.exit(f"{path}:{number}: cannot parse manifest line: {line}")
+            tests.append((name, miss, command))
+    return tests
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("manifests", nargs="+")
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--logs", default="build/tests")
+    parser.add_argument("--only", default=None, help="run tests whose name contains this")
+    args = parser.parse_args()
+
+    files = []
+    for pattern in args.manifests:
+        matched = sorted(glob.glob(pattern))
+        if not matched:
+            sys.exit(f"no manifest matches {pattern}")
+        files += matched
+
+    tests = []
+    for path in files:
+        tests += parse_manifest(path)
+    if args.only:
+        tests = [test for test in tests if args.only in test[0]]
+    if not tests:
+        sys.exit("no tests to run")
+
+    names = [test[0] for test in tests]
+    duplicates = {name for name in names if names.count(name) > 1}
+    if duplicates:
+        sys.exit(f"duplicate test names: {sorted(duplicates)}")
+
+    os.makedirs(args.logs, exist_ok=True)
+    passed, failed, misses, unexpected_passes = [], [], [], []
+    for name, miss, command in tests:
+        log_path = os.path.join(args.logs, name + ".log")
+        start = time.time()
+        with open(log_path, "w") as log:
+            try:
+                result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT,
+                                        timeout=args.timeout, stdin=subprocess.DEVNULL)
+                status = result.returncode
+            except subprocess.TimeoutExpired:
+                log.write(f"\ntimed out after {args.timeout} s\n")
+                status = "timeout"
+        seconds = time.time() - start
+        ok = status == 0
+        if miss is None:
+            (passed if ok else failed).append(name)
+            verdict = "pass" if ok else f"FAIL ({status})"
+        else:
+            if ok:
+                unexpected_passes.append(name)
+                verdict = "pass (listed as a miss: update the known issues)"
+            else:
+                misses.append(name)
+                verdict = f"known miss ({miss})"
+        print(f"{name:40s} {verdict:30s} {seconds:7.1f} s", flush=True)
+        if not ok and miss is None:
+            with open(log_path) as log:
+                tail = log.readlines()[-25:]
+            sys.stdout.write("".join("    | " + line for line in tail))
+
+    if misses:
+        print(f"known misses: {', '.join(misses)}")
+    if unexpected_passes:
+        print(f"listed misses that passed: {', '.join(unexpected_passes)}")
+    print(f"{len(passed) + len(unexpected_passes)} passed, {len(failed)} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
