@@ -1,0 +1,255 @@
+Clocks and resets
+=================
+
+Every clock of the prototype comes either from the 25 MHz board oscillator
+through one of three PLLs, or from a pin driven by the device at the other end
+of an interface. The main PLL makes the fabric and memory clocks, and each
+side of the LVDS link has its own PLL feeding its edge clock. A small
+sequencer in the reference clock holds every domain in reset until the PLL
+that feeds it has locked, and the core releases each reset in its own clock.
+
+PLLs
+----
+
+The reference arrives on A2, the dedicated input of the upper-left PLL. A2 is
+not a primary clock pin, so the copy that feeds the other two PLLs and the
+reset sequencer goes through fabric routing into a DCCA (``ref_buffer``) and
+from there onto the primary network as ``ref_clk_global``. Jitter added on that
+short fabric path is filtered by the PLLs.
+
+===========  ======  ========  =========  ====================================
+PLL          Site    CLKI_DIV  CLKFB_DIV  Outputs
+===========  ======  ========  =========  ====================================
+main_pll     PLL_LL  1         5          CLKOP 4, CLKOS 10, CLKOS2 5, CLKOS3 5
+left_pll     PLL_UL  5         56         CLKOP 2
+right_pll    PLL_UR  5         56         CLKOP 2
+===========  ======  ========  =========  ====================================
+
+All three feed back from CLKOP, so CLKOP runs at the reference times
+CLKFB_DIV over CLKI_DIV, and the VCO at CLKOP times its divider.
+
+* Main PLL: CLKOP = 25 MHz x 5 / 1 = 125 MHz and the VCO runs at
+  125 MHz x 4 = 500 MHz. CLKOS = 500 / 10 = 50 MHz, CLKOS2 and CLKOS3 =
+  500 / 5 = 100 MHz. The phase detector runs at 25 MHz.
+* Link PLLs: the phase detector runs at 25 / 5 = 5 MHz, CLKOP = 5 MHz x 56 =
+  280 MHz and the VCO at 280 MHz x 2 = 560 MHz. An ECLKSYNCB puts CLKOP on
+  the bank's edge clock, and a CLKDIVF divides it by 3.5 to 80 MHz. The
+  ODDR71B cells send on both edges of the 280 MHz edge clock, 560 Mb/s a lane,
+  seven bits in each 80 MHz cycle.
+
+Both VCOs sit inside the 400 to 800 MHz range and both phase detectors above
+the 3.125 MHz minimum. A divider output is in phase with the feedback when its
+CPHASE is its divider less one and FPHASE is 0. Each further CPHASE step delays
+it by one VCO period (2 ns) and each FPHASE step by an eighth of one. CLKOS3
+has CPHASE 5 and FPHASE 2 against CLKOS2's 4 and 0, a delay of 1.25 VCO periods
+or 2.5 ns, which is 90 degrees at 100 MHz.
+
+Clock domains
+-------------
+
+=============  ========  ==========================================  ==================================
+Clock          MHz       Source                                      Used by
+=============  ========  ==========================================  ==================================
+ref_clk        25        oscillator on A2 (ULC_GPLL1T_IN)            PLLs, reset sequencer
+tx_clk         125       main PLL CLKOP                              RGMII transmit, all ports
+core_clk       50        main PLL CLKOS                              core units, registers, trace
+hr_clk         100       main PLL CLKOS2                             HyperRAM controllers and I/O cells
+hr_clk90       100       main PLL CLKOS3, 90 degrees after hr_clk    HyperRAM CK output cells only
+rx_clk[0..3]   125       PHY RXC on PCLKT0_1, PCLKT0_0, PCLKT1_1,    RGMII receive
+                         PCLKT1_0 (25 or 2.5 at the lower speeds)
+eclk_l/eclk_r  280       link PLL CLKOP through ECLKSYNCB            ODDR71B cells only
+lvds_clk_l/r   80        CLKDIVF 3.5 on each edge clock              link framer and its halves
+lrx_clk        80        back-end return clock on PCLKT7_0 (N6)      status and completion receive
+usb_clk        60        USB bridge CLKOUT on GR_PCLK1_0 (C13)       USB FIFO bridge
+=============  ========  ==========================================  ==================================
+
+``fpga/clocks.csv`` holds the same list, and the LPF carries one FREQUENCY
+constraint for each entry (on the port for pin clocks, on the net for the
+others). The receive clocks are constrained at their highest rate.
+
+Thirteen clocks go on the primary network, and nextpnr fills 13 of the 56
+DCCAs with them. A quadrant has 16 primary clocks, so only three remain.
+Every ``wb_clock_gate`` and ``wb_clock_div`` in the core takes a DCCA and a
+primary clock of its own on this device, and they should be kept to whole
+domains.
+
+Crossings
+---------
+
+Every crossing between unrelated clocks uses one of three structures, all
+built from the wrappers in ``rtl/lib`` so that their first flop can be found
+in the netlist (``sync_meta`` in ``wb_sync2``, ``reset_meta`` in
+``wb_reset_sync``):
+
+* a gray-coded asynchronous FIFO with a paired reset (below),
+* a two-flop synchronizer (``wb_sync2``) on a signal that is quasi-static or
+  held by a handshake until it is acknowledged,
+* a reset synchronizer (``wb_reset_sync``).
+
+The crossings that the architecture implies are listed below. The list will
+grow as the units are written.
+
+========================  ========================  =========================================  ==========================
+From                      To                        Signals                                    Structure
+========================  ========================  =========================================  ==========================
+rx_clk[p]                 core_clk                  received frame data                        asynchronous FIFO
+core_clk                  tx_clk                    grant and notify frames                    asynchronous FIFO
+core_clk                  hr_clk                    write stripes, read commands, per channel  asynchronous FIFO
+hr_clk                    core_clk                  read stripes, write completions            asynchronous FIFO
+core_clk                  lvds_clk_l                drain frames to the framer                 asynchronous FIFO
+lvds_clk_l                lvds_clk_r                right half's 35-bit column                 asynchronous FIFO
+lrx_clk                   core_clk                  status words and completions               asynchronous FIFO
+usb_clk                   core_clk                  register requests                          asynchronous FIFO
+core_clk                  usb_clk                   register responses, trace readout          asynchronous FIFO
+core_clk                  hr_clk                    retrain interval and other settings        two-flop, quasi-static
+hr_clk                    core_clk                  channel down and trained flags             two-flop, quasi-static
+each watched clock        core_clk                  beacon of the clock-presence monitor       two-flop
+pins                      core_clk                  link sideband inputs                       two-flop
+PLL LOCK                  ref_clk                   lock                                       reset synchronizer
+ref_clk                   every domain              domain resets                              reset synchronizer in the core
+ref_clk                   eclk_l, eclk_r            ECLKSYNCB STOP, CLKDIVF and ODDR71B RST    start sequence (below)
+hr_clk (falling edge)     hr_clk90                  hr_ck_enable                               fixed-phase transfer (below)
+========================  ========================  =========================================  ==========================
+
+nextpnr does not time paths between different clocks. The crossing script
+therefore bounds the routed delay from the source flop to the first
+synchronizer flop by the smaller of the two clock periods, and for the one
+fixed-phase transfer by the 7.5 ns it has.
+
+HyperRAM clock enable
+~~~~~~~~~~~~~~~~~~~~~
+
+hr_clk and hr_clk90 come from one PLL with a fixed 2.5 ns offset, so
+``hr_ck_enable`` crosses without a synchronizer. The shell first retimes it on
+the falling edge of hr_clk (``ck_enable_fall``), 5 ns after the core launched
+it, and the CK cell (an ODDRX1F with D0 = enable and D1 = 0) takes it on the
+next hr_clk90 rising edge, 7.5 ns later. Hold is safe by 2.5 ns plus the path
+delay, because the preceding hr_clk90 edge comes 2.5 ns before the launch.
+Going straight from an hr_clk rising edge would leave 2.5 ns. The CK output
+then copies hr_clk90 while enabled, so CK edges fall in the middle of the
+DQ bits that the ODDRX1F cells launch from hr_clk.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released in its
+own clock. The shell produces the asynchronous resets and the core
+synchronizes their release. The core needs the raw resets, not ones already
+released in each clock, because a paired FIFO reset has to combine the resets
+of both of its sides before releasing each side.
+
+======================  ==========================================
+Core input              Asserted while
+======================  ==========================================
+core_arst_n             main PLL not yet locked for 256 ref cycles
+tx_arst_n               as core_arst_n
+rx_arst_n[3:0]          as core_arst_n
+hr_arst_n               as core_arst_n
+lrx_arst_n              as core_arst_n
+usb_arst_n              as core_arst_n
+lvds_l_arst_n           as core_arst_n, or left start sequence not done
+lvds_r_arst_n           as core_arst_n, or right start sequence not done
+======================  ==========================================
+
+The sequencer runs in ref_clk_global, which runs from configuration onwards.
+Each PLL's LOCK goes through a reset synchronizer, so a loss of lock clears the
+sequencer at once. Lock can chatter while a PLL settles, so ``main_ready``
+rises only after 256 reference cycles (10.2 us) of steady lock, and it drives
+the six domain resets above directly.
+
+A 7:1 side must start with its divider and all its serializers in step, so
+``wb_gearing_start`` holds ECLKSYNCB STOP and the gearing reset (CLKDIVF RST
+and every ODDR71B RST of the side) after its PLL locks, drops the reset with
+the edge clock still stopped, restarts the edge clock, and reports ready. Each
+step is 16 reference cycles, so a side is ready 1.9 us (48 cycles plus two of
+synchronization) after lock. The link domain reset follows one reference cycle
+later, and is asserted within one reference cycle when the side's PLL loses
+lock, or at once when the main PLL does.
+
+Paired FIFO resets
+~~~~~~~~~~~~~~~~~~
+
+An asynchronous FIFO between domains A and B is reset from the AND of both
+asynchronous resets, released separately into A and into B by two
+``wb_reset_sync`` cells. When either domain enters reset both sides are held,
+and neither side leaves reset until both domains are out of it. That way
+neither pointer can jump under the other side. Partial stripes in a
+HyperRAM FIFO are dropped, and reads start again after the flush. A reset that
+the core makes itself, such as a port held in reset while its receive clock is
+missing, must go into the same AND.
+
+Clock-presence monitor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor (``wb_clock_monitor``) in core_clk watches rx_clk[0..3], usb_clk
+and lrx_clk. Each watched clock drives a beacon flop that changes every second
+cycle, the beacon is synchronized into core_clk, and the clock is declared
+stopped when the beacon has not changed for ``STOP_CYCLES`` core cycles
+(64). The slowest watched clock is rx_clk at 10 Mb/s (2.5 MHz), whose beacon
+changes every 800 ns or 40 core cycles, so a running clock never reaches the
+limit.
+
+Note that a change needs up to three core cycles to arrive through the
+synchronizer. With ``STOP_CYCLES`` at 64 the stop is declared up to 67 core
+cycles after the watched clock's last edge, so the architecture's 64 cycles
+hold only when counted from the last change seen in core_clk. A limit of 60
+would hold from the edge itself and still leave 20 cycles over the beacon
+interval.
+
+Simulation models
+-----------------
+
+``sim/ecp5`` holds behavioural models of the primitives that the shell
+instantiates, written from their documented behaviour. The models use time
+literals and real delays, so a simulation must run with a time precision of
+1 ps or finer (for example ``timescale 1ps/1ps`` at the head of the testbench
+with Icarus, or ``--timescale 1ps/1ps`` with Verilator).
+
+==========  ====================================================================
+Model       Behaviour and assumptions
+==========  ====================================================================
+EHXPLLL     measures the CLKI period and runs the outputs from the dividers and
+            phases above; LOCK after 32 reference edges, dropped at once by RST
+ECLKSYNCB   STOP taken on a falling edge, so the edge clock stops low
+CLKDIVF     DIV "2.0" or "3.5"; counts input edges from the end of RST
+ODDR71B     word taken on SCLK, sent D0 first on both ECLK edges, word-aligned
+            with a CLKDIVF released from reset together with it
+ODDRX1F     D0 and D1 taken on the rising edge, D0 out while SCLK is high
+IDDRX1F     Q0 (rising edge) and Q1 (following falling edge) out on the next
+            rising edge
+DELAYF      128 taps of an assumed 25 ps, LOADN low reloads DEL_VALUE, MOVE
+            steps up while DIRECTION is low, CFLAG at the end of the range
+DCCA        CE taken on the falling edge
+BB          T high for input
+==========  ====================================================================
+
+The models fix a latency for each DDR and gearing cell. The device's own
+latencies have not been measured here, so a controller must not depend on an
+exact cycle count of these cells.
+
+What was built
+--------------
+
+The shell was synthesized (Yosys, ``synth_ecp5``) with a stand-in core that
+loops every input to an output, placed with the static placer and routed by
+nextpnr 0.11 with the generated LPF, and packed with ecppack. No real core was
+in the design, so the figures below only show that the clocking and I/O are
+legal.
+
+=====================================  =========================================
+Item                                   Result
+=====================================  =========================================
+PLLs                                   3 of 4, at PLL_LL, PLL_UL and PLL_UR
+Edge clocks                            eclk_l on bank 7 ECLK0, eclk_r on bank 2
+Primary clocks (DCCA)                  13 of 56
+I/O (TRELLIS_IO), IOLOGIC, SIOLOGIC    181, 101, 44
+Bank VCCIO in the bitstream            3.3 V x 2, 2.5 V x 2, 1.8 V x 3
+hr_ck_enable transfer, routed          5.22 ns of 7.5 ns
+Warnings                               none after DRIVE was dropped off the
+                                       2.5 V and 1.8 V pins
+=====================================  =========================================
+
+A short Icarus run of the shell with the models showed the PLL outputs at 8,
+20 and 10 ns, hr_clk90 2.5 ns after hr_clk, both link halves out of reset, and
+the forwarded clock sending four ones and three zeros per word. That run used a
+throwaway testbench and is not part of CI.

@@ -1,0 +1,39 @@
+// Simple dual-port SRAM, ECP5 version
+// Yosys infers the memory. Anything of 2 Kbit or more is forced into EBR
+// (DP16KD or PDPW16KD) so that the block RAM budget is what the plan counts,
+// and smaller arrays go to distributed RAM.
+module wb_sram_sdp #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 512,
+  parameter int ADDR_W = $clog2(DEPTH)
+) (
+  input  logic              clk,
+  input  logic              wr_en,
+  input  logic [ADDR_W-1:0] wr_addr,
+  input  logic [WIDTH-1:0]  wr_data,
+  input  logic              rd_en,
+  input  logic [ADDR_W-1:0] rd_addr,
+  output logic [WIDTH-1:0]  rd_data
+);
+
+  if (WIDTH * DEPTH >= 2048) begin : block
+    (* ram_style = "block" *) logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (wr_en)
+        mem[wr_addr] <= wr_data;
+      if (rd_en)
+        rd_data <= mem[rd_addr];
+    end
+  end else begin : distributed
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (wr_en)
+        mem[wr_addr] <= wr_data;
+      if (rd_en)
+        rd_data <= mem[rd_addr];
+    end
+  end
+
+endmodule

@@ -1,0 +1,462 @@
+// Write buffer FPGA top level for the LFE5U-85F in CABGA554
+//
+// The shell around wb_core: three PLLs make the fabric, memory and link
+// clocks from the 25 MHz reference, the DDR and 7:1 gearing cells split every
+// I/O into the edge halves that the core expects, and a small sequencer in
+// the reference clock holds each domain's asynchronous reset until its PLL
+// has locked. Each reset is released in its own clock inside the core.
+module wb_top
+  import wb_pkg::*;
+(
+  input  logic                  ref_clk,
+
+  // RGMII
+  input  logic [PORTS-1:0]      rgmii_rxc,
+  input  logic [PORTS-1:0]      rgmii_rx_ctl,
+  input  logic [PORTS*4-1:0]    rgmii_rxd,
+  output logic [PORTS-1:0]      rgmii_txc,
+  output logic [PORTS-1:0]      rgmii_tx_ctl,
+  output logic [PORTS*4-1:0]    rgmii_txd,
+
+  // PHY management
+  output logic                  mdc,
+  inout  wire                   mdio,
+  output logic [PORTS-1:0]      phy_reset_n,
+
+  // USB FIFO bridge
+  input  logic                  usb_clkout,
+  inout  wire  [7:0]            usb_data,
+  input  logic                  usb_rxf_n,
+  input  logic                  usb_txe_n,
+  output logic                  usb_rd_n,
+  output logic                  usb_wr_n,
+  output logic                  usb_oe_n,
+  output logic                  usb_siwu_n,
+
+  // link; each differential port names its true pin only
+  output logic [4:0]            link_left_data_p,
+  output logic                  link_left_clk_p,
+  output logic [4:0]            link_right_data_p,
+  output logic                  link_right_clk_p,
+  input  logic                  link_return_data_p,
+  input  logic                  link_return_clk_p,
+  input  logic [1:0]            link_sideband_in,
+  output logic [1:0]            link_sideband_out,
+
+  output logic [3:0]            led,
+
+  // HyperRAM
+  output logic [CHANNELS-1:0]   hr_ck_p,
+  output logic [CHANNELS-1:0]   hr_cs_n,
+  inout  wire  [CHANNELS-1:0]   hr_rwds,
+  inout  wire  [CHANNELS*8-1:0] hr_dq,
+  output logic                  hr_reset_n
+);
+
+  localparam int LEFT_LANES = 5;
+
+  // A2 feeds PLL_UL directly. It is not a PCLK pin, so the copy for the other
+  // two PLLs and the sequencers reaches the primary network through a DCCA.
+  logic ref_clk_global;
+
+  DCCA ref_buffer (.CLKI(ref_clk), .CE(1'b1), .CLKO(ref_clk_global));
+
+  // main PLL: VCO 500 MHz
+  logic tx_clk;
+  logic core_clk;
+  logic hr_clk;
+  logic hr_clk90;
+  logic main_lock;
+  logic [2:0] unused_main;
+
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
+  EHXPLLL #(
+    .CLKI_DIV      (1),
+    .CLKFB_DIV     (5),
+    .FEEDBK_PATH   ("CLKOP"),
+    .CLKOP_ENABLE  ("ENABLED"),
+    .CLKOP_DIV     (4),
+    .CLKOP_CPHASE  (3),
+    .CLKOP_FPHASE  (0),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS_DIV     (10),
+    .CLKOS_CPHASE  (9),
+    .CLKOS_FPHASE  (0),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (5),
+    .CLKOS2_CPHASE (4),
+    .CLKOS2_FPHASE (0),
+    // one and a quarter VCO periods after CLKOS2, which is 90 degrees at 100 MHz
+    .CLKOS3_ENABLE ("ENABLED"),
+    .CLKOS3_DIV    (5),
+    .CLKOS3_CPHASE (5),
+    .CLKOS3_FPHASE (2)
+  ) main_pll (
+    .CLKI (ref_clk_global), .CLKFB (tx_clk), .RST (1'b0), .STDBY (1'b0),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
+    .PLLWAKESYNC (1'b0), .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+    .CLKOP (tx_clk), .CLKOS (core_clk), .CLKOS2 (hr_clk), .CLKOS3 (hr_clk90),
+    .LOCK (main_lock), .INTLOCK (unused_main[0]), .REFCLK (unused_main[1]), .CLKINTFB (unused_main[2])
+  );
+
+  // link PLLs: VCO 560 MHz, 280 MHz edge clocks
+  logic left_pll_clk;
+  logic right_pll_clk;
+  logic left_lock;
+  logic right_lock;
+  logic [5:0] unused_left;
+  logic [5:0] unused_right;
+
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
+  EHXPLLL #(
+    .CLKI_DIV     (5),
+    .CLKFB_DIV    (56),
+    .FEEDBK_PATH  ("CLKOP"),
+    .CLKOP_ENABLE ("ENABLED"),
+    .CLKOP_DIV    (2),
+    .CLKOP_CPHASE (1),
+    .CLKOP_FPHASE (0)
+  ) left_pll (
+    .CLKI (ref_clk), .CLKFB (left_pll_clk), .RST (1'b0), .STDBY (1'b0),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
+    .PLLWAKESYNC (1'b0), .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+    .CLKOP (left_pll_clk), .CLKOS (unused_left[0]), .CLKOS2 (unused_left[1]), .CLKOS3 (unused_left[2]),
+    .LOCK (left_lock), .INTLOCK (unused_left[3]), .REFCLK (unused_left[4]), .CLKINTFB (unused_left[5])
+  );
+
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
+  EHXPLLL #(
+    .CLKI_DIV     (5),
+    .CLKFB_DIV    (56),
+    .FEEDBK_PATH  ("CLKOP"),
+    .CLKOP_ENABLE ("ENABLED"),
+    .CLKOP_DIV    (2),
+    .CLKOP_CPHASE (1),
+    .CLKOP_FPHASE (0)
+  ) right_pll (
+    .CLKI (ref_clk_global), .CLKFB (right_pll_clk), .RST (1'b0), .STDBY (1'b0),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
+    .PLLWAKESYNC (1'b0), .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+    .CLKOP (right_pll_clk), .CLKOS (unused_right[0]), .CLKOS2 (unused_right[1]), .CLKOS3 (unused_right[2]),
+    .LOCK (right_lock), .INTLOCK (unused_right[3]), .REFCLK (unused_right[4]), .CLKINTFB (unused_right[5])
+  );
+
+  // edge clocks and 3.5 dividers
+  logic eclk_l;
+  logic eclk_r;
+  logic lvds_clk_l;
+  logic lvds_clk_r;
+  logic left_stop;
+  logic right_stop;
+  logic left_gearing_reset;
+  logic right_gearing_reset;
+  logic left_gearing_ready;
+  logic right_gearing_ready;
+
+  ECLKSYNCB left_eclk_sync (.ECLKI(left_pll_clk), .STOP(left_stop), .ECLKO(eclk_l));
+  ECLKSYNCB right_eclk_sync (.ECLKI(right_pll_clk), .STOP(right_stop), .ECLKO(eclk_r));
+
+  CLKDIVF #(.DIV("3.5")) left_divider (
+    .CLKI(eclk_l), .RST(left_gearing_reset), .ALIGNWD(1'b0), .CDIVX(lvds_clk_l)
+  );
+  CLKDIVF #(.DIV("3.5")) right_divider (
+    .CLKI(eclk_r), .RST(right_gearing_reset), .ALIGNWD(1'b0), .CDIVX(lvds_clk_r)
+  );
+
+  // pin clocks
+  logic [PORTS-1:0] rx_clk;
+  logic             lrx_clk;
+  logic             usb_clk;
+
+  assign rx_clk  = rgmii_rxc;
+  assign lrx_clk = link_return_clk_p;
+  assign usb_clk = usb_clkout;
+
+  // reset sequencing
+  logic main_locked;
+  logic main_ready;
+  logic [7:0] main_hold;
+  logic left_ready;
+  logic right_ready;
+
+  wb_reset_sync main_lock_sync (.clk(ref_clk_global), .arst_n(main_lock), .rst_n(main_locked));
+
+  // PLL lock can chatter while it settles, so the domains wait 256 reference
+  // cycles (10 us) of steady lock
+  always_ff @(posedge ref_clk_global or negedge main_locked)
+    if (!main_locked) begin
+      main_hold  <= '0;
+      main_ready <= 1'b0;
+    end else if (!main_ready) begin
+      main_hold  <= main_hold + 8'd1;
+      main_ready <= &main_hold;
+    end
+
+  wb_gearing_start left_start (
+    .clk(ref_clk_global), .lock(left_lock),
+    .stop(left_stop), .gearing_reset(left_gearing_reset), .ready(left_gearing_ready)
+  );
+  wb_gearing_start right_start (
+    .clk(ref_clk_global), .lock(right_lock),
+    .stop(right_stop), .gearing_reset(right_gearing_reset), .ready(right_gearing_ready)
+  );
+
+  always_ff @(posedge ref_clk_global or negedge main_locked)
+    if (!main_locked) begin
+      left_ready  <= 1'b0;
+      right_ready <= 1'b0;
+    end else begin
+      left_ready  <= main_ready & left_gearing_ready;
+      right_ready <= main_ready & right_gearing_ready;
+    end
+
+  // chip core
+  logic [PORTS*8-1:0]      rgmii_rx_data;
+  logic [PORTS*2-1:0]      rgmii_rx_ctl_edges;
+  logic [PORTS*8-1:0]      rgmii_tx_data;
+  logic [PORTS*2-1:0]      rgmii_tx_ctl_edges;
+  logic [PORTS*2-1:0]      rgmii_tx_clk_pattern;
+  logic                    mdio_out;
+  logic                    mdio_oe;
+  logic                    mdio_in;
+  logic [CHANNELS-1:0]     hr_cs_n_core;
+  logic [CHANNELS-1:0]     hr_ck_enable;
+  logic [CHANNELS*16-1:0]  hr_dq_out;
+  logic [CHANNELS-1:0]     hr_dq_oe;
+  logic [CHANNELS*2-1:0]   hr_rwds_out;
+  logic [CHANNELS-1:0]     hr_rwds_oe;
+  logic [CHANNELS*16-1:0]  hr_dq_in;
+  logic [CHANNELS*2-1:0]   hr_rwds_in;
+  logic [CHANNELS-1:0]     hr_delay_load_n;
+  logic [CHANNELS-1:0]     hr_delay_move;
+  logic [CHANNELS-1:0]     hr_delay_direction;
+  logic [CHANNELS-1:0]     hr_delay_limit;
+  logic [5*LANE_BITS-1:0]  link_left_data;
+  logic [5*LANE_BITS-1:0]  link_right_data;
+  logic [1:0]              link_return_data;
+  logic [7:0]              usb_data_in;
+  logic [7:0]              usb_data_out;
+  logic                    usb_data_oe;
+
+  wb_core core (
+    .core_clk, .tx_clk, .rx_clk, .hr_clk, .lvds_clk_l, .lvds_clk_r, .lrx_clk, .usb_clk,
+
+    .core_arst_n   (main_ready),
+    .tx_arst_n     (main_ready),
+    .rx_arst_n     ({PORTS{main_ready}}),
+    .hr_arst_n     (main_ready),
+    .lvds_l_arst_n (left_ready),
+    .lvds_r_arst_n (right_ready),
+    .lrx_arst_n    (main_ready),
+    .usb_arst_n    (main_ready),
+
+    .rgmii_rx_data, .rgmii_rx_ctl (rgmii_rx_ctl_edges),
+    .rgmii_tx_data, .rgmii_tx_ctl (rgmii_tx_ctl_edges), .rgmii_tx_clk_pattern,
+
+    .phy_reset_n, .mdc, .mdio_out, .mdio_oe, .mdio_in,
+
+    .hr_cs_n (hr_cs_n_core), .hr_ck_enable, .hr_dq_out, .hr_dq_oe, .hr_rwds_out, .hr_rwds_oe,
+    .hr_dq_in, .hr_rwds_in, .hr_delay_load_n, .hr_delay_move, .hr_delay_direction,
+    .hr_delay_limit, .hr_reset_n,
+
+    .link_left_data, .link_right_data, .link_return_data,
+    .link_sideband_out, .link_sideband_in,
+
+    .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
+    .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+
+    .led
+  );
+
+  // bidirectional pins
+  BB mdio_pad (.I(mdio_out), .T(~mdio_oe), .O(mdio_in), .B(mdio));
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : usb_pad
+    BB pad (.I(usb_data_out[bit_index]), .T(~usb_data_oe), .O(usb_data_in[bit_index]), .B(usb_data[bit_index]));
+  end
+
+  // RGMII DDR cells
+  for (genvar port = 0; port < PORTS; port++) begin : rgmii
+    IDDRX1F rx_ctl_in (
+      .D(rgmii_rx_ctl[port]), .SCLK(rx_clk[port]), .RST(1'b0),
+      .Q0(rgmii_rx_ctl_edges[2*port]), .Q1(rgmii_rx_ctl_edges[2*port+1])
+    );
+    ODDRX1F tx_ctl_out (
+      .SCLK(tx_clk), .RST(1'b0),
+      .D0(rgmii_tx_ctl_edges[2*port]), .D1(rgmii_tx_ctl_edges[2*port+1]), .Q(rgmii_tx_ctl[port])
+    );
+    ODDRX1F txc_out (
+      .SCLK(tx_clk), .RST(1'b0),
+      .D0(rgmii_tx_clk_pattern[2*port]), .D1(rgmii_tx_clk_pattern[2*port+1]), .Q(rgmii_txc[port])
+    );
+
+    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : nibble
+      IDDRX1F rxd_in (
+        .D(rgmii_rxd[4*port+bit_index]), .SCLK(rx_clk[port]), .RST(1'b0),
+        .Q0(rgmii_rx_data[8*port+bit_index]), .Q1(rgmii_rx_data[8*port+4+bit_index])
+      );
+      ODDRX1F txd_out (
+        .SCLK(tx_clk), .RST(1'b0),
+        .D0(rgmii_tx_data[8*port+bit_index]), .D1(rgmii_tx_data[8*port+4+bit_index]),
+        .Q(rgmii_txd[4*port+bit_index])
+      );
+    end
+  end
+
+  // HyperRAM channels
+  // CK comes from hr_clk90 so that its edges sit in the middle of the data
+  // eye. hr_ck_enable is retimed on the falling edge of hr_clk first, which
+  // leaves 7.5 ns to the next hr_clk90 rising edge and 2.5 ns of hold.
+  logic [CHANNELS-1:0] ck_enable_fall;
+
+  always_ff @(negedge hr_clk)
+    ck_enable_fall <= hr_ck_enable;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : hyperram
+    logic [8:0] delay_limit;
+
+    assign hr_delay_limit[channel] = |delay_limit;
+
+    ODDRX1F ck_out (
+      .SCLK(hr_clk90), .RST(1'b0), .D0(ck_enable_fall[channel]), .D1(1'b0), .Q(hr_ck_p[channel])
+    );
+    ODDRX1F cs_out (
+      .SCLK(hr_clk), .RST(1'b0), .D0(hr_cs_n_core[channel]), .D1(hr_cs_n_core[channel]),
+      .Q(hr_cs_n[channel])
+    );
+
+    // DQ[7:0] and then RWDS, all with the same output, tristate and capture cells
+    for (genvar lane = 0; lane < 9; lane++) begin : pin
+      logic to_pad;
+      logic from_pad;
+      logic delayed;
+      logic rise_out;
+      logic fall_out;
+      logic oe;
+      logic rise_in;
+      logic fall_in;
+      (* syn_useioff *) logic tristate;
+
+      if (lane < 8) begin : dq
+        assign rise_out = hr_dq_out[16*channel+lane];
+        assign fall_out = hr_dq_out[16*channel+8+lane];
+        assign oe       = hr_dq_oe[channel];
+        BB pad (.I(to_pad), .T(tristate), .O(from_pad), .B(hr_dq[8*channel+lane]));
+        assign hr_dq_in[16*channel+lane]    = rise_in;
+        assign hr_dq_in[16*channel+8+lane]  = fall_in;
+      end else begin : rwds
+        assign rise_out = hr_rwds_out[2*channel];
+        assign fall_out = hr_rwds_out[2*channel+1];
+        assign oe       = hr_rwds_oe[channel];
+        BB pad (.I(to_pad), .T(tristate), .O(from_pad), .B(hr_rwds[channel]));
+        assign hr_rwds_in[2*channel]        = rise_in;
+        assign hr_rwds_in[2*channel+1]      = fall_in;
+      end
+
+      // Registered in the I/O cell on the same edge as the ODDRX1F data. The
+      // keep stops Yosys merging the nine identical flops of a channel, and
+      // the BB is explicit because an inferred tristate puts an inverter
+      // between this flop and the pad, which keeps the flop in the fabric.
+      (* keep *) always_ff @(posedge hr_clk)
+        tristate <= ~oe;
+
+      ODDRX1F data_out (.SCLK(hr_clk), .RST(1'b0), .D0(rise_out), .D1(fall_out), .Q(to_pad));
+
+      DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) capture_delay (
+        .A(from_pad),
+        .LOADN(hr_delay_load_n[channel]), .MOVE(hr_delay_move[channel]),
+        .DIRECTION(hr_delay_direction[channel]), .Z(delayed), .CFLAG(delay_limit[lane])
+      );
+
+      IDDRX1F data_in (.D(delayed), .SCLK(hr_clk), .RST(1'b0), .Q0(rise_in), .Q1(fall_in));
+    end
+  end
+
+  // link transmit, 7:1 gearing
+  // ODDR71B sends D0 first and the core sends bit 6 first, so the word is
+  // reversed onto D0..D6. The forwarded clock is 1100011, high for four bit
+  // times and low for three.
+  localparam logic [6:0] FORWARDED_CLOCK = 7'b1100011;
+
+  for (genvar lane = 0; lane < 2*LEFT_LANES + 2; lane++) begin : link_lane
+    logic [6:0] word;
+    logic       sclk;
+    logic       eclk;
+    logic       gearing_reset;
+    logic       q;
+
+    if (lane < LEFT_LANES) begin : left_data
+      assign word = link_left_data[LANE_BITS*lane +: LANE_BITS];
+      assign link_left_data_p[lane] = q;
+    end else if (lane < 2*LEFT_LANES) begin : right_data
+      assign word = link_right_data[LANE_BITS*(lane-LEFT_LANES) +: LANE_BITS];
+      assign link_right_data_p[lane-LEFT_LANES] = q;
+    end else if (lane == 2*LEFT_LANES) begin : left_clock
+      assign word = FORWARDED_CLOCK;
+      assign link_left_clk_p = q;
+    end else begin : right_clock
+      assign word = FORWARDED_CLOCK;
+      assign link_right_clk_p = q;
+    end
+
+    if (lane < LEFT_LANES || lane == 2*LEFT_LANES) begin : left_side
+      assign sclk          = lvds_clk_l;
+      assign eclk          = eclk_l;
+      assign gearing_reset = left_gearing_reset;
+    end else begin : right_side
+      assign sclk          = lvds_clk_r;
+      assign eclk          = eclk_r;
+      assign gearing_reset = right_gearing_reset;
+    end
+
+    ODDR71B serializer (
+      .SCLK(sclk), .ECLK(eclk), .RST(gearing_reset),
+      .D0(word[6]), .D1(word[5]), .D2(word[4]), .D3(word[3]), .D4(word[2]), .D5(word[1]), .D6(word[0]),
+      .Q(q)
+    );
+  end
+
+  // link return lane
+  IDDRX1F return_in (
+    .D(link_return_data_p), .SCLK(lrx_clk), .RST(1'b0),
+    .Q0(link_return_data[0]), .Q1(link_return_data[1])
+  );
+
+endmodule
+
+// Edge clock start for one 7:1 side
+//
+// The divider and the ODDR71B cells must leave reset while the edge clock is
+// stopped, so that every serializer on the side starts on the same edge. After
+// lock the sequencer holds STOP and the gearing reset, drops the reset, then
+// drops STOP, and reports ready a little later.
+module wb_gearing_start (
+  input  logic clk,
+  input  logic lock,
+  output logic stop,
+  output logic gearing_reset,
+  output logic ready
+);
+
+  logic       locked;
+  logic [5:0] count;
+
+  wb_reset_sync lock_sync (.clk, .arst_n(lock), .rst_n(locked));
+
+  always_ff @(posedge clk or negedge locked)
+    if (!locked) begin
+      count         <= '0;
+      stop          <= 1'b1;
+      gearing_reset <= 1'b1;
+      ready         <= 1'b0;
+    end else if (!ready) begin
+      count <= count + 6'd1;
+      if (count == 6'd15)
+        gearing_reset <= 1'b0;
+      if (count == 6'd31)
+        stop <= 1'b0;
+      if (count == 6'd47)
+        ready <= 1'b1;
+    end
+
+endmodule

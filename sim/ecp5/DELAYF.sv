@@ -1,0 +1,40 @@
+// Behavioural model of the ECP5 DELAYF input delay line
+// The tap size is an assumption of the model (25 ps); the device's real step
+// varies with process, voltage and temperature, which is why the HyperRAM
+// channels train their delay.
+/* verilator lint_off UNUSEDPARAM */
+module DELAYF #(
+  parameter          DEL_MODE  = "USER_DEFINED",
+  parameter int      DEL_VALUE = 0,
+  parameter realtime TAP       = 25ps
+) (
+  input  logic A,
+  input  logic LOADN,
+  input  logic MOVE,
+  input  logic DIRECTION,
+  output logic Z,
+  output logic CFLAG
+);
+
+  localparam int LAST_TAP = 127;
+
+  int taps;
+
+  initial taps = DEL_VALUE;
+
+  // LOADN low returns to DEL_VALUE; each MOVE pulse steps once, up while
+  // DIRECTION is low and down while it is high
+  always @(negedge LOADN or posedge MOVE)
+    if (!LOADN)
+      taps <= DEL_VALUE;
+    else if (!DIRECTION && taps < LAST_TAP)
+      taps <= taps + 1;
+    else if (DIRECTION && taps > 0)
+      taps <= taps - 1;
+
+  assign CFLAG = DIRECTION ? taps == 0 : taps == LAST_TAP;
+
+  always @(A)
+    Z <= #(taps * TAP) A;
+
+endmodule
