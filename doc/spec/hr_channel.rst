@@ -1,0 +1,444 @@
+HyperRAM channel
+----------------
+
+Each of the eight channels (``wb_hr_channel``) drives one 1.8 V HyperRAM
+device of 128 Mb, eight bits wide and double data rate, with CK at 100 MHz
+from ``hr_clk``. The core hands the channel whole stripes of 512 bytes. Write
+stripes and read commands cross into ``hr_clk`` through asynchronous FIFOs,
+the channel runs each stripe as one linear burst, and read data comes back
+through a FIFO into ``core_clk``. After every reset the channel trains its
+read-capture delay on a known pattern and only then reports itself up.
+
+A stripe is 128 words of 32 bits on the core side and 256 bus cycles on
+the device. Byte ``j`` of word ``i`` (bits ``8j+7:8j``) sits at byte address
+``512p + 4i + j``, and the bytes of a burst cross DQ in address order, the
+first on a rising CK edge.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte address
+     - Contents
+   * - ``512 p`` to ``512 p + 511``, ``p`` from 0 to 16,383
+     - the stripe of page ``p`` that this channel holds
+   * - 0x80_0000 to 0x80_003F
+     - training pattern (64 bytes)
+   * - everything else
+     - unused
+
+Stripe ``k`` of page ``p`` lives in channel ``(k + p) mod 8``, so each
+channel holds at most one stripe of a page and the stripes fill exactly the
+lower 8 MB. The training pattern lies above them, so a training after a
+reset or a retraining in service never touches a buffered page. The channel
+never writes the training region during a stripe transfer and never writes
+below 8 MB during training. A 64 Mb device would have no room above the
+pages, which is why the channel needs 128 Mb.
+
+Core side
+~~~~~~~~~
+
+All core-side signals are in ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``wr_valid``, ``wr_ready``, ``wr_data``
+     - in, out, in
+     - one word of a write stripe moves when both are high at a clock edge
+   * - ``wr_page``, ``wr_last``
+     - in
+     - page of the stripe, held for all 128 words, and the marker of word 127
+   * - ``wr_done_valid``, ``wr_done_page``
+     - out
+     - one-cycle pulse when a stripe is complete in the device
+   * - ``rd_cmd_valid``, ``rd_cmd_ready``, ``rd_cmd_page``
+     - in, out, in
+     - one read command (a whole stripe) moves when both are high
+   * - ``rd_valid``, ``rd_ready``, ``rd_data``, ``rd_last``
+     - out, in, out, out
+     - read data, 128 words a command with ``rd_last`` on word 127
+   * - ``down``
+     - out
+     - high from reset until the channel has trained (see Resets)
+   * - ``trained``
+     - out
+     - the inverse of ``down``
+   * - ``delay_setting``
+     - out
+     - delay tap chosen by the last successful training, 0 after reset
+   * - ``collisions``
+     - out
+     - refresh collisions seen on stripe bursts since the channel last
+       started, wrapping at 65,536
+   * - ``retrain_interval``
+     - in
+     - ``hr_clk`` cycles between retrainings, 0 for never
+
+The channel counts words and closes a stripe at every 128th word it
+accepts, so ``wr_last`` must be high exactly on that word. Only the
+testbench checks it. ``wr_done_valid`` pulses once per stripe in the order
+the stripes were accepted, and it has no ready, so the core must take every
+pulse. Read data returns in command order.
+
+Reads are not ordered against writes. A read command that meets a write of
+the same page can return the old or the new contents, or a mix, so the core
+reads a stripe only after it has seen that stripe's ``wr_done``.
+
+The write FIFO holds four stripes (512 words), the read FIFO four stripes,
+and the page and command FIFOs four entries each. ``wr_ready`` and
+``rd_cmd_ready`` fall when their FIFOs are full. A read burst starts only
+when the read FIFO has room for the whole stripe, so a core that stops
+taking read data stalls reads but not writes. A write burst starts only when
+all 128 words of the stripe are in the write FIFO.
+
+When a read command and a complete write stripe both wait, the read goes
+first. Writes can therefore wait as long as the core keeps read commands
+queued, which happens only while the drain is behind.
+
+``retrain_interval`` must come from a register. The channel copies it into
+``hr_clk`` through a two-flop synchronizer and takes a new value once it has
+held for two cycles, so a change takes effect within about five ``hr_clk``
+cycles.
+
+Device side
+~~~~~~~~~~~
+
+The device-side ports are in ``hr_clk``. The FPGA shell turns them into pin
+activity with ODDRX1F and IDDRX1F cells, delays reads with a DELAYF, and
+drives CK and CK# from ``hr_clk90`` while ``ck_enable`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``cs_n``
+     - out
+     - CS#
+   * - ``ck_enable``
+     - out
+     - one CK pulse in each cycle in which it is high
+   * - ``dq_out``, ``dq_oe``
+     - out
+     - bits 7:0 go out on the rising CK edge, bits 15:8 on the falling edge
+   * - ``rwds_out``, ``rwds_oe``
+     - out
+     - write mask, always 00 (no byte is masked)
+   * - ``dq_in``, ``rwds_in``
+     - in
+     - bits 7:0 (bit 0) captured on the rising edge of ``hr_clk``, bits 15:8
+       (bit 1) on the following falling edge
+   * - ``delay_load_n``, ``delay_move``, ``delay_direction``
+     - out
+     - DELAYF LOADN, MOVE and DIRECTION
+   * - ``delay_limit``
+     - in
+     - DELAYF CFLAG
+
+We number cycles from the one in which the first command word is on
+``dq_out`` (cycle 0). The shell must delay ``cs_n``, ``ck_enable``,
+``dq_out``, ``dq_oe``, ``rwds_out`` and ``rwds_oe`` by the same number of
+cycles, with each CK rising edge a quarter period after the data changes,
+so bus cycle ``n`` of the device sees what the channel drove in cycle ``n``.
+Whatever the device drives in bus cycle ``n`` must reach ``dq_in`` and
+``rwds_in`` in cycle ``n + P``, where the round trip ``P`` is 1 to 4 cycles
+and includes the output delay. Depending on the delay line, the byte of a
+rising CK edge lands either in bits 7:0 of cycle ``n + P`` (aligned) or in
+bits 15:8 of that cycle, with the byte of the falling edge in bits 7:0 of
+the next cycle (shifted). The channel handles both and learns ``P`` and the
+alignment in training.
+
+The shell must instantiate DELAYF with ``DEL_MODE`` USER_DEFINED and
+``DEL_VALUE`` 0. Following the ECP5 model, LOADN low returns the delay to
+``DEL_VALUE``, each MOVE pulse steps one tap (about 25 ps) when it falls,
+DIRECTION 0 increases the delay and 1 decreases it, and CFLAG rises at the
+end of the range (tap 127 when increasing). The channel holds
+``delay_direction`` at 0, so it only ever counts up from tap 0. It pulses
+``delay_move`` for one cycle at most once every five cycles and starts no
+read within four cycles of a MOVE or LOADN.
+
+Device settings
+~~~~~~~~~~~~~~~
+
+The figures below are assumed datasheet figures for a 128 Mb, 1.8 V,
+single-die HyperRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+     - Channel
+   * - Initial latency (CR0 bits 7:4 = 0001)
+     - 6 clocks
+     - 6 clocks, doubled to 12 on a refresh collision
+   * - Read-write recovery tRWR
+     - 40 ns
+     - CS# high for at least 4 cycles between transactions
+   * - Chip-select low time tCSM
+     - 4 µs at most
+     - at most 2.77 µs (277 cycles) for a stripe without wait states
+   * - CS# setup tCSS
+     - 3 ns
+     - CS# falls one cycle before the first CK edge
+   * - Power-up time tVCS
+     - 150 µs
+     - ``STARTUP_CYCLES`` = 15,000 cycles before the first access
+
+The channel writes configuration register 0 itself, first 0x8F1F (fixed
+latency, every access at 12 clocks) for training and then 0x8F17 (variable
+latency) for service. In variable latency the device drives RWDS high
+during the command to flag a refresh collision, which doubles the latency.
+All other CR0 fields keep their defaults. The device RESET# must not follow
+an ``hr_clk`` reset, because the pages in the device have to survive it.
+
+Bursts
+~~~~~~
+
+The 48-bit command goes out over cycles 0 to 2 with CA[47:40] first. Bit 47
+is 1 for a read, bit 46 selects register space, bit 45 is 1 (linear burst),
+bits 44:16 hold word address bits 31:3, bits 15:3 are zero and bits 2:0
+hold word address bits 2:0, where the word address is the byte address
+divided by two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transaction
+     - Command
+     - Data
+   * - Read of the stripe of page 0x1234
+     - 0xA002_4680_0000
+     - 256 bus cycles
+   * - Write of the stripe of page 0x1234
+     - 0x2002_4680_0000
+     - 256 bus cycles
+   * - Training pattern write
+     - 0x2008_0000_0000
+     - 32 bus cycles
+   * - Training pattern read
+     - 0xA008_0000_0000
+     - 32 bus cycles
+   * - CR0 write
+     - 0x6000_0100_0000
+     - one bus cycle, CR0[15:8] first, no latency
+
+The latency count ``L`` is 6 clocks, or 12 after a refresh collision or in
+fixed latency. Write data starts in cycle ``D = L + 2``, that is 8 or 14.
+The channel reads the collision flag from ``rwds_in`` in cycle ``1 + P``,
+from bit 0 when aligned and bit 1 when shifted, which is the slot that
+carries the rising edge of bus cycle 1. The device must therefore hold the
+flag on RWDS through bus cycles 0 and 1. The flag is ignored in fixed
+latency.
+
+.. list-table:: Write burst, by cycle
+   :header-rows: 1
+
+   * - Cycle
+     - ``cs_n``
+     - ``ck_enable``
+     - ``dq_oe``
+     - ``dq_out``
+     - ``rwds_oe``
+   * - -1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 0 to 2
+     - 0
+     - 1
+     - 1
+     - command
+     - 0
+   * - 3
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - 4 to ``D - 1``
+     - 0
+     - 1
+     - 1
+     - 0
+     - 1
+   * - ``D`` to ``D + 255``
+     - 0
+     - 1
+     - 1
+     - data
+     - 1
+   * - ``D + 256``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+
+In cycle ``D + 2i`` the channel drives bits 15:0 of word ``i`` and in cycle
+``D + 2i + 1`` bits 31:16. The pattern write has the same shape with 32 data
+cycles and ``D`` = 14. A CR0 write drives ``{value[7:0], value[15:8]}`` in
+cycle 3 and raises ``cs_n`` in cycle 4. A read keeps ``cs_n`` low and
+``ck_enable`` high with ``dq_oe`` low from cycle 3 on, until the cycle after
+its last halfword has been captured. A stripe write therefore holds CS# low
+for 265 cycles, or 271 after a collision, and a stripe read for 267 to 277
+cycles. Between transactions CS# stays high for at least 4 cycles, and for 6
+between stripes that follow each other, so a stripe write costs about 271
+cycles for 256 cycles of data. At 94% of 1.6 Gb/s a channel carries
+about 1.5 Gb/s against the 0.94 Gb/s that it must carry at full load.
+
+Read capture
+~~~~~~~~~~~~
+
+From cycle 8 the channel watches ``rwds_in``. The first nonzero sample
+marks the first byte: 01 means aligned, 10 shifted and 11 is an error. Its
+cycle ``F`` must be ``8 + P`` or ``14 + P`` with ``P`` from 1 to 4, so ``F``
+is one of 9 to 12 or 15 to 18. After that, in aligned mode each sample of
+01 carries a halfword in ``dq_in`` (bits 7:0 at the lower address) and 00 is
+a wait. In shifted mode a sample with bit 1 set starts a halfword whose
+first byte is ``dq_in[15:8]`` and whose second byte is ``dq_in[7:0]`` of the
+next cycle. Two halfwords make a word, the first in bits 15:0.
+
+A read fails its capture when any of these happens:
+
+- the first byte has not arrived by cycle 24, or ``F`` is out of range;
+- a sample shows RWDS high in the slot that must be low (bit 1 when aligned,
+  bit 0 when shifted);
+- more than 16 cycles pass between halfwords;
+- the read reaches cycle 390;
+- for a stripe read, ``F`` differs from ``D + P`` with the trained ``P``, or
+  the alignment differs from the trained one;
+- for a training read, a halfword differs from the pattern.
+
+A training read that fails only counts as a failing tap. A stripe read
+that fails is a capture fault, which restarts the channel (see Resets),
+because the data and the collision flag can no longer be trusted.
+
+Training and retraining
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After every reset the channel runs these steps, with ``down`` high:
+
+1. Wait ``STARTUP_CYCLES`` with LOADN low.
+2. Write CR0 = 0x8F1F (fixed latency).
+3. Write the 64-byte pattern at 0x80_0000 with 12-clock latency. Byte
+   ``2m`` is ``b(2m)`` and byte ``2m + 1`` is the inverse of ``b(2m + 1)``,
+   where ``b(0)`` = 0x01 and ``b(n + 1)`` is ``b(n)`` multiplied by ``x`` in
+   GF(2^8) modulo 0x11D. The pattern begins 01 FD 04 F7 10 DF 40 7F.
+4. Load tap 0, then read the pattern at each tap from 0 up to 127 (or until
+   CFLAG rises), stepping one tap between reads.
+5. Take the longest run of passing taps (the lowest one on a tie) and set
+   the tap to ``start + (length - 1) / 2``, rounded down, by loading tap 0
+   and stepping up. A longest run of fewer than 4 taps fails the training.
+6. Read the pattern once more at that tap. This read must pass, and it sets
+   ``P`` and the alignment.
+7. Write CR0 = 0x8F17 (variable latency), report the tap on
+   ``delay_setting`` and drop ``down``.
+
+A failed training starts again at step 2. For example, if taps 20 to 69 pass
+(aligned) and 80 to 127 pass (shifted), the channel settles on tap 44.
+
+Retraining follows the device as its clock-to-data time drifts. Once
+``retrain_interval`` cycles have passed since the last training, the
+channel waits until it has no burst to run, then repeats steps 4 to 6 in
+variable latency without rewriting the pattern. Commands queue in the FIFOs
+meanwhile and ``down`` stays low. A retraining takes about 6,500 cycles
+(65 µs), so an interval of 100 ms costs less than 0.1% of the bandwidth. A
+retraining that fails is a capture fault. The first training takes about
+7,400 cycles after the start-up wait, so the channel comes up about 225 µs
+after reset.
+
+Resets
+~~~~~~
+
+The channel has one paired reset. It is asserted when ``core_rst_n`` or
+``hr_rst_n`` is asserted or the channel takes a capture fault, and each side
+leaves it in its own clock once all three are released. Every FIFO is
+flushed, the bus engine stops and raises ``cs_n`` at once, even in the
+middle of a burst, and the channel trains again from step 1.
+
+``down`` rises in the same ``core_clk`` cycle in which the reset is
+asserted, without waiting for a clock edge, and stays high until the
+channel has trained again. While ``down`` is high, ``wr_ready``,
+``rd_cmd_ready``, ``rd_valid`` and ``wr_done_valid`` are low. Across a reset
+the core can rely on the following:
+
+- Every stripe whose ``wr_done`` came before ``down`` rose is complete in
+  the device and stays there, since nothing below 8 MB is written except by
+  stripe writes.
+- A stripe whose words were accepted but whose ``wr_done`` had not come is
+  lost. It may be in the device whole, in part or not at all, so its
+  transfer must be aborted or the stripe written again.
+- A stripe whose ``rd_last`` was taken before ``down`` rose was returned
+  complete and correct. Every other accepted read command is cancelled, and
+  words already taken from a stripe without its ``rd_last`` must be
+  discarded. The drain must issue those reads again.
+- No ``wr_done`` and no read data from before the reset appears after
+  ``down`` falls.
+- In the first cycle with ``down`` low, ``wr_ready`` and ``rd_cmd_ready``
+  are high, and a word or command accepted in that cycle is handled like
+  any other.
+
+A reset of ``hr_clk`` alone therefore costs the stripes in flight and
+about 225 µs of down time, and loses no page that the core has seen
+completed. A reset of ``core_clk`` alone also restarts the channel, which
+does no harm because the pool is discarded anyway.
+
+Asynchronous FIFO
+~~~~~~~~~~~~~~~~~
+
+``wb_async_fifo`` carries every crossing of the channel and is meant for
+other crossings as well. It is built from ``wb_sram_sdp_2clk``, two
+``wb_sync2`` on the gray-coded pointers and two ``wb_reset_sync``.
+``DEPTH`` must be a power of two and at least 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``wr_clk``, ``wr_arst_n``
+     - ``wr_clk``
+     - write clock, and the write domain's reset (active low, asynchronous)
+   * - ``wr_en``, ``wr_data``
+     - ``wr_clk``
+     - push, ignored while ``full``
+   * - ``full``
+     - ``wr_clk``
+     - no room, or the write side in reset
+   * - ``wr_level``
+     - ``wr_clk``
+     - entries as seen from the write side, never fewer than the true count
+   * - ``rd_clk``, ``rd_arst_n``
+     - ``rd_clk``
+     - read clock, and the read domain's reset (active low, asynchronous)
+   * - ``rd_en``
+     - ``rd_clk``
+     - pop, ignored while ``empty``
+   * - ``rd_data``
+     - ``rd_clk``
+     - the popped entry, valid from the cycle after ``rd_en``, held until
+       the next pop
+   * - ``empty``
+     - ``rd_clk``
+     - nothing to read, or the read side in reset
+   * - ``rd_level``
+     - ``rd_clk``
+     - entries as seen from the read side, never more than the true count
+
+When either reset input is asserted, both sides are reset at once, and each
+side leaves reset two of its own clock edges after both inputs are
+released. Neither side ever sees the other's pointer jump, and entries
+written before the reset never come out. Both levels are combinational, so
+a user that needs them at speed should register its decisions, as the
+channel does.
