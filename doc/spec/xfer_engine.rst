@@ -1,0 +1,296 @@
+Transfer engine and ingress crossbar
+------------------------------------
+
+Each host port has its own transfer engine in ``core_clk``. It reads the
+MAC's stream of good receive frames, turns write requests into transfers
+held in one of its 64 slots, reserves each transfer's whole page count with
+the rebalancer, allocates pages a few at a time and grants them to the host,
+and writes the host's data through 512-byte stripe buffers to the HyperRAM
+channels. When every stripe of a transfer is in memory the engine commits it
+with one page map splice. Anything wrong with a transfer aborts it with one
+abort splice, so its pages go back to the pool through the reclaim list.
+The ingress crossbar carries the stripes of all four engines to the eight
+channels. Frame, entry and error formats are those of the host transport
+(see *Frame and register formats*).
+
+Receive frames
+~~~~~~~~~~~~~~
+
+A frame is taken as valid when its EtherType is 0x88B5 and the version in
+``version_type`` is 1. Every other frame, and every frame that ends before
+transport byte 23, is dropped without a notify. The source address of each
+valid frame becomes the destination of the port's later notify frames.
+
+Work in a valid frame is done in this order:
+
+1. The request in header bytes 16 to 23, when ``req_flags`` bit 7 is set,
+   whatever the frame type.
+2. For a data frame, the payload (see *Data frames*).
+3. For a request or query frame, the first ``min(count, 16)`` entries in
+   order. An entry cut short by the end of the frame is ignored.
+
+Types other than 1, 2 and 3 are ignored after the header request. Bytes
+after the payload or the last entry (Ethernet padding) are ignored.
+
+Requests
+~~~~~~~~
+
+A request is checked in the order below and the first failing check answers
+with an error notify (kind 3) whose ``value`` is the requested length. A
+request that passes takes a slot and sends nothing yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Code
+   * - port, link and path up and the pool ready
+     - 7 ``port_down``
+   * - length is 4 to 131,072 and a multiple of 4, class is 0, initiator is
+       enabled
+     - 1 ``bad_request``
+   * - no open transfer has the same initiator and tag
+     - 2 ``tag_busy``
+   * - a slot is free and the slot floor allows it
+     - 8 ``no_slot``
+
+A transfer counts as open for ``tag_busy`` from its request until it is
+committed or aborted. The slot floor keeps one slot for every enabled
+initiator: an initiator that holds no slot may take any free slot, and one
+that already holds slots may take another only if at least one free slot
+then remains for every enabled initiator holding none. A slot stays held
+until its transfer is aborted, or committed and fully drained (the page
+map's ``slot_free``). Slots are taken in turn after the last one taken.
+
+A taken request opens the transfer in the page map's transfer table
+(``open_*``, one cycle) and joins its initiator's admission queue.
+
+Admission
+~~~~~~~~~
+
+An initiator has demand while its admission queue is not empty, and its
+``demand`` bit is ``2i`` (bit ``2i + 1`` is the journal class, always 0).
+The engine admits the head of one queue at a time, taking initiators in
+turn, and only for an initiator whose previous transfer has all its pages.
+The head asks the rebalancer for its whole page count,
+``ceil(length / 4096)``. A denied head stays at the head and is asked again
+on a later turn.
+
+Before asking, the head must also fit the port cap. Let ``R`` be the pages
+of the port's admitted transfers that are not yet committed or aborted,
+``r`` the same count for one initiator, and ``s = max(0, 32 - r)`` the
+shortfall of each enabled initiator below its floor of 32 pages inside the
+cap, with ``S`` their sum. A head of ``n`` pages from an initiator with
+shortfall ``s`` may be asked for only if ``R + n <= 896`` and either
+``n <= s`` or ``R + S - s + n <= 896``. Every enabled initiator can
+therefore always get one largest transfer admitted inside the cap.
+
+Allocation and grants
+~~~~~~~~~~~~~~~~~~~~~
+
+Pages are allocated one at a time against an admitted transfer, again taking
+initiators in turn. A page is *ahead* from its allocation until the first
+data word is written into it. The port holds at most 8 ahead pages. An
+initiator holding no ahead page may take one whenever the port holds fewer
+than 8. One already holding ahead pages may take another only if at least
+one free ahead place then remains for every enabled initiator holding none.
+No page is allocated while the port, link or path is down or the pool is not
+ready. A refused allocate is tried again on a later turn.
+
+Each allocated page is linked to its transfer in the page map at once, so an
+abort splice always returns every page the transfer holds. Then a grant
+notify (kind 1) is sent with ``value`` the bytes granted so far,
+``min(4096 × pages allocated, length)``. For example a 10,000-byte transfer
+gets grants of 4,096, 8,192 and 10,000. A lost grant is made good by the
+next one, or by a query.
+
+Data frames
+~~~~~~~~~~~
+
+A data frame names its transfer by initiator (byte 3) and tag. The checks
+run in this order and the first failing one decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Result
+   * - no open transfer with this initiator and tag
+     - error notify, code 3 ``unknown_tag``, value 0
+   * - the transfer has all its data already
+     - error notify, code 4 ``out_of_range``, transfer unchanged
+   * - the transfer is not admitted yet, or ``length`` is 0, above 1,476 or
+       not a multiple of 4
+     - abort, code 4 ``out_of_range``
+   * - ``offset`` differs from the bytes received so far
+     - abort, code 5 ``offset_gap``
+   * - ``offset + length`` is beyond the bytes granted
+     - abort, code 4 ``out_of_range``
+   * - the data starts a stripe and all four stripe buffers hold other
+       transfers' partly filled stripes
+     - abort, code 9 ``no_buffer``
+   * - otherwise
+     - the payload is written
+
+The error notify of an abort carries the transfer length as ``value``. A
+frame that ends before ``length`` bytes keeps the words that did arrive, and
+the next frame then shows a gap.
+
+The payload goes into the port's four stripe buffers, one buffer per stripe.
+Byte ``b`` of a transfer belongs to page ``b / 4096`` of the transfer and to
+stripe ``k = (b mod 4096) / 512`` of that page. A stripe is handed to the
+crossbar when it is full, or when the transfer's last word is written, in
+which case the words after the data are sent as zeros. It goes to channel
+``(k + p) mod 8``, where ``p`` is the page number, and the crossbar takes it
+whole. When a frame ends inside a stripe the buffer stays with its transfer
+until the next frame of that transfer fills it, so at most four transfers of
+a port can be left part way through a stripe. The engine takes a receive
+word every cycle while a buffer is free, and holds ``rx_ready`` low while it
+waits for one.
+
+Closing a transfer
+~~~~~~~~~~~~~~~~~~
+
+A transfer is ready to close when all its data is written and its last
+stripe has gone to the crossbar, or when it has been aborted and none of its
+stripes waits to go. Stripes carry a per-port sequence number, and the
+crossbar reports each one done or failed. When the transfer is ready the
+engine notes the next sequence number, and it closes the transfer once every
+stripe before that number has been reported. Transfers close in the order
+they became ready.
+
+A transfer with all its data and no failed stripe is committed: commit
+splice, committed notify (kind 2, value the length), and its pages leave the
+port cap. Otherwise it is aborted: abort splice, its unallocated pages are
+cancelled with the rebalancer (``cancel_pages`` is the admitted count less
+the pages allocated, and nothing is sent when that is zero or the transfer
+was never admitted), its pages leave the port cap, and the slot is free at
+once. A splice waits for ``splice_ready``. ``committed`` and ``aborted``
+pulse once per closed transfer for the port counters.
+
+Aborts
+~~~~~~
+
+Besides the data frame checks, these abort an open transfer. The error
+notify goes out when the abort is decided, and the splice follows when the
+transfer closes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Code
+   * - no data frame accepted and no grant issued for a granted transfer for
+       at least ``data_timeout`` cycles (0 turns the timeout off)
+     - 6 ``timeout``
+   * - the crossbar reports a stripe of the transfer failed
+     - 7 ``port_down``
+   * - ``port_up`` falls
+     - none sent
+
+The timeout is checked with a two-bit age per slot advanced every
+``ceil(data_timeout / 2)`` cycles, so an abort comes between
+``data_timeout`` and ``1.5 × data_timeout + 64`` cycles after the last data
+frame or grant. When ``port_up`` falls every transfer not yet admitted or
+still receiving data is aborted, the receive parser and the notify queue are
+emptied, and no notify is sent until the port is up again. Transfers that
+have all their data still commit. Stripes already handed to the crossbar
+are still sent.
+
+Queries
+~~~~~~~
+
+A query entry is answered with a query reply (kind 4) in the order queries
+arrive. A slot keeps the initiator, tag and outcome of its last transfer
+until the slot is taken again or a new request uses the same initiator and
+tag, so a lost committed or error notify can be recovered for a while.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``code``
+     - Transfer state
+     - ``value``
+   * - 0
+     - not known
+     - 0
+   * - 1
+     - waiting for admission
+     - length
+   * - 2
+     - admitted and receiving data
+     - bytes granted so far
+   * - 3
+     - all data received, not yet committed
+     - length
+   * - 4
+     - committed
+     - length
+   * - 5
+     - aborted
+     - length
+
+Notify frames
+~~~~~~~~~~~~~
+
+Notifies wait in a queue of 16 entries. Whenever the transmitter is idle and
+the queue holds entries, the engine sends all of them (up to 16) in one
+notify frame: destination the last valid source address, source
+``02:57:42:00:00:0p``, EtherType 0x88B5, ``version_type`` 0x18, ``count``
+the number of entries, the other header bytes 0. Frames shorter than 60
+bytes are padded with zeros to 60. A full queue holds back the engine's
+control work, and through it the receive stream, until the frame goes out.
+
+Port, link and path state
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``accepting`` is ``port_up`` and ``link_up`` and ``path_up`` and
+``pool_ready``. Without it the engine refuses requests with ``port_down``
+and neither admits nor allocates. Data for pages already granted is still
+written, and transfers still commit. ``path_up`` is low while any clock
+domain that the port's data passes through is in reset.
+
+Ingress crossbar
+~~~~~~~~~~~~~~~~
+
+Each engine offers one stripe at a time with its channel number, page and
+stripe id (slot and sequence number). A free channel picks, round-robin,
+one of the ports whose stripe goes to it and keeps that port for the whole
+128-word stripe, so up to four stripes move at once to different channels.
+A channel is not given a new stripe while eight of its stripes wait for
+their write completion. ``wr_done_valid`` completes a channel's stripes in
+the order they were taken. Each port receives at most one report a cycle,
+taking channels in turn.
+
+While a channel is ``down`` it takes stripes and drops them. A stripe that
+was dropped, or was taken but not completed when the channel went down, is
+reported failed. A grant is held for exactly one stripe, so a stalled
+channel delays only the ports whose next stripe goes to it.
+
+Ports
+~~~~~
+
+.. list-table:: Engine ports beyond the MAC streams
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``port_up``, ``link_up``, ``path_up``, ``pool_ready``
+     - state inputs, see above
+   * - ``owner_enable[15:0]``
+     - initiators (class 0) with a non-zero ``owner_weight``
+   * - ``data_timeout``
+     - the register of that name
+   * - ``alloc_req``, ``alloc_ok``, ``alloc_page``
+     - one allocate at a time, answered in the next cycle
+   * - ``admit_*``, ``demand``, ``cancel_*``
+     - rebalancer admission, demand and unused reservations
+   * - ``open_*``, ``link_*``, ``commit_*``, ``abort_*``, ``splice_ready``,
+       ``slot_free_*``
+     - page map transfer table, page links and splices
+   * - ``stripe_*``
+     - stripe lane to the crossbar, ``stripe_id`` is {slot, sequence [6:0]}
+   * - ``done_valid``, ``done_id``, ``done_fail``
+     - one stripe report a cycle from the crossbar
+   * - ``committed``, ``aborted``
+     - counter pulses

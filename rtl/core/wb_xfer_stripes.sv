@@ -1,0 +1,237 @@
+// Transfer engine stripe buffers, stripe queue and completion window
+//
+// Four 512-byte stripe buffers share one 512 x 32 RAM. The engine fills a
+// buffer for one transfer slot, queues it when the stripe is full or the
+// transfer's data ends, and the queue sends the buffers out in order, one
+// word a cycle, padding past the filled words with zeros. Each stripe sent
+// takes the next sequence number; completions come back in any order and
+// move a done mark that passes every stripe completed in sequence.
+module wb_xfer_stripes
+  import wb_pkg::*;
+#(
+  parameter int ID_W = SLOT_W + 7
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // fill side
+  input  logic                 write_en,
+  input  logic [1:0]           write_buffer,
+  input  logic [6:0]           write_word,
+  input  logic [31:0]          write_data,
+
+  output logic                 free_any,
+  output logic [1:0]           free_buffer,
+  output logic                 queued_any,
+  input  logic                 claim,
+  input  logic [SLOT_W-1:0]    claim_slot,
+
+  input  logic [SLOT_W-1:0]    lookup_slot,
+  output logic                 partial_hit,
+  output logic [1:0]           partial_buffer,
+
+  input  logic                 push,
+  input  logic [1:0]           push_buffer,
+  input  logic [PAGE_W-1:0]    push_page,
+  input  logic [2:0]           push_stripe,
+  input  logic [7:0]           push_fill,
+
+  // drop partly filled buffers of one slot, or of every slot
+  input  logic                 release_valid,
+  input  logic [SLOT_W-1:0]    release_slot,
+  input  logic                 release_all,
+  output logic [SLOTS-1:0]     queued_slots,
+
+  // stripe lane to the ingress crossbar
+  output logic                 stripe_valid,
+  input  logic                 stripe_ready,
+  output logic [31:0]          stripe_data,
+  output logic                 stripe_last,
+  output logic [2:0]           stripe_channel,
+  output logic [PAGE_W-1:0]    stripe_page,
+  output logic [ID_W-1:0]      stripe_id,
+
+  // completions
+  input  logic                 done_valid,
+  input  logic [6:0]           done_sequence,
+  output logic [15:0]          next_sequence,
+  output logic [15:0]          done_mark
+);
+
+  localparam int BUFFERS = 4;
+  localparam logic [1:0] FREE = 2'd0, FILL = 2'd1, QUEUED = 2'd2;
+
+  logic [1:0]        buffer_state [BUFFERS];
+  logic [SLOT_W-1:0] buffer_slot  [BUFFERS];
+  logic [PAGE_W-1:0] buffer_page  [BUFFERS];
+  logic [2:0]        buffer_stripe[BUFFERS];
+  logic [7:0]        buffer_fill  [BUFFERS];
+
+  // queue of buffer numbers, oldest first
+  logic [1:0] queue [BUFFERS];
+  logic [2:0] queue_head, queue_tail;
+  logic [1:0] head_buffer;
+  logic       queue_empty;
+
+  assign head_buffer = queue[queue_head[1:0]];
+  assign queue_empty = queue_head == queue_tail;
+
+  // buffer search
+  always_comb begin
+    free_any       = 1'b0;
+    free_buffer    = '0;
+    queued_any     = 1'b0;
+    partial_hit    = 1'b0;
+    partial_buffer = '0;
+    queued_slots   = '0;
+    for (int b = BUFFERS - 1; b >= 0; b--) begin
+      if (buffer_state[b] == FREE) begin
+        free_any    = 1'b1;
+        free_buffer = 2'(b);
+      end
+      if (buffer_state[b] == QUEUED) begin
+        queued_any = 1'b1;
+        queued_slots[buffer_slot[b]] = 1'b1;
+      end
+      if (buffer_state[b] == FILL && buffer_slot[b] == lookup_slot) begin
+        partial_hit    = 1'b1;
+        partial_buffer = 2'(b);
+      end
+    end
+  end
+
+  // lane read pipeline
+  logic [7:0]  read_word;
+  logic        sending;
+  logic        issue, issued, issued_zero, issued_last;
+  logic [31:0] ram_data;
+  logic [31:0] out_data [2];
+  logic        out_last [2];
+  logic [1:0]  out_count;
+  logic        out_head;
+  logic        window_open;
+  logic        finish;
+  logic [15:0] sequence_number;
+  logic [15:0] mark;
+
+  assign window_open = 7'(sequence_number[6:0] - mark[6:0]) < 7'd64;
+  assign issue = !queue_empty && read_word < 8'd128 && (sending || window_open)
+                 && 3'(out_count) + 3'(issued) < 3'd2 + 3'(stripe_valid && stripe_ready);
+
+  wb_sram_sdp #(.WIDTH(32), .DEPTH(512)) buffers (
+    .clk     (clk),
+    .wr_en   (write_en),
+    .wr_addr ({write_buffer, write_word}),
+    .wr_data (write_data),
+    .rd_en   (issue),
+    .rd_addr ({head_buffer, read_word[6:0]}),
+    .rd_data (ram_data)
+  );
+
+  assign stripe_valid   = out_count != 2'd0;
+  assign stripe_data    = out_data[out_head];
+  assign stripe_last    = out_last[out_head];
+  assign stripe_channel = buffer_stripe[head_buffer] + buffer_page[head_buffer][2:0];
+  assign stripe_page    = buffer_page[head_buffer];
+  assign stripe_id      = {buffer_slot[head_buffer], sequence_number[6:0]};
+  assign finish         = stripe_valid && stripe_ready && stripe_last;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_word   <= '0;
+      sending     <= 1'b0;
+      issued      <= 1'b0;
+      issued_zero <= 1'b0;
+      issued_last <= 1'b0;
+      out_count   <= '0;
+      out_head    <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        out_data[i] <= '0;
+        out_last[i] <= 1'b0;
+      end
+    end else begin
+      issued      <= issue;
+      issued_zero <= {1'b0, read_word[6:0]} >= buffer_fill[head_buffer];
+      issued_last <= read_word[6:0] == 7'd127;
+      if (issue) begin
+        read_word <= read_word + 8'd1;
+        sending   <= 1'b1;
+      end
+      if (finish) begin
+        read_word <= '0;
+        sending   <= 1'b0;
+      end
+
+      // two-word output buffer behind the RAM
+      if (issued) begin
+        out_data[out_head ^ out_count[0]] <= issued_zero ? 32'd0 : ram_data;
+        out_last[out_head ^ out_count[0]] <= issued_last;
+      end
+      out_count <= out_count + 2'(issued) - 2'(stripe_valid && stripe_ready);
+      if (stripe_valid && stripe_ready)
+        out_head <= !out_head;
+    end
+
+  // buffer states and queue
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      for (int b = 0; b < BUFFERS; b++) begin
+        buffer_state[b]  <= FREE;
+        buffer_slot[b]   <= '0;
+        buffer_page[b]   <= '0;
+        buffer_stripe[b] <= '0;
+        buffer_fill[b]   <= '0;
+        queue[b]         <= '0;
+      end
+    end else begin
+      // a release in the same cycle as a claim for that slot wins
+      if (claim && !release_all && !(release_valid && release_slot == claim_slot)) begin
+        buffer_state[free_buffer] <= FILL;
+        buffer_slot[free_buffer]  <= claim_slot;
+      end
+
+      if (push) begin
+        buffer_state[push_buffer]  <= QUEUED;
+        buffer_page[push_buffer]   <= push_page;
+        buffer_stripe[push_buffer] <= push_stripe;
+        buffer_fill[push_buffer]   <= push_fill;
+        queue[queue_tail[1:0]]     <= push_buffer;
+        queue_tail                 <= queue_tail + 3'd1;
+      end
+
+      for (int b = 0; b < BUFFERS; b++)
+        if (buffer_state[b] == FILL && !(push && push_buffer == 2'(b))
+            && (release_all || (release_valid && buffer_slot[b] == release_slot)))
+          buffer_state[b] <= FREE;
+
+      if (finish) begin
+        buffer_state[head_buffer] <= FREE;
+        queue_head <= queue_head + 3'd1;
+      end
+    end
+
+  // sequence numbers and the done mark
+  logic [127:0] done_bits;
+
+  assign next_sequence = sequence_number;
+  assign done_mark     = mark;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sequence_number <= '0;
+      mark            <= '0;
+      done_bits       <= '0;
+    end else begin
+      if (finish)
+        sequence_number <= sequence_number + 16'd1;
+      if (done_valid)
+        done_bits[done_sequence] <= 1'b1;
+      if (done_bits[mark[6:0]]) begin
+        done_bits[mark[6:0]] <= 1'b0;
+        mark <= mark + 16'd1;
+      end
+    end
+
+endmodule
