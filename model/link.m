@@ -2,7 +2,7 @@
 
 const
   WINDOW_PAGES: 3;
-  SEQ_MOD: 7;                  -- smallest modulus that keeps both windows apart, 2 * WINDOW_PAGES + 1
+  SEQ_MOD: 7;                  -- 2 * WINDOW_PAGES + 1 leaves one distance that must never occur
   FRAME_SLOTS: 2;
   STATUS_SLOTS: 2;
   STALL_FRAMES: 3;
@@ -13,7 +13,7 @@ type
   seq_t: 0..SEQ_MOD-1;
   count_t: 0..WINDOW_PAGES;
   ghost_t: -6..12;             -- page identity, relative to the last page the back-end stored
-  mode_t: enum { TRAINING, RUNNING };
+  mode_t: enum { RESET, TRAINING, RUNNING };
   kind_t: enum { DATA, TRAIN };
 
   frame_t: record
@@ -30,7 +30,6 @@ type
     locked: boolean;
     expected: seq_t;
     epoch: boolean;
-    stale: boolean;            -- sent before the latest sender reset
   end;
 
 var
@@ -104,16 +103,16 @@ end;
 
 -- Page identities are kept relative to the back-end's last stored page, so
 -- storing a page shifts every identity in the state down by its offset.
-procedure shift_ghosts(by: ghost_t);
+procedure shift_ghosts(offset: ghost_t);
 begin
   for i: 0..FRAME_SLOTS-1 do
     if i < frame_count & frames[i].kind = DATA then
-      frames[i].ghost := frames[i].ghost - by;
+      frames[i].ghost := frames[i].ghost - offset;
     end;
   end;
-  oldest_ghost := oldest_ghost - by;
+  oldest_ghost := oldest_ghost - offset;
   if probe then
-    probe_ghost := probe_ghost - by;
+    probe_ghost := probe_ghost - offset;
   end;
 end;
 
@@ -247,7 +246,7 @@ begin
   s := statuses[0];
   drop_status(0);
 
-  if s.epoch = epoch then
+  if mode != RESET & s.epoch = epoch then
     if !s.locked then
       mode := TRAINING;
     elsif RESTART_FLAG & restart then
@@ -257,7 +256,6 @@ begin
         go_back();
       end;
     else
-      assert !s.stale "status from before a sender reset accepted";
       complete(s.expected);
       if mode = TRAINING then
         mode := RUNNING;
@@ -306,7 +304,6 @@ begin
   statuses[status_count].locked := locked;
   statuses[status_count].expected := expected;
   statuses[status_count].epoch := seen_epoch;
-  statuses[status_count].stale := false;
   status_count := status_count + 1;
 end;
 
@@ -344,27 +341,16 @@ begin
   locked := false;
 end;
 
--- A core reset outlasts any status round trip, so status words from before
--- the previous reset are gone by the time this one ends.
+-- The pool and window are lost at a core reset. Status words reaching the
+-- sender during the reset are dropped, and the reset ends only after the frames
+-- already on the lanes have landed, so no status word older than the restart
+-- is seen.
 rule "sender reset"
   !probe & resets_left > 0
 ==>
 begin
-  for i: 0..STATUS_SLOTS-1 do
-    if STATUS_SLOTS - 1 - i < status_count then
-      if statuses[STATUS_SLOTS - 1 - i].stale then
-        drop_status(STATUS_SLOTS - 1 - i);
-      end;
-    end;
-  end;
-  for i: 0..STATUS_SLOTS-1 do
-    if i < status_count then
-      statuses[i].stale := true;
-    end;
-  end;
-
   oldest_ghost := oldest_ghost + held;
-  mode := TRAINING;
+  mode := RESET;
   epoch := !epoch;
   restart := true;
   oldest := 0;
@@ -373,6 +359,15 @@ begin
   stall := 0;
   run_head := true;
   resets_left := resets_left - 1;
+end;
+
+rule "reset ends"
+  mode = RESET & frame_count = 0
+==>
+begin
+  undefine statuses;
+  status_count := 0;
+  mode := TRAINING;
 end;
 
 -- Progress

@@ -72,11 +72,16 @@ Bounds
 ~~~~~~
 
 Pushes go round the banks strictly in turn, and pops go round in turn
-skipping only empty banks. The specification derives from this that no bank
-holds more than ``free_count / 8 + 1`` pages, so a bank of 2,048 RAM entries
-plus its head register holds the whole pool, and that whenever 16 or more
-pages are free at least four banks are eligible. The RTL asserts both in
-simulation, and the saturation test checks the second in every cycle.
+skipping only empty banks. As long as no entry has been dropped for an
+uncorrectable error, no bank holds more than ``ceil(free_count / 8)`` pages,
+and ``n`` requests in a cycle are all granted whenever at least ``n`` pages
+are free. Dropped entries upset the rotation's balance, and after up to three
+of them the bound is ``ceil(free_count / 8) + 1`` (the Murphi bank model
+checks both, at the full eight banks, four allocates and two releases). A
+bank of 2,048 RAM entries plus its head register therefore holds the whole
+pool, and no request is refused in a cycle with four or more pages free. The
+RTL asserts the bound in simulation, and the saturation test checks in every
+cycle that no request is refused with 16 or more pages free.
 
 Errors
 ~~~~~~

@@ -201,8 +201,13 @@ time and every channel's read buffer is read at 32 bits. A full page is a
 frame of 514 columns.
 
 A training column has control 4 in both halves. The left word carries the
-sender's next sequence number in bits 15:0, its epoch in bit 16 and 0x5A in
-bits 31:24, and the right word carries 0xA5C3_3C5A.
+sender's next sequence number in bits 15:0, its epoch in bit 16, the restart
+flag in bit 17 and 0x5A in bits 31:24, and the right word carries
+0xA5C3_3C5A. The sender sets the restart flag from a core reset until a
+status word shows its own epoch and next sequence number, and the back-end
+adopts the training sequence number whenever the flag is set. The epoch bit
+alone is not enough, because two core resets before the back-end sees the
+first training pattern bring a one-bit epoch back to its old value.
 
 The return lane carries a status word every 40 ``lrx_clk`` cycles, 80 bits
 at two bits a cycle, most significant bit first.
