@@ -88,8 +88,36 @@ Errors
 
 Each RAM entry is 14 bits of page number and 6 bits of SECDED check. A
 single-bit error is corrected on the read and counted. A double-bit error
-makes the page number unknown: the entry is dropped when it reaches the bank
-head, ``count[b]`` and ``free_count`` fall by one, ``lost_pages`` counts it
-and the sticky ``ecc_fatal`` flag is set. The pool is then one page smaller
-until a core reset. ``inject_error`` corrupts the code word of the next
-release written to RAM (``01`` one bit, ``10`` two bits), for tests only.
+makes the page number unknown. Each bank keeps its head, second and fetched
+pages in registers in front of the RAM, and the read word is decoded only
+into the fetched register, so the entry is dropped there, up to two places
+behind the head. ``count[b]`` and ``free_count`` then fall by one,
+``lost_pages`` counts it (saturating at 65,535) and the sticky ``ecc_fatal``
+flag is set. The pool is one page smaller until a core reset. If the bank is
+popped in the same cycle and holds no second page, it has pages but no head
+for one cycle and is skipped, so the rotation leaves the rules above only
+after a page has been lost. ``ecc_corrected`` and ``ecc_uncorrected`` give
+one pulse an event, queued at one a cycle, so a pulse can trail its event.
+
+``inject_error`` is for tests only. Any non-zero value arms it for one use:
+the next release, in port order, into a bank that held four or more pages at
+the start of that cycle is corrupted (``01`` flips data bit 0, ``10`` or
+``11`` flips bits 0 and 1). Such a release always goes through the RAM,
+because a release bypasses the RAM only when the bank's RAM and read stage
+are both empty.
+
+Sizes
+~~~~~
+
+A bank holds at least 2,051 pages (2,048 RAM entries and three registers).
+The reduced configurations used by unit tests set ``NPAGES`` to a power of
+two of at least 16.
+
+Every reachable state without a lost page has the free pages spread evenly
+over the banks starting at ``alloc_ptr``: bank ``b`` holds
+``floor(F / 8)`` pages, plus one if it lies fewer than ``F mod 8`` places
+past ``alloc_ptr``, and ``release_ptr = alloc_ptr + F`` (mod 8). This was
+found by an exhaustive search over pools of 8 to 48 pages, and the RTL
+asserts it in simulation. It gives the bound ``ceil(F / 8)`` above, and at
+least ``min(8, F)`` eligible banks, so no bank is skipped until a page is
+lost.

@@ -27,7 +27,7 @@ module wb_secded_dec #(
   function automatic logic [DATA_W-1:0] coverage(input int bit_index);
     coverage = '0;
     for (int column = 0; column < DATA_W; column++)
-      coverage[column] = syndrome_of(column) >> bit_index & 1;
+      coverage[column] = 1'((syndrome_of(column) >> bit_index) & 1);
   endfunction
 
   // syndrome and parity
@@ -42,11 +42,14 @@ module wb_secded_dec #(
   assign parity_error = ^{data, check};
 
   // single-bit repair
+  // The flip ignores the parity bit to keep the data path short. A double
+  // error can then flip a third bit, but that word is flagged uncorrectable
+  // and its data is not used.
   logic [DATA_W-1:0] flip;
 
   for (genvar i = 0; i < DATA_W; i++) begin : g_flip
     localparam logic [HAMMING_W-1:0] COLUMN = HAMMING_W'(syndrome_of(i));
-    assign flip[i] = parity_error && syndrome == COLUMN;
+    assign flip[i] = syndrome == COLUMN;
   end
 
   assign data_out = data ^ flip;

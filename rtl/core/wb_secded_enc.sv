@@ -25,7 +25,7 @@ module wb_secded_enc #(
   function automatic logic [DATA_W-1:0] coverage(input int bit_index);
     coverage = '0;
     for (int column = 0; column < DATA_W; column++)
-      coverage[column] = syndrome_of(column) >> bit_index & 1;
+      coverage[column] = 1'((syndrome_of(column) >> bit_index) & 1);
   endfunction
 
   logic [HAMMING_W-1:0] hamming;
