@@ -11,26 +11,19 @@ module ODDRX1F #(
   output logic Q
 );
 
-  logic rise_data;
   logic fall_data;
-  logic fall_hold;
 
-  always @(posedge SCLK or posedge RST)
+  // the pad is driven from edge-triggered state only, so it never glitches
+  // when SCLK falls
+  always @(posedge SCLK or negedge SCLK or posedge RST)
     if (RST) begin
-      rise_data <= 1'b0;
       fall_data <= 1'b0;
-    end else begin
-      rise_data <= D0;
+      Q         <= 1'b0;
+    end else if (SCLK) begin
       fall_data <= D1;
+      Q         <= D0;
+    end else begin
+      Q <= fall_data;
     end
-
-  // D1 is held over the falling edge so the pad never shows a half-updated pair
-  always @(negedge SCLK or posedge RST)
-    if (RST)
-      fall_hold <= 1'b0;
-    else
-      fall_hold <= fall_data;
-
-  assign Q = SCLK ? rise_data : fall_hold;
 
 endmodule

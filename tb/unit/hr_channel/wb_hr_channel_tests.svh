@@ -1,0 +1,461 @@
+// Tests of the HyperRAM channel bench, included in the bench module
+
+  int      verbose_bench;
+  int      held_off_checks;
+  int      held_off_failures;
+  realtime time_limit = 4ms;
+  int      read_set [$];
+  int      write_set [$];
+
+  // ---------------------------------------------------------------------
+  // delay setting as seen from the core
+
+  bit         delay_was_down = 1'b1;
+  logic [6:0] delay_previous;
+
+  always @(posedge core_clk) begin
+    if (down && !delay_was_down)
+      checked(CK_TRAINING, delay_setting == 0, $sformatf("delay_setting %0d after the channel restarted", delay_setting));
+    if (!down && delay_was_down)
+      checked(CK_TRAINING, delay_setting == 7'(expected_delay),
+              $sformatf("delay_setting %0d when down fell, training chose %0d", delay_setting, expected_delay));
+    else if (!down && delay_setting != delay_previous)
+      checked(CK_TRAINING, delay_setting == 7'(expected_delay),
+              $sformatf("delay_setting moved to %0d, training chose %0d", delay_setting, expected_delay));
+    delay_was_down = down;
+    delay_previous = delay_setting;
+  end
+
+  // ---------------------------------------------------------------------
+  // helpers
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_up(realtime limit, string what);
+    realtime start;
+    start = $realtime;
+    while (down && $realtime - start < limit)
+      @(posedge core_clk);
+    expect_true(!down, what);
+  endtask
+
+  function automatic bit idle();
+    return write_queue.size() == 0 && done_expected.size() == 0 && read_queue.size() == 0
+        && read_expected.size() == 0;
+  endfunction
+
+  task automatic wait_idle(realtime limit);
+    realtime start;
+    start = $realtime;
+    while (!idle() && $realtime - start < limit)
+      @(posedge core_clk);
+    if (!idle())
+      error(CK_END, $sformatf("traffic still outstanding after %0t: %0d to write, %0d without wr_done, %0d to read, %0d reading",
+                              limit, write_queue.size(), done_expected.size(), read_queue.size(), read_expected.size()));
+  endtask
+
+  task automatic run_until(int done_target, int read_target, realtime limit);
+    realtime start;
+    int done_start;
+    int read_start;
+    start = $realtime;
+    done_start = total_done;
+    read_start = total_reads;
+    traffic_on = 1'b1;
+    while ((total_done - done_start < done_target || total_reads - read_start < read_target)
+           && $realtime - start < limit)
+      @(posedge core_clk);
+    traffic_on = 1'b0;
+    checked(CK_END, total_done - done_start >= done_target && total_reads - read_start >= read_target,
+            $sformatf("only %0d stripes written and %0d read in %0t", total_done - done_start,
+                      total_reads - read_start, limit));
+  endtask
+
+  // The channel must be idle here, so the collision counter has settled.
+  task automatic check_collisions();
+    wait_core(20);
+    checked(CK_COLLISIONS, collisions == 16'(collisions_expected),
+            $sformatf("collisions reads %0d, stripe bursts with the flag %0d", collisions, collisions_expected));
+  endtask
+
+  task automatic final_readback();
+    wait_idle(200us);
+    if ($test$plusargs("upset_at_end"))
+      device.upset();
+    foreach (known_version[page]) begin
+      stripe_t stripe;
+      stripe.page = page;
+      stripe.version = known_version[page];
+      check_stripe_in_device(stripe, CK_END);
+    end
+    foreach (known_version[page])
+      if (page_readable(page))
+        queue_read(page);
+    wait_idle(2ms);
+    check_collisions();
+  endtask
+
+  function automatic void make_page_set(int count);
+    page_set.delete();
+    page_set.push_back(0);
+    page_set.push_back(PAGES - 1);
+    page_set.push_back(1);
+    page_set.push_back(PAGES / 2);
+    while (page_set.size() < count)
+      page_set.push_back(pick(PAGES));
+  endfunction
+
+  task automatic power_up();
+    reset_driven = 1'b1;
+    device_rst_n = 1'b0;
+    core_rst_n   = 1'b0;
+    hr_rst_n     = 1'b0;
+    #300ns;
+    device_rst_n = 1'b1;
+    #(200ns + pick(10000) * 1ps);
+    core_rst_n = 1'b1;
+    #(pick(30000) * 1ps);
+    hr_rst_n = 1'b1;
+  endtask
+
+  // A reset in the middle of a stripe burst, at an arbitrary picosecond. The
+  // agents keep a write word and a read command offered throughout, so both
+  // meet the first cycle after the channel comes back.
+  task automatic reset_in_burst(bit core_side);
+    int wait_cycles;
+    wait_cycles = 20 + pick(250);
+    while (!(bus_active && bus_index > 3 && stripe_command(bus_command)))
+      @(posedge hr_clk);
+    repeat (wait_cycles)
+      @(posedge hr_clk);
+    #(pick(9999) * 1ps);
+    if (verbose_bench)
+      $display("%t %s reset in burst %h, %0d stripes without wr_done, %0d reads outstanding",
+               $realtime, core_side ? "core_clk" : "hr_clk", bus_command, done_expected.size(), read_expected.size());
+    write_stall   = 0;
+    command_stall = 0;
+    if (write_queue.size() == 0)
+      queue_write(write_set.size() > 0 ? write_set[pick(write_set.size())] : page_set[pick(page_set.size())]);
+    foreach (known_version[page])
+      if (read_queue.size() == 0 && page_readable(page) && !(write_queue.size() > 0 && write_queue[0].page == page))
+        queue_read(page);
+    drive_reset(core_side, 5ns + pick(200000) * 1ps);
+
+    // the channel is still training, so an access just after the reset is held off
+    @(posedge core_clk);
+    #1ns;
+    held_off_checks++;
+    if (!(wr_valid && rd_cmd_valid && !wr_ready && !rd_cmd_ready && down))
+      held_off_failures++;
+    wait_up(1ms, $sformatf("channel up again after the %s reset", core_side ? "core_clk" : "hr_clk"));
+    wait_core(2);
+    write_stall   = 10;
+    command_stall = 20;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // tests
+
+  task automatic test_stripes();
+    for (int check = 0; check < CK_N; check++)
+      check_needed[check] = 1'b1;
+    device.collision_percent = 5;
+    device.stall_percent     = 1;
+    run_until(250, 200, 3ms);
+    final_readback();
+  endtask
+
+  task automatic test_priority();
+    int writes_before;
+    int reads_before;
+    int done_before;
+    check_needed[CK_ORDER] = 1'b1;
+    check_needed[CK_READ]  = 1'b1;
+
+    // pages to read, and separate pages to write
+    for (int page = 0; page < 8; page++)
+      queue_write(64 * page + 3);
+    wait_idle(200us);
+    for (int page = 0; page < 16; page++)
+      write_set.push_back(4096 + 32 * page);
+
+    // reads kept queued: writes wait
+    read_stall    = 0;
+    command_stall = 0;
+    page_set.delete();
+    for (int page = 0; page < 8; page++)
+      page_set.push_back(64 * page + 3);
+    write_permille = 0;
+    read_permille  = 1000;
+    traffic_on    = 1'b1;
+    wait_core(200);
+    for (int page = 0; page < 3; page++)
+      queue_write(write_set[page]);
+    wait_core(500);
+    writes_before = stripe_writes_seen;
+    reads_before  = stripe_reads_seen;
+    wait_core(7500);
+    expect_true(stripe_writes_seen == writes_before, $sformatf("no write burst in 150 us of queued reads (%0d)",
+                                                                stripe_writes_seen - writes_before));
+    expect_true(stripe_reads_seen - reads_before >= 50, $sformatf("reads kept running (%0d bursts)",
+                                                                   stripe_reads_seen - reads_before));
+
+    // the core stops taking read data: reads stall, writes go on
+    read_stall = 100;
+    wait_core(3000);
+    reads_before = stripe_reads_seen;
+    done_before  = total_done;
+    for (int page = 3; page < 12; page++)
+      if (page_free(write_set[page]))
+        queue_write(write_set[page]);
+    wait_core(7500);
+    expect_true(stripe_reads_seen == reads_before, $sformatf("no read burst while the read FIFO is full (%0d)",
+                                                              stripe_reads_seen - reads_before));
+    expect_true(total_done - done_before >= 8, $sformatf("writes complete while reads stall (%0d)",
+                                                          total_done - done_before));
+    traffic_on = 1'b0;
+    read_stall = 10;
+    command_stall = 20;
+    final_readback();
+  endtask
+
+  task automatic test_collisions();
+    check_needed[CK_COLLISIONS] = 1'b1;
+    check_needed[CK_WRITE] = 1'b1;
+    check_needed[CK_READ]  = 1'b1;
+    device.collision_percent = 40;
+    run_until(120, 100, 2ms);
+    final_readback();
+    expect_true(collisions_expected > 50, $sformatf("collisions seen on stripe bursts (%0d)", collisions_expected));
+    expect_true(collision_mismatches == 0, $sformatf("collision flag read as the device sent it (%0d differ)",
+                                                     collision_mismatches));
+  endtask
+
+  task automatic test_training();
+    realtime delays [4] = '{2.5ns, 5.6ns, 8.0ns, 11.2ns};
+    int      failed_before;
+    check_needed[CK_TRAINING] = 1'b1;
+    check_needed[CK_REGION]   = 1'b1;
+    expect_true(trainings == 1, "first training found its window");
+
+    // train again at other clock-to-data times
+    foreach (delays[index]) begin
+      device.clock_to_data = delays[index];
+      drive_reset(1'b0, 40ns);
+      wait_up(1ms, $sformatf("trained with clock-to-data %0t", delays[index]));
+      if (verbose_bench)
+        $display("%t trained at tap %0d, P %0d %s", $realtime, delay_setting, trained_pipe,
+                 trained_aligned ? "aligned" : "shifted");
+      run_until(12, 8, 400us);
+    end
+
+    // an eye narrower than four taps fails until it opens again
+    failed_before = failed_trainings;
+    device.output_skew = 4.96ns;
+    drive_reset(1'b0, 40ns);
+    while (failed_trainings - failed_before < 2 && $realtime < time_limit - 500us)
+      @(posedge core_clk);
+    expect_true(down, "down stays high while training fails");
+    expect_true(failed_trainings - failed_before >= 2, "training retried after a failed sweep");
+    device.output_skew = 2ns;
+    wait_up(1ms, "trained once the eye opened");
+    run_until(12, 8, 400us);
+    final_readback();
+    expect_true(trainings == 6, $sformatf("six trainings completed (%0d)", trainings));
+  endtask
+
+  task automatic test_retrain();
+    int taps_low = 127;
+    int taps_high = 0;
+    check_needed[CK_TRAINING] = 1'b1;
+    retrain_interval = 10_000;
+    write_permille = 3;
+    read_permille  = 2;
+    device.drift_per_us      = 0.002ns;
+    device.clock_to_data_min = 3ns;
+    device.clock_to_data_max = 8ns;
+    run_until(300, 200, 3ms);
+    final_readback();
+    foreach (measured_taps[index]) begin
+      taps_low  = measured_taps[index] < taps_low ? measured_taps[index] : taps_low;
+      taps_high = measured_taps[index] > taps_high ? measured_taps[index] : taps_high;
+    end
+    expect_true(retrainings >= 6, $sformatf("retrained at the interval (%0d)", retrainings));
+    expect_true(taps_high - taps_low >= 15, $sformatf("tap followed the drift (%0d to %0d)", taps_low, taps_high));
+    expect_true(faults_seen == 0, $sformatf("no capture fault (%0d)", faults_seen));
+  endtask
+
+  task automatic test_drift_fault();
+    check_needed[CK_CAPTURE] = 1'b1;
+    write_permille = 3;
+    read_permille  = 2;
+    device.drift_per_us      = 0.002ns;
+    device.clock_to_data_min = 3ns;
+    device.clock_to_data_max = 8ns;
+    traffic_on = 1'b1;
+    while (faults_seen == 0 && $realtime < time_limit - 800us)
+      @(posedge core_clk);
+    expect_true(faults_seen > 0, "capture fault taken as the device drifted without retraining");
+    wait_up(1ms, "channel up after the capture fault");
+    device.drift_per_us = 0ns;
+    run_until(60, 40, 1ms);
+    final_readback();
+  endtask
+
+  task automatic test_capture_fault();
+    check_needed[CK_CAPTURE] = 1'b1;
+    run_until(20, 10, 500us);
+    traffic_on = 1'b1;
+    device.clock_to_data += 5ns;
+    while (faults_seen == 0 && $realtime < time_limit - 800us)
+      @(posedge core_clk);
+    expect_true(faults_seen == 1, "one capture fault after the clock-to-data step");
+    wait_up(1ms, "channel up after the capture fault");
+    run_until(40, 30, 1ms);
+    final_readback();
+  endtask
+
+  task automatic test_reset(bit core_side);
+    check_needed[CK_DOWN]  = 1'b1;
+    check_needed[CK_WRITE] = 1'b1;
+    check_needed[CK_READ]  = 1'b1;
+    device.collision_percent = 10;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      wait_core(500 + pick(3000));
+      reset_in_burst(core_side);
+      run_until(10, 10, 500us);
+      traffic_on = 1'b1;
+    end
+    traffic_on = 1'b0;
+    final_readback();
+    expect_true(restarts == 3, $sformatf("three restarts seen by the core (%0d)", restarts));
+    expect_true(first_cycle_checks == 3, $sformatf("write word and read command offered in the first cycle up (%0d)",
+                                                   first_cycle_checks));
+    expect_true(faults_seen == 0, "no capture fault");
+    expect_true(held_off_checks == 3 && held_off_failures == 0,
+                $sformatf("access in the first cycle after the reset ends is held off (%0d of %0d)",
+                          held_off_checks - held_off_failures, held_off_checks));
+  endtask
+
+  // Writes offered faster than the bus takes them, so every write burst
+  // follows the last one as soon as the channel allows.
+  task automatic test_spacing();
+    longint first_start;
+    int     first_count;
+    real    cycles_per_stripe;
+    int     shortest;
+    int     longest;
+    int     gaps;
+    check_needed[CK_WRITE] = 1'b1;
+    write_permille = 1000;
+    read_permille  = 0;
+    write_stall    = 0;
+    traffic_on     = 1'b1;
+    wait_core(2000);
+    shortest_stripe_gap = 1000;
+    longest_stripe_gap  = 0;
+    stripe_gaps         = 0;
+    first_start = last_write_start;
+    first_count = stripe_writes_seen;
+    wait_core(10_000);
+    cycles_per_stripe = real'(last_write_start - first_start) / (stripe_writes_seen - first_count);
+    shortest = shortest_stripe_gap;
+    longest  = longest_stripe_gap;
+    gaps     = stripe_gaps;
+    traffic_on = 1'b0;
+    final_readback();
+    expect_true(gaps >= 50 && shortest == 6 && longest == 6,
+                $sformatf("CS# high for 6 cycles between back-to-back stripes (%0d to %0d over %0d gaps)",
+                          shortest, longest, gaps));
+    expect_true(cycles_per_stripe <= 271.0, $sformatf("a stripe write costs 271 cycles (%.1f)", cycles_per_stripe));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // main
+
+  realtime core_period_setting;
+
+  initial begin
+    int value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "stripes";
+    if ($value$plusargs("seed=%d", value))
+      seed = 32'(value) ^ 32'h5eed_1234;
+    if ($value$plusargs("verbose=%d", value))
+      verbose_bench = value;
+    if ($value$plusargs("core_period_ps=%d", value))
+      core_period = value * 1ps;
+    if ($value$plusargs("core_deviation_ps=%d", value))
+      core_deviation = value * 1ps;
+    if ($value$plusargs("core_wander_ps=%d", value))
+      core_wander = value * 1ps;
+    if ($value$plusargs("time_limit_us=%d", value))
+      time_limit = value * 1us;
+    if (verbose_bench > 2)
+      device.verbose = 1;
+    $display("test %s, core period %0t, hr period 10 ns", test_name, core_period);
+
+    make_page_set(48);
+    power_up();
+    wait_up(1ms, "channel up after power-up");
+    restarts = 0;
+
+    case (test_name)
+      "stripes":       test_stripes();
+      "priority":      test_priority();
+      "collisions":    test_collisions();
+      "training":      test_training();
+      "retrain":       test_retrain();
+      "drift_fault":   test_drift_fault();
+      "capture_fault": test_capture_fault();
+      "hr_reset":      test_reset(1'b0);
+      "core_reset":    test_reset(1'b1);
+      "spacing":       test_spacing();
+      default: begin
+        $display("unknown test %s", test_name);
+        named_failed++;
+      end
+    endcase
+
+    finish();
+  end
+
+  initial begin
+    #1ps;
+    wait ($realtime >= time_limit);
+    $display("time limit of %0t reached", time_limit);
+    named_failed++;
+    finish();
+  end
+
+  function automatic void finish();
+    int passed;
+    int failed;
+    checked(CK_DEVICE, device.errors == 0, $sformatf("%0d device errors", device.errors));
+    passed = named_passed;
+    failed = named_failed;
+    $display("");
+    $display("%-48s %10s %8s", "check", "evaluated", "errors");
+    for (int check = 0; check < CK_N; check++) begin
+      string verdict;
+      if (check_errors[check] > 0) begin
+        failed++;
+        verdict = "FAILED";
+      end else if (check_count[check] == 0 && check_needed[check]) begin
+        failed++;
+        verdict = "NOT RUN";
+      end else begin
+        passed++;
+        verdict = check_count[check] == 0 ? "unused" : "ok";
+      end
+      $display("%-48s %10d %8d  %s", check_name[check], check_count[check], check_errors[check], verdict);
+    end
+    $display("stripes written %0d, read %0d, trainings %0d, retrainings %0d, restarts %0d, collisions %0d",
+             total_done, total_reads, trainings, retrainings, restarts, collisions_expected);
+    $display("shortest CS# high time %0d cycles, %0d between stripes", shortest_gap, shortest_stripe_gap);
+    $display("%0d passed, %0d failed", passed, failed);
+    exit(failed == 0 ? 0 : 1);
+  endfunction
