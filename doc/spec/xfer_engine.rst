@@ -13,6 +13,22 @@ The ingress crossbar carries the stripes of all four engines to the eight
 channels. Frame, entry and error formats are those of the host transport
 (see *Frame and register formats*).
 
+The engine works at frame rate, so we do its control work one step at a
+time. The receive parser handles the byte stream and the payload. One
+sequencer owns everything else and does one task at a time: a command from
+the parser (a request, a query, the start or the end of a data frame),
+closing the oldest ready transfer, counting a freed slot back to its
+initiator, serving one initiator's admission queue, or visiting the next
+slot of a sweep. A slot's record (key, length, state, pages granted, words
+received, current page, last activity) sits in one RAM that only the
+sequencer reads and writes, and a task reads one slot's record, decides,
+and writes it back. The sweep visits the 64 slots in turn and finds
+timeouts, failed stripes and transfers ready to close. Keys are found by a
+search of the 64 keys, four a cycle.
+
+After reset the engine spends 128 cycles clearing its tables. A frame that
+arrives meanwhile waits with ``rx_ready`` low at its first command.
+
 Receive frames
 ~~~~~~~~~~~~~~
 
@@ -59,8 +75,12 @@ committed or aborted. The slot floor keeps one slot for every enabled
 initiator: an initiator that holds no slot may take any free slot, and one
 that already holds slots may take another only if at least one free slot
 then remains for every enabled initiator holding none. A slot stays held
-until its transfer is aborted, or committed and fully drained (the page
-map's ``slot_free``). Slots are taken in turn after the last one taken.
+until its transfer is aborted and its abort splice done, or committed and
+fully drained (the page map's ``slot_free``), and then until the sequencer
+has counted it back to its initiator, which takes one task. Free slots are
+taken in the order they became free, so the first 64 requests after reset
+take slots 0 to 63 and a closed transfer stays queryable as long as
+possible.
 
 A taken request opens the transfer in the page map's transfer table
 (``open_*``, one cycle) and joins its initiator's admission queue.
@@ -68,13 +88,18 @@ A taken request opens the transfer in the page map's transfer table
 Admission
 ~~~~~~~~~
 
-An initiator has demand while its admission queue is not empty, and its
-``demand`` bit is ``2i`` (bit ``2i + 1`` is the journal class, always 0).
-The engine admits the head of one queue at a time, taking initiators in
-turn, and only for an initiator whose previous transfer has all its pages.
-The head asks the rebalancer for its whole page count,
-``ceil(length / 4096)``. A denied head stays at the head and is asked again
-on a later turn.
+Each initiator has one queue of its transfers in request order. The head
+is admitted first and then allocated, and it leaves the queue once it has
+all its pages, so an initiator's next transfer is admitted only when the
+previous one has all its pages. The initiator's ``demand`` bit ``2i`` is set
+while its queue holds anything other than a single admitted head (bit
+``2i + 1`` is the journal class, always 0). The sequencer serves one
+initiator at a time, taking in turn those whose head waits for admission
+and those whose head can take a page. The head asks the rebalancer for its
+whole page count, ``ceil(length / 4096)``. A denied head stays at the head
+and is asked again on the initiator's next turn. An aborted transfer stays
+in its queue until it reaches the head, and it is closed only after it has
+left the queue.
 
 Before asking, the head must also fit the port cap. Let ``R`` be the pages
 of the port's admitted transfers that are not yet committed or aborted,
@@ -88,14 +113,16 @@ therefore always get one largest transfer admitted inside the cap.
 Allocation and grants
 ~~~~~~~~~~~~~~~~~~~~~
 
-Pages are allocated one at a time against an admitted transfer, again taking
-initiators in turn. A page is *ahead* from its allocation until the first
-data word is written into it. The port holds at most 8 ahead pages. An
-initiator holding no ahead page may take one whenever the port holds fewer
-than 8. One already holding ahead pages may take another only if at least
-one free ahead place then remains for every enabled initiator holding none.
-No page is allocated while the port, link or path is down or the pool is not
-ready. A refused allocate is tried again on a later turn.
+Pages are allocated one at a time against the admitted head of an
+initiator's queue, taking initiators in turn. A page is *ahead* from its
+allocation until the first data word is written into it. The port holds at
+most 8 ahead pages. An initiator holding no ahead page may take one whenever
+the port holds fewer than 8. One already holding ahead pages may take
+another only while every initiator whose admitted head still needs pages
+holds at least one. A lone busy initiator can therefore run 8 pages ahead
+however many initiators are enabled, and busy initiators share the 8
+places. No page is allocated while the port, link or path is down or the
+pool is not ready. A refused allocate is tried again on a later turn.
 
 Each allocated page is linked to its transfer in the page map at once, so an
 abort splice always returns every page the transfer holds. Then a grant
@@ -132,6 +159,12 @@ run in this order and the first failing one decides.
    * - otherwise
      - the payload is written
 
+The key search and these checks hold ``rx_ready`` low for at most 27 cycles
+after the header (17 for the search, then the record read and the decision),
+and the end of the frame costs about 8 more, while the sequencer writes
+back the words received. A frame's checks wait for the sequencer's current
+task, so a frame can wait one task longer.
+
 The error notify of an abort carries the transfer length as ``value``. A
 frame that ends before ``length`` bytes keeps the words that did arrive, and
 the next frame then shows a gap.
@@ -152,28 +185,30 @@ Closing a transfer
 ~~~~~~~~~~~~~~~~~~
 
 A transfer is ready to close when all its data is written and its last
-stripe has gone to the crossbar, or when it has been aborted and none of its
-stripes waits to go. Stripes carry a per-port sequence number, and the
-crossbar reports each one done or failed. When the transfer is ready the
-engine notes the next sequence number, and it closes the transfer once every
-stripe before that number has been reported. Transfers close in the order
-they became ready.
+stripe has gone to the crossbar, or when it has been aborted, has left its
+admission queue and none of its stripes waits to go. The sweep finds a ready
+transfer on its next visit to the slot and puts it in a close queue of 16.
+Stripes carry a per-port sequence number, and the crossbar reports each one
+done or failed. When the sweep queues the transfer the engine notes the
+next sequence number, and it closes the transfer once every stripe before
+that number has been reported. Transfers close in the order they were
+queued, so a transfer can wait for an earlier transfer's stripes.
 
 A transfer with all its data and no failed stripe is committed: commit
 splice, committed notify (kind 2, value the length), and its pages leave the
 port cap. Otherwise it is aborted: abort splice, its unallocated pages are
 cancelled with the rebalancer (``cancel_pages`` is the admitted count less
 the pages allocated, and nothing is sent when that is zero or the transfer
-was never admitted), its pages leave the port cap, and the slot is free at
-once. A splice waits for ``splice_ready``. ``committed`` and ``aborted``
+was never admitted), its pages leave the port cap, and the slot is freed.
+A splice waits for ``splice_ready``. ``committed`` and ``aborted``
 pulse once per closed transfer for the port counters.
 
 Aborts
 ~~~~~~
 
-Besides the data frame checks, these abort an open transfer. The error
-notify goes out when the abort is decided, and the splice follows when the
-transfer closes.
+Besides the data frame checks, these abort an open transfer. The sweep
+finds the first two on its visit to the slot. The error notify goes out
+when the abort is decided, and the splice follows when the transfer closes.
 
 .. list-table::
    :header-rows: 1
@@ -188,14 +223,25 @@ transfer closes.
    * - ``port_up`` falls
      - none sent
 
-The timeout is checked with a two-bit age per slot advanced every
-``ceil(data_timeout / 2)`` cycles, so an abort comes between
-``data_timeout`` and ``1.5 × data_timeout + 64`` cycles after the last data
-frame or grant. When ``port_up`` falls every transfer not yet admitted or
-still receiving data is aborted, the receive parser and the notify queue are
-emptied, and no notify is sent until the port is up again. Transfers that
-have all their data still commit. Stripes already handed to the crossbar
-are still sent.
+A time epoch advances every ``ceil(data_timeout / 2)`` cycles, and each
+slot records the epoch of its last data frame (start and end) or grant. The
+sweep aborts a granted open transfer whose record is three or more epochs
+old, so an abort comes between ``data_timeout`` and
+``1.5 × data_timeout + T`` cycles after the last data frame or grant, where
+``T`` is the time the sweep takes to come back to the slot. A sweep visit
+takes about 8 cycles and the sweep gets at least every fifth task, so ``T``
+is 64 visits, about 520 cycles with nothing else to do and a few thousand
+cycles under full load. The epoch has 8 bits, so a slot left unvisited for
+253 epochs is caught a few epochs late, which matters only for a
+``data_timeout`` of a few cycles.
+
+When ``port_up`` falls the admission queues are emptied and the sweep runs
+one round over all 64 slots, aborting every transfer not yet admitted or
+still receiving data, without an error notify. Requests are refused with
+``port_down`` until that round is over, even if the port is up again. The
+receive parser and the notify queue are emptied, and no notify is sent until
+the port is up again. Transfers that have all their data still commit.
+Stripes already handed to the crossbar are still sent.
 
 Queries
 ~~~~~~~
@@ -203,7 +249,9 @@ Queries
 A query entry is answered with a query reply (kind 4) in the order queries
 arrive. A slot keeps the initiator, tag and outcome of its last transfer
 until the slot is taken again or a new request uses the same initiator and
-tag, so a lost committed or error notify can be recovered for a while.
+tag, so a lost committed or error notify can be recovered for a while (at
+least until 63 more slots have been freed, since free slots are reused
+oldest first).
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +293,9 @@ Port, link and path state
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``accepting`` is ``port_up`` and ``link_up`` and ``path_up`` and
-``pool_ready``. Without it the engine refuses requests with ``port_down``
-and neither admits nor allocates. Data for pages already granted is still
+``pool_ready``, once the engine has cleared its tables after reset and no
+port-down round is running. Without it the engine refuses requests with
+``port_down`` and neither admits nor allocates. Data for pages already granted is still
 written, and transfers still commit. ``path_up`` is low while any clock
 domain that the port's data passes through is in reset.
 
