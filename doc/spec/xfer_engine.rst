@@ -237,7 +237,11 @@ cycles under full load. The epoch has 8 bits, so a slot left unvisited for
 
 When ``port_up`` falls the admission queues are emptied and the sweep runs
 one round over all 64 slots, aborting every transfer not yet admitted or
-still receiving data, without an error notify. Requests are refused with
+still receiving data, without an error notify. Such a transfer goes
+straight into the close queue unless one of its stripes still waits to go,
+and during the round the sequencer only takes turns between parser
+commands, closes and the sweep. Each aborted transfer then costs a sweep
+visit and a close task, about 18 cycles. Requests are refused with
 ``port_down`` until that round is over, even if the port is up again. The
 receive parser and the notify queue are emptied, and no notify is sent until
 the port is up again. Transfers that have all their data still commit.

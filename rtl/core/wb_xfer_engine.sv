@@ -1,13 +1,12 @@
 // Transfer engine, one host port
 //
-// The receive side parses transport frames a word at a time: requests and
-// queries become commands for the control sequencer, and the payload of a
-// data frame that passes its tag, offset and range checks is written into
-// the stripe buffers. The control sequencer does one task at a time (a
-// command, a timeout or channel fault, sealing or closing a transfer, an
-// admission, or one page allocation) and owns the slot lists, the
-// reservations and every notify. A transfer closes, by commit or abort
-// splice, only once every stripe sent before it was sealed has completed.
+// The receive parser turns request, query and data frame headers into
+// commands and writes accepted payload into the stripe buffers. One
+// sequencer does everything else, one task at a time (a parser command, a
+// close, a freed slot counted back, one initiator's queue, or one slot of a
+// sweep that finds timeouts, failed stripes and transfers ready to close).
+// Slot records live in one RAM that only the sequencer reads and writes, so
+// no task looks at more than one slot at a time.
 module wb_xfer_engine
   import wb_pkg::*;
 #(
@@ -109,23 +108,32 @@ module wb_xfer_engine
 
   localparam int OWNER_FLOOR = MAX_XFER_PAGES;
   localparam int AHEAD_LIMIT = 8;
-  localparam int POOL_ENTRIES = 16;
   localparam int CLOSE_DEPTH = 16;
 
-  function automatic logic [5:0] lowest64(input logic [63:0] bits);
-    lowest64 = '0;
-    for (int i = 63; i >= 0; i--)
-      if (bits[i])
-        lowest64 = 6'(i);
-  endfunction
+  // slot record rows
+  localparam logic [1:0] ROW_KEY = 2'd0, ROW_STATE = 2'd1, ROW_PAGE = 2'd2;
+  localparam int RECORD_W = 34;
 
-  function automatic logic [5:0] rotate64(input logic [63:0] bits, input logic [5:0] start);
-    logic [127:0] doubled;
-    rotate64 = start;
-    doubled = {bits, bits} >> start;
-    for (int i = 63; i >= 0; i--)
-      if (doubled[i])
-        rotate64 = 6'(start + 6'(i));
+  typedef struct packed {
+    logic [2:0]  state;
+    logic        admitted;
+    logic        queued;      // still in its initiator's admission queue
+    logic [5:0]  allocated;   // pages allocated and granted
+    logic [7:0]  stamp;       // epoch of the last data frame or grant
+    logic [14:0] received;    // words written, below the length while open
+  } status_t;
+
+  typedef struct packed {
+    logic [5:0] head;
+    logic [5:0] tail;
+    logic [9:0] reserved;
+    logic [6:0] slots;
+  } owner_t;
+
+  function automatic logic [63:0] make_note(input logic [7:0] kind, input logic [3:0] owner,
+                                            input logic [7:0] tag, input logic [7:0] code,
+                                            input logic [31:0] value);
+    return {value, code, tag, owner, 4'h0, kind};
   endfunction
 
   function automatic logic [3:0] rotate16(input logic [15:0] bits, input logic [3:0] start);
@@ -137,57 +145,56 @@ module wb_xfer_engine
         rotate16 = 4'(start + 4'(i));
   endfunction
 
-  function automatic logic [4:0] count16(input logic [15:0] bits);
-    count16 = '0;
-    for (int i = 0; i < 16; i++)
-      count16 = count16 + 5'(bits[i]);
+  // population counts as adder trees, a chain of increments is too slow
+  function automatic logic [3:0] count8(input logic [7:0] bits);
+    logic [1:0] pair [4];
+    for (int i = 0; i < 4; i++)
+      pair[i] = 2'(bits[2*i]) + 2'(bits[2*i + 1]);
+    return (4'(pair[0]) + 4'(pair[1])) + (4'(pair[2]) + 4'(pair[3]));
   endfunction
 
-  logic accepting;
-  assign accepting = port_up && link_up && path_up && pool_ready;
+  function automatic logic [4:0] count16(input logic [15:0] bits);
+    return 5'(count8(bits[7:0])) + 5'(count8(bits[15:8]));
+  endfunction
+
+  function automatic logic [5:0] shortfall_of(input logic [9:0] reserved);
+    return reserved < 10'(OWNER_FLOOR) ? 6'(10'(OWNER_FLOOR) - reserved) : 6'd0;
+  endfunction
+
+  function automatic logic live_state(input logic [2:0] state);
+    return state == PENDING || state == OPEN || state == DONE || state == CLOSE_COMMIT;
+  endfunction
 
   //--------------------------------------------------------------------------
-  // slot records
+  // declarations shared by the parser and the sequencer
 
-  logic [2:0]  state      [SLOTS];
-  logic [SLOTS-1:0] key_valid;
-  logic [3:0]  key_owner  [SLOTS];
-  logic [7:0]  key_tag    [SLOTS];
-  logic [SLOTS-1:0] was_committed, admitted, fully_allocated, granted, failed, pending_listed;
-  logic [1:0]  age        [SLOTS];
-  logic [14:0] length_mem [SLOTS];   // words - 1
-  logic [15:0] received_mem [SLOTS]; // words
-  logic [SLOT_W-1:0] next_pending [SLOTS];
+  logic              init_done, kill_active;
+  logic              accepting;
 
-  // owner records
-  logic [INITIATORS-1:0] pending_any, allocating, allocating_live;
-  logic [SLOT_W-1:0] pending_head [INITIATORS];
-  logic [SLOT_W-1:0] pending_tail [INITIATORS];
-  logic [SLOT_W-1:0] alloc_slot   [INITIATORS];
-  logic [5:0]        alloc_count  [INITIATORS];
-  logic [9:0]        reserved     [INITIATORS];
-  logic [6:0]        slot_count   [INITIATORS];
-  logic [9:0]        port_reserved;
-  logic [6:0]        busy_count;
-  logic [9:0]        shortfall_sum;
+  // parser command
+  localparam logic [1:0] CMD_REQUEST = 2'd0, CMD_QUERY = 2'd1, CMD_DATA = 2'd2, CMD_END = 2'd3;
+  logic              command_valid, command_done;
+  logic [1:0]        command_kind;
+  logic              command_found;
+  logic [SLOT_W-1:0] command_slot;
 
-  // page pool: pages allocated and not yet sent whole to the crossbar
-  logic [POOL_ENTRIES-1:0] pool_valid, pool_ahead;
-  logic [SLOT_W-1:0] pool_slot  [POOL_ENTRIES];
-  logic [3:0]        pool_owner [POOL_ENTRIES];
-  logic [4:0]        pool_index [POOL_ENTRIES];
-  logic [PAGE_W-1:0] pool_page  [POOL_ENTRIES];
+  // data frame answer
+  logic              answer_ok;
+  logic [14:0]       answer_received;
+  logic [14:0]       answer_length;
+  logic [PAGE_W-1:0] answer_page;
 
-  logic [SLOTS-1:0] live, busy;
-  always_comb
-    for (int s = 0; s < SLOTS; s++) begin
-      live[s] = state[s] == PENDING || state[s] == OPEN || state[s] == DONE || state[s] == CLOSE_COMMIT;
-      busy[s] = state[s] != FREE;
-    end
+  // slot being written by the parser, dropped by an abort of that slot
+  logic              parse_live;
+  logic              live_kill;
+  logic [SLOT_W-1:0] parse_slot;
+
+  assign accepting = port_up && link_up && path_up && pool_ready && init_done && !kill_active;
 
   //--------------------------------------------------------------------------
   // stripe buffers
 
+  logic              stripes_ready;
   logic              write_en, claim, push;
   logic [1:0]        write_buffer;
   logic [6:0]        write_word;
@@ -197,15 +204,15 @@ module wb_xfer_engine
   logic [PAGE_W-1:0] push_page;
   logic [2:0]        push_stripe;
   logic [7:0]        push_fill;
-  logic              release_valid, release_all;
-  logic [SLOT_W-1:0] release_slot;
-  logic [SLOTS-1:0]  queued_slots;
+  logic              release_valid;
+  logic [SLOT_W-1:0] seq_slot;
+  logic              slot_held, slot_queued;
   logic [15:0]       next_sequence, done_mark;
-  logic [SLOT_W-1:0] parse_slot;
 
   wb_xfer_stripes #(.ID_W(ID_W)) stripes (
     .clk            (clk),
     .rst_n          (rst_n),
+    .ready          (stripes_ready),
     .write_en       (write_en),
     .write_buffer   (write_buffer),
     .write_word     (write_word),
@@ -224,9 +231,10 @@ module wb_xfer_engine
     .push_stripe    (push_stripe),
     .push_fill      (push_fill),
     .release_valid  (release_valid),
-    .release_slot   (release_slot),
-    .release_all    (release_all),
-    .queued_slots   (queued_slots),
+    .release_slot   (seq_slot),
+    .query_slot     (seq_slot),
+    .query_held     (slot_held),
+    .query_queued   (slot_queued),
     .stripe_valid   (stripe_valid),
     .stripe_ready   (stripe_ready),
     .stripe_data    (stripe_data),
@@ -244,7 +252,17 @@ module wb_xfer_engine
   // notify queue and framer
 
   logic        note_push, note_space;
-  logic [63:0] note_entry;
+  logic [63:0] seq_note;
+
+  // notify entry fields, the initiator and tag come from the parser's key
+  // or from the fetched record
+  typedef struct packed {
+    logic [7:0]  kind;
+    logic [7:0]  code;
+    logic        from_key;
+    logic [31:0] value;
+  } note_t;
+  note_t note;
   logic [47:0] host_address;
 
   wb_xfer_notify #(.PORT(PORT)) notify (
@@ -252,7 +270,7 @@ module wb_xfer_engine
     .rst_n       (rst_n),
     .enable      (port_up),
     .push        (note_push),
-    .entry       (note_entry),
+    .entry       (seq_note),
     .space       (note_space),
     .destination (host_address),
     .tx_valid    (tx_valid),
@@ -263,20 +281,125 @@ module wb_xfer_engine
     .tx_bytes    (tx_bytes)
   );
 
-  function automatic logic [63:0] make_note(input logic [7:0] kind, input logic [3:0] owner,
-                                            input logic [7:0] tag, input logic [7:0] code,
-                                            input logic [31:0] value);
-    return {value, code, tag, owner, 4'h0, kind};
-  endfunction
+  //--------------------------------------------------------------------------
+  // transfer keys
+
+  logic              key_write, key_write_valid;
+  logic [SLOT_W-1:0] key_write_slot;
+  logic [3:0]        key_write_owner;
+  logic [7:0]        key_write_tag;
+  logic              search;
+  logic [3:0]        key_owner;
+  logic [7:0]        key_tag;
+  logic              found_valid, found;
+  logic [SLOT_W-1:0] found_slot;
+
+  wb_xfer_keys keys (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .write_en     (key_write),
+    .write_slot   (key_write_slot),
+    .write_valid  (key_write_valid),
+    .write_owner  (key_write_owner),
+    .write_tag    (key_write_tag),
+    .search       (search),
+    .search_owner (key_owner),
+    .search_tag   (key_tag),
+    .found_valid  (found_valid),
+    .found        (found),
+    .found_slot   (found_slot)
+  );
+
+  //--------------------------------------------------------------------------
+  // pages allocated ahead of the data
+
+  logic [AHEAD_LIMIT-1:0] ahead_valid;
+  logic [SLOT_W-1:0]      ahead_slot  [AHEAD_LIMIT];
+  logic [4:0]             ahead_index [AHEAD_LIMIT];
+  logic [INITIATORS-1:0]  ahead_owner [AHEAD_LIMIT];   // one-hot
+  logic [PAGE_W-1:0]      ahead_page  [AHEAD_LIMIT];
+  logic                   ahead_insert, ahead_drop, ahead_take;
+  logic [4:0]             insert_index;
+  logic [3:0]             insert_owner;
+  logic [PAGE_W-1:0]      insert_page;
+  logic [2:0]             take_entry;
+
+  // registered lookup of the page the parser starts next
+  logic [4:0]        want_index;
+  logic              want_hit;
+  logic [2:0]        want_entry;
+  logic [PAGE_W-1:0] want_page;
+
+  logic [2:0] free_entry;
+  always_comb begin
+    free_entry = '0;
+    for (int e = AHEAD_LIMIT - 1; e >= 0; e--)
+      if (!ahead_valid[e])
+        free_entry = 3'(e);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ahead_valid <= '0;
+      want_hit    <= 1'b0;
+      want_entry  <= '0;
+      want_page   <= '0;
+      for (int e = 0; e < AHEAD_LIMIT; e++) begin
+        ahead_slot[e]  <= '0;
+        ahead_index[e] <= '0;
+        ahead_owner[e] <= '0;
+        ahead_page[e]  <= '0;
+      end
+    end else begin
+      want_hit <= 1'b0;
+      for (int e = 0; e < AHEAD_LIMIT; e++)
+        if (ahead_valid[e] && ahead_slot[e] == parse_slot && ahead_index[e] == want_index) begin
+          want_hit   <= 1'b1;
+          want_entry <= 3'(e);
+          want_page  <= ahead_page[e];
+        end
+
+      for (int e = 0; e < AHEAD_LIMIT; e++)
+        if (ahead_drop && ahead_slot[e] == seq_slot)
+          ahead_valid[e] <= 1'b0;
+      if (ahead_take)
+        ahead_valid[take_entry] <= 1'b0;
+      if (ahead_insert) begin
+        ahead_valid[free_entry] <= 1'b1;
+        ahead_slot[free_entry]  <= seq_slot;
+        ahead_index[free_entry] <= insert_index;
+        ahead_owner[free_entry] <= INITIATORS'(1) << insert_owner;
+        ahead_page[free_entry]  <= insert_page;
+      end
+    end
+
+  // per initiator ahead pages and the port total, a cycle late
+  logic [INITIATORS-1:0] holds_ahead;
+  logic [3:0]            ahead_count;
+  logic [INITIATORS-1:0] holds_next;
+  logic [3:0]            count_next;
+  always_comb begin
+    holds_next = '0;
+    for (int e = 0; e < AHEAD_LIMIT; e++)
+      if (ahead_valid[e])
+        holds_next = holds_next | ahead_owner[e];
+    count_next = count8(ahead_valid);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      holds_ahead <= '0;
+      ahead_count <= '0;
+    end else begin
+      holds_ahead <= holds_next;
+      ahead_count <= count_next;
+    end
 
   //--------------------------------------------------------------------------
   // receive parser
 
-  localparam logic [3:0] P_HEAD = 4'd0, P_ENTRY = 4'd1, P_REQ_LOOK = 4'd2, P_REQ_CMD = 4'd3,
-                         P_DATA_LOOK = 4'd4, P_DATA_CHECK = 4'd5, P_DATA = 4'd6, P_DATA_END = 4'd7,
-                         P_QUERY_LOOK = 4'd8, P_QUERY_CMD = 4'd9, P_CMD_WAIT = 4'd10, P_SKIP = 4'd11;
-
-  localparam logic [1:0] CMD_REQUEST = 2'd0, CMD_ABORT = 2'd1, CMD_NOTE = 2'd2;
+  localparam logic [3:0] P_HEAD = 4'd0, P_ENTRY = 4'd1, P_SEARCH = 4'd2, P_COMMAND = 4'd3,
+                         P_SETUP = 4'd4, P_DATA = 4'd5, P_END = 4'd6, P_SKIP = 4'd7;
 
   logic [3:0]   parse_state;
   logic [3:0]   raw_index;
@@ -305,80 +428,24 @@ module wb_xfer_engine
   logic [3:0]  entry_owner;
   logic        entry_class;
 
-  // lookup key and result
-  logic [3:0]        key_owner_q;
-  logic [7:0]        key_tag_q;
-  logic [SLOTS-1:0]  key_match;
-  logic              match_any;
-
-  // command to the sequencer
-  logic              command_valid, command_ack, command_failed;
-  logic [1:0]        command_kind;
-  logic [SLOT_W-1:0] command_slot;
-  logic [7:0]        command_code;
-  logic [63:0]       command_note;
-  logic              command_busy_tag;
-  logic [SLOT_W-1:0] command_result_slot;
-
   // data frame progress
-  logic [15:0] position;        // words of the transfer written so far
-  logic [10:0] frame_words;     // payload words still to come in this frame
-  logic [1:0]  current_buffer;
-  logic        have_buffer;
-  logic [14:0] parse_length;
-  logic [15:0] parse_received;
-  logic [15:0] granted_words;
-  logic [3:0]  parse_owner;
-
-  always_comb
-    for (int s = 0; s < SLOTS; s++)
-      key_match[s] = key_valid[s] && key_owner[s] == key_owner_q && key_tag[s] == key_tag_q;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      match_any  <= 1'b0;
-      parse_slot <= '0;
-    end else if (parse_state == P_REQ_LOOK || parse_state == P_DATA_LOOK || parse_state == P_QUERY_LOOK) begin
-      match_any  <= |key_match;
-      parse_slot <= lowest64(key_match);
-    end
+  logic [15:0]       position;      // words of the transfer written so far
+  logic [10:0]       frame_words;   // payload words still to come in this frame
+  logic [14:0]       parse_length;  // words - 1
+  logic [PAGE_W-1:0] current_page;
+  logic [1:0]        current_buffer;
+  logic              have_buffer;
 
   assign aligned       = {rx_data[15:0], carry};
   assign aligned_whole = !(rx_last && rx_bytes == 2'd1);
-  assign parse_length   = length_mem[parse_slot];
-  assign parse_received = received_mem[parse_slot];
-  assign parse_owner    = key_owner_q;
+  assign want_index    = position[14:10] + 5'(position[9:0] != 10'd0);
 
-  // granted words of the looked-up transfer
-  always_comb begin
-    granted_words = '0;
-    if (allocating[parse_owner] && alloc_slot[parse_owner] == parse_slot)
-      granted_words = 16'({alloc_count[parse_owner][4:0], 10'd0});
-    else if (fully_allocated[parse_slot])
-      granted_words = {1'b0, parse_length} + 16'd1;
-  end
-
-  // page pool lookup for the word being written
-  logic [PAGE_W-1:0] current_page;
-  logic [POOL_ENTRIES-1:0] page_hit;
-  always_comb begin
-    current_page = '0;
-    for (int e = 0; e < POOL_ENTRIES; e++) begin
-      page_hit[e] = pool_valid[e] && pool_slot[e] == parse_slot && pool_index[e] == position[14:10];
-      if (page_hit[e])
-        current_page = pool_page[e];
-    end
-  end
-
-  // data word handling
-  logic data_live, data_buffer_ok, data_take, word_final, stripe_end, page_end, frame_end;
-  assign data_live      = state[parse_slot] == OPEN;
-  assign data_buffer_ok = have_buffer || free_any;
-  assign data_take      = parse_state == P_DATA && port_up && rx_valid && data_live && data_buffer_ok;
-  assign word_final     = position == {1'b0, parse_length};
-  assign stripe_end     = position[6:0] == 7'd127 || word_final;
-  assign page_end       = position[9:0] == 10'd1023 || word_final;
-  assign frame_end      = frame_words == 11'd1 || rx_last;
+  logic data_take, word_final, stripe_end, page_start, frame_end;
+  assign data_take  = parse_state == P_DATA && port_up && rx_valid && parse_live && (have_buffer || free_any);
+  assign word_final = position == {1'b0, parse_length};
+  assign stripe_end = position[6:0] == 7'd127 || word_final;
+  assign page_start = position[9:0] == 10'd0;
+  assign frame_end  = frame_words == 11'd1 || rx_last;
 
   assign write_en     = data_take && aligned_whole;
   assign write_buffer = have_buffer ? current_buffer : free_buffer;
@@ -386,9 +453,11 @@ module wb_xfer_engine
   assign write_data   = aligned;
   assign claim        = write_en && !have_buffer;
   assign push         = write_en && stripe_end;
-  assign push_page    = current_page;
+  assign push_page    = page_start ? want_page : current_page;
   assign push_stripe  = position[9:7];
   assign push_fill    = {1'b0, position[6:0]} + 8'd1;
+  assign ahead_take   = write_en && page_start && want_hit;
+  assign take_entry   = want_entry;
 
   always_comb
     case (parse_state)
@@ -397,117 +466,66 @@ module wb_xfer_engine
       default:                 rx_ready = 1'b0;
     endcase
 
-  assign take = rx_valid && rx_ready;
-
-  // the data header checks
-  logic [7:0]  data_verdict;
-  logic        data_abort;
-  logic [15:0] frame_words_full;
-  assign frame_words_full = {2'b00, frame_length[15:2]};
-  always_comb begin
-    data_verdict = '0;
-    data_abort   = 1'b0;
-    if (!match_any || !live[parse_slot])
-      data_verdict = UNKNOWN_TAG;
-    else if (state[parse_slot] != OPEN && state[parse_slot] != PENDING)
-      data_verdict = OUT_OF_RANGE;
-    else begin
-      data_abort = 1'b1;
-      if (state[parse_slot] == PENDING || frame_length == 16'd0 || frame_length[1:0] != 2'd0
-          || frame_length > 16'd1476)
-        data_verdict = OUT_OF_RANGE;
-      else if (frame_offset != {6'd0, parse_received, 2'b00})
-        data_verdict = OFFSET_GAP;
-      else if (17'(parse_received) + 17'(frame_words_full) > 17'(granted_words))
-        data_verdict = OUT_OF_RANGE;
-      else if (parse_received[6:0] == 7'd0 && !free_any && !queued_any)
-        data_verdict = NO_BUFFER;
-      else
-        data_abort = 1'b0;
-    end
-  end
-
-  // query reply
-  logic [7:0]  reply_code;
-  logic [31:0] reply_value;
-  logic [17:0] parse_bytes;
-  assign parse_bytes = {1'b0, parse_length, 2'b00} + 18'd4;
-  always_comb begin
-    reply_code  = 8'd0;
-    reply_value = '0;
-    if (match_any) begin
-      reply_value = 32'(parse_bytes);
-      case (state[parse_slot])
-        PENDING:                  reply_code = 8'd1;
-        OPEN: begin
-          reply_code  = 8'd2;
-          reply_value = {14'd0, granted_words, 2'b00};
-        end
-        DONE, CLOSE_COMMIT:       reply_code = 8'd3;
-        COMMITTED:                reply_code = 8'd4;
-        ABORT, CLOSE_ABORT:       reply_code = 8'd5;
-        default:                  reply_code = was_committed[parse_slot] ? 8'd4 : 8'd5;
-      endcase
-    end
-  end
-
-  // slot writes from the parser
-  logic              parse_done;       // transfer's last word written
-  logic              parse_age_clear;
-  logic              parse_received_we;
-  logic [15:0]       parse_received_value;
-  logic [SLOT_W-1:0] parse_received_slot;
+  logic search_idle;   // one search a key
+  assign take   = rx_valid && rx_ready;
+  assign search = parse_state == P_SEARCH && !command_valid && !found_valid && search_idle;
 
   logic [4:0] entry_limit;
   assign entry_limit = entry_count > 8'd16 ? 5'd16 : entry_count[4:0];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      parse_state        <= P_HEAD;
-      raw_index          <= '0;
-      carry              <= '0;
-      source_low         <= '0;
-      source_high        <= '0;
-      host_address       <= '0;
-      ethertype_ok       <= 1'b0;
-      version_type       <= '0;
-      entry_count        <= '0;
-      request_flag       <= 1'b0;
-      frame_owner        <= '0;
-      frame_tag          <= '0;
-      frame_offset       <= '0;
-      frame_length       <= '0;
-      request_owner      <= '0;
-      request_class      <= 1'b0;
-      request_tag        <= '0;
-      request_length     <= '0;
-      frame_ended        <= 1'b0;
-      from_header        <= 1'b0;
-      entry_index        <= '0;
-      entry_half         <= 1'b0;
-      entry_first        <= '0;
-      entry_owner        <= '0;
-      entry_class        <= 1'b0;
-      key_owner_q        <= '0;
-      key_tag_q          <= '0;
-      command_valid      <= 1'b0;
-      command_kind       <= CMD_NOTE;
-      command_slot       <= '0;
-      command_code       <= '0;
-      command_note       <= '0;
-      command_busy_tag   <= 1'b0;
-      position           <= '0;
-      frame_words        <= '0;
-      current_buffer     <= '0;
-      have_buffer        <= 1'b0;
-    end else if (!port_up) begin
-      parse_state   <= P_HEAD;
-      raw_index     <= '0;
-      command_valid <= 1'b0;
-      have_buffer   <= 1'b0;
+      parse_state    <= P_HEAD;
+      raw_index      <= '0;
+      carry          <= '0;
+      source_low     <= '0;
+      source_high    <= '0;
+      host_address   <= '0;
+      ethertype_ok   <= 1'b0;
+      version_type   <= '0;
+      entry_count    <= '0;
+      request_flag   <= 1'b0;
+      frame_owner    <= '0;
+      frame_tag      <= '0;
+      frame_offset   <= '0;
+      frame_length   <= '0;
+      request_owner  <= '0;
+      request_class  <= 1'b0;
+      request_tag    <= '0;
+      request_length <= '0;
+      frame_ended    <= 1'b0;
+      from_header    <= 1'b0;
+      entry_index    <= '0;
+      entry_half     <= 1'b0;
+      entry_first    <= '0;
+      entry_owner    <= '0;
+      entry_class    <= 1'b0;
+      key_owner      <= '0;
+      key_tag        <= '0;
+      search_idle    <= 1'b1;
+      command_valid  <= 1'b0;
+      command_kind   <= CMD_QUERY;
+      command_found  <= 1'b0;
+      command_slot   <= '0;
+      parse_slot     <= '0;
+      parse_live     <= 1'b0;
+      parse_length   <= '0;
+      position       <= '0;
+      frame_words    <= '0;
+      current_page   <= '0;
+      current_buffer <= '0;
+      have_buffer    <= 1'b0;
+    end else if (!port_up && parse_state != P_COMMAND) begin
+      parse_state <= P_HEAD;
+      raw_index   <= '0;
+      search_idle <= 1'b1;
+      parse_live  <= 1'b0;
+      have_buffer <= 1'b0;
     end else begin
       if (take)
         carry <= rx_data[31:16];
+      if (live_kill)
+        parse_live <= 1'b0;
 
       case (parse_state)
         P_HEAD:
@@ -526,10 +544,10 @@ module wb_xfer_engine
               4'd5: {frame_offset[7:0], frame_offset[15:8], frame_offset[23:16], frame_tag} <= aligned;
               4'd6: frame_length <= {aligned[7:0], aligned[15:8]};
               4'd8: begin
-                request_owner          <= aligned[7:4];
-                request_class          <= aligned[0];
-                request_tag            <= aligned[15:8];
-                request_length[23:8]   <= {aligned[23:16], aligned[31:24]};
+                request_owner        <= aligned[7:4];
+                request_class        <= aligned[0];
+                request_tag          <= aligned[15:8];
+                request_length[23:8] <= {aligned[23:16], aligned[31:24]};
               end
               4'd9: request_length[7:0] <= aligned[7:0];
               default: ;
@@ -544,14 +562,16 @@ module wb_xfer_engine
               if (ethertype_ok && version_type[7:4] == 4'd1) begin
                 host_address <= {source_high, source_low};
                 if (request_flag) begin
-                  from_header <= 1'b1;
-                  key_owner_q <= request_owner;
-                  key_tag_q   <= request_tag;
-                  parse_state <= P_REQ_LOOK;
+                  from_header  <= 1'b1;
+                  key_owner    <= request_owner;
+                  key_tag      <= request_tag;
+                  command_kind <= CMD_REQUEST;
+                  parse_state  <= P_SEARCH;
                 end else if (version_type[3:0] == 4'd1) begin
-                  key_owner_q <= frame_owner;
-                  key_tag_q   <= frame_tag;
-                  parse_state <= P_DATA_LOOK;
+                  key_owner    <= frame_owner;
+                  key_tag      <= frame_tag;
+                  command_kind <= CMD_DATA;
+                  parse_state  <= P_SEARCH;
                 end else if ((version_type[3:0] == 4'd2 || version_type[3:0] == 4'd3)
                              && entry_count != 8'd0 && !rx_last) begin
                   entry_index <= '0;
@@ -577,92 +597,60 @@ module wb_xfer_engine
             end else if (!aligned_whole)
               parse_state <= P_HEAD;
             else begin
-              key_owner_q <= entry_owner;
-              key_tag_q   <= entry_first[7:0];
+              key_owner   <= entry_owner;
+              key_tag     <= entry_first[7:0];
+              from_header <= 1'b0;
+              parse_state <= P_SEARCH;
               if (version_type[3:0] == 4'd2) begin
-                request_owner      <= entry_owner;
-                request_class      <= entry_class;
-                request_tag        <= entry_first[7:0];
-                request_length     <= {entry_first[15:8], entry_first[23:16], aligned[7:0]};
-                from_header        <= 1'b0;
-                parse_state        <= P_REQ_LOOK;
+                request_owner  <= entry_owner;
+                request_class  <= entry_class;
+                request_tag    <= entry_first[7:0];
+                request_length <= {entry_first[15:8], entry_first[23:16], aligned[7:0]};
+                command_kind   <= CMD_REQUEST;
               end else
-                parse_state <= P_QUERY_LOOK;
+                command_kind <= CMD_QUERY;
             end
           end
 
-        P_REQ_LOOK:
-          parse_state <= P_REQ_CMD;
-
-        P_REQ_CMD: begin
-          command_valid    <= 1'b1;
-          command_kind     <= CMD_REQUEST;
-          command_busy_tag <= match_any && live[parse_slot];
-          parse_state      <= P_CMD_WAIT;
-        end
-
-        P_DATA_LOOK:
-          parse_state <= P_DATA_CHECK;
-
-        P_DATA_CHECK:
-          if (data_verdict != 8'd0) begin
+        P_SEARCH: begin
+          if (search)
+            search_idle <= 1'b0;
+          if (found_valid) begin
+            search_idle   <= 1'b1;
             command_valid <= 1'b1;
-            command_kind  <= data_abort ? CMD_ABORT : CMD_NOTE;
-            command_slot  <= parse_slot;
-            command_code  <= data_verdict;
-            command_note  <= make_note(ERROR, key_owner_q, key_tag_q, data_verdict,
-                                       data_verdict == UNKNOWN_TAG ? 32'd0 : 32'(parse_bytes));
-            from_header   <= 1'b0;
-            entry_index   <= entry_limit;
-            parse_state   <= P_CMD_WAIT;
-          end else begin
-            position       <= parse_received;
-            frame_words    <= frame_length[12:2];
-            have_buffer    <= parse_received[6:0] != 7'd0 && partial_hit;
-            current_buffer <= partial_buffer;
-            parse_state    <= frame_ended ? P_DATA_END : P_DATA;
+            command_found <= found;
+            command_slot  <= found_slot;
+            parse_state   <= P_COMMAND;
           end
-
-        P_DATA:
-          if (!data_live)
-            parse_state <= frame_ended ? P_HEAD : P_SKIP;
-          else if (data_take) begin
-            frame_ended <= rx_last;
-            if (write_en) begin
-              position    <= position + 16'd1;
-              frame_words <= frame_words - 11'd1;
-              if (claim)
-                current_buffer <= free_buffer;
-              have_buffer <= !stripe_end;
-            end
-            if (frame_end || word_final || !aligned_whole)
-              parse_state <= P_DATA_END;
-          end
-
-        P_DATA_END: begin
-          have_buffer <= 1'b0;
-          parse_state <= frame_ended ? P_HEAD : P_SKIP;
         end
 
-        P_QUERY_LOOK:
-          parse_state <= P_QUERY_CMD;
-
-        P_QUERY_CMD: begin
-          command_valid <= 1'b1;
-          command_kind  <= CMD_NOTE;
-          command_note  <= make_note(REPLY, key_owner_q, key_tag_q, reply_code, reply_value);
-          parse_state   <= P_CMD_WAIT;
-        end
-
-        P_CMD_WAIT:
-          if (command_ack) begin
+        P_COMMAND:
+          if (command_done) begin
             command_valid <= 1'b0;
-            if (from_header) begin
+            if (!port_up)
+              parse_state <= P_HEAD;
+            else if (command_kind == CMD_END) begin
+              parse_live  <= 1'b0;
+              parse_state <= frame_ended ? P_HEAD : P_SKIP;
+            end else if (command_kind == CMD_DATA) begin
+              from_header <= 1'b0;
+              if (answer_ok && !frame_ended) begin
+                parse_slot   <= command_slot;
+                parse_live   <= 1'b1;
+                position     <= {1'b0, answer_received};
+                parse_length <= answer_length;
+                current_page <= answer_page;
+                frame_words  <= frame_length[12:2];
+                parse_state  <= P_SETUP;
+              end else
+                parse_state <= frame_ended ? P_HEAD : P_SKIP;
+            end else if (from_header) begin
               from_header <= 1'b0;
               if (version_type[3:0] == 4'd1) begin
-                key_owner_q <= frame_owner;
-                key_tag_q   <= frame_tag;
-                parse_state <= P_DATA_LOOK;
+                key_owner    <= frame_owner;
+                key_tag      <= frame_tag;
+                command_kind <= CMD_DATA;
+                parse_state  <= P_SEARCH;
               end else if ((version_type[3:0] == 4'd2 || version_type[3:0] == 4'd3)
                            && entry_count != 8'd0 && !frame_ended) begin
                 entry_index <= '0;
@@ -677,6 +665,44 @@ module wb_xfer_engine
               parse_state <= frame_ended ? P_HEAD : P_SKIP;
           end
 
+        // one cycle for the partial buffer and ahead page lookups
+        P_SETUP: begin
+          have_buffer    <= position[6:0] != 7'd0 && partial_hit;
+          current_buffer <= partial_buffer;
+          parse_state    <= P_DATA;
+        end
+
+        P_DATA:
+          if (!parse_live) begin
+            command_kind  <= CMD_END;
+            command_valid <= 1'b1;
+            command_slot  <= parse_slot;
+            have_buffer   <= 1'b0;
+            parse_state   <= P_END;
+          end else if (data_take) begin
+            frame_ended <= rx_last;
+            if (write_en) begin
+              position    <= position + 16'd1;
+              frame_words <= frame_words - 11'd1;
+              if (claim)
+                current_buffer <= free_buffer;
+              if (page_start)
+                current_page <= want_page;
+              have_buffer <= !stripe_end;
+            end
+            if (frame_end || word_final || !aligned_whole) begin
+              command_kind  <= CMD_END;
+              command_valid <= 1'b1;
+              command_slot  <= parse_slot;
+              parse_state   <= P_END;
+            end
+          end
+
+        P_END: begin
+          have_buffer <= 1'b0;
+          parse_state <= P_COMMAND;
+        end
+
         P_SKIP:
           if (take && rx_last)
             parse_state <= P_HEAD;
@@ -686,716 +712,897 @@ module wb_xfer_engine
       endcase
     end
 
-  assign parse_done      = write_en && word_final;
-  assign parse_age_clear = parse_state == P_DATA_CHECK && data_verdict == 8'd0;
-
-  // received words go back at the end of each frame, and start at zero for
-  // a new slot
-  always_comb begin
-    parse_received_we    = 1'b0;
-    parse_received_value = position;
-    parse_received_slot  = parse_slot;
-    if (parse_state == P_DATA_END)
-      parse_received_we = 1'b1;
-    else if (command_ack && command_kind == CMD_REQUEST && !command_failed) begin
-      parse_received_we    = 1'b1;
-      parse_received_value = '0;
-      parse_received_slot  = command_result_slot;
-    end
-  end
-
-  always_ff @(posedge clk)
-    if (parse_received_we)
-      received_mem[parse_received_slot] <= parse_received_value;
-
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (write_en && position[9:0] == 10'd0 || push)
-      assert (|page_hit) else $error("wb_xfer_engine %0d: no pool entry for slot %0d page %0d",
-                                     PORT, parse_slot, position[14:10]);
+    if (write_en && page_start)
+      assert (want_hit) else $error("wb_xfer_engine %0d: no ahead page for slot %0d page %0d",
+                                    PORT, parse_slot, position[14:10]);
+  always @(posedge clk)
+    if (parse_state == P_SETUP && position[6:0] != 7'd0)
+      assert (partial_hit) else $error("wb_xfer_engine %0d: slot %0d has no partial stripe", PORT, parse_slot);
 `endif
+
+  //--------------------------------------------------------------------------
+  // slot records: three rows a slot in one RAM
+
+  logic                record_write, record_read;
+  logic [1:0]          record_write_row, record_read_row;
+  logic [SLOT_W-1:0]   record_write_slot;
+  logic [RECORD_W-1:0] record_write_data, record_data;
+
+  wb_sram_sdp #(.WIDTH(RECORD_W), .DEPTH(4 * SLOTS)) records (
+    .clk     (clk),
+    .wr_en   (record_write),
+    .wr_addr ({record_write_row, record_write_slot}),
+    .wr_data (record_write_data),
+    .rd_en   (record_read),
+    .rd_addr ({record_read_row, seq_slot}),
+    .rd_data (record_data)
+  );
+
+  // failed stripe flags, set by the crossbar reports
+  logic              failed_mem [SLOTS];
+  logic              failed_clear;
+  logic [SLOT_W-1:0] failed_clear_slot;
+  logic [SLOT_W-1:0] fail_slot;
+  logic              fail_report;
+  assign fail_slot   = done_id[ID_W-1 -: SLOT_W];
+  assign fail_report = done_valid && done_fail;
+
+  always_ff @(posedge clk)
+    if (fail_report)
+      failed_mem[fail_slot] <= 1'b1;
+    else if (failed_clear)
+      failed_mem[failed_clear_slot] <= 1'b0;
+
+  // free slots: taken at head, counted back up to counted, freed at tail
+  logic [SLOT_W-1:0] free_mem [SLOTS];
+  logic [SLOT_W:0]   free_head, free_counted, free_tail;
+  logic              free_push;
+  logic [SLOT_W-1:0] free_push_slot;
+  logic [SLOT_W:0]   free_available;
+  logic [SLOT_W-1:0] free_read_slot;
+  logic              free_read_counted;
+  assign free_available = free_counted - free_head;
+  assign free_read_slot = free_mem[free_read_counted ? free_counted[SLOT_W-1:0] : free_head[SLOT_W-1:0]];
+
+  always_ff @(posedge clk)
+    if (free_push)
+      free_mem[free_tail[SLOT_W-1:0]] <= free_push_slot;
+
+  // admission queue links
+  logic [SLOT_W-1:0] next_mem [SLOTS];
+  logic              next_write;
+  logic [SLOT_W-1:0] next_write_slot;
+  always_ff @(posedge clk)
+    if (next_write)
+      next_mem[next_write_slot] <= seq_slot;
+
+  // initiator records
+  owner_t owner_mem [INITIATORS];
+  owner_t owner_word, owner_write_data;
+  logic   owner_write;
+  logic [3:0] seq_owner, owner_write_index;
+  assign owner_word = owner_mem[seq_owner];
+  always_ff @(posedge clk)
+    if (owner_write)
+      owner_mem[owner_write_index] <= owner_write_data;
+
+  // close queue: slot and the sequence number every earlier stripe must pass
+  logic [SLOT_W+15:0] close_mem [CLOSE_DEPTH];
+  logic [4:0]         close_head, close_tail;
+  logic               close_push;
+  logic [15:0]        close_head_mark;
+  logic [SLOT_W-1:0]  close_head_slot;
+  logic               close_full, close_ready_q;
+  assign {close_head_slot, close_head_mark} = close_mem[close_head[3:0]];
+  assign close_full = close_tail - close_head == 5'(CLOSE_DEPTH);
+  logic        sweep_kill, sweep_abort, sweep_seal, kill_seal;
+
+  always_ff @(posedge clk)
+    if (close_push)
+      close_mem[close_tail[3:0]] <= {seq_slot, next_sequence};
+
+  //--------------------------------------------------------------------------
+  // data timeout epochs
+
+  logic [31:0] timeout_half, timeout_count;
+  logic [7:0]  epoch;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      timeout_half  <= '0;
+      timeout_count <= '0;
+      epoch         <= '0;
+    end else begin
+      timeout_half <= (data_timeout >> 1) + 32'(data_timeout[0]);
+      if (timeout_count == 32'd0) begin
+        timeout_count <= timeout_half == 32'd0 ? 32'd0 : timeout_half - 32'd1;
+        if (timeout_half != 32'd0)
+          epoch <= epoch + 8'd1;
+      end else
+        timeout_count <= timeout_count - 32'd1;
+    end
+
+  //--------------------------------------------------------------------------
+  // initiator flags and sums
+
+  logic [INITIATORS-1:0] queue_nonempty, head_admitted, queue_single, holds_slot;
+  logic [5:0]            shortfall [INITIATORS];   // below the floor, enabled or not
+  logic [9:0]            port_reserved;
+  logic [9:0]            shortfall_part [4];
+  logic [9:0]            shortfall_sum;
+  logic [9:0]            headroom;                 // cap less the port's reservations
+  logic signed [11:0]    spare;                    // headroom less every enabled shortfall
+  logic [4:0]            slotless;                 // enabled initiators holding no slot
+  logic [INITIATORS-1:0] ahead_ok;
+  logic                  waiting_any;
+  logic [9:0]            part_next [4];
+  logic [4:0]            slotless_next;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      logic [5:0] term [4];
+      for (int i = 0; i < 4; i++)
+        term[i] = owner_enable[4*q + i] ? shortfall[4*q + i] : 6'd0;
+      part_next[q] = (10'(term[0]) + 10'(term[1])) + (10'(term[2]) + 10'(term[3]));
+    end
+    slotless_next = count16(owner_enable & ~holds_slot);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++)
+        shortfall_part[q] <= '0;
+      shortfall_sum <= '0;
+      headroom      <= 10'(PORT_CAP);
+      spare         <= '0;
+      slotless      <= '0;
+      waiting_any   <= 1'b0;
+      ahead_ok      <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++)
+        shortfall_part[q] <= part_next[q];
+      shortfall_sum <= (shortfall_part[0] + shortfall_part[1]) + (shortfall_part[2] + shortfall_part[3]);
+      headroom      <= 10'(PORT_CAP) - port_reserved;
+      spare         <= $signed(12'(headroom)) - $signed(12'(shortfall_sum));
+      slotless      <= slotless_next;
+
+      // an initiator with ahead pages takes another only while no initiator
+      // with pages to allocate holds none
+      waiting_any <= |(queue_nonempty & head_admitted & ~holds_ahead);
+      for (int o = 0; o < INITIATORS; o++)
+        ahead_ok[o] <= ahead_count < 4'(AHEAD_LIMIT) && (!holds_ahead[o] || !waiting_any);
+    end
+
+  // one initiator to serve, picked in turn, a cycle late
+  logic [INITIATORS-1:0] owner_wants;
+  logic [3:0]            owner_pointer, owner_pick;
+  logic                  owner_any;
+  assign owner_wants = queue_nonempty & (~head_admitted | (ahead_ok & {INITIATORS{accepting}}));
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      owner_pick <= '0;
+      owner_any  <= 1'b0;
+    end else begin
+      owner_pick <= rotate16(owner_wants, owner_pointer);
+      owner_any  <= |owner_wants;
+    end
+
+  always_comb
+    for (int o = 0; o < INITIATORS; o++) begin
+      demand[2*o]     = queue_nonempty[o] && !(head_admitted[o] && queue_single[o]);
+      demand[2*o + 1] = 1'b0;
+    end
 
   //--------------------------------------------------------------------------
   // control sequencer
 
-  localparam logic [3:0] S_IDLE = 4'd0, S_REQUEST = 4'd1, S_ABORT_READ = 4'd2, S_ABORT = 4'd3,
-                         S_FINISH_READ = 4'd4, S_FINISH = 4'd5, S_ADMIT_CHECK = 4'd6, S_ADMIT_ASK = 4'd7,
-                         S_ADMIT_WAIT = 4'd8, S_ALLOC_ASK = 4'd9, S_ALLOC_WAIT = 4'd10, S_LINK = 4'd11,
-                         S_NOTE = 4'd12, S_ALLOC_CHECK = 4'd13;
+  localparam logic [4:0] S_INIT = 5'd0, S_IDLE = 5'd1, S_OWNER = 5'd2, S_COUNT = 5'd3, S_FETCH0 = 5'd4,
+                         S_FETCH1 = 5'd5, S_FETCH2 = 5'd6, S_FETCH3 = 5'd7, S_DECIDE = 5'd8,
+                         S_REQUEST0 = 5'd9, S_REQUEST1 = 5'd10, S_ADMIT_ASK = 5'd11, S_ADMIT_WAIT = 5'd12,
+                         S_ALLOC_ASK = 5'd13, S_ALLOC_WAIT = 5'd14, S_LINK = 5'd15, S_SPLICE = 5'd16,
+                         S_FREE_PUSH = 5'd17, S_COUNT_WRITE = 5'd18, S_WRITE1 = 5'd19, S_WRITE2 = 5'd20,
+                         S_NOTE = 5'd21, S_ACK = 5'd22;
 
-  localparam int TASKS = 6;
-  localparam int T_COMMAND = 0, T_FAULT = 1, T_SEAL = 2, T_FINISH = 3, T_ADMIT = 4, T_ALLOC = 5;
+  localparam logic [2:0] T_COMMAND = 3'd0, T_CLOSE = 3'd1, T_COUNT = 3'd2, T_OWNER = 3'd3, T_SWEEP = 3'd4;
+  localparam int TASKS = 5;
 
-  logic [3:0]        seq_state;
-  logic [2:0]        task_pointer;
-  logic [SLOT_W-1:0] seq_slot;
-  logic [3:0]        seq_owner;
-  logic [7:0]        seq_code;
-  logic [63:0]       seq_note;
-  logic              seq_commit;
-  logic [PAGE_W-1:0] seq_page;
-  logic [3:0]        admit_pointer, alloc_pointer;
-  logic              down_done;
+  logic [4:0]        state;
+  logic [2:0]        task_kind, task_pointer;
+  logic [SLOT_W:0]   init_index;
+  logic              kill_request, port_up_q;
+  logic [6:0]        kill_left;
+  logic [SLOT_W-1:0] sweep_slot;
 
-  logic [14:0] seq_length;
-  logic [5:0]  seq_pages;
-  logic [17:0] seq_bytes;
-  assign seq_length = length_mem[seq_slot];
-  assign seq_pages  = 6'(seq_length[14:10]) + 6'd1;
-  assign seq_bytes  = {1'b0, seq_length, 2'b00} + 18'd4;
+  // fetched record
+  logic [3:0]        record_owner;
+  logic [7:0]        record_tag;
+  logic [14:0]       record_length;
+  status_t           status;
+  logic [PAGE_W-1:0] record_page;
+  logic              record_failed, record_held, record_queued;
+  logic [SLOT_W-1:0] new_slot;
 
-  // close queue: slot and the sequence number every earlier stripe must pass
-  logic [SLOT_W-1:0] close_slot [CLOSE_DEPTH];
-  logic [15:0]       close_mark [CLOSE_DEPTH];
-  logic [4:0]        close_head, close_tail;
-  logic              close_full, close_ready;
-  assign close_full  = close_tail - close_head == 5'(CLOSE_DEPTH);
-  assign close_ready = close_head != close_tail && 16'(done_mark - close_mark[close_head[3:0]]) < 16'h8000;
-
-  // task candidates
-  logic [SLOTS-1:0] fault_slots, seal_slots;
-  logic [INITIATORS-1:0] admit_owners, alloc_owners, ahead_owners, ahead_ok;
-  logic [4:0]  pool_ahead_count;
-  logic        pool_free_any;
-  logic [3:0]  pool_free_entry;
-  logic [4:0]  owners_without_ahead;
-  logic [TASKS-1:0] task_ready;
-  logic        fault_any, seal_any, admit_any, alloc_any, close_ready_q, seal_valid;
-  logic [2:0]  task_pick;
-  logic        task_any;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      fault_slots[s] = (failed[s] && (state[s] == OPEN || state[s] == DONE))
-                       || (age[s] == 2'd3 && state[s] == OPEN);
-      seal_slots[s]  = (state[s] == DONE || state[s] == ABORT) && !queued_slots[s] && !pending_listed[s];
-    end
-
-    ahead_owners     = '0;
-    pool_ahead_count = '0;
-    pool_free_any    = 1'b0;
-    pool_free_entry  = '0;
-    for (int e = POOL_ENTRIES - 1; e >= 0; e--) begin
-      if (pool_valid[e] && pool_ahead[e]) begin
-        ahead_owners[pool_owner[e]] = 1'b1;
-        pool_ahead_count = pool_ahead_count + 5'd1;
-      end
-      if (!pool_valid[e]) begin
-        pool_free_any   = 1'b1;
-        pool_free_entry = 4'(e);
-      end
-    end
-    owners_without_ahead = count16(owner_enable & ~ahead_owners);
-
-    // an owner with an ahead page takes another only if one stays for every
-    // enabled owner without one
-    for (int o = 0; o < INITIATORS; o++)
-      ahead_ok[o] = pool_ahead_count < 5'(AHEAD_LIMIT) && pool_free_any
-                    && (!ahead_owners[o] || 5'(AHEAD_LIMIT) - pool_ahead_count - 5'd1 >= owners_without_ahead);
-
-    admit_owners = pending_any & ~allocating;
-    alloc_owners = allocating & allocating_live & ahead_ok & {INITIATORS{accepting}};
-
-    task_ready[T_COMMAND] = command_valid;
-    task_ready[T_FAULT]   = fault_any;
-    task_ready[T_SEAL]    = seal_any && !close_full;
-    task_ready[T_FINISH]  = close_ready_q;
-    task_ready[T_ADMIT]   = admit_any;
-    task_ready[T_ALLOC]   = alloc_any;
-
-    task_any  = |task_ready;
-    task_pick = task_pointer;
-    for (int i = TASKS - 1; i >= 0; i--)
-      if (task_ready[(32'(task_pointer) + i) % TASKS])
-        task_pick = 3'((32'(task_pointer) + i) % TASKS);
-  end
-
-  // owner floors within the port: pages (one cycle late, only the sequencer
-  // changes them) and slots
-  logic [9:0] shortfall_next;
-  logic [4:0] slot_reserve;
-  always_comb begin
-    shortfall_next = '0;
-    slot_reserve   = '0;
-    for (int o = 0; o < INITIATORS; o++)
-      if (owner_enable[o]) begin
-        if (reserved[o] < 10'(OWNER_FLOOR))
-          shortfall_next = shortfall_next + (10'(OWNER_FLOOR) - reserved[o]);
-        if (slot_count[o] == 7'd0)
-          slot_reserve = slot_reserve + 5'd1;
-      end
-  end
-
-  // request checks
-  logic [5:0]  free_slot;
-  logic [5:0]  slot_pointer;   // slots are taken in turn so a closed tag stays queryable longer
+  // derived in S_FETCH3
+  logic [5:0]  pages;
+  logic [17:0] length_bytes;
+  logic [15:0] granted_words;
+  logic        cap_ok, timed_out, offset_ok, frame_ok;
+  logic [16:0] frame_stop;
   logic [7:0]  request_verdict;
-  assign free_slot     = rotate64(~busy, slot_pointer);
+
+  // decided work
+  logic        do_write2, do_note, do_ack;
+  status_t     new_status;
+  logic [PAGE_W-1:0] new_page;
+  logic        close_commit;
+  logic [5:0]  cancel_count;
+  logic        aborting;
+
+  assign init_done = state != S_INIT;
+
+  function automatic logic [4:0] after(input logic write1, input logic write2, input logic notify_next,
+                                       input logic ack);
+    if (write1)
+      return S_WRITE1;
+    else if (write2)
+      return S_WRITE2;
+    else if (notify_next)
+      return S_NOTE;
+    else if (ack)
+      return S_ACK;
+    return S_IDLE;
+  endfunction
+
+  // task pick in turn
+  logic [TASKS-1:0] task_ready;
+  logic [2:0]       task_pick;
   always_comb begin
-    request_verdict = '0;
-    if (!accepting)
-      request_verdict = PORT_DOWN;
-    else if (request_length == 24'd0 || request_length[1:0] != 2'd0 || request_length > 24'd131072
-             || request_class || !owner_enable[request_owner])
-      request_verdict = BAD_REQUEST;
-    else if (command_busy_tag)
-      request_verdict = TAG_BUSY;
-    else if (busy_count == 7'd64
-             || (slot_count[request_owner] != 7'd0 && 7'd63 - busy_count < 7'(slot_reserve)))
-      request_verdict = NO_SLOT;
+    task_ready[T_COMMAND] = command_valid;
+    task_ready[T_CLOSE]   = close_ready_q;
+    task_ready[T_COUNT]   = free_counted != free_tail && !kill_active;
+    task_ready[T_OWNER]   = owner_any;
+    task_ready[T_SWEEP]   = 1'b1;
+    // the sweep is always ready and comes last, so a turn never wraps
+    task_pick = T_SWEEP;
+    for (int i = TASKS - 1; i >= 0; i--)
+      if (task_ready[i] && 3'(i) >= task_pointer)
+        task_pick = 3'(i);
   end
 
-  // admission check against the port cap
-  logic [9:0]  own_shortfall;
-  logic        cap_ok;
-  assign own_shortfall = !owner_enable[seq_owner] || reserved[seq_owner] >= 10'(OWNER_FLOOR)
-                         ? 10'd0 : 10'(OWNER_FLOOR) - reserved[seq_owner];
-  assign cap_ok = 11'(port_reserved) + 11'(seq_pages) <= 11'(PORT_CAP)
-                  && (10'(seq_pages) <= own_shortfall
-                      || 12'(port_reserved) + 12'(shortfall_sum) + 12'(seq_pages) - 12'(own_shortfall)
-                         <= 12'(PORT_CAP));
-
-  logic admit_live;
-
-  // pages already allocated to the transfer in seq_slot
-  logic [5:0] seq_allocated;
-  logic [5:0] seq_cancel;
-  assign seq_allocated = allocating[seq_owner] && alloc_slot[seq_owner] == seq_slot ? alloc_count[seq_owner]
-                         : fully_allocated[seq_slot] ? seq_pages : 6'd0;
-  assign seq_cancel    = seq_pages - seq_allocated;
-
-  // sequencer writes to slot records
-  logic              slot_write;
-  logic [SLOT_W-1:0] slot_write_index;
-  logic [2:0]        slot_write_state;
-  logic              mass_abort;
-  logic              seq_age_clear;
-  logic              grant_issued, grant_complete, admitted_now, request_taken;
-  logic              abort_now;
-  logic              release_now;
-  logic              finish_now;
-  logic [5:0]        seal_slot;
-  logic [5:0]        fault_slot;
-  logic              pool_insert;
-  logic              pool_clear;
-
-  // Candidates are registered to keep the slot scans out of the task pick.
-  // They can be a cycle stale, so every task checks its slot again.
-  logic [3:0]  admit_owner, alloc_owner;
-  logic [INITIATORS-1:0] ahead_ok_q;
-
+  // derived values of the fetched record
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fault_any     <= 1'b0;
-      seal_any      <= 1'b0;
-      admit_any     <= 1'b0;
-      alloc_any     <= 1'b0;
-      close_ready_q <= 1'b0;
-      fault_slot    <= '0;
-      seal_slot     <= '0;
-      admit_owner   <= '0;
-      alloc_owner   <= '0;
-      ahead_ok_q    <= '0;
-    end else begin
-      fault_any     <= |fault_slots;
-      seal_any      <= |seal_slots;
-      admit_any     <= |admit_owners;
-      alloc_any     <= |alloc_owners;
-      close_ready_q <= close_ready && !finish_now;
-      fault_slot    <= lowest64(fault_slots);
-      seal_slot     <= lowest64(seal_slots);
-      admit_owner   <= rotate16(admit_owners, admit_pointer);
-      alloc_owner   <= rotate16(alloc_owners, alloc_pointer);
-      ahead_ok_q    <= ahead_ok;
+      pages           <= '0;
+      length_bytes    <= '0;
+      granted_words   <= '0;
+      cap_ok          <= 1'b0;
+      timed_out       <= 1'b0;
+      offset_ok       <= 1'b0;
+      frame_stop      <= '0;
+      frame_ok        <= 1'b0;
+      request_verdict <= '0;
+    end else if (state == S_FETCH3) begin
+      logic [5:0] own_pages, own_shortfall;
+      own_pages     = 6'(record_length[14:10]) + 6'd1;
+      own_shortfall = owner_enable[seq_owner] ? shortfall_of(owner_word.reserved) : 6'd0;
+      pages         <= own_pages;
+      length_bytes  <= {1'b0, record_length, 2'b00} + 18'd4;
+      granted_words <= status.allocated == own_pages ? {1'b0, record_length} + 16'd1
+                                                     : {status.allocated, 10'd0};
+      cap_ok <= 10'(own_pages) <= headroom
+                && (own_pages <= own_shortfall || 12'($signed(7'(own_pages) - 7'(own_shortfall))) <= spare);
+      timed_out <= data_timeout != 32'd0 && epoch - status.stamp >= 8'd3;
+      offset_ok <= frame_offset == {7'd0, status.received, 2'b00};
+      frame_stop <= 17'(status.received) + 17'(frame_length[15:2]);
+      frame_ok  <= frame_length != 16'd0 && frame_length[1:0] == 2'd0 && frame_length <= 16'd1476;
+
+      if (!accepting)
+        request_verdict <= PORT_DOWN;
+      else if (request_length == 24'd0 || request_length[1:0] != 2'd0 || request_length > 24'd131072
+               || request_class || !owner_enable[request_owner])
+        request_verdict <= BAD_REQUEST;
+      else if (command_found && live_state(status.state))
+        request_verdict <= TAG_BUSY;
+      else if (free_available == '0 || (holds_slot[request_owner]
+                                        && 7'(free_available) - 7'd1 < 7'(slotless)))
+        request_verdict <= NO_SLOT;
+      else
+        request_verdict <= '0;
     end
 
-  assign seal_valid = (state[seal_slot] == DONE || state[seal_slot] == ABORT)
-                      && !queued_slots[seal_slot] && !pending_listed[seal_slot];
-
-  // requests are acknowledged once decided, other commands when taken
-  assign command_ack = seq_state == S_REQUEST
-                       || (seq_state == S_IDLE && !(!port_up && !down_done) && task_any
-                           && task_pick == 3'(T_COMMAND) && command_kind != CMD_REQUEST);
-  assign command_failed      = request_verdict != 8'd0;
-  assign command_result_slot = free_slot;
-
+  // sweep visit: port-down abort, timeout or failed stripe, or ready to close
   always_comb begin
-    slot_write       = 1'b0;
-    slot_write_index = seq_slot;
-    slot_write_state = FREE;
-    mass_abort       = 1'b0;
-    finish_now       = 1'b0;
-    request_taken    = 1'b0;
-    admitted_now     = 1'b0;
-    grant_issued     = 1'b0;
-    grant_complete   = 1'b0;
-    abort_now        = 1'b0;
-    release_now      = 1'b0;
-    seq_age_clear    = 1'b0;
-    pool_insert      = 1'b0;
-    pool_clear       = 1'b0;
+    sweep_kill  = kill_active && (status.state == PENDING || status.state == OPEN || status.queued);
+    sweep_abort = (status.state == OPEN && status.allocated != 6'd0 && timed_out)
+                  || ((status.state == OPEN || status.state == DONE) && record_failed);
+    sweep_seal  = (status.state == DONE || status.state == ABORT) && !status.queued && !record_held && !close_full;
+    // a port-down abort drops the partial stripes, so only queued ones delay the close
+    kill_seal   = !record_queued && !close_full;
+  end
+  assign close_push = state == S_DECIDE && task_kind == T_SWEEP
+                      && (sweep_kill ? kill_seal : !sweep_abort && sweep_seal);
 
-    case (seq_state)
-      S_IDLE:
-        if (!port_up && !down_done)
-          mass_abort = 1'b1;
-        else if (task_any && task_pick == 3'(T_SEAL) && seal_valid) begin
-          slot_write       = 1'b1;
-          slot_write_index = seal_slot;
-          slot_write_state = state[seal_slot] == DONE ? CLOSE_COMMIT : CLOSE_ABORT;
-        end
+  assign seq_note = make_note(note.kind, note.from_key ? key_owner : record_owner,
+                             note.from_key ? key_tag : record_tag, note.code, note.value);
 
-      S_REQUEST:
-        if (request_verdict == 8'd0) begin
-          request_taken    = 1'b1;
-          slot_write       = 1'b1;
-          slot_write_index = free_slot;
-          slot_write_state = PENDING;
-        end
+  // outputs driven from the sequencer state
+  assign record_read = state == S_FETCH0 || state == S_FETCH1 || state == S_FETCH2;
+  always_comb
+    case (state)
+      S_FETCH0: record_read_row = ROW_KEY;
+      S_FETCH1: record_read_row = ROW_STATE;
+      default:  record_read_row = ROW_PAGE;
+    endcase
 
-      S_ABORT:
-        if (state[seq_slot] == PENDING || state[seq_slot] == OPEN || state[seq_slot] == DONE) begin
-          abort_now        = 1'b1;
-          release_now      = 1'b1;
-          slot_write       = 1'b1;
-          slot_write_state = ABORT;
-        end
+  assign admit_req        = state == S_ADMIT_ASK;
+  assign admit_initiator  = seq_owner;
+  assign admit_class      = 1'b0;
+  assign admit_pages      = pages;
+  assign alloc_req        = state == S_ALLOC_ASK;
+  assign link_valid       = state == S_LINK;
+  assign link_slot        = seq_slot;
+  assign link_page        = new_page;
+  assign commit_valid     = state == S_SPLICE && close_commit;
+  assign commit_slot      = seq_slot;
+  assign abort_valid      = state == S_SPLICE && !close_commit;
+  assign abort_slot       = seq_slot;
+  assign cancel_valid     = state == S_SPLICE && splice_ready && !close_commit && status.admitted
+                            && cancel_count != 6'd0;
+  assign cancel_initiator = record_owner;
+  assign cancel_class     = 1'b0;
+  assign cancel_pages     = cancel_count;
+  assign committed        = state == S_SPLICE && splice_ready && close_commit;
+  assign aborted          = state == S_SPLICE && splice_ready && !close_commit;
+  assign note_push        = state == S_NOTE;
+  assign command_done     = state == S_ACK;
+  assign release_valid    = state == S_WRITE1 && aborting;
+  assign ahead_drop       = release_valid;
+  assign live_kill        = release_valid && parse_slot == seq_slot;
+  assign ahead_insert     = state == S_LINK && link_ready;
+  assign insert_index     = status.allocated[4:0];
+  assign insert_owner     = seq_owner;
+  assign insert_page      = new_page;
+  assign free_read_counted = task_kind == T_COUNT;
+  assign cancel_count     = pages - status.allocated;
 
-      S_FINISH:
-        if (splice_ready) begin
-          finish_now       = 1'b1;
-          slot_write       = 1'b1;
-          slot_write_state = seq_commit ? COMMITTED : FREE;
-          pool_clear       = !seq_commit;
-        end
-
-      S_ADMIT_WAIT:
-        if (admit_ok) begin
-          admitted_now     = 1'b1;
-          seq_age_clear    = 1'b1;
-          slot_write       = 1'b1;
-          slot_write_state = OPEN;
-        end
-
-      S_LINK:
-        if (link_ready) begin
-          pool_insert    = 1'b1;
-          grant_issued   = 1'b1;
-          seq_age_clear  = 1'b1;
-          grant_complete = alloc_count[seq_owner] + 6'd1 == seq_pages;
-        end
-
+  // record writes
+  always_comb begin
+    record_write      = 1'b0;
+    record_write_row  = ROW_STATE;
+    record_write_slot = seq_slot;
+    record_write_data = RECORD_W'(new_status);
+    case (state)
+      S_INIT: begin
+        record_write      = 1'b1;
+        record_write_slot = init_index[SLOT_W-1:0];
+        record_write_data = RECORD_W'({FREE, 31'd0});
+      end
+      S_REQUEST0: begin
+        record_write      = 1'b1;
+        record_write_row  = ROW_KEY;
+        record_write_slot = new_slot;
+        record_write_data = RECORD_W'({request_owner, request_tag, 15'(request_length[17:2] - 16'd1)});
+      end
+      S_REQUEST1: begin
+        record_write      = 1'b1;
+        record_write_slot = new_slot;
+        record_write_data = RECORD_W'({PENDING, 1'b0, 1'b1, 6'd0, epoch, 15'd0});
+      end
+      S_WRITE1:
+        record_write = 1'b1;
+      S_WRITE2: begin
+        record_write      = 1'b1;
+        record_write_row  = ROW_PAGE;
+        record_write_data = RECORD_W'(new_page);
+      end
       default: ;
     endcase
   end
 
-  assign release_valid = release_now;
-  assign release_slot  = seq_slot;
-  assign release_all   = mass_abort;
+  // key writes: clear at init, clear the old key and write the new one at a request
+  always_comb begin
+    key_write       = 1'b0;
+    key_write_slot  = new_slot;
+    key_write_valid = 1'b1;
+    key_write_owner = request_owner;
+    key_write_tag   = request_tag;
+    if (state == S_INIT) begin
+      key_write       = 1'b1;
+      key_write_slot  = init_index[SLOT_W-1:0];
+      key_write_valid = 1'b0;
+    end else if (state == S_REQUEST0 && command_found) begin
+      key_write       = 1'b1;
+      key_write_slot  = command_slot;
+      key_write_valid = 1'b0;
+    end else if (state == S_REQUEST1)
+      key_write = 1'b1;
+  end
 
-  // sequencer outputs
-  assign admit_req        = seq_state == S_ADMIT_ASK;
-  assign admit_initiator  = seq_owner;
-  assign admit_class      = 1'b0;
-  assign admit_pages      = seq_pages;
-  assign alloc_req        = seq_state == S_ALLOC_ASK;
-  assign link_valid       = seq_state == S_LINK;
-  assign link_slot        = seq_slot;
-  assign link_page        = seq_page;
-  assign commit_valid     = seq_state == S_FINISH && seq_commit;
-  assign commit_slot      = seq_slot;
-  assign abort_valid      = seq_state == S_FINISH && !seq_commit;
-  assign abort_slot       = seq_slot;
-  assign cancel_valid     = finish_now && !seq_commit && admitted[seq_slot] && seq_cancel != 6'd0;
-  assign cancel_initiator = seq_owner;
-  assign cancel_class     = 1'b0;
-  assign cancel_pages     = seq_cancel;
-  assign committed        = finish_now && seq_commit;
-  assign aborted          = finish_now && !seq_commit;
-  assign note_push        = seq_state == S_NOTE;
-  assign note_entry       = seq_note;
+  // A crossbar failure report owns the flag RAM's write port, so a request
+  // that must clear its new slot's flag waits a cycle for it.
+  logic request_hold;
+  assign request_hold      = state == S_REQUEST0 && fail_report;
+  assign failed_clear      = state == S_INIT || (state == S_REQUEST0 && !fail_report);
+  assign failed_clear_slot = state == S_INIT ? init_index[SLOT_W-1:0] : new_slot;
 
-  always_comb
-    for (int o = 0; o < INITIATORS; o++) begin
-      demand[2*o]     = pending_any[o];
-      demand[2*o + 1] = 1'b0;
+  // slot_free from the page map goes straight in, the sequencer waits for a gap
+  always_comb begin
+    free_push      = slot_free_valid;
+    free_push_slot = slot_free_slot;
+    if (state == S_INIT) begin
+      free_push      = 1'b1;
+      free_push_slot = init_index[SLOT_W-1:0];
+    end else if (state == S_FREE_PUSH && !slot_free_valid) begin
+      free_push      = 1'b1;
+      free_push_slot = seq_slot;
     end
+  end
+
+  assign owner_write_index = state == S_INIT ? init_index[3:0] : seq_owner;
+  assign next_write      = state == S_REQUEST1 && queue_nonempty[seq_owner];
+  assign next_write_slot = owner_word.tail;
+  // the link written is seq_slot, which holds the new slot in S_REQUEST1
+
+  // initiator record writes
+  always_comb begin
+    owner_write      = 1'b0;
+    owner_write_data = owner_word;
+    case (state)
+      S_INIT:
+        if (init_index < (SLOT_W+1)'(INITIATORS)) begin
+          owner_write      = 1'b1;
+          owner_write_data = '0;
+        end
+      S_REQUEST1: begin
+        owner_write           = 1'b1;
+        owner_write_data.tail = new_slot;
+        if (!queue_nonempty[seq_owner])
+          owner_write_data.head = new_slot;
+        owner_write_data.slots = owner_word.slots + 7'd1;
+      end
+      S_ADMIT_WAIT:
+        if (admit_ok) begin
+          owner_write               = 1'b1;
+          owner_write_data.reserved = owner_word.reserved + 10'(pages);
+        end
+      S_DECIDE:
+        if (task_kind == T_OWNER && queue_nonempty[seq_owner] && !(status.state == PENDING
+            || (status.state == OPEN && status.allocated != pages))) begin
+          owner_write           = 1'b1;
+          owner_write_data.head = next_mem[seq_slot];
+        end
+      S_LINK:
+        if (link_ready && status.allocated + 6'd1 == pages) begin
+          owner_write           = 1'b1;
+          owner_write_data.head = next_mem[seq_slot];
+        end
+      S_SPLICE:
+        if (splice_ready && status.admitted) begin
+          owner_write               = 1'b1;
+          owner_write_data.reserved = owner_word.reserved - 10'(pages);
+        end
+      S_COUNT_WRITE: begin
+        owner_write            = 1'b1;
+        owner_write_data.slots = owner_word.slots - 7'd1;
+      end
+      default: ;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      seq_state     <= S_IDLE;
-      task_pointer  <= '0;
-      seq_slot      <= '0;
-      seq_owner     <= '0;
-      seq_code      <= '0;
-      seq_note      <= '0;
-      seq_commit    <= 1'b0;
-      seq_page      <= '0;
-      admit_pointer <= '0;
-      alloc_pointer <= '0;
-      down_done     <= 1'b0;
-      close_head    <= '0;
-      close_tail    <= '0;
-      open_valid    <= 1'b0;
-      open_slot     <= '0;
-      open_host_tag <= '0;
+      state          <= S_INIT;
+      init_index     <= '0;
+      task_kind      <= T_SWEEP;
+      task_pointer   <= '0;
+      seq_slot       <= '0;
+      seq_owner      <= '0;
+      note           <= '0;
+      owner_pointer  <= '0;
+      sweep_slot     <= '0;
+      kill_request   <= 1'b0;
+      kill_active    <= 1'b0;
+      kill_left      <= '0;
+      port_up_q      <= 1'b0;
+      free_head      <= '0;
+      free_counted   <= '0;
+      free_tail      <= '0;
+      close_head     <= '0;
+      close_tail     <= '0;
+      close_ready_q  <= 1'b0;
+      port_reserved  <= '0;
+      queue_nonempty <= '0;
+      head_admitted  <= '0;
+      queue_single   <= '0;
+      holds_slot     <= '0;
+      for (int o = 0; o < INITIATORS; o++)
+        shortfall[o] <= 6'(OWNER_FLOOR);
+      record_owner   <= '0;
+      record_tag     <= '0;
+      record_length  <= '0;
+      status         <= '0;
+      record_page    <= '0;
+      record_failed  <= 1'b0;
+      record_held    <= 1'b0;
+      record_queued  <= 1'b0;
+      new_slot       <= '0;
+      do_write2      <= 1'b0;
+      do_note        <= 1'b0;
+      do_ack         <= 1'b0;
+      new_status     <= '0;
+      new_page       <= '0;
+      close_commit   <= 1'b0;
+      aborting       <= 1'b0;
+      answer_ok       <= 1'b0;
+      answer_received <= '0;
+      answer_length   <= '0;
+      answer_page     <= '0;
+      open_valid     <= 1'b0;
+      open_slot      <= '0;
+      open_host_tag  <= '0;
       open_initiator <= '0;
-      open_class    <= 1'b0;
-      open_length   <= '0;
+      open_class     <= 1'b0;
+      open_length    <= '0;
     end else begin
       open_valid <= 1'b0;
-      if (port_up)
-        down_done <= 1'b0;
+      port_up_q  <= port_up;
+      if (port_up_q && !port_up)
+        kill_request <= 1'b1;
 
-      case (seq_state)
+      close_ready_q <= close_head != close_tail && !(state == S_SPLICE && splice_ready)
+                       && 16'(done_mark - close_head_mark) < 16'h8000;
+      if (slot_free_valid || (state == S_FREE_PUSH && !slot_free_valid) || state == S_INIT)
+        free_tail <= free_tail + 1'b1;
+
+      case (state)
+        S_INIT: begin
+          init_index <= init_index + 1'b1;
+          if (init_index == (SLOT_W+1)'(SLOTS - 1) && stripes_ready) begin
+            free_counted <= (SLOT_W+1)'(SLOTS);
+            state        <= S_IDLE;
+          end else if (init_index == (SLOT_W+1)'(SLOTS - 1)) begin
+            // wait for the stripe window, rewriting the last entry
+            init_index <= init_index;
+            free_tail  <= free_tail;
+          end
+        end
+
         S_IDLE:
-          if (mass_abort)
-            down_done <= 1'b1;
-          else if (task_any) begin
+          if (kill_request) begin
+            // The port went down. One sweep round aborts every transfer not
+            // admitted or still receiving data, and the queues start empty.
+            kill_request   <= 1'b0;
+            kill_active    <= 1'b1;
+            kill_left      <= 7'(SLOTS);
+            queue_nonempty <= '0;
+            head_admitted  <= '0;
+          end else begin
+            task_kind    <= task_pick;
             task_pointer <= task_pick == 3'(TASKS - 1) ? 3'd0 : task_pick + 3'd1;
             case (task_pick)
-              3'(T_COMMAND):
-                case (command_kind)
-                  CMD_REQUEST: begin
-                    seq_owner <= request_owner;
-                    seq_state <= S_REQUEST;
-                  end
-                  CMD_ABORT: begin
-                    seq_slot  <= command_slot;
-                    seq_code  <= command_code;
-                    seq_state <= S_ABORT_READ;
-                  end
-                  default: begin
-                    seq_note  <= command_note;
-                    seq_state <= S_NOTE;
-                  end
-                endcase
-              3'(T_FAULT): begin
-                seq_slot  <= fault_slot;
-                seq_code  <= failed[fault_slot] ? PORT_DOWN : TIMEOUT;
-                seq_state <= S_ABORT_READ;
+              T_COMMAND: begin
+                seq_slot  <= command_slot;
+                seq_owner <= request_owner;
+                state     <= S_FETCH0;
               end
-              3'(T_SEAL):
-                if (seal_valid) begin
-                  close_slot[close_tail[3:0]] <= seal_slot;
-                  close_mark[close_tail[3:0]] <= next_sequence;
-                  close_tail <= close_tail + 5'd1;
-                end
-              3'(T_FINISH): begin
-                seq_slot  <= close_slot[close_head[3:0]];
-                seq_owner <= key_owner[close_slot[close_head[3:0]]];
-                seq_state <= S_FINISH_READ;
+              T_CLOSE: begin
+                seq_slot <= close_head_slot;
+                state    <= S_FETCH0;
               end
-              3'(T_ADMIT): begin
-                seq_owner     <= admit_owner;
-                seq_slot      <= pending_head[admit_owner];
-                admit_pointer <= admit_owner + 4'd1;
-                seq_state     <= S_ADMIT_CHECK;
+              T_COUNT:
+                state <= S_COUNT;
+              T_OWNER: begin
+                seq_owner     <= owner_pick;
+                owner_pointer <= owner_pick + 4'd1;
+                state         <= S_OWNER;
               end
               default: begin
-                seq_owner     <= alloc_owner;
-                seq_slot      <= alloc_slot[alloc_owner];
-                alloc_pointer <= alloc_owner + 4'd1;
-                seq_state     <= S_ALLOC_CHECK;
+                seq_slot   <= sweep_slot;
+                sweep_slot <= sweep_slot + 1'b1;
+                state      <= S_FETCH0;
               end
             endcase
           end
 
-        S_REQUEST:
-          if (request_verdict != 8'd0) begin
-            seq_note  <= make_note(ERROR, request_owner, request_tag, request_verdict, {8'd0, request_length});
-            seq_state <= S_NOTE;
-          end else begin
-            open_valid     <= 1'b1;
-            open_slot      <= free_slot;
-            open_host_tag  <= request_tag;
-            open_initiator <= request_owner;
-            open_class     <= 1'b0;
-            open_length    <= request_length[17:0];
-            seq_state      <= S_IDLE;
-          end
-
-        S_ABORT_READ:
-          seq_state <= S_ABORT;
-
-        S_ABORT:
-          if (abort_now) begin
-            seq_note  <= make_note(ERROR, key_owner[seq_slot], key_tag[seq_slot], seq_code, 32'(seq_bytes));
-            seq_state <= S_NOTE;
-          end else
-            seq_state <= S_IDLE;
-
-        S_FINISH_READ: begin
-          seq_commit <= state[seq_slot] == CLOSE_COMMIT && !failed[seq_slot];
-          seq_state  <= S_FINISH;
+        S_OWNER: begin
+          seq_slot <= owner_word.head;
+          state    <= queue_nonempty[seq_owner] ? S_FETCH0 : S_IDLE;
         end
 
-        S_FINISH:
-          if (splice_ready) begin
-            close_head <= close_head + 5'd1;
-            if (seq_commit) begin
-              seq_note  <= make_note(COMMIT, seq_owner, key_tag[seq_slot], 8'd0, 32'(seq_bytes));
-              seq_state <= S_NOTE;
-            end else if (state[seq_slot] == CLOSE_COMMIT) begin
-              seq_note  <= make_note(ERROR, seq_owner, key_tag[seq_slot], PORT_DOWN, 32'(seq_bytes));
-              seq_state <= S_NOTE;
-            end else
-              seq_state <= S_IDLE;
-          end
+        S_COUNT: begin
+          seq_slot <= free_read_slot;
+          state    <= S_FETCH0;
+        end
 
-        S_ADMIT_CHECK:
-          if (!admit_live || state[seq_slot] != PENDING || !accepting || !cap_ok)
-            seq_state <= S_IDLE;
-          else
-            seq_state <= S_ADMIT_ASK;
+        S_FETCH0:
+          state <= S_FETCH1;
+
+        S_FETCH1: begin
+          {record_owner, record_tag, record_length} <= record_data[26:0];
+          state <= S_FETCH2;
+        end
+
+        S_FETCH2: begin
+          status <= status_t'(record_data);
+          state  <= S_FETCH3;
+        end
+
+        S_FETCH3: begin
+          record_page   <= record_data[PAGE_W-1:0];
+          record_failed <= failed_mem[seq_slot];
+          record_held   <= slot_held;
+          record_queued <= slot_queued;
+          new_slot      <= free_read_slot;
+          state         <= S_DECIDE;
+        end
+
+        S_DECIDE: begin
+          do_write2  <= 1'b0;
+          do_note    <= 1'b0;
+          do_ack     <= 1'b0;
+          aborting   <= 1'b0;
+          new_status <= status;
+          new_page   <= record_page;
+          state      <= S_IDLE;
+
+          case (task_kind)
+            T_COMMAND:
+              case (command_kind)
+                CMD_REQUEST:
+                  if (request_verdict != 8'd0) begin
+                    note <= {ERROR, request_verdict, 1'b1, 8'd0, request_length};
+                    do_ack   <= 1'b1;
+                    state    <= S_NOTE;
+                  end else begin
+                    seq_slot <= new_slot;
+                    state    <= S_REQUEST0;
+                  end
+
+                CMD_QUERY: begin
+                  logic [7:0]  code;
+                  logic [31:0] value;
+                  value = 32'(length_bytes);
+                  case (status.state)
+                    PENDING:                 code = 8'd1;
+                    OPEN: begin
+                      code  = 8'd2;
+                      value = {14'd0, granted_words, 2'b00};
+                    end
+                    DONE, CLOSE_COMMIT:      code = 8'd3;
+                    COMMITTED:               code = 8'd4;
+                    default:                 code = 8'd5;
+                  endcase
+                  if (!command_found) begin
+                    code  = 8'd0;
+                    value = '0;
+                  end
+                  note <= {REPLY, code, 1'b1, value};
+                  do_ack   <= 1'b1;
+                  state    <= S_NOTE;
+                end
+
+                CMD_DATA: begin
+                  logic [7:0] verdict;
+                  verdict = '0;
+                  answer_ok       <= 1'b0;
+                  answer_received <= status.received;
+                  answer_length   <= record_length;
+                  answer_page     <= record_page;
+                  if (!command_found || !live_state(status.state))
+                    verdict = UNKNOWN_TAG;
+                  else if (status.state != PENDING && status.state != OPEN)
+                    verdict = OUT_OF_RANGE;
+                  else if (status.state == PENDING || !frame_ok)
+                    verdict = OUT_OF_RANGE;
+                  else if (!offset_ok)
+                    verdict = OFFSET_GAP;
+                  else if (frame_stop > 17'(granted_words))
+                    verdict = OUT_OF_RANGE;
+                  else if (status.received[6:0] == 7'd0 && !free_any && !queued_any)
+                    verdict = NO_BUFFER;
+
+                  note <= {ERROR, verdict, 1'b1, verdict == UNKNOWN_TAG ? 32'd0 : 32'(length_bytes)};
+                  if (verdict == 8'd0) begin
+                    answer_ok        <= 1'b1;
+                    new_status.stamp <= epoch;
+                    do_ack           <= 1'b1;
+                    state            <= S_WRITE1;
+                  end else if (verdict == UNKNOWN_TAG || status.state == DONE || status.state == CLOSE_COMMIT) begin
+                    do_ack <= 1'b1;
+                    state  <= S_NOTE;
+                  end else begin
+                    aborting         <= 1'b1;
+                    head_admitted[record_owner] <= 1'b0;
+                    new_status.state <= ABORT;
+                    do_note          <= 1'b1;
+                    do_ack           <= 1'b1;
+                    state            <= S_WRITE1;
+                  end
+                end
+
+                default:
+                  // end of a data frame
+                  if (status.state == OPEN) begin
+                    new_status.received <= position[14:0];
+                    new_status.stamp    <= epoch;
+                    if (position == {1'b0, record_length} + 16'd1)
+                      new_status.state <= DONE;
+                    new_page  <= current_page;
+                    do_write2 <= 1'b1;
+                    do_ack    <= 1'b1;
+                    state     <= S_WRITE1;
+                  end else
+                    state <= S_ACK;
+              endcase
+
+            T_OWNER:
+              if (!queue_nonempty[seq_owner])
+                state <= S_IDLE;
+              else if (status.state == PENDING) begin
+                head_admitted[seq_owner] <= 1'b0;
+                if (accepting && cap_ok)
+                  state <= S_ADMIT_ASK;
+              end else if (status.state == OPEN && status.allocated != pages) begin
+                head_admitted[seq_owner] <= 1'b1;
+                if (accepting && ahead_ok[seq_owner])
+                  state <= S_ALLOC_ASK;
+              end else begin
+                // leaves the queue: aborted, or nothing left to allocate
+                new_status.queued <= 1'b0;
+                head_admitted[seq_owner] <= 1'b0;
+                queue_nonempty[seq_owner] <= !queue_single[seq_owner];
+                queue_single[seq_owner]   <= next_mem[seq_slot] == owner_word.tail;
+                state <= S_WRITE1;
+              end
+
+            T_SWEEP: begin
+              if (kill_active) begin
+                kill_left <= kill_left - 7'd1;
+                if (kill_left == 7'd1)
+                  kill_active <= 1'b0;
+              end
+              if (sweep_kill) begin
+                aborting          <= status.state == PENDING || status.state == OPEN;
+                new_status.queued <= 1'b0;
+                new_status.state  <= ABORT;
+                if (kill_seal) begin
+                  new_status.state <= CLOSE_ABORT;
+                  close_tail       <= close_tail + 5'd1;
+                end
+                state     <= S_WRITE1;
+              end else if (sweep_abort) begin
+                aborting         <= 1'b1;
+                head_admitted[record_owner] <= 1'b0;
+                new_status.state <= ABORT;
+                note <= {ERROR, record_failed ? PORT_DOWN : TIMEOUT, 1'b0, 32'(length_bytes)};
+                do_note   <= 1'b1;
+                state     <= S_WRITE1;
+              end else if (sweep_seal) begin
+                new_status.state <= status.state == DONE ? CLOSE_COMMIT : CLOSE_ABORT;
+                close_tail       <= close_tail + 5'd1;
+                state            <= S_WRITE1;
+              end
+            end
+
+            T_CLOSE: begin
+              close_commit <= status.state == CLOSE_COMMIT && !record_failed;
+              seq_owner    <= record_owner;
+              if (status.state == CLOSE_COMMIT && !record_failed)
+                note <= {COMMIT, 8'd0, 1'b0, 32'(length_bytes)};
+              else
+                note <= {ERROR, PORT_DOWN, 1'b0, 32'(length_bytes)};
+              state        <= S_SPLICE;
+            end
+
+            default: begin
+              // a freed slot counts back to its last initiator
+              seq_owner <= record_owner;
+              state     <= S_COUNT_WRITE;
+            end
+          endcase
+        end
+
+        S_REQUEST0:
+          if (!request_hold)
+            state <= S_REQUEST1;
+
+        S_REQUEST1: begin
+          free_head      <= free_head + 1'b1;
+          queue_nonempty[seq_owner] <= 1'b1;
+          queue_single[seq_owner]   <= !queue_nonempty[seq_owner];
+          holds_slot[seq_owner]     <= 1'b1;
+          open_valid     <= 1'b1;
+          open_slot      <= new_slot;
+          open_host_tag  <= request_tag;
+          open_initiator <= request_owner;
+          open_class     <= 1'b0;
+          open_length    <= request_length[17:0];
+          new_page       <= '0;
+          do_note        <= 1'b0;
+          do_ack         <= 1'b1;
+          state          <= S_WRITE2;
+        end
 
         S_ADMIT_ASK:
-          seq_state <= S_ADMIT_WAIT;
+          state <= S_ADMIT_WAIT;
 
         S_ADMIT_WAIT:
-          seq_state <= S_IDLE;
-
-        S_ALLOC_CHECK:
-          if (allocating[seq_owner] && allocating_live[seq_owner] && ahead_ok_q[seq_owner] && accepting)
-            seq_state <= S_ALLOC_ASK;
-          else
-            seq_state <= S_IDLE;
+          if (admit_ok) begin
+            port_reserved            <= port_reserved + 10'(pages);
+            shortfall[seq_owner]     <= shortfall_of(owner_word.reserved + 10'(pages));
+            head_admitted[seq_owner] <= 1'b1;
+            new_status.state    <= OPEN;
+            new_status.admitted <= 1'b1;
+            new_status.stamp    <= epoch;
+            state     <= S_WRITE1;
+          end else
+            state <= S_IDLE;
 
         S_ALLOC_ASK:
-          seq_state <= S_ALLOC_WAIT;
+          state <= S_ALLOC_WAIT;
 
         S_ALLOC_WAIT:
           if (alloc_ok) begin
-            seq_page  <= alloc_page;
-            seq_state <= S_LINK;
+            new_page <= alloc_page;
+            state    <= S_LINK;
           end else
-            seq_state <= S_IDLE;
+            state <= S_IDLE;
 
         S_LINK:
           if (link_ready) begin
-            seq_note  <= make_note(GRANT, seq_owner, key_tag[seq_slot], 8'd0,
-                                   grant_complete ? 32'(seq_bytes) : {14'd0, alloc_count[seq_owner] + 6'd1, 12'd0});
-            seq_state <= S_NOTE;
+            new_status.allocated <= status.allocated + 6'd1;
+            new_status.stamp     <= epoch;
+            note <= {GRANT, 8'd0, 1'b0, status.allocated + 6'd1 == pages ? 32'(length_bytes)
+                                                                 : {14'd0, status.allocated + 6'd1, 12'd0}};
+            if (status.allocated + 6'd1 == pages) begin
+              new_status.queued         <= 1'b0;
+              head_admitted[seq_owner]  <= 1'b0;
+              queue_nonempty[seq_owner] <= !queue_single[seq_owner];
+              queue_single[seq_owner]   <= next_mem[seq_slot] == owner_word.tail;
+            end
+            do_note   <= 1'b1;
+            state     <= S_WRITE1;
           end
+
+        S_SPLICE:
+          if (splice_ready) begin
+            close_head <= close_head + 5'd1;
+            if (status.admitted) begin
+              port_reserved        <= port_reserved - 10'(pages);
+              shortfall[seq_owner] <= shortfall_of(owner_word.reserved - 10'(pages));
+            end
+            new_status.state <= close_commit ? COMMITTED : CLOSE_ABORT;
+            do_note   <= close_commit || status.state == CLOSE_COMMIT;
+            state     <= close_commit ? S_WRITE1 : S_FREE_PUSH;
+          end
+
+        S_FREE_PUSH:
+          if (!slot_free_valid)
+            state <= S_WRITE1;
+
+        S_COUNT_WRITE: begin
+          free_counted <= free_counted + 1'b1;
+          holds_slot[seq_owner] <= owner_word.slots != 7'd1;
+          state <= S_IDLE;
+        end
+
+        S_WRITE1:
+          state <= after(1'b0, do_write2, do_note, do_ack);
+
+        S_WRITE2:
+          state <= after(1'b0, 1'b0, do_note, do_ack);
 
         S_NOTE:
           if (note_space)
-            seq_state <= S_IDLE;
+            state <= after(1'b0, 1'b0, 1'b0, do_ack);
+
+        S_ACK:
+          state <= S_IDLE;
 
         default:
-          seq_state <= S_IDLE;
+          state <= S_IDLE;
       endcase
     end
-
-  //--------------------------------------------------------------------------
-  // record updates
-
-  logic [3:0] abort_owner, free_owner;
-  logic       pending_pop;
-  logic       timeout_tick;
-  logic [31:0] timeout_count, timeout_half;
-  logic [SLOT_W-1:0] fail_slot;
-
-  assign abort_owner  = key_owner[seq_slot];
-  assign free_owner   = key_owner[slot_free_slot];
-  assign admit_live   = pending_any[seq_owner] && !allocating[seq_owner];
-  assign pending_pop  = (seq_state == S_ADMIT_CHECK && admit_live && state[seq_slot] != PENDING) || admitted_now;
-  assign timeout_half = (data_timeout >> 1) + 32'(data_timeout[0]);
-  assign timeout_tick = data_timeout != 32'd0 && timeout_count + 32'd1 >= timeout_half;
-  assign fail_slot    = done_id[ID_W-1 -: SLOT_W];
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      timeout_count <= '0;
-    else
-      timeout_count <= timeout_tick ? 32'd0 : timeout_count + 32'd1;
-
-  // slot state and flags
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      key_valid       <= '0;
-      was_committed   <= '0;
-      admitted        <= '0;
-      fully_allocated <= '0;
-      granted         <= '0;
-      failed          <= '0;
-      pending_listed  <= '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        state[s]     <= FREE;
-        key_owner[s] <= '0;
-        key_tag[s]   <= '0;
-        age[s]       <= '0;
-      end
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (mass_abort && (state[s] == PENDING || state[s] == OPEN))
-          state[s] <= ABORT;
-        else if (slot_write && slot_write_index == 6'(s))
-          state[s] <= slot_write_state;
-        else if (parse_done && parse_slot == 6'(s))
-          state[s] <= DONE;
-        else if (slot_free_valid && slot_free_slot == 6'(s) && state[s] == COMMITTED)
-          state[s] <= FREE;
-
-        if (request_taken && key_match[s])
-          key_valid[s] <= 1'b0;
-
-        if ((parse_age_clear && parse_slot == 6'(s)) || (seq_age_clear && seq_slot == 6'(s)))
-          age[s] <= '0;
-        else if (timeout_tick && state[s] == OPEN && granted[s] && age[s] != 2'd3)
-          age[s] <= age[s] + 2'd1;
-      end
-
-      if (mass_abort)
-        pending_listed <= '0;
-
-      if (request_taken) begin
-        key_valid[free_slot]       <= 1'b1;
-        key_owner[free_slot]       <= request_owner;
-        key_tag[free_slot]         <= request_tag;
-        was_committed[free_slot]   <= 1'b0;
-        admitted[free_slot]        <= 1'b0;
-        fully_allocated[free_slot] <= 1'b0;
-        granted[free_slot]         <= 1'b0;
-        failed[free_slot]          <= 1'b0;
-        pending_listed[free_slot]  <= 1'b1;
-        age[free_slot]             <= '0;
-      end
-
-      if (pending_pop)
-        pending_listed[seq_slot] <= 1'b0;
-      if (admitted_now)
-        admitted[seq_slot] <= 1'b1;
-      if (grant_issued)
-        granted[seq_slot] <= 1'b1;
-      if (grant_complete)
-        fully_allocated[seq_slot] <= 1'b1;
-      if (finish_now)
-        was_committed[seq_slot] <= seq_commit;
-      if (done_valid && done_fail)
-        failed[fail_slot] <= 1'b1;
-    end
-
-  always_ff @(posedge clk)
-    if (request_taken)
-      length_mem[free_slot] <= 15'(request_length[17:2] - 16'd1);
-
-  always_ff @(posedge clk)
-    if (request_taken && pending_any[request_owner])
-      next_pending[pending_tail[request_owner]] <= free_slot;
-
-  // owner lists, allocation and reservations
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      pending_any     <= '0;
-      allocating      <= '0;
-      allocating_live <= '0;
-      port_reserved   <= '0;
-      busy_count      <= '0;
-      shortfall_sum   <= '0;
-      slot_pointer    <= '0;
-      for (int o = 0; o < INITIATORS; o++) begin
-        pending_head[o] <= '0;
-        pending_tail[o] <= '0;
-        alloc_slot[o]   <= '0;
-        alloc_count[o]  <= '0;
-        reserved[o]     <= '0;
-        slot_count[o]   <= '0;
-      end
-    end else begin
-      shortfall_sum <= shortfall_next;
-
-      if (mass_abort) begin
-        pending_any     <= '0;
-        allocating_live <= '0;
-      end
-
-      if (request_taken) begin
-        slot_pointer                <= free_slot + 6'd1;
-        pending_tail[request_owner] <= free_slot;
-        pending_any[request_owner]  <= 1'b1;
-        if (!pending_any[request_owner])
-          pending_head[request_owner] <= free_slot;
-      end
-
-      if (pending_pop) begin
-        pending_head[seq_owner] <= next_pending[seq_slot];
-        if (pending_tail[seq_owner] == seq_slot)
-          pending_any[seq_owner] <= 1'b0;
-      end
-
-      if (admitted_now) begin
-        allocating[seq_owner]      <= 1'b1;
-        allocating_live[seq_owner] <= 1'b1;
-        alloc_slot[seq_owner]      <= seq_slot;
-        alloc_count[seq_owner]     <= '0;
-        reserved[seq_owner]        <= reserved[seq_owner] + 10'(seq_pages);
-        port_reserved              <= port_reserved + 10'(seq_pages);
-      end
-
-      if (grant_issued) begin
-        alloc_count[seq_owner] <= alloc_count[seq_owner] + 6'd1;
-        if (grant_complete)
-          allocating[seq_owner] <= 1'b0;
-      end
-
-      if (abort_now && allocating[abort_owner] && alloc_slot[abort_owner] == seq_slot)
-        allocating_live[abort_owner] <= 1'b0;
-
-      if (finish_now) begin
-        if (allocating[seq_owner] && alloc_slot[seq_owner] == seq_slot)
-          allocating[seq_owner] <= 1'b0;
-        if (admitted[seq_slot]) begin
-          reserved[seq_owner] <= reserved[seq_owner] - 10'(seq_pages);
-          port_reserved       <= port_reserved - 10'(seq_pages);
-        end
-      end
-
-      // slot counts: taken by a request, given back by an abort or by the
-      // page map once a committed transfer has drained
-      for (int o = 0; o < INITIATORS; o++)
-        slot_count[o] <= slot_count[o]
-                         + 7'(request_taken && request_owner == 4'(o))
-                         - 7'(finish_now && !seq_commit && seq_owner == 4'(o))
-                         - 7'(slot_free_valid && state[slot_free_slot] == COMMITTED && free_owner == 4'(o));
-      busy_count <= busy_count + 7'(request_taken) - 7'(finish_now && !seq_commit)
-                    - 7'(slot_free_valid && state[slot_free_slot] == COMMITTED);
-    end
-
-  // page pool
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      pool_valid <= '0;
-      pool_ahead <= '0;
-      for (int e = 0; e < POOL_ENTRIES; e++) begin
-        pool_slot[e]  <= '0;
-        pool_owner[e] <= '0;
-        pool_index[e] <= '0;
-        pool_page[e]  <= '0;
-      end
-    end else begin
-      for (int e = 0; e < POOL_ENTRIES; e++) begin
-        if (write_en && position[9:0] == 10'd0 && page_hit[e])
-          pool_ahead[e] <= 1'b0;
-        if (push && page_end && page_hit[e])
-          pool_valid[e] <= 1'b0;
-        if (pool_clear && pool_slot[e] == seq_slot)
-          pool_valid[e] <= 1'b0;
-      end
-      if (pool_insert) begin
-        pool_valid[pool_free_entry] <= 1'b1;
-        pool_ahead[pool_free_entry] <= 1'b1;
-        pool_slot[pool_free_entry]  <= seq_slot;
-        pool_owner[pool_free_entry] <= seq_owner;
-        pool_index[pool_free_entry] <= alloc_count[seq_owner][4:0];
-        pool_page[pool_free_entry]  <= seq_page;
-      end
-    end
-
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (parse_state == P_DATA_CHECK && data_verdict == 8'd0 && parse_received[6:0] != 7'd0)
-      assert (partial_hit) else $error("wb_xfer_engine %0d: slot %0d has no partial stripe", PORT, parse_slot);
-`endif
 
 endmodule

@@ -4,8 +4,8 @@
 // buffer for one transfer slot, queues it when the stripe is full or the
 // transfer's data ends, and the queue sends the buffers out in order, one
 // word a cycle, padding past the filled words with zeros. Each stripe sent
-// takes the next sequence number; completions come back in any order and
-// move a done mark that passes every stripe completed in sequence.
+// takes the next sequence number. Completions come back in any order and
+// move a done mark past every stripe completed in sequence.
 module wb_xfer_stripes
   import wb_pkg::*;
 #(
@@ -13,6 +13,7 @@ module wb_xfer_stripes
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  output logic                 ready,
 
   // fill side
   input  logic                 write_en,
@@ -36,11 +37,14 @@ module wb_xfer_stripes
   input  logic [2:0]           push_stripe,
   input  logic [7:0]           push_fill,
 
-  // drop partly filled buffers of one slot, or of every slot
+  // drop the partly filled buffers of one slot
   input  logic                 release_valid,
   input  logic [SLOT_W-1:0]    release_slot,
-  input  logic                 release_all,
-  output logic [SLOTS-1:0]     queued_slots,
+
+  // does any buffer still hold this slot
+  input  logic [SLOT_W-1:0]    query_slot,
+  output logic                 query_held,
+  output logic                 query_queued,
 
   // stripe lane to the ingress crossbar
   output logic                 stripe_valid,
@@ -83,20 +87,23 @@ module wb_xfer_stripes
     queued_any     = 1'b0;
     partial_hit    = 1'b0;
     partial_buffer = '0;
-    queued_slots   = '0;
+    query_held     = 1'b0;
+    query_queued   = 1'b0;
     for (int b = BUFFERS - 1; b >= 0; b--) begin
       if (buffer_state[b] == FREE) begin
         free_any    = 1'b1;
         free_buffer = 2'(b);
       end
-      if (buffer_state[b] == QUEUED) begin
+      if (buffer_state[b] == QUEUED)
         queued_any = 1'b1;
-        queued_slots[buffer_slot[b]] = 1'b1;
-      end
       if (buffer_state[b] == FILL && buffer_slot[b] == lookup_slot) begin
         partial_hit    = 1'b1;
         partial_buffer = 2'(b);
       end
+      if (buffer_state[b] != FREE && buffer_slot[b] == query_slot)
+        query_held = 1'b1;
+      if (buffer_state[b] == QUEUED && buffer_slot[b] == query_slot)
+        query_queued = 1'b1;
     end
   end
 
@@ -187,7 +194,7 @@ module wb_xfer_stripes
       end
     end else begin
       // a release in the same cycle as a claim for that slot wins
-      if (claim && !release_all && !(release_valid && release_slot == claim_slot)) begin
+      if (claim && !(release_valid && release_slot == claim_slot)) begin
         buffer_state[free_buffer] <= FILL;
         buffer_slot[free_buffer]  <= claim_slot;
       end
@@ -203,7 +210,7 @@ module wb_xfer_stripes
 
       for (int b = 0; b < BUFFERS; b++)
         if (buffer_state[b] == FILL && !(push && push_buffer == 2'(b))
-            && (release_all || (release_valid && buffer_slot[b] == release_slot)))
+            && release_valid && buffer_slot[b] == release_slot)
           buffer_state[b] <= FREE;
 
       if (finish) begin
@@ -212,26 +219,52 @@ module wb_xfer_stripes
       end
     end
 
-  // sequence numbers and the done mark
-  logic [127:0] done_bits;
+  // Completion window. Each entry holds bit 7 of the sequence number last
+  // completed there, so the mark passes an entry when that bit matches its
+  // own and nothing needs clearing. The entries are written with ones after
+  // reset, which takes 128 cycles.
+  logic       done_phase [128];
+  logic       done_write, done_bit;
+  logic [6:0] done_index;
+  logic       filling;
+  logic [7:0] fill_index;
+
+  assign ready = !filling;
+
+  always_comb begin
+    done_write = 1'b1;
+    done_index = fill_index[6:0];
+    done_bit   = 1'b1;
+    if (!filling) begin
+      done_write = done_valid;
+      done_index = done_sequence;
+      done_bit   = mark[7] ^ (done_sequence < mark[6:0]);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (done_write)
+      done_phase[done_index] <= done_bit;
 
   assign next_sequence = sequence_number;
   assign done_mark     = mark;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      filling         <= 1'b1;
+      fill_index      <= '0;
       sequence_number <= '0;
       mark            <= '0;
-      done_bits       <= '0;
     end else begin
+      if (filling) begin
+        fill_index <= fill_index + 8'd1;
+        if (fill_index == 8'd127)
+          filling <= 1'b0;
+      end
       if (finish)
         sequence_number <= sequence_number + 16'd1;
-      if (done_valid)
-        done_bits[done_sequence] <= 1'b1;
-      if (done_bits[mark[6:0]]) begin
-        done_bits[mark[6:0]] <= 1'b0;
+      if (!filling && mark != sequence_number && done_phase[mark[6:0]] == mark[7])
         mark <= mark + 16'd1;
-      end
     end
 
 endmodule
