@@ -1,0 +1,37 @@
+// Paired domain reset: held while either the local or the remote domain is in reset
+//
+// With SYNC_REMOTE set, the remote reset enters through a two-flop synchronizer,
+// so it asserts on a local clock edge. We use that wherever the logic reading
+// the outputs keeps running, such as the core side of every crossing, because
+// that logic must never see them change between its clock edges.
+module wb_mac_reset_pair #(
+  parameter bit SYNC_REMOTE = 1'b0
+) (
+  input  logic clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic local_arst_n,
+  input  logic remote_arst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic rst_n
+);
+
+  logic remote_n;
+
+  if (SYNC_REMOTE) begin : g_sync
+    wb_sync2 remote_sync (
+      .clk   (clk),
+      .rst_n (local_arst_n),
+      .d     (remote_arst_n),
+      .q     (remote_n)
+    );
+  end else begin : g_direct
+    assign remote_n = remote_arst_n;
+  end
+
+  wb_reset_sync reset_sync (
+    .clk    (clk),
+    .arst_n (local_arst_n & remote_n),
+    .rst_n  (rst_n)
+  );
+
+endmodule

@@ -1,0 +1,29 @@
+// Link speed into a MAC clock domain, taken only once two samples agree
+module wb_mac_speed_sync (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [1:0] speed,
+  output logic [1:0] held
+);
+
+  logic [1:0] synced;
+  logic [1:0] previous;
+
+  wb_sync2 #(.WIDTH(2), .RESET_VALUE(2'd2)) speed_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (speed),
+    .q     (synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      previous <= 2'd2;
+      held     <= 2'd2;
+    end else begin
+      previous <= synced;
+      if (synced == previous)
+        held <= synced;
+    end
+
+endmodule
