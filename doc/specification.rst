@@ -613,8 +613,11 @@ again in order when either
 * a valid status word shows an expected number ``E`` in the window while
   the frame with sequence ``E`` ended at least 150 core cycles (3 µs)
   before the status word arrived, or
-* the completion has not advanced for three full-page frame times (1,542
-  link cycles, 19.3 µs) while the window holds pages.
+* the window holds pages and three full-page frame times (1,542 link
+  cycles, 19.3 µs) have passed since the later of the last advance of the
+  completion and the end of the oldest page's frame in the current pass.
+  Timing from the frame's end keeps one lost frame to one replay, because a
+  replayed page can wait behind up to six frames already queued.
 
 The 3 µs allowance covers the end of the frame to the back-end's CRC
 check, the wait for the next status slot (0.5 µs), the status word itself
@@ -646,6 +649,8 @@ number from training whenever the epoch differs from the one it last saw
 or the restart mark is set. The mark is needed because a sender that is
 reconfigured from power-up may start in the epoch that the back-end last
 saw, and the epoch alone would then be ignored.
+
+.. include:: spec/link.rst
 
 HyperRAM
 ========

@@ -415,6 +415,10 @@ written with 1.
      - ``port_speed``
      - RO
      - bits 1:0 link speed seen (0 10, 1 100, 2 1000 Mb/s)
+   * - 0x1024 + 0x400p
+     - ``port_overruns``
+     - RO
+     - frames dropped because the receive FIFO was full
    * - 0x1100 + 0x400p + 0x20i + 0x10k
      - ``owner_floor``
      - RW

@@ -83,4 +83,656 @@ module wb_core
 
   output logic [3:0]               led
 );
+
+  // core reset, released in core_clk
+  logic core_rst_n;
+
+  wb_reset_sync core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
+
+  // the device reset follows the core only, so buffered pages survive an
+  // hr_clk reset
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      hr_reset_n <= 1'b0;
+    else
+      hr_reset_n <= 1'b1;
+
+  // clock presence: receive clocks, usb_clk, lrx_clk
+  logic [PORTS+1:0] clock_present;
+  logic [PORTS-1:0] rx_present;
+
+  wb_clock_monitor #(.CLOCKS(PORTS + 2)) clock_monitor (
+    .core_clk    (core_clk),
+    .core_arst_n (core_arst_n),
+    .watched_clk ({lrx_clk, usb_clk, rx_clk}),
+    .present     (clock_present)
+  );
+
+  assign rx_present = clock_present[PORTS-1:0];
+
+  // register bus
+  logic        bus_write;
+  logic        bus_read;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_write_data;
+  logic [31:0] bus_read_data;
+  logic        bus_ack;
+
+  wb_usb_bridge usb_bridge (
+    .usb_clk        (usb_clk),
+    .usb_arst_n     (usb_arst_n),
+    .core_clk       (core_clk),
+    .core_arst_n    (core_arst_n),
+    .usb_data_in    (usb_data_in),
+    .usb_data_out   (usb_data_out),
+    .usb_data_oe    (usb_data_oe),
+    .usb_rxf_n      (usb_rxf_n),
+    .usb_txe_n      (usb_txe_n),
+    .usb_rd_n       (usb_rd_n),
+    .usb_wr_n       (usb_wr_n),
+    .usb_oe_n       (usb_oe_n),
+    .usb_siwu_n     (usb_siwu_n),
+    .reg_write      (bus_write),
+    .reg_read       (bus_read),
+    .reg_addr       (bus_addr),
+    .reg_write_data (bus_write_data),
+    .reg_read_data  (bus_read_data),
+    .reg_ack        (bus_ack)
+  );
+
+  // control and status wiring
+  logic [PORTS-1:0]       port_enable;
+  logic                   link_enable;
+  logic                   force_retrain;
+  logic [1:0]             inject_free_list;
+  logic [1:0]             inject_page_map;
+  logic [15:0]            window;
+  logic [31:0]            data_timeout;
+  logic [CHANNELS*32-1:0] hr_retrain_interval;
+
+  // MACs
+  logic [PORTS-1:0]    rx_valid, rx_ready, rx_first, rx_last;
+  logic [PORTS*32-1:0] rx_data;
+  logic [PORTS*2-1:0]  rx_bytes;
+  logic [PORTS-1:0]    tx_valid, tx_ready, tx_first, tx_last;
+  logic [PORTS*32-1:0] tx_data;
+  logic [PORTS*2-1:0]  tx_bytes;
+  logic [PORTS-1:0]    rx_down, tx_down;
+  logic [PORTS*2-1:0]  port_speed;
+  logic [PORTS*32-1:0] port_frames, port_fcs_errors, port_overruns;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_mac
+    wb_rgmii_mac mac (
+      .core_clk             (core_clk),
+      .core_arst_n          (core_arst_n),
+      .rx_clk               (rx_clk[port]),
+      .rx_arst_n            (rx_arst_n[port] & rx_present[port]),
+      .tx_clk               (tx_clk),
+      .tx_arst_n            (tx_arst_n),
+      .rgmii_rx_data        (rgmii_rx_data[port*8 +: 8]),
+      .rgmii_rx_ctl         (rgmii_rx_ctl[port*2 +: 2]),
+      .rgmii_tx_data        (rgmii_tx_data[port*8 +: 8]),
+      .rgmii_tx_ctl         (rgmii_tx_ctl[port*2 +: 2]),
+      .rgmii_tx_clk_pattern (rgmii_tx_clk_pattern[port*2 +: 2]),
+      .rx_valid             (rx_valid[port]),
+      .rx_ready             (rx_ready[port]),
+      .rx_data              (rx_data[port*32 +: 32]),
+      .rx_first             (rx_first[port]),
+      .rx_last              (rx_last[port]),
+      .rx_bytes             (rx_bytes[port*2 +: 2]),
+      .tx_valid             (tx_valid[port]),
+      .tx_ready             (tx_ready[port]),
+      .tx_data              (tx_data[port*32 +: 32]),
+      .tx_first             (tx_first[port]),
+      .tx_last              (tx_last[port]),
+      .tx_bytes             (tx_bytes[port*2 +: 2]),
+      .rx_down              (rx_down[port]),
+      .tx_down              (tx_down[port]),
+      .speed                (port_speed[port*2 +: 2]),
+      .frames_good          (port_frames[port*32 +: 32]),
+      .frames_bad           (port_fcs_errors[port*32 +: 32]),
+      .overruns             (port_overruns[port*32 +: 32])
+    );
+  end
+
+  // allocator
+  logic                       pool_ready;
+  logic [ALLOCS-1:0]          alloc_req, alloc_ok;
+  logic [ALLOCS*PAGE_W-1:0]   alloc_page;
+  logic [RELEASES-1:0]        release_valid;
+  logic [RELEASES*PAGE_W-1:0] release_page;
+  logic [RELEASES*TAG_W-1:0]  release_tag;
+  logic [PAGE_W:0]            free_count;
+  logic [BANKS*12-1:0]        bank_count;
+  logic [2:0]                 alloc_ptr, release_ptr;
+  logic                       free_list_corrected, free_list_uncorrected;
+  logic [15:0]                free_list_lost;
+  logic                       free_list_fatal, free_list_overflow;
+
+  wb_allocator allocator (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .ready           (pool_ready),
+    .alloc_req       (alloc_req),
+    .alloc_ok        (alloc_ok),
+    .alloc_page      (alloc_page),
+    .release_valid   (release_valid),
+    .release_page    (release_page),
+    .free_count      (free_count),
+    .bank_count      (bank_count),
+    .alloc_ptr       (alloc_ptr),
+    .release_ptr     (release_ptr),
+    .inject_error    (inject_free_list),
+    .ecc_corrected   (free_list_corrected),
+    .ecc_uncorrected (free_list_uncorrected),
+    .lost_pages      (free_list_lost),
+    .ecc_fatal       (free_list_fatal),
+    .overflow        (free_list_overflow)
+  );
+
+  // rebalancer
+  logic [PORTS-1:0]                   admit_req, admit_ok, admit_deny, admit_class;
+  logic [PORTS*4-1:0]                 admit_initiator;
+  logic [PORTS*6-1:0]                 admit_pages;
+  logic [PORTS*INITIATORS*CLASSES-1:0] demand;
+  logic [PORTS-1:0]                   cancel_valid, cancel_class;
+  logic [PORTS*4-1:0]                 cancel_initiator;
+  logic [PORTS*6-1:0]                 cancel_pages;
+  logic [PORTS-1:0]                   port_up, port_active;
+  logic [PORTS*INITIATORS-1:0]        owner_enable;
+  logic [PAGE_W:0]                    floor_reserve;
+  logic [PAGE_W+1:0]                  unreserved;
+  logic                               owner_write, owner_read, owner_hit;
+  logic [15:0]                        owner_addr;
+  logic [31:0]                        owner_write_data, owner_read_data;
+
+  wb_rebalancer rebalancer (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .admit_req        (admit_req),
+    .admit_initiator  (admit_initiator),
+    .admit_class      (admit_class),
+    .admit_pages      (admit_pages),
+    .admit_ok         (admit_ok),
+    .admit_deny       (admit_deny),
+    .demand           (demand),
+    .cancel_valid     (cancel_valid),
+    .cancel_initiator (cancel_initiator),
+    .cancel_class     (cancel_class),
+    .cancel_pages     (cancel_pages),
+    .release_valid    (release_valid),
+    .release_tag      (release_tag),
+    .free_count       (free_count),
+    .alloc_ok         (alloc_ok),
+    .port_up          (port_up),
+    .window           (window),
+    .port_active      (port_active),
+    .owner_enable     (owner_enable),
+    .floor_reserve    (floor_reserve),
+    .unreserved       (unreserved),
+    .reg_write        (owner_write),
+    .reg_read         (owner_read),
+    .reg_addr         (owner_addr),
+    .reg_write_data   (owner_write_data),
+    .reg_read_data    (owner_read_data),
+    .reg_hit          (owner_hit)
+  );
+
+  // page map
+  logic [PORTS-1:0]        open_valid, open_class, link_valid, link_ready;
+  logic [PORTS*SLOT_W-1:0] open_slot, link_slot, commit_slot, abort_slot, slot_free_slot;
+  logic [PORTS*8-1:0]      open_host_tag;
+  logic [PORTS*4-1:0]      open_initiator;
+  logic [PORTS*18-1:0]     open_length;
+  logic [PORTS*PAGE_W-1:0] link_page;
+  logic [PORTS-1:0]        commit_valid, abort_valid, splice_ready, slot_free_valid;
+  logic                    drain_pop, drain_valid, drain_last;
+  logic [1:0]              drain_port;
+  logic [PORTS-1:0]        drain_nonempty;
+  logic [PAGE_W-1:0]       drain_page;
+  logic [TAG_W-1:0]        drain_tag;
+  logic [7:0]              drain_host_tag;
+  logic [4:0]              drain_page_index;
+  logic [12:0]             drain_length;
+  logic                    reclaim_valid, reclaim0_valid, reclaim0_ready, reclaim_busy;
+  logic [PAGE_W-1:0]       reclaim_page, reclaim0_page;
+  logic [TAG_W-1:0]        reclaim_tag, reclaim0_tag;
+  logic                    page_map_inject_used, page_map_corrected, page_map_uncorrected;
+  logic                    page_map_fatal;
+  logic [15:0]             page_map_lost;
+
+  wb_page_map page_map (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .open_valid       (open_valid),
+    .open_slot        (open_slot),
+    .open_host_tag    (open_host_tag),
+    .open_initiator   (open_initiator),
+    .open_class       (open_class),
+    .open_length      (open_length),
+    .link_valid       (link_valid),
+    .link_slot        (link_slot),
+    .link_page        (link_page),
+    .link_ready       (link_ready),
+    .commit_valid     (commit_valid),
+    .commit_slot      (commit_slot),
+    .abort_valid      (abort_valid),
+    .abort_slot       (abort_slot),
+    .splice_ready     (splice_ready),
+    .drain_pop        (drain_pop),
+    .drain_port       (drain_port),
+    .drain_nonempty   (drain_nonempty),
+    .drain_valid      (drain_valid),
+    .drain_page       (drain_page),
+    .drain_tag        (drain_tag),
+    .drain_host_tag   (drain_host_tag),
+    .drain_page_index (drain_page_index),
+    .drain_last       (drain_last),
+    .drain_length     (drain_length),
+    .slot_free_valid  (slot_free_valid),
+    .slot_free_slot   (slot_free_slot),
+    .reclaim_valid    (reclaim_valid),
+    .reclaim_page     (reclaim_page),
+    .reclaim_tag      (reclaim_tag),
+    .reclaim_ready    (1'b1),
+    .reclaim0_valid   (reclaim0_valid),
+    .reclaim0_page    (reclaim0_page),
+    .reclaim0_tag     (reclaim0_tag),
+    .reclaim0_ready   (reclaim0_ready),
+    .reclaim_busy     (reclaim_busy),
+    .inject_error     (inject_page_map),
+    .inject_used      (page_map_inject_used),
+    .ecc_corrected    (page_map_corrected),
+    .ecc_uncorrected  (page_map_uncorrected),
+    .ecc_fatal        (page_map_fatal),
+    .lost_pages       (page_map_lost)
+  );
+
+  // transfer engines and ingress crossbar
+  localparam int ID_W = SLOT_W + 7;
+
+  logic                    link_up;
+  logic [CHANNELS-1:0]     channel_down;
+  logic [PORTS-1:0]        path_up;
+  logic [PORTS-1:0]        stripe_valid, stripe_ready, stripe_last;
+  logic [PORTS*32-1:0]     stripe_data;
+  logic [PORTS*3-1:0]      stripe_channel;
+  logic [PORTS*PAGE_W-1:0] stripe_page;
+  logic [PORTS*ID_W-1:0]   stripe_id, done_id;
+  logic [PORTS-1:0]        done_valid, done_fail;
+  logic [PORTS-1:0]        committed, aborted;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_engine
+    assign port_up[port] = port_enable[port] & rx_present[port] & ~rx_down[port];
+    assign path_up[port] = ~tx_down[port] & ~|channel_down;
+
+    wb_xfer_engine #(.PORT(port)) engine (
+      .clk              (core_clk),
+      .rst_n            (core_rst_n),
+      .port_up          (port_up[port]),
+      .link_up          (link_up),
+      .path_up          (path_up[port]),
+      .pool_ready       (pool_ready),
+      .owner_enable     (owner_enable[port*INITIATORS +: INITIATORS]),
+      .data_timeout     (data_timeout),
+      .rx_valid         (rx_valid[port]),
+      .rx_ready         (rx_ready[port]),
+      .rx_data          (rx_data[port*32 +: 32]),
+      .rx_first         (rx_first[port]),
+      .rx_last          (rx_last[port]),
+      .rx_bytes         (rx_bytes[port*2 +: 2]),
+      .tx_valid         (tx_valid[port]),
+      .tx_ready         (tx_ready[port]),
+      .tx_data          (tx_data[port*32 +: 32]),
+      .tx_first         (tx_first[port]),
+      .tx_last          (tx_last[port]),
+      .tx_bytes         (tx_bytes[port*2 +: 2]),
+      .alloc_req        (alloc_req[port]),
+      .alloc_ok         (alloc_ok[port]),
+      .alloc_page       (alloc_page[port*PAGE_W +: PAGE_W]),
+      .admit_req        (admit_req[port]),
+      .admit_initiator  (admit_initiator[port*4 +: 4]),
+      .admit_class      (admit_class[port]),
+      .admit_pages      (admit_pages[port*6 +: 6]),
+      .admit_ok         (admit_ok[port]),
+      .admit_deny       (admit_deny[port]),
+      .demand           (demand[port*INITIATORS*CLASSES +: INITIATORS*CLASSES]),
+      .cancel_valid     (cancel_valid[port]),
+      .cancel_initiator (cancel_initiator[port*4 +: 4]),
+      .cancel_class     (cancel_class[port]),
+      .cancel_pages     (cancel_pages[port*6 +: 6]),
+      .open_valid       (open_valid[port]),
+      .open_slot        (open_slot[port*SLOT_W +: SLOT_W]),
+      .open_host_tag    (open_host_tag[port*8 +: 8]),
+      .open_initiator   (open_initiator[port*4 +: 4]),
+      .open_class       (open_class[port]),
+      .open_length      (open_length[port*18 +: 18]),
+      .link_valid       (link_valid[port]),
+      .link_slot        (link_slot[port*SLOT_W +: SLOT_W]),
+      .link_page        (link_page[port*PAGE_W +: PAGE_W]),
+      .link_ready       (link_ready[port]),
+      .commit_valid     (commit_valid[port]),
+      .commit_slot      (commit_slot[port*SLOT_W +: SLOT_W]),
+      .abort_valid      (abort_valid[port]),
+      .abort_slot       (abort_slot[port*SLOT_W +: SLOT_W]),
+      .splice_ready     (splice_ready[port]),
+      .slot_free_valid  (slot_free_valid[port]),
+      .slot_free_slot   (slot_free_slot[port*SLOT_W +: SLOT_W]),
+      .stripe_valid     (stripe_valid[port]),
+      .stripe_ready     (stripe_ready[port]),
+      .stripe_data      (stripe_data[port*32 +: 32]),
+      .stripe_last      (stripe_last[port]),
+      .stripe_channel   (stripe_channel[port*3 +: 3]),
+      .stripe_page      (stripe_page[port*PAGE_W +: PAGE_W]),
+      .stripe_id        (stripe_id[port*ID_W +: ID_W]),
+      .done_valid       (done_valid[port]),
+      .done_id          (done_id[port*ID_W +: ID_W]),
+      .done_fail        (done_fail[port]),
+      .committed        (committed[port]),
+      .aborted          (aborted[port])
+    );
+  end
+
+  logic [CHANNELS-1:0]        wr_valid, wr_ready, wr_last, wr_done_valid;
+  logic [CHANNELS*32-1:0]     wr_data;
+  logic [CHANNELS*PAGE_W-1:0] wr_page, wr_done_page;
+
+  wb_ingress_xbar #(.ID_W(ID_W)) ingress (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .in_valid      (stripe_valid),
+    .in_ready      (stripe_ready),
+    .in_data       (stripe_data),
+    .in_last       (stripe_last),
+    .in_channel    (stripe_channel),
+    .in_page       (stripe_page),
+    .in_id         (stripe_id),
+    .done_valid    (done_valid),
+    .done_id       (done_id),
+    .done_fail     (done_fail),
+    .wr_valid      (wr_valid),
+    .wr_ready      (wr_ready),
+    .wr_data       (wr_data),
+    .wr_last       (wr_last),
+    .wr_page       (wr_page),
+    .wr_done_valid (wr_done_valid),
+    .channel_down  (channel_down)
+  );
+
+  // HyperRAM channels
+  logic [CHANNELS-1:0]        rd_cmd_valid, rd_cmd_ready, rd_valid, rd_ready, rd_last;
+  logic [CHANNELS*PAGE_W-1:0] rd_cmd_page;
+  logic [CHANNELS*32-1:0]     rd_data;
+  logic [CHANNELS-1:0]        hr_trained;
+  logic [CHANNELS*7-1:0]      hr_delay;
+  logic [CHANNELS*16-1:0]     hr_collisions;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    wb_hr_channel #(.CHANNEL(channel)) hyperram (
+      .core_clk         (core_clk),
+      .core_rst_n       (core_arst_n),
+      .hr_clk           (hr_clk),
+      .hr_rst_n         (hr_arst_n),
+      .wr_valid         (wr_valid[channel]),
+      .wr_ready         (wr_ready[channel]),
+      .wr_data          (wr_data[channel*32 +: 32]),
+      .wr_last          (wr_last[channel]),
+      .wr_page          (wr_page[channel*PAGE_W +: PAGE_W]),
+      .wr_done_valid    (wr_done_valid[channel]),
+      .wr_done_page     (wr_done_page[channel*PAGE_W +: PAGE_W]),
+      .rd_cmd_valid     (rd_cmd_valid[channel]),
+      .rd_cmd_ready     (rd_cmd_ready[channel]),
+      .rd_cmd_page      (rd_cmd_page[channel*PAGE_W +: PAGE_W]),
+      .rd_valid         (rd_valid[channel]),
+      .rd_ready         (rd_ready[channel]),
+      .rd_data          (rd_data[channel*32 +: 32]),
+      .rd_last          (rd_last[channel]),
+      .down             (channel_down[channel]),
+      .trained          (hr_trained[channel]),
+      .delay_setting    (hr_delay[channel*7 +: 7]),
+      .collisions       (hr_collisions[channel*16 +: 16]),
+      .retrain_interval (hr_retrain_interval[channel*32 +: 32]),
+      .cs_n             (hr_cs_n[channel]),
+      .ck_enable        (hr_ck_enable[channel]),
+      .dq_out           (hr_dq_out[channel*16 +: 16]),
+      .dq_oe            (hr_dq_oe[channel]),
+      .rwds_out         (hr_rwds_out[channel*2 +: 2]),
+      .rwds_oe          (hr_rwds_oe[channel]),
+      .dq_in            (hr_dq_in[channel*16 +: 16]),
+      .rwds_in          (hr_rwds_in[channel*2 +: 2]),
+      .delay_load_n     (hr_delay_load_n[channel]),
+      .delay_move       (hr_delay_move[channel]),
+      .delay_direction  (hr_delay_direction[channel]),
+      .delay_limit      (hr_delay_limit[channel])
+    );
+  end
+
+  // drain and link
+  logic              completion_valid;
+  logic [PAGE_W-1:0] completion_page;
+  logic [TAG_W-1:0]  completion_tag;
+  logic              link_training, link_epoch, link_crc_event;
+  logic [7:0]        link_window;
+  logic [SEQ_W-1:0]  link_next_sequence, link_completion;
+  logic [31:0]       link_replays, link_retrains, link_status_errors;
+  logic [15:0]       drain_restarts;
+  logic              window_corrected, window_fatal;
+
+  wb_link_path link (
+    .core_clk             (core_clk),
+    .core_arst_n          (core_arst_n),
+    .lvds_clk_l           (lvds_clk_l),
+    .lvds_l_arst_n        (lvds_l_arst_n),
+    .lvds_clk_r           (lvds_clk_r),
+    .lvds_r_arst_n        (lvds_r_arst_n),
+    .lrx_clk              (lrx_clk),
+    .lrx_arst_n           (lrx_arst_n & clock_present[PORTS+1]),
+    .drain_pop            (drain_pop),
+    .drain_port           (drain_port),
+    .drain_nonempty       (drain_nonempty),
+    .drain_valid          (drain_valid),
+    .drain_page           (drain_page),
+    .drain_tag            (drain_tag),
+    .drain_host_tag       (drain_host_tag),
+    .drain_page_index     (drain_page_index),
+    .drain_last           (drain_last),
+    .drain_length         (drain_length),
+    .rd_cmd_valid         (rd_cmd_valid),
+    .rd_cmd_ready         (rd_cmd_ready),
+    .rd_cmd_page          (rd_cmd_page),
+    .rd_valid             (rd_valid),
+    .rd_ready             (rd_ready),
+    .rd_data              (rd_data),
+    .rd_last              (rd_last),
+    .channel_down         (channel_down),
+    .release_valid        (completion_valid),
+    .release_page         (completion_page),
+    .release_tag          (completion_tag),
+    .release_ready        (1'b1),
+    .link_enable          (link_enable),
+    .force_retrain        (force_retrain),
+    .link_up              (link_up),
+    .link_training        (link_training),
+    .link_epoch           (link_epoch),
+    .link_window          (link_window),
+    .link_next_sequence   (link_next_sequence),
+    .link_completion      (link_completion),
+    .link_replays         (link_replays),
+    .link_retrains        (link_retrains),
+    .link_status_errors   (link_status_errors),
+    .link_crc_event       (link_crc_event),
+    .drain_restarts       (drain_restarts),
+    .window_ecc_corrected (window_corrected),
+    .window_ecc_fatal     (window_fatal),
+    .link_left_data       (link_left_data),
+    .link_right_data      (link_right_data),
+    .link_return_data     (link_return_data)
+  );
+
+  assign link_sideband_out = 2'b00;
+
+  // release ports: completions first on port 0, the reclaim walk takes
+  // port 0 whenever no completion is waiting and port 1 always
+  assign reclaim0_ready = ~completion_valid;
+
+  always_comb begin
+    release_valid[0]                = completion_valid | reclaim0_valid;
+    release_page[0 +: PAGE_W]       = completion_valid ? completion_page : reclaim0_page;
+    release_tag[0 +: TAG_W]         = completion_valid ? completion_tag : reclaim0_tag;
+    release_valid[1]                = reclaim_valid;
+    release_page[PAGE_W +: PAGE_W]  = reclaim_page;
+    release_tag[TAG_W +: TAG_W]     = reclaim_tag;
+  end
+
+  // registers and trace
+  logic        trace_arm, trace_read_pop, trace_armed, trace_triggered, trace_done;
+  logic [3:0]  trace_source;
+  logic [15:0] trace_post_rows;
+  logic [31:0] trace_trigger_value, trace_read_data;
+  logic [13:0] trace_rows;
+  logic        errors_any;
+  logic [PORTS*32-1:0] port_commits, port_aborts;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_counter
+    always_ff @(posedge core_clk or negedge core_rst_n)
+      if (!core_rst_n) begin
+        port_commits[port*32 +: 32] <= '0;
+        port_aborts[port*32 +: 32]  <= '0;
+      end else begin
+        port_commits[port*32 +: 32] <= port_commits[port*32 +: 32] + 32'(committed[port]);
+        port_aborts[port*32 +: 32]  <= port_aborts[port*32 +: 32] + 32'(aborted[port]);
+      end
+  end
+
+  wb_regs regs (
+    .clk                   (core_clk),
+    .rst_n                 (core_rst_n),
+    .bus_write             (bus_write),
+    .bus_read              (bus_read),
+    .bus_addr              (bus_addr),
+    .bus_write_data        (bus_write_data),
+    .bus_read_data         (bus_read_data),
+    .bus_ack               (bus_ack),
+    .owner_write           (owner_write),
+    .owner_read            (owner_read),
+    .owner_addr            (owner_addr),
+    .owner_write_data      (owner_write_data),
+    .owner_read_data       (owner_read_data),
+    .owner_hit             (owner_hit),
+    .port_enable           (port_enable),
+    .link_enable           (link_enable),
+    .force_retrain         (force_retrain),
+    .inject_free_list      (inject_free_list),
+    .inject_page_map       (inject_page_map),
+    .inject_free_list_used (|inject_free_list),
+    .inject_page_map_used  (page_map_inject_used),
+    .window                (window),
+    .data_timeout          (data_timeout),
+    .hr_retrain_interval   (hr_retrain_interval),
+    .pool_ready            (pool_ready),
+    .free_count            (free_count),
+    .floor_reserve         (floor_reserve),
+    .alloc_ptr             (alloc_ptr),
+    .release_ptr           (release_ptr),
+    .lost_pages            (free_list_lost + page_map_lost),
+    .bank_count            (bank_count),
+    .ecc_corrected_event   ({window_corrected, page_map_corrected, free_list_corrected}),
+    .free_list_fatal       (free_list_fatal | free_list_uncorrected),
+    .free_list_overflow    (free_list_overflow),
+    .page_map_fatal        (page_map_fatal | page_map_uncorrected | window_fatal),
+    .link_up               (link_up),
+    .link_training         (link_training),
+    .link_epoch            (link_epoch),
+    .link_window           (link_window),
+    .link_next_sequence    (link_next_sequence),
+    .link_completion       (link_completion),
+    .link_replays          (link_replays),
+    .link_retrains         (link_retrains),
+    .link_status_errors    (link_status_errors),
+    .link_crc_event        (link_crc_event),
+    .hr_trained            (hr_trained),
+    .hr_delay              (hr_delay),
+    .hr_collisions         (hr_collisions),
+    .hr_error_event        (|channel_down & pool_ready),
+    .rx_clock_present      (rx_present),
+    .usb_clock_present     (clock_present[PORTS]),
+    .return_clock_present  (clock_present[PORTS+1]),
+    .port_frames           (port_frames),
+    .port_fcs_errors       (port_fcs_errors),
+    .port_overruns         (port_overruns),
+    .port_commits          (port_commits),
+    .port_aborts           (port_aborts),
+    .port_speed            (port_speed),
+    .errors_any            (errors_any),
+    .trace_arm             (trace_arm),
+    .trace_source          (trace_source),
+    .trace_post_rows       (trace_post_rows),
+    .trace_trigger_value   (trace_trigger_value),
+    .trace_read_pop        (trace_read_pop),
+    .trace_read_data       (trace_read_data),
+    .trace_armed           (trace_armed),
+    .trace_triggered       (trace_triggered),
+    .trace_done            (trace_done),
+    .trace_rows            (trace_rows)
+  );
+
+  wb_trace trace (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .alloc_req       (alloc_req),
+    .alloc_ok        (alloc_ok),
+    .alloc_page      (alloc_page),
+    .release_valid   (release_valid),
+    .release_page    (release_page),
+    .release_tag     (release_tag),
+    .admit_req       (admit_req),
+    .admit_initiator (admit_initiator),
+    .admit_class     (admit_class),
+    .admit_pages     (admit_pages),
+    .admit_ok        (admit_ok),
+    .free_count      (free_count),
+    .floor_reserve   (floor_reserve),
+    .ecc_event       (free_list_corrected | free_list_uncorrected | page_map_corrected |
+                      page_map_uncorrected),
+    .port_up         (port_up),
+    .arm             (trace_arm),
+    .trigger_source  (trace_source),
+    .trigger_value   (trace_trigger_value),
+    .post_rows       (trace_post_rows),
+    .read_pop        (trace_read_pop),
+    .read_data       (trace_read_data),
+    .armed           (trace_armed),
+    .triggered       (trace_triggered),
+    .done            (trace_done),
+    .rows_held       (trace_rows)
+  );
+
+  // PHY resets held for 10 ms after the core reset
+  localparam int PHY_RESET_CYCLES = 500_000;
+
+  logic [18:0] phy_reset_count;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      phy_reset_count <= '0;
+      phy_reset_n     <= '0;
+    end else if (phy_reset_count != 19'(PHY_RESET_CYCLES)) begin
+      phy_reset_count <= phy_reset_count + 1'b1;
+    end else begin
+      phy_reset_n <= '1;
+    end
+
+  assign mdc      = 1'b0;
+  assign mdio_out = 1'b0;
+  assign mdio_oe  = 1'b0;
+
+  // inputs and status that no register shows yet
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = &{1'b0, mdio_in, link_sideband_in, reclaim_busy, unreserved, port_active,
+                    wr_done_page, drain_restarts};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign led = {errors_any, &(port_up | ~port_enable), link_up, pool_ready};
+
 endmodule

@@ -39,8 +39,8 @@ module wb_mac_fifo #(
   function automatic logic [ADDR_W:0] from_gray(input logic [ADDR_W:0] gray);
     logic [ADDR_W:0] value;
     value[ADDR_W] = gray[ADDR_W];
-    for (int i = ADDR_W - 1; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
+    for (int bit_index = ADDR_W - 1; bit_index >= 0; bit_index--)
+      value[bit_index] = value[bit_index+1] ^ gray[bit_index];
     return value;
   endfunction
 

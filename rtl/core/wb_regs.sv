@@ -77,9 +77,11 @@ module wb_regs
   // port counters
   input  logic [PORTS*32-1:0]      port_frames,
   input  logic [PORTS*32-1:0]      port_fcs_errors,
+  input  logic [PORTS*32-1:0]      port_overruns,
   input  logic [PORTS*32-1:0]      port_commits,
   input  logic [PORTS*32-1:0]      port_aborts,
   input  logic [PORTS*2-1:0]       port_speed,
+  output logic                     errors_any,
 
   // trace
   output logic                     trace_arm,
@@ -109,6 +111,8 @@ module wb_regs
   assign trace_arm        = trace_control[0];
   assign trace_source     = trace_control[7:4];
   assign trace_post_rows  = trace_control[31:16];
+
+  assign errors_any       = |errors;
 
   assign owner_write      = bus_write && bus_addr[15:12] == 4'h1;
   assign owner_read       = bus_read && bus_addr[15:12] == 4'h1;
@@ -195,13 +199,14 @@ module wb_regs
       16'h02?4: read_value = hr_retrain_interval[channel*32 +: 32];
       16'h02?8: read_value = 32'(hr_collisions[channel*16 +: 16]);
       16'h1??0, 16'h1??4, 16'h1??8, 16'h1??C:
-        if (bus_addr[9:0] >= 10'h010 && bus_addr[9:0] <= 10'h020)
+        if (bus_addr[9:0] >= 10'h010 && bus_addr[9:0] <= 10'h024)
           case (bus_addr[5:0])
             6'h10: read_value = port_frames[port*32 +: 32];
             6'h14: read_value = port_fcs_errors[port*32 +: 32];
             6'h18: read_value = port_commits[port*32 +: 32];
             6'h1C: read_value = port_aborts[port*32 +: 32];
             6'h20: read_value = 32'(port_speed[port*2 +: 2]);
+            6'h24: read_value = port_overruns[port*32 +: 32];
             default: ;
           endcase
         else if (owner_hit)

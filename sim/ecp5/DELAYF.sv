@@ -34,7 +34,10 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? taps == 0 : taps == LAST_TAP;
 
+  // the delay follows the tap count, which Verilator cannot see statically
+  /* verilator lint_off ZERODLY */
   always @(A)
     Z <= #(taps * TAP) A;
+  /* verilator lint_on ZERODLY */
 
 endmodule

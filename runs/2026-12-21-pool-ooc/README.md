@@ -1,0 +1,77 @@
+# Page map and rebalancer out-of-context timing
+
+We placed and routed the page map and the reservation rebalancer each alone at full size on the LFE5U-85F, speed grade 7, CABGA554, at the core target of 67 MHz. The page map meets it, at 70.21 MHz on seed 1 and 70.86 MHz on seed 2. The rebalancer does not. Its last run reached 61.90 MHz on seed 1, and it is far larger than the requirements' estimate. The commands were
+
+```
+OOC_BUILD=build/pool/ooc-page-map scripts/ooc.sh wb_page_map 67 1 \
+    rtl/core/wb_secded_enc.sv rtl/core/wb_secded_dec.sv
+OOC_BUILD=build/pool/ooc-rebalancer scripts/ooc.sh wb_rebalancer 67 1
+```
+
+and the page map again with seed 2. The script runs Yosys 0.69 (`read_slang`, `synth_ecp5`) and nextpnr-ecp5 0.11 with `--out-of-context --placer static`.
+
+| Unit | Seed | Fmax | LUT4 | CCU2C | FF | EBR | MULT18X18D | Run time |
+|---|---|---|---|---|---|---|---|---|
+| page map | 1 | 70.21 MHz | 7,135 | 330 | 2,382 | 38 | 0 | 104 s |
+| page map | 2 | 70.86 MHz | 7,135 | 330 | 2,382 | 38 | 0 | 98 s |
+| rebalancer | 1 | 61.90 MHz (fail) | 14,570 | 2,645 | 6,855 | 0 | 5 | 396 s |
+
+The placed page map uses 7,981 TRELLIS_COMB cells of 83,640 and the rebalancer 21,614. The requirements estimate 3,000 LUTs for the page map and transfer table and 5,000 for the rebalancer, so both are over, the rebalancer about three times over in LUT4 alone. The page map's 38 EBR are the 32 of the page map itself, four for the per-port transfer fields and two for the shared chain table.
+
+## Page map
+
+The first version computed each list's new count from the lanes' choice, the tail-take mask from the decoded splice, and the release queue's room from an adder, all in one cycle, and ran at 37.25 MHz. The list pick then turned out to use 32-bit arithmetic for its round-robin, and the fewest-pages search was a serial chain of seven comparisons. After those, the worst path ran from the lane pick through the head mux and the two lanes' bank comparison into the RAM read enables. Both lanes now issue every cycle and every bank reads every cycle, and a lane 1 read that met lane 0 on its bank is dropped two cycles later and retried, so the comparison is off the address path.
+
+| Step | Worst path, seed 1 | Fmax, seed 1 | LUT4 | FF |
+|---|---|---|---|---|
+| first version | list counts, lane pick, queue room | 37.25 MHz (fail) | 6,770 | 2,542 |
+| splice target and room registered | round-robin pick into list counts | 43.15 MHz (fail) | 6,162 | 2,574 |
+| pick on small rotations, lost count a cycle later | fewest-pages search, count update | 43.26 MHz (fail) | 6,273 | 2,611 |
+| tournament search, both count sums before the late select | lane pick, bank clash, RAM read enable | 61.81 MHz (fail) | 7,489 | 2,611 |
+| clash test off the RAM address path | lane pick, head mux, RAM address | 68.74 MHz | 7,625 | 2,382 |
+| port index multiply replaced by a select | lane pick, head mux, RAM address | 70.21 MHz | 7,135 | 2,382 |
+
+The final critical path, with cell names shortened:
+
+```
+Info:   clk-to-q  0.46  0.46 Source reclaim_busy_..._TRELLIS_FF_Q.Q
+...
+Info:      setup  0.19  14.24 Source g_bank[7].ram.mem.0.2.ADB8
+Info: 3.38 ns logic, 10.86 ns routing
+Info: Max frequency for clock 'clk': 70.21 MHz (PASS at 67.00 MHz)
+```
+
+Routing is three quarters of the path, from list registers to a RAM address pin across the unit.
+
+## Rebalancer
+
+The first version updated the held counts, shortfalls and reserve in a pipeline but checked the admissions of the four ports one after another in the answer cycle. Its placement estimate was 28 MHz, with 21,028 LUT4, and we stopped it during routing, as we did the next two versions. Each later run showed one long path, which we removed at its cause.
+
+| Step | Worst path, seed 1 | Fmax, seed 1 | LUT4 | FF |
+|---|---|---|---|---|
+| sums as trees, limit registers dropped | owner muxes, share test, port-order chain, sums | 35.28 MHz (fail) | 15,096 | 6,739 |
+| fits for every set of earlier ports, sums from registered parts | reserved-unallocated update, twelve adders in series | 39.73 MHz (fail) | 14,661 | 6,747 |
+| that update as a tree | owner muxes, share test, pass, deny | 48.44 MHz (fail) | 14,973 | 6,747 |
+| owner values looked up the cycle before the request | above-floor part from the early lookup | 55.95 MHz (fail) | 14,730 | 6,783 |
+| above-floor part as min(n, X), share as two compares | last cycle's sums, spare, pass | 58.95 MHz (fail) | 14,682 | 6,783 |
+| room test from registers alone | pass: leaf weight mux into the multiplier | 61.25 MHz (fail) | 14,708 | 6,783 |
+| multiplier operands registered | held count, owner mux, share compare, early lookup | 61.90 MHz (fail) | 14,570 | 6,855 |
+
+The last critical path (seed 1) is mostly wire, from a leaf's held count through the 16-way owner mux to the share comparison of the early lookup:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[0].g_leaf[9].held_next_..._TRELLIS_FF_Q.Q
+...
+Info: 3.12 ns logic, 13.03 ns routing
+Info: Max frequency for clock 'clk': 61.90 MHz (FAIL at 67.00 MHz)
+```
+
+It closes at the 50 MHz core clock alone but not with the third in hand. Shrinking the unit (below) would shorten these wires more than any further pipelining of the check, which is already down to registered values and one compare in the answer cycle.
+
+The early lookup relies on the transfer engine showing the request's initiator and page count one cycle before `admit_req`, which it does. A request whose fields changed in that cycle is denied.
+
+The size comes from updating all 64 leaves in parallel every cycle. Each leaf has a held-count adder, a shortfall subtractor and its part of two adder trees, and every read of an owner value for the check, the registers or the pass is a 16- or 64-way mux. A version that follows only the at most three leaves of a port touched in a cycle (one engine event and two releases), and changes the port's leaf sum by their shortfall changes, would need about a quarter of the logic. It was not built.
+
+## What failed or was not checked
+
+The rebalancer misses 67 MHz on seed 1. Its seed 2 run was still routing after about ten minutes, with 861 wires overused and falling slowly, and we stopped it, so it has no result. Neither unit's area fits its estimate. The nextpnr log and report hold no hold-time figures, so hold was not checked. The runs say nothing about function, which our own self-checks in `build/pool` cover in part (random traffic against list and held-count models, and the pulled-port case), and the unit benches are still to be written. The journal-class configuration (`ACTIVE_CLASSES` 2) was linted only.
