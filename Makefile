@@ -6,7 +6,8 @@ RTL := rtl/core/*.sv rtl/lib/*.sv fpga/*.sv fpga/lib/*.sv
 
 .PHONY: ci lint pins test synth pack mutants model full doc clean
 
-ci: lint pins test synth pack mutants
+ci:
+	scripts/ci.sh
 
 lint:
 	scripts/lint.sh

@@ -1,0 +1,42 @@
+# Transfer engine and ingress crossbar unit benches
+
+The engine bench puts one `wb_xfer_engine` (port 1) on the real `wb_ingress_xbar` and surrounds them with behavioural neighbours written from their port lists. A host model sends transport frames on the MAC receive stream and parses every notify frame. The allocator hands out pages in a scattered order and can refuse, the rebalancer admits or denies in the next cycle, and the page map answers links and splices three to five cycles late and frees committed slots after a drain delay. Eight channel write ports take stripes under back-pressure and report `wr_done` after a latency. The crossbar bench drives four port stand-ins into the same eight channel stand-ins.
+
+Besides the checks of each test, the engine bench checks in every run that:
+
+- every notify frame has the right addresses, EtherType, `version_type`, count, zero header bytes and padding, and length,
+- grants step by one page up to the length and follow the page's link and the admission,
+- every stripe lands in channel (k + p) mod 8 with the transfer's data and zeros after its last word, and only for filled stripes,
+- a commit comes after every page is linked, all data is sent and every stripe has its `wr_done`,
+- opens take free slots in the order they became free,
+- every admission request fits the port cap and the floor rule for the other enabled initiators, and asks for the head's whole page count,
+- no allocation or admission is made while `port_up`, `link_up`, `path_up` or `pool_ready` is low,
+- at most eight pages are allocated ahead of the data,
+- every abort's unallocated pages come back as a cancel, and at the end every page is back, every transfer closed and no error, reply or committed notify left unclaimed.
+
+## Running
+
+From the repository root, `python3 scripts/run_tests.py tests/manifest/xfer_engine.txt` runs everything (about 40 s of building and 40 s of runs). One test is run with `make -s -C tb/unit/xfer_engine engine TEST=name` or `xbar TEST=name`, with `ARGS=+seed=n` for another random sequence. Build products go to `build/engine_tb/`.
+
+| Bench | Test | What it covers |
+|---|---|---|
+| engine | `sizes` | 4 KB, 8.5 KB, 64 KB, 128 KB, 4 B, 10,000 B and 4,100 B transfers, requests riding in data frames and batched in request frames, four initiators at once |
+| engine | `admission` | denials then admission, demand, the next transfer waiting for the previous one's pages |
+| engine | `errors` | every bad request, `tag_busy`, `unknown_tag`, each `out_of_range` case, `offset_gap`, a short frame, a request riding on a refused frame |
+| engine | `no_slot`, `no_buffer` | the slot floor, four partial stripes |
+| engine | `timeout` | a lost last frame, the timeout window, no timeout before admission or with a timeout of 0 |
+| engine | `port_down` | aborts without notify, commit of a complete transfer, refusal during the port-down round |
+| engine | `channel_down` | a stripe lost in flight, stripes dropped by a down channel |
+| engine | `query` | replies in all six states and in order |
+| engine | `link_down` | `link_up`, `path_up` and `pool_ready` low in turn |
+| engine | `owner_limits` | one initiator filling the port cap, every other still admitted |
+| engine | `ahead` | eight pages ahead for a lone initiator, the freed place going to an initiator holding none |
+| engine | `frames`, `header_wait`, `notify_full` | dropped and partly ignored frames, the wait after a data frame header, a full notify queue |
+| engine | `random` | six initiators with stalls, refusals and denials everywhere |
+| crossbar | `random`, `parallel`, `round_robin`, `stall`, `flight`, `down` | whole stripes, four at once, turns, a stalled channel, eight in flight, a down channel |
+
+The `catch` entries of the manifest run a test with `+plant=name`, which corrupts the input of one checker, and pass only if the run fails in that checker.
+
+## Not covered
+
+The benches do not reset the engine in mid-traffic, do not check the order in which closes wait for earlier stripes, and do not check that the crossbar takes the channels' reports in turn.
