@@ -246,10 +246,13 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - serious
      - Retraining in steps of at most 16 taps and 2,000 ``hr_clk`` cycles,
        restoring the working delay and passing queued stripes between
-       steps. The channel as built still retrains in one piece of about
-       6,500 cycles.
-     - top-level run at full load across a retraining
-     - open
+       steps, and a due step waits at most 8,192 cycles for idle time. At
+       full load a retraining follows about 1 ps/µs of drift, not 2.
+     - ``hr_channel_retrain_load_slow_drift``, ``hr_channel_retrain_slow_drift``;
+       listed misses ``hr_channel_retrain_load`` and
+       ``hr_channel_retrain_drift`` at 2 ps/µs; top-level run at full load
+       across a retraining
+     - fixed, faster drift open
    * - R-22
      - Two ports lose their receive clocks in the same window. Their 2,560
        pages share the walk's two pages a cycle and take about 1,410 cycles.

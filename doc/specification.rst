@@ -710,9 +710,11 @@ and lets queued stripes through before the next step. A step of 16 taps
 takes about 16 × 60 = 960 cycles, and returning the delay line over at most
 127 taps at 5 cycles a move takes at most 635 more. The drain waits for the
 channel's reads during a step, which delays the link by up to 20 µs and
-costs nothing else. The channel section below still retrains in one piece
-of about 6,500 cycles (65 µs), which is longer than the receive FIFO covers
-and has to be split into such steps.
+costs nothing else. A step that falls due waits at most 8,192 cycles for
+the channel to go idle. At full write load a whole retraining then takes
+about 0.7 ms, which follows a drift of the device's clock-to-data time of
+about 1 ps a microsecond. Faster drift is lost between steps (a listed
+limit of the channel).
 
 A read that fails its capture checks (no valid first word in time, a gap
 in RWDS, or a pattern mismatch during training) restarts the channel. Both

@@ -181,7 +181,7 @@ single-die HyperRAM.
      - 6 clocks, doubled to 12 on a refresh collision
    * - Read-write recovery tRWR
      - 40 ns
-     - CS# high for at least 4 cycles between transactions
+     - CS# high for at least 5 cycles between transactions
    * - Chip-select low time tCSM
      - 4 µs at most
      - at most 2.77 µs (277 cycles) for a stripe without wait states
@@ -291,10 +291,11 @@ cycle 3 and raises ``cs_n`` in cycle 4. A read keeps ``cs_n`` low and
 ``ck_enable`` high with ``dq_oe`` low from cycle 3 on, until the cycle after
 its last halfword has been captured. A stripe write therefore holds CS# low
 for 265 cycles, or 271 after a collision, and a stripe read for 267 to 277
-cycles. Between transactions CS# stays high for at least 4 cycles, and for 6
-between stripes that follow each other, so a stripe write costs about 271
-cycles for 256 cycles of data. At 94% of 1.6 Gb/s a channel carries
-about 1.5 Gb/s against the 0.94 Gb/s that it must carry at full load.
+cycles. Between transactions CS# stays high for at least 5 cycles, and for
+exactly 6 between stripes that follow each other, so back-to-back stripe
+writes start every 271 cycles (277 after a collision) for 256 cycles of
+data. At 94% of 1.6 Gb/s a channel carries about 1.5 Gb/s against the
+0.94 Gb/s that it must carry at full load.
 
 Read capture
 ~~~~~~~~~~~~
@@ -348,14 +349,59 @@ A failed training starts again at step 2. For example, if taps 20 to 69 pass
 (aligned) and 80 to 127 pass (shifted), the channel settles on tap 44.
 
 Retraining follows the device as its clock-to-data time drifts. Once
-``retrain_interval`` cycles have passed since the last training, the
-channel waits until it has no burst to run, then repeats steps 4 to 6 in
-variable latency without rewriting the pattern. Commands queue in the FIFOs
-meanwhile and ``down`` stays low. A retraining takes about 6,500 cycles
-(65 µs), so an interval of 100 ms costs less than 0.1% of the bandwidth. A
-retraining that fails is a capture fault. The first training takes about
-7,400 cycles after the start-up wait, so the channel comes up about 225 µs
-after reset.
+``retrain_interval`` cycles have passed since the last training, a
+retraining is due, and the channel repeats steps 4 to 6 in variable latency
+without rewriting the pattern. ``down`` stays low throughout. The sweep is
+cut into steps, and stripes run between the steps at the working tap with
+the trained ``P`` and alignment, so a retraining never holds the channel
+for longer than 2,000 cycles (20 µs) at a time. This matters because a port
+whose next stripe goes to a held channel stops taking receive data, and its
+MAC receive FIFO covers only 32.8 µs at line rate.
+
+A step starts when the channel has no burst to run. Under traffic it waits
+at most 8,192 cycles, and then goes before the waiting stripes once the
+burst in progress has ended. The step moves the delay line from the working
+tap to the next tap of the sweep, reads the pattern at up to 16 taps and
+moves back to the working tap, where the queued stripes run. The line only
+counts up, so a lower tap is reached by loading tap 0 and moving up from
+there. If no stripe waits when a step is used up, the channel does not go
+back but carries straight on with a new step from the tap it has reached.
+The last step loads the centre of the widest window and makes the measuring
+read of step 6. Only that read changes the working tap, ``P``, the
+alignment and ``delay_setting``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - longest hold of the channel by one step
+     - 2,000 cycles
+   * - pattern reads in one step
+     - at most 16
+   * - longest wait of a due step under traffic
+     - 8,192 cycles and the burst in progress
+   * - budget for one more pattern read
+     - 410 cycles (a read may last up to the capture limit)
+   * - budget for the way back
+     - 5 cycles for the load and for each move up to the working tap
+
+Before each further read a step checks that its cycles so far, one more
+read and the way back all fit in 2,000 cycles, and the centre is loaded in
+the same step only if a load, 127 moves and the read still fit. For example,
+with the working tap at 64, a step that resumes at tap 32 loads tap 0 and
+moves up 32 taps (165 cycles), reads taps 32 to 47 (about 900 cycles) and
+moves up 17 taps back to 64 (85 cycles), about 1,150 cycles in all.
+
+A retraining takes 128 pattern reads of about 55 cycles and some 2,000 to
+3,000 cycles of moves, about 10,000 cycles of channel time in about eight
+steps, so an interval of 100 ms costs about 0.1% of the bandwidth. How long
+it takes depends on the load. At two thirds load the steps find idle time
+quickly and a retraining takes 0.2 to 0.3 ms, while at full load the 8,192
+cycle limit sets the pace and it takes about 0.7 ms. The tap can therefore
+lag the device by the interval plus that time. A retraining that fails is a
+capture fault. The first training takes about 7,400 cycles after the
+start-up wait, so the channel comes up about 225 µs after reset.
 
 Resets
 ~~~~~~

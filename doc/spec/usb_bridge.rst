@@ -144,6 +144,11 @@ word) and a write is given up. The bridge then flushes the handshake for 16
 ``usb_clk`` cycles, so that a late answer cannot be taken for the next
 request.
 
+The late ``reg_ack`` still ends the request on the register bus. The next
+request may be waiting by then, so the ``core_clk`` side counts the four
+idle cycles of rule 4 after every ``reg_ack`` itself and does not rely on
+the handshake to delay it.
+
 .. list-table::
    :header-rows: 1
 

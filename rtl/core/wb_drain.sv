@@ -262,12 +262,23 @@ module wb_drain
   frame_t      head;
   logic [3:0]  gather_fill;
   logic [2:0]  gather_first;
+  logic [1:0]  head_index;
+  logic        gather_ending;
 
-  assign head         = queue[queue_read];
-  assign out_push     = out_valid && !data_full && !restart;
+  // The next frame starts in the cycle that completes the last entry of the
+  // current one, so frames of 1 to 3 stripes keep their channels busy.
+  // Its header waits in the closing registers for the descriptor.
+  assign gather_ending = entry_complete && entries_left == 9'd1;
+  assign head_index    = !gather_loaded ? queue_read : queue_read == 2'(QUEUE - 1) ? 2'd0 : queue_read + 1'b1;
+  assign head          = queue[head_index];
+  assign gather_start  = mode == RUN && !restart && (!gather_loaded || gather_ending)
+                         && queue_count > 2'(gather_loaded);
+
+  // A held descriptor keeps the next frame's entries back, so a descriptor
+  // is never overwritten and a restart finds only the current frame's
+  // entries in the FIFO.
+  assign out_push     = out_valid && !data_full && !restart && (!desc_hold || !desc_full);
   assign gather_room  = !out_valid || out_push;
-  assign gather_start = mode == RUN && !restart && !gather_loaded && queue_count != '0 && !desc_hold
-                        && !(out_valid && out_last);
 
   // A slot waits while an earlier slot of the same stripe is empty, that is
   // one a multiple of the fill before it, so a channel gives at most one
@@ -327,15 +338,7 @@ module wb_drain
       if (out_push)
         out_valid <= 1'b0;
 
-      if (gather_start) begin
-        gather_loaded <= 1'b1;
-        entries_left  <= {head.fill, 5'd0};
-        filled        <= '0;
-        for (int k = 0; k < WORDS; k++) begin
-          slot_stripe[k]  <= first_stripe(2'(k), head.fill);
-          slot_channel[k] <= first_stripe(2'(k), head.fill) + head.page[2:0];
-        end
-      end else if (entry_complete) begin
+      if (entry_complete) begin
         out_valid    <= 1'b1;
         out_last     <= entries_left == 9'd1;
         data         <= {take[3] ? take_word[3] : slot_word[3], take[2] ? take_word[2] : slot_word[2],
@@ -348,15 +351,25 @@ module wb_drain
           slot_stripe[k]  <= next_stripe(slot_stripe[k], gather_fill);
           slot_channel[k] <= next_stripe(slot_stripe[k], gather_fill) + gather_first;
         end
-      end else begin
+      end else if (!gather_start) begin
         filled <= filled | take;
         for (int k = 0; k < WORDS; k++)
           if (take[k])
             slot_word[k] <= take_word[k];
       end
+
+      if (gather_start) begin
+        gather_loaded <= 1'b1;
+        entries_left  <= {head.fill, 5'd0};
+        filled        <= '0;
+        for (int k = 0; k < WORDS; k++) begin
+          slot_stripe[k]  <= first_stripe(2'(k), head.fill);
+          slot_channel[k] <= first_stripe(2'(k), head.fill) + head.page[2:0];
+        end
+      end
     end
 
-  assign data_valid = out_valid && !restart;
+  assign data_valid = out_valid && !restart && (!desc_hold || !desc_full);
 
   //--------------------------------------------------------------------------
   // descriptors, once the last entry of a frame is in the FIFO
@@ -365,6 +378,18 @@ module wb_drain
   logic [3:0]       gather_pass;
   logic [31:0]      gather_header0;
   logic [31:0]      gather_header1;
+  logic [SEQ_W-1:0] closing_seq;
+  logic [3:0]       closing_pass;
+  logic [31:0]      closing_header0;
+  logic [31:0]      closing_header1;
+
+  always_ff @(posedge clk)
+    if (gather_ending) begin
+      closing_seq     <= gather_seq;
+      closing_pass    <= gather_pass;
+      closing_header0 <= gather_header0;
+      closing_header1 <= gather_header1;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -419,12 +444,12 @@ module wb_drain
         entries_pushed <= out_last ? '0 : entries_pushed + 1'b1;
         if (out_last) begin
           desc_hold    <= 1'b1;
-          desc_discard <= !(gather_seq - window_oldest < SEQ_W'(window_held));
+          desc_discard <= !(closing_seq - window_oldest < SEQ_W'(window_held));
           desc_entries <= entries_pushed + 1'b1;
-          desc_pass    <= gather_pass;
-          desc_header0 <= gather_header0;
-          desc_header1 <= gather_header1;
-          desc_seq     <= gather_seq;
+          desc_pass    <= closing_pass;
+          desc_header0 <= closing_header0;
+          desc_header1 <= closing_header1;
+          desc_seq     <= closing_seq;
         end
       end else if (desc_hold && !desc_push && !(desc_distance < SEQ_W'(window_held)))
         desc_discard <= 1'b1;

@@ -3,7 +3,8 @@
 // Takes 512-byte write and read stripes from the core through paired-reset
 // asynchronous FIFOs, runs them as single HyperRAM bursts in hr_clk with
 // latency and refresh-collision handling, and trains its read-capture delay
-// after reset and again in idle time. Any reset of either domain, and any
+// after reset. In service it retrains in short steps between bursts, going
+// back to the working tap after each. Any reset of either domain, and any
 // read that fails its capture checks, restarts the whole channel, which
 // flushes both sides and trains again while down is high.
 module wb_hr_channel
@@ -413,6 +414,7 @@ module wb_hr_channel
   logic        double_latency;
   logic [15:0] collision_count;
   logic [7:0]  pattern_byte;
+  logic [15:0] pattern_expected;
 
   logic        is_read;
   logic        is_write;
@@ -479,6 +481,14 @@ module wb_hr_channel
       end
   end
 
+  // The pattern is compared with both possible halfwords ahead of the
+  // alignment select, which keeps the compare off the end-of-read path.
+  logic pattern_miss_aligned;
+  logic pattern_miss_shifted;
+
+  assign pattern_miss_aligned = dq_sample != pattern_expected;
+  assign pattern_miss_shifted = {dq_sample[7:0], held_high} != pattern_expected;
+
   always_comb begin
     start_now      = 1'b0;
     halfword_valid = 1'b0;
@@ -509,7 +519,8 @@ module wb_hr_channel
           capture_error = 1'b1;
       end
 
-      if (bus_kind == KIND_PATTERN_READ && halfword_valid && halfword != pattern_pair(pattern_byte))
+      if (bus_kind == KIND_PATTERN_READ && halfword_valid
+          && (started && !capture_aligned ? pattern_miss_shifted : pattern_miss_aligned))
         capture_error = 1'b1;
     end
 
@@ -576,6 +587,7 @@ module wb_hr_channel
       collision_count <= '0;
       collision_gray  <= '0;
       pattern_byte    <= PATTERN_SEED;
+      pattern_expected <= pattern_pair(PATTERN_SEED);
       cs_n            <= 1'b1;
       ck_enable       <= 1'b0;
       dq_out          <= '0;
@@ -609,6 +621,7 @@ module wb_hr_channel
             bus_state      <= BUS_SETUP;
             double_latency <= ~variable_mode;
             pattern_byte   <= PATTERN_SEED;
+            pattern_expected <= pattern_pair(PATTERN_SEED);
             bus_pass       <= 1'b0;
             started        <= 1'b0;
             pending_high   <= 1'b0;
@@ -653,8 +666,10 @@ module wb_hr_channel
               halfwords_left <= halfwords_left - 1'b1;
               low_filled <= ~low_filled;
               low_half   <= halfword;
-              if (bus_kind == KIND_PATTERN_READ)
-                pattern_byte <= pattern_step(pattern_step(pattern_byte));
+              if (bus_kind == KIND_PATTERN_READ) begin
+                pattern_byte     <= pattern_step(pattern_step(pattern_byte));
+                pattern_expected <= pattern_pair(pattern_step(pattern_step(pattern_byte)));
+              end
             end
           end
 
@@ -674,7 +689,9 @@ module wb_hr_channel
             rwds_oe        <= 1'b0;
             dq_out         <= '0;
             bus_state      <= BUS_RECOVERY;
-            recovery_count <= 2'(RECOVERY - 2);
+            // three more cycles pass before the sequencer can start the
+            // next transaction, so CS# stays high for RECOVERY + 1 or more
+            recovery_count <= 2'(RECOVERY - 3);
             bus_pass       <= is_read && capture_done && !capture_error;
             bus_fault      <= bus_kind == KIND_READ && capture_error;
           end else begin
@@ -709,14 +726,29 @@ module wb_hr_channel
 
   typedef enum logic [3:0] {
     SEQ_STARTUP, SEQ_CONFIG_FIXED, SEQ_PATTERN, SEQ_SWEEP_LOAD, SEQ_SWEEP_READ,
-    SEQ_SWEEP_STEP, SEQ_CENTRE_LOAD, SEQ_CENTRE_STEP, SEQ_MEASURE, SEQ_CONFIG_VARIABLE,
+    SEQ_SWEEP_STEP, SEQ_CENTRE, SEQ_SEEK, SEQ_MEASURE, SEQ_CONFIG_VARIABLE,
     SEQ_READY, SEQ_READ_ISSUE, SEQ_WRITE_ISSUE, SEQ_BUSY
   } seq_state_t;
 
+  // Retraining holds the channel in steps of at most STEP_LIMIT cycles. Before
+  // each further tap a step must still have room for the slowest pattern read
+  // (up to the capture limit) and for the way back to the working tap, which
+  // we bound by a load and delay_hr moves.
+  localparam int STEP_LIMIT   = 2000;
+  localparam int STEP_TAPS    = 16;
+  localparam int TAP_CYCLES   = CYCLE_LIMIT + 20;
+  localparam int SEEK_CYCLES  = (TAPS + 1) * (MOVE_SPACING + 1);
+  localparam int TAP_LIMIT    = STEP_LIMIT - TAP_CYCLES - 16;
+  localparam int CENTRE_LIMIT = STEP_LIMIT - SEEK_CYCLES - TAP_CYCLES - 16;
+  localparam int DEFER_W      = 13;
+
   seq_state_t  seq;
+  seq_state_t  seek_next;
   logic        issued;
   logic [23:0] wait_count;
   logic [6:0]  tap;
+  logic [6:0]  seek_target;
+  logic [6:0]  sweep_next;
   logic [6:0]  run_start;
   logic [7:0]  run_length;
   logic [6:0]  best_start;
@@ -727,6 +759,19 @@ module wb_hr_channel
   logic        training_failed;
   logic        read_possible;
   logic        write_possible;
+  logic        waiting;
+
+  logic        retraining;
+  logic        sweep_done;
+  logic        in_step;
+  logic        step_due;
+  logic        start_step;
+  logic [4:0]  step_taps;
+  logic [11:0] step_cycles;
+  logic [9:0]  return_cycles;
+  logic        step_full;
+  logic        centre_late;
+  logic [DEFER_W:0] defer_count;
 
   assign centre = best_start + 7'((best_length - 1'b1) >> 1);
 
@@ -742,23 +787,56 @@ module wb_hr_channel
       write_possible <= !write_page_empty && write_data_level >= BUFFER_W'(STRIPE_WORDS) && !done_full;
     end
 
-  assign command_pop    = seq == SEQ_READY && read_possible;
-  assign write_page_pop = seq == SEQ_READY && !read_possible && write_possible;
+  // A due step waits for idle time, but traffic can put it off by at most
+  // 2^DEFER_W cycles and one burst, so retraining also finishes at full load.
+  assign waiting    = read_possible | write_possible;
+  assign step_due   = retrain_due | retraining;
+  assign start_step = step_due & (defer_count[DEFER_W] | ~waiting);
+
+  assign command_pop    = seq == SEQ_READY && !start_step && read_possible;
+  assign write_page_pop = seq == SEQ_READY && !start_step && !read_possible && write_possible;
 
   assign fault = bus_fault | (training_failed & variable_mode);
+
+  // step budget
+  always_ff @(posedge hr_clk or negedge hr_pair_rst_n)
+    if (!hr_pair_rst_n) begin
+      return_cycles <= '0;
+      step_full     <= 1'b0;
+      centre_late   <= 1'b0;
+      defer_count   <= '0;
+    end else begin
+      // a load and delay_hr moves at five cycles each, and two to reach dispatch
+      return_cycles <= 10'({delay_hr, 2'b00}) + 10'(delay_hr) + 10'd7;
+      step_full     <= step_cycles + 12'(return_cycles) > 12'(TAP_LIMIT) || step_taps == 5'(STEP_TAPS);
+      centre_late   <= step_cycles > 12'(CENTRE_LIMIT);
+
+      if (!step_due || in_step)
+        defer_count <= '0;
+      else if (!defer_count[DEFER_W])
+        defer_count <= defer_count + 1'b1;
+    end
 
   always_ff @(posedge hr_clk or negedge hr_pair_rst_n)
     if (!hr_pair_rst_n) begin
       seq             <= SEQ_STARTUP;
+      seek_next       <= SEQ_READY;
+      step_cycles     <= '0;
       issued          <= 1'b0;
       wait_count      <= '0;
       tap             <= '0;
+      seek_target     <= '0;
+      sweep_next      <= '0;
       run_start       <= '0;
       run_length      <= '0;
       best_start      <= '0;
       best_length     <= '0;
       retrain_count   <= '0;
       retrain_due     <= 1'b0;
+      retraining      <= 1'b0;
+      sweep_done      <= 1'b0;
+      in_step         <= 1'b0;
+      step_taps       <= '0;
       training_failed <= 1'b0;
       variable_mode   <= 1'b0;
       trained_hr      <= 1'b0;
@@ -784,6 +862,11 @@ module wb_hr_channel
 
       if (wait_count != 0)
         wait_count <= wait_count - 1'b1;
+
+      if (!in_step)
+        step_cycles <= '0;
+      else if (step_cycles != '1)
+        step_cycles <= step_cycles + 1'b1;
 
       case (seq)
         SEQ_STARTUP: begin
@@ -829,6 +912,7 @@ module wb_hr_channel
             tap          <= '0;
             run_length   <= '0;
             best_length  <= '0;
+            sweep_done   <= 1'b0;
             wait_count   <= 24'(MOVE_SPACING);
             issued       <= 1'b1;
           end else if (wait_count == 0) begin
@@ -842,6 +926,7 @@ module wb_hr_channel
             bus_kind    <= KIND_PATTERN_READ;
             bus_command <= make_command(1'b1, 1'b0, PATTERN_ADDRESS);
             issued      <= 1'b1;
+            step_taps   <= step_taps + 1'b1;
           end else if (bus_done) begin
             issued <= 1'b0;
             seq    <= SEQ_SWEEP_STEP;
@@ -857,47 +942,66 @@ module wb_hr_channel
               run_length <= '0;
           end
 
+        // In service a full step goes back to the working tap when stripes
+        // wait, and otherwise carries straight on as a new step.
         SEQ_SWEEP_STEP:
-          if (!issued) begin
-            if (tap == 7'(TAPS - 1) || limit_sample)
-              seq <= SEQ_CENTRE_LOAD;
-            else begin
-              delay_move <= 1'b1;
-              tap        <= tap + 1'b1;
-              wait_count <= 24'(MOVE_SPACING);
-              issued     <= 1'b1;
+          if (tap == 7'(TAPS - 1) || limit_sample) begin
+            sweep_done <= 1'b1;
+            if (variable_mode && centre_late && waiting) begin
+              seek_target <= delay_hr;
+              seek_next   <= SEQ_READY;
+              seq         <= SEQ_SEEK;
+            end else begin
+              if (centre_late)
+                step_cycles <= '0;
+              seq <= SEQ_CENTRE;
             end
-          end else if (wait_count == 0) begin
-            issued <= 1'b0;
-            seq    <= SEQ_SWEEP_READ;
+          end else if (variable_mode && step_full && waiting) begin
+            sweep_next  <= tap + 1'b1;
+            seek_target <= delay_hr;
+            seek_next   <= SEQ_READY;
+            seq         <= SEQ_SEEK;
+          end else begin
+            if (step_full) begin
+              step_cycles <= '0;
+              step_taps   <= '0;
+            end
+            delay_move  <= 1'b1;
+            tap         <= tap + 1'b1;
+            wait_count  <= 24'(MOVE_SPACING);
+            seek_target <= tap + 1'b1;
+            seek_next   <= SEQ_SWEEP_READ;
+            seq         <= SEQ_SEEK;
           end
 
         // centre of the widest passing window
-        SEQ_CENTRE_LOAD:
+        SEQ_CENTRE:
           if (best_length < 8'(MIN_WINDOW)) begin
             training_failed <= 1'b1;
             if (variable_mode)
               seq <= SEQ_STARTUP;
             else
               seq <= SEQ_CONFIG_FIXED;
-          end else if (!issued) begin
-            delay_load_n <= 1'b0;
-            tap          <= '0;
-            wait_count   <= 24'(MOVE_SPACING);
-            issued       <= 1'b1;
-          end else if (wait_count == 0) begin
-            issued <= 1'b0;
-            seq    <= SEQ_CENTRE_STEP;
+          end else begin
+            seek_target <= centre;
+            seek_next   <= SEQ_MEASURE;
+            seq         <= SEQ_SEEK;
           end
 
-        SEQ_CENTRE_STEP:
+        // The delay line only counts up, so a lower tap is reached through a
+        // load of tap 0.
+        SEQ_SEEK:
           if (wait_count == 0) begin
-            if (tap == centre)
-              seq <= SEQ_MEASURE;
-            else begin
+            if (tap == seek_target)
+              seq <= seek_next;
+            else if (tap < seek_target) begin
               delay_move <= 1'b1;
               tap        <= tap + 1'b1;
               wait_count <= 24'(MOVE_SPACING);
+            end else begin
+              delay_load_n <= 1'b0;
+              tap          <= '0;
+              wait_count   <= 24'(MOVE_SPACING);
             end
           end
 
@@ -915,6 +1019,8 @@ module wb_hr_channel
               delay_hr        <= tap;
               retrain_count   <= '0;
               retrain_due     <= 1'b0;
+              retraining      <= 1'b0;
+              sweep_done      <= 1'b0;
               if (variable_mode)
                 seq <= SEQ_READY;
               else
@@ -944,14 +1050,24 @@ module wb_hr_channel
             seq           <= SEQ_READY;
           end
 
-        // dispatch, reads first
+        // dispatch, reads first, and retraining steps
         SEQ_READY:
-          if (read_possible)
+          if (start_step) begin
+            step_taps  <= '0;
+            retraining <= 1'b1;
+            if (!retraining)
+              seq <= SEQ_SWEEP_LOAD;
+            else if (sweep_done)
+              seq <= SEQ_CENTRE;
+            else begin
+              seek_target <= sweep_next;
+              seek_next   <= SEQ_SWEEP_READ;
+              seq         <= SEQ_SEEK;
+            end
+          end else if (read_possible)
             seq <= SEQ_READ_ISSUE;
           else if (write_possible)
             seq <= SEQ_WRITE_ISSUE;
-          else if (retrain_due)
-            seq <= SEQ_SWEEP_LOAD;
 
         SEQ_READ_ISSUE: begin
           bus_start   <= 1'b1;
@@ -974,6 +1090,8 @@ module wb_hr_channel
 
         default: seq <= SEQ_STARTUP;
       endcase
+
+      in_step <= seq == SEQ_READY ? start_step : in_step;
     end
 
   // The channel counts 128 words a stripe and leaves wr_last to the testbench.

@@ -175,17 +175,17 @@ module wb_rgmii_mac #(
   logic [1:0] tx_speed;
 
   wb_mac_speed_sync rx_speed_sync (
-    .clk   (rx_clk),
-    .rst_n (rx_rst_n),
-    .speed (speed),
-    .held  (rx_speed)
+    .clk         (rx_clk),
+    .core_arst_n (core_arst_n),
+    .speed       (speed),
+    .held        (rx_speed)
   );
 
   wb_mac_speed_sync tx_speed_sync (
-    .clk   (tx_clk),
-    .rst_n (tx_rst_n),
-    .speed (speed),
-    .held  (tx_speed)
+    .clk         (tx_clk),
+    .core_arst_n (core_arst_n),
+    .speed       (speed),
+    .held        (tx_speed)
   );
 
   // receive

@@ -420,9 +420,12 @@ module wb_usb_bridge (
   handshake_state_t handshake_state;
   logic             bus_busy;
   logic             bus_reading;
+  logic [1:0]       bus_gap;
   logic             start;
 
-  assign start = handshake_state == H_IDLE && request_seen != answer_core && !bus_busy;
+  // After a time-out the next request can already wait when the late reg_ack
+  // comes, so the bus keeps its four idle cycles after every answer itself.
+  assign start = handshake_state == H_IDLE && request_seen != answer_core && !bus_busy && bus_gap == '0;
 
   always_ff @(posedge core_clk or negedge handshake_rst_n)
     if (!handshake_rst_n) begin
@@ -453,6 +456,7 @@ module wb_usb_bridge (
     if (!core_rst_n) begin
       bus_busy         <= 1'b0;
       bus_reading      <= 1'b0;
+      bus_gap          <= '0;
       reg_write        <= 1'b0;
       reg_read         <= 1'b0;
       reg_addr         <= '0;
@@ -461,6 +465,8 @@ module wb_usb_bridge (
     end else begin
       reg_write <= 1'b0;
       reg_read  <= 1'b0;
+      if (bus_gap != '0)
+        bus_gap <= bus_gap - 1'b1;
       if (start) begin
         bus_busy       <= 1'b1;
         bus_reading    <= !request_write_core;
@@ -470,6 +476,7 @@ module wb_usb_bridge (
         reg_write_data <= request_data_core;
       end else if (bus_busy && reg_ack) begin
         bus_busy <= 1'b0;
+        bus_gap  <= 2'd3;
         if (bus_reading)
           answer_data_core <= reg_read_data;
       end

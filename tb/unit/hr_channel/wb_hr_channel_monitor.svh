@@ -76,6 +76,15 @@
   longint  last_write_start;
   int      stripe_gaps;
 
+  // wait of a dispatchable stripe for the next stripe burst
+  localparam int HOLD_LIMIT = 2040;
+  longint  hold_start = -1;
+  int      longest_hold;
+  int      holds_checked;
+  bit      stripe_busy;
+  int      stripe_bursts_in_retraining;
+  realtime retrain_started;
+
   // channel restarts: a reset input falls or down rises
   always @(negedge hr_rst_n or negedge core_rst_n or posedge down) begin
     bus_restarts++;
@@ -92,7 +101,18 @@
     read_bursts         = 0;
     accepted_pages.delete();
     collisions_expected = 0;
+    hold_start          = -1;
+    stripe_busy         = 1'b0;
   end
+
+  function automatic bit stripe_waiting();
+    int index;
+    if (accepted_pages.size() > 0)
+      return 1'b1;
+    index = read_bursts - reads_done;
+    return index >= 0 && index < read_expected.size()
+        && longint'(read_bursts) * STRIPE_WORDS - words_taken <= 2 * STRIPE_WORDS;
+  endfunction
 
   // pages of accepted write stripes, in order
   always @(posedge core_clk)
@@ -294,6 +314,9 @@
           error(CK_TRAINING, $sformatf("retraining %0d cycles after the last training, interval %0d",
                                        hr_cycle - trained_cycle, retrain_interval));
         retraining  = 1'b1;
+        retrain_started = $realtime;
+        if (verbose_bench)
+          $display("%t retraining starts, %0d cycles after the last training", $realtime, hr_cycle - trained_cycle);
         train_state = T_SWEEP;
         sweep_tap   = -1;
         training_read(result);
@@ -328,6 +351,9 @@
           trained_cycle   = hr_cycle;
           measured_taps.push_back(expected_centre);
           if (retraining) begin
+            if (verbose_bench)
+              $display("%t retraining done in %0.1f us, tap %0d", $realtime, ($realtime - retrain_started) / 1us,
+                       expected_centre);
             retrainings++;
             retraining  = 1'b0;
             train_state = T_SERVICE;
@@ -347,6 +373,12 @@
 
   always @(posedge hr_clk) begin
     hr_cycle++;
+
+    if (stripe_waiting() && !stripe_busy && !down) begin
+      if (hold_start < 0)
+        hold_start = hr_cycle;
+    end else
+      hold_start = -1;
 
     // delay control
     check_count[CK_BUS]++;
@@ -398,7 +430,8 @@
       if (bus_index == 2)
         command_seen();
       if (cs_n) begin
-        bus_active = 1'b0;
+        bus_active  = 1'b0;
+        stripe_busy = 1'b0;
         if (restart_marker == bus_restarts && bus_index >= 3)
           transaction_end();
         cs_rise_cycle = restart_marker == bus_restarts ? hr_cycle : -1;
@@ -458,9 +491,22 @@
 
     if (stripe_command(bus_command)) begin
       check_count[CK_ORDER]++;
-      if (train_state != T_SERVICE)
-        error(CK_ORDER, $sformatf("stripe burst %h in training state %s%s", bus_command, train_state.name(),
-                                  retraining ? " (retraining)" : ""));
+      stripe_busy = 1'b1;
+      if (train_state != T_SERVICE && !retraining)
+        error(CK_ORDER, $sformatf("stripe burst %h in training state %s", bus_command, train_state.name()));
+      if (retraining)
+        stripe_bursts_in_retraining++;
+      checked(CK_TRAINING, bus_tap == expected_delay,
+              $sformatf("stripe burst at tap %0d, working tap %0d", bus_tap, expected_delay));
+      if (hold_start >= 0) begin
+        longint hold;
+        hold = bus_start_cycle - hold_start;
+        holds_checked++;
+        if (hold > longest_hold)
+          longest_hold = int'(hold);
+        checked(CK_ORDER, hold <= HOLD_LIMIT, $sformatf("stripe waited %0d cycles for the channel%s", hold,
+                                                        retraining ? " (retraining)" : ""));
+      end
       if (bus_command[47]) begin
         // read: the next accepted command, with room for the whole stripe
         int index;
@@ -623,7 +669,7 @@
   always @(device.command_decoded) begin
     int page;
     page = int'(device.command_address >> 9);
-    decode_service = train_state == T_SERVICE && !retraining;
+    decode_service = train_state == T_SERVICE || retraining;
     decode_pattern = train_state == T_PATTERN;
     decode_page_accepted = 1'b0;
     foreach (done_expected[i])

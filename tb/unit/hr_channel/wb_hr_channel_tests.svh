@@ -267,6 +267,7 @@
   endtask
 
   task automatic test_retrain();
+    int value;
     int taps_low = 127;
     int taps_high = 0;
     check_needed[CK_TRAINING] = 1'b1;
@@ -274,6 +275,8 @@
     write_permille = 3;
     read_permille  = 2;
     device.drift_per_us      = 0.002ns;
+    if ($value$plusargs("drift_fs_per_us=%d", value))
+      device.drift_per_us = value * 1fs;
     device.clock_to_data_min = 3ns;
     device.clock_to_data_max = 8ns;
     run_until(300, 200, 3ms);
@@ -285,6 +288,37 @@
     expect_true(retrainings >= 6, $sformatf("retrained at the interval (%0d)", retrainings));
     expect_true(taps_high - taps_low >= 15, $sformatf("tap followed the drift (%0d to %0d)", taps_low, taps_high));
     expect_true(faults_seen == 0, $sformatf("no capture fault (%0d)", faults_seen));
+    expect_true(longest_hold <= HOLD_LIMIT, $sformatf("no stripe waited more than %0d cycles (%0d)", HOLD_LIMIT,
+                                                      longest_hold));
+  endtask
+
+  // Stripes offered faster than the channel runs them, so retraining never
+  // finds idle time and must take its steps between bursts.
+  task automatic test_retrain_load();
+    int  value;
+    real drift_ps = 2.0;
+    if ($value$plusargs("drift_fs_per_us=%d", value))
+      drift_ps = value / 1000.0;
+    check_needed[CK_TRAINING] = 1'b1;
+    time_limit       = 6ms;
+    retrain_interval = 10_000;
+    write_permille = 1000;
+    read_permille  = 3;
+    write_stall    = 0;
+    read_stall     = 0;
+    command_stall  = 0;
+    device.drift_per_us      = drift_ps * 1ps;
+    device.clock_to_data_min = 3ns;
+    device.clock_to_data_max = 8ns;
+    run_until(500, 200, 3.2ms);
+    final_readback();
+    $display("retrain_load: drift %0.3f ps/us, %0d retrainings, %0d stripe bursts during retraining, longest wait %0d cycles over %0d",
+             drift_ps, retrainings, stripe_bursts_in_retraining, longest_hold, holds_checked);
+    expect_true(retrainings >= 3, $sformatf("retrained under full load (%0d)", retrainings));
+    expect_true(stripe_bursts_in_retraining > 0, "stripes ran between retraining steps");
+    expect_true(faults_seen == 0, $sformatf("no capture fault (%0d)", faults_seen));
+    expect_true(longest_hold <= HOLD_LIMIT, $sformatf("no stripe waited more than %0d cycles (%0d)", HOLD_LIMIT,
+                                                      longest_hold));
   endtask
 
   task automatic test_drift_fault();
@@ -409,6 +443,7 @@
       "collisions":    test_collisions();
       "training":      test_training();
       "retrain":       test_retrain();
+      "retrain_load":  test_retrain_load();
       "drift_fault":   test_drift_fault();
       "capture_fault": test_capture_fault();
       "hr_reset":      test_reset(1'b0);

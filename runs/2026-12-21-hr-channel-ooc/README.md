@@ -53,3 +53,27 @@ The crossing delays are from gray pointers and reset inputs to the first synchro
 ## What was not checked
 
 Only seeds 1 to 3 were run, and the margin on `hr_clk` is small (1.3% on seed 3). `core_clk` was timed only at 133 MHz, not at its own 67 MHz target, which is the easier test. nextpnr reports no hold figures here, so hold was not checked. The I/O timing to the device (ODDRX1F, IDDRX1F and DELAYF in the shell, and the board) is outside this run. The run says nothing about function, and the channel's unit tests are not written yet.
+
+## Retraining in steps and stripe spacing
+
+Two faults that the unit bench found changed the channel. Back-to-back stripe writes had CS# high for 7 cycles (272 cycles a stripe) where the channel specification says 6 (271). The recovery state lasted 3 cycles and the sequencer adds 3 more before the next chip select, so the recovery count now starts one lower, which gives at least 5 cycles between any two transactions and exactly 6 between stripes. The larger fault was retraining, which held the channel for about 6,500 cycles in one piece and started only in idle time, so under constant traffic it never started and the unit bench saw 6 capture faults in 3 ms with drift. Retraining now runs in steps of at most 2,000 cycles between bursts, each step going back to the working tap before stripes run, and a due step waits at most 8,192 cycles for idle time (Training and retraining in the channel specification).
+
+The first run with the steps missed at 113.84 MHz. The step budget multiplied `delay_hr` by 5, and Yosys mapped the product to a MULT18X18D whose output fed the dispatch decision. A shift and add replaced it (seed 2 then missed at 131.04 MHz on the pattern compare at the end of a read). The pattern read now compares the expected halfword, held in a register, with both possible halfwords before the alignment select, which gave 144 to 146 MHz on all three seeds. The commands were those above, with `OOC_BUILD=build/fixes/ooc/hr-133-sN`.
+
+| Run | hr_clk seed 1 | seed 2 | seed 3 | core_clk (worst seed) | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|---|---|
+| before (above) | 136.82 MHz | 136.44 MHz | 134.66 MHz | 155.95 MHz | 817 | 141 | 957 |
+| steps, multiplier in the budget | 113.84 MHz (fail) | 112.13 MHz (fail) | | 153.65 MHz | 919 | 183 | 1,010 |
+| shift and add | 143.45 MHz | 131.04 MHz (fail) | 137.55 MHz | 155.56 MHz | 925 | 179 | 1,010 |
+| pattern compare before the select | 145.01 MHz | 145.92 MHz | 144.36 MHz | 150.96 MHz | 941 | 182 | 1,026 |
+
+The worst path is now the read command FIFO's gray pointer synchronizer through the level compare into the registered dispatch condition, 6.85 to 6.93 ns:
+
+```
+Info: Max frequency for clock 'core_clk': 151.81 MHz (PASS at 133.00 MHz)
+Info: Max frequency for clock   'hr_clk': 145.01 MHz (PASS at 133.00 MHz)
+Info: Max delay posedge core_clk -> posedge hr_clk  : 1.30 ns
+Info: Max delay posedge hr_clk   -> posedge core_clk: 1.97 ns
+```
+
+The unit manifest passes except `hr_channel_retrain_drift`, whose bus monitor still expects a whole sweep with no stripe burst in it and flags every stripe that runs between steps. With a copy of the bench whose monitor allows stripes between steps at the working tap and checks that no dispatchable stripe waits more than 2,040 cycles for a stripe burst, the old channel failed that check (waits of up to 7,099 cycles, and a single retraining in 3 ms under full write load) and the new one passed every test of the manifest, a full-load retraining test included (longest wait 1,640 cycles). On that copy the retraining test still takes 2 capture faults in 3 ms at its drift of 2 ps/µs, because a retraining at about two thirds load now takes 170 to 290 µs against its interval of 100 µs. It passed on three seeds at 1 ps/µs. Hold was not checked, and the device-side I/O timing is still outside these runs.

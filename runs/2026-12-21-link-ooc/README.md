@@ -65,3 +65,16 @@ The largest delay that nextpnr reports between two clocks is 1.31 ns (framer, `c
 Only seeds 1 and 2 were run. The receiver has the least margin, 7% on seed 1. The framer's `core_clk` side and the receiver's were timed at 107 MHz, not at 67 MHz, which is the easier test. nextpnr reports no hold figures here, so hold was not checked. The ECP5 gearing cells, the LVDS pins and the back-end's deskew are outside these runs. The runs say nothing about function. The link unit bench, which is still being written, passed all 17 of its tests on the final RTL, and so did a throwaway self-check with its own back-end model, but neither is part of this record. The LUT count is over its budget by about 310, and the drain is the unit to trim further.
 
 The drain change in the last row fixes a fault that the link unit bench found with a page committed in the first cycle after a core reset. The drain's pop was combinational and not held off while the drain's own reset synchronizer was still asserted, so the page map could be popped twice and the first page of a transfer was overwritten. The drain now pops only once it is out of reset and takes only the answer to its own pop.
+
+## Gather without idle cycles between frames
+
+The link unit bench found that the drain gathered pages of 1 to 3 stripes in 131 or 195 cycles, not the 128 or 192 of the link unit's Limits (381,700 and 256,400 pages a second against 390,000 and 260,000). The gather of a new frame waited until the previous frame's descriptor had left, three idle cycles in all. The next frame now starts in the cycle that completes the last entry of the current one. The finishing frame's header moves into a set of closing registers for its descriptor, and an entry is held back only while a descriptor still waits on a full descriptor FIFO, so a descriptor is never overwritten. The bench now measures 128.0, 128.0 and 192.0 cycles a page (390,621, 390,621 and 260,414 pages a second), and full and 4-stripe pages still go out back to back. The whole link manifest passes.
+
+We reran the drain alone with `OOC_BUILD=build/fixes/ooc/drain-67-sN scripts/ooc.sh wb_drain 67 N` on seeds 1 and 2.
+
+| Run | Seed 1 | Seed 2 | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|
+| before (above) | 102.78 MHz | 113.26 MHz | 1,566 | 61 | 667 |
+| next frame starts with the last entry | 108.02 MHz | 104.32 MHz | 1,501 | 61 | 728 |
+
+No multiplier was inferred (`stat.txt`). Hold was not checked.

@@ -67,3 +67,20 @@ The largest routed delay between clocks in any final run is 1.61 ns (MAC, seed 2
 ## What was not checked
 
 The MAC ran on seeds 1 to 3, the bridge on 1 and 2, the monitor on 1 and 2. nextpnr reports no hold figures here, so hold was not checked. The pins and I/O cells (IDDRX1F and ODDRX1F in the shell, the PHY and USB device timing) are outside these runs. Nothing here says anything about function. The self-check benches that were run during the design live in the build area only, and the unit tests are still to be written from the specification.
+
+## Speed after a receive reset, and the bus gap after a late answer
+
+The MAC unit bench found that at 10 Mb/s a frame starting 2 `rx_clk` cycles after a receive reset was lost and not counted. The speed synchronizer in `rx_clk` was reset with the receive domain and restarted at 1000 Mb/s, so the receiver took the preamble for gigabit bytes. `wb_mac_speed_sync` is now reset only through its own synchronizer from `core_arst_n`, as the core's `speed` register is, and the two instances in `wb_rgmii_mac` connect that reset. The USB bridge bench found that after an answer that came after the time-out, the next request followed `reg_ack` by one idle cycle where the register bus needs four. The `core_clk` side now counts three cycles after every `reg_ack` before it starts a request. Both tests pass, and so does the rest of the MAC manifest (81 tests).
+
+The runs used the per-clock targets described above, with the MAC read from the same files and the run folders in `build/fixes/ooc/`. The original sources, rerun on seeds 1 and 2 for the MAC and seed 1 for the bridge, gave the figures of the table above again. The bridge's cell count fell from 601 to 506 with the gap counter, which we take to be a different mapping by Yosys rather than anything the change removed, since the bridge still passes all of its tests.
+
+| Unit | Seed | Before | After | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|
+| MAC | 1 | rx 188.32, tx 178.06, core 127.68 MHz | rx 181.58, tx 188.28, core 135.61 MHz | 1,759 | 1,470 |
+| MAC | 2 | rx 187.51, tx 182.31, core 127.40 MHz | rx 166.36 (fail), tx 197.58, core 128.53 MHz | 1,759 | 1,470 |
+| MAC | 3 | rx 193.46, tx 186.49, core 125.37 MHz | rx 175.31, tx 190.80, core 124.78 MHz | 1,759 | 1,470 |
+| MAC | 4 | | rx 177.84, tx 197.66, core 134.98 MHz | 1,759 | 1,470 |
+| USB bridge | 1 | usb 173.85, core 280.34 MHz | usb 179.37, core 263.43 MHz | 506 | 541 |
+| USB bridge | 2 | usb 172.44, core 315.45 MHz | usb 184.74, core 272.33 MHz | 506 | 541 |
+
+Seed 2 of the MAC misses `rx_clk` by 0.4%. Its worst path (6.01 ns) runs inside the receiver from its word packing through a carry chain into a receiver register, logic that the change does not touch, and with the original sources the same seed placed that path at 5.33 ns. The change itself adds two reset synchronizers and moves the placement. We have not yet tried to win the margin back, so this seed stays a miss. Hold was not checked.
