@@ -6,15 +6,17 @@ next page on its list and the page's owner tag {port, initiator, class,
 slot}. An entry is written once per use of the page, when the page gets a
 successor. That is either the next page of its own transfer, written when
 that page is linked, or the first page of the next transfer spliced behind
-it on a drain queue or reclaim list. The last page of a list therefore has
-no valid entry, and every list keeps its length so that nobody needs one.
+it on a drain queue. The last page of a list therefore has no valid entry,
+and every list keeps its length so that nobody needs one.
 
-Each transfer slot keeps its transfer's host tag, initiator, class and
-length, and the head, tail and page count of its list. Links, splices and
-drain lookups go through one central pipeline, one operation a cycle, so
-the page map sees at most one write a cycle. The drain queues and reclaim
-lists keep head, tail, tail tag and count in registers, and two read lanes
-walk them.
+Each transfer slot has one record with its transfer's host tag, initiator,
+class and length, and the head, tail and page count of its list. Opens,
+links, splices and drain lookups go through one central pipeline, one
+operation a cycle, so the page map and the records each see at most one
+write a cycle. A commit splices the transfer onto its port's drain queue.
+An abort hands the transfer to one of eight reclaim walkers, which read
+its pages' entries and pass the pages to the release ports. Two read lanes
+serve both the drain queues and the walkers.
 
 Storage
 ~~~~~~~
@@ -30,29 +32,28 @@ Storage
      - 8 × 2,048
      - next page 14, owner tag 13, SECDED 7 (34 bits)
      - 32
-   * - transfer fields, one table a port
-     - 4 × 64
-     - host tag 8, initiator 4, class 1, length / 4 16, SECDED 7 (36 bits)
-     - 4
-   * - transfer chain, shared
+   * - transfer records, shared by the ports
      - 256
-     - head 14, tail 14, page count 6, SECDED 7 (41 bits)
+     - host tag 8, initiator 4, class 1, length / 4 16, head 14, tail 14,
+       page count 6, SECDED 8 (71 bits)
      - 2
 
-That is 38 EBR, six more than the 32 that the design review allows the page map
-alone. The transfer fields need their own write port per port because an
-open is never held off, and the chain word is written only by the central
-pipeline. A flag per slot, cleared by the open and set by the first link,
-says whether the chain word is valid, so an open does not touch the shared
-table.
+That is 34 EBR. The page map alone fills its 32 EBR, because 16,384
+entries of 34 bits take exactly 32 blocks in their 512 × 36 mode, so the
+records need blocks of their own. A record is read whole in one cycle, and
+a 71-bit word needs two blocks side by side. One block would hold the
+records only if a record fitted in 36 bits, or if every operation read two
+words, and neither is the case.
 
 Central pipeline
 ~~~~~~~~~~~~~~~~
 
 Every cycle the pipeline takes at most one operation. A waiting drain
-lookup goes first, then the ports' link, commit and abort requests in
-round-robin order from the port after the last one served. A port with an
-operation in the pipeline is not served again until it leaves.
+lookup goes first, then waiting opens (lowest port first), then the ports'
+link, commit and abort requests in round-robin order from the port after
+the last one served. A port with an operation in the pipeline is not
+served again until it leaves, except for an open. An abort is taken only
+while a walker is free and no other abort is in the pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -60,39 +61,54 @@ operation in the pipeline is not served again until it leaves.
    * - Cycle
      - Stage
    * - t
-     - operation taken, both tables read
+     - operation taken, record read
    * - t + 1
-     - words registered
+     - record registered
    * - t + 2
-     - words corrected and registered
+     - record corrected and registered
    * - t + 3
-     - page map write, chain write, list update; ``link_ready`` or
-       ``splice_ready`` of the port is high in this cycle only
+     - page map write, record write, list or walker update;
+       ``link_ready`` or ``splice_ready`` of the port is high in this cycle
+       only
 
 A request must stay asserted until its ready pulse. ``link_ready`` and
-``splice_ready`` therefore come three cycles after the request is taken at
-the earliest, and later when other ports are served first (at most three
-other operations and one drain lookup ahead of it). Opens are written in
-the cycle of ``open_valid`` and never wait.
+``splice_ready`` therefore come three cycles after the request at the
+earliest, and later when other operations are served first. Waiting drain
+lookups and opens always go ahead, so the wait has no fixed upper bound,
+and an abort also waits while every walker is busy. The transfer engine
+and the drain rely only on the three-cycle minimum.
+
+``open_valid`` is never held off. The open's fields go into a buffer of
+one entry for the port, and the open then waits its turn in the pipeline
+like any other operation. A port must leave at least eight cycles from one
+``open_valid`` to its next one (the transfer engine leaves at least nine),
+because the buffer is free again only once the record has been written.
+With one drain lookup and three other opens ahead of it, that is eight
+cycles after ``open_valid``. An open that breaks this rule
+is reported by an assertion in simulation. Because opens go ahead of every
+link, commit and abort, a request for a slot always finds the slot's new
+record.
 
 The operations are:
 
+* **Open** of slot ``s``: the record becomes {the open's fields, page
+  count 0}.
 * **Link** of page ``q`` to slot ``s``. If the slot has pages, the entry of
-  its tail is written as {``q``, the transfer's tag} and the chain word
-  becomes {head, ``q``, count + 1}. Otherwise the chain word becomes {``q``,
+  its tail is written as {``q``, the transfer's tag} and the record's list
+  becomes {head, ``q``, count + 1}. Otherwise the list becomes {``q``,
   ``q``, 1} and nothing is written to the page map.
 * **Commit** of slot ``s``: its list is spliced onto the port's drain
   queue.
-* **Abort** of slot ``s``: its list is spliced onto the reclaim list that
-  held the fewest pages one cycle before (the lowest-numbered list on a
-  tie). Two aborts in consecutive cycles can therefore go to the same list.
+* **Abort** of slot ``s``: a free walker takes the list's head, page count
+  and tag.
 
-A splice onto an empty list sets the list's head. A splice onto a list
-with pages writes the entry of the list's tail as {the transfer's head,
-the tail's tag}. In both cases the list's tail, tail tag and count take
-the transfer's values. A commit or abort of a slot with no pages splices
-nothing, but still answers with ``splice_ready``. The slot's chain word is
-left as it is, and the engine frees an aborted slot itself.
+A splice onto an empty drain queue sets the queue's head. A splice onto a
+queue with pages writes the entry of the queue's tail as {the transfer's
+head, the tail's tag}. In both cases the queue's tail, tail tag and count
+take the transfer's values. A commit or abort of a slot with no pages
+splices nothing and takes no walker, but still answers with
+``splice_ready``. The record is left as it is, and the engine frees an
+aborted slot itself.
 
 Drain queues
 ~~~~~~~~~~~~
@@ -120,31 +136,36 @@ With ``drain_last`` set, ``slot_free_valid[p]`` pulses in the same cycle
 with the slot. The pages of one transfer are consecutive on a queue,
 because a transfer is spliced whole, and they come out in link order.
 
-Reclaim lists and walk
-~~~~~~~~~~~~~~~~~~~~~~
+Reclaim walk
+~~~~~~~~~~~~
 
-There are eight reclaim lists shared by all ports. Two read lanes walk the
-lists, one page map read each a cycle. Lane 0 serves drain queues 0 and 1
-and reclaim lists 0 to 3, lane 1 serves drain queues 2 and 3 and reclaim
-lists 4 to 7. A lane serves a drain queue whose head entry is still to be
-read first, and otherwise the next reclaim list in turn after the last one
-it served. When both lanes would read the same bank, lane 1 waits a cycle.
+Each of the eight walkers holds one aborted transfer: its current page,
+the pages left and the owner tag. An abort loads the first free walker
+at or after a pointer that moves on past every walker loaded. Lane 0
+serves drain queues 0 and 1 and walkers 0 to 3, lane 1 drain queues 2 and
+3 and walkers 4 to 7. Each cycle a lane serves a drain queue whose head entry is still
+to be read, and otherwise the next ready walker in turn after the last one
+it served.
 
-A reclaim list with more than one page is walked by reading its head's
-entry. Two cycles later the decoded entry gives the head's tag and the next
-page. The head page and tag go into the release queue and the next page
-becomes the head, so the list can be read again in the third cycle. A list
-with one page needs no read. The page and the list's tail tag pass down
-the lane and reach the release queue in the same way.
+A walker with more than one page left reads its page's entry. Two cycles
+later the decoded entry gives the next page, the current page goes into
+the lane's release queue with the walker's tag, and the walker can read
+again in the third cycle. A walker with one page left needs no read. Its
+page passes down the lane in the same way and the walker is free from that
+cycle. So one walker gives at most one page every three cycles, and the
+eight together up to 2.7 pages a cycle, more than the two release ports
+take.
 
-The release queue holds eight pages. A lane starts a reclaim walk step only
-when the queue has room for it and for every step still in the lanes.
-Release port 1 takes the oldest page whenever ``reclaim_ready`` is high
-(the core ties it high). Release port 0 is offered the second oldest
-(``reclaim0_valid``) only while release port 1 takes the oldest in the
-same cycle, so the core gives it to the walk in cycles in which no
-completion is waiting. ``reclaim_busy`` is high while any reclaim list,
-lane or the queue holds a page.
+Each lane has a release queue of four pages. A lane starts a walker step
+only when its queue has room for it and for every walker step still in
+the lane. Release port 1 takes the oldest page of lane 0's queue whenever
+``reclaim_ready`` is high (the core ties it high), or lane 1's oldest when
+lane 0's queue is empty. Release port 0 is offered lane 1's oldest page
+(``reclaim0_valid``) only while both queues hold pages and release port 1
+takes lane 0's, so the core gives it to the walk in cycles in which no
+completion is waiting. The order in which reclaimed pages are released is
+therefore not the order of any list. ``reclaim_busy`` is high while any
+walker, lane step or release queue holds a page.
 
 Same-cycle cases
 ~~~~~~~~~~~~~~~~
@@ -155,71 +176,81 @@ Same-cycle cases
    * - Case
      - Outcome
    * - requests from several ports
-     - one is taken, drain lookup first, then round-robin
+     - one is taken, drain lookup first, then opens, then round-robin
    * - an open and a link, commit or abort of another port
-     - both proceed, the open is written at once
+     - the open is buffered at once and goes ahead in the pipeline
+   * - an open and an operation of the same port in the pipeline
+     - both proceed, since they are for different slots
    * - commit splice onto a queue while the drain could pop it
      - ``drain_nonempty`` of that queue is low for that cycle
    * - pop of a queue's last page and a splice onto it
      - cannot happen (row above)
-   * - walk of a list's last page and an abort splice onto it
-     - the walk waits a cycle
-   * - walk step of a list and a splice onto it
-     - both, the splice only changes the tail and count
+   * - abort while every walker is busy, or another abort in the pipeline
+     - the abort waits, its port is not served
    * - page map read and write of one entry
      - cannot happen, an entry is read only while its page is not a tail
        and written only while it is
    * - both lanes on one bank
-     - lane 1 waits
+     - lane 1's read is dropped two cycles later and its source tries again
 
 Pulled port
 ~~~~~~~~~~~
 
-The design case is a port pulled with 896 uncommitted pages in 28
-transfers of 32 pages, while another port has just aborted 4 transfers
-of 32 pages. The clock-presence monitor declares the stop after at most 67
-cycles, and the engine then closes its transfers one at a time, about one
-every seven cycles. The walk starts with the first abort. Once three lists
-of a lane hold pages, that lane reads one entry every cycle, and the two
-lanes together move two pages a cycle whenever their banks differ.
+The design case is a port pulled with 1,280 uncommitted pages in 40
+transfers of 32 pages (the specification's port limit), while another port
+has just aborted 4 transfers of 32 pages. The plan's limit of 896 pages is
+the same case with 28 transfers. The clock-presence monitor declares the
+stop after at most 67 cycles, and the engine then closes its transfers one
+at a time. The walk starts with the first abort and, with eight walkers,
+is limited by the release ports to two pages a cycle.
+
+We measured the walk alone in a self-check of the page map, with the
+engine's next abort two cycles after each answer, and with page numbers
+drawn at random.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycles from the stop
-     - Step
-   * - 0
-     - other port's 128 pages on four reclaim lists, walk running
-   * - 67
-     - stop declared, port down, aborts start
-   * - about 263
-     - 28th abort spliced
-   * - about 680 to 695
-     - last page through a release port (measured, see below)
+   * - Case
+     - Pages
+     - Cycles from the first abort
+     - From the stop, with 70 cycles to the first abort
+   * - specification's limit
+     - 1,408
+     - 782 (the same on three seeds)
+     - about 850
+   * - the same, release port 0 busy for the first 64 cycles
+     - 1,408
+     - 796
+     - about 870
+   * - plan's limit
+     - 1,024
+     - 594
+     - about 660
 
-The first abort comes a few cycles after the port goes down. With release
-port 0 free, the 1,024 pages came back 611 to 621 cycles after the first
-abort in our own run of the page map with three seeds, with the engine's
-aborts modelled one every seven cycles and all 32 aborts starting
-together, which is harsher than the case. The whole case then takes about
-695 cycles of the 1,024-cycle window. With release port 0 busy for the
-first 64 cycles, the same run took 621 cycles.
-The rate has two floors that a random run may not reach. A list gives at
-most one page every three cycles, and fewest-pages placement leaves at
-most 1,024 / 8 + 2 × 32 = 192 pages on one list, so the fullest list needs
-up to 576 cycles after its first page. If every read of lane 1 met a bank
-clash, the walk would fall to one page a cycle, and 1,024 pages would take
-about 1,090 cycles, which misses the window. The single pulled port alone
-(896 pages) still fits at one page a cycle, in about 970 cycles.
+All of these are within the 1,024-cycle window. Each walker holds at most
+32 pages, so once the last abort has a walker its pages are back within
+about 96 cycles.
+
+The rate has one floor that random pages do not reach. The banks are
+simple dual-port, so each gives one read a cycle. If every page of the
+pulled port sits in one bank, lane 1's reads always meet lane 0's and the
+walk falls to about one page a cycle. We measured 1,326 cycles for the
+1,408 pages of the specification's case, which misses the window, and 954
+cycles for the plan's 1,024 pages, which just fits. Only a bank that
+serves two reads a cycle removes this floor.
 
 Errors
 ~~~~~~
 
 Every read is corrected. A corrected error pulses ``ecc_corrected``. The
-corrected word is used, and the entry is not written back, because it is
-written again when its page next gets a successor. ``inject_error`` (``01``
-one bit, ``10`` two bits) corrupts the next page map write and then
-clears. ``inject_used`` pulses when it has been applied.
+corrected word is used and not written back, because a page map entry is
+written again when its page next gets a successor, and a record when its
+slot is next linked or opened. ``inject_error`` (``01`` one bit, ``10``
+two bits) corrupts the next page map write, a link or a commit splice onto
+a queue with pages, and then clears. ``inject_used`` pulses when it has
+been applied, and ``inject_error`` is not taken again in that cycle, so a
+request that is dropped on ``inject_used`` corrupts exactly one write.
 
 An uncorrectable word pulses ``ecc_uncorrected`` and sets ``ecc_fatal``,
 which stays set until reset.
@@ -230,33 +261,34 @@ which stays set until reset.
    * - Word
      - Pages
      - Accounting
-   * - page map entry read by a lane
-     - The entry's page and every page behind it on its list are dropped.
-       The list is emptied, and none of its pages is released or sent.
-     - ``lost_pages`` rises by the list's count, a cycle later. The owners'
-       held counts keep those pages.
-   * - chain word, link
+   * - page map entry read for a walker
+     - The entry's page and every page after it in the walker's transfer
+       are dropped, and the walker is freed.
+     - ``lost_pages`` rises by the walker's pages left, a cycle later.
+       The owner's held count keeps those pages.
+   * - page map entry read for a drain queue
+     - The entry's page and every page behind it on the queue are dropped.
+       The queue is emptied, and none of its pages is sent.
+     - ``lost_pages`` rises by the queue's count, a cycle later.
+   * - record, link
      - The new page and the transfer's linked pages are dropped, the link is
        answered.
-     - ``lost_pages`` rises by the pages whose count is known: the new page
-       only, since the count is in the bad word.
-   * - chain word, commit or abort
+     - ``lost_pages`` rises by one, the new page, since the count is in the
+       bad word.
+   * - record, commit or abort
      - The transfer's pages are dropped, the splice is answered.
      - The pages are lost and not counted.
-   * - transfer fields, link, commit or abort
-     - As for the chain word, since the tag is unknown.
-     - ``lost_pages`` rises by the transfer's page count.
-   * - transfer fields, drain lookup
+   * - record, drain lookup
      - The page is sent with host tag 0, length 4,096 and ``drain_last`` set,
        and the slot is freed.
      - None.
 
 A dropped page is never released, so it can never be handed out twice.
 Its owner's held count still includes it, so the pool accounting no longer
-adds up. Aborted transfers on a dropped reclaim list keep their
-reservation, and committed transfers on a dropped drain queue keep their
-slot. The core must stop every port from admitting on ``ecc_fatal`` until
-a ``core_clk`` reset, as the error handling of the specification requires.
+adds up. Aborted transfers dropped from a walker keep their reservation,
+and committed transfers on a dropped drain queue keep their slot. The core
+must stop every port from admitting on ``ecc_fatal`` until a ``core_clk``
+reset, as the error handling of the specification requires.
 
 Ports
 ~~~~~
@@ -267,8 +299,8 @@ Ports
    * - Port
      - Meaning
    * - ``open_*``
-     - write slot ``open_slot`` of the port's transfer fields, one cycle,
-       never held off
+     - open slot ``open_slot`` with the transfer's fields, one cycle, never
+       held off, at least eight cycles apart on one port
    * - ``link_valid``, ``link_slot``, ``link_page``, ``link_ready``
      - link a page to the tail of its transfer, held until ready
    * - ``commit_valid``, ``abort_valid``, ``*_slot``, ``splice_ready``
@@ -280,13 +312,14 @@ Ports
    * - ``slot_free_valid``, ``slot_free_slot``
      - a slot whose transfer's last page has been popped, per port
    * - ``reclaim_valid``, ``reclaim_page``, ``reclaim_tag``, ``reclaim_ready``
-     - oldest queued page, for release port 1
+     - reclaimed page for release port 1, lane 0's oldest or, with lane 0's
+       queue empty, lane 1's
    * - ``reclaim0_valid``, ``reclaim0_page``, ``reclaim0_tag``,
        ``reclaim0_ready``
-     - second oldest page, for release port 0, offered only while release
-       port 1 takes the oldest
+     - lane 1's oldest page for release port 0, offered only while both
+       queues hold pages and release port 1 takes lane 0's
    * - ``reclaim_busy``
-     - a reclaim list, lane or the release queue holds a page
+     - a walker, lane step or release queue holds a page
    * - ``inject_error``, ``inject_used``
      - corrupt the next page map write
    * - ``ecc_corrected``, ``ecc_uncorrected``
@@ -294,6 +327,6 @@ Ports
    * - ``ecc_fatal``, ``lost_pages``
      - sticky flag and saturating count of dropped pages
 
-The parameters ``NPAGES`` (power of two, at least 64) and
-``RECLAIM_LISTS`` (even, at least 4) are for reduced test configurations.
-The product uses 16,384 pages and eight lists.
+The parameters ``NPAGES`` (power of two, at least 64) and ``WALKERS`` (4,
+8 or 16) are for reduced test configurations. The product uses 16,384
+pages and eight walkers.

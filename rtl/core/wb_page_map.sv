@@ -1,16 +1,17 @@
 // Page map and transfer table
 //
 // Every page has one entry {next page, owner tag} under SECDED, written once
-// per use, when the page gets a successor. Links, commit and abort splices
-// and drain lookups share one central pipeline, so the page map sees at most
-// one write a cycle. The drain queues and reclaim lists keep head, tail and
-// count in registers, and two read lanes walk them so that the reclaim lists
-// can feed both release ports.
+// per use, when the page gets a successor. Opens, links, splices and drain
+// lookups share one central pipeline and one record a slot, so each table
+// sees at most one write a cycle. A commit splices the transfer onto its
+// port's drain queue, and an abort hands the transfer to one of eight
+// reclaim walkers. Two read lanes serve the queues' head lookups and the
+// walkers, so the walk can feed both release ports.
 module wb_page_map
   import wb_pkg::*;
 #(
-  parameter int NPAGES        = PAGES,
-  parameter int RECLAIM_LISTS = 8
+  parameter int NPAGES  = PAGES,
+  parameter int WALKERS = 8
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -76,19 +77,24 @@ module wb_page_map
 
   localparam int BANK_DEPTH = NPAGES / BANKS;
   localparam int ROW_W      = $clog2(BANK_DEPTH);
-  localparam int LISTS      = PORTS + RECLAIM_LISTS;
-  localparam int LIST_W     = $clog2(LISTS);
-  localparam int HALF       = RECLAIM_LISTS / 2;
   localparam int COUNT_W    = PAGE_W + 1;
 
   localparam int ENTRY_W     = PAGE_W + TAG_W;
   localparam int ENTRY_CHECK = $clog2(ENTRY_W + $clog2(ENTRY_W + 1) + 1) + 1;
   localparam int STATIC_W     = 8 + 4 + 1 + 16;
-  localparam int STATIC_CHECK = $clog2(STATIC_W + $clog2(STATIC_W + 1) + 1) + 1;
-  localparam int CHAIN_W     = 2 * PAGE_W + 6;
-  localparam int CHAIN_CHECK = $clog2(CHAIN_W + $clog2(CHAIN_W + 1) + 1) + 1;
+  localparam int CHAIN_W      = 2 * PAGE_W + 6;
+  localparam int RECORD_W     = STATIC_W + CHAIN_W;
+  localparam int RECORD_CHECK = $clog2(RECORD_W + $clog2(RECORD_W + 1) + 1) + 1;
 
-  localparam int FIFO_DEPTH = 8;
+  // each lane serves two drain queues and half of the walkers
+  localparam int LANE_QUEUES  = PORTS / 2;
+  localparam int LANE_WALKERS = WALKERS / 2;
+  localparam int SOURCES      = LANE_QUEUES + LANE_WALKERS;
+  localparam int SOURCE_W     = $clog2(SOURCES);
+  localparam int POINTER_W    = $clog2(LANE_WALKERS);
+  localparam int WALKER_W     = $clog2(WALKERS);
+
+  localparam int QUEUE_DEPTH = 4;
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [2:0] bank_of(input logic [PAGE_W-1:0] page);
@@ -123,60 +129,40 @@ module wb_page_map
   end
 
   //--------------------------------------------------------------------------
-  // transfer table: static fields per port, chain fields shared
+  // transfer table: one record a slot, written by opens and links
 
-  logic [PORTS-1:0]                  static_read;
-  logic [SLOT_W-1:0]                 static_read_slot;
-  logic [STATIC_W+STATIC_CHECK-1:0]  static_word [PORTS];
+  logic                              record_write;
+  logic [SLOT_W+1:0]                 record_write_index;
+  logic [RECORD_W-1:0]               record_write_fields;
+  logic [RECORD_CHECK-1:0]           record_write_check;
+  logic                              record_read;
+  logic [SLOT_W+1:0]                 record_read_index;
+  logic [RECORD_W+RECORD_CHECK-1:0]  record_word;
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_static
-    logic [STATIC_W-1:0]     fields;
-    logic [STATIC_CHECK-1:0] check;
+  wb_secded_enc #(.DATA_W(RECORD_W)) record_enc (.data(record_write_fields), .check(record_write_check));
 
-    assign fields = {open_host_tag[p*8 +: 8], open_initiator[p*4 +: 4], open_class[p],
-                     open_length[p*18 + 2 +: 16]};
-
-    wb_secded_enc #(.DATA_W(STATIC_W)) enc (.data(fields), .check(check));
-
-    wb_sram_sdp #(.WIDTH(STATIC_W + STATIC_CHECK), .DEPTH(SLOTS)) ram (
-      .clk     (clk),
-      .wr_en   (open_valid[p]),
-      .wr_addr (open_slot[p*SLOT_W +: SLOT_W]),
-      .wr_data ({check, fields}),
-      .rd_en   (static_read[p]),
-      .rd_addr (static_read_slot),
-      .rd_data (static_word[p])
-    );
-  end
-
-  logic                              chain_write;
-  logic [SLOT_W+1:0]                 chain_write_index;
-  logic [CHAIN_W-1:0]                chain_write_fields;
-  logic [CHAIN_CHECK-1:0]            chain_write_check;
-  logic                              chain_read;
-  logic [SLOT_W+1:0]                 chain_read_index;
-  logic [CHAIN_W+CHAIN_CHECK-1:0]    chain_word;
-
-  wb_secded_enc #(.DATA_W(CHAIN_W)) chain_enc (.data(chain_write_fields), .check(chain_write_check));
-
-  wb_sram_sdp #(.WIDTH(CHAIN_W + CHAIN_CHECK), .DEPTH(PORTS * SLOTS)) chain_ram (
+  wb_sram_sdp #(.WIDTH(RECORD_W + RECORD_CHECK), .DEPTH(PORTS * SLOTS)) record_ram (
     .clk     (clk),
-    .wr_en   (chain_write),
-    .wr_addr (chain_write_index),
-    .wr_data ({chain_write_check, chain_write_fields}),
-    .rd_en   (chain_read),
-    .rd_addr (chain_read_index),
-    .rd_data (chain_word)
+    .wr_en   (record_write),
+    .wr_addr (record_write_index),
+    .wr_data ({record_write_check, record_write_fields}),
+    .rd_en   (record_read),
+    .rd_addr (record_read_index),
+    .rd_data (record_word)
   );
 
-  // A slot's chain word is valid only after its first link; an open clears
-  // the flag instead of writing the shared RAM, so opens never wait.
-  logic [PORTS*SLOTS-1:0] has_pages;
+  // open buffer
+  // An open waits here for its turn in the pipeline and keeps its fields
+  // until the record is written, three cycles after it is taken. A port leaves at least
+  // eight cycles between opens, so one entry a port is enough.
+  logic [PORTS-1:0]    open_wait;
+  logic [SLOT_W-1:0]   open_wait_slot [PORTS];
+  logic [STATIC_W-1:0] open_fields    [PORTS];
 
   //--------------------------------------------------------------------------
   // central pipeline: select, read, decode, act
 
-  typedef enum logic [1:0] {OP_LINK, OP_SPLICE, OP_DRAIN} op_kind_t;
+  typedef enum logic [1:0] {OP_LINK, OP_SPLICE, OP_DRAIN, OP_OPEN} op_kind_t;
 
   typedef struct packed {
     logic              valid;
@@ -188,10 +174,7 @@ module wb_page_map
     logic [TAG_W-1:0]  tag;
   } op_t;
 
-  op_t op0, op1, op2;
-  /* verilator lint_off UNUSEDSIGNAL */
-  op_t op3;                                  // the splice target is taken from op2
-  /* verilator lint_on UNUSEDSIGNAL */
+  op_t op0, op1, op2, op3;
 
   // drain pop waits here for its table lookup
   logic              drain_wait;
@@ -203,10 +186,21 @@ module wb_page_map
   logic [PORTS-1:0] port_request, port_busy;
   logic [1:0]       port_pointer, port_pick;
   logic             port_any;
+  logic [1:0]       open_pick;
 
-  always_comb
+  // An abort is taken only with a walker free and no other abort in the
+  // pipeline, so the walker chosen at op2 is still free at op3.
+  logic [WALKERS-1:0] active;
+  logic               abort_room;
+
+  always_comb begin
+    abort_room = |(~active)
+                 && !(op1.valid && op1.kind == OP_SPLICE && !op1.commit)
+                 && !(op2.valid && op2.kind == OP_SPLICE && !op2.commit)
+                 && !(op3.valid && op3.kind == OP_SPLICE && !op3.commit);
     for (int p = 0; p < PORTS; p++)
-      port_request[p] = (link_valid[p] || commit_valid[p] || abort_valid[p]) && !port_busy[p];
+      port_request[p] = (link_valid[p] || commit_valid[p] || (abort_valid[p] && abort_room)) && !port_busy[p];
+  end
 
   always_comb begin
     port_pick = port_pointer;
@@ -216,8 +210,15 @@ module wb_page_map
         port_pick = 2'(port_pointer + 2'(i));
         port_any  = 1'b1;
       end
+    open_pick = '0;
+    for (int p = PORTS - 1; p >= 0; p--)
+      if (open_wait[p])
+        open_pick = 2'(p);
   end
 
+  // Opens go ahead of links and splices, so a link never reads a slot
+  // whose open is still waiting. An open does not wait for its port's
+  // operation in flight, which is always for another slot.
   always_comb begin
     op0 = '0;
     if (drain_wait) begin
@@ -227,6 +228,11 @@ module wb_page_map
       op0.slot  = tag_slot(drain_wait_tag);
       op0.page  = drain_wait_page;
       op0.tag   = drain_wait_tag;
+    end else if (|open_wait) begin
+      op0.valid = 1'b1;
+      op0.kind  = OP_OPEN;
+      op0.port  = open_pick;
+      op0.slot  = open_wait_slot[open_pick];
     end else if (port_any) begin
       op0.valid  = 1'b1;
       op0.port   = port_pick;
@@ -246,37 +252,38 @@ module wb_page_map
   end
 
   always_comb begin
-    static_read      = '0;
-    static_read[op0.port] = op0.valid;
-    static_read_slot = op0.slot;
-    chain_read       = op0.valid && op0.kind != OP_DRAIN;
-    chain_read_index = {op0.port, op0.slot};
+    record_read       = op0.valid && op0.kind != OP_OPEN;
+    record_read_index = {op0.port, op0.slot};
   end
 
-  // stage 1: raw words
-  logic [STATIC_W+STATIC_CHECK-1:0] static_raw;
-  logic [CHAIN_W+CHAIN_CHECK-1:0]   chain_raw;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      open_wait <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        open_wait_slot[p] <= '0;
+        open_fields[p]    <= '0;
+      end
+    end else
+      for (int p = 0; p < PORTS; p++)
+        if (open_valid[p]) begin
+          open_wait[p]      <= 1'b1;
+          open_wait_slot[p] <= open_slot[p*SLOT_W +: SLOT_W];
+          open_fields[p]    <= {open_host_tag[p*8 +: 8], open_initiator[p*4 +: 4], open_class[p],
+                                open_length[p*18 + 2 +: 16]};
+        end else if (!drain_wait && open_pick == 2'(p))
+          open_wait[p] <= 1'b0;
 
-  // stage 2: decoded words
-  logic [STATIC_W-1:0] static_fields, static_fixed;
-  logic [CHAIN_W-1:0]  chain_fields, chain_fixed;
-  logic                static_bad, chain_bad, static_corrected, chain_corrected;
-  logic                static_fixed_bad, chain_fixed_bad;
+  // stage 1 raw record, stage 2 corrected record
+  logic [RECORD_W+RECORD_CHECK-1:0] record_raw;
+  logic [RECORD_W-1:0]              record_fields, record_fixed;
+  logic                             record_bad, record_corrected, record_fixed_bad;
 
-  wb_secded_dec #(.DATA_W(STATIC_W)) static_dec (
-    .data          (static_raw[STATIC_W-1:0]),
-    .check         (static_raw[STATIC_W +: STATIC_CHECK]),
-    .data_out      (static_fields),
-    .corrected     (static_corrected),
-    .uncorrectable (static_bad)
-  );
-
-  wb_secded_dec #(.DATA_W(CHAIN_W)) chain_dec (
-    .data          (chain_raw[CHAIN_W-1:0]),
-    .check         (chain_raw[CHAIN_W +: CHAIN_CHECK]),
-    .data_out      (chain_fields),
-    .corrected     (chain_corrected),
-    .uncorrectable (chain_bad)
+  wb_secded_dec #(.DATA_W(RECORD_W)) record_dec (
+    .data          (record_raw[RECORD_W-1:0]),
+    .check         (record_raw[RECORD_W +: RECORD_CHECK]),
+    .data_out      (record_fields),
+    .corrected     (record_corrected),
+    .uncorrectable (record_bad)
   );
 
   logic table_corrected;
@@ -286,92 +293,59 @@ module wb_page_map
       op1 <= '0;
       op2 <= '0;
       op3 <= '0;
-      static_raw       <= '0;
-      chain_raw        <= '0;
-      static_fixed     <= '0;
-      chain_fixed      <= '0;
-      static_fixed_bad <= 1'b0;
-      chain_fixed_bad  <= 1'b0;
+      record_raw       <= '0;
+      record_fixed     <= '0;
+      record_fixed_bad <= 1'b0;
       table_corrected  <= 1'b0;
     end else begin
       op1 <= op0;
       op2 <= op1;
       op3 <= op2;
-      static_raw <= static_word[op1.port];
-      chain_raw  <= chain_word;
-      static_fixed     <= static_fields;
-      chain_fixed      <= chain_fields;
-      static_fixed_bad <= op2.valid && static_bad;
-      chain_fixed_bad  <= op2.valid && op2.kind != OP_DRAIN && chain_bad;
-      table_corrected  <= op2.valid && (static_corrected || (op2.kind != OP_DRAIN && chain_corrected));
+      record_raw       <= record_word;
+      record_fixed     <= record_fields;
+      record_fixed_bad <= op2.valid && op2.kind != OP_OPEN && record_bad;
+      table_corrected  <= op2.valid && op2.kind != OP_OPEN && record_corrected;
     end
 
   // stage 3 fields
-  logic [7:0]        t_host_tag;
-  logic [3:0]        t_initiator;
-  logic              t_class;
-  logic [15:0]       t_length_words;
-  logic [PAGE_W-1:0] t_head, t_tail;
-  logic [5:0]        t_count;
-  logic [TAG_W-1:0]  t_tag;
-  logic              t_has;
-  logic              t_bad;
+  logic [STATIC_W-1:0] t_static;
+  logic [7:0]          t_host_tag;
+  logic [3:0]          t_initiator;
+  logic                t_class;
+  logic [15:0]         t_length_words;
+  logic [PAGE_W-1:0]   t_head, t_tail;
+  logic [5:0]          t_count;
+  logic [TAG_W-1:0]    t_tag;
+  logic                t_has;
+  logic                t_bad;
 
-  assign {t_host_tag, t_initiator, t_class, t_length_words} = static_fixed;
-  assign {t_head, t_tail, t_count} = chain_fixed;
+  assign {t_static, t_head, t_tail, t_count} = record_fixed;
+  assign {t_host_tag, t_initiator, t_class, t_length_words} = t_static;
   assign t_tag = make_tag(op3.port, t_initiator, t_class, op3.slot);
-  logic              op3_has;
-  logic [LIST_W-1:0] op3_list;
+  assign t_has = t_count != '0;
+  assign t_bad = record_fixed_bad;
 
-  assign t_has = op3_has;
-  assign t_bad = static_fixed_bad || chain_fixed_bad;
-
-  // reclaim list for the next abort, the one with the fewest pages, one
-  // cycle old (two aborts in a row can pick the same list)
-  logic [LIST_W-1:0]  reclaim_choice;
-  logic [COUNT_W-1:0] count [LISTS];
-
-  // pairwise tournament, three levels for eight lists
-  function automatic logic [LIST_W+COUNT_W-1:0] fewer(input logic [LIST_W+COUNT_W-1:0] a,
-                                                      input logic [LIST_W+COUNT_W-1:0] b);
-    return b[COUNT_W-1:0] < a[COUNT_W-1:0] ? b : a;
-  endfunction
+  // walker for the next abort, the first free one from the pointer
+  logic [WALKER_W-1:0] walker_choice, walker_pointer;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      reclaim_choice <= LIST_W'(PORTS);
+      walker_choice <= '0;
     else begin
-      logic [LIST_W+COUNT_W-1:0] round [RECLAIM_LISTS];
-      for (int i = 0; i < RECLAIM_LISTS; i++)
-        round[i] = {LIST_W'(PORTS + i), count[PORTS + i]};
-      for (int level = 0; level < $clog2(RECLAIM_LISTS); level++)
-        for (int i = 0; i < RECLAIM_LISTS / 2; i++)
-          if (i < (RECLAIM_LISTS >> (level + 1)))
-            round[i] = fewer(round[2 * i], round[2 * i + 1]);
-      reclaim_choice <= round[0][LIST_W+COUNT_W-1:COUNT_W];
+      walker_choice <= walker_pointer;
+      for (int i = WALKERS - 1; i >= 0; i--)
+        if (!active[WALKER_W'(walker_pointer + WALKER_W'(i))])
+          walker_choice <= WALKER_W'(walker_pointer + WALKER_W'(i));
     end
 
-  // splice request to the list registers
-  logic               splice_now;
-  logic [LIST_W-1:0]  splice_list;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      op3_has  <= 1'b0;
-      op3_list <= '0;
-    end else begin
-      op3_has  <= has_pages[{op2.port, op2.slot}];
-      op3_list <= op2.commit ? LIST_W'(op2.port) : reclaim_choice;
-    end
-
-  // splice_intent is known a cycle ahead and keeps the list walks' masks
-  // short; splice_now also needs the decoded chain word
-  logic splice_intent;
+  // splice_intent is known a cycle ahead and keeps the queue masks short;
+  // the commit and abort decisions also need the decoded record
+  logic splice_intent, splice_now, abort_now;
 
   always_comb begin
-    splice_intent = op3.valid && op3.kind == OP_SPLICE;
-    splice_now    = splice_intent && !t_bad && t_has && t_count != '0;
-    splice_list   = op3_list;
+    splice_intent = op3.valid && op3.kind == OP_SPLICE && op3.commit;
+    splice_now    = splice_intent && !t_bad && t_has;
+    abort_now     = op3.valid && op3.kind == OP_SPLICE && !op3.commit && !t_bad && t_has;
   end
 
   // handshakes
@@ -391,61 +365,61 @@ module wb_page_map
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       port_pointer <= '0;
-    else if (!drain_wait && port_any)
+    else if (!drain_wait && open_wait == '0 && port_any)
       port_pointer <= port_pick + 2'd1;
 
-  // chain word and link write
-  logic              link_write;
-  logic [PAGE_W-1:0] link_write_page;
+  // record and link writes
+  logic               link_write;
+  logic [PAGE_W-1:0]  link_write_page;
   logic [ENTRY_W-1:0] link_write_entry;
 
   always_comb begin
-    chain_write        = 1'b0;
-    chain_write_index  = {op3.port, op3.slot};
-    chain_write_fields = {t_head, op3.page, t_count + 6'd1};
-    link_write         = 1'b0;
-    link_write_page    = t_tail;
-    link_write_entry   = {op3.page, t_tag};
-    if (op3.valid && op3.kind == OP_LINK && !t_bad) begin
-      chain_write = 1'b1;
+    record_write        = 1'b0;
+    record_write_index  = {op3.port, op3.slot};
+    record_write_fields = {t_static, t_head, op3.page, t_count + 6'd1};
+    link_write          = 1'b0;
+    link_write_page     = t_tail;
+    link_write_entry    = {op3.page, t_tag};
+    if (op3.valid && op3.kind == OP_OPEN) begin
+      record_write        = 1'b1;
+      record_write_fields = {open_fields[op3.port], (CHAIN_W)'(0)};
+    end else if (op3.valid && op3.kind == OP_LINK && !t_bad) begin
+      record_write = 1'b1;
       if (t_has)
         link_write = 1'b1;
       else
-        chain_write_fields = {op3.page, op3.page, 6'd1};
+        record_write_fields = {t_static, op3.page, op3.page, 6'd1};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      has_pages <= '0;
-    else begin
-      for (int p = 0; p < PORTS; p++)
-        if (open_valid[p])
-          has_pages[{2'(p), open_slot[p*SLOT_W +: SLOT_W]}] <= 1'b0;
-      if (chain_write)
-        has_pages[{op3.port, op3.slot}] <= 1'b1;
-    end
-
   //--------------------------------------------------------------------------
-  // list registers
+  // drain queue registers
 
-  logic [PAGE_W-1:0]  head      [LISTS];
-  logic [PAGE_W-1:0]  tail      [LISTS];
-  logic [TAG_W-1:0]   tail_tag  [LISTS];
-  logic [LISTS-1:0]   busy;
-  logic [LISTS-1:0]   fetched;          // drain lists: head entry read
+  logic [PAGE_W-1:0]  head      [PORTS];
+  logic [PAGE_W-1:0]  tail      [PORTS];
+  logic [TAG_W-1:0]   tail_tag  [PORTS];
+  logic [COUNT_W-1:0] count     [PORTS];
+  logic [PORTS-1:0]   busy;
+  logic [PORTS-1:0]   fetched;          // head entry read
+  logic [PORTS-1:0]   several, single;
   logic [TAG_W-1:0]   head_tag  [PORTS];
   logic [PAGE_W-1:0]  head_next [PORTS];
 
-  // splice write behind the list's old tail; an empty list takes the head
+  // walker registers
+  logic [WALKERS-1:0] reading;
+  logic [PAGE_W-1:0]  walk_page [WALKERS];
+  logic [5:0]         walk_left [WALKERS];
+  logic [TAG_W-1:0]   walk_tag  [WALKERS];
+
+  // splice write behind the queue's old tail; an empty queue takes the head
   logic               splice_write;
   logic [PAGE_W-1:0]  splice_write_page;
   logic [ENTRY_W-1:0] splice_write_entry;
 
   always_comb begin
-    splice_write       = splice_now && count[splice_list] != '0;
-    splice_write_page  = tail[splice_list];
-    splice_write_entry = {t_head, tail_tag[splice_list]};
+    splice_write       = splice_now && count[op3.port] != '0;
+    splice_write_page  = tail[op3.port];
+    splice_write_entry = {t_head, tail_tag[op3.port]};
   end
 
   // single page map write port, link and splice never in one cycle
@@ -480,59 +454,42 @@ module wb_page_map
       inject_used    <= 1'b0;
     end else begin
       inject_used <= write_any && inject_pending != '0;
+      // The request is not taken again in the cycle of inject_used, which
+      // is the cycle in which the register block is still clearing it.
       if (write_any && inject_pending != '0)
         inject_pending <= '0;
-      else if (inject_pending == '0)
+      else if (inject_pending == '0 && !inject_used)
         inject_pending <= inject_error;
     end
 
   //--------------------------------------------------------------------------
   // read lanes
-  // Lane 0 serves drain lists 0 and 1 and the first half of the reclaim
-  // lists, lane 1 the rest.
+  // Lane 0 serves drain queues 0 and 1 and the first half of the walkers,
+  // lane 1 the rest. A lane reads for a drain queue first.
 
-  logic [LISTS-1:0] want_read, want_take;
-  logic             splice_hold_valid;
-  logic [LIST_W-1:0] splice_hold_list;
-  logic             room;
-
-  logic [LISTS-1:0] several, single;
+  logic [PORTS-1:0]     want_queue;
+  logic [1:0]           room;
+  logic [POINTER_W-1:0] walk_pointer [2];
+  logic [1:0]           lane_go, lane_read;
+  logic [SOURCE_W-1:0]  lane_source [2];
+  logic [PAGE_W-1:0]    lane_head   [2];
+  logic [TAG_W-1:0]     lane_tag    [2];
 
   always_comb
-    for (int i = 0; i < LISTS; i++) begin
-      if (i < PORTS) begin
-        want_read[i] = several[i] && !fetched[i] && !busy[i];
-        want_take[i] = 1'b0;
-      end else begin
-        want_read[i] = several[i] && !busy[i] && room;
-        // a tail taken in the cycle of a splice onto the same list would
-        // race with the splice, so that list waits a cycle
-        want_take[i] = single[i] && !busy[i] && room
-                       && !(splice_hold_valid && splice_hold_list == LIST_W'(i));
-      end
-    end
-
-  assign splice_hold_valid = splice_intent;
-  assign splice_hold_list  = splice_list;
-
-  localparam int POINTER_W = $clog2(HALF);
-
-  logic [POINTER_W-1:0] reclaim_pointer [2];
-  logic [1:0]        lane_go;
-  logic [LIST_W-1:0] lane_list [2];
-  logic [1:0]        lane_read;
+    for (int d = 0; d < PORTS; d++)
+      want_queue[d] = several[d] && !fetched[d] && !busy[d];
 
   for (genvar l = 0; l < 2; l++) begin : g_pick
-    logic [HALF-1:0]     ready_half, read_half;
-    logic [2*HALF-1:0]   ready_turned, read_turned;
+    logic [LANE_WALKERS-1:0]   ready_half, read_half;
+    logic [2*LANE_WALKERS-1:0] ready_turned, read_turned;
 
     always_comb begin
-      for (int k = 0; k < HALF; k++) begin
-        ready_half[k] = want_read[PORTS + l * HALF + k] || want_take[PORTS + l * HALF + k];
-        read_half[k]  = want_read[PORTS + l * HALF + k];
+      for (int k = 0; k < LANE_WALKERS; k++) begin
+        ready_half[k] = active[l * LANE_WALKERS + k] && !reading[l * LANE_WALKERS + k] && room[l];
+        read_half[k]  = walk_left[l * LANE_WALKERS + k] != 6'd1;
       end
-      ready_turned = {ready_half, ready_half} >> reclaim_pointer[l];
-      read_turned  = {read_half, read_half} >> reclaim_pointer[l];
+      ready_turned = {ready_half, ready_half} >> walk_pointer[l];
+      read_turned  = {read_half, read_half} >> walk_pointer[l];
     end
 
     always_comb begin
@@ -541,59 +498,73 @@ module wb_page_map
       position = '0;
       found    = 1'b0;
       read     = 1'b0;
-      for (int k = HALF - 1; k >= 0; k--)
+      for (int k = LANE_WALKERS - 1; k >= 0; k--)
         if (ready_turned[k]) begin
-          position = reclaim_pointer[l] + POINTER_W'(k);
+          position = walk_pointer[l] + POINTER_W'(k);
           found    = 1'b1;
           read     = read_turned[k];
         end
-      lane_list[l] = LIST_W'(PORTS + l * HALF) + LIST_W'(position);
-      lane_read[l] = read;
-      for (int d = PORTS / 2 - 1; d >= 0; d--)
-        if (want_read[l * PORTS / 2 + d]) begin
-          lane_list[l] = LIST_W'(l * PORTS / 2 + d);
-          found        = 1'b1;
-          lane_read[l] = 1'b1;
+      lane_source[l] = SOURCE_W'(LANE_QUEUES) + SOURCE_W'(position);
+      lane_read[l]   = read;
+      for (int d = LANE_QUEUES - 1; d >= 0; d--)
+        if (want_queue[l * LANE_QUEUES + d]) begin
+          lane_source[l] = SOURCE_W'(d);
+          found          = 1'b1;
+          lane_read[l]   = 1'b1;
         end
       lane_go[l] = found;
+    end
+
+    always_comb begin
+      lane_head[l] = '0;
+      lane_tag[l]  = '0;
+      for (int k = 0; k < SOURCES; k++)
+        if (lane_source[l] == SOURCE_W'(k)) begin
+          if (k < LANE_QUEUES)
+            lane_head[l] = head[l * LANE_QUEUES + k];
+          else begin
+            lane_head[l] = walk_page[l * LANE_WALKERS + k - LANE_QUEUES];
+            lane_tag[l]  = walk_tag[l * LANE_WALKERS + k - LANE_QUEUES];
+          end
+        end
     end
   end
 
   logic lane_clash;
   assign lane_clash = lane_go[0] && lane_go[1] && lane_read[0] && lane_read[1]
-                      && bank_of(head[lane_list[0]]) == bank_of(head[lane_list[1]]);
+                      && bank_of(lane_head[0]) == bank_of(lane_head[1]);
 
   // Both lanes always issue, and every bank reads every cycle, to keep the
   // clash test out of the RAM address path. A lane 1 read that met lane 0
-  // on its bank is thrown away two cycles later and its list tries again.
+  // on its bank is thrown away two cycles later and its source tries again.
   logic [1:0] issue;
   assign issue = lane_go;
 
   always_comb begin
     bank_read = '1;
     for (int b = 0; b < BANKS; b++)
-      read_row[b] = lane_go[0] && lane_read[0] && bank_of(head[lane_list[0]]) == 3'(b)
-                    ? row_of(head[lane_list[0]]) : row_of(head[lane_list[1]]);
+      read_row[b] = lane_go[0] && lane_read[0] && bank_of(lane_head[0]) == 3'(b)
+                    ? row_of(lane_head[0]) : row_of(lane_head[1]);
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      reclaim_pointer[0] <= '0;
-      reclaim_pointer[1] <= '0;
+      walk_pointer[0] <= '0;
+      walk_pointer[1] <= '0;
     end else
       for (int l = 0; l < 2; l++)
-        if (issue[l] && lane_list[l] >= LIST_W'(PORTS))
-          reclaim_pointer[l] <= POINTER_W'(lane_list[l]) + POINTER_W'(1);
+        if (issue[l] && lane_source[l] >= SOURCE_W'(LANE_QUEUES))
+          walk_pointer[l] <= POINTER_W'(lane_source[l] - SOURCE_W'(LANE_QUEUES)) + POINTER_W'(1);
 
-  // lane pipeline: W1 raw word, W2 decode and list update
-  logic [1:0]        lane1_valid, lane1_read, lane1_clash;
-  logic [1:0]        lane2_valid, lane2_read, lane2_clash;
-  logic [LIST_W-1:0] lane1_list [2];
-  logic [LIST_W-1:0] lane2_list [2];
-  logic [PAGE_W-1:0] lane1_page [2];
-  logic [PAGE_W-1:0] lane2_page [2];
-  logic [TAG_W-1:0]  lane1_tag  [2];
-  logic [TAG_W-1:0]  lane2_tag  [2];
+  // lane pipeline: W1 raw word, W2 decode and source update
+  logic [1:0]          lane1_valid, lane1_read, lane1_clash;
+  logic [1:0]          lane2_valid, lane2_read, lane2_clash;
+  logic [SOURCE_W-1:0] lane1_source [2];
+  logic [SOURCE_W-1:0] lane2_source [2];
+  logic [PAGE_W-1:0]   lane1_page   [2];
+  logic [PAGE_W-1:0]   lane2_page   [2];
+  logic [TAG_W-1:0]    lane1_tag    [2];
+  logic [TAG_W-1:0]    lane2_tag    [2];
   logic [ENTRY_W+ENTRY_CHECK-1:0] lane_raw [2];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -605,13 +576,13 @@ module wb_page_map
       lane2_read  <= '0;
       lane2_clash <= '0;
       for (int l = 0; l < 2; l++) begin
-        lane1_list[l] <= '0;
-        lane2_list[l] <= '0;
-        lane1_page[l] <= '0;
-        lane2_page[l] <= '0;
-        lane1_tag[l]  <= '0;
-        lane2_tag[l]  <= '0;
-        lane_raw[l]   <= '0;
+        lane1_source[l] <= '0;
+        lane2_source[l] <= '0;
+        lane1_page[l]   <= '0;
+        lane2_page[l]   <= '0;
+        lane1_tag[l]    <= '0;
+        lane2_tag[l]    <= '0;
+        lane_raw[l]     <= '0;
       end
     end else begin
       lane1_valid <= issue;
@@ -621,13 +592,13 @@ module wb_page_map
       lane2_read  <= lane1_read;
       lane2_clash <= lane1_clash;
       for (int l = 0; l < 2; l++) begin
-        lane1_list[l] <= lane_list[l];
-        lane1_page[l] <= head[lane_list[l]];
-        lane1_tag[l]  <= tail_tag[lane_list[l]];
-        lane2_list[l] <= lane1_list[l];
-        lane2_page[l] <= lane1_page[l];
-        lane2_tag[l]  <= lane1_tag[l];
-        lane_raw[l]   <= read_word[bank_of(lane1_page[l])];
+        lane1_source[l] <= lane_source[l];
+        lane1_page[l]   <= lane_head[l];
+        lane1_tag[l]    <= lane_tag[l];
+        lane2_source[l] <= lane1_source[l];
+        lane2_page[l]   <= lane1_page[l];
+        lane2_tag[l]    <= lane1_tag[l];
+        lane_raw[l]     <= read_word[bank_of(lane1_page[l])];
       end
     end
 
@@ -644,11 +615,12 @@ module wb_page_map
     );
   end
 
-  logic [1:0] lane_ok, lane_drop;
+  logic [1:0] lane_ok, lane_drop, lane_walker;
   always_comb
     for (int l = 0; l < 2; l++) begin
-      lane_ok[l]   = lane2_valid[l] && !lane2_clash[l] && (!lane2_read[l] || !lane_bad[l]);
-      lane_drop[l] = lane2_valid[l] && !lane2_clash[l] && lane2_read[l] && lane_bad[l];
+      lane_ok[l]     = lane2_valid[l] && !lane2_clash[l] && (!lane2_read[l] || !lane_bad[l]);
+      lane_drop[l]   = lane2_valid[l] && !lane2_clash[l] && lane2_read[l] && lane_bad[l];
+      lane_walker[l] = lane2_source[l] >= SOURCE_W'(LANE_QUEUES);
     end
 
   // drain pop
@@ -658,111 +630,154 @@ module wb_page_map
     pop[drain_port] = drain_pop;
   end
 
-  // list updates: at most one page leaves a list in a cycle (a take, a
-  // walked entry or a pop), an uncorrectable entry empties it, and a splice
-  // adds a transfer
-  logic [15:0] lost_now;
-
+  // drain queue updates: at most one page leaves a queue in a cycle (a pop),
+  // an uncorrectable head entry empties it, and a commit adds a transfer
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (int i = 0; i < LISTS; i++) begin
-        count[i]    <= '0;
-        head[i]     <= '0;
-        tail[i]     <= '0;
-        tail_tag[i] <= '0;
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        head_tag[p]  <= '0;
-        head_next[p] <= '0;
+      for (int d = 0; d < PORTS; d++) begin
+        count[d]     <= '0;
+        head[d]      <= '0;
+        tail[d]      <= '0;
+        tail_tag[d]  <= '0;
+        head_tag[d]  <= '0;
+        head_next[d] <= '0;
       end
       busy    <= '0;
       fetched <= '0;
       several <= '0;
       single  <= '0;
     end else
-      for (int i = 0; i < LISTS; i++) begin
-        logic               leave, drop, empty;
+      for (int d = 0; d < PORTS; d++) begin
+        logic               leave, drop, empty, splice;
         logic [COUNT_W-1:0] left, added;
-        leave = 1'b0;
-        drop  = 1'b0;
+        leave  = 1'b0;
+        drop   = 1'b0;
+        splice = splice_now && op3.port == 2'(d);
 
-        for (int l = 0; l < 2; l++) begin
-          if (issue[l] && lane_list[l] == LIST_W'(i)) begin
-            if (lane_read[l])
-              busy[i] <= 1'b1;
-            else
-              leave = 1'b1;
-          end
-          if (lane2_valid[l] && lane2_read[l] && lane2_list[l] == LIST_W'(i)) begin
-            busy[i] <= 1'b0;
-            if (lane2_clash[l])
-              ;
-            else if (lane_drop[l])
-              drop = 1'b1;
-            else if (i < PORTS) begin
-              fetched[i]   <= 1'b1;
-              head_tag[i % PORTS]  <= lane_entry[l][TAG_W-1:0];
-              head_next[i % PORTS] <= lane_entry[l][ENTRY_W-1 -: PAGE_W];
-            end else begin
-              head[i] <= lane_entry[l][ENTRY_W-1 -: PAGE_W];
-              leave   = 1'b1;
-            end
+        if (issue[d / LANE_QUEUES] && lane_source[d / LANE_QUEUES] == SOURCE_W'(d % LANE_QUEUES))
+          busy[d] <= 1'b1;
+        if (lane2_valid[d / LANE_QUEUES] && lane2_source[d / LANE_QUEUES] == SOURCE_W'(d % LANE_QUEUES)) begin
+          busy[d] <= 1'b0;
+          if (lane2_clash[d / LANE_QUEUES])
+            ;
+          else if (lane_drop[d / LANE_QUEUES])
+            drop = 1'b1;
+          else begin
+            fetched[d]   <= 1'b1;
+            head_tag[d]  <= lane_entry[d / LANE_QUEUES][TAG_W-1:0];
+            head_next[d] <= lane_entry[d / LANE_QUEUES][ENTRY_W-1 -: PAGE_W];
           end
         end
 
-        if (i < PORTS && pop[i % PORTS]) begin
-          head[i]    <= head_next[i % PORTS];
-          fetched[i] <= 1'b0;
+        if (pop[d]) begin
+          head[d]    <= head_next[d];
+          fetched[d] <= 1'b0;
           leave      = 1'b1;
         end
 
         // both sums are formed before the late leave signal picks one
-        added = splice_now && splice_list == LIST_W'(i) ? COUNT_W'(t_count) : '0;
-        empty = drop || (leave && single[i]) || count[i] == '0;
-        left  = count[i] + added;
+        added = splice ? COUNT_W'(t_count) : '0;
+        empty = drop || (leave && single[d]) || count[d] == '0;
+        left  = count[d] + added;
         if (leave)
-          left = count[i] + added - COUNT_W'(1);
+          left = count[d] + added - COUNT_W'(1);
         if (drop)
           left = added;
 
-        if (splice_now && splice_list == LIST_W'(i)) begin
+        if (splice) begin
           if (empty) begin
-            head[i]    <= t_head;
-            fetched[i] <= 1'b0;
+            head[d]    <= t_head;
+            fetched[d] <= 1'b0;
           end
-          tail[i]     <= t_tail;
-          tail_tag[i] <= t_tag;
+          tail[d]     <= t_tail;
+          tail_tag[d] <= t_tag;
         end
 
-        count[i]   <= left;
-        several[i] <= empty ? added > COUNT_W'(1) : leave ? count[i] > COUNT_W'(2) || added != '0
-                                                          : several[i] || added != '0;
-        single[i]  <= empty ? added == COUNT_W'(1) : leave ? count[i] == COUNT_W'(2) && added == '0
-                                                           : single[i] && added == '0;
-        if (drop && i < PORTS)
-          fetched[i] <= 1'b0;
+        count[d]   <= left;
+        several[d] <= empty ? added > COUNT_W'(1) : leave ? count[d] > COUNT_W'(2) || added != '0
+                                                          : several[d] || added != '0;
+        single[d]  <= empty ? added == COUNT_W'(1) : leave ? count[d] == COUNT_W'(2) && added == '0
+                                                           : single[d] && added == '0;
+        if (drop)
+          fetched[d] <= 1'b0;
       end
 
+  // walker updates: an abort loads a free walker with the transfer's head,
+  // page count and tag, and each lane result moves it one page on
+  logic [WALKERS-1:0] walk_issue, walk_result;
+
+  always_comb
+    for (int w = 0; w < WALKERS; w++) begin
+      walk_issue[w]  = issue[w / LANE_WALKERS]
+                       && lane_source[w / LANE_WALKERS] == SOURCE_W'(LANE_QUEUES + w % LANE_WALKERS);
+      walk_result[w] = lane2_valid[w / LANE_WALKERS] && lane2_read[w / LANE_WALKERS]
+                       && lane2_source[w / LANE_WALKERS] == SOURCE_W'(LANE_QUEUES + w % LANE_WALKERS);
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      active  <= '0;
+      reading <= '0;
+      for (int w = 0; w < WALKERS; w++) begin
+        walk_page[w] <= '0;
+        walk_left[w] <= '0;
+        walk_tag[w]  <= '0;
+      end
+    end else
+      for (int w = 0; w < WALKERS; w++) begin
+        if (walk_issue[w]) begin
+          if (lane_read[w / LANE_WALKERS])
+            reading[w] <= 1'b1;
+          else
+            active[w] <= 1'b0;
+        end
+
+        if (walk_result[w]) begin
+          reading[w] <= 1'b0;
+          if (lane2_clash[w / LANE_WALKERS])
+            ;
+          else if (lane_drop[w / LANE_WALKERS])
+            active[w] <= 1'b0;
+          else begin
+            walk_page[w] <= lane_entry[w / LANE_WALKERS][ENTRY_W-1 -: PAGE_W];
+            walk_left[w] <= walk_left[w] - 6'd1;
+          end
+        end
+
+        if (abort_now && walker_choice == WALKER_W'(w)) begin
+          active[w]    <= 1'b1;
+          walk_page[w] <= t_head;
+          walk_left[w] <= t_count;
+          walk_tag[w]  <= t_tag;
+        end
+      end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      walker_pointer <= '0;
+    else if (abort_now)
+      walker_pointer <= walker_choice + WALKER_W'(1);
+
   // pages lost to uncorrectable entries: the entry's page and every page
-  // behind it on the list, counted a cycle later
+  // behind it on its queue or walker, counted a cycle later
   logic [COUNT_W-1:0] lost_lane [2];
-  logic [6:0]         lost_table;
+  logic               lost_table;
+  logic [15:0]        lost_now;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       lost_lane[0] <= '0;
       lost_lane[1] <= '0;
-      lost_table   <= '0;
+      lost_table   <= 1'b0;
     end else begin
-      for (int l = 0; l < 2; l++)
-        lost_lane[l] <= lane_drop[l] ? count[lane2_list[l]] : '0;
-      lost_table <= '0;
-      if (op3.valid && t_bad) begin
-        if (op3.kind == OP_LINK)
-          lost_table <= 7'd1 + (!chain_fixed_bad && t_has ? 7'(t_count) : 7'd0);
-        else if (op3.kind == OP_SPLICE && !chain_fixed_bad && t_has)
-          lost_table <= 7'(t_count);
+      for (int l = 0; l < 2; l++) begin
+        lost_lane[l] <= '0;
+        for (int k = 0; k < SOURCES; k++)
+          if (lane_drop[l] && lane2_source[l] == SOURCE_W'(k))
+            lost_lane[l] <= k < LANE_QUEUES ? count[l * LANE_QUEUES + k]
+                                            : COUNT_W'(walk_left[l * LANE_WALKERS + k - LANE_QUEUES]);
       end
+      lost_table <= op3.valid && op3.kind == OP_LINK && t_bad;
     end
 
   assign lost_now = 16'(lost_lane[0]) + 16'(lost_lane[1]) + 16'(lost_table);
@@ -786,79 +801,69 @@ module wb_page_map
     end
 
   //--------------------------------------------------------------------------
-  // release queue, two in and two out a cycle
+  // release queues, one a lane
+  // Release port 1 takes from lane 0's queue, or from lane 1's when lane 0
+  // has none. Release port 0 is offered lane 1's page only while port 1
+  // takes lane 0's, so the order of release over the lanes is free.
 
-  logic [PAGE_W-1:0] fifo_page [FIFO_DEPTH];
-  logic [TAG_W-1:0]  fifo_tag  [FIFO_DEPTH];
-  logic [2:0]        fifo_read_ptr, fifo_write_ptr;
-  logic [3:0]        fifo_count;
-  logic [2:0]        in_flight;
-  logic [3:0]        occupancy;          // queue plus reclaim entries in the lanes
+  logic [PAGE_W-1:0] queue_page [2][QUEUE_DEPTH];
+  logic [TAG_W-1:0]  queue_tag  [2][QUEUE_DEPTH];
+  logic [1:0]        queue_read_ptr [2];
+  logic [1:0]        queue_write_ptr [2];
+  logic [2:0]        queue_count [2];
+  logic [2:0]        occupancy [2];         // queue plus walker steps in the lane
   logic [1:0]        push, take;
+  logic [1:0]        queue_any;
+  logic [1:0]        steps;
 
-  // reclaim lane results enter the queue; drain lane results do not
   always_comb
-    for (int l = 0; l < 2; l++)
-      push[l] = lane_ok[l] && lane2_list[l] >= LIST_W'(PORTS);
+    for (int l = 0; l < 2; l++) begin
+      push[l]      = lane_ok[l] && lane_walker[l];
+      queue_any[l] = queue_count[l] != '0;
+      steps[l]     = (lane1_valid[l] && lane1_source[l] >= SOURCE_W'(LANE_QUEUES))
+                     || (lane2_valid[l] && lane_walker[l]);
+      room[l]      = occupancy[l] < 3'(QUEUE_DEPTH);
+    end
 
-  always_comb begin
-    in_flight = '0;
-    for (int l = 0; l < 2; l++)
-      in_flight = in_flight + 3'(lane1_valid[l] && lane1_list[l] >= LIST_W'(PORTS))
-                            + 3'(lane2_valid[l] && lane2_list[l] >= LIST_W'(PORTS));
-  end
+  assign reclaim_valid  = |queue_any;
+  assign reclaim_page   = queue_any[0] ? queue_page[0][queue_read_ptr[0]] : queue_page[1][queue_read_ptr[1]];
+  assign reclaim_tag    = queue_any[0] ? queue_tag[0][queue_read_ptr[0]] : queue_tag[1][queue_read_ptr[1]];
+  assign reclaim0_valid = &queue_any && reclaim_ready;
+  assign reclaim0_page  = queue_page[1][queue_read_ptr[1]];
+  assign reclaim0_tag   = queue_tag[1][queue_read_ptr[1]];
 
-  // room for this cycle's two issues on top of everything in flight
-  assign room = occupancy <= 4'(FIFO_DEPTH - 2);
+  assign take[0] = queue_any[0] && reclaim_ready;
+  assign take[1] = queue_any[0] ? reclaim0_valid && reclaim0_ready : queue_any[1] && reclaim_ready;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      occupancy <= '0;
-    else
-      occupancy <= occupancy + 4'(issue[0] && lane_list[0] >= LIST_W'(PORTS))
-                             + 4'(issue[1] && lane_list[1] >= LIST_W'(PORTS))
-                             - 4'(take[0]) - 4'(take[1])
-                             - 4'(lane2_valid[1] && lane2_clash[1] && lane2_list[1] >= LIST_W'(PORTS));
-
-  assign reclaim_valid  = fifo_count != '0;
-  assign reclaim_page   = fifo_page[fifo_read_ptr];
-  assign reclaim_tag    = fifo_tag[fifo_read_ptr];
-  assign reclaim0_valid = fifo_count >= 4'd2 && reclaim_ready;
-  assign reclaim0_page  = fifo_page[3'(fifo_read_ptr + 3'd1)];
-  assign reclaim0_tag   = fifo_tag[3'(fifo_read_ptr + 3'd1)];
-
-  assign take[0] = reclaim_valid && reclaim_ready;
-  assign take[1] = reclaim0_valid && reclaim0_ready;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      fifo_read_ptr  <= '0;
-      fifo_write_ptr <= '0;
-      fifo_count     <= '0;
-      for (int e = 0; e < FIFO_DEPTH; e++) begin
-        fifo_page[e] <= '0;
-        fifo_tag[e]  <= '0;
-      end
-    end else begin
-      logic [2:0] slot;
-      slot = fifo_write_ptr;
-      for (int l = 0; l < 2; l++)
-        if (push[l]) begin
-          fifo_page[slot] <= lane2_page[l];
-          fifo_tag[slot]  <= lane2_read[l] ? lane_entry[l][TAG_W-1:0] : lane2_tag[l];
-          slot = slot + 3'd1;
+      for (int l = 0; l < 2; l++) begin
+        queue_read_ptr[l]  <= '0;
+        queue_write_ptr[l] <= '0;
+        queue_count[l]     <= '0;
+        occupancy[l]       <= '0;
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          queue_page[l][e] <= '0;
+          queue_tag[l][e]  <= '0;
         end
-      fifo_write_ptr <= slot;
-      fifo_read_ptr  <= fifo_read_ptr + 3'(take[0]) + 3'(take[1]);
-      fifo_count     <= fifo_count + 4'(push[0]) + 4'(push[1]) - 4'(take[0]) - 4'(take[1]);
-    end
+      end
+    else
+      for (int l = 0; l < 2; l++) begin
+        if (push[l]) begin
+          queue_page[l][queue_write_ptr[l]] <= lane2_page[l];
+          queue_tag[l][queue_write_ptr[l]]  <= lane2_tag[l];
+          queue_write_ptr[l] <= queue_write_ptr[l] + 2'd1;
+        end
+        if (take[l])
+          queue_read_ptr[l] <= queue_read_ptr[l] + 2'd1;
+        queue_count[l] <= queue_count[l] + 3'(push[l]) - 3'(take[l]);
+        occupancy[l]   <= occupancy[l] + 3'(issue[l] && lane_source[l] >= SOURCE_W'(LANE_QUEUES))
+                                       - 3'(take[l])
+                                       - 3'(lane2_valid[l] && lane2_clash[l] && lane_walker[l])
+                                       - 3'(lane_drop[l] && lane_walker[l]);
+      end
 
-  always_comb begin
-    reclaim_busy = fifo_count != '0 || in_flight != '0;
-    for (int i = PORTS; i < LISTS; i++)
-      if (count[i] != '0)
-        reclaim_busy = 1'b1;
-  end
+  assign reclaim_busy = |queue_any || |steps || |active;
 
   //--------------------------------------------------------------------------
   // drain side
@@ -866,7 +871,7 @@ module wb_page_map
   always_comb
     for (int p = 0; p < PORTS; p++)
       drain_nonempty[p] = !drain_active && count[p] != '0 && (count[p] == COUNT_W'(1) || fetched[p])
-                          && !(splice_intent && splice_list == LIST_W'(p));
+                          && !(splice_intent && op3.port == 2'(p));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -880,9 +885,8 @@ module wb_page_map
         drain_wait      <= 1'b1;
         drain_active    <= 1'b1;
         drain_wait_port <= drain_port;
-        drain_wait_page <= head[LIST_W'(drain_port)];
-        drain_wait_tag  <= count[LIST_W'(drain_port)] == COUNT_W'(1) ? tail_tag[LIST_W'(drain_port)]
-                                                                       : head_tag[drain_port];
+        drain_wait_page <= head[drain_port];
+        drain_wait_tag  <= count[drain_port] == COUNT_W'(1) ? tail_tag[drain_port] : head_tag[drain_port];
       end else if (drain_wait)
         drain_wait <= 1'b0;
       if (op3.valid && op3.kind == OP_DRAIN)
@@ -896,7 +900,7 @@ module wb_page_map
 
   always_comb begin
     remaining = {t_length_words, 2'b00} - {1'b0, drain_index[op3.port], 12'd0};
-    last_page = remaining <= 18'd4096 || static_fixed_bad;
+    last_page = remaining <= 18'd4096 || record_fixed_bad;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -919,10 +923,10 @@ module wb_page_map
         drain_valid      <= 1'b1;
         drain_page       <= op3.page;
         drain_tag        <= op3.tag;
-        drain_host_tag   <= static_fixed_bad ? 8'd0 : t_host_tag;
+        drain_host_tag   <= record_fixed_bad ? 8'd0 : t_host_tag;
         drain_page_index <= drain_index[op3.port];
         drain_last       <= last_page;
-        drain_length     <= static_fixed_bad ? 13'd4096 : last_page ? remaining[12:0] : 13'd4096;
+        drain_length     <= record_fixed_bad ? 13'd4096 : last_page ? remaining[12:0] : 13'd4096;
         drain_index[op3.port] <= last_page ? 5'd0 : drain_index[op3.port] + 5'd1;
         for (int p = 0; p < PORTS; p++)
           if (last_page && op3.port == 2'(p)) begin
@@ -947,8 +951,12 @@ module wb_page_map
         else $error("link and splice write in one cycle");
       assert (!drain_pop || drain_nonempty[drain_port])
         else $error("drain pop of port %0d with nothing ready", drain_port);
-      assert (fifo_count <= 4'(FIFO_DEPTH))
+      assert (queue_count[0] <= 3'(QUEUE_DEPTH) && queue_count[1] <= 3'(QUEUE_DEPTH))
         else $error("release queue overflow");
+      for (int p = 0; p < PORTS; p++)
+        assert (!open_valid[p] || !open_wait[p] && !(op1.valid && op1.kind == OP_OPEN && op1.port == 2'(p))
+                && !(op2.valid && op2.kind == OP_OPEN && op2.port == 2'(p)))
+          else $error("open of port %0d while its last open is still pending", p);
     end
 `endif
 

@@ -75,3 +75,62 @@ The size comes from updating all 64 leaves in parallel every cycle. Each leaf ha
 ## What failed or was not checked
 
 The rebalancer misses 67 MHz on seed 1. Its seed 2 run was still routing after about ten minutes, with 861 wires overused and falling slowly, and we stopped it, so it has no result. Neither unit's area fits its estimate. The nextpnr log and report hold no hold-time figures, so hold was not checked. The runs say nothing about function, which our own self-checks in `build/pool` cover in part (random traffic against list and held-count models, and the pulled-port case), and the unit benches are still to be written. The journal-class configuration (`ACTIVE_CLASSES` 2) was linted only.
+
+## Page map, second pass
+
+The first page map met timing but used 7,135 LUT4 and 38 EBR, against the requirements' estimate of 3,000 LUTs and the plan's 32 EBR. We synthesized it alone with Yosys and split its LUTs by the registers they feed, counting shared logic evenly. That puts about 2,550 LUT4 and 820 FF in the list registers and their updates, 930 in the read lanes, 580 in the per-slot has-pages flags, 550 in the two-in, two-out release queue, 430 in the fewest-pages search and 520 in the central pipeline. A build with four reclaim lists instead of eight was 1,400 LUT4, 113 CCU2C and 243 FF smaller, so each reclaim list cost about 350 LUT4 with its count arithmetic, tail tag and share of the muxes.
+
+We changed three things, each at its cause:
+
+1. One record a slot. The four per-port transfer tables (written by opens in parallel, 4 EBR) and the shared chain table (41 bits, 2 EBR) became one table of 256 records of 63 bits under one SECDED code (71 bits, 2 EBR). An open is buffered for its port and written through the central pipeline, which requires at least eight cycles between opens of one port. The record's page count replaces the 256 has-pages flags.
+2. Reclaim walkers. An abort no longer splices onto one of eight reclaim lists with a page map write. It loads one of eight walkers with the transfer's head, page count and tag, and the walker reads its pages' entries. A walker is 34 FF with a 6-bit count, so the 15-bit list counts, tail tags, abort splice writes and the fewest-pages search are gone. An abort now waits while every walker is busy.
+3. One release queue of four pages a lane. The old queue of eight took two pages in and gave two out every cycle at any position, and its write and read muxes were the largest single block after the walkers went in.
+
+One more fix came out of the first runs of the page map unit bench against this version. A request on `inject_error` that is still held in the cycle of `inject_used` armed a second injection, which the core's register block would also do, because it clears its request on `inject_used`. That was in the first version too. The page map no longer takes the request in that cycle.
+
+The commands were
+
+```
+OOC_BUILD=build/pagemap2/ooc/final-s1 scripts/ooc.sh wb_page_map 67 1 \
+    rtl/core/wb_secded_enc.sv rtl/core/wb_secded_dec.sv
+```
+
+and the same with seed 2. The middle rows were synthesized only, or placed on one seed.
+
+| Step | LUT4 | CCU2C | FF | EBR | Fmax, seed 1 | Fmax, seed 2 |
+|---|---|---|---|---|---|---|
+| first version | 7,135 | 330 | 2,382 | 38 | 70.21 MHz | 70.86 MHz |
+| one record a slot | 6,315 | 319 | 2,088 | 34 | not placed | not placed |
+| reclaim walkers | 5,371 | 117 | 1,895 | 34 | 76.64 MHz | not placed |
+| one release queue a lane | 3,805 | 117 | 1,901 | 34 | 81.83 MHz | 78.28 MHz |
+| injection not re-armed (final) | 3,777 | 117 | 1,901 | 34 | 83.08 MHz | 76.24 MHz |
+
+The final critical path on seed 2 runs from a walker pick through the lane's head mux and a bank's read address into the collision register of the RAM wrapper:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_pick[0].$8.found_..._TRELLIS_FF_CE.Q
+...
+Info:      setup  0.00  13.11 Source g_bank[3].ram.mem.0.3_DOB3_TRELLIS_FF_Q.DI
+Info: 3.09 ns logic, 10.02 ns routing
+Info: Max frequency for clock 'clk': 76.25 MHz (PASS at 67.00 MHz)
+```
+
+About 250 LUT4 and 245 FF of the final count are not the page map's own logic. Yosys cannot map the wrapper's rule that a read of the address being written returns the old contents onto the block RAM, so it adds a registered copy of every write and an address compare to each of the nine RAM instances. With `(* no_rw_check *)` on the memory in a local copy of the wrapper the unit synthesizes to 3,517 LUT4 and 1,656 FF. The page map never reads an entry or record that it writes in the same cycle, but the wrapper is shared, so we left it alone.
+
+The EBR count is 34, not 32. The 16,384 page map entries of 34 bits fill exactly 32 blocks in their 512 × 36 mode, so the records need blocks of their own, and a 71-bit record read in one cycle takes two side by side.
+
+Our self-check (the first designer's bench, extended with a one-bank option) measured the reclaim walk in cycles from the first abort:
+
+| Case | First version | Final |
+|---|---|---|
+| 1,280 + 128 pages, random page numbers | 782 | 782 |
+| the same, release port 0 busy for 64 cycles | 797 | 796 |
+| 896 + 128 pages | 613 | 594 |
+| 1,280 + 128 pages, pulled port's pages all in bank 0 | 1,334 | 1,326 |
+| 896 + 128 pages, pulled port's pages all in bank 0 | 950 | 954 |
+
+Both versions are held to two pages a cycle by the release ports. The one-bank weakness is not fixed. A lane 1 read that meets lane 0 on its bank still retries, because each bank has one read port. The specification's 1,408 pages then miss the 1,024-cycle window and the plan's 1,024 pages fit with 3 cycles to spare. A true dual-port bank (1,024 × 18 blocks, the same 4 EBR a bank) would remove this floor, but needs a new wrapper.
+
+## What failed or was not checked in the second pass
+
+The one-bank case above misses the window. The EBR count is two over the plan. Hold time was not checked. The self-check passed 175,245 checks on random traffic at full size (three seeds, a 256-page pool and four walkers too), and it failed as it should on a walker that never counts down and on the reclaim window with four walkers. We also ran the page map unit bench that is being written from the specification. With the injection fix its basic, same-cycle, splice, ECC and pulled-port tests pass, and its order and random tests each report one link answered after 12 cycles against its limit of 11, which the specification no longer promises. The core-level and top-level benches were not run with this version, and neither was the journal-class configuration.
