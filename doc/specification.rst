@@ -302,8 +302,8 @@ so a completion and an abort never meet on one page.
 Reclaim rate
 ------------
 
-An aborted transfer's list is spliced onto a reclaim list with one page-map
-write, and the reclaim walk reads each page's entry to find the next page
+An aborted transfer is handed to the reclaim walk with one step, and the
+walk reads each page's entry to find the next page
 and the owner tag, then hands the page to a release port. The next link of
 a list is known only once its entry has been read and corrected, which
 takes two or three cycles, so one list gives at most one page every two or
@@ -316,10 +316,9 @@ no completion is waiting. Completions arrive at most once every 42 core
 cycles (a one-stripe page frame is 66 link cycles), except for a burst of
 up to 64 after a retraining, which can hold release port 0 for 64 cycles.
 
-Spreading transfers of at most 32 pages over ``m`` lists by putting each on
-the list with the fewest pages leaves at most ``T / m + 32 (m - 1) / m``
-pages on the fullest list when ``T`` pages are spliced at once. A transfer
-of ``s`` pages goes to a list that held at most ``(T - s) / m``.
+The page map meets this with eight walkers, each following one aborted
+transfer's list, and interleaves their reads on two lanes (see its section
+below for the exact rules and the remaining bank-clash limit).
 
 .. include:: spec/page_map.rst
 
@@ -496,12 +495,16 @@ of the 1,408 pages are back by the last splice. The margin against the
 receive clock edge, and the monitor's 64-cycle limit takes up to three more
 cycles to see it through its synchronizer (see the clock and reset plan).
 
-The page map as built (see its section above) has eight lists shared by
-the ports and walks each at one page every three cycles with two read
-lanes. It returned 1,408 pages about 855 cycles after the stop in a random
-run. Its worst case is slower: if every read of one lane meets a bank clash
-the walk falls to one page a cycle, and 1,408 pages take about 1,475
-cycles, which misses the window. The design review records this.
+The page map as built (see its section above) loads each aborted transfer
+into one of eight reclaim walkers and reads with two lanes. In the
+designer's runs with random page numbers, 1,280 + 128 pages came back 782
+cycles after the first abort and 896 + 128 pages after 594. Its worst case
+is slower: if every page of the pulled port sits in one bank, each read of
+one lane meets a bank clash and the walk falls to one page a cycle. Then
+896 + 128 pages take 954 cycles, which still fits, and 1,280 + 128 take
+1,326, which misses the window. A true dual-port RAM for the page-map banks
+would remove the clash at the same EBR count. The design review records
+this.
 
 Two ports pulled in one window share the walk's two pages a cycle, and
 their 2,560 pages take about 1,410 cycles, which is more than one window.
