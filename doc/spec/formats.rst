@@ -317,8 +317,9 @@ written with 1.
    * - 0x0024
      - ``ecc_inject``
      - RW
-     - bits 1:0 free list, bits 3:2 page map (01 one bit, 10 two bits),
-       cleared when used
+     - bits 1:0 free list, bits 3:2 page map (01 one bit, 10 two bits);
+       the free list takes bits 1:0 in the cycle after the write, and the
+       page map clears bits 3:2 when it uses them
    * - 0x0040 + 4b
      - ``bank_count[b]``
      - RO
@@ -326,7 +327,8 @@ written with 1.
    * - 0x0080
      - ``window``
      - RW
-     - rebalancing window in core cycles (1,024)
+     - rebalancing window in core cycles (1,024); values above 65,535 act
+       as 65,535
    * - 0x0084
      - ``data_timeout``
      - RW
@@ -450,7 +452,7 @@ written with 1.
    * - 0x2004
      - ``trace_status``
      - RO
-     - bit 0 armed, bit 1 triggered, bit 2 done, bits 29:16 events held
+     - bit 0 armed, bit 1 triggered, bit 2 done, bits 29:16 rows still to read
    * - 0x2008
      - ``trace_trigger_value``
      - RW

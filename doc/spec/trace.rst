@@ -7,7 +7,7 @@ pointer, so one row holds everything that happened in one cycle: four
 allocates, two releases, one admission and a state word. A row is written
 only in a cycle that has an event (or the trigger), so 2,048 rows cover
 2,048 busy cycles and up to 16,384 events. Each entry is a 32-bit event and
-four bits of byte parity.
+four bits of even byte parity, bit ``32 + k`` over byte ``k``.
 
 .. list-table:: Trace lanes
    :header-rows: 1
@@ -32,8 +32,10 @@ four bits of byte parity.
 Writing a rising edge to ``trace_control`` bit 0 arms the buffer and
 clears it. While armed, the buffer keeps the newest 2,048 rows. When the
 selected trigger fires, the trigger row is written with bit 31 of lane 7
-set and capture goes on for ``post_rows`` more rows (at most 2,047), then
-stops with ``done`` set. The pre-trigger depth is therefore
+set and capture goes on for ``post_rows`` more rows (larger values act as
+2,047), then stops. ``done`` is set two cycles later, once the oldest row
+has been read from the RAM, so ``trace_data`` holds an entry from the first
+cycle in which ``done`` reads as set. The pre-trigger depth is therefore
 ``2,048 - 1 - post_rows`` rows when the buffer had filled before the
 trigger. Clearing the arm bit stops capture at once and discards the
 contents.

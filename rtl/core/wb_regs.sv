@@ -104,6 +104,7 @@ module wb_regs
   logic [5:0]  errors;
   logic [31:0] ecc_corrected;
   logic [31:0] trace_control;
+  logic [31:0] window_value;
 
   assign port_enable      = control[3:0];
   assign link_enable      = control[8];
@@ -113,6 +114,7 @@ module wb_regs
   assign trace_post_rows  = trace_control[31:16];
 
   assign errors_any       = |errors;
+  assign window           = |window_value[31:16] ? 16'hFFFF : window_value[15:0];
 
   assign owner_write      = bus_write && bus_addr[15:12] == 4'h1;
   assign owner_read       = bus_read && bus_addr[15:12] == 4'h1;
@@ -120,6 +122,11 @@ module wb_regs
   assign owner_write_data = bus_write_data;
 
   logic [2:0] corrected_this_cycle;
+  logic [5:0] error_events;
+
+  // an event in the cycle of a clearing write stays set
+  assign error_events = {hr_error_event, link_crc_event, page_map_fatal, free_list_overflow,
+                         free_list_fatal, |ecc_corrected_event};
 
   always_comb
     corrected_this_cycle = 3'(ecc_corrected_event[0]) + 3'(ecc_corrected_event[1]) +
@@ -132,14 +139,13 @@ module wb_regs
       ecc_corrected       <= '0;
       inject_free_list    <= '0;
       inject_page_map     <= '0;
-      window              <= 16'(WINDOW);
+      window_value        <= 32'(WINDOW);
       data_timeout        <= 32'd500_000;
       hr_retrain_interval <= {CHANNELS{32'd10_000_000}};
       trace_control       <= '0;
       trace_trigger_value <= '0;
     end else begin
-      errors        <= errors | {hr_error_event, link_crc_event, page_map_fatal,
-                                 free_list_overflow, free_list_fatal, |ecc_corrected_event};
+      errors        <= errors | error_events;
       ecc_corrected <= ecc_corrected + 32'(corrected_this_cycle);
       if (inject_free_list_used)
         inject_free_list <= '0;
@@ -149,12 +155,12 @@ module wb_regs
       if (bus_write)
         casez (bus_addr)
           16'h0004: control <= bus_write_data;
-          16'h000C: errors <= errors & ~bus_write_data[5:0];
+          16'h000C: errors <= (errors & ~bus_write_data[5:0]) | error_events;
           16'h0024: begin
             inject_free_list <= bus_write_data[1:0];
             inject_page_map  <= bus_write_data[3:2];
           end
-          16'h0080: window <= bus_write_data[15:0];
+          16'h0080: window_value <= bus_write_data;
           16'h0084: data_timeout <= bus_write_data;
           16'h02?4: if (bus_addr[7:4] < 4'(CHANNELS))
                       hr_retrain_interval[bus_addr[6:4]*32 +: 32] <= bus_write_data;
@@ -188,7 +194,7 @@ module wb_regs
       16'h0024: read_value = {28'd0, inject_page_map, inject_free_list};
       16'h004?, 16'h005?:
         read_value = bus_addr[5:2] < 4'(BANKS) ? 32'(bank_count[bus_addr[4:2]*12 +: 12]) : NO_REGISTER;
-      16'h0080: read_value = 32'(window);
+      16'h0080: read_value = window_value;
       16'h0084: read_value = data_timeout;
       16'h0100: read_value = {16'd0, link_window, 5'd0, link_epoch, link_training, link_up};
       16'h0104: read_value = {link_completion, link_next_sequence};
@@ -217,7 +223,9 @@ module wb_regs
       16'h200C: read_value = trace_read_data;
       default: ;
     endcase
-    if (bus_addr[15:12] == 4'h0 && bus_addr[7:4] >= 4'(CHANNELS) && bus_addr[15:8] == 8'h02)
+    if (bus_addr[15:8] == 8'h02 && bus_addr[7:4] >= 4'(CHANNELS))
+      read_value = NO_REGISTER;
+    if (bus_addr[1:0] != 2'b00)
       read_value = NO_REGISTER;
   end
 

@@ -150,13 +150,16 @@ module wb_trace
           filled <= filled + 1'b1;
       end
       case (state)
-        IDLE, DONE:
+        IDLE:
           if (arm && !arm_q) begin
             state         <= ARMED;
             write_pointer <= '0;
             filled        <= '0;
             post_count    <= '0;
           end
+        DONE:
+          if (!arm)
+            state <= IDLE;
         ARMED:
           if (!arm)
             state <= IDLE;
@@ -179,11 +182,11 @@ module wb_trace
 
   assign armed     = state == ARMED || state == POST;
   assign triggered = state == POST || state == DONE;
-  assign done      = state == DONE;
+  assign done      = state == DONE && read_primed;
 
   // readout, oldest row first
 
-  assign rows_held = 14'(rows_left);
+  assign rows_held = read_primed ? 14'(rows_left) : 14'd0;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -224,7 +227,7 @@ module wb_trace
       .wr_addr (write_pointer),
       .wr_data ({^event_word[31:24], ^event_word[23:16], ^event_word[15:8], ^event_word[7:0],
                  event_word}),
-      .rd_en   (1'b1),
+      .rd_en   (state == DONE),
       .rd_addr (read_primed && read_pop && read_lane == 3'd7 ? read_row + 1'b1 : read_row),
       .rd_data (stored)
     );

@@ -1,8 +1,13 @@
 // Simple dual-port SRAM, one clock, registered read
+//
+// COLLISION "old": a read of the word being written in the same cycle returns
+// its old contents. COLLISION "none": the caller never does that, which lets
+// the FPGA version drop the collision logic; simulation flags any such read.
 module wb_sram_sdp #(
-  parameter int WIDTH = 32,
-  parameter int DEPTH = 512,
-  parameter int ADDR_W = $clog2(DEPTH)
+  parameter int    WIDTH     = 32,
+  parameter int    DEPTH     = 512,
+  parameter int    ADDR_W    = $clog2(DEPTH),
+  parameter string COLLISION = "none"
 ) (
   input  logic              clk,
   input  logic              wr_en,
@@ -15,13 +20,18 @@ module wb_sram_sdp #(
 
   logic [WIDTH-1:0] mem [DEPTH];
 
-  // read data holds while rd_en is low; a read of the address being written
-  // returns the old contents
+  // read data holds while rd_en is low
   always_ff @(posedge clk) begin
     if (wr_en)
       mem[wr_addr] <= wr_data;
     if (rd_en)
       rd_data <= mem[rd_addr];
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (COLLISION == "none" && wr_en && rd_en && wr_addr == rd_addr)
+      $error("%m: read of the word being written, which COLLISION \"none\" rules out");
+`endif
 
 endmodule

@@ -405,8 +405,8 @@ module wb_regs_tb;
   localparam logic [31:0] INJECT_FIELDS  = 32'h0000_000F;
   localparam logic [31:0] TRACE_FIELDS   = 32'hFFFF_00F1;
 
-  // Values of the block's own RW registers as last written. The window
-  // model keeps 16 bits unless the width test asks for the whole word.
+  // Values of the block's own RW registers as last written. The window is a
+  // whole word and its output to the rebalancer saturates at 65,535.
   logic [31:0] model_control;
   logic [31:0] model_inject;
   logic [31:0] model_window;
@@ -432,7 +432,7 @@ module wb_regs_tb;
     add(16'h0024, "ecc_inject", RW, INJECT_FIELDS);
     for (int b = 0; b < BANKS; b++)
       add(16'h0040 + 16'(4 * b), $sformatf("bank_count[%0d]", b), RO);
-    add(16'h0080, "window", RW, window_whole_word ? 32'hFFFF_FFFF : 32'h0000_FFFF);
+    add(16'h0080, "window", RW, 32'hFFFF_FFFF);
     add(16'h0084, "data_timeout", RW);
     add(16'h0100, "link_status", RO);
     add(16'h0104, "link_sequence", RO);
@@ -553,7 +553,7 @@ module wb_regs_tb;
       16'h0004: model_control = data & CONTROL_FIELDS;
       16'h000C: model_errors = model_errors & ~data[5:0];
       16'h0024: model_inject = data & INJECT_FIELDS;
-      16'h0080: model_window = data & (window_whole_word ? 32'hFFFF_FFFF : 32'h0000_FFFF);
+      16'h0080: model_window = data;
       16'h0084: model_timeout = data;
       16'h2000: model_trace_control = data & TRACE_FIELDS;
       16'h2008: model_trigger_value = data;
@@ -569,7 +569,8 @@ module wb_regs_tb;
                   32'({model_control[9], model_control[8], model_control[3:0]}), {"control outputs ", when}));
     void'(compare(check, 32'({inject_page_map, inject_free_list}), model_inject[3:0],
                   {"inject outputs ", when}));
-    void'(compare(check, 32'(window), model_window & 32'h0000_FFFF, {"window output ", when}));
+    void'(compare(check, 32'(window), model_window > 32'h0000_FFFF ? 32'h0000_FFFF : model_window,
+                  {"window output ", when}));
     void'(compare(check, data_timeout, model_timeout, {"data_timeout output ", when}));
     for (int c = 0; c < CHANNELS; c++)
       void'(compare(check, hr_retrain_interval[c * 32 +: 32], model_interval[c],
