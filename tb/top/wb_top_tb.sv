@@ -1,0 +1,620 @@
+// Top-level bench: the FPGA top with every external device modelled at its pins
+module wb_top_tb;
+  import wb_pkg::*;
+  import wb_model_pkg::*;
+  import wb_transport_pkg::*;
+
+  import "DPI-C" function void exit(input int status);
+
+  // ---------------------------------------------------------------------
+  // board
+
+  logic ref_clk = 1'b0;
+
+  always #20ns ref_clk = ~ref_clk;
+
+  logic [PORTS-1:0]      rgmii_rxc;
+  logic [PORTS-1:0]      rgmii_rx_ctl;
+  logic [PORTS*4-1:0]    rgmii_rxd;
+  logic [PORTS-1:0]      rgmii_txc;
+  logic [PORTS-1:0]      rgmii_tx_ctl;
+  logic [PORTS*4-1:0]    rgmii_txd;
+  logic                  mdc;
+  wire                   mdio;
+  logic [PORTS-1:0]      phy_reset_n;
+  logic                  usb_clkout;
+  wire  [7:0]            usb_data;
+  logic                  usb_rxf_n;
+  logic                  usb_txe_n;
+  logic                  usb_rd_n;
+  logic                  usb_wr_n;
+  logic                  usb_oe_n;
+  logic                  usb_siwu_n;
+  logic [4:0]            link_left_data_p;
+  logic                  link_left_clk_p;
+  logic [4:0]            link_right_data_p;
+  logic                  link_right_clk_p;
+  logic                  link_return_data_p;
+  logic                  link_return_clk_p;
+  logic [1:0]            link_sideband_in = 2'b00;
+  logic [1:0]            link_sideband_out;
+  logic [3:0]            led;
+  logic [CHANNELS-1:0]   hr_ck_p;
+  logic [CHANNELS-1:0]   hr_cs_n;
+  wire  [CHANNELS-1:0]   hr_rwds;
+  wire  [CHANNELS*8-1:0] hr_dq;
+  logic                  hr_reset_n;
+
+  assign mdio = 1'bz;
+
+  wb_top dut (.*);
+
+  // Receive clocks a few hundred ppm apart. The PHYs ignore phy_reset_n,
+  // which the core holds low for 10 ms after its reset.
+  localparam real PORT_PPM [PORTS] = '{150.0, -100.0, 300.0, -250.0};
+
+  for (genvar port = 0; port < PORTS; port++) begin : host
+    wb_transport_host #(.PORT(port), .START_PHASE(1.3 * port + 0.7)) transport (
+      .rxc(rgmii_rxc[port]), .rxd(rgmii_rxd[4*port +: 4]), .rx_ctl(rgmii_rx_ctl[port]),
+      .txc(rgmii_txc[port]), .txd(rgmii_txd[4*port +: 4]), .tx_ctl(rgmii_tx_ctl[port])
+    );
+    initial transport.phy.set_ppm(PORT_PPM[port]);
+  end
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : memory
+    wb_hyperram_model #(.NAME($sformatf("hyperram%0d", channel)), .SEED(channel + 11)) device (
+      .ck(hr_ck_p[channel]), .cs_n(hr_cs_n[channel]), .reset_n(hr_reset_n),
+      .dq(hr_dq[8*channel +: 8]), .rwds(hr_rwds[channel])
+    );
+
+    // busy time for the channel load figures
+    realtime busy;
+    always @(device.transaction_done)
+      busy += device.done_cs_low_time;
+  end
+
+  wb_backend_model backend (
+    .left_data(link_left_data_p), .left_clk(link_left_clk_p),
+    .right_data(link_right_data_p), .right_clk(link_right_clk_p),
+    .return_data(link_return_data_p), .return_clk(link_return_clk_p)
+  );
+
+  wb_usb_host usb (
+    .clkout(usb_clkout), .data(usb_data), .rxf_n(usb_rxf_n), .txe_n(usb_txe_n),
+    .rd_n(usb_rd_n), .wr_n(usb_wr_n), .oe_n(usb_oe_n), .siwu_n(usb_siwu_n)
+  );
+
+  // the back-end's return clock runs 120 ppm slow, the USB clock 80 ppm fast
+  initial begin
+    backend.return_period = 12.5ns * (1.0 + 120.0e-6);
+    usb.set_ppm(-80.0);
+  end
+
+  // ---------------------------------------------------------------------
+  // checks
+
+  tally checks = new();
+
+  int CK_PAGES     = checks.add("allocates and pages match the pool model");
+  int CK_STATE     = checks.add("free count, bank counts and pointers match the model");
+  int CK_RESERVE   = checks.add("free count at or above the floor reserve");
+  int CK_SOURCE    = checks.add("releases: completions of sent pages, reclaims of held ones");
+  int CK_POOL_END  = checks.add("pool model end check: no page leaked or held twice");
+  int CK_MODEL     = checks.add("pool model consistency");
+  int CK_BACKEND   = checks.add("back-end: every committed page stored once, in order, data intact");
+  int CK_LINK      = checks.add("link frames clean: no CRC, format or framing error");
+  int CK_HOST      = checks.add("host: notify frames well formed");
+  int CK_GRANTS    = checks.add("host: grants cumulative, whole pages, within the length");
+  int CK_STATUS    = checks.add("host: every final status as expected");
+  int CK_MATCH     = checks.add("host: every notify names a transfer of this host");
+  int CK_REPLY     = checks.add("host: query replies agree with the host");
+  int CK_FINAL     = checks.add("host: every transfer has its final status");
+  int CK_PROBE     = checks.add("host: unknown tag answered with unknown_tag");
+  int CK_REGISTERS = checks.add("registers read through the USB bridge as expected");
+  int CK_COUNTERS  = checks.add("port counters agree with the hosts");
+  int CK_USB       = checks.add("USB device rules and replies");
+  int CK_HYPERRAM  = checks.add("HyperRAM devices see no rule broken");
+  int CK_COVERAGE  = checks.add("every port, channel and lane carried data");
+  int CK_RESET     = checks.add("domain reset alone, with an access in the first cycle after it");
+  int CK_RATE      = checks.add("payload rate at or above 940 Mb/s a port");
+  int CK_RECOVERY  = checks.add("pulled port: pages free and share lent within one window");
+  int CK_END       = checks.add("test ran to its end within the time limit");
+
+  // A check prints its first ten failures, so one flooding check cannot hide
+  // the others.
+  int messages_printed [64];
+
+  function automatic void verify(int id, bit condition, string message);
+    if (condition || messages_printed[id] < 10) begin
+      if (!condition)
+        messages_printed[id]++;
+      checks.check(id, condition, message);
+    end else begin
+      checks.evaluated[id]++;
+      checks.failures[id]++;
+    end
+  endfunction
+
+  initial checks.message_limit = 400;
+
+  string   test_name = "none";
+  string   plant = "";
+  realtime time_limit = 3ms;
+
+  // +plant=NAME, or all of them at once
+  function automatic bit planted(string name);
+    return plant == name || plant == "all";
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // pool model at the allocator boundary
+
+  wb_pool_model model = new(PAGES);
+
+  wire                       core_clk    = dut.core_clk;
+  wire                       core_rst_n  = dut.core.core_rst_n;
+  wire                       pool_ready  = dut.core.pool_ready;
+  wire [ALLOCS-1:0]          alloc_req   = dut.core.alloc_req;
+  wire [ALLOCS-1:0]          alloc_ok    = dut.core.alloc_ok;
+  wire [ALLOCS*PAGE_W-1:0]   alloc_page  = dut.core.alloc_page;
+  wire [RELEASES-1:0]        release_valid = dut.core.release_valid;
+  wire [RELEASES*PAGE_W-1:0] release_page  = dut.core.release_page;
+  wire                       completion_valid = dut.core.completion_valid;
+  wire [PAGE_W:0]            free_count  = dut.core.free_count;
+  wire [BANKS*12-1:0]        bank_count  = dut.core.bank_count;
+  wire [2:0]                 alloc_ptr   = dut.core.alloc_ptr;
+  wire [2:0]                 release_ptr = dut.core.release_ptr;
+  wire [PORTS-1:0]           port_active = dut.core.port_active;
+  wire [PORTS*4-1:0]         alloc_owner = {dut.core.g_engine[3].engine.seq_owner,
+                                            dut.core.g_engine[2].engine.seq_owner,
+                                            dut.core.g_engine[1].engine.seq_owner,
+                                            dut.core.g_engine[0].engine.seq_owner};
+
+  // transfer table as the engines open, link and splice it
+  wire [PORTS-1:0]        open_valid     = dut.core.open_valid;
+  wire [PORTS*SLOT_W-1:0] open_slot      = dut.core.open_slot;
+  wire [PORTS*8-1:0]      open_host_tag  = dut.core.open_host_tag;
+  wire [PORTS*4-1:0]      open_initiator = dut.core.open_initiator;
+  wire [PORTS*18-1:0]     open_length    = dut.core.open_length;
+  wire [PORTS-1:0]        link_valid     = dut.core.link_valid;
+  wire [PORTS-1:0]        link_ready     = dut.core.link_ready;
+  wire [PORTS*SLOT_W-1:0] link_slot      = dut.core.link_slot;
+  wire [PORTS*PAGE_W-1:0] link_page      = dut.core.link_page;
+  wire [PORTS-1:0]        commit_valid   = dut.core.commit_valid;
+  wire [PORTS*SLOT_W-1:0] commit_slot    = dut.core.commit_slot;
+  wire [PORTS-1:0]        abort_valid    = dut.core.abort_valid;
+  wire [PORTS*SLOT_W-1:0] abort_slot     = dut.core.abort_slot;
+  wire [PORTS-1:0]        splice_ready   = dut.core.splice_ready;
+  wire                    drain_valid    = dut.core.drain_valid;
+  wire [PAGE_W-1:0]       drain_page     = dut.core.drain_page;
+  wire [12:0]             drain_length   = dut.core.drain_length;
+
+  bit          live;
+  logic [3:0]  last_req;
+  int          last_owner [ALLOCS];
+  logic [1:0]  last_rel;
+  int          last_page [RELEASES];
+  bit          last_completion;
+  longint      core_cycles;
+  longint      allocates_seen;
+  longint      releases_seen;
+  longint      commits_seen;
+  longint      aborts_seen;
+  longint      pages_drained;
+  longint      link_columns;
+  int          pool_starts;
+  int          leak_planted;
+  int          skip_planted;
+
+  int          slot_initiator [PORTS][SLOTS];
+  int          slot_tag [PORTS][SLOTS];
+  int          slot_length [PORTS][SLOTS];
+  int          slot_pages [PORTS][SLOTS][$];
+  bit          floors_set;
+
+  function automatic int bank_of(int bank);
+    return int'(bank_count[bank * 12 +: 12]);
+  endfunction
+
+  function automatic void set_model_floors(logic [PORTS-1:0] active);
+    for (int port = 0; port < PORTS; port++)
+      for (int initiator = 0; initiator < INITIATORS; initiator++)
+        model.set_floors(port, active[port] && floors_set ? 1024 : 0, initiator,
+                         active[port] && floors_set ? 32 : 0);
+  endfunction
+
+  // Each committed page is handed to the back-end with the data its host sent.
+  function automatic void expect_transfer(int port, int slot);
+    logic [31:0] words [1024];
+    int          length = slot_length[port][slot];
+    int          pages = (length + PAGE_BYTES - 1) / PAGE_BYTES;
+    for (int index = 0; index < pages; index++) begin
+      int page_length = length - PAGE_BYTES * index > PAGE_BYTES ? PAGE_BYTES : length - PAGE_BYTES * index;
+      for (int w = 0; w < 1024; w++)
+        words[w] = w < page_length / 4
+                   ? pattern_word(port, slot_initiator[port][slot], slot_tag[port][slot], 1024 * index + w)
+                   : 32'h0;
+      if (planted("skip_expect") && skip_planted == 0 && port == 1 && commits_seen > 3) begin
+        skip_planted++;
+        continue;
+      end
+      backend.expect_page({2'(port), 4'(slot_initiator[port][slot]), 1'b0, 6'(slot)},
+                          8'(slot_tag[port][slot]), 5'(index), index == pages - 1, 13'(page_length), words);
+    end
+  endfunction
+
+  // Sampled at the falling edge, half a cycle from the core's edge. The inputs
+  // seen at one falling edge are taken by the next rising edge, and the
+  // answers are seen at the falling edge after it.
+  always @(negedge core_clk) begin
+    core_cycles++;
+    if (core_rst_n !== 1'b1) begin
+      live = 1'b0;
+    end else begin
+      if (live) begin
+        logic [3:0] expected_ok;
+
+        // release port 0 carries reclaims too; the model only knows completions
+        // there, so a reclaimed page is handed to it as sent once its state is checked
+        if (last_rel[0] && !last_completion) begin
+          verify(CK_SOURCE, model.state[last_page[0]] == wb_pool_model::HELD,
+                       $sformatf("page %0d reclaimed on release port 0 in state %0d", last_page[0],
+                                 model.state[last_page[0]]));
+          if (model.state[last_page[0]] == wb_pool_model::HELD)
+            model.state[last_page[0]] = wb_pool_model::SENT;
+        end else if (last_rel[0])
+          verify(CK_SOURCE, model.state[last_page[0]] == wb_pool_model::SENT,
+                       $sformatf("page %0d completed in state %0d", last_page[0], model.state[last_page[0]]));
+        if (last_rel[1])
+          verify(CK_SOURCE, model.state[last_page[1]] == wb_pool_model::HELD,
+                       $sformatf("page %0d reclaimed on release port 1 in state %0d", last_page[1],
+                                 model.state[last_page[1]]));
+
+        model.req_owner = last_owner;
+        model.rel_page  = last_page;
+        model.cycle(last_req, last_rel);
+        expected_ok = model.grant_ok;
+        verify(CK_PAGES, alloc_ok === expected_ok,
+                     $sformatf("alloc_ok %b, model %b (requests %b)", alloc_ok, expected_ok, last_req));
+        for (int port = 0; port < ALLOCS; port++)
+          if (expected_ok[port])
+            verify(CK_PAGES, int'(alloc_page[port * PAGE_W +: PAGE_W]) == model.grant_page[port],
+                         $sformatf("port %0d got page %0d, model %0d", port, alloc_page[port * PAGE_W +: PAGE_W],
+                                   model.grant_page[port]));
+
+        verify(CK_STATE, int'(free_count) == model.free_count && int'(alloc_ptr) == model.alloc_ptr
+                               && int'(release_ptr) == model.release_ptr,
+                     $sformatf("free_count %0d pointers %0d %0d, model %0d pointers %0d %0d", free_count,
+                               alloc_ptr, release_ptr, model.free_count, model.alloc_ptr, model.release_ptr));
+        for (int bank = 0; bank < BANKS; bank++)
+          if (bank_of(bank) != model.count[bank])
+            verify(CK_STATE, 1'b0, $sformatf("bank %0d holds %0d, model %0d", bank, bank_of(bank),
+                                                   model.count[bank]));
+        verify(CK_RESERVE, model.free_count >= model.reserve(),
+                     $sformatf("free count %0d below the reserve %0d", model.free_count, model.reserve()));
+      end else if (pool_ready === 1'b1) begin
+        live = 1'b1;
+        pool_starts++;
+        model.init();
+        set_model_floors(port_active);
+        for (int port = 0; port < PORTS; port++)
+          for (int slot = 0; slot < SLOTS; slot++)
+            slot_pages[port][slot].delete();
+      end
+
+      // inputs for the coming edge
+      last_req        = live ? alloc_req : '0;
+      last_rel        = live ? release_valid : '0;
+      last_completion = completion_valid;
+      for (int port = 0; port < ALLOCS; port++)
+        last_owner[port] = model.owner_id(port, int'(alloc_owner[4 * port +: 4]));
+      for (int port = 0; port < RELEASES; port++)
+        last_page[port] = int'(release_page[port * PAGE_W +: PAGE_W]);
+      allocates_seen += $countones(last_req);
+      releases_seen  += $countones(last_rel);
+      if (planted("leak") && leak_planted == 0 && last_rel[0] && last_completion && releases_seen > 20) begin
+        leak_planted++;
+        last_rel[0] = 1'b0;
+      end
+
+      if (live) begin
+        for (int port = 0; port < PORTS; port++) begin
+          int slot;
+          if (open_valid[port]) begin
+            slot = int'(open_slot[port * SLOT_W +: SLOT_W]);
+            slot_initiator[port][slot] = int'(open_initiator[port * 4 +: 4]);
+            slot_tag[port][slot]       = int'(open_host_tag[port * 8 +: 8]);
+            slot_length[port][slot]    = int'(open_length[port * 18 +: 18]);
+            slot_pages[port][slot].delete();
+          end
+          if (link_valid[port] && link_ready[port])
+            slot_pages[port][int'(link_slot[port * SLOT_W +: SLOT_W])].push_back(
+              int'(link_page[port * PAGE_W +: PAGE_W]));
+          if (commit_valid[port] && splice_ready[port]) begin
+            slot = int'(commit_slot[port * SLOT_W +: SLOT_W]);
+            foreach (slot_pages[port][slot][i])
+              model.commit(slot_pages[port][slot][i]);
+            commits_seen++;
+            expect_transfer(port, slot);
+            slot_pages[port][slot].delete();
+          end
+          if (abort_valid[port] && splice_ready[port]) begin
+            slot_pages[port][int'(abort_slot[port * SLOT_W +: SLOT_W])].delete();
+            aborts_seen++;
+          end
+        end
+        if (drain_valid) begin
+          model.send(int'(drain_page));
+          pages_drained++;
+          link_columns += 2 + 64 * ((int'(drain_length) + 511) / 512);
+        end
+      end
+    end
+  end
+
+  // the model's floors follow the ports' active state
+  logic [PORTS-1:0] active_before;
+
+  always @(negedge core_clk)
+    if (live && port_active !== active_before) begin
+      active_before = port_active;
+      set_model_floors(port_active);
+    end
+
+  // ---------------------------------------------------------------------
+  // registers through the USB host
+
+  int register_reads;
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value, output bit ok);
+    usb.read_register(address, value, ok, 20000);
+    register_reads++;
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name,
+                                 input logic [31:0] mask = '1);
+    logic [31:0] value;
+    bit          ok;
+    read_register(address, value, ok);
+    verify(CK_REGISTERS, ok && (value & mask) == (expected & mask),
+                 $sformatf("%s (%04h) reads %h%s, expected %h", name, address, value, ok ? "" : " (no reply)",
+                           expected));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    usb.write_register(address, value);
+    usb.wait_sent();
+  endtask
+
+  // status: pool ready, every receive clock, the return clock and every channel
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] wanted, input realtime limit,
+                             input string what);
+    logic [31:0] value;
+    bit          ok;
+    realtime     start = $realtime;
+    do begin
+      #(10us);
+      read_register(16'h0008, value, ok);
+    end while (!(ok && (value & mask) == wanted) && $realtime - start < limit);
+    if (!(ok && (value & mask) == wanted))
+      $display("%t waiting for %s: status %h", $realtime, what, value);
+    verify(CK_REGISTERS, ok && (value & mask) == wanted,
+                 $sformatf("status %h while waiting %0t for %s", value, limit, what));
+  endtask
+
+  localparam logic [31:0] STATUS_UP   = 32'h00FF_02F3;   // pool, link, clocks, channels
+  localparam logic [31:0] STATUS_BASE = 32'h00FF_02F1;   // the same without the link
+
+  // Ports and link enabled as a user would, with the reset floors and weights
+  task automatic configure(input logic [PORTS-1:0] ports, input int data_timeout = 0);
+    wait_status(STATUS_BASE, STATUS_BASE, 2ms, "pool, clocks and channels");
+    $display("%t pool ready, clocks present, channels trained", $realtime);
+    expect_register(16'h0000, 32'h5742_0001, "id");
+    if (data_timeout > 0)
+      write_register(16'h0084, 32'(data_timeout));
+    write_register(16'h0004, 32'h0000_0100 | 32'(ports));
+    expect_register(16'h0004, 32'h0000_0100 | 32'(ports), "control");
+    floors_set = 1'b1;
+    set_model_floors(port_active);
+    wait_status(32'h0000_0002, 32'h0000_0002, 200us, "link up");
+    $display("%t link up", $realtime);
+    #(10us);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // hosts
+
+  int next_tag [PORTS][INITIATORS];
+
+  function automatic int add(int port, int initiator, int length, int expected = 0, int bad_fcs_frame = -1,
+                             int lost_frame = -1, int corrupt_frame = -1);
+    int tag = next_tag[port][initiator];
+    next_tag[port][initiator] = (tag + 1) % 256;
+    case (port)
+      0: return host[0].transport.add_transfer(initiator, tag, length, expected, bad_fcs_frame, lost_frame, corrupt_frame);
+      1: return host[1].transport.add_transfer(initiator, tag, length, expected, bad_fcs_frame, lost_frame, corrupt_frame);
+      2: return host[2].transport.add_transfer(initiator, tag, length, expected, bad_fcs_frame, lost_frame, corrupt_frame);
+      default: return host[3].transport.add_transfer(initiator, tag, length, expected, bad_fcs_frame, lost_frame, corrupt_frame);
+    endcase
+  endfunction
+
+  function automatic void enable_hosts(logic [PORTS-1:0] ports);
+    host[0].transport.enabled = ports[0];
+    host[1].transport.enabled = ports[1];
+    host[2].transport.enabled = ports[2];
+    host[3].transport.enabled = ports[3];
+  endfunction
+
+  function automatic bit hosts_done();
+    return host[0].transport.done() && host[1].transport.done() && host[2].transport.done()
+           && host[3].transport.done();
+  endfunction
+
+  function automatic void hosts_any_outcome();
+    host[0].transport.any_outcome_all();
+    host[1].transport.any_outcome_all();
+    host[2].transport.any_outcome_all();
+    host[3].transport.any_outcome_all();
+  endfunction
+
+  function automatic longint host_committed(int port);
+    case (port)
+      0: return host[0].transport.count_outcome(0);
+      1: return host[1].transport.count_outcome(0);
+      2: return host[2].transport.count_outcome(0);
+      default: return host[3].transport.count_outcome(0);
+    endcase
+  endfunction
+
+  // everything committed, stored and freed
+  function automatic bit quiet();
+    return hosts_done() && backend.pending_total() == 0 && int'(free_count) == PAGES - model.lost_count
+           && pool_ready === 1'b1 && dut.core.link_window == 0;
+  endfunction
+
+  task automatic wait_quiet(input realtime limit, input string what);
+    realtime start = $realtime;
+    while (!quiet() && $realtime - start < limit)
+      #(5us);
+    if (!quiet())
+      $display("%t still busy after %s: hosts done %0d, back-end pending %0d, free %0d, window %0d", $realtime,
+               what, hosts_done(), backend.pending_total(), free_count, dut.core.link_window);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // figures
+
+  realtime traffic_start;
+
+  function automatic void report_rates(bit judge);
+    realtime elapsed = $realtime - traffic_start;
+    $display("");
+    $display("%-6s %12s %10s %10s %12s", "port", "committed", "transfers", "frames", "payload Mb/s");
+    for (int port = 0; port < PORTS; port++) begin
+      longint bytes;
+      longint frames;
+      real    rate;
+      case (port)
+        0: begin bytes = host[0].transport.payload_committed; frames = host[0].transport.data_frames; rate = host[0].transport.payload_rate(); end
+        1: begin bytes = host[1].transport.payload_committed; frames = host[1].transport.data_frames; rate = host[1].transport.payload_rate(); end
+        2: begin bytes = host[2].transport.payload_committed; frames = host[2].transport.data_frames; rate = host[2].transport.payload_rate(); end
+        default: begin bytes = host[3].transport.payload_committed; frames = host[3].transport.data_frames; rate = host[3].transport.payload_rate(); end
+      endcase
+      $display("%-6d %12d %10d %10d %12.1f", port, bytes, host_committed(port), frames, rate * 1000.0);
+      if (judge)
+        verify(CK_RATE, rate * 1000.0 >= 940.0, $sformatf("port %0d payload %0.1f Mb/s", port, rate * 1000.0));
+    end
+    $display("link: %0d pages drained, %0d columns, load %0.1f%% over %0t", pages_drained, link_columns,
+             100.0 * link_columns / (elapsed / 12.5ns), elapsed);
+    $write("channel load %%:");
+    $write(" %0.1f", 100.0 * memory[0].busy / elapsed);
+    $write(" %0.1f", 100.0 * memory[1].busy / elapsed);
+    $write(" %0.1f", 100.0 * memory[2].busy / elapsed);
+    $write(" %0.1f", 100.0 * memory[3].busy / elapsed);
+    $write(" %0.1f", 100.0 * memory[4].busy / elapsed);
+    $write(" %0.1f", 100.0 * memory[5].busy / elapsed);
+    $write(" %0.1f", 100.0 * memory[6].busy / elapsed);
+    $write(" %0.1f", 100.0 * memory[7].busy / elapsed);
+    $display("");
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // end of run
+
+  function automatic void take_host_checks(int port);
+    longint evaluated [7];
+    longint failures [7];
+    int     map [7] = '{CK_HOST, CK_GRANTS, CK_STATUS, CK_MATCH, CK_REPLY, CK_FINAL, CK_PROBE};
+    case (port)
+      0: begin host[0].transport.final_check(); evaluated = host[0].transport.evaluated; failures = host[0].transport.failures; end
+      1: begin host[1].transport.final_check(); evaluated = host[1].transport.evaluated; failures = host[1].transport.failures; end
+      2: begin host[2].transport.final_check(); evaluated = host[2].transport.evaluated; failures = host[2].transport.failures; end
+      default: begin host[3].transport.final_check(); evaluated = host[3].transport.evaluated; failures = host[3].transport.failures; end
+    endcase
+    foreach (map[i]) begin
+      checks.evaluated[map[i]] += evaluated[i];
+      checks.failures[map[i]]  += failures[i];
+    end
+  endfunction
+
+  int hyperram_errors;
+  int stripe_writes [CHANNELS];
+
+  function automatic void device_figures();
+    hyperram_errors = memory[0].device.errors + memory[1].device.errors + memory[2].device.errors
+                    + memory[3].device.errors + memory[4].device.errors + memory[5].device.errors
+                    + memory[6].device.errors + memory[7].device.errors;
+    stripe_writes = '{memory[0].device.stripe_writes, memory[1].device.stripe_writes,
+                      memory[2].device.stripe_writes, memory[3].device.stripe_writes,
+                      memory[4].device.stripe_writes, memory[5].device.stripe_writes,
+                      memory[6].device.stripe_writes, memory[7].device.stripe_writes};
+  endfunction
+
+  bit link_errors_allowed;
+
+  function automatic void finish_run(bit ran_to_end);
+    int failed;
+    verify(CK_END, ran_to_end, $sformatf("stopped at %0t", $realtime));
+    for (int port = 0; port < PORTS; port++)
+      take_host_checks(port);
+    verify(CK_POOL_END, model.final_check() == 0, "see the pool model errors above");
+    verify(CK_MODEL, model.errors == 0, $sformatf("%0d pool model errors", model.errors));
+    verify(CK_BACKEND, backend.final_check() == 0, "see the back-end errors above");
+    if (!link_errors_allowed)
+      verify(CK_LINK, backend.crc_errors == 0 && backend.framing_errors == 0 && backend.format_errors == 0
+                            && backend.half_mismatches == 0,
+                   $sformatf("%0d CRC, %0d framing, %0d format errors, %0d half mismatches", backend.crc_errors,
+                             backend.framing_errors, backend.format_errors, backend.half_mismatches));
+    verify(CK_USB, usb.protocol_errors == 0 && usb.reply_errors == 0,
+                 $sformatf("%0d protocol errors, %0d reply errors", usb.protocol_errors, usb.reply_errors));
+    device_figures();
+    verify(CK_HYPERRAM, hyperram_errors == 0, $sformatf("%0d errors in the devices", hyperram_errors));
+    $display("");
+    $display("test %s: %0d core cycles, %0d allocates, %0d releases, %0d commits, %0d aborts, %0d pages drained",
+             test_name, core_cycles, allocates_seen, releases_seen, commits_seen, aborts_seen, pages_drained);
+    $display("back-end: %0d stored, %0d replays seen as duplicates, %0d CRC errors, %0d adoptions, %0d status words",
+             backend.pages_stored, backend.duplicates, backend.crc_errors, backend.adoptions, backend.status_words);
+    $display("stripe writes by channel: %p", stripe_writes);
+    failed = checks.report();
+    exit(failed == 0 ? 0 : 1);
+  endfunction
+
+  // the checks that a test must have evaluated
+  function automatic void need_common();
+    checks.need(CK_PAGES);
+    checks.need(CK_STATE);
+    checks.need(CK_POOL_END);
+    checks.need(CK_BACKEND);
+    checks.need(CK_STATUS);
+    checks.need(CK_FINAL);
+    checks.need(CK_REGISTERS);
+    checks.need(CK_END);
+  endfunction
+
+  `include "wb_top_tests.svh"
+
+  // ---------------------------------------------------------------------
+  // run
+
+  initial begin
+    int limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("plant=%s", plant));
+    if ($value$plusargs("time_limit_us=%d", limit_us))
+      time_limit = limit_us * 1us;
+    if (planted("pool_page"))
+      model.mispredict_at = 10;
+    $display("test %s, plant '%s', time limit %0t", test_name, plant, time_limit);
+
+    run_test();
+    finish_run(1'b1);
+  end
+
+  initial begin
+    #1ps;
+    #(time_limit);
+    $display("%t ERROR time limit reached", $realtime);
+    finish_run(1'b0);
+  end
+
+endmodule

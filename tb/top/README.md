@@ -1,0 +1,73 @@
+# Top-level bench
+
+The bench runs the FPGA top (`fpga/wb_top.sv`) with the chip core inside and the behavioural ECP5 cells of `sim/ecp5` in Verilator, and models every device at the pins. Only the 25 MHz reference is driven from the bench, and every other clock comes from the PLL models or from a device model.
+
+| Device | Model | At the pins |
+|---|---|---|
+| Four hosts | `tb/models/wb_transport_host.sv` on `wb_rgmii_host` | RGMII, receive clocks at +150, -100, +300 and -250 ppm |
+| Eight HyperRAMs | `wb_hyperram_model` | `hr_ck_p`, `hr_cs_n`, `hr_dq`, `hr_rwds`, `hr_reset_n` |
+| Back-end board | `wb_backend_model` | both link halves and the return lane, return clock 120 ppm slow |
+| USB FIFO device and host | `wb_usb_host` | the 245 FIFO pins, `usb_clkout` 80 ppm fast |
+
+The PHY models ignore `phy_reset_n`, which the core holds low for 10 ms after its reset, because a real PHY would keep the bench idle for that long. Only the true pin of each differential pair exists on the top, so the models take `hr_ck_p` and the `_p` link pins alone.
+
+## How a run is checked
+
+We configure the chip through the USB bridge as a user would. The bench polls `status` until the pool is ready, every receive clock, the return clock and every channel are present and trained, reads `id`, writes `control` to enable the four ports and the link, and waits for link up. The floors and weights stay at their reset values (1,024 pages a port, 32 pages and weight 1 for each of the 16 initiators).
+
+A transport host asks for its transfers in the header of its data frames or in request frames of up to 16 entries, keeps up to eight transfers open, and sends data only inside the bytes granted so far. Every byte of a transfer comes from `pattern_word(port, initiator, tag, word)` in `tb/models/wb_transport_pkg.sv`, so every word of every transfer in a run is different. A transfer that hears nothing for 100 us is queried, which recovers a status lost to a transmit reset.
+
+The pool model (`tb/common/wb_pool_model.sv`) sits on the allocator boundary inside the core (`dut.core.allocator` through the core's wires) and is stepped at every falling edge of `core_clk`. It predicts `alloc_ok` and the page of every allocate, and is compared with `free_count`, every bank count and both pointers in every cycle. The owner of each allocate is taken from the engine's sequencer (`g_engine[p].engine.seq_owner`). Pages are marked committed at the commit splice and sent when the drain pops them. Release port 0 carries the reclaim walk as well as completions, which the model does not expect, so the bench checks the page state itself and hands a reclaimed page to the model as sent.
+
+At each commit splice the bench registers the transfer's pages with the back-end, in commit order, with the data its host sent. The back-end checks every frame it stores against them, so a page that is lost, stored twice, out of order or with one wrong byte fails the run.
+
+A run ends when every transfer has its final status, every registered page is stored, the free count is back at 16,384 and the replay window is empty. Then the bench reads the pool and port registers, runs the pool model's end check and the back-end's `final_check`, and prints a table of named checks. A check that a test needs and that never ran counts as failed. The last line is `N passed, N failed`, counting named checks, and the exit status is 1 on any failure or when the time limit is reached.
+
+## Tests
+
+All commands are run from the repository root. `make -s -C tb/top bin` builds `build/top_tb/obj/Vwb_top_tb` (about 100 s with three jobs). In CI the first manifest line runs every CI simulation three at a time into `build/top_tb/NAME.log`, and the other lines judge those logs, running a simulation again only when its log is missing or older than the binary.
+
+| Test | Command | What it covers |
+|---|---|---|
+| short | `make -s -C tb/top result-short` | 7 transfers a port of 4,096, 1,476, 8,704, 2,052 and 508 bytes on four ports, every channel and the ten lanes, a host pausing 25 us, the back-end holding its completions for 30 us, port counters and pool registers at the end |
+| errors | `make -s -C tb/top result-errors` | a bad FCS on the fifth of six frames (abort with `offset_gap` at the sixth), a data frame for an unknown tag, pages returned, `port_fcs_errors` and `port_aborts` |
+| timeout | `make -s -C tb/top result-timeout` | the last frame of a transfer lost, `data_timeout` written to 10,000 cycles, abort with `timeout` (a known miss, see below) |
+| resets | `make -s -C tb/top result-resets` | each domain reset alone in mid-traffic, in the order `rx_clk[2]`, `tx_clk`, `hr_clk`, `lvds_clk_l`, `lvds_clk_r`, `lrx_clk`, `usb_clk`, `core_clk` |
+| planted | `make -s -C tb/top catch LOG=planted CHECK="..." MESSAGE="..."` | one run with every plant below, each manifest line looks for its own failure |
+| rate | `make -s -C tb/top run ARGS="+test=rate +size=4096 +transfers=40"` | all four ports streaming transfers of one size (`+size=0` for the mixed stream), payload rate a port, link load and channel load |
+| pulled | `make -s -C tb/top run ARGS="+test=pulled"` | port 2's receive clock stopped with sixteen 128 KB transfers admitted, cycles until its pages are free and port 0's share grows |
+| retrain | `make -s -C tb/top run ARGS="+test=retrain"` | the back-end losing lock twice in mid-traffic, no page lost or stored twice |
+
+The top's reset inputs all come from PLL lock, so the reset test reaches each domain by forcing the matching `*_arst_n` input of `dut.core`. Each reset lasts 2 us and is released on an edge of its own clock. The access in the first cycle after it is a request frame whose preamble starts on the next receive clock edge (port 2 for its own reset, port 0 otherwise), or a read of `id` for `usb_clk`, which must answer 0x5742_0001 with `control` kept. Transfers in flight during a reset may end either way, since the specification lets a reset abort them without a notify, but each must end, and their pages must come back. After each reset one 4 KB transfer on every port must commit. A `core_clk` reset comes last, because it discards the pool and the ports stay down until their receive clocks have been seen for 1.31 ms. For it the bench checks that the pool restarts (model reset at the second `pool_ready`), that the first read after the reset answers with the pool not ready or 0xDEAD_BEEF, that the free list is full, and that the link epoch flips with restart columns on the lanes.
+
+| Plusarg | Meaning | Default |
+|---|---|---|
+| `+test=` | `short`, `errors`, `timeout`, `resets`, `rate`, `pulled`, `retrain` | none, which fails |
+| `+time_limit_us=` | the run fails when it reaches this simulated time | 3,000 |
+| `+plant=` | `host_byte`, `skip_expect`, `pool_page`, `leak`, `expect_wrong` or `all` | none |
+| `+size=`, `+transfers=` | rate test transfer size and transfers a port, and for the pulled test the 128 KB transfers of each other port | 4,096 and 40, 16 |
+| `+host_verbose`, `+backend_verbose` | log every frame of the hosts or the back-end | off |
+
+## Checking the checkers
+
+| Plant | Bad input | Check that must fail |
+|---|---|---|
+| `host_byte` | host 2 flips one payload byte in the third frame of its 8.5 KB transfer | back-end data (`words differ`) |
+| `skip_expect` | one committed page of port 1 is not registered with the back-end | back-end order (`stored but not expected`) |
+| `pool_page` | the pool model's 11th predicted page has bit 0 flipped | allocates and pages match the pool model |
+| `leak` | the bench drops one completion before the pool model sees it | pool model end check (`leaked in state`) |
+| `expect_wrong` | host 3 expects `offset_gap` for a clean transfer | host final status |
+| `+time_limit_us=200` | the short test cannot finish in 200 us | test ran to its end within the time limit |
+| `+test=none` | no test selected | every needed check reports NOT RUN |
+
+## Speed
+
+The whole top runs at about 20 us of simulated time a second of wall time (1.2 ms a minute) on one core of the shared machine, with the model built at -O2. The figure hardly changes with traffic, because most of the time goes into evaluating the core at every time step of the pin models (RGMII receive clocks in quarter periods, the 7:1 serializers on both edges of 280 MHz, the back-end's bit sampling). Before any transfer the channels wait 150 us and train for about 65 us, and the clock-presence monitor needs 1.31 ms of clean running before it lets a port or the return lane out of reset, so every run spends its first 1.34 ms (about 70 s) bringing the chip up. A pool turnover (64 MB) at line rate takes 143 ms of simulated time, about two hours.
+
+## Known issues
+
+* The timeout test fails on the RTL. The transfer engine's epoch counter is reloaded from `data_timeout` only when it runs out, so after a write of `data_timeout` the first epochs keep the old length (250,000 cycles at the reset value) and the abort comes far later than the specification's window. The manifest lists the test as a known miss.
+* The pool model expects only completions on release port 0, while the core also gives port 0 to the reclaim walk. The bench checks a reclaimed page's state itself and marks it sent before the model takes it.
+* The model's floor reserve counts allocated pages, where the rebalancer counts reserved ones, so the reserve check (free count at or above the reserve) is looser than the rebalancer's own rule.
+* A transfer in flight at a domain reset may end with any status, as the specification allows, so for those transfers the bench only checks that they end and that their pages come back. The same holds for the access in the first cycle after a reset of a port's domain.
+* The full-length rate runs take about six hours each and have not been run.
