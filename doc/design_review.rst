@@ -43,7 +43,8 @@ with 3 or fewer pages free (specification, Allocator bounds).
        lags, or when the completion stalls for three frame times.
      - link model with frames lost and corrupted while locked, top-level
        test corrupting single frames in mid-traffic
-     - planned
+     - link model and ``link_corrupt_frame`` pass; top-level test
+       planned
    * - R-2
      - The back-end holds pages 0 to 5,000, ``core_clk`` is reset and the
        sender starts again at 0. The back-end discards 0 as held and reports
@@ -57,7 +58,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        ignored.
      - link model with a sender restart, top-level ``core_clk`` reset and
        each link domain's reset in mid-traffic
-     - planned
+     - link model, ``link_core_reset`` and ``top_resets`` pass
    * - R-3
      - Free 513, reserve 512. Four above-floor admissions in one cycle each
        see 1 page of slack and all pass, leaving 509 against 512. Also, a
@@ -69,7 +70,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        every cycle from each owner's net change, at both levels.
      - pipeline model (reserve equals the true shortfall), pool model
        checking ``U >= reserve`` every cycle in the saturation test
-     - planned
+     - pool model and ``core_saturation_full`` pass
    * - R-4
      - ``hr_clk`` is reset in mid-read. The read FIFO's write pointer drops
        from 45 to 0 while the core's read pointer stays at 40, so the core
@@ -80,7 +81,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        reads start again after the flush.
      - top-level test of each domain's reset alone in mid-traffic, with an
        access in the first cycle after the reset ends
-     - planned
+     - ``hr_channel_hr_reset`` and ``top_resets`` pass
    * - R-5
      - With four allocates and two releases a cycle the pool falls from
        16,384 to 16 free in 8,184 cycles, so a long run proves nothing
@@ -92,7 +93,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        Pass: 500,000 cycles with four allocates and two releases, and no
        refusal with 16 or more free.
      - core-level saturation test and its run record
-     - planned
+     - ``core_saturation_full`` passes (575,556 cycles of four and two)
    * - R-6
      - Sixteen initiators each stream a 1 MB transfer, 4,096 uncommitted
        pages. Walking them back at one page a cycle takes four rebalancing
@@ -103,7 +104,8 @@ with 3 or fewer pages free (specification, Allocator bounds).
        uncommitted pages (now 1,280, see R-16 and R-18).
      - top-level test stopping one receive clock at each link speed with
        the port at its cap, measuring cycles until its pages are free
-     - planned
+     - ``top`` pulled-port run passes with 512 pages reserved, not at
+       the cap
    * - R-7
      - 64 initiators busy, initiator 0 with weight 1 gets 107 pages and its
        1 MB transfer never commits. Two 1 MB transfers an initiator hold all
@@ -113,7 +115,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        and a floor of at least one largest transfer for every enabled owner.
      - core-level test with unequal weights and minimum floors, pipeline
        model check that no state blocks all owners
-     - planned
+     - pool model passes; core-level test planned
    * - R-8
      - A request frame per transfer and a 36-byte header give 930.5 Mb/s at
        4 KB, below 940.
@@ -122,7 +124,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        frame, giving 956.6 Mb/s at 4 KB.
      - rate table in the specification, full-length runs at 4 KB, 64 KB,
        128 KB and mixed sizes
-     - planned
+     - short 4 KB run at 945.7 to 946.2 Mb/s; full-length runs planned
    * - R-9
      - 8.5 KB transfers use three pages. Sent as full frames they need
        104% of the link, and with stripe k fixed in channel k channel 0 is
@@ -139,7 +141,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - Channels 4 to 7 in bank 3, the reference clock on A2, bank 4 keeps
        only the HyperRAM reset.
      - ``pins_check`` and ``pins_reject_sstl_in_bank4``, packing
-     - test written
+     - ``pins_reject_sstl_in_bank4`` passes
    * - R-11
      - An EBR port is at most 36 bits, so a one-EBR buffer moves 1.6 Gb/s
        against 3.76 Gb/s needed. Widening every buffer to 128 bits needs
@@ -156,21 +158,21 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - minor
      - 32 EBR for the page map, 142 of 208 in all.
      - utilization report
-     - planned
+     - open: the page map uses 34 EBR
    * - R-13
      - One 36-bit trace write a cycle loses events when four allocates and
        two releases share a cycle.
      - minor
      - Eight lanes of 2,048 × 36 bits written together.
      - trace test at saturation checked against the pool model
-     - planned
+     - ``trace_source*`` tests pass at four allocates and two releases
    * - R-14
      - The pin and crossing checks ran only at release, so a swapped pin or
        a halved frequency constraint passed CI.
      - minor
      - Pin, bank, standard and frequency checks in CI.
      - ``pins_reject_halved_frequency`` and the planted-fault check
-     - test written
+     - ``pins_reject_halved_frequency`` and planted fault 3 caught
    * - R-15
      - Each channel stores 512 bytes of all 16,384 pages, 8 MB, which fills
        a 64 Mb device. Training after an ``hr_clk`` reset, or periodic
@@ -182,7 +184,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        other's half. The plan and the bench's 64 Mb devices change.
      - HyperRAM unit test checking that no training access falls below
        0x80_0000, top-level ``hr_clk`` reset with the back-end's data check
-     - planned
+     - ``hr_channel_training`` checks every write address; passes
    * - R-16
      - One initiator fills its port's 896 pages, 64 slots and 8 ahead pages,
        and another below its floor cannot start. With the journal class a
@@ -195,7 +197,8 @@ with 3 or fewer pages free (specification, Allocator bounds).
        and 8 ahead pages, which covers the first release only.
      - core-level test with one initiator saturating its port while another
        starts from nothing
-     - open
+     - fixed for 16 owners a port (``engine_owner_limits`` passes); 32
+       owners open
    * - R-17
      - The last data frame of a transfer is dropped for a bad FCS. No later
        frame shows a gap, so the transfer never ends and holds its pages.
@@ -204,7 +207,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - The data timeout aborts a granted transfer that gets no data, and
        the host can query a tag for its state, bytes granted and outcome.
      - top-level test dropping the last frame and a grant
-     - planned
+     - ``top_timeout`` and the engine timeout test pass
    * - R-18
      - The reclaim list is one linked list, and its next link is known only
        after a read and a registered SECDED correction, two cycles a page.
@@ -219,7 +222,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        855 cycles in a random run, but falls to one page a cycle when one
        lane's reads all meet bank clashes, about 1,475 cycles.
      - top-level pulled-port test (R-6), page-map unit run
-     - open
+     - open: one-bank case with 1,280 pages takes 1,326 cycles
    * - R-19
      - The admission check compares against the free-list count, which
        still holds reserved pages not yet allocated. With 600 free of which
@@ -228,7 +231,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - serious
      - The check uses the unreserved count ``U`` (pool less lost less held).
      - pipeline model, pool model in the core-level bench
-     - planned
+     - pool model passes
    * - R-20
      - A free page is lost to a double-bit error while ``U`` equals the
        reserve. An owner then admits its floor, which needs one page more
@@ -288,7 +291,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        back-end has adopted the new sequence number. The training column
        needs a bit for it.
      - link model with the restart flag off and on
-     - planned
+     - link model and ``link_case_status_across_reset`` pass
    * - R-26
      - A full frame takes 6.4 µs and status words come every 0.5 µs, so
        the expected number always lags the frame in flight. Going back on
@@ -299,7 +302,7 @@ with 3 or fewer pages free (specification, Allocator bounds).
        names ended at least 3 µs before the status word arrived.
      - link model (replay on a lag is optional there), top-level run at
        full link load with no faults and no replays
-     - planned
+     - open: one replay in the short 4 KB rate run
    * - R-27
      - 63 slots hold long transfers and tag 7's committed notify is lost.
        The next request takes tag 7's slot, and a query for tag 7 answers
