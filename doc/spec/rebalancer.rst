@@ -4,10 +4,18 @@ Reservation rebalancer
 The rebalancer decides every admission, keeps the held count of every
 owner and the floor reserve, and recomputes the shares. An admission
 reserves a transfer's whole page count, which stays held until the pages
-are released or handed back unused by an abort. Held counts, shortfalls and
-the reserve follow every owner's net change in a four-stage pipeline, and
-the admission check makes up for the pipeline by subtracting what the
-admissions of the last five cycles have taken.
+are released or handed back unused by an abort.
+
+We keep a leaf's held count in three small tables, one for each writer: the
+engine table counts pages admitted less pages cancelled, and each release
+port has a table of pages released. The counts are 16 bits and wrap, and
+the held count is the engine count less both release counts, modulo 2^16.
+Each table has one write port, so the events of one cycle never compete
+for a write, and a table has one read copy for every place that reads it.
+In each cycle only the leaves that the cycle's events touch are read and
+written, and the reserve follows the change in each touched leaf's
+shortfall. On the ECP5 the tables map to distributed RAM (416
+``TRELLIS_DPR16X4``), and nothing is updated per leaf in every cycle.
 
 Owners and registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -15,9 +23,9 @@ Owners and registers
 The owners are the four ports and, within each port, the leaves: one
 initiator in one traffic class. The first release builds held counts and
 shares for the 16 class 0 leaves of each port (parameter ``ACTIVE_CLASSES``
-is 1). The class 1 floor and weight registers exist and read back, their
-held and share registers read 0, and class 1 admissions are denied. With
-``ACTIVE_CLASSES`` at 2 every register is live.
+is 1). The class 1 floor and weight registers are stored and read back,
+their held and share registers read 0, and class 1 admissions are denied.
+With ``ACTIVE_CLASSES`` at 2 every register is live.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +61,14 @@ held and share registers read 0, and class 1 admissions are denied. With
 Floors hold 15 bits and weights 8 bits, and the upper bits of a write are
 dropped. ``reg_hit`` is high, and ``reg_read_data`` valid, in the same
 cycle for these addresses only. The other registers of the 0x1000 range
-belong to the register block. Floor and weight writes take effect at once,
-and the hardware does not check the floor rules of the specification.
+belong to the register block. A read of ``owner_held`` or ``port_held`` in
+cycle ``c`` returns the held count after the events up to cycle ``c - 2``.
+Floor and weight writes take effect at once, and the hardware does not
+check the floor rules of the specification.
+
+The tables are cleared in the 32 cycles after reset. In that time every
+admission is denied and cancels, releases and register writes are ignored.
+The engines are held off far longer, until the allocator is ready.
 
 Free, unreserved and the reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -70,126 +84,161 @@ admission has claimed. Note that an allocate not covered by an admission
 (a test agent driving the allocator directly) makes ``U`` too high.
 
 An owner's shortfall is ``max(0, floor - held)``, where a leaf's floor
-counts only while its weight is not zero and its port is active, and a
-port's floor only while the port is active. The reserve is
+counts only while its weight is not zero (its enabled floor, 0 otherwise)
+and a port's term only while the port is active. With ``s(p)`` the port's
+shortfall and ``S(p)`` the sum of its leaves' shortfalls, the reserve is
 
-``reserve = sum over ports of max(port shortfall, sum of its leaves' shortfalls)``.
+``reserve = sum over active ports p of max(s(p), S(p))``.
 
-The invariant is ``U >= reserve`` at the start of every cycle. It holds as
-long as no free page is lost to an uncorrectable free-list error and no
-register write raises a floor or enables a leaf while ``U - reserve`` is
-short of the reserve it adds.
+The invariant is ``U >= reserve``. It holds for the pool after the events
+of every cycle, as long as no free page is lost to an uncorrectable
+free-list error and no register write raises a floor or enables a leaf
+while ``U - reserve`` is short of the reserve it adds.
 
-Update pipeline
-~~~~~~~~~~~~~~~
+Held counts and the reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The events of cycle ``t`` are the admissions decided in ``t``, the cancels
+The events of cycle ``t`` are the admissions passed in ``t``, the cancels
 and releases presented in ``t`` and the allocates granted in ``t`` (seen on
-``alloc_ok`` in ``t + 1``). An engine never asks for an admission and
-cancels in the same cycle.
+``alloc_ok`` in ``t + 1``). Each port has one engine slot, an admission or
+a cancel (an engine never presents both, and a cancel wins if it does),
+and there is one slot for each release port. When several slots touch one
+leaf in a cycle, the first of the engine slot, release 0 and release 1
+carries the leaf's whole change, and the others add nothing to the leaf
+sums. So two releases for one owner, or a release and an admission, change
+the reserve by exactly the shortfall change of their sum.
 
 .. list-table::
    :header-rows: 1
 
-   * - Registered at the end of
-     - Contents
+   * - Cycle
+     - Step
    * - ``t``
-     - the events
+     - the events are registered
    * - ``t + 1``
-     - held counts (``port_held``, ``owner_held``), shortfalls, ``U``
+     - each touched leaf's table entries are read and written back in the
+       same cycle, so events on one leaf in consecutive cycles need no
+       forwarding; ``port_held`` and ``U`` are updated
    * - ``t + 2``
-     - leaf shortfalls summed by quarters of each port
+     - the shortfall change of each touched leaf,
+       ``max(0, m - d) - max(0, m)``, from its margin ``m`` (enabled floor
+       less held count) before the cycle and its change ``d``
    * - ``t + 3``
-     - each port's term, and the check's copies of the shortfalls
+     - ``S(p)`` adds its leaves' changes, and ``s(p)`` is formed from
+       ``port_floor`` and the port's held count
    * - ``t + 4``
-     - ``floor_reserve`` and ``unreserved``
+     - each port's term, ``max(s(p), S(p))`` while the port is active
+   * - ``t + 5``
+     - the reserve, ``U`` and ``U - reserve`` are registered
 
-So ``floor_reserve`` and ``unreserved`` in cycle ``c`` describe the pool at
-the start of cycle ``c - 4``, after the events up to ``c - 5``. Each stage
-recomputes its values from the stage before, not from event counts, so a
-release and an admission of one owner in one cycle, or two releases at
-floor + 1, leave no drift.
+``floor_reserve`` and ``unreserved`` in cycle ``c`` are therefore exact for
+the pool after the events up to ``c - 6``, with the ports that were active
+in cycle ``c - 2``. ``floor_reserve`` saturates at 16,384.
+
+A floor or weight write in cycle ``w`` changes the leaf's enabled floor
+from cycle ``w + 1``. Its shortfall change is computed from the held count
+after the events up to ``w - 1`` (the events of ``w - 1`` are still in the
+update stage and are added from its registers), so the write counts in the
+reserve after the events up to ``w - 1``, and ``floor_reserve`` shows it
+from cycle ``w + 5``. A ``port_floor`` write shows from cycle ``w + 4``.
 
 Admission
 ~~~~~~~~~
 
 Each port asks for at most one admission a cycle (``admit_req``, pages
-``n`` from 1 to 32), and the answer (``admit_ok`` or ``admit_deny``) is
-registered in the next cycle. The owner's values are looked up in the
-cycle before the request, so ``admit_initiator``, ``admit_class`` and
-``admit_pages`` must already show the request in that cycle, as the
-engine drives them. For a request in cycle ``c`` of leaf ``l`` of port
-``p``, let ``s_l`` and ``s_p`` be the leaf's and the port's shortfalls,
-``S_l`` the sum of the port's leaf shortfalls and ``T = max(s_p, S_l)``
-its term, all from the check's copies in cycle ``c - 1`` (the pool after
-the events up to ``c - 5``).
-The part that lifts owners towards their floors is
+``n``), and the answer (``admit_ok`` or ``admit_deny``) is registered in
+the next cycle. The leaf's values are looked up in the cycle before the
+request, so ``admit_initiator``, ``admit_class`` and ``admit_pages`` must
+already show the request in that cycle, as the engine drives them.
 
-* ``min(n, s_l)`` when ``s_p < S_l``,
-* ``min(n, s_p, s_p - S_l + min(n, s_l))`` otherwise,
+For a request in cycle ``c`` from port ``p`` for leaf ``l``, let ``m`` be
+the leaf's enabled floor less its held count after the events up to
+``c - 3``, and let ``s`` and ``S`` be the port's shortfall and leaf sum
+after the events up to ``c - 6``. With ``g = S - s`` clipped to -64 .. 63,
 
-and the above-floor part ``a`` is ``n`` less that. It is exactly the
-reserve's fall subtracted from ``n``, ``a = n - (T - T after)``. A request
-is eligible when all of these hold:
+* ``x = min(n, s)``, ``M = min(n, x + g)`` and ``K = n + min(g, 0)``,
+* ``v = M`` when ``M <= 0``, else ``v = min(max(m, 0), M)``,
 
-1. the port is active, the leaf's weight is not zero, ``n`` is not zero,
-   the class is 0 in the first release, and the initiator, class and page
-   count are those of cycle ``c - 1``,
-2. no admission of the same port passed in the four previous cycles (the
-   check's copies would not include it yet, so such a request is denied and
-   asked again),
-3. if ``a > 0``: the leaf's held count plus ``n`` is at most
-   ``max(owner_share, owner_floor)``, the port's held count plus ``n`` is
-   at most ``max(port_share, port_floor)``, and no port was activated in
-   the six previous cycles.
+and the above-floor part is ``a = K - v``, from 0 to ``n``. It equals
+``n - (T - T')``, where ``T`` and ``T'`` are the port's term before and
+after the leaf and the port hold ``n`` more pages. The clip of ``g``
+changes nothing, because ``x`` and ``min(n, m)`` are at most 32. For
+example, an idle leaf with floor 32 on a port whose floor is not yet met
+asks for 20 pages: ``m = 32``, ``s`` is large and ``g`` is -64, so
+``M = min(20, 20 - 64) = -44``, ``v = -44``, ``K = -44`` and ``a = 0``.
 
-The held counts in rule 3 are those of cycle ``c - 1`` (events up to
-``c - 3``).
+A request is eligible when all of these hold:
 
-Let ``Sp`` be ``U - reserve`` less the ``a`` of every admission passed in
-the five previous cycles, and ``Up`` be ``U`` less their ``n``, where ``U``
-and the reserve are the values of ``unreserved`` and ``floor_reserve`` in
-the previous cycle. Let ``S4`` and ``U4`` be the same without the
-admissions of the previous cycle. When ``S4`` and ``U4`` are both at least
-256, every eligible request passes, because the previous cycle's
-admissions and this cycle's take at most 128 pages each. Otherwise only
-the eligible request of the lowest-numbered port is considered, and it
-passes when ``a <= Sp`` and ``n <= Up``. Every request that does not pass
-is denied, and the engine asks again later. This is stricter than checking
-the requests one by one in port order, and it costs nothing while 256 pages
-are to spare.
+1. at least 32 cycles have passed since reset, the port is active, the
+   leaf's weight is not zero, ``n`` is 1 to 32, the class is 0 in the
+   first release, and the initiator, class and page count in ``c`` are
+   those of ``c - 1``,
+2. no admission of the port passed in ``c - 5`` to ``c - 1``, because the
+   port's values in the lookup do not show it yet,
+3. no ``port_floor``, ``port_weight``, ``owner_floor`` or ``owner_weight``
+   register of any port or class was written in ``c - 6`` to ``c``, and no
+   port became active in ``c - 5`` to ``c``,
+4. if ``a > 0``: the leaf's held count (after the events up to ``c - 3``)
+   plus ``n`` is at most ``owner_share`` or ``m >= n``, and the port's held
+   count plus ``n`` is at most ``port_share`` or ``port_floor``, with the
+   share registers as they are in ``c - 1``.
 
-An owner with nothing held asks with ``s_l >= 32 >= n`` and gets ``a = 0``,
-so it is only refused by rules 1 and 2 or when fewer than ``n`` pages are
+Let ``R`` be the reserve after the events up to ``c - 8`` with the ports
+active in ``c - 4``, and ``clip(x)`` be -1 for ``x < 0``, 511 for
+``x > 511`` and ``x`` otherwise. The check allows
+
+``A = clip(U - R - (a of the admissions passed in c - 7 .. c - 3)) - (a of those passed in c - 2 and c - 1)``,
+
+``B = clip(U - (n of the admissions passed in c - 7 .. c - 3)) - (n of those passed in c - 2 and c - 1)``,
+
+with ``U`` after the events up to ``c - 8``. The eligible requests are
+taken in port order, and each passes when its ``a`` plus the ``a`` of the
+earlier ports' requests that passed in ``c`` is at most ``A``, and its
+``n`` plus theirs is at most ``B``. This is exact at every pool level. The
+clip changes no answer, because one cycle's requests and the two cycles
+taken off afterwards come to at most 384 pages. In hardware every set of
+earlier ports is checked at once and the pass bits pick the result.
+
+The check keeps ``U >= reserve``. Every admission since the horizon of
+``U`` and ``R`` is taken off. The leaf and port values lag the pool, but
+rule 2 keeps the port's own admissions out of the lag and rule 3 keeps
+out floor changes and activations, so only releases and cancels are
+missed. Those raise ``U - reserve`` and never make the true ``a`` larger
+than the one computed. We found no counterexample to this in a random
+search over about 300,000 small port states, but it is not proved here.
+
+An owner with nothing held asks with ``m >= 32 >= n`` and gets ``a = 0``,
+so it is only refused by rules 1 to 3 or when fewer than ``n`` pages are
 unreserved.
-
-Held counts lagging the true pool only by releases and cancels keep the
-check safe: a release raises ``U`` by one and the reserve by at most one,
-and a lower held count never makes an admission's true ``a`` larger than
-the one computed. We checked this, and that the invariant holds and
-``floor_reserve`` equals a model's reserve, in our own run of the unit
-against a held-count model (100,000 cycles of random admissions,
-allocates, cancels and releases, with a port going down and up).
 
 Active ports
 ~~~~~~~~~~~~
 
 A port becomes inactive in the cycle after ``port_up`` falls. Its floors
 leave the reserve and a rebalancing pass starts, so its share returns to
-the pool. While ``port_up`` is high and the port is inactive, it becomes
-active in the first cycle in which ``S4`` less 256 covers
-``port_floor`` and no port became active in
-the six previous cycles. One port at most is activated a cycle, the
-lowest-numbered first. Above-floor admissions
-of every port are refused for six cycles after an activation, until the
-reserve shows the new floor. ``port_active`` shows the state.
+the pool. The ports are considered for activation in turn, one a cycle
+(0, 1, 2, 3, 0, ...). Port ``p``, considered in cycle ``c``, becomes
+active in ``c + 1`` when ``port_up`` is high, at least 32 cycles have
+passed since reset, no floor or weight register was written in ``c - 6``
+to ``c - 1``, no port became active in ``c - 5`` to ``c``, and both
+``port_floor`` and ``S(p)`` (after the events up to ``c - 4``) are at most
+``E - 512``, where
+
+``E = U - R - (a of the admissions passed in c - 6 .. c - 2)``
+
+with ``U`` and ``R`` after the events up to ``c - 7`` and the ports
+active in ``c - 3``. The 512 pages cover the admissions of ``c - 1`` and
+``c`` (256) and, with room to spare, the shortfall that cancels and
+releases of the port can add before the reserve counts its term.
+``port_active`` shows the state.
 
 Shares
 ~~~~~~
 
 A pass runs when ``window`` cycles have passed since the last window mark
 (``window`` 0 stops the timer) or when a port becomes active or inactive,
-and starts as soon as no pass is running. It takes 120 cycles.
+and starts as soon as no pass is running and the tables are cleared. It
+takes 120 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -197,10 +246,12 @@ and starts as soon as no pass is running. It takes 120 cycles.
    * - Cycles
      - Step
    * - 1
-     - pool size ``P = U + sum of port_held``, sum of the members' weights
-       and of the active ports' floors
+     - pool size ``P = U + sum of port_held`` (after the events up to two
+       cycles before), sum of the member ports' weights and of the active
+       ports' floors
    * - 16
-     - per port, sums of its members' weights and enabled leaves' floors
+     - per port, sums of its members' weights and enabled leaves' floors,
+       one leaf of every port a cycle
    * - 25
      - ``R = floor(2^24 / W)`` for the ports and for each port's leaves, 0
        when ``W`` is 0
@@ -221,8 +272,9 @@ for a disabled owner. For the ports ``E = P -`` the active ports' floors,
 and for the leaves of port ``p``, ``E = share(p) -`` its enabled leaves'
 floors, using the share just computed. Each share register changes in the
 cycle its result is ready, so the shares of one pass appear over 73
-cycles. The ECP5 mapping uses five multipliers (one for ``E · weight``, four for the
-product with ``R``).
+cycles, and an admission checked meanwhile may see some old and some new
+shares. The ECP5 mapping uses five multipliers (one for
+``E · weight``, four for the product with ``R``).
 
 For example, with four active ports of floor 1,024, ports 0 and 2 with
 demand and weights 3 and 1, ``E = 12,288``, ``R = 4,194,304`` and the
@@ -249,15 +301,19 @@ Same-cycle cases
    * - Case
      - Outcome
    * - admissions of several ports
-     - all pass when 256 pages are to spare, otherwise only the lowest port's
-       is checked
+     - checked in port order against ``A`` and ``B``, each with the earlier
+       passes of the cycle taken off
    * - admission, releases and a cancel of one owner
-     - all enter the held count together, the reserve is recomputed
+     - combined into one change of the leaf, the reserve changes by its
+       shortfall change
    * - two releases for one owner
-     - both counted
+     - both counted, one shortfall change for the two
    * - admission and cancel of one port
-     - not allowed
-   * - register write and an admission
-     - the write takes effect in the next cycle
+     - not allowed; the cancel is taken
+   * - floor or weight write and an admission
+     - every admission of the cycle and the next six is denied
+   * - register write and the events of the same cycle
+     - the write is ordered after the events of the cycle before and before
+       those of its own cycle
    * - port down during a pass
      - the pass finishes and another follows

@@ -1,11 +1,11 @@
 // Reservation rebalancer
 //
-// Admits whole transfers centrally. An admission's above-floor part must fit
-// in the unreserved free pages less the floor reserve and less what earlier
-// admissions of the cycle and those still in the update pipeline have taken.
-// Held counts and the reserve follow every owner's net change through a
-// four-stage pipeline, and a pass with five multipliers recomputes the shares
-// every rebalancing window or when a port comes or goes.
+// Admits whole transfers centrally and keeps every owner's held count, the
+// floor reserve and the shares. A leaf's held count is split over three
+// small tables, one per writer (engine events, release port 0, release port
+// 1), and only the leaves touched in a cycle are read and written. The
+// reserve follows the shortfall change of each touched leaf, and a pass with
+// five multipliers recomputes the shares every rebalancing window.
 module wb_rebalancer
   import wb_pkg::*;
 #(
@@ -57,10 +57,16 @@ module wb_rebalancer
   output logic                          reg_hit
 );
 
-  localparam int LEAVES  = INITIATORS * ACTIVE_CLASSES;
+  localparam int LEAVES  = INITIATORS * ACTIVE_CLASSES;  // leaves with held counts, per port
   localparam int LEAF_W  = $clog2(LEAVES);
-  localparam int HELD_W  = PAGE_W + 1;                  // 0 to 16,384
+  localparam int OWNERS  = INITIATORS * CLASSES;         // owner register sets, per port
+  localparam int OWNER_W = $clog2(OWNERS);
+  localparam int HELD_W  = PAGE_W + 1;                   // 0 to 16,384, and floors
+  localparam int COUNT_W = HELD_W + 1;                   // held count parts, wrapping
   localparam int SUM_W   = HELD_W + 5;
+  localparam int WIDE_W  = SUM_W + 4;                    // signed pool arithmetic
+  localparam int SETTLE  = 6;
+  localparam int ACTIVATION_MARGIN = 512;
 
   function automatic logic [LEAF_W-1:0] leaf_of(input logic [3:0] initiator, input logic traffic_class);
     if (ACTIVE_CLASSES == 2)
@@ -69,50 +75,62 @@ module wb_rebalancer
       return LEAF_W'(initiator);
   endfunction
 
-  function automatic logic [HELD_W-1:0] clip(input logic signed [HELD_W+1:0] value);
-    return value < 0 ? '0 : HELD_W'(value);
+  function automatic logic class_live(input logic traffic_class);
+    return ACTIVE_CLASSES == 2 || !traffic_class;
+  endfunction
+
+  // Shortfall change of a leaf whose margin (floor less held) drops by delta.
+  // A change is at most 65 pages, so clipping the margin to +-128 loses nothing.
+  function automatic logic signed [9:0] shortfall_change(input logic signed [HELD_W+1:0] margin,
+                                                         input logic signed [7:0] delta);
+    logic signed [8:0] near;
+    logic signed [9:0] after;
+    if (margin[HELD_W+1:7] == '0 || margin[HELD_W+1:7] == '1)
+      near = 9'(margin);
+    else
+      near = margin[HELD_W+1] ? -9'sd128 : 9'sd127;
+    after = 10'(near) - 10'(delta);
+    return (after[9] ? 10'sd0 : after) - (near[8] ? 10'sd0 : 10'(near));
   endfunction
 
   //--------------------------------------------------------------------------
-  // owner registers
+  // table clearing after reset
 
-  logic [HELD_W-1:0] port_floor  [PORTS];
-  logic [7:0]        port_weight [PORTS];
-  logic [HELD_W-1:0] port_share  [PORTS];
+  logic [OWNER_W:0]  init_count;
+  logic              ready;
+  logic [OWNER_W-1:0] init_owner;
+  logic [LEAF_W-1:0] init_leaf;
+  logic              init_leaf_class0, init_owner_class0;
 
-  logic [HELD_W-1:0] leaf_floor  [PORTS][LEAVES];
-  logic [LEAVES-1:0] leaf_on     [PORTS];                // weight is not zero
-  logic [7:0]        leaf_weight [PORTS*LEAVES];
-  logic [HELD_W-1:0] leaf_share  [PORTS*LEAVES];
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      init_count <= '0;
+      ready      <= 1'b0;
+    end else if (!ready) begin
+      init_count <= init_count + 1'b1;
+      if (init_count == (OWNER_W+1)'(OWNERS - 1))
+        ready <= 1'b1;
+    end
 
-  // class 0 initiators with a weight, for the engines' owner limits
-  always_comb
-    for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < INITIATORS; i++)
-        owner_enable[p*INITIATORS + i] = leaf_on[p][ACTIVE_CLASSES == 2 ? 2 * i : i];
-
-  // journal class registers while its leaves are not built, a register
-  // file cleared in the first 64 cycles after reset
-  localparam int SPARE = PORTS * INITIATORS;
-  logic [HELD_W+7:0] spare [SPARE];
-  logic [6:0]        spare_clear;
-
-  // held counts, stage A
-  logic [HELD_W-1:0] held      [PORTS][LEAVES];
-  logic [HELD_W-1:0] port_held [PORTS];
+  assign init_owner        = OWNER_W'(init_count);
+  assign init_leaf         = LEAF_W'(init_count);
+  assign init_leaf_class0  = ACTIVE_CLASSES == 1 || !init_leaf[0];
+  assign init_owner_class0 = !init_owner[0];
 
   //--------------------------------------------------------------------------
   // register decode
 
-  logic [1:0]  reg_port;
-  logic [9:0]  reg_offset;
-  logic        reg_port_space, reg_owner_space;
-  logic [3:0]  reg_initiator;
-  logic        reg_class;
-  logic [1:0]  reg_field;
-  logic        reg_spare;
-  logic [LEAF_W-1:0] reg_leaf;
-  logic [HELD_W-1:0] reg_value;
+  logic [1:0]         reg_port;
+  logic [9:0]         reg_offset;
+  logic               reg_port_space, reg_owner_space;
+  logic [3:0]         reg_initiator;
+  logic               reg_class;
+  logic [1:0]         reg_field;
+  logic               reg_live;
+  logic [LEAF_W-1:0]  reg_leaf;
+  logic [OWNER_W-1:0] reg_owner;
+  logic [HELD_W-1:0]  reg_value;
+  logic               floor_write, weight_write, config_write;
 
   assign reg_port        = reg_addr[11:10];
   assign reg_offset      = reg_addr[9:0];
@@ -120,37 +138,16 @@ module wb_rebalancer
   assign reg_owner_space = reg_addr[15:12] == 4'h1 && reg_offset[9:8] != 2'b00 && reg_offset < 10'h300
                            && reg_offset[1:0] == '0;
   assign {reg_initiator, reg_class} = 5'(reg_offset - 10'h100 >> 4);
+  assign reg_owner       = {reg_initiator, reg_class};
   assign reg_field       = reg_offset[3:2];
-  assign reg_spare       = ACTIVE_CLASSES == 1 && reg_class;
+  assign reg_live        = class_live(reg_class);
   assign reg_leaf        = leaf_of(reg_initiator, reg_class);
   assign reg_hit         = reg_port_space || reg_owner_space;
   assign reg_value       = reg_write_data[HELD_W-1:0];
 
-  always_comb begin
-    reg_read_data = '0;
-    if (reg_port_space)
-      case (reg_field)
-        2'd0: reg_read_data = 32'(port_floor[reg_port]);
-        2'd1: reg_read_data = 32'(port_weight[reg_port]);
-        2'd2: reg_read_data = 32'(port_held[reg_port]);
-        2'd3: reg_read_data = 32'(port_share[reg_port]);
-      endcase
-    else if (reg_owner_space) begin
-      if (reg_spare)
-        case (reg_field)
-          2'd0: reg_read_data = 32'(spare[{reg_port, reg_initiator}][HELD_W-1:0]);
-          2'd1: reg_read_data = 32'(spare[{reg_port, reg_initiator}][HELD_W +: 8]);
-          default: ;
-        endcase
-      else
-        case (reg_field)
-          2'd0: reg_read_data = 32'(leaf_floor[reg_port][reg_leaf]);
-          2'd1: reg_read_data = 32'(leaf_weight[{reg_port, reg_leaf}]);
-          2'd2: reg_read_data = 32'(held[reg_port][reg_leaf]);
-          2'd3: reg_read_data = 32'(leaf_share[{reg_port, reg_leaf}]);
-        endcase
-    end
-  end
+  assign floor_write  = ready && reg_write && reg_owner_space && reg_field == 2'd0;
+  assign weight_write = ready && reg_write && reg_owner_space && reg_field == 2'd1;
+  assign config_write = ready && reg_write && (reg_port_space || reg_owner_space) && !reg_field[1];
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_read;
@@ -158,47 +155,483 @@ module wb_rebalancer
   /* verilator lint_on UNUSEDSIGNAL */
 
   //--------------------------------------------------------------------------
-  // admission check
+  // port registers
 
-  // each cycle's events, registered
-  logic [PORTS-1:0]           ev_admit, ev_cancel;
-  logic [PORTS*6-1:0]         ev_admit_pages, ev_cancel_pages;
-  logic [PORTS*LEAF_W-1:0]    ev_admit_leaf, ev_cancel_leaf;
-  logic [RELEASES-1:0]        ev_release_hit;
-  logic [RELEASES*2-1:0]      ev_release_port;
-  logic [RELEASES*LEAF_W-1:0] ev_release_leaf;
+  logic [HELD_W-1:0] port_floor  [PORTS];
+  logic [7:0]        port_weight [PORTS];
+  logic [HELD_W-1:0] port_share  [PORTS];
+  logic [HELD_W-1:0] port_held   [PORTS];
+  logic [LEAVES-1:0] leaf_on     [PORTS];                // weight is not zero
 
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < INITIATORS; i++)
+        owner_enable[p*INITIATORS + i] = leaf_on[p][ACTIVE_CLASSES == 2 ? 2 * i : i];
 
-  // values from the update pipeline, all one horizon (events four cycles old)
-  logic [5:0]        short_leaf [PORTS][LEAVES];        // min(leaf shortfall, 32)
-  logic [5:0]        short_port [PORTS];                // min(port shortfall, 63)
-  logic [5:0]        gap        [PORTS];                // min(port shortfall - leaf sum, 63)
-  logic [PORTS-1:0]  gap_negative;
+  //--------------------------------------------------------------------------
+  // events of the cycle, registered
 
-  // pool check base, registered, and what the last cycle's admissions took
-  logic signed [HELD_W+2:0] spare_base, unreserved_base;
-  logic [7:0]        taken_above [2:4];
-  logic [7:0]        taken_pages [2:4];
-  logic [7:0]        above_last, pages_last;
-  logic [PORTS-1:0]  recent [1:4];
+  logic [PORTS-1:0]          pass;
+  logic [PORTS-1:0]          engine_valid;
+  logic signed [7:0]         engine_delta [PORTS];
+  logic [LEAF_W-1:0]         engine_leaf  [PORTS];
+  logic [RELEASES-1:0]       release_hit;
+  logic [1:0]                release_port [RELEASES];
+  logic [LEAF_W-1:0]         release_leaf [RELEASES];
 
-  logic [2:0]        settle;
-  logic [PORTS-1:0]  pass, eligible;
-  logic [5:0]        above [PORTS];
-  logic [5:0]        pages [PORTS];
-  logic [LEAF_W-1:0] admit_leaf [PORTS];
-  logic [9:0]        spare_cap, pages_cap;     // registered, 0 to 1,023
-  logic signed [HELD_W+2:0] spare_full;
+  // An engine never admits and cancels in one cycle; a cancel wins if both
+  // are seen.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      engine_valid <= '0;
+      release_hit  <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        engine_delta[p] <= '0;
+        engine_leaf[p]  <= '0;
+      end
+      for (int r = 0; r < RELEASES; r++) begin
+        release_port[r] <= '0;
+        release_leaf[r] <= '0;
+      end
+    end else begin
+      engine_valid <= ready ? pass | cancel_valid : '0;
+      release_hit  <= ready ? release_valid : '0;
+      for (int p = 0; p < PORTS; p++)
+        if (cancel_valid[p]) begin
+          engine_delta[p] <= -8'(cancel_pages[p*6 +: 6]);
+          engine_leaf[p]  <= leaf_of(cancel_initiator[p*4 +: 4], cancel_class[p]);
+        end else begin
+          engine_delta[p] <= 8'(admit_pages[p*6 +: 6]);
+          engine_leaf[p]  <= leaf_of(admit_initiator[p*4 +: 4], admit_class[p]);
+        end
+      for (int r = 0; r < RELEASES; r++) begin
+        release_port[r] <= tag_port(release_tag[r*TAG_W +: TAG_W]);
+        release_leaf[r] <= leaf_of(tag_initiator(release_tag[r*TAG_W +: TAG_W]),
+                                   tag_class(release_tag[r*TAG_W +: TAG_W]));
+      end
+    end
 
-  // The request's owner values are looked up in the cycle before admit_req,
-  // when the engine already shows its initiator and page count. The answer
-  // then needs only registered values, and a request whose fields changed
-  // since that cycle is denied.
-  logic [PORTS*4-1:0] early_initiator;
-  logic [PORTS-1:0]   early_class;
-  logic [PORTS*6-1:0] early_pages;
-  logic [PORTS-1:0]   early_fit;
-  logic [5:0]         early_above [PORTS];
+  //--------------------------------------------------------------------------
+  // owner tables
+
+  // Read ports: a (the engine event's leaf), b and c (the two releases),
+  // l (admission lookup), r (registers), p (pass). An entry is read and
+  // written back in one cycle, so an event on the same leaf in the next
+  // cycle reads the new count without forwarding.
+  logic [LEAF_W-1:0]  lookup_leaf [PORTS];
+  logic [LEAF_W-1:0]  pass_leaf;
+  logic [OWNER_W-1:0] pass_owner;
+
+  // The held count parts wrap. They are one bit wider than a held count, so
+  // that a floor or share less the held count, which lies within +-2^15,
+  // comes out exact from the parts without forming the held count first.
+  logic [COUNT_W-1:0] engine_a [PORTS], engine_b [PORTS], engine_c [PORTS], engine_l [PORTS], engine_r [PORTS];
+  logic [COUNT_W-1:0] first_a  [PORTS], first_b  [PORTS], first_c  [PORTS], first_l  [PORTS], first_r  [PORTS];
+  logic [COUNT_W-1:0] second_a [PORTS], second_b [PORTS], second_c [PORTS], second_l [PORTS], second_r [PORTS];
+  logic [HELD_W:0]    floor_a  [PORTS], floor_b  [PORTS], floor_c  [PORTS], floor_l  [PORTS], floor_p  [PORTS];
+  logic [HELD_W-1:0] share_l  [PORTS], share_r  [PORTS];
+  logic [HELD_W-1:0] owner_floor_r [PORTS];
+  logic [7:0]        owner_weight_r [PORTS], owner_weight_p [PORTS];
+
+  // share results from the pass
+  logic              share_write;
+  logic [1:0]        share_port;
+  logic [LEAF_W-1:0] share_leaf;
+  logic [HELD_W-1:0] share_value;
+
+  // new enabled floor of a written leaf
+  logic              config_on;
+  logic [HELD_W-1:0] config_floor;
+
+  always_comb begin
+    config_on    = floor_write ? owner_weight_r[reg_port] != '0 : reg_write_data[7:0] != '0;
+    config_floor = !config_on ? '0 : floor_write ? reg_value : owner_floor_r[reg_port];
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    // held count parts: engine (admitted less cancelled), release 0, release 1
+    wb_regfile #(.WIDTH(COUNT_W), .DEPTH(LEAVES), .READS(5)) engine_table (
+      .clk        (clk),
+      .write      (!ready || engine_valid[p]),
+      .write_addr (ready ? engine_leaf[p] : init_leaf),
+      .write_data (ready ? engine_a[p] + COUNT_W'(engine_delta[p]) : '0),
+      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], engine_leaf[p]}),
+      .read_data  ({engine_r[p], engine_l[p], engine_c[p], engine_b[p], engine_a[p]})
+    );
+
+    wb_regfile #(.WIDTH(COUNT_W), .DEPTH(LEAVES), .READS(5)) first_table (
+      .clk        (clk),
+      .write      (!ready || release_hit[0] && release_port[0] == 2'(p)),
+      .write_addr (ready ? release_leaf[0] : init_leaf),
+      .write_data (ready ? first_b[p] + 1'b1 : '0),
+      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], engine_leaf[p]}),
+      .read_data  ({first_r[p], first_l[p], first_c[p], first_b[p], first_a[p]})
+    );
+
+    wb_regfile #(.WIDTH(COUNT_W), .DEPTH(LEAVES), .READS(5)) second_table (
+      .clk        (clk),
+      .write      (!ready || release_hit[1] && release_port[1] == 2'(p)),
+      .write_addr (ready ? release_leaf[1] : init_leaf),
+      .write_data (ready ? second_c[p] + 1'b1 : '0),
+      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], engine_leaf[p]}),
+      .read_data  ({second_r[p], second_l[p], second_c[p], second_b[p], second_a[p]})
+    );
+
+    // enabled floor with the enable bit on top: the floor while the weight is
+    // not zero, else 0
+    wb_regfile #(.WIDTH(HELD_W+1), .DEPTH(LEAVES), .READS(5)) floor_table (
+      .clk        (clk),
+      .write      (!ready || (floor_write || weight_write) && reg_live && reg_port == 2'(p)),
+      .write_addr (ready ? reg_leaf : init_leaf),
+      .write_data (ready ? {config_on, config_floor}
+                         : init_leaf_class0 ? {1'b1, HELD_W'(MAX_XFER_PAGES)} : '0),
+      .read_addr  ({pass_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], engine_leaf[p]}),
+      .read_data  ({floor_p[p], floor_l[p], floor_c[p], floor_b[p], floor_a[p]})
+    );
+
+    wb_regfile #(.WIDTH(HELD_W), .DEPTH(LEAVES), .READS(2)) share_table (
+      .clk        (clk),
+      .write      (!ready || share_write && share_port == 2'(p)),
+      .write_addr (ready ? share_leaf : init_leaf),
+      .write_data (ready ? share_value : init_leaf_class0 ? HELD_W'(MAX_XFER_PAGES) : '0),
+      .read_addr  ({reg_leaf, lookup_leaf[p]}),
+      .read_data  ({share_r[p], share_l[p]})
+    );
+
+    // owner registers as written, both classes
+    wb_regfile #(.WIDTH(HELD_W), .DEPTH(OWNERS), .READS(1)) owner_floor_table (
+      .clk        (clk),
+      .write      (!ready || floor_write && reg_port == 2'(p)),
+      .write_addr (ready ? reg_owner : init_owner),
+      .write_data (ready ? reg_value : init_owner_class0 ? HELD_W'(MAX_XFER_PAGES) : '0),
+      .read_addr  (reg_owner),
+      .read_data  (owner_floor_r[p])
+    );
+
+    wb_regfile #(.WIDTH(8), .DEPTH(OWNERS), .READS(2)) owner_weight_table (
+      .clk        (clk),
+      .write      (!ready || weight_write && reg_port == 2'(p)),
+      .write_addr (ready ? reg_owner : init_owner),
+      .write_data (ready ? reg_write_data[7:0] : init_owner_class0 ? 8'd1 : 8'd0),
+      .read_addr  ({pass_owner, reg_owner}),
+      .read_data  ({owner_weight_p[p], owner_weight_r[p]})
+    );
+  end
+
+  //--------------------------------------------------------------------------
+  // update stage: held counts of the touched leaves
+
+  logic [HELD_W-1:0] held_a [PORTS];
+  logic [HELD_W-1:0] held_b, held_c;
+  logic [HELD_W-1:0] enabled_floor_b, enabled_floor_c;
+  logic [PORTS-1:0]  first_meets_engine, second_meets_engine;
+  logic              releases_meet;
+  logic              own_b, own_c;
+  logic signed [7:0] delta_a [PORTS];
+  logic signed [7:0] delta_b;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      held_a[p] = HELD_W'(engine_a[p] - first_a[p] - second_a[p]);
+      first_meets_engine[p]  = release_hit[0] && release_port[0] == 2'(p) && release_leaf[0] == engine_leaf[p];
+      second_meets_engine[p] = release_hit[1] && release_port[1] == 2'(p) && release_leaf[1] == engine_leaf[p];
+      delta_a[p] = engine_delta[p] - 8'(first_meets_engine[p]) - 8'(second_meets_engine[p]);
+    end
+    held_b = HELD_W'(engine_b[release_port[0]] - first_b[release_port[0]] - second_b[release_port[0]]);
+    held_c = HELD_W'(engine_c[release_port[1]] - first_c[release_port[1]] - second_c[release_port[1]]);
+    enabled_floor_b = floor_b[release_port[0]][HELD_W-1:0];
+    enabled_floor_c = floor_c[release_port[1]][HELD_W-1:0];
+
+    // the first slot to touch a leaf carries the leaf's whole change
+    releases_meet = release_hit[0] && release_hit[1] && release_port[0] == release_port[1]
+                    && release_leaf[0] == release_leaf[1];
+    own_b   = release_hit[0] && !(engine_valid[release_port[0]] && first_meets_engine[release_port[0]]);
+    own_c   = release_hit[1] && !(engine_valid[release_port[1]] && second_meets_engine[release_port[1]])
+              && !releases_meet;
+    delta_b = releases_meet ? -8'sd2 : -8'sd1;
+  end
+
+  // margins (enabled floor less held) before the change, and the change
+  logic [PORTS-1:0]         change_own_a;
+  logic [HELD_W-1:0]        change_held_a  [PORTS];
+  logic [HELD_W-1:0]        change_floor_a [PORTS];
+  logic signed [7:0]        change_delta_a [PORTS];
+  logic                     change_own_b, change_own_c;
+  logic [1:0]               change_port_b, change_port_c;
+  logic [HELD_W-1:0]        change_held_b, change_held_c, change_floor_b, change_floor_c;
+  logic signed [7:0]        change_delta_b;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      change_own_a   <= '0;
+      change_own_b   <= 1'b0;
+      change_own_c   <= 1'b0;
+      change_port_b  <= '0;
+      change_port_c  <= '0;
+      change_held_b  <= '0;
+      change_held_c  <= '0;
+      change_floor_b <= '0;
+      change_floor_c <= '0;
+      change_delta_b <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        change_held_a[p]  <= '0;
+        change_floor_a[p] <= '0;
+        change_delta_a[p] <= '0;
+      end
+    end else begin
+      change_own_a   <= engine_valid;
+      change_own_b   <= own_b;
+      change_own_c   <= own_c;
+      change_port_b  <= release_port[0];
+      change_port_c  <= release_port[1];
+      change_held_b  <= held_b;
+      change_held_c  <= held_c;
+      change_floor_b <= enabled_floor_b;
+      change_floor_c <= enabled_floor_c;
+      change_delta_b <= delta_b;
+      for (int p = 0; p < PORTS; p++) begin
+        change_held_a[p]  <= held_a[p];
+        change_floor_a[p] <= floor_a[p][HELD_W-1:0];
+        change_delta_a[p] <= delta_a[p];
+      end
+    end
+
+  // port held counts and the unreserved count
+  logic signed [HELD_W+2:0] reserved_unallocated;
+  logic [PAGE_W:0]          free_count_d;
+  logic signed [HELD_W+2:0] unreserved_b, unreserved_c;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++)
+        port_held[p] <= '0;
+      reserved_unallocated <= '0;
+      free_count_d         <= '0;
+    end else begin
+      logic signed [9:0] change [PORTS];
+      logic signed [9:0] total;
+      logic [2:0]        allocated;
+      allocated = (3'(alloc_ok[0]) + 3'(alloc_ok[1])) + (3'(alloc_ok[2]) + 3'(alloc_ok[3]));
+      for (int p = 0; p < PORTS; p++) begin
+        logic [1:0] released;
+        released = 2'(release_hit[0] && release_port[0] == 2'(p)) + 2'(release_hit[1] && release_port[1] == 2'(p));
+        port_held[p] <= port_held[p] + HELD_W'(engine_valid[p] ? engine_delta[p] : 8'sd0) - HELD_W'(released);
+        change[p] = engine_valid[p] ? 10'(engine_delta[p]) : 10'sd0;
+      end
+      total = (change[0] + change[1]) + (change[2] + change[3] - $signed({7'd0, allocated}));
+      reserved_unallocated <= reserved_unallocated + (HELD_W+3)'(total);
+      free_count_d         <= free_count;
+    end
+
+  //--------------------------------------------------------------------------
+  // register writes to owner floors and weights: the leaf's shortfall change
+
+  // The held count read here lacks the events now in the update stage, which
+  // are added from their registers.
+  logic              config_valid;
+  logic [1:0]        config_port;
+  logic [HELD_W-1:0] config_held, config_floor_before, config_floor_after;
+  logic signed [8:0] config_pending;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      config_valid        <= 1'b0;
+      config_port         <= '0;
+      config_held         <= '0;
+      config_floor_before <= '0;
+      config_floor_after  <= '0;
+      config_pending      <= '0;
+    end else begin
+      logic signed [8:0] pending;
+      pending = '0;
+      if (engine_valid[reg_port] && engine_leaf[reg_port] == reg_leaf)
+        pending = 9'(engine_delta[reg_port]);
+      for (int r = 0; r < RELEASES; r++)
+        if (release_hit[r] && release_port[r] == reg_port && release_leaf[r] == reg_leaf)
+          pending = pending - 9'sd1;
+      config_valid        <= (floor_write || weight_write) && reg_live;
+      config_port         <= reg_port;
+      config_held         <= HELD_W'(engine_r[reg_port] - first_r[reg_port] - second_r[reg_port]);
+      config_floor_before <= owner_weight_r[reg_port] != '0 ? owner_floor_r[reg_port] : '0;
+      config_floor_after  <= config_floor;
+      config_pending      <= pending;
+    end
+
+  //--------------------------------------------------------------------------
+  // shortfall changes, then the port sums
+
+  logic signed [9:0]  shortfall_a [PORTS];
+  logic signed [9:0]  shortfall_b, shortfall_c;
+  logic [1:0]         shortfall_port_b, shortfall_port_c;
+  logic signed [HELD_W+2:0] shortfall_config;
+  logic [1:0]         shortfall_config_port;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++)
+        shortfall_a[p] <= '0;
+      shortfall_b           <= '0;
+      shortfall_c           <= '0;
+      shortfall_port_b      <= '0;
+      shortfall_port_c      <= '0;
+      shortfall_config      <= '0;
+      shortfall_config_port <= '0;
+    end else begin
+      logic [HELD_W-1:0]        held;
+      logic signed [HELD_W+1:0] margin_before, margin_after;
+      for (int p = 0; p < PORTS; p++)
+        shortfall_a[p] <= change_own_a[p]
+                          ? shortfall_change((HELD_W+2)'(change_floor_a[p]) - (HELD_W+2)'(change_held_a[p]),
+                                             change_delta_a[p])
+                          : '0;
+      shortfall_b      <= change_own_b
+                          ? shortfall_change((HELD_W+2)'(change_floor_b) - (HELD_W+2)'(change_held_b), change_delta_b)
+                          : '0;
+      shortfall_c      <= change_own_c
+                          ? shortfall_change((HELD_W+2)'(change_floor_c) - (HELD_W+2)'(change_held_c), -8'sd1)
+                          : '0;
+      shortfall_port_b <= change_port_b;
+      shortfall_port_c <= change_port_c;
+
+      held   = config_held + HELD_W'(config_pending);
+      margin_before = (HELD_W+2)'(config_floor_before) - (HELD_W+2)'(held);
+      margin_after  = (HELD_W+2)'(config_floor_after) - (HELD_W+2)'(held);
+      shortfall_config      <= config_valid ? (HELD_W+3)'(margin_after > 0 ? margin_after : '0)
+                                              - (HELD_W+3)'(margin_before > 0 ? margin_before : '0)
+                                            : '0;
+      shortfall_config_port <= config_port;
+    end
+
+  // leaf shortfall sums and port shortfalls, both after the same events
+  logic [SUM_W-1:0]  leaf_sum     [PORTS];
+  logic [HELD_W-1:0] port_held_d  [PORTS];
+  logic [HELD_W-1:0] port_short   [PORTS];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      for (int p = 0; p < PORTS; p++) begin
+        leaf_sum[p]    <= SUM_W'(INITIATORS * MAX_XFER_PAGES);
+        port_held_d[p] <= '0;
+        port_short[p]  <= '0;
+      end
+    else
+      for (int p = 0; p < PORTS; p++) begin
+        logic signed [SUM_W+1:0] change;
+        change = (SUM_W+2)'(shortfall_a[p])
+               + (shortfall_port_b == 2'(p) ? (SUM_W+2)'(shortfall_b) : '0)
+               + (shortfall_port_c == 2'(p) ? (SUM_W+2)'(shortfall_c) : '0)
+               + (shortfall_config_port == 2'(p) ? (SUM_W+2)'(shortfall_config) : '0);
+        leaf_sum[p]    <= SUM_W'((SUM_W+2)'(leaf_sum[p]) + change);
+        port_held_d[p] <= port_held[p];
+        port_short[p]  <= port_floor[p] > port_held_d[p] ? port_floor[p] - port_held_d[p] : '0;
+      end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      unreserved_b <= '0;
+      unreserved_c <= '0;
+    end else begin
+      unreserved_b <= (HELD_W+3)'(free_count_d) - reserved_unallocated;
+      unreserved_c <= unreserved_b;
+    end
+
+  // each active port's term, then the reserve and what is spare above it
+  logic [SUM_W-1:0]         term [PORTS];
+  logic signed [HELD_W+2:0] unreserved_d, unreserved_e;
+  logic [SUM_W+1:0]         reserve;
+  logic signed [WIDE_W-1:0] spare;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++)
+        term[p] <= '0;
+      unreserved_d <= '0;
+      unreserved_e <= '0;
+      reserve      <= '0;
+      spare        <= '0;
+    end else begin
+      logic [SUM_W+1:0] total;
+      for (int p = 0; p < PORTS; p++)
+        term[p] <= !port_active[p] ? '0 : leaf_sum[p] > SUM_W'(port_short[p]) ? leaf_sum[p] : SUM_W'(port_short[p]);
+      unreserved_d <= unreserved_c;
+      total = ((SUM_W+2)'(term[0]) + (SUM_W+2)'(term[1])) + ((SUM_W+2)'(term[2]) + (SUM_W+2)'(term[3]));
+      reserve      <= total;
+      unreserved_e <= unreserved_d;
+      spare        <= WIDE_W'(unreserved_d) - WIDE_W'(total);
+    end
+
+  assign floor_reserve = reserve > (SUM_W+2)'(PAGES) ? (PAGE_W+1)'(PAGES) : (PAGE_W+1)'(reserve);
+  assign unreserved    = unreserved_e < 0 ? '0 : (PAGE_W+2)'(unreserved_e);
+
+  //--------------------------------------------------------------------------
+  // admission lookup, the cycle before the request
+
+  // The engine shows the request's initiator, class and page count a cycle
+  // early. The above-floor part of a request is base - part: the base is the
+  // page count less what the request lifts the port alone, and the part is
+  // what the leaf's margin (floor less held) lifts, up to a limit.
+  localparam int SETS = 1 << PORTS;
+
+  logic [PORTS*4-1:0]       early_initiator;
+  logic [PORTS-1:0]         early_class;
+  logic [PORTS*6-1:0]       early_pages;
+  logic [PORTS-1:0]         early_fit, early_room;
+  logic [5:0]               early_part [PORTS];
+  logic [5:0]               early_base [PORTS];
+  logic [7:0]               base_sum   [SETS];
+  logic [7:0]               pages_sum  [SETS];
+  logic signed [10:0]       above_gap  [SETS];      // sum of bases less the spare
+  logic signed [9:0]        spare_near, unreserved_near;
+  logic [5:0]               ask_base [PORTS];
+  logic signed [7:0]        limit [PORTS];
+  logic [5:0]               ask_pages [PORTS];
+  logic [7:0]               last_above, last_pages;   // taken by last cycle's passes
+
+  // Port values for the lookup, a cycle behind leaf_sum and port_short.
+  // With s the port's shortfall (up to 63) and g the leaf sum less s
+  // (clipped to -64 .. 63), a request lifts the port alone by up to
+  // min(s, max(0, -g)), and s + g and n + min(g, 0) bound what the leaf's
+  // margin lifts.
+  logic [5:0]               port_lift [PORTS];
+  logic signed [7:0]        reach_bound [PORTS];
+  logic signed [7:0]        gap_below [PORTS];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      for (int p = 0; p < PORTS; p++) begin
+        port_lift[p]   <= '0;
+        reach_bound[p] <= '0;
+        gap_below[p]   <= '0;
+      end
+    else
+      for (int p = 0; p < PORTS; p++) begin
+        logic signed [SUM_W+1:0] difference;
+        logic [5:0]              short;
+        logic signed [7:0]       gap;
+        difference = $signed((SUM_W+2)'(leaf_sum[p])) - $signed((SUM_W+2)'(port_short[p]));
+        short      = port_short[p][HELD_W-1:6] != '0 ? 6'd63 : 6'(port_short[p]);
+        if (difference[SUM_W+1:6] == '0 || difference[SUM_W+1:6] == '1)
+          gap = 8'(difference);
+        else
+          gap = difference[SUM_W+1] ? -8'sd64 : 8'sd63;
+        port_lift[p]   <= gap >= 0 ? '0 : $signed({2'b00, short}) < -gap ? short : 6'(-gap);
+        reach_bound[p] <= $signed({2'b00, short}) + gap;
+        gap_below[p]   <= gap < 0 ? gap : 8'sd0;
+      end
+
+  always_comb
+    for (int p = 0; p < PORTS; p++) begin
+      lookup_leaf[p] = leaf_of(admit_initiator[p*4 +: 4], admit_class[p]);
+      ask_pages[p]   = admit_pages[p*6 +: 6];
+      begin
+        logic signed [7:0] count, lowered;
+        count        = $signed({2'b00, ask_pages[p]});
+        lowered      = count + gap_below[p];
+        limit[p]     = reach_bound[p] < count && reach_bound[p] < lowered ? reach_bound[p]
+                     : lowered < count ? lowered : count;
+        ask_base[p]  = ask_pages[p] > port_lift[p] ? ask_pages[p] - port_lift[p] : '0;
+      end
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -206,346 +639,228 @@ module wb_rebalancer
       early_class     <= '0;
       early_pages     <= '0;
       early_fit       <= '0;
-      for (int p = 0; p < PORTS; p++)
-        early_above[p] <= '0;
+      early_room      <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        early_part[p] <= '0;
+        early_base[p] <= '0;
+      end
     end else begin
       early_initiator <= admit_initiator;
       early_class     <= admit_class;
       early_pages     <= admit_pages;
       for (int p = 0; p < PORTS; p++) begin
-        logic [5:0]        request, part;
-        logic [6:0]        reach;
-        logic [LEAF_W-1:0] leaf;
-        logic              within_share;
+        logic [5:0]                request;
+        logic [COUNT_W-1:0]        released;
+        logic signed [COUNT_W-1:0] margin, room;
+        logic [HELD_W:0]           port_wanted;
+        logic                      narrow, enough;
 
-        request = admit_pages[p*6 +: 6];
-        leaf    = leaf_of(admit_initiator[p*4 +: 4], admit_class[p]);
+        // floor and share less the held count
+        request     = ask_pages[p];
+        released    = first_l[p] + second_l[p];
+        margin      = (COUNT_W'(floor_l[p][HELD_W-1:0]) - engine_l[p]) + released;
+        room        = (COUNT_W'(share_l[p]) - engine_l[p]) + released;
+        port_wanted = (HELD_W+1)'(port_held[p]) + (HELD_W+1)'(request);
 
-        // The part that lifts owners towards their floors is min(n, X), with
-        // X the leaf's shortfall, or min(port shortfall, gap + leaf
-        // shortfall) when the port's own shortfall leads.
-        reach = gap_negative[p] ? 7'(short_leaf[p][leaf])
-                                : 7'(gap[p]) + 7'(short_leaf[p][leaf]) < 7'(short_port[p])
-                                  ? 7'(gap[p]) + 7'(short_leaf[p][leaf]) : 7'(short_port[p]);
-        part = 7'(request) > reach ? 6'(7'(request) - reach) : '0;
+        // a margin of 64 or more never limits, so only its low bits are compared
+        narrow = margin[COUNT_W-1:6] == '0;
+        enough = !margin[COUNT_W-1] && (!narrow || margin[5:0] >= request);
 
-        within_share = (HELD_W'(held[p][leaf] + HELD_W'(request)) <= leaf_share[{2'(p), leaf}]
-                        || HELD_W'(held[p][leaf] + HELD_W'(request)) <= leaf_floor[p][leaf])
-                       && (HELD_W'(port_held[p] + HELD_W'(request)) <= port_share[p]
-                           || HELD_W'(port_held[p] + HELD_W'(request)) <= port_floor[p]);
-
-        early_above[p] <= part;
-        early_fit[p]   <= leaf_on[p][leaf] && request != '0 && !(ACTIVE_CLASSES == 1 && admit_class[p])
-                          && (part == '0 || within_share);
+        early_part[p] <= limit[p] <= 0 || margin[COUNT_W-1] ? '0
+                       : narrow && $signed({2'b00, margin[5:0]}) < limit[p] ? margin[5:0] : 6'(limit[p]);
+        early_base[p] <= ask_base[p];
+        early_fit[p]  <= floor_l[p][HELD_W] && request != '0
+                         && request <= 6'(MAX_XFER_PAGES) && class_live(admit_class[p]);
+        early_room[p] <= (room >= $signed(COUNT_W'(request)) || enough)
+                         && (port_wanted <= (HELD_W+1)'(port_share[p])
+                             || port_wanted <= (HELD_W+1)'(port_floor[p]));
       end
     end
 
-  always_comb
-    for (int p = 0; p < PORTS; p++) begin
-      pages[p]      = admit_pages[p*6 +: 6];
-      admit_leaf[p] = leaf_of(admit_initiator[p*4 +: 4], admit_class[p]);
-      above[p]      = early_above[p];
-      eligible[p]   = admit_req[p] && early_fit[p] && port_active[p]
-                      && early_initiator[p*4 +: 4] == admit_initiator[p*4 +: 4]
-                      && early_class[p] == admit_class[p] && early_pages[p*6 +: 6] == pages[p]
-                      && (above[p] == '0 || settle == '0)
-                      && !recent[1][p] && !recent[2][p] && !recent[3][p] && !recent[4][p];
+  // sums of bases and page counts over every set of ports, less what the
+  // check will have spare
+  logic signed [10:0] spare_taken;
+  logic signed [10:0] pages_left, pages_now;        // unreserved pages less the passes so far
+
+  assign spare_taken = $signed({3'b000, last_above}) - 11'(spare_near);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pages_left <= '0;
+    else
+      pages_left <= 11'(unreserved_near) - $signed({3'b000, last_pages});
+
+  assign pages_now = pages_left - $signed({3'b000, last_pages});
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      for (int set = 0; set < SETS; set++) begin
+        base_sum[set]  <= '0;
+        pages_sum[set] <= '0;
+        above_gap[set] <= '0;
+      end
+    else
+      for (int set = 0; set < SETS; set++) begin
+        logic [7:0] base_low [4], base_high [4];
+        logic [7:0] pages_low [4], pages_high [4];
+        logic [7:0] base_total;
+        logic [7:0] pages_total;
+        base_low   = '{8'd0, 8'(ask_base[0]), 8'(ask_base[1]), 8'(ask_base[0]) + 8'(ask_base[1])};
+        base_high  = '{8'd0, 8'(ask_base[2]), 8'(ask_base[3]), 8'(ask_base[2]) + 8'(ask_base[3])};
+        pages_low  = '{8'd0, 8'(ask_pages[0]), 8'(ask_pages[1]), 8'(ask_pages[0]) + 8'(ask_pages[1])};
+        pages_high = '{8'd0, 8'(ask_pages[2]), 8'(ask_pages[3]), 8'(ask_pages[2]) + 8'(ask_pages[3])};
+        base_total  = base_low[set % 4] + base_high[set / 4];
+        pages_total = pages_low[set % 4] + pages_high[set / 4];
+        base_sum[set]  <= base_total;
+        pages_sum[set] <= pages_total;
+        above_gap[set] <= $signed({3'b000, base_total}) + spare_taken;
+      end
+
+  //--------------------------------------------------------------------------
+  // admission check
+
+  // Every request is checked against the spare less the requests of earlier
+  // ports that pass, for each set of earlier ports at once: a set fits when
+  // its bases less the spare come to at most its parts.
+  logic [PORTS-1:0]         recent [1:5];
+  logic [7:0]               taken_above [2:5];        // above-floor pages passed, by cycles back
+  logic [7:0]               taken_pages [2:5];
+  logic [2:0]               settle;
+  logic [PORTS-1:0]         eligible;
+  logic [7:0]               part_sum [SETS];
+  logic [7:0]               above_sum [SETS];
+  logic [SETS-1:0]          fits, outcome;
+  logic [7:0]               passed_above, passed_pages;
+
+  always_comb begin
+    logic [7:0] low [4], high [4];
+    low[0]  = '0;
+    low[1]  = 8'(early_part[0]);
+    low[2]  = 8'(early_part[1]);
+    low[3]  = 8'(early_part[0]) + 8'(early_part[1]);
+    high[0] = '0;
+    high[1] = 8'(early_part[2]);
+    high[2] = 8'(early_part[3]);
+    high[3] = 8'(early_part[2]) + 8'(early_part[3]);
+    for (int set = 0; set < SETS; set++) begin
+      part_sum[set] = low[set % 4] + high[set / 4];
+      fits[set] = above_gap[set] + $signed({3'b000, last_above}) <= $signed({3'b000, part_sum[set]})
+                  && $signed({3'b000, pages_sum[set]}) <= pages_now;
     end
 
-  // With 256 pages to spare before last cycle's admissions (at most 128)
-  // every request of this cycle (at most 128 more) fits. Below that, only
-  // the lowest port's request is checked, exactly.
-  logic [5:0]       ev_above [PORTS];
-  logic             roomy;
-  logic [PORTS-1:0] first;
+    for (int set = 0; set < SETS; set++)
+      above_sum[set] = base_sum[set] - part_sum[set];
 
-  always_comb begin
-    above_last = (8'(ev_admit[0] ? ev_above[0] : '0) + 8'(ev_admit[1] ? ev_above[1] : '0))
-               + (8'(ev_admit[2] ? ev_above[2] : '0) + 8'(ev_admit[3] ? ev_above[3] : '0));
-    pages_last = (8'(ev_admit[0] ? ev_admit_pages[5:0] : '0) + 8'(ev_admit[1] ? ev_admit_pages[11:6] : '0))
-               + (8'(ev_admit[2] ? ev_admit_pages[17:12] : '0) + 8'(ev_admit[3] ? ev_admit_pages[23:18] : '0));
-    roomy = spare_cap >= 10'(2 * PORTS * MAX_XFER_PAGES) && pages_cap >= 10'(2 * PORTS * MAX_XFER_PAGES);
-  end
-
-  always_comb begin
-    first = '0;
-    for (int p = PORTS - 1; p >= 0; p--)
-      if (eligible[p])
-        first = PORTS'(1) << p;
     for (int p = 0; p < PORTS; p++)
-      pass[p] = eligible[p] && (roomy || (first[p] && 10'(above_last) + 10'(above[p]) <= spare_cap
-                                                     && 10'(pages_last) + 10'(pages[p]) <= pages_cap));
+      eligible[p] = ready && admit_req[p] && early_fit[p] && port_active[p]
+                    && early_initiator[p*4 +: 4] == admit_initiator[p*4 +: 4]
+                    && early_class[p] == admit_class[p] && early_pages[p*6 +: 6] == admit_pages[p*6 +: 6]
+                    && (early_part[p] == early_base[p] || early_room[p])
+                    && settle == '0 && !config_write
+                    && !recent[1][p] && !recent[2][p] && !recent[3][p] && !recent[4][p] && !recent[5][p];
+
+    // Each outcome is tested at once against the port-order rule, and
+    // exactly one holds, which avoids a chain through the four ports.
+    for (int set = 0; set < SETS; set++) begin
+      outcome[set] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (set[p] != (eligible[p] && fits[(set & ((1 << p) - 1)) | (1 << p)]))
+          outcome[set] = 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      pass[p] = 1'b0;
+      for (int set = 0; set < SETS; set++)
+        if (set[p])
+          pass[p] = pass[p] | outcome[set];
+    end
+    passed_above = '0;
+    passed_pages = '0;
+    for (int set = 0; set < SETS; set++) begin
+      passed_above     = passed_above | (outcome[set] ? above_sum[set] : '0);
+      passed_pages = passed_pages | (outcome[set] ? pages_sum[set] : '0);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       admit_ok   <= '0;
       admit_deny <= '0;
-      for (int k = 2; k <= 4; k++) begin
+      last_above <= '0;
+      last_pages <= '0;
+      for (int k = 1; k <= 5; k++)
+        recent[k] <= '0;
+      for (int k = 2; k <= 5; k++) begin
         taken_above[k] <= '0;
         taken_pages[k] <= '0;
       end
-      for (int p = 0; p < PORTS; p++)
-        ev_above[p] <= '0;
-      for (int k = 1; k <= 4; k++)
-        recent[k] <= '0;
     end else begin
       admit_ok   <= pass;
       admit_deny <= admit_req & ~pass;
-      for (int p = 0; p < PORTS; p++)
-        ev_above[p] <= above[p];
-      taken_above[2] <= above_last;
-      taken_pages[2] <= pages_last;
-      for (int k = 3; k <= 4; k++) begin
+      recent[1]  <= pass;
+      last_above <= passed_above;
+      last_pages <= passed_pages;
+      taken_above[2] <= last_above;
+      taken_pages[2] <= last_pages;
+      for (int k = 2; k <= 5; k++)
+        recent[k] <= recent[k-1];
+      for (int k = 3; k <= 5; k++) begin
         taken_above[k] <= taken_above[k-1];
         taken_pages[k] <= taken_pages[k-1];
       end
-      recent[1] <= pass;
-      recent[2] <= recent[1];
-      recent[3] <= recent[2];
-      recent[4] <= recent[3];
     end
 
-  // A port's floors join the reserve only once the spare covers its floor.
-  // The reserve shows the new floor five cycles later, so above-floor
-  // admissions wait for those cycles.
+  // spare and unreserved pages less the admissions passed since their
+  // horizon; the set sums and the check take off the two cycles after
+  logic signed [WIDE_W-1:0] spare_base, unreserved_base, spare_full;
+
+  always_comb begin
+    logic [10:0] above_five, pages_five;
+    above_five = ((11'(last_above) + 11'(taken_above[2])) + (11'(taken_above[3]) + 11'(taken_above[4])))
+               + 11'(taken_above[5]);
+    pages_five = ((11'(last_pages) + 11'(taken_pages[2])) + (11'(taken_pages[3]) + 11'(taken_pages[4])))
+               + 11'(taken_pages[5]);
+    spare_base      = spare - WIDE_W'(above_five);
+    unreserved_base = WIDE_W'(unreserved_e) - WIDE_W'(pages_five);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      spare_full      <= '0;
+      spare_near      <= -10'sd1;
+      unreserved_near <= -10'sd1;
+    end else begin
+      spare_full      <= spare_base;
+      spare_near      <= spare_base < 0 ? -10'sd1 : spare_base > 511 ? 10'sd511 : 10'(spare_base);
+      unreserved_near <= unreserved_base < 0 ? -10'sd1 : unreserved_base > 511 ? 10'sd511 : 10'(unreserved_base);
+    end
+
+  // A port's floors join the reserve only while the spare covers them with a
+  // margin for the admissions and cancels still on their way. The ports are
+  // considered in turn, one a cycle. Admissions wait until the reserve shows
+  // the change, here and after floor and weight writes.
+  logic [1:0]               turn;
+  logic signed [WIDE_W-1:0] spare_over;
+
+  assign spare_over = spare_full - WIDE_W'(ACTIVATION_MARGIN);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       port_active <= '0;
-      settle      <= 3'd6;
+      settle      <= 3'(SETTLE);
+      turn        <= '0;
     end else begin
-      logic signed [HELD_W+3:0] spare_signed;
-      logic                     activated;
-      // last cycle's and this cycle's admissions take at most 256 pages
-      spare_signed = (HELD_W+4)'(spare_full) - (HELD_W+4)'(2 * PORTS * MAX_XFER_PAGES);
-      activated    = 1'b0;
-      for (int p = 0; p < PORTS; p++)
-        if (!port_up[p])
-          port_active[p] <= 1'b0;
-        else if (!port_active[p] && settle == '0 && !activated
-                 && spare_signed >= $signed((HELD_W+4)'(port_floor[p]))) begin
-          port_active[p] <= 1'b1;
-          activated = 1'b1;
-        end
-      if (activated)
-        settle <= 3'd6;
+      logic activate;
+      activate = port_up[turn] && !port_active[turn] && ready && settle == '0 && !spare_over[WIDE_W-1]
+                 && spare_over[WIDE_W-2:0] >= (WIDE_W-1)'(leaf_sum[turn])
+                 && spare_over[WIDE_W-2:0] >= (WIDE_W-1)'(port_floor[turn]);
+      turn <= turn + 2'd1;
+      port_active <= port_active & port_up;
+      if (activate)
+        port_active[turn] <= 1'b1;
+      if (activate || config_write)
+        settle <= 3'(SETTLE);
       else if (settle != '0)
         settle <= settle - 3'd1;
-    end
-
-  //--------------------------------------------------------------------------
-  // events of the cycle, registered
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      ev_admit        <= '0;
-      ev_admit_pages  <= '0;
-      ev_admit_leaf   <= '0;
-      ev_cancel       <= '0;
-      ev_cancel_pages <= '0;
-      ev_cancel_leaf  <= '0;
-      ev_release_hit  <= '0;
-      ev_release_port <= '0;
-      ev_release_leaf <= '0;
-    end else begin
-      ev_admit        <= pass;
-      ev_admit_pages  <= admit_pages;
-      ev_cancel       <= cancel_valid;
-      ev_cancel_pages <= cancel_pages;
-      ev_release_hit  <= release_valid;
-      for (int p = 0; p < PORTS; p++) begin
-        ev_admit_leaf[p*LEAF_W +: LEAF_W]  <= admit_leaf[p];
-        ev_cancel_leaf[p*LEAF_W +: LEAF_W] <= leaf_of(cancel_initiator[p*4 +: 4], cancel_class[p]);
-      end
-      for (int r = 0; r < RELEASES; r++) begin
-        ev_release_port[r*2 +: 2] <= tag_port(release_tag[r*TAG_W +: TAG_W]);
-        ev_release_leaf[r*LEAF_W +: LEAF_W] <= leaf_of(tag_initiator(release_tag[r*TAG_W +: TAG_W]),
-                                                       tag_class(release_tag[r*TAG_W +: TAG_W]));
-      end
-    end
-
-  //--------------------------------------------------------------------------
-  // stage A: held counts and shortfalls
-
-  logic [HELD_W-1:0] leaf_short [PORTS][LEAVES];
-  logic [HELD_W-1:0] port_short [PORTS];
-  logic signed [HELD_W+2:0] reserved_unallocated;
-  logic signed [HELD_W+2:0] unreserved_a;
-
-  logic signed [7:0] engine_changes [PORTS];
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_port
-    // An engine never admits and cancels in one cycle, so one signed amount
-    // covers both; a cancel wins if both are seen.
-    logic signed [7:0]  engine_change;
-    logic [LEAF_W-1:0]  engine_leaf;
-
-    always_comb begin
-      engine_change = '0;
-      engine_leaf   = ev_admit_leaf[p*LEAF_W +: LEAF_W];
-      if (ev_admit[p])
-        engine_change = 8'(ev_admit_pages[p*6 +: 6]);
-      if (ev_cancel[p]) begin
-        engine_change = -8'(ev_cancel_pages[p*6 +: 6]);
-        engine_leaf   = ev_cancel_leaf[p*LEAF_W +: LEAF_W];
-      end
-    end
-
-    assign engine_changes[p] = engine_change;
-
-    for (genvar l = 0; l < LEAVES; l++) begin : g_leaf
-      logic signed [7:0] change;
-      logic [1:0]        released;
-      logic [HELD_W-1:0] held_next;
-      logic signed [HELD_W+1:0] margin;
-
-      always_comb begin
-        released = '0;
-        for (int r = 0; r < RELEASES; r++)
-          if (ev_release_hit[r] && ev_release_port[r*2 +: 2] == 2'(p)
-              && ev_release_leaf[r*LEAF_W +: LEAF_W] == LEAF_W'(l))
-            released = released + 2'd1;
-        change    = (engine_leaf == LEAF_W'(l) ? engine_change : 8'sd0) - 8'(released);
-        held_next = held[p][l] + HELD_W'(change);
-        margin    = (HELD_W+2)'(leaf_floor[p][l]) - (HELD_W+2)'(held_next);
-      end
-
-      always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-          held[p][l]       <= '0;
-          leaf_short[p][l] <= '0;
-        end else begin
-          held[p][l]       <= held_next;
-          leaf_short[p][l] <= port_active[p] && leaf_on[p][l] && margin >= 0 ? HELD_W'(margin) : '0;
-        end
-    end
-
-    logic signed [8:0] port_change;
-    logic [HELD_W-1:0] port_held_next;
-
-    always_comb begin
-      logic [1:0] released;
-      released = '0;
-      for (int r = 0; r < RELEASES; r++)
-        if (ev_release_hit[r] && ev_release_port[r*2 +: 2] == 2'(p))
-          released = released + 2'd1;
-      port_change    = 9'(engine_change) - 9'(released);
-      port_held_next = port_held[p] + HELD_W'(port_change);
-    end
-
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        port_held[p]  <= '0;
-        port_short[p] <= '0;
-      end else begin
-        port_held[p]  <= port_held_next;
-        port_short[p] <= clip((HELD_W+2)'(port_active[p] ? port_floor[p] : '0) - (HELD_W+2)'(port_held_next));
-      end
-  end
-
-  // Reserved pages stay in the free list until allocated, so the unreserved
-  // count is free_count less the admitted pages not yet allocated.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      reserved_unallocated <= '0;
-      unreserved_a         <= '0;
-    end else begin
-      logic signed [HELD_W+2:0] next;
-      logic signed [9:0]        change;
-      logic [2:0]               allocated;
-      allocated = '0;
-      for (int a = 0; a < ALLOCS; a++)
-        allocated = allocated + 3'(alloc_ok[a]);
-      change = ((10'(engine_changes[0]) + 10'(engine_changes[1]))
-                + (10'(engine_changes[2]) + 10'(engine_changes[3]))) - 10'(allocated);
-      next = reserved_unallocated + (HELD_W+3)'(change);
-      reserved_unallocated <= next;
-      unreserved_a         <= ((HELD_W+3)'(free_count) - reserved_unallocated) - (HELD_W+3)'(change);
-    end
-
-  //--------------------------------------------------------------------------
-  // stages C1 and C2: leaf sums and port terms; stage E: reserve
-
-  logic [SUM_W-1:0]  half_sum [PORTS][2];
-  logic [HELD_W-1:0] port_short_c1 [PORTS];
-  logic [5:0]        short_leaf_c1 [PORTS][LEAVES];
-  logic [SUM_W-1:0]  term [PORTS];
-  logic signed [HELD_W+2:0] unreserved_c1, unreserved_c2, unreserved_e;
-  logic [SUM_W+1:0]  reserve;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
-        half_sum[p][0] <= '0;
-        half_sum[p][1] <= '0;
-        port_short_c1[p] <= '0;
-        term[p]          <= '0;
-        short_port[p]    <= '0;
-        gap[p]           <= '0;
-        for (int l = 0; l < LEAVES; l++) begin
-          short_leaf_c1[p][l] <= '0;
-          short_leaf[p][l]    <= '0;
-        end
-      end
-      gap_negative  <= '0;
-      unreserved_c1 <= '0;
-      unreserved_c2 <= '0;
-      unreserved_e  <= '0;
-      reserve       <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        logic [SUM_W-1:0] leaf_sum;
-        logic signed [SUM_W+1:0] difference;
-
-        // adder trees over each half of the port's leaves
-        for (int h = 0; h < 2; h++) begin
-          logic [SUM_W-1:0] level [LEAVES / 2];
-          for (int l = 0; l < LEAVES / 2; l++)
-            level[l] = SUM_W'(leaf_short[p][h * LEAVES / 2 + l]);
-          for (int depth = 0; depth < $clog2(LEAVES / 2); depth++)
-            for (int l = 0; l < LEAVES / 4; l++)
-              if (l < (LEAVES >> (depth + 2)))
-                level[l] = level[2 * l] + level[2 * l + 1];
-          half_sum[p][h] <= level[0];
-        end
-        port_short_c1[p] <= port_short[p];
-        for (int l = 0; l < LEAVES; l++) begin
-          short_leaf_c1[p][l] <= leaf_short[p][l] > HELD_W'(32) ? 6'd32 : 6'(leaf_short[p][l]);
-          short_leaf[p][l]    <= short_leaf_c1[p][l];
-        end
-
-        leaf_sum   = half_sum[p][0] + half_sum[p][1];
-        difference = (SUM_W+2)'(port_short_c1[p]) - (SUM_W+2)'(half_sum[p][0]) - (SUM_W+2)'(half_sum[p][1]);
-        term[p]         <= difference < 0 ? leaf_sum : SUM_W'(port_short_c1[p]);
-        gap_negative[p] <= difference < 0;
-        gap[p]          <= difference > 63 ? 6'd63 : 6'(difference);
-        short_port[p]   <= port_short_c1[p] > HELD_W'(63) ? 6'd63 : 6'(port_short_c1[p]);
-      end
-      unreserved_c1 <= unreserved_a;
-      unreserved_c2 <= unreserved_c1;
-      unreserved_e  <= unreserved_c2;
-      reserve       <= ((SUM_W+2)'(term[0]) + (SUM_W+2)'(term[1])) + ((SUM_W+2)'(term[2]) + (SUM_W+2)'(term[3]));
-    end
-
-  // spare above the reserve, less the four earlier cycles' admissions; the
-  // check adds the last cycle's itself
-  always_comb begin
-    logic [9:0] above_four, pages_four;
-    above_four = (10'(above_last) + 10'(taken_above[2])) + (10'(taken_above[3]) + 10'(taken_above[4]));
-    pages_four = (10'(pages_last) + 10'(taken_pages[2])) + (10'(taken_pages[3]) + 10'(taken_pages[4]));
-    spare_base      = (unreserved_e - (HELD_W+3)'(reserve)) - (HELD_W+3)'(above_four);
-    unreserved_base = unreserved_e - (HELD_W+3)'(pages_four);
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      spare_cap  <= '0;
-      pages_cap  <= '0;
-      spare_full <= '0;
-    end else begin
-      spare_full <= spare_base;
-      spare_cap <= spare_base < 0 ? '0 : spare_base > 1023 ? 10'd1023 : 10'(spare_base);
-      pages_cap <= unreserved_base < 0 ? '0 : unreserved_base > 1023 ? 10'd1023 : 10'(unreserved_base);
     end
 
 `ifndef SYNTHESIS
@@ -563,13 +878,10 @@ module wb_rebalancer
         else $error("admission request and cancel from one port in one cycle");
 `endif
 
-  assign floor_reserve = reserve > (SUM_W+2)'(PAGES) ? (PAGE_W+1)'(PAGES) : (PAGE_W+1)'(reserve);
-  assign unreserved    = unreserved_e < 0 ? '0 : (PAGE_W+2)'(unreserved_e);
-
   //--------------------------------------------------------------------------
   // rebalancing pass
 
-  typedef enum logic [2:0] {P_IDLE, P_SUMS, P_DIVIDE, P_PORTS, P_LEAVES, P_DRAIN} pass_state_t;
+  typedef enum logic [2:0] {P_IDLE, P_SUMS, P_DIVIDE, P_PORTS, P_LEAVES} pass_state_t;
 
   pass_state_t       pass_state;
   logic [15:0]       window_count;
@@ -588,7 +900,6 @@ module wb_rebalancer
       port_demand[p] = |leaf_demand[p] && port_active[p];
     end
 
-  // sums over the children of each parent, one leaf a cycle for all ports
   logic [LEAVES-1:0] leaf_member [PORTS];
   logic [PORTS-1:0]  port_member;
   logic [12:0]       weight_sum [PORTS+1];
@@ -632,6 +943,9 @@ module wb_rebalancer
   logic [7:0]        step_weight;
   logic              step_enabled;
 
+  assign pass_leaf  = LEAF_W'(step);
+  assign pass_owner = ACTIVE_CLASSES == 2 ? OWNER_W'(pass_leaf) : OWNER_W'({pass_leaf, 1'b0});
+
   always_comb begin
     step_port_level = pass_state == P_PORTS;
     step_port       = step_port_level ? 2'(step) : 2'(step >> LEAF_W);
@@ -640,16 +954,16 @@ module wb_rebalancer
                       || (pass_state == P_LEAVES && step < 8'(PORTS * LEAVES));
     step_member     = step_port_level ? port_member[step_port] : leaf_member[step_port][step_leaf];
     step_enabled    = step_port_level ? port_active[step_port]
-                                      : leaf_on[step_port][step_leaf] && port_active[step_port];
-    step_floor      = step_port_level ? port_floor[step_port] : leaf_floor[step_port][step_leaf];
-    step_weight     = step_port_level ? port_weight[step_port] : leaf_weight[{step_port, step_leaf}];
+                                      : floor_p[step_port][HELD_W] && port_active[step_port];
+    step_floor      = step_port_level ? port_floor[step_port] : floor_p[step_port][HELD_W-1:0];
+    step_weight     = step_port_level ? port_weight[step_port] : owner_weight_p[step_port];
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pass_state   <= P_IDLE;
       window_count <= '0;
-      active_seen <= '0;
+      active_seen  <= '0;
       pass_wanted  <= 1'b0;
       step         <= '0;
       pool_size    <= '0;
@@ -672,12 +986,12 @@ module wb_rebalancer
 
       case (pass_state)
         P_IDLE:
-          if (pass_wanted) begin
+          if (pass_wanted && ready) begin
             pass_wanted <= 1'b0;
             pass_state  <= P_SUMS;
             step        <= '0;
-            pool_size   <= HELD_W'((unreserved_a + (HELD_W+3)'(port_held[0]))
-                                   + ((HELD_W+3)'(port_held[1]) + ((HELD_W+3)'(port_held[2]) + (HELD_W+3)'(port_held[3]))));
+            pool_size   <= HELD_W'((unreserved_b + (HELD_W+3)'(port_held_d[0]))
+                                   + ((HELD_W+3)'(port_held_d[1]) + ((HELD_W+3)'(port_held_d[2]) + (HELD_W+3)'(port_held_d[3]))));
             for (int p = 0; p < PORTS; p++) begin
               weight_sum[p] <= '0;
               floor_sum[p]  <= '0;
@@ -700,10 +1014,9 @@ module wb_rebalancer
 
         P_SUMS: begin
           for (int p = 0; p < PORTS; p++) begin
-            if (leaf_member[p][LEAF_W'(step)])
-              weight_sum[p] <= weight_sum[p] + 13'(leaf_weight[{2'(p), LEAF_W'(step)}]);
-            if (leaf_on[p][LEAF_W'(step)])
-              floor_sum[p] <= floor_sum[p] + SUM_W'(leaf_floor[p][LEAF_W'(step)]);
+            if (leaf_member[p][pass_leaf])
+              weight_sum[p] <= weight_sum[p] + 13'(owner_weight_p[p]);
+            floor_sum[p] <= floor_sum[p] + SUM_W'(floor_p[p][HELD_W-1:0]);
           end
           step <= step + 8'd1;
           if (step == 8'(LEAVES - 1)) begin
@@ -772,12 +1085,12 @@ module wb_rebalancer
         mul_floor[k]      <= '0;
         mul_member[k]     <= 1'b0;
       end
-      mul_weight  <= '0;
-      mul_excess  <= '0;
+      mul_weight   <= '0;
+      mul_excess   <= '0;
       mul_quotient <= '0;
-      mul_product <= '0;
-      mul_ratio   <= '0;
-      mul_full    <= '0;
+      mul_product  <= '0;
+      mul_ratio    <= '0;
+      mul_full     <= '0;
     end else begin
       mul_valid[0]      <= step_valid;
       mul_port_level[0] <= step_port_level;
@@ -804,65 +1117,52 @@ module wb_rebalancer
     end
 
   assign mul_extra_pages = HELD_W'(mul_full[47:24]);
+  assign share_write     = ready && mul_valid[3] && !mul_port_level[3];
+  assign share_port      = mul_port[3];
+  assign share_leaf      = mul_leaf[3];
+  assign share_value     = mul_floor[3];
 
   //--------------------------------------------------------------------------
-  // register writes and share results
+  // port registers, enable bits and reads
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      spare_clear <= '0;
-    else if (spare_clear != 7'(SPARE))
-      spare_clear <= spare_clear + 7'd1;
-
-  always_ff @(posedge clk)
-    if (spare_clear != 7'(SPARE))
-      spare[6'(spare_clear)] <= '0;
-    else if (reg_write && reg_owner_space && reg_spare && reg_field == 2'd0)
-      spare[{reg_port, reg_initiator}][HELD_W-1:0] <= reg_value;
-    else if (reg_write && reg_owner_space && reg_spare && reg_field == 2'd1)
-      spare[{reg_port, reg_initiator}][HELD_W +: 8] <= reg_write_data[7:0];
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
         port_floor[p]  <= HELD_W'(1024);
         port_weight[p] <= 8'd1;
         port_share[p]  <= HELD_W'(1024);
-        leaf_on[p]     <= '1;
         for (int l = 0; l < LEAVES; l++)
-          leaf_floor[p][l] <= ACTIVE_CLASSES == 2 && l[0] ? '0 : HELD_W'(MAX_XFER_PAGES);
-        if (ACTIVE_CLASSES == 2)
-          for (int l = 1; l < LEAVES; l += 2)
-            leaf_on[p][l] <= 1'b0;
+          leaf_on[p][l] <= ACTIVE_CLASSES == 1 || l % 2 == 0;
       end
-      for (int k = 0; k < PORTS * LEAVES; k++) begin
-        leaf_weight[k] <= ACTIVE_CLASSES == 2 && k[0] ? 8'd0 : 8'd1;
-        leaf_share[k]  <= ACTIVE_CLASSES == 2 && k[0] ? '0 : HELD_W'(MAX_XFER_PAGES);
-      end
-    end else begin
-      if (reg_write && reg_port_space)
+    else begin
+      if (ready && reg_write && reg_port_space)
         case (reg_field)
           2'd0: port_floor[reg_port] <= reg_value;
           2'd1: port_weight[reg_port] <= reg_write_data[7:0];
           default: ;
         endcase
-      if (reg_write && reg_owner_space) begin
-        if (!reg_spare) begin
-          if (reg_field == 2'd0)
-            leaf_floor[reg_port][reg_leaf] <= reg_value;
-          if (reg_field == 2'd1) begin
-            leaf_weight[{reg_port, reg_leaf}] <= reg_write_data[7:0];
-            leaf_on[reg_port][reg_leaf]        <= reg_write_data[7:0] != '0;
-          end
-        end
-      end
-
-      if (mul_valid[3]) begin
-        if (mul_port_level[3])
-          port_share[mul_port[3]] <= mul_floor[3];
-        else
-          leaf_share[{mul_port[3], mul_leaf[3]}] <= mul_floor[3];
-      end
+      if (weight_write && reg_live)
+        leaf_on[reg_port][reg_leaf] <= reg_write_data[7:0] != '0;
+      if (mul_valid[3] && mul_port_level[3])
+        port_share[mul_port[3]] <= mul_floor[3];
     end
+
+  always_comb begin
+    reg_read_data = '0;
+    if (reg_port_space)
+      case (reg_field)
+        2'd0: reg_read_data = 32'(port_floor[reg_port]);
+        2'd1: reg_read_data = 32'(port_weight[reg_port]);
+        2'd2: reg_read_data = 32'(port_held[reg_port]);
+        2'd3: reg_read_data = 32'(port_share[reg_port]);
+      endcase
+    else if (reg_owner_space)
+      case (reg_field)
+        2'd0: reg_read_data = 32'(owner_floor_r[reg_port]);
+        2'd1: reg_read_data = 32'(owner_weight_r[reg_port]);
+        2'd2: reg_read_data = reg_live ? 32'(HELD_W'(engine_r[reg_port] - first_r[reg_port] - second_r[reg_port])) : '0;
+        2'd3: reg_read_data = reg_live ? 32'(share_r[reg_port]) : '0;
+      endcase
+  end
 
 endmodule

@@ -134,3 +134,61 @@ Both versions are held to two pages a cycle by the release ports. The one-bank w
 ## What failed or was not checked in the second pass
 
 The one-bank case above misses the window. The EBR count is two over the plan. Hold time was not checked. The self-check passed 175,245 checks on random traffic at full size (three seeds, a 256-page pool and four walkers too), and it failed as it should on a walker that never counts down and on the reclaim window with four walkers. We also ran the page map unit bench that is being written from the specification. With the injection fix its basic, same-cycle, splice, ECC and pulled-port tests pass, and its order and random tests each report one link answered after 12 cycles against its limit of 11, which the specification no longer promises. The core-level and top-level benches were not run with this version, and neither was the journal-class configuration.
+
+## Rebalancer, second version
+
+The first version kept every leaf's held count, shortfall and the check's copies of them in registers and updated all 64 leaves in every cycle. Each event therefore reached 64 adders and two adder trees, and every read of a leaf value for the check, the registers or the pass was a 16- or 64-way mux. That is where most of its 14,570 LUT4 and 2,645 CCU2C went, and its last critical path was such a mux.
+
+The second version keeps the leaf values in small tables (distributed RAM, one copy per read port) and reads and writes only the leaves that a cycle's events touch. A held count is split over three counts, one per writer (engine events, release port 0, release port 1), so no table needs two writes in a cycle. The shortfall change of each touched leaf, and of each floor or weight write, is added to its port's leaf sum. The admission check is exact at every pool level, checking every set of earlier ports at once. Ports, register map and the transfer engine's interface are unchanged. The rules, and the cycle at which each value is exact, are in the specification's rebalancer section. The commands were
+
+```
+OOC_BUILD=build/rebalancer2/ooc-j scripts/ooc.sh wb_rebalancer 67 1
+```
+
+and the same with seeds 2, 3 and 4. Each step below removed the last run's worst path at its cause. All rows are seed 1 unless a second figure is given for seed 2.
+
+| Step | Worst path | Fmax | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|
+| tables, touched leaves only, check in port order | pass into the pages taken this cycle | 50.46 MHz (fail) | 5,120 | 1,733 | 2,001 |
+| every set of earlier ports checked at once | port shortfall gap, set sums in series | 57.81 MHz (fail) | 5,465 | 2,031 | 2,475 |
+| port values registered, set sums as a tree | set fit, port chain, taken-page mux | 61.43 MHz (fail) | 6,119 | 2,061 | 2,570 |
+| last cycle's passes summed a cycle later | that sum, set fit, port chain | 59.73 MHz (fail) | 5,944 | 2,021 | 2,404 |
+| narrower check values, clamps as bit tests, one port considered for activation a cycle | request page count into the set sums | 49.69 MHz (fail) | 5,867 | 1,789 | 2,358 |
+| request base from three registered port values | port terms, reserve and spare in one cycle | 59.78 MHz (fail) | 5,408 | 1,844 | 2,390 |
+| port terms registered a cycle before the reserve | set fit, port chain, taken sum | 66.84 / 62.12 MHz (fail) | 5,613 | 1,845 | 2,504 |
+| taken counts picked from per-set sums | set fit, port chain / unreserved update | 64.32 / 67.71 MHz (fail) | 5,646 | 1,885 | 2,668 |
+| all outcomes of the port order tested at once, unreserved count from registered parts | lookup: table read, held count, share compare | 69.88 / 69.41 MHz | 5,579 | 1,876 | 2,665 |
+| the same logic with signals renamed | set fit, outcome / lookup | 65.98 / 67.11 MHz (fail) | 5,579 | 1,876 | 2,665 |
+| counts one bit wider, page check against one value | lookup: address mux, table read, margin | 61.43 / 61.83 MHz (fail) | 5,675 | 1,771 | 2,511 |
+| own table copies for the lookup | set fit, outcome, taken pages | 71.81 / 71.67 MHz | 5,698 | 1,771 | 2,511 |
+
+The renamed run shows that the margin of the run before it was within placement noise, which is why we went on. The wider counts fix an error found by our self-check once it drove enough releases through one leaf: the lookup formed floor less held from the three counts in 17-bit arithmetic, which is wrong once a count wraps (after 32,768 pages of one leaf). With 16-bit counts, floor or share less held comes out exact from the parts, because it lies within plus or minus 2^15. The last step gave the lookup its own copies of the tables instead of sharing the engine slot's read port, which took a mux off the address and a rule off the check.
+
+The final critical path (seed 1) runs from the set sums through the fit compare and the outcome select into the pages taken this cycle:
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[0].share_table.mem.0.0_DO_..._TRELLIS_FF_Q...
+Info:      setup  0.00  13.92 Source last_pages_TRELLIS_FF_Q_6.DI
+Info: 4.51 ns logic, 9.41 ns routing
+Info: Max frequency for clock 'clk': 71.82 MHz (PASS at 67.00 MHz)
+```
+
+| Unit | Seed | Fmax | LUT4 | CCU2C | FF | DPR16X4 | EBR | MULT18X18D | Placed COMB | Run time |
+|---|---|---|---|---|---|---|---|---|---|---|
+| rebalancer, first | 1 | 61.90 MHz (fail) | 14,570 | 2,645 | 6,855 | 0 | 0 | 5 | 21,614 | 396 s |
+| rebalancer, second | 1 | 71.81 MHz | 5,698 | 1,771 | 2,511 | 416 | 0 | 5 | 12,932 | 144 s |
+| rebalancer, second | 2 | 71.67 MHz | 5,698 | 1,771 | 2,511 | 416 | 0 | 5 | 12,932 | 141 s |
+| rebalancer, second | 3 | 73.08 MHz | 5,698 | 1,771 | 2,511 | 416 | 0 | 5 | 12,932 | 154 s |
+| rebalancer, second | 4 | 69.76 MHz | 5,698 | 1,771 | 2,511 | 416 | 0 | 5 | 12,932 | 148 s |
+
+The placed count includes the tables, which take six COMB sites each (416 × 6 = 2,496) and 416 of the 10,455 RAMW sites. Against the requirements' estimate of 5,000 LUTs, 4 EBR and 8 multipliers, the unit now uses 5,698 LUT4 and 1,771 carry cells, no EBR and five multipliers. It is 40% smaller in placed cells than the first version, but still about two and a half times the estimate in LUT sites, most of it in the tables and in the check of fifteen port sets.
+
+Function was checked by our own self-check (not the unit bench): a cycle model of held counts, reserve and every admission answer, predicting each `admit_ok` and `admit_deny` exactly from the rules in the specification, and checking `floor_reserve` and `unreserved` six cycles late, `owner_held` and `port_held` by register reads, `U >= reserve` every cycle, and the shares after a pass. Six runs of 200,000 cycles (three seeds, with floors near the pool size and without) passed with 0 failed checks, as did a run of 1,000,000 cycles on two initiators a port, in which one leaf released 125,066 pages so every count wrapped. Planted faults were caught: a double release counted as one (reserve mismatch), the check ignoring earlier ports (answer mismatch), a settle time of 4 (answer mismatch), 15-bit counts (answer mismatch after the wrap), and an expected reserve one page low. The top-level short, errors and resets tests passed with the new unit (24 passed, 0 failed each), and the core and top lint clean.
+
+## What failed or was not checked, second version
+
+The margin at 67 MHz is about 7%, and renaming signals alone moved Fmax by up to 4 MHz, so a change elsewhere in the unit may need another pass. Hold was not reported by nextpnr and was not checked. `ACTIVE_CLASSES` 2 was linted only. With the journal class the tables double in depth, about 2,500 more COMB sites, which is far above the requirements' growth of under a tenth. That the lagging leaf values never make the computed above-floor part smaller than the true one was checked by a random search over small port states, not proved. The unit benches are still to be written from the specification.
+
+The rebalancer's table module has since moved to `rtl/lib/wb_regfile.sv`
+(with an ECP5 version in `fpga/lib`), like the other memory wrappers, so
+`scripts/ooc.sh` picks it up without naming it.
