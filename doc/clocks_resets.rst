@@ -76,40 +76,48 @@ domains.
 Crossings
 ---------
 
-Every crossing between unrelated clocks uses one of three structures, all
+Every crossing between unrelated clocks uses one of these structures, all
 built from the wrappers in ``rtl/lib`` so that their first flop can be found
 in the netlist (``sync_meta`` in ``wb_sync2``, ``reset_meta`` in
 ``wb_reset_sync``):
 
 * a gray-coded asynchronous FIFO with a paired reset (below),
+* the MAC's frame FIFO, whose write pointer crosses in gray code and whose
+  frame commit crosses by a handshake, so only whole good frames are seen,
 * a two-flop synchronizer (``wb_sync2``) on a signal that is quasi-static or
-  held by a handshake until it is acknowledged,
+  held by a toggle handshake until it is acknowledged,
 * a reset synchronizer (``wb_reset_sync``).
 
-The crossings that the architecture implies are listed below. The list will
-grow as the units are written.
+The crossings of the design as built are listed below. The routed-design
+crossing check (``scripts/check_crossings.py``) finds them from the netlist,
+so this table is for reading, and the check is what holds.
 
-========================  ========================  =========================================  ==========================
-From                      To                        Signals                                    Structure
-========================  ========================  =========================================  ==========================
-rx_clk[p]                 core_clk                  received frame data                        asynchronous FIFO
-core_clk                  tx_clk                    grant and notify frames                    asynchronous FIFO
-core_clk                  hr_clk                    write stripes, read commands, per channel  asynchronous FIFO
-hr_clk                    core_clk                  read stripes, write completions            asynchronous FIFO
-core_clk                  lvds_clk_l                drain frames to the framer                 asynchronous FIFO
-lvds_clk_l                lvds_clk_r                right half's 35-bit column                 asynchronous FIFO
-lrx_clk                   core_clk                  status words and completions               asynchronous FIFO
-usb_clk                   core_clk                  register requests                          asynchronous FIFO
-core_clk                  usb_clk                   register responses, trace readout          asynchronous FIFO
-core_clk                  hr_clk                    retrain interval and other settings        two-flop, quasi-static
-hr_clk                    core_clk                  channel down and trained flags             two-flop, quasi-static
-each watched clock        core_clk                  beacon of the clock-presence monitor       two-flop
-pins                      core_clk                  link sideband inputs                       two-flop
-PLL LOCK                  ref_clk                   lock                                       reset synchronizer
-ref_clk                   every domain              domain resets                              reset synchronizer in the core
-ref_clk                   eclk_l, eclk_r            ECLKSYNCB STOP, CLKDIVF and ODDR71B RST    start sequence (below)
-hr_clk (falling edge)     hr_clk90                  hr_ck_enable                               fixed-phase transfer (below)
-========================  ========================  =========================================  ==========================
+========================  ========================  =============================================  ===================================
+From                      To                        Signals                                        Structure
+========================  ========================  =============================================  ===================================
+rx_clk[p]                 core_clk                  received frames                                frame FIFO: gray write pointer, commit by handshake (``wb_mac_fifo``)
+core_clk                  tx_clk                    notify frames                                  frame FIFO, as above
+core_clk                  hr_clk                    write stripes, read commands, per channel      asynchronous FIFO
+hr_clk                    core_clk                  read stripes, write completions                asynchronous FIFO
+core_clk                  hr_clk                    retrain interval                               two-flop, quasi-static
+hr_clk                    core_clk                  channel down and trained flags                 two-flop, quasi-static
+core_clk                  lvds_clk_l                frame words and frame descriptors              asynchronous FIFOs
+lvds_clk_l                core_clk                  frame-end reports                              asynchronous FIFO
+core_clk                  lvds_clk_l                training word                                  two-flop, quasi-static
+lvds_clk_l                lvds_clk_r                right half's 35-bit column                     asynchronous FIFO
+lvds_clk_l, lvds_clk_r    core_clk                  lanes up, FIFO reset flags                     two-flop
+lrx_clk                   core_clk                  status words                                   asynchronous FIFO
+lrx_clk                   core_clk                  framing lost                                   two-flop
+hr_clk                    core_clk                  channel down into the drain                    two-flop
+usb_clk                   core_clk                  register requests                              toggle handshake through two-flop synchronizers
+core_clk                  usb_clk                   register answers                               toggle handshake through two-flop synchronizers
+rx_clk[p]                 core_clk                  receive speed tracking                         two-flop
+each watched clock        core_clk                  beacon of the clock-presence monitor           two-flop
+PLL LOCK                  ref_clk                   lock                                           reset synchronizer
+ref_clk                   every domain              domain resets                                  reset synchronizer in the core
+ref_clk                   eclk_l, eclk_r            ECLKSYNCB STOP, CLKDIVF and ODDR71B RST        start sequence (below)
+hr_clk (falling edge)     hr_clk90                  hr_ck_enable                                   fixed-phase transfer (below)
+========================  ========================  =============================================  ===================================
 
 nextpnr does not time paths between different clocks. The crossing script
 therefore bounds the routed delay from the source flop to the first
