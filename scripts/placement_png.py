@@ -18,8 +18,11 @@ def unit_of(name, attributes):
     path = attributes.get("hdlname", name).replace("\\", "")
     parts = re.split(r"[ ./]", path)
     if len(parts) > 2 and parts[0] in ("core", "u_core"):
-        return parts[1]
-    return parts[0] if len(parts) > 1 else "top"
+        name = parts[1]
+    else:
+        name = parts[0] if len(parts) > 1 else "top"
+    # one colour for all instances of a unit
+    return re.sub(r"\[\d+\]$", "", name)
 
 
 def write_png(path, width, height, pixels):
