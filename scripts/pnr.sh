@@ -9,7 +9,7 @@ start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --speed 7 --package CABGA554 --json build/synth/wb_top.json \
   --lpf fpga/wb_top.lpf --placer static --seed "$seed" "$@" \
-  --write $out/routed.json --textcfg $out/wb_top.config --report $out/report.json \
+  --write $out/routed.json --sdf $out/routed.sdf --textcfg $out/wb_top.config --report $out/report.json \
   --log $out/nextpnr.log || status=$?
 echo "seconds $(( $(date +%s) - start ))" > $out/runtime.txt
 if [ -f $out/routed.json ]; then

@@ -436,6 +436,9 @@ module wb_core
   logic [CHANNELS-1:0]        wr_valid, wr_ready, wr_last, wr_done_valid;
   logic [CHANNELS*32-1:0]     wr_data;
   logic [CHANNELS*PAGE_W-1:0] wr_page, wr_done_page;
+  logic [CHANNELS-1:0]        slice_valid, slice_ready, slice_last;
+  logic [CHANNELS*32-1:0]     slice_data;
+  logic [CHANNELS*PAGE_W-1:0] slice_page;
 
   wb_ingress_xbar #(.ID_W(ID_W)) ingress (
     .clk           (core_clk),
@@ -459,6 +462,25 @@ module wb_core
     .channel_down  (channel_down)
   );
 
+  // The engines sit far from the channels, so a register slice on each
+  // channel's write port keeps the crossbar's valid and the channel's ready
+  // from forming one path across the device. A channel that goes down drops
+  // what its slice holds, as it drops every stripe not yet reported done.
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_slice
+    wb_skid #(.WIDTH(1 + 32 + PAGE_W)) slice (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n),
+      .flush     (channel_down[channel]),
+      .in_valid  (wr_valid[channel]),
+      .in_ready  (wr_ready[channel]),
+      .in_data   ({wr_last[channel], wr_data[channel*32 +: 32], wr_page[channel*PAGE_W +: PAGE_W]}),
+      .out_valid (slice_valid[channel]),
+      .out_ready (slice_ready[channel]),
+      .out_data  ({slice_last[channel], slice_data[channel*32 +: 32],
+                   slice_page[channel*PAGE_W +: PAGE_W]})
+    );
+  end
+
   // HyperRAM channels
   logic [CHANNELS-1:0]        rd_cmd_valid, rd_cmd_ready, rd_valid, rd_ready, rd_last;
   logic [CHANNELS*PAGE_W-1:0] rd_cmd_page;
@@ -473,11 +495,11 @@ module wb_core
       .core_rst_n       (core_arst_n),
       .hr_clk           (hr_clk),
       .hr_rst_n         (hr_arst_n),
-      .wr_valid         (wr_valid[channel]),
-      .wr_ready         (wr_ready[channel]),
-      .wr_data          (wr_data[channel*32 +: 32]),
-      .wr_last          (wr_last[channel]),
-      .wr_page          (wr_page[channel*PAGE_W +: PAGE_W]),
+      .wr_valid         (slice_valid[channel]),
+      .wr_ready         (slice_ready[channel]),
+      .wr_data          (slice_data[channel*32 +: 32]),
+      .wr_last          (slice_last[channel]),
+      .wr_page          (slice_page[channel*PAGE_W +: PAGE_W]),
       .wr_done_valid    (wr_done_valid[channel]),
       .wr_done_page     (wr_done_page[channel*PAGE_W +: PAGE_W]),
       .rd_cmd_valid     (rd_cmd_valid[channel]),

@@ -254,7 +254,7 @@ module wb_link
 
   // The flag is sampled with the RAM read, so both miss a frame that ends in
   // the same cycle.
-  wb_sram_sdp #(.WIDTH(16), .DEPTH(REPLAY_DEPTH), .COLLISION("old")) u_sent_times (
+  wb_sram_sdp #(.WIDTH(16), .DEPTH(REPLAY_DEPTH), .KEEP_OLD(1'b1)) u_sent_times (
     .clk(clk), .wr_en(sent_mark), .wr_addr(sent_seq[INDEX_W-1:0]), .wr_data(now),
     .rd_en(status_valid), .rd_addr(status_expected[INDEX_W-1:0]), .rd_data(sent_time)
   );

@@ -117,7 +117,7 @@ module wb_page_map
   logic [ENTRY_W+ENTRY_CHECK-1:0]            read_word [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    wb_sram_sdp #(.WIDTH(ENTRY_W + ENTRY_CHECK), .DEPTH(BANK_DEPTH), .COLLISION("old")) ram (
+    wb_sram_sdp #(.WIDTH(ENTRY_W + ENTRY_CHECK), .DEPTH(BANK_DEPTH), .KEEP_OLD(1'b1)) ram (
       .clk     (clk),
       .wr_en   (bank_write[b]),
       .wr_addr (write_row),

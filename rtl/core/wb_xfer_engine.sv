@@ -146,11 +146,10 @@ module wb_xfer_engine
   endfunction
 
   // population counts as adder trees, a chain of increments is too slow
+  // written out without a local array, which Icarus shares between callers
   function automatic logic [3:0] count8(input logic [7:0] bits);
-    logic [1:0] pair [4];
-    for (int i = 0; i < 4; i++)
-      pair[i] = 2'(bits[2*i]) + 2'(bits[2*i + 1]);
-    return (4'(pair[0]) + 4'(pair[1])) + (4'(pair[2]) + 4'(pair[3]));
+    return ((4'(bits[0]) + 4'(bits[1])) + (4'(bits[2]) + 4'(bits[3]))) +
+           ((4'(bits[4]) + 4'(bits[5])) + (4'(bits[6]) + 4'(bits[7])));
   endfunction
 
   function automatic logic [4:0] count16(input logic [15:0] bits);

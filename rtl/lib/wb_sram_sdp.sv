@@ -1,13 +1,13 @@
 // Simple dual-port SRAM, one clock, registered read
 //
-// COLLISION "old": a read of the word being written in the same cycle returns
-// its old contents. COLLISION "none": the caller never does that, which lets
+// KEEP_OLD set: a read of the word being written in the same cycle returns
+// its old contents. KEEP_OLD clear: the caller never does that, which lets
 // the FPGA version drop the collision logic; simulation flags any such read.
 module wb_sram_sdp #(
-  parameter int    WIDTH     = 32,
-  parameter int    DEPTH     = 512,
-  parameter int    ADDR_W    = $clog2(DEPTH),
-  parameter string COLLISION = "none"
+  parameter int WIDTH    = 32,
+  parameter int DEPTH    = 512,
+  parameter int ADDR_W   = $clog2(DEPTH),
+  parameter bit KEEP_OLD = 1'b0
 ) (
   input  logic              clk,
   input  logic              wr_en,
@@ -30,8 +30,8 @@ module wb_sram_sdp #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (COLLISION == "none" && wr_en && rd_en && wr_addr == rd_addr)
-      $error("%m: read of the word being written, which COLLISION \"none\" rules out");
+    if (!KEEP_OLD && wr_en && rd_en && wr_addr == rd_addr)
+      $error("%m: read of the word being written, which needs KEEP_OLD");
 `endif
 
 endmodule

@@ -8,7 +8,7 @@ RTL       := $(ROOT)/rtl/core/wb_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv))
              $(ROOT)/rtl/core/wb_secded_enc.sv $(ROOT)/rtl/core/wb_secded_dec.sv $(ALLOCATOR)
 BENCH     := $(ROOT)/tb/common/wb_pool_model.sv $(ROOT)/tb/core/wb_core_tb.sv
 DEPS      := $(RTL) $(BENCH) $(ROOT)/tb/core/wb_core_tests.svh
-VFLAGS    := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal --top-module wb_core_tb -I$(ROOT)/tb/core
+VFLAGS    := --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal --top-module wb_core_tb -I$(ROOT)/tb/core
 
 FULL_BIN  := $(BUILD)/full/Vwb_core_tb
 SMALL_BIN := $(BUILD)/small/Vwb_core_tb

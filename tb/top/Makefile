@@ -12,7 +12,7 @@ BIN    := $(BUILD)/obj/Vwb_top_tb
 
 # The core's act region is evaluated at every time step of the pin models,
 # so the model is built with -O2 rather than Verilator's default -Os.
-VFLAGS := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS := --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
           --top-module wb_top_tb -I$(ROOT)/tb/top -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
 # CI runs, one log each; a run writes its exit status as the log's last line

@@ -6,7 +6,7 @@ BUILD   ?= $(ROOT)/build/mac_tb/clock_monitor
 MONITOR ?= $(ROOT)/rtl/core/wb_clock_monitor.sv
 RTL     := $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(MONITOR)
 BENCH   := $(ROOT)/tb/models/wb_model_pkg.sv $(ROOT)/tb/unit/clock_monitor/wb_clock_monitor_tb.sv
-VFLAGS  := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS  := --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
            --top-module wb_clock_monitor_tb
 BIN     := $(BUILD)/obj/Vwb_clock_monitor_tb
 

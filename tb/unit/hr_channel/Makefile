@@ -9,7 +9,7 @@ CELLS   := $(addprefix $(ROOT)/sim/ecp5/,IDDRX1F.sv DELAYF.sv BB.sv)
 BENCH   := $(ROOT)/tb/models/wb_hyperram_model.sv $(ROOT)/tb/models/wb_hr_phy_model.sv \
            $(ROOT)/tb/unit/hr_channel/wb_hr_channel_tb.sv
 DEPS    := $(RTL) $(CELLS) $(BENCH) $(wildcard $(ROOT)/tb/unit/hr_channel/*.svh)
-VFLAGS  := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS  := --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
            --top-module wb_hr_channel_tb -I$(ROOT)/tb/unit/hr_channel
 BIN     := $(BUILD)/obj/Vwb_hr_channel_tb
 MODEL_BIN := $(BUILD)/model/Vwb_hyperram_model_tb
@@ -27,7 +27,7 @@ $(BIN): $(DEPS)
 	verilator $(VFLAGS) -Mdir $(BUILD)/obj $(RTL) $(CELLS) $(BENCH) > $(BUILD)/build.log 2>&1 || (tail -40 $(BUILD)/build.log; exit 1)
 
 $(MODEL_BIN): $(ROOT)/tb/models/wb_hyperram_model.sv $(ROOT)/tb/unit/hr_channel/wb_hyperram_model_tb.sv
-	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module wb_hyperram_model_tb -Mdir $(BUILD)/model $^ > $(BUILD)/model.log 2>&1 || (tail -40 $(BUILD)/model.log; exit 1)
 
 # A run that must fail, and fail in the named check

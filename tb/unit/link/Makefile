@@ -10,7 +10,7 @@ RTL     := $(ROOT)/rtl/core/wb_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) \
 CELLS   := $(addprefix $(ROOT)/sim/ecp5/,ODDR71B.sv CLKDIVF.sv ECLKSYNCB.sv IDDRX1F.sv)
 BENCH   := $(ROOT)/tb/models/wb_backend_model.sv $(ROOT)/tb/unit/link/wb_link_tb.sv
 DEPS    := $(RTL) $(CELLS) $(BENCH) $(wildcard $(ROOT)/tb/unit/link/*.svh)
-VFLAGS  := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS  := --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
            --top-module wb_link_tb -I$(ROOT)/tb/unit/link
 BIN     := $(BUILD)/obj/Vwb_link_tb
 

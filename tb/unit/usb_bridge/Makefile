@@ -8,7 +8,7 @@ RTL    := $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(ROOT)/rtl/core/wb_mac_reset
 BENCH  := $(ROOT)/tb/models/wb_model_pkg.sv $(ROOT)/tb/models/wb_usb_host.sv \
           $(ROOT)/tb/unit/usb_bridge/wb_usb_bridge_tb.sv
 DEPS   := $(RTL) $(BENCH) $(ROOT)/tb/unit/usb_bridge/wb_usb_bridge_tests.svh
-VFLAGS := --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS := --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
           --top-module wb_usb_bridge_tb -I$(ROOT)/tb/unit/usb_bridge
 BIN    := $(BUILD)/obj/Vwb_usb_bridge_tb
 

@@ -8,7 +8,7 @@ RTL    := $(ROOT)/rtl/core/wb_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) \
           $(ROOT)/rtl/core/wb_xfer_stripes.sv $(ROOT)/rtl/core/wb_xfer_engine.sv \
           $(ROOT)/rtl/core/wb_ingress_xbar.sv
 HERE   := $(ROOT)/tb/unit/xfer_engine
-VFLAGS := --binary --timing --assert -j 3 --output-split 20000 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I$(HERE)
+VFLAGS := --binary --timing -fno-life --assert -j 3 --output-split 20000 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I$(HERE)
 
 ENGINE_BIN := $(BUILD)/engine/Vwb_xfer_engine_tb
 XBAR_BIN   := $(BUILD)/xbar/Vwb_ingress_xbar_tb
