@@ -50,48 +50,54 @@ stage is keyed on the content of its inputs (`scripts/stage.py`).
 
 ## Status
 
-Figures below come from commit `49a0dd6` and the run records named with
-them, unless a row names another run.
+Figures come from the run records named with them. The run records were
+made on 2026-12-21 from the commits they name; CI figures come from the
+commit this README was last written with.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Allocator takes four allocates and two releases every core cycle with no bubble, at saturation in the core-level bench | 575,556 cycles of 4 + 2 in a 1.2M-cycle run (500,000 needed), no refusal with 16 or more free, free never below the floor reserve | `runs/2026-12-21-saturation`, `make -C tb/core full` (also in CI) |
+| Allocator takes four allocates and two releases every core cycle with no bubble, at saturation in the core-level bench | 575,556 cycles of 4 + 2 in a 1.2M-cycle run (500,000 needed), no refusal with 16 or more free, free never below the floor reserve | `runs/2026-12-21-saturation`; `core_saturation_full` runs in CI |
 | Allocator timed alone at 67 MHz (core 50 MHz plus a third) | 88.1 and 89.8 MHz on seeds 1 and 2 | `runs/2026-12-21-allocator-ooc` |
-| HyperRAM channel alone at 133 MHz | 134.7 to 136.8 MHz on three seeds | `runs/2026-12-21-hr-channel-ooc` |
-| MAC alone at 167 MHz (rx_clk, tx_clk) and 67 MHz (core_clk), USB bridge at 80 MHz | met on three seeds | `runs/2026-12-21-mac-usb-ooc` |
-| Transfer engine alone at 67 MHz | 83.6 and 83.1 MHz | `runs/2026-12-21-xfer-engine-ooc` |
-| Drain, link, framer and status receiver alone at 67, 67, 107 and 107 MHz | 102.8, 81.0, 155.4 and 114.8 MHz | `runs/2026-12-21-link-ooc` |
-| Page map alone at 67 MHz | 70.2 and 70.9 MHz | `runs/2026-12-21-pool-ooc` |
-| Link carries full pages back to back | 155,643 pages a second (the link's own rate, 155,600) | `runs/2026-12-21-link-ooc`, link unit bench |
-| Every top-level port has a pin, bank and legal I/O standard, pairs on legal sites, frequencies match the clock table | checked in CI, nine planted faults rejected | `make pins`, `tests/manifest/fpga.txt` |
+| Every other unit timed alone with a third to spare | HyperRAM channel 144.4 to 145.9 MHz (133), MAC 167 MHz on rx_clk and tx_clk on three of four seeds, engine 83.1 and 83.6 (67), page map 76.2 and 83.1 (67), rebalancer 69.8 to 73.1 (67), drain 104.3 and 108.0 (67), link 81.0 (67), framer 155.4 (107), status receiver 114.8 (107), USB bridge 179.4 (80) | `runs/*-ooc` |
+| End to end through the real FPGA top with every device modelled at the pins, every page's data checked at the back-end and every allocate predicted by the pool model | short, error, timeout and per-domain reset tests pass in CI | `tb/top`, `runs/2026-12-21-top-bench` |
+| Link carries full pages back to back | 155,643 pages a second (the link's own rate) | link unit bench, `runs/2026-12-21-link-ooc` |
+| Pulled port's pages back within one rebalancing window | 664 cycles at the top level (512 pages reserved), 622 and 825 cycles for 896 + 128 and 1,280 + 128 pages in the page-map bench | `runs/2026-12-21-top-bench`, `tests/manifest/pool.txt` |
+| Every top-level port has a pin, bank and legal I/O standard, pairs on legal sites, frequencies match the clock table | checked in CI, nine planted faults rejected | `make pins` |
 | Murphi models of the link and the allocator pipeline, each under five minutes | link 46 s, pool 152 s, banks 6 s, six planted rule changes caught | `make model` |
-| Whole design synthesizes and packs for the LFE5U-85F | 137 of 208 EBR, 5 multipliers, 181 I/O | CI |
+| Whole design synthesizes, packs, places and routes on the LFE5U-85F-7 CABGA554 with the real LPF | 67,104 of 83,640 LUT cells, 133 EBR, 5 multipliers, 181 I/O, routed in 15 minutes | `runs/2026-12-21-first-pnr` |
+| No unknown control output of the core after reset (Icarus, four-state) | 35 checks pass | `scripts/four_state.sh`, in CI |
+| Planted faults caught by CI | 4 of 4 (two in the allocator, one in the LPF frequency constraints, one in the HyperRAM channel) | `tests/mutants.csv` |
 
 ### Open
 
 | Target | Where it stands |
 |---|---|
-| Top-level end-to-end bench (four RGMII hosts, eight HyperRAMs, back-end, USB host, pool model) | not written yet; every unit has its own bench |
-| Whole-design place and route, every clock met on the committed seed and one of three others | first run in progress, not recorded yet |
-| LUT estimate (47,700) | synthesis gives 55,910 LUT4 and 6,837 CCU2C; the rebalancer (about 20,000 LUT-equivalents against 5,000) and the page map (7,135 against 3,000) are being restructured |
-| Rebalancer alone at 67 MHz | 61.9 MHz on seed 1 |
-| Full-length rate runs, pulled ports, retrained links, each domain's reset alone at the top level | need the top-level bench |
-| Coverage of 90% of RTL lines, netlist smoke test, four-state run, crossing check on the routed design | scripts not written yet, so `make full` fails |
-| Journal traffic class | provisions only (class bit in tags and registers); class 1 requests are refused |
+| Every clock met on the committed seed and one of three others, no allow-fail option | first run (seed 1, allow-fail): core_clk 47.07 MHz against 50, hr_clk 70.90 against 100, tx_clk 112.66 against 125, rx_clk 96.43 to 120.93 against 125; link, USB and return clocks met (`runs/2026-12-21-first-pnr`) |
+| LUT estimate (47,700) | 45,034 LUT4 and 6,077 carry cells, about 57,200 LUTs; rebalancer 12,932 placed cells against 5,000, engines about 3,000 LUT4 each against 1,800 |
+| Full-length rate runs at 4 KB, 8.5 KB, 64 KB, 128 KB and mixed sizes over several pool turnovers | not run (about six hours each in Verilator); a short 4 KB run gave 945.7 to 946.2 Mb/s a port |
+| Crossing check on the routed design | script written and tested on its own cases, not yet run on a routed whole design |
+| Coverage of 90% of RTL lines | 85.6% in one run on a changing tree |
+| Netlist smoke test | passes in Verilator (two-state); Icarus could not elaborate the 73 MB netlist in 30 minutes |
+| Bitstream from a timing-clean run | not made |
+| Journal traffic class | provisions only (class bit in tags and registers, owner registers); class 1 requests are refused |
 
 ### Known issues
 
-1. The rebalancer misses 67 MHz alone (61.9 MHz) and is about four times its LUT estimate; the page map is 2.4 times its estimate and uses 38 EBR against 32.
-2. The transfer engine is 3,022 LUT4 against an estimate of about 1,800, and splices about one aborted transfer every 18 cycles, so a port pulled with 40 open transfers may miss the 1,024-cycle rebalancing window (estimated from the structure, not measured).
-3. The engine keeps the port cap at 896 pages and eight pages ahead; the specification sizes the port limits for 32 owners (1,280 pages, 40 ahead).
-4. Listed misses in the unit benches: `hr_channel_stripe_spacing` (7 idle cycles between write stripes against 6), `link_throughput_small` (1 to 3 stripe pages gathered in 131 and 195 cycles against 128 and 192, below line rate for transfers of 972 to 1,476 bytes), `mac_rx_reset_10` (a frame right after a receive reset at 10 Mb/s is lost uncounted), `usb_bridge_timeout` (one idle cycle instead of four after a late answer).
-5. HyperRAM retraining holds a channel for about 65 µs in one piece, longer than the MAC receive FIFO covers, and under constant traffic it may never start.
+1. Timing: core_clk, hr_clk, tx_clk and the four rx_clk domains miss their targets in the first whole-design run; every failing path is mostly wire in a device 80% full. The channel write ports now have a register slice against the worst core_clk path; that has not been placed and routed yet.
+2. Area: the rebalancer is 2.6 times its estimate, the engines 1.7 times, and the page map uses 34 EBR against 32.
+3. The engines keep the port cap at 896 pages and eight pages ahead; the specification sizes the port limits for 32 owners (1,280 pages, 40 ahead), which only the journal class needs.
+4. The engine splices about one aborted transfer every 18 cycles; the specification's pulled-port timeline assumes 7. The measured pulled-port runs still fit the window.
+5. Listed misses in the benches: `hr_channel_retrain_drift` and `hr_channel_retrain_load` (stepped retraining follows about 1 ps/µs of drift at full load, not the 2 ps/µs the tests use); `page_map_order`, `page_map_random`, `page_map_random_small`, `page_map_reset` (a link is answered after 12 cycles against the 11 the page-map section implies); `page_map_pulled_1280_clash` (with every page of the pulled port in one bank, 1,280 + 128 pages take about 1,380 cycles, over the window); `trace_readout_at_done` (the bench's reference model still raises done in the stop cycle, two cycles before the trace section now does).
 6. MDIO management is not built: `mdc` and `mdio` are held idle.
-7. The allocator's double-bit error handling drops the entry up to two places behind the head; the free list is one page smaller until a core reset.
-8. A double-bit page-map error drops the list from the bad entry on and leaves the owners' held counts high until a core reset.
-9. Floor and weight writes take effect at once and are not checked against the floor rules.
-10. The Murphi link model has a window of three pages and two sender resets; the pool model leaves out shares and the port cap; progress is shown possible, not guaranteed under every fair schedule.
-11. Hold timing has not been checked in any run.
-12. Timing budgets for the RGMII, USB FIFO and return-lane interfaces are not written.
+7. A double-bit error drops a free-list entry up to two places behind the head, and a double-bit page-map error drops the rest of its list and leaves the owners' held counts high; both last until a core reset.
+8. Floor and weight writes take effect at once and are not checked against the floor rules.
+9. The Murphi link model has a window of three pages and two sender resets; the pool model leaves out shares and the port cap; progress is shown possible, not guaranteed under every fair schedule. The pool and bank counterexample files in `tests/cases/` are not replayed by a bench.
+10. Hold timing has not been checked in any run, and the start-sequence net to the edge clocks measured 3.59 ns against the 3.57 ns eclk period on the routed shell (the sequence allows 640 ns).
+11. Timing budgets for the RGMII, USB FIFO and return-lane interfaces are not written.
+12. The rebalancer's claim that stale leaf values never make the above-floor part too small was checked by a random search over small states, not proved.
+13. One replay was seen in the short 4 KB rate run with no fault injected.
+14. Verilator 5.046 loses writes made in nested loops that wait for the clock unless `-fno-life` is given; every bench Makefile sets it.
+15. Whole-design Verilator runs simulate about 20 µs a second, so a pool turnover takes about two hours; the long runs in `tests/manifest_full/` have not been run.
+16. The pool model in `tb/common` expects only completions on release port 0, while the core also gives port 0 to the reclaim walk; the top-level bench works round it.
