@@ -348,6 +348,35 @@ module wb_core
     .lost_pages       (page_map_lost)
   );
 
+  // The engines and the rebalancer sit far apart, so admissions and cancels
+  // cross in a register stage each way; the engine waits for the answer.
+  logic [PORTS-1:0]   engine_admit_req, engine_admit_class, engine_admit_ok, engine_admit_deny;
+  logic [PORTS*4-1:0] engine_admit_initiator, engine_cancel_initiator;
+  logic [PORTS*6-1:0] engine_admit_pages, engine_cancel_pages;
+  logic [PORTS-1:0]   engine_cancel_valid, engine_cancel_class;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      admit_req         <= '0;
+      cancel_valid      <= '0;
+      engine_admit_ok   <= '0;
+      engine_admit_deny <= '0;
+    end else begin
+      admit_req         <= engine_admit_req;
+      cancel_valid      <= engine_cancel_valid;
+      engine_admit_ok   <= admit_ok;
+      engine_admit_deny <= admit_deny;
+    end
+
+  always_ff @(posedge core_clk) begin
+    admit_initiator  <= engine_admit_initiator;
+    admit_class      <= engine_admit_class;
+    admit_pages      <= engine_admit_pages;
+    cancel_initiator <= engine_cancel_initiator;
+    cancel_class     <= engine_cancel_class;
+    cancel_pages     <= engine_cancel_pages;
+  end
+
   // transfer engines and ingress crossbar
   localparam int ID_W = SLOT_W + 7;
 
@@ -390,17 +419,17 @@ module wb_core
       .alloc_req        (alloc_req[port]),
       .alloc_ok         (alloc_ok[port]),
       .alloc_page       (alloc_page[port*PAGE_W +: PAGE_W]),
-      .admit_req        (admit_req[port]),
-      .admit_initiator  (admit_initiator[port*4 +: 4]),
-      .admit_class      (admit_class[port]),
-      .admit_pages      (admit_pages[port*6 +: 6]),
-      .admit_ok         (admit_ok[port]),
-      .admit_deny       (admit_deny[port]),
+      .admit_req        (engine_admit_req[port]),
+      .admit_initiator  (engine_admit_initiator[port*4 +: 4]),
+      .admit_class      (engine_admit_class[port]),
+      .admit_pages      (engine_admit_pages[port*6 +: 6]),
+      .admit_ok         (engine_admit_ok[port]),
+      .admit_deny       (engine_admit_deny[port]),
       .demand           (demand[port*INITIATORS*CLASSES +: INITIATORS*CLASSES]),
-      .cancel_valid     (cancel_valid[port]),
-      .cancel_initiator (cancel_initiator[port*4 +: 4]),
-      .cancel_class     (cancel_class[port]),
-      .cancel_pages     (cancel_pages[port*6 +: 6]),
+      .cancel_valid     (engine_cancel_valid[port]),
+      .cancel_initiator (engine_cancel_initiator[port*4 +: 4]),
+      .cancel_class     (engine_cancel_class[port]),
+      .cancel_pages     (engine_cancel_pages[port*6 +: 6]),
       .open_valid       (open_valid[port]),
       .open_slot        (open_slot[port*SLOT_W +: SLOT_W]),
       .open_host_tag    (open_host_tag[port*8 +: 8]),

@@ -51,9 +51,7 @@ module wb_xfer_engine
   output logic                          admit_class,
   output logic [5:0]                    admit_pages,
   input  logic                          admit_ok,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                          admit_deny,   // a denied head simply stays queued
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [INITIATORS*CLASSES-1:0] demand,
   output logic                          cancel_valid,
   output logic [3:0]                    cancel_initiator,
@@ -1532,6 +1530,7 @@ module wb_xfer_engine
         S_ADMIT_ASK:
           state <= S_ADMIT_WAIT;
 
+        // the answer comes a fixed number of cycles later, ok or deny
         S_ADMIT_WAIT:
           if (admit_ok) begin
             port_reserved            <= port_reserved + 10'(pages);
@@ -1541,7 +1540,7 @@ module wb_xfer_engine
             new_status.admitted <= 1'b1;
             new_status.stamp    <= epoch;
             state     <= S_WRITE1;
-          end else
+          end else if (admit_deny)
             state <= S_IDLE;
 
         S_ALLOC_ASK:
