@@ -66,3 +66,35 @@ while the channels keep to their sides.
 ## Not checked
 
 Hold timing, the crossing check on these routed designs, and the bitstream.
+
+## After the admission register stage
+
+Commit `a0e9bd7` puts a register stage each way between the engines and the
+rebalancer. Synthesized again and run on seed 3 (876 s), it gave:
+
+| Clock | Target | Seed 3 before | Seed 3 after |
+|---|---|---|---|
+| core_clk | 50 | 44.5 | 44.9 |
+| hr_clk | 100 | 74.6 | 82.7 |
+| tx_clk | 125 | 107.1 | 117.9 |
+| rx_clk[0] to [3] | 125 | 133.0, 124.3, 128.3, 110.2 | 127.5, 99.7, 127.6, 127.3 |
+| lvds_clk_l, lvds_clk_r | 80 | 124.1, 240.7 | 103.3, 215.8 |
+| lrx_clk | 80 | 76.2 | 90.5 |
+| usb_clk | 60 | 109.2 | 107.4 |
+
+The admission path is gone from the top of the list, and core_clk is now
+set by the drain's read commands and the channels' read FIFOs (`out_pop`,
+`u_read_command` write enable, the drain's `issue_done` and the framer's
+data FIFO), again mostly routing. The read-side register slice named above
+is the next change. Seed 1 of this netlist was still routing when this
+record was written.
+
+The crossing check (`scripts/check_crossings.py`) was run on this routed
+design for the first time: 2,186 crossing bits in 321 groups, none of them
+over its routed-delay bound (the largest within a few nanoseconds of
+their periods' 8 to 20 ns), and 190 flagged. The flagged ones seen so far
+are the asynchronous assertion of resets into synchronizer reset pins
+(`reset, unsynchronized` from ref_clk) and reads of the LUT-RAM storage of
+the asynchronous FIFOs (`u_read_command.u_ram`, `u_desc_fifo.u_ram`),
+which the script does not yet classify; they have not yet been sorted into
+script gaps and real faults, so the check stands as failed.
