@@ -66,7 +66,7 @@ commit this README was last written with.
 | Pulled port's pages back within one rebalancing window | 664 cycles at the top level (512 pages reserved), 622 and 825 cycles for 896 + 128 and 1,280 + 128 pages in the page-map bench | `runs/2026-12-21-top-bench`, `tests/manifest/pool.txt` |
 | Every top-level port has a pin, bank and legal I/O standard, pairs on legal sites, frequencies match the clock table | checked in CI, nine planted faults rejected | `make pins` |
 | Murphi models of the link and the allocator pipeline, each under five minutes | link 46 s, pool 152 s, banks 6 s, six planted rule changes caught | `make model` |
-| Whole design synthesizes, packs, places and routes on the LFE5U-85F-7 CABGA554 with the real LPF | 67,104 of 83,640 LUT cells, 133 EBR, 5 multipliers, 181 I/O, routed in 15 minutes | `runs/2026-12-21-first-pnr` |
+| Whole design synthesizes, packs, places and routes on the LFE5U-85F-7 CABGA554 with the real LPF | about 67,800 of 83,640 LUT cells, 133 EBR, 5 multipliers, 181 I/O, routed in 15 to 18 minutes a seed | `runs/2026-12-21-first-pnr`, `runs/2026-12-21-second-pnr` |
 | No unknown control output of the core after reset (Icarus, four-state) | 35 checks pass | `scripts/four_state.sh`, in CI |
 | Planted faults caught by CI | 4 of 4 (two in the allocator, one in the LPF frequency constraints, one in the HyperRAM channel) | `tests/mutants.csv` |
 
@@ -74,10 +74,10 @@ commit this README was last written with.
 
 | Target | Where it stands |
 |---|---|
-| Every clock met on the committed seed and one of three others, no allow-fail option | first run (seed 1, allow-fail): core_clk 47.07 MHz against 50, hr_clk 70.90 against 100, tx_clk 112.66 against 125, rx_clk 96.43 to 120.93 against 125; link, USB and return clocks met (`runs/2026-12-21-first-pnr`) |
+| Every clock met on the committed seed and one of three others, no allow-fail option | not met on any seed. Latest (commit `a0e9bd7`, seed 3, allow-fail): core_clk 44.9 MHz against 50, hr_clk 82.7 against 100, tx_clk 117.9 against 125, rx_clk 99.7 to 127.6 against 125; link, USB and return clocks met. Earlier runs on four seeds and with channel regions are in `runs/2026-12-21-first-pnr` and `runs/2026-12-21-second-pnr` |
 | LUT estimate (47,700) | 45,034 LUT4 and 6,077 carry cells, about 57,200 LUTs; rebalancer 12,932 placed cells against 5,000, engines about 3,000 LUT4 each against 1,800 |
 | Full-length rate runs at 4 KB, 8.5 KB, 64 KB, 128 KB and mixed sizes over several pool turnovers | not run (about six hours each in Verilator); a short 4 KB run gave 945.7 to 946.2 Mb/s a port |
-| Crossing check on the routed design | script written and tested on its own cases, not yet run on a routed whole design |
+| Crossing check on the routed design | first run on seed 3: 2,186 crossing bits, none over its delay bound, 190 flagged (reset assertion into synchronizer reset pins and LUT-RAM FIFO storage, not yet sorted into script gaps and faults) |
 | Coverage of 90% of RTL lines | 85.6% in one run on a changing tree |
 | Netlist smoke test | passes in Verilator (two-state); Icarus could not elaborate the 73 MB netlist in 30 minutes |
 | Bitstream from a timing-clean run | not made |
@@ -85,7 +85,7 @@ commit this README was last written with.
 
 ### Known issues
 
-1. Timing: core_clk, hr_clk, tx_clk and the four rx_clk domains miss their targets in the first whole-design run; every failing path is mostly wire in a device 80% full. The channel write ports now have a register slice against the worst core_clk path; that has not been placed and routed yet.
+1. Timing: core_clk, hr_clk, tx_clk and some rx_clk domains miss their targets on every seed; every failing path is mostly wire in a device 81% full. Register stages went in on the channel write ports and on the admission path between the engines and the rebalancer; the worst core_clk path is now the drain's read commands to the channels' read FIFOs, which need the same kind of slice.
 2. Area: the rebalancer is 2.6 times its estimate, the engines 1.7 times, and the page map uses 34 EBR against 32.
 3. The engines keep the port cap at 896 pages and eight pages ahead; the specification sizes the port limits for 32 owners (1,280 pages, 40 ahead), which only the journal class needs.
 4. The engine splices about one aborted transfer every 18 cycles; the specification's pulled-port timeline assumes 7. The measured pulled-port runs still fit the window.

@@ -91,8 +91,7 @@ record was written.
 
 The crossing check (`scripts/check_crossings.py`) was run on this routed
 design for the first time: 2,186 crossing bits in 321 groups, none of them
-over its routed-delay bound (the largest within a few nanoseconds of
-their periods' 8 to 20 ns), and 190 flagged. The flagged ones seen so far
+over its routed-delay bound, and 190 flagged. The flagged ones seen so far
 are the asynchronous assertion of resets into synchronizer reset pins
 (`reset, unsynchronized` from ref_clk) and reads of the LUT-RAM storage of
 the asynchronous FIFOs (`u_read_command.u_ram`, `u_desc_fifo.u_ram`),
