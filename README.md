@@ -50,9 +50,10 @@ stage is keyed on the content of its inputs (`scripts/stage.py`).
 
 ## Status
 
-Figures come from the run records named with them. The run records were
-made on 2026-12-21 from the commits they name; CI figures come from the
-commit this README was last written with.
+Figures come from the run records named with them, made on 2026-12-21
+from the commits they name. CI (`make ci` from an empty build) gave 333
+passed, 0 failed on commit `a0e9bd7` in 881 s; later commits change only
+run records and this README.
 
 ### Met
 
