@@ -37,7 +37,10 @@ PHY management
 --------------
 
 ``phy_reset_n[p]`` holds PHY ``p`` in reset while ``core_clk`` is in reset
-and for 10 ms after. ``mdc`` and ``mdio`` run IEEE 802.3 clause 22
+and for ``phy_reset_hold`` core cycles after (500,000 after reset, 10 ms).
+It rises once the cycles counted since the core reset ended reach
+``phy_reset_hold``, so a write of a smaller value releases the PHYs at once
+if that count has passed, and it falls again only at the next core reset. ``mdc`` and ``mdio`` run IEEE 802.3 clause 22
 management, and the core uses them only to read the PHYs' link state. The
 four PHYs share the pair, and the PHY of port ``p`` must be strapped to
 address ``p + 1`` (1 to 4). We keep off address 0 because many PHYs answer
@@ -88,9 +91,16 @@ rises, because the master drives every preamble bit itself.
 
 A change of a PHY's link shows in ``phy_link`` within one round (125 µs).
 Register 1 bit 2 latches low in the PHY, so a link that drops and comes
-back between two reads still reads as down once. The link state is status
-only. No unit acts on it, and a port is still taken down by its receive
-clock alone.
+back between two reads still reads as down once.
+
+Many PHYs keep their receive clock running while the link is down, so the
+clock alone does not show a lost link. With ``control`` bit 10 (PHY link
+gate) set, a port whose ``phy_link`` bit is 0 is down exactly as if its
+receive clock had stopped: its transfers abort, requests are answered with
+``port_down`` and its reservation returns within the same bounds, counted
+from the cycle in which ``phy_link`` changes. The bit is 0 after reset, so
+software sets it once the PHYs are out of reset and have been read, and a
+board without management wiring keeps the clock-only behaviour.
 
 HyperRAM channels
 -----------------
@@ -182,12 +192,19 @@ cycle before the acknowledge. Counters wrap.
      - for every transfer at its next timeout check
    * - ``ecc_inject``
      - on the next entry written, then the field clears
+   * - ``phy_reset_hold``
+     - at once (see PHY management)
    * - ``hr_retrain_interval``
      - once the value has crossed into ``hr_clk`` (a few cycles), counted
        from the last training
    * - ``port_floor``, ``port_weight``, ``owner_floor``, ``owner_weight``
-     - at once in the reserve and the admission checks, and in the shares
-       at the next rebalancing pass (software keeps the floor rules)
+     - a write that cannot raise the reserve at once in the reserve and
+       the admission checks, and in the shares at the next rebalancing
+       pass; one that can raise it is staged and applied by the
+       rebalancer once ``U - reserve`` covers the increase, and a second
+       such write to another register while one is staged is refused
+       (specification, Reservation rebalancer, Staged floor and weight
+       writes)
    * - ``trace_control``
      - at once (a rising edge of bit 0 clears the buffer and arms it)
 

@@ -282,7 +282,8 @@ written with 1.
    * - 0x0004
      - ``control``
      - RW
-     - bits 3:0 port enable, bit 8 link enable, bit 9 force retrain
+     - bits 3:0 port enable, bit 8 link enable, bit 9 force retrain,
+       bit 10 PHY link gate (a port is down while its PHY reports no link)
    * - 0x0008
      - ``status``
      - RO
@@ -325,6 +326,17 @@ written with 1.
      - RO
      - bits 3:0 link up of the PHY of port ``p`` (register 1 bit 2 at its
        last read), bits 11:8 the PHY of port ``p`` answered its last read
+   * - 0x002C
+     - ``staging``
+     - RO, W1C
+     - bit 0 a floor or weight write is staged, bit 1 a write was refused
+       because another was staged (W1C), bits 15:2 address of the staged
+       register, bits 31:16 staged value
+   * - 0x0030
+     - ``phy_reset_hold``
+     - RW
+     - core cycles from the end of the core reset to the release of
+       ``phy_reset_n`` (500,000, 10 ms), 20 bits
    * - 0x0040 + 4b
      - ``bank_count[b]``
      - RO

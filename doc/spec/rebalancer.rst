@@ -63,8 +63,9 @@ dropped. ``reg_hit`` is high, and ``reg_read_data`` valid, in the same
 cycle for these addresses only. The other registers of the 0x1000 range
 belong to the register block. A read of ``owner_held`` or ``port_held`` in
 cycle ``c`` returns the held count after the events up to cycle ``c - 2``.
-Floor and weight writes take effect at once, and the hardware does not
-check the floor rules of the specification.
+Floor and weight writes that can only lower the reserve take effect at
+once. Writes that can raise it are staged and checked, as described under
+Staged floor and weight writes below.
 
 The tables are cleared in the 32 cycles after reset. In that time every
 admission is denied and cancels, releases and register writes are ignored.
@@ -92,8 +93,8 @@ shortfall and ``S(p)`` the sum of its leaves' shortfalls, the reserve is
 
 The invariant is ``U >= reserve``. It holds for the pool after the events
 of every cycle, as long as no free page is lost to an uncorrectable
-free-list error and no register write raises a floor or enables a leaf
-while ``U - reserve`` is short of the reserve it adds.
+free-list error, because a register write that could raise the reserve
+is applied only while ``U - reserve`` covers it.
 
 Held counts and the reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,6 +293,45 @@ specification's figure) and 128 more just aborted, the page map returned
 all 1,408 pages 782 cycles after the first abort in our own run, about 855
 cycles after the stop.
 
+Staged floor and weight writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write can raise the reserve by at most its increase ``D`` of an enabled
+floor: the new floor less the old one for ``port_floor`` and for
+``owner_floor`` of an enabled leaf, and the leaf's floor for an
+``owner_weight`` write that enables a leaf (old weight 0, new weight not
+0). A write with ``D <= 0`` takes effect at once. A write with ``D > 0``
+would break ``U >= reserve`` whenever ``U - reserve`` is short of ``D``, so
+it is staged instead.
+
+The rebalancer holds one staged write, its register address and value, and
+``staging`` shows it. The register keeps its old value, and reads return
+the old value, until the write is applied. The staged write is tried
+in every cycle in which the port that activation considers is not one
+waiting to become active (up and inactive), and is applied in the cycle after a
+try in cycle ``c`` when no floor or weight register was written in
+``c - 6`` to ``c - 1``, no port became active in ``c - 5`` to ``c``, and
+``D <= E - 512`` with ``E`` as for activation. ``D`` is computed again at
+each try from the registers as they are. Applying a staged write counts as
+a register write for rule 3 of the admission check.
+
+While a write is staged, every rebalancing pass computes the shares as if
+it had been applied. A borrower whose share falls below its held count is
+then refused admissions above its floor (rule 4), so its held count falls
+as its transfers end, ``U - reserve`` grows, and the write is applied. An
+owner whose floor a staged write raises therefore reaches it after the
+next pass and the end of the borrowers' transfers in flight, and never
+later than one window plus the time to drain the pool's uncommitted
+transfers. The 512 pages of margin are the activation rule's own.
+
+A second floor or weight write that arrives while a write is staged
+replaces it when it names the same register and its ``D`` against the
+register's current value is positive. A write with ``D <= 0`` takes
+effect at once as always. Any other write with ``D > 0`` is refused,
+leaves every register unchanged and sets ``staging`` bit 1, which stays
+set until software writes 1 to it. Software that raises several floors
+waits for ``staging`` bit 0 to clear between the writes.
+
 Same-cycle cases
 ~~~~~~~~~~~~~~~~
 
@@ -312,6 +352,11 @@ Same-cycle cases
      - not allowed; the cancel is taken
    * - floor or weight write and an admission
      - every admission of the cycle and the next six is denied
+   * - staged write applied and an admission
+     - as for a register write in the cycle of the apply
+   * - staged write and a port activation
+     - activation is considered first, the staged write is tried only in
+       a cycle that activation does not use
    * - register write and the events of the same cycle
      - the write is ordered after the events of the cycle before and before
        those of its own cycle

@@ -251,11 +251,23 @@ Queries
 ~~~~~~~
 
 A query entry is answered with a query reply (kind 4) in the order queries
-arrive. A slot keeps the initiator, tag and outcome of its last transfer
-until the slot is taken again or a new request uses the same initiator and
-tag, so a lost committed or error notify can be recovered for a while (at
-least until 63 more slots have been freed, since free slots are reused
-oldest first).
+arrive. An open transfer is answered from its slot. A slot also keeps the
+initiator, tag and outcome of its last transfer until the slot is taken
+again or a new request uses the same initiator and tag, and a closed
+transfer still in its slot is answered from there with its length.
+
+A lost committed or error notify must stay answerable after the slot has
+gone to another transfer, so each port also keeps a history of ended
+transfers. It has one 4-bit entry for every initiator and tag (4,096
+entries, one block RAM a port), indexed by ``{initiator, tag}``. When a
+transfer is committed or aborted, its outcome (4 or 5 below) is written to
+its entry. A query for an initiator and tag that no slot holds is answered
+from the history with ``value`` 0, so a host gets the outcome of the last
+transfer that it ran under that initiator and tag, however long ago, until
+it reuses the tag. An entry that was never written answers 0 (not known).
+The history is cleared in the 4,096 cycles after a core reset, and the
+port is not accepting until that is done. A host checking a reply for an
+ended transfer must therefore accept either the length or 0 in ``value``.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ RTL    := $(shell cd $(ROOT) && python3 scripts/files.py fpga-sim)
 MODELS := $(addprefix tb/models/,wb_model_pkg.sv wb_transport_pkg.sv wb_rgmii_host.sv wb_transport_host.sv \
             wb_hyperram_model.sv wb_backend_model.sv wb_usb_host.sv) tb/common/wb_pool_model.sv
 BENCH  := tb/top/wb_top_tb.sv
-DEPS   := $(addprefix $(ROOT)/,$(RTL) $(MODELS) $(BENCH) tb/top/wb_top_tests.svh)
+DEPS   := $(addprefix $(ROOT)/,$(RTL) $(MODELS) $(BENCH)) $(wildcard $(ROOT)/tb/top/*.svh)
 BIN    := $(BUILD)/obj/Vwb_top_tb
 
 # Every time step evaluates the core's whole act region several times, so

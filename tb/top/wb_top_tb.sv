@@ -592,6 +592,9 @@ module wb_top_tb;
     checks.need(CK_END);
   endfunction
 
+  `include "wb_top_tests_pool.svh"
+  `include "wb_top_tests_port.svh"
+  `include "wb_top_tests_fault.svh"
   `include "wb_top_tests.svh"
 
   // ---------------------------------------------------------------------

@@ -471,8 +471,16 @@ task automatic run_test();
     "pulled":  test_pulled();
     "retrain": test_retrain();
     default: begin
-      $display("ERROR unknown test '%s'", test_name);
-      need_common();
+      bit found;
+      run_pool_test(found);
+      if (!found)
+        run_port_test(found);
+      if (!found)
+        run_fault_test(found);
+      if (!found) begin
+        $display("ERROR unknown test '%s'", test_name);
+        need_common();
+      end
     end
   endcase
 endtask
