@@ -6,6 +6,7 @@ shift
 placer=${PLACER:-static}
 out=build/pnr/${RUN:-seed$seed}
 mkdir -p $out
+rm -f $out/routed.json $out/routed.sdf $out/wb_top.config $out/report.json $out/nextpnr.log $out/placement.png
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --speed 7 --package CABGA554 --json build/synth/wb_top.json \

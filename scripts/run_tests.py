@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run the tests listed in manifest files and print one summary line."""
 import argparse
+import concurrent.futures
 import glob
 import os
 import subprocess
@@ -34,6 +35,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--logs", default="build/tests")
     parser.add_argument("--only", default=None, help="run tests whose name contains this")
+    parser.add_argument("--jobs", type=int, default=1, help="tests run at once")
     args = parser.parse_args()
 
     files = []
@@ -58,7 +60,9 @@ def main():
 
     os.makedirs(args.logs, exist_ok=True)
     passed, failed, misses, unexpected_passes = [], [], [], []
-    for name, miss, command in tests:
+
+    def run(test):
+        name, miss, command = test
         log_path = os.path.join(args.logs, name + ".log")
         start = time.time()
         with open(log_path, "w") as log:
@@ -69,7 +73,10 @@ def main():
             except subprocess.TimeoutExpired:
                 log.write(f"\ntimed out after {args.timeout} s\n")
                 status = "timeout"
-        seconds = time.time() - start
+        return status, time.time() - start
+
+    def record(test, status, seconds):
+        name, miss, command = test
         ok = status == 0
         if miss is None:
             (passed if ok else failed).append(name)
@@ -83,9 +90,19 @@ def main():
                 verdict = f"known miss ({miss})"
         print(f"{name:40s} {verdict:30s} {seconds:7.1f} s", flush=True)
         if not ok and miss is None:
-            with open(log_path) as log:
+            with open(os.path.join(args.logs, name + ".log")) as log:
                 tail = log.readlines()[-25:]
             sys.stdout.write("".join("    | " + line for line in tail))
+
+    # Parallel runs report as they finish; the summary counts are the same.
+    if args.jobs > 1:
+        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+            futures = {pool.submit(run, test): test for test in tests}
+            for future in concurrent.futures.as_completed(futures):
+                record(futures[future], *future.result())
+    else:
+        for test in tests:
+            record(test, *run(test))
 
     if misses:
         print(f"known misses: {', '.join(misses)}")
