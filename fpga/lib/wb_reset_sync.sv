@@ -1,5 +1,7 @@
 // Reset synchronizer, ECP5 version; the first flop is named reset_meta
-module wb_reset_sync (
+module wb_reset_sync #(
+  parameter bit HIGH_FANOUT = 1'b0
+) (
   input  logic clk,
   input  logic arst_n,
   output logic rst_n
@@ -17,6 +19,25 @@ module wb_reset_sync (
       reset_hold <= reset_meta;
     end
 
-  assign rst_n = reset_hold;
+  // A reset with tens of thousands of loads goes out on a primary clock
+  // network, which reaches every slice's LSR. It travels active high, so
+  // that Yosys folds the inversion below into the flops and no LUT sits
+  // between the DCCA and the loads. Routed in the fabric, the core reset
+  // alone kept router1 ripping up its own arcs without end on some seeds.
+  if (HIGH_FANOUT) begin : g_global
+    (* keep *) logic reset_on;
+    logic            reset_global;
+
+    always_ff @(posedge clk or negedge arst_n)
+      if (!arst_n)
+        reset_on <= 1'b1;
+      else
+        reset_on <= !reset_hold;
+
+    DCCA reset_buffer (.CLKI(reset_on), .CE(1'b1), .CLKO(reset_global));
+    assign rst_n = !reset_global;
+  end else begin : g_local
+    assign rst_n = reset_hold;
+  end
 
 endmodule

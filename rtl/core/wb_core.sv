@@ -87,7 +87,7 @@ module wb_core
   // core reset, released in core_clk
   logic core_rst_n;
 
-  wb_reset_sync core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
+  wb_reset_sync #(.HIGH_FANOUT(1'b1)) core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
 
   // the device reset follows the core only, so buffered pages survive an
   // hr_clk reset

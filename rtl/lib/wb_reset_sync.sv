@@ -1,5 +1,9 @@
 // Reset synchronizer: asserts at once, releases two edges after the clock runs
-module wb_reset_sync (
+module wb_reset_sync #(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter bit HIGH_FANOUT = 1'b0   // the FPGA version puts the output on a global network
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic clk,
   input  logic arst_n,
   output logic rst_n

@@ -1,5 +1,6 @@
-// Behavioural model of the ECP5 DCCA primary clock buffer; CE is taken on the
-// falling edge so that the gated clock has no runt pulses
+// Behavioural model of the ECP5 DCCA primary clock buffer; CE passes while
+// CLKI is low, so that the gated clock has no runt pulses, and a buffer with
+// CE tied high passes a level that never toggles as well (the core reset)
 module DCCA (
   input  logic CLKI,
   input  logic CE,
@@ -8,10 +9,9 @@ module DCCA (
 
   logic enabled;
 
-  initial enabled = 1'b0;
-
-  always @(negedge CLKI)
-    enabled <= CE;
+  always_latch
+    if (!CLKI)
+      enabled = CE;
 
   assign CLKO = CLKI & enabled;
 
