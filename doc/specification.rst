@@ -441,12 +441,12 @@ Shares
 
 Every rebalancing window (the ``window`` register, 1,024 core cycles,
 20.48 µs at 50 MHz) the rebalancer recomputes every share. A port going
-down or up starts a pass at once, and a pass ends within 160 cycles. Floor
-and weight writes take effect at once and the hardware does not check the
-floor rules, so software must keep them. It must also raise a floor or
-enable an owner only while ``U - reserve`` (read from ``floor_reserve`` and
-the free and held counts) covers the reserve that the change adds,
-otherwise ``U >= reserve`` can break.
+down or up starts a pass at once, and a pass ends within 160 cycles. A
+floor or weight write that can raise the reserve is staged by the
+rebalancer and applied only once ``U - reserve`` covers its increase with
+512 pages to spare (see Staged floor and weight writes in the rebalancer
+section), so ``U >= reserve`` holds whatever software writes. The other
+floor rules are not checked by the hardware, and software must keep them.
 
 The shares are computed from the top level down. At each level, for a
 parent with ``E`` pages above its children's floors, the children that get

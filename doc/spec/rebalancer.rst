@@ -300,37 +300,72 @@ A write can raise the reserve by at most its increase ``D`` of an enabled
 floor: the new floor less the old one for ``port_floor`` and for
 ``owner_floor`` of an enabled leaf, and the leaf's floor for an
 ``owner_weight`` write that enables a leaf (old weight 0, new weight not
-0). A write with ``D <= 0`` takes effect at once. A write with ``D > 0``
-would break ``U >= reserve`` whenever ``U - reserve`` is short of ``D``, so
-it is staged instead.
+0). ``D`` counts for a port whether it is active or not. Every other write
+has ``D <= 0``, including a write to a class 1 register in the first
+release and a floor write to a disabled leaf, and takes effect at once. A
+write with ``D > 0`` would break ``U >= reserve`` whenever ``U - reserve``
+is short of ``D``, so it is staged instead.
 
 The rebalancer holds one staged write, its register address and value, and
 ``staging`` shows it. The register keeps its old value, and reads return
-the old value, until the write is applied. The staged write is tried
-in every cycle in which the port that activation considers is not one
-waiting to become active (up and inactive), and is applied in the cycle after a
-try in cycle ``c`` when no floor or weight register was written in
-``c - 6`` to ``c - 1``, no port became active in ``c - 5`` to ``c``, and
-``D <= E - 512`` with ``E`` as for activation. ``D`` is computed again at
-each try from the registers as they are. Applying a staged write counts as
-a register write for rule 3 of the admission check.
+the old value, until the write is applied. The staged write is tried in a
+cycle ``c`` in which all of these hold:
+
+1. no floor or weight register was written in ``c - 6`` to ``c - 1``, no
+   port became active in ``c - 5`` to ``c``, and no register of the
+   rebalancer's range (0x1000 to 0x1FFF) is written in ``c``,
+2. the port that activation considers in ``c`` is not waiting to become
+   active (up and inactive),
+3. no rebalancing pass is running, and none is waiting to start,
+4. ``D <= E - 512`` with ``E`` as for activation, where ``D`` is computed
+   again from the registers as they are and counts as 0 if a later write
+   has made it negative.
+
+The write is then applied in ``c + 1``, as a register write of that cycle,
+unless a register of the rebalancer's range is written in ``c + 1`` or the
+staged write's port had an admission pass or a cancel in ``c``. In those
+cases it stays staged and is tried again. The apply reads the leaf's held
+count through the port of the cycle's admission or cancel, which is why
+such an event puts it off. A try in cycle ``c`` counts as a floor or weight
+write in ``c`` for the activation rule and for rule 3 of the admission
+check from ``c + 1`` on, so no admission passes in ``c + 1`` to ``c + 6``
+and none in ``c + 2`` to ``c + 7`` once the write is applied.
 
 While a write is staged, every rebalancing pass computes the shares as if
-it had been applied. A borrower whose share falls below its held count is
-then refused admissions above its floor (rule 4), so its held count falls
-as its transfers end, ``U - reserve`` grows, and the write is applied. An
-owner whose floor a staged write raises therefore reaches it after the
-next pass and the end of the borrowers' transfers in flight, and never
-later than one window plus the time to drain the pool's uncommitted
-transfers. The 512 pages of margin are the activation rule's own.
+it had been applied. Because a try waits for the end of a pass, a pass
+always sees the write either staged or applied, never both. A borrower
+whose share falls below its held count is then refused admissions above
+its floor (rule 4), so its held count falls as its transfers end,
+``U - reserve`` grows, and the write is applied. An owner whose floor a
+staged write raises therefore reaches it after the next pass and the end
+of the borrowers' transfers in flight, and never later than one window
+plus the time to drain the pool's uncommitted transfers. The 512 pages of
+margin are the activation rule's own.
 
-A second floor or weight write that arrives while a write is staged
-replaces it when it names the same register and its ``D`` against the
-register's current value is positive. A write with ``D <= 0`` takes
-effect at once as always. Any other write with ``D > 0`` is refused,
-leaves every register unchanged and sets ``staging`` bit 1, which stays
-set until software writes 1 to it. Software that raises several floors
-waits for ``staging`` bit 0 to clear between the writes.
+For example, with four active ports of floor 1,024 and every leaf at its
+reset floor, the reserve is 4,096. With ``U`` at 4,696 a write of 1,200 to
+``port_floor`` of port 0 (``D = 176``) is staged, because ``E - 512`` is
+88. It is applied within a few cycles once ``U`` rises to 4,784 or more,
+and ``floor_reserve`` then reads 4,272.
+
+A second floor or weight write that arrives while a write is staged is
+handled by its own ``D`` against the register's current value:
+
+* with ``D <= 0`` it takes effect at once, and if it names the staged
+  register, the staged write is dropped, so the register holds the value
+  written last,
+* with ``D > 0`` and the same register, it replaces the staged write,
+* with ``D > 0`` and another register, it is refused. It leaves every
+  register unchanged and sets ``staging`` bit 1, which stays set until
+  software writes 1 to it.
+
+A write to the staged owner's other register (its weight while its floor
+is staged, or its floor while its enable is staged) changes ``D`` at the
+next try. Software that raises several floors waits for ``staging`` bit 0
+to clear between the writes.
+
+Note that no write can lift the reserve above ``U`` less 512 pages, so the
+16,384-page limit of ``floor_reserve`` is no longer reached in operation.
 
 Same-cycle cases
 ~~~~~~~~~~~~~~~~
@@ -353,10 +388,18 @@ Same-cycle cases
    * - floor or weight write and an admission
      - every admission of the cycle and the next six is denied
    * - staged write applied and an admission
-     - as for a register write in the cycle of the apply
+     - as for a register write in the cycle of the apply, and no admission
+       passes in the cycle of the apply
    * - staged write and a port activation
      - activation is considered first, the staged write is tried only in
        a cycle that activation does not use
+   * - staged write and a register write in the cycle of its apply
+     - the register write is taken and the apply is put off to a later try
+   * - staged write and an admission or cancel of its port in the cycle
+       before its apply
+     - the apply is put off to a later try
+   * - staged write and a rebalancing pass
+     - the write is not tried while a pass runs or waits to start
    * - register write and the events of the same cycle
      - the write is ordered after the events of the cycle before and before
        those of its own cycle

@@ -54,7 +54,16 @@ module wb_rebalancer
   input  logic [31:0]                   reg_write_data,  // registers are 15 bits or less
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]                   reg_read_data,
-  output logic                          reg_hit
+  output logic                          reg_hit,
+
+  // staged floor or weight write, and a write refused while one is staged
+  output logic                          staging,
+  output logic [15:2]                   staging_address,
+  output logic [15:0]                   staging_value,
+  output logic                          staging_refused,
+
+  // port held count above its share, registered
+  output logic [PORTS-1:0]              port_over_share
 );
 
   localparam int LEAVES  = INITIATORS * ACTIVE_CLASSES;  // leaves with held counts, per port
@@ -130,7 +139,7 @@ module wb_rebalancer
   logic [LEAF_W-1:0]  reg_leaf;
   logic [OWNER_W-1:0] reg_owner;
   logic [HELD_W-1:0]  reg_value;
-  logic               floor_write, weight_write, config_write;
+  logic               floor_write, weight_write, port_floor_write, config_write;
 
   assign reg_port        = reg_addr[11:10];
   assign reg_offset      = reg_addr[9:0];
@@ -148,6 +157,35 @@ module wb_rebalancer
   assign floor_write  = ready && reg_write && reg_owner_space && reg_field == 2'd0;
   assign weight_write = ready && reg_write && reg_owner_space && reg_field == 2'd1;
   assign config_write = ready && reg_write && (reg_port_space || reg_owner_space) && !reg_field[1];
+  assign port_floor_write = ready && reg_write && reg_port_space && reg_field == 2'd0;
+
+  // The staged write, and the floor or weight write that takes effect in
+  // this cycle: a bus write that cannot raise the reserve, or the apply of
+  // the staged one.
+  logic               staged, staged_owner, staged_weight, staged_enabled;
+  logic [9:0]         staged_address;
+  logic [1:0]         staged_port;
+  logic [LEAF_W-1:0]  staged_leaf;
+  logic [OWNER_W-1:0] staged_owner_index;
+  logic [HELD_W-1:0]  staged_value, staged_old;
+  logic               staged_on;
+  logic [HELD_W-1:0]  staged_before, staged_after;
+  logic [PORTS-1:0]   apply_at;
+  logic               apply_now;
+  logic               raise, try_staged;
+  logic               pass_quiet;                      // no pass running or about to start
+  logic               port_floor_effect, floor_effect, weight_effect;
+  logic [1:0]         target_port;
+  logic [LEAF_W-1:0]  target_leaf;
+  logic [OWNER_W-1:0] target_owner;
+
+  assign target_port  = apply_now ? staged_port : reg_port;
+  assign target_leaf  = apply_now ? staged_leaf : reg_leaf;
+  assign target_owner = apply_now ? staged_owner_index : reg_owner;
+
+  assign port_floor_effect = port_floor_write && !raise || apply_now && !staged_owner;
+  assign floor_effect      = floor_write && !raise || apply_now && staged_owner && !staged_weight;
+  assign weight_effect     = weight_write && !raise || apply_now && staged_weight;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_read;
@@ -219,6 +257,7 @@ module wb_rebalancer
   // written back in one cycle, so an event on the same leaf in the next
   // cycle reads the new count without forwarding.
   logic [LEAF_W-1:0]  lookup_leaf [PORTS];
+  logic [LEAF_W-1:0]  event_leaf  [PORTS];
   logic [LEAF_W-1:0]  pass_leaf;
   logic [OWNER_W-1:0] pass_owner;
 
@@ -248,6 +287,12 @@ module wb_rebalancer
     config_floor = !config_on ? '0 : floor_write ? reg_value : owner_floor_r[reg_port];
   end
 
+  // The apply reads the staged leaf's held count through the engine slot's
+  // read port, so it is only made in a cycle without an event of that port.
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      event_leaf[p] = apply_at[p] && !engine_valid[p] ? staged_leaf : engine_leaf[p];
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     // held count parts: engine (admitted less cancelled), release 0, release 1
     wb_regfile #(.WIDTH(COUNT_W), .DEPTH(LEAVES), .READS(5)) engine_table (
@@ -255,7 +300,7 @@ module wb_rebalancer
       .write      (!ready || engine_valid[p]),
       .write_addr (ready ? engine_leaf[p] : init_leaf),
       .write_data (ready ? engine_a[p] + COUNT_W'(engine_delta[p]) : '0),
-      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], engine_leaf[p]}),
+      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], event_leaf[p]}),
       .read_data  ({engine_r[p], engine_l[p], engine_c[p], engine_b[p], engine_a[p]})
     );
 
@@ -264,7 +309,7 @@ module wb_rebalancer
       .write      (!ready || release_hit[0] && release_port[0] == 2'(p)),
       .write_addr (ready ? release_leaf[0] : init_leaf),
       .write_data (ready ? first_b[p] + 1'b1 : '0),
-      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], engine_leaf[p]}),
+      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], event_leaf[p]}),
       .read_data  ({first_r[p], first_l[p], first_c[p], first_b[p], first_a[p]})
     );
 
@@ -273,7 +318,7 @@ module wb_rebalancer
       .write      (!ready || release_hit[1] && release_port[1] == 2'(p)),
       .write_addr (ready ? release_leaf[1] : init_leaf),
       .write_data (ready ? second_c[p] + 1'b1 : '0),
-      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], engine_leaf[p]}),
+      .read_addr  ({reg_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], event_leaf[p]}),
       .read_data  ({second_r[p], second_l[p], second_c[p], second_b[p], second_a[p]})
     );
 
@@ -281,10 +326,10 @@ module wb_rebalancer
     // not zero, else 0
     wb_regfile #(.WIDTH(HELD_W+1), .DEPTH(LEAVES), .READS(5)) floor_table (
       .clk        (clk),
-      .write      (!ready || (floor_write || weight_write) && reg_live && reg_port == 2'(p)),
-      .write_addr (ready ? reg_leaf : init_leaf),
-      .write_data (ready ? {config_on, config_floor}
-                         : init_leaf_class0 ? {1'b1, HELD_W'(MAX_XFER_PAGES)} : '0),
+      .write      (!ready || (floor_effect || weight_effect) && (reg_live || apply_now) && target_port == 2'(p)),
+      .write_addr (ready ? target_leaf : init_leaf),
+      .write_data (!ready ? (init_leaf_class0 ? {1'b1, HELD_W'(MAX_XFER_PAGES)} : '0)
+                   : apply_now ? {staged_on, staged_after} : {config_on, config_floor}),
       .read_addr  ({pass_leaf, lookup_leaf[p], release_leaf[1], release_leaf[0], engine_leaf[p]}),
       .read_data  ({floor_p[p], floor_l[p], floor_c[p], floor_b[p], floor_a[p]})
     );
@@ -301,18 +346,20 @@ module wb_rebalancer
     // owner registers as written, both classes
     wb_regfile #(.WIDTH(HELD_W), .DEPTH(OWNERS), .READS(1)) owner_floor_table (
       .clk        (clk),
-      .write      (!ready || floor_write && reg_port == 2'(p)),
-      .write_addr (ready ? reg_owner : init_owner),
-      .write_data (ready ? reg_value : init_owner_class0 ? HELD_W'(MAX_XFER_PAGES) : '0),
+      .write      (!ready || floor_effect && target_port == 2'(p)),
+      .write_addr (ready ? target_owner : init_owner),
+      .write_data (!ready ? (init_owner_class0 ? HELD_W'(MAX_XFER_PAGES) : '0)
+                   : apply_now ? staged_value : reg_value),
       .read_addr  (reg_owner),
       .read_data  (owner_floor_r[p])
     );
 
     wb_regfile #(.WIDTH(8), .DEPTH(OWNERS), .READS(2)) owner_weight_table (
       .clk        (clk),
-      .write      (!ready || weight_write && reg_port == 2'(p)),
-      .write_addr (ready ? reg_owner : init_owner),
-      .write_data (ready ? reg_write_data[7:0] : init_owner_class0 ? 8'd1 : 8'd0),
+      .write      (!ready || weight_effect && target_port == 2'(p)),
+      .write_addr (ready ? target_owner : init_owner),
+      .write_data (!ready ? (init_owner_class0 ? 8'd1 : 8'd0)
+                   : apply_now ? staged_value[7:0] : reg_write_data[7:0]),
       .read_addr  ({pass_owner, reg_owner}),
       .read_data  ({owner_weight_p[p], owner_weight_r[p]})
     );
@@ -444,16 +491,18 @@ module wb_rebalancer
     end else begin
       logic signed [8:0] pending;
       pending = '0;
-      if (engine_valid[reg_port] && engine_leaf[reg_port] == reg_leaf)
-        pending = 9'(engine_delta[reg_port]);
+      if (engine_valid[target_port] && engine_leaf[target_port] == target_leaf)
+        pending = 9'(engine_delta[target_port]);
       for (int r = 0; r < RELEASES; r++)
-        if (release_hit[r] && release_port[r] == reg_port && release_leaf[r] == reg_leaf)
+        if (release_hit[r] && release_port[r] == target_port && release_leaf[r] == target_leaf)
           pending = pending - 9'sd1;
-      config_valid        <= (floor_write || weight_write) && reg_live;
-      config_port         <= reg_port;
-      config_held         <= HELD_W'(engine_r[reg_port] - first_r[reg_port] - second_r[reg_port]);
-      config_floor_before <= owner_weight_r[reg_port] != '0 ? owner_floor_r[reg_port] : '0;
-      config_floor_after  <= config_floor;
+      config_valid        <= (floor_effect || weight_effect) && (reg_live || apply_now);
+      config_port         <= target_port;
+      config_held         <= apply_now ? held_a[staged_port]
+                                       : HELD_W'(engine_r[reg_port] - first_r[reg_port] - second_r[reg_port]);
+      config_floor_before <= apply_now ? staged_before
+                                       : owner_weight_r[reg_port] != '0 ? owner_floor_r[reg_port] : '0;
+      config_floor_after  <= apply_now ? staged_after : config_floor;
       config_pending      <= pending;
     end
 
@@ -857,11 +906,114 @@ module wb_rebalancer
       port_active <= port_active & port_up;
       if (activate)
         port_active[turn] <= 1'b1;
-      if (activate || config_write)
+      if (activate || config_write || try_staged || apply_now)
         settle <= 3'(SETTLE);
       else if (settle != '0)
         settle <= settle - 3'd1;
     end
+
+  //--------------------------------------------------------------------------
+  // staged floor and weight writes
+
+  // A write raises the reserve by at most its increase of an enabled floor.
+  // Such a write is held here until the spare pages cover the increase, with
+  // the margin of the activation rule; any other write takes effect at once.
+  logic same_register, same_owner;
+  logic signed [HELD_W:0] staged_increase;
+  logic [HELD_W-1:0]      floor_now;
+
+  assign floor_now = port_floor_write ? port_floor[reg_port] : owner_floor_r[reg_port];
+
+  always_comb begin
+    logic [7:0] weight_now;
+    logic       higher;
+    weight_now = owner_weight_r[reg_port];
+    higher     = reg_value > floor_now;
+    if (port_floor_write)
+      raise = higher;
+    else if (floor_write)
+      raise = reg_live && weight_now != '0 && higher;
+    else if (weight_write)
+      raise = reg_live && weight_now == '0 && reg_write_data[7:0] != '0 && floor_now != '0;
+    else
+      raise = 1'b0;
+  end
+
+  assign same_register = staged && reg_addr[11:2] == staged_address;
+  assign same_owner    = staged && staged_owner && reg_addr[11:4] == staged_address[9:2];
+
+  assign staged_on     = staged_weight || staged_enabled;
+  assign staged_before = staged_weight || !staged_enabled ? '0 : staged_old;
+  assign staged_after  = staged_weight ? staged_old : staged_enabled ? staged_value : '0;
+
+  // Tried while activation leaves the cycle free and no pass runs, so that
+  // every pass sees the write either staged or applied, and applied in the
+  // next cycle.
+  assign try_staged = staged && ready && settle == '0 && !reg_write && pass_quiet
+                      && !(port_up[turn] && !port_active[turn])
+                      && !spare_over[WIDE_W-1] && !staged_increase[HELD_W]
+                      && spare_over[WIDE_W-2:0] >= (WIDE_W-1)'(staged_increase[HELD_W-1:0]);
+
+  // A register write in the cycle of the apply, or an admission or cancel of
+  // the staged port in the cycle before, puts the apply off to a later try.
+  assign apply_now = |(apply_at & ~engine_valid) && !reg_write;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      staged             <= 1'b0;
+      staged_owner       <= 1'b0;
+      staged_weight      <= 1'b0;
+      staged_enabled     <= 1'b0;
+      staged_address     <= '0;
+      staged_port        <= '0;
+      staged_leaf        <= '0;
+      staged_owner_index <= '0;
+      staged_value       <= '0;
+      staged_old         <= '0;
+      staged_increase    <= '0;
+      apply_at           <= '0;
+      staging_refused    <= 1'b0;
+    end else begin
+      logic update;
+      update = port_floor_write || floor_write || weight_write;
+
+      if (raise && (!staged || same_register)) begin
+        staged             <= 1'b1;
+        staged_owner       <= !port_floor_write;
+        staged_weight      <= weight_write;
+        staged_enabled     <= 1'b1;
+        staged_address     <= reg_addr[11:2];
+        staged_port        <= reg_port;
+        staged_leaf        <= reg_leaf;
+        staged_owner_index <= reg_owner;
+        staged_value       <= weight_write ? HELD_W'(reg_write_data[7:0]) : reg_value;
+        staged_old         <= floor_now;
+      end else if (update && !raise && same_register || apply_now) begin
+        staged <= 1'b0;
+      end else if (update && !raise && same_owner) begin
+        // the other register of the staged owner, written at once
+        if (!staged_weight && weight_write)
+          staged_enabled <= reg_write_data[7:0] != '0;
+        if (staged_weight && floor_write)
+          staged_old <= reg_value;
+      end
+
+      staged_increase <= $signed({1'b0, staged_after}) - $signed({1'b0, staged_before});
+      for (int p = 0; p < PORTS; p++)
+        apply_at[p] <= try_staged && staged_port == 2'(p);
+      staging_refused <= raise && staged && !same_register;
+    end
+
+  assign staging         = staged;
+  assign staging_address = {4'h1, staged_address};
+  assign staging_value   = 16'(staged_value);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      port_over_share <= '0;
+    else
+      for (int p = 0; p < PORTS; p++)
+        port_over_share[p] <= port_held[p] > port_share[p];
 
 `ifndef SYNTHESIS
   logic started;
@@ -873,9 +1025,14 @@ module wb_rebalancer
       started <= 1'b1;
 
   always @(posedge clk)
-    if (started)
+    if (started) begin
       assert ((admit_req & cancel_valid) == '0)
         else $error("admission request and cancel from one port in one cycle");
+      assert (!(apply_now && |pass))
+        else $error("staged write applied in the cycle of an admission");
+      assert (!(apply_now && reg_write))
+        else $error("staged write applied in the cycle of a register write");
+    end
 `endif
 
   //--------------------------------------------------------------------------
@@ -893,10 +1050,30 @@ module wb_rebalancer
   logic [LEAVES-1:0] leaf_demand [PORTS];
   logic [PORTS-1:0]  port_demand;
 
+  // While a write is staged, the pass sees the registers as if it had been
+  // applied. The views are registered, so the pass may see a write a cycle
+  // late, which it tolerates for bus writes anyway.
+  logic [LEAVES-1:0] pass_on          [PORTS];
+  logic [HELD_W-1:0] pass_port_floor  [PORTS];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      for (int p = 0; p < PORTS; p++) begin
+        pass_on[p]         <= '0;
+        pass_port_floor[p] <= '0;
+      end
+    else
+      for (int p = 0; p < PORTS; p++) begin
+        logic here;
+        here = staged && staged_port == 2'(p);
+        pass_on[p]         <= leaf_on[p] | (here && staged_weight ? LEAVES'(1) << staged_leaf : '0);
+        pass_port_floor[p] <= here && !staged_owner ? staged_value : port_floor[p];
+      end
+
   always_comb
     for (int p = 0; p < PORTS; p++) begin
       for (int l = 0; l < LEAVES; l++)
-        leaf_demand[p][l] = demand[p*INITIATORS*CLASSES + (ACTIVE_CLASSES == 2 ? l : 2 * l)] && leaf_on[p][l];
+        leaf_demand[p][l] = demand[p*INITIATORS*CLASSES + (ACTIVE_CLASSES == 2 ? l : 2 * l)] && pass_on[p][l];
       port_demand[p] = |leaf_demand[p] && port_active[p];
     end
 
@@ -908,9 +1085,12 @@ module wb_rebalancer
 
   always_comb
     for (int p = 0; p < PORTS; p++) begin
-      leaf_member[p] = |leaf_demand[p] ? leaf_demand[p] : leaf_on[p];
+      leaf_member[p] = |leaf_demand[p] ? leaf_demand[p] : pass_on[p];
       port_member[p] = (|port_demand ? port_demand[p] : 1'b1) && port_active[p];
     end
+
+  logic staged_member;
+  assign staged_member = leaf_member[staged_port][staged_leaf];
 
   // dividers, R = floor(2^24 / W) for the ports and each port's leaves
   logic [24:0] quotient  [PORTS+1];
@@ -935,6 +1115,7 @@ module wb_rebalancer
   logic [HELD_W-1:0] excess [PORTS+1];
 
   logic              step_valid;
+  logic              staged_step;                     // the leaf step is the staged leaf
   logic              step_port_level;
   logic [1:0]        step_port;
   logic [LEAF_W-1:0] step_leaf;
@@ -944,6 +1125,7 @@ module wb_rebalancer
   logic              step_enabled;
 
   assign pass_leaf  = LEAF_W'(step);
+  assign pass_quiet = pass_state == P_IDLE && !pass_wanted;
   assign pass_owner = ACTIVE_CLASSES == 2 ? OWNER_W'(pass_leaf) : OWNER_W'({pass_leaf, 1'b0});
 
   always_comb begin
@@ -955,13 +1137,14 @@ module wb_rebalancer
     step_member     = step_port_level ? port_member[step_port] : leaf_member[step_port][step_leaf];
     step_enabled    = step_port_level ? port_active[step_port]
                                       : floor_p[step_port][HELD_W] && port_active[step_port];
-    step_floor      = step_port_level ? port_floor[step_port] : floor_p[step_port][HELD_W-1:0];
+    step_floor      = step_port_level ? pass_port_floor[step_port] : floor_p[step_port][HELD_W-1:0];
     step_weight     = step_port_level ? port_weight[step_port] : owner_weight_p[step_port];
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pass_state   <= P_IDLE;
+      staged_step  <= 1'b0;
       window_count <= '0;
       active_seen  <= '0;
       pass_wanted  <= 1'b0;
@@ -984,6 +1167,13 @@ module wb_rebalancer
       if (port_active != active_seen)
         pass_wanted <= 1'b1;
 
+      // leaf steps run from 0 in the cycle after the last port step
+      if (pass_state == P_PORTS && step == 8'(PORTS + 4))
+        staged_step <= staged && staged_owner && {staged_port, staged_leaf} == '0;
+      else
+        staged_step <= staged && staged_owner && pass_state == P_LEAVES
+                       && 8'({staged_port, staged_leaf}) == step + 8'd1;
+
       case (pass_state)
         P_IDLE:
           if (pass_wanted && ready) begin
@@ -992,9 +1182,13 @@ module wb_rebalancer
             step        <= '0;
             pool_size   <= HELD_W'((unreserved_b + (HELD_W+3)'(port_held_d[0]))
                                    + ((HELD_W+3)'(port_held_d[1]) + ((HELD_W+3)'(port_held_d[2]) + (HELD_W+3)'(port_held_d[3]))));
+            // The staged leaf's floor and weight are read from the tables
+            // as they are, so the sums start from the staged change.
             for (int p = 0; p < PORTS; p++) begin
-              weight_sum[p] <= '0;
-              floor_sum[p]  <= '0;
+              logic here;
+              here = staged && !apply_now && staged_owner && staged_port == 2'(p);
+              weight_sum[p] <= here && staged_weight && staged_member ? 13'(staged_value[7:0]) : '0;
+              floor_sum[p]  <= here ? SUM_W'(staged_increase) : '0;
             end
             begin
               logic [12:0]      weights;
@@ -1005,7 +1199,7 @@ module wb_rebalancer
                 if (port_member[p])
                   weights = weights + 13'(port_weight[p]);
                 if (port_active[p])
-                  floors = floors + SUM_W'(port_floor[p]);
+                  floors = floors + SUM_W'(pass_port_floor[p]);
               end
               weight_sum[PORTS] <= weights;
               floor_sum[PORTS]  <= floors;
@@ -1096,9 +1290,15 @@ module wb_rebalancer
       mul_port_level[0] <= step_port_level;
       mul_port[0]       <= step_port;
       mul_leaf[0]       <= step_leaf;
-      mul_floor[0]      <= step_enabled ? step_floor : '0;
-      mul_member[0]     <= step_member && step_enabled;
-      mul_weight        <= step_weight;
+      if (staged_step) begin
+        mul_floor[0]  <= staged_on && port_active[step_port] ? staged_after : '0;
+        mul_member[0] <= step_member && staged_on && port_active[step_port];
+        mul_weight    <= staged_weight ? staged_value[7:0] : step_weight;
+      end else begin
+        mul_floor[0]  <= step_enabled ? step_floor : '0;
+        mul_member[0] <= step_member && step_enabled;
+        mul_weight    <= step_weight;
+      end
       mul_excess        <= excess[step_port_level ? PORTS : int'(step_port)];
       mul_quotient      <= quotient[step_port_level ? PORTS : int'(step_port)];
       for (int k = 1; k < 4; k++) begin
@@ -1135,14 +1335,12 @@ module wb_rebalancer
           leaf_on[p][l] <= ACTIVE_CLASSES == 1 || l % 2 == 0;
       end
     else begin
-      if (ready && reg_write && reg_port_space)
-        case (reg_field)
-          2'd0: port_floor[reg_port] <= reg_value;
-          2'd1: port_weight[reg_port] <= reg_write_data[7:0];
-          default: ;
-        endcase
-      if (weight_write && reg_live)
-        leaf_on[reg_port][reg_leaf] <= reg_write_data[7:0] != '0;
+      if (port_floor_effect)
+        port_floor[target_port] <= apply_now ? staged_value : reg_value;
+      if (ready && reg_write && reg_port_space && reg_field == 2'd1)
+        port_weight[reg_port] <= reg_write_data[7:0];
+      if (weight_effect && (reg_live || apply_now))
+        leaf_on[target_port][target_leaf] <= apply_now || reg_write_data[7:0] != '0;
       if (mul_valid[3] && mul_port_level[3])
         port_share[mul_port[3]] <= mul_floor[3];
     end

@@ -52,6 +52,8 @@ module wb_core_tb;
   logic [31:0]                         reg_write_data = '0;
   logic [31:0]                         reg_read_data;
   logic                                reg_hit;
+  logic                                staging;
+  logic [15:0]                         window = 16'd0;
 
   wb_rebalancer rebalancer (
     .clk              (clk),
@@ -72,7 +74,7 @@ module wb_core_tb;
     .free_count       (free_count),
     .alloc_ok         (alloc_ok),
     .port_up          (port_up),
-    .window           (16'd0),
+    .window           (window),
     .port_active      (port_active),
     .owner_enable     (owner_enable),
     .floor_reserve    (floor_reserve),
@@ -82,7 +84,12 @@ module wb_core_tb;
     .reg_addr         (reg_addr),
     .reg_write_data   (reg_write_data),
     .reg_read_data    (reg_read_data),
-    .reg_hit          (reg_hit)
+    .reg_hit          (reg_hit),
+    .staging          (staging),
+    .staging_address  (),
+    .staging_value    (),
+    .staging_refused  (),
+    .port_over_share  ()
   );
 
   // page lists of the release agents

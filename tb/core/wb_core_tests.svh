@@ -734,13 +734,20 @@
   endfunction
 
   // register access to the rebalancer, one cycle each with a cycle between
+  // A write that raises a floor is staged until the pool covers it, so the
+  // next write waits for it.
   task automatic write_owner_register(logic [15:0] address, int value);
+    longint limit;
     reg_write      = 1'b1;
     reg_addr       = address;
     reg_write_data = 32'(value);
     tick();
     reg_write = 1'b0;
     tick();
+    limit = cycle_count + 1000;
+    while (staging && cycle_count < limit) tick();
+    if (staging)
+      case_error($sformatf("write of %0d to %h still staged after 1,000 cycles", value, address));
   endtask
 
   task automatic read_owner_register(logic [15:0] address, output int value);
@@ -793,9 +800,9 @@
   endtask
 
   // Scales the case up by its maximum transfer and fills the rest of the
-  // pool with owners the case does not name, each held exactly at its own
-  // floor, so that the free pages, the reserve and the unreserved count are
-  // the case's figures times the scale.
+  // pool with owners the case does not name, each with a floor of 0, so that
+  // the free pages, the reserve and the unreserved count are the case's
+  // figures times the scale.
   task automatic replay_pool();
     int pages = case_size("pages");
     int max_transfer = case_size("max_transfer");
@@ -863,12 +870,15 @@
         bit used = case_leaf_used[port][initiator] || (!case_port_used[port] && initiator == 0);
         write_owner_register(owner_address(port, initiator, 0), case_leaf_floor[port][initiator]);
         write_owner_register(owner_address(port, initiator, 1), used ? 1 : 0);
-        demand[port * INITIATORS * CLASSES + 2 * initiator] = used;
+        demand[port * INITIATORS * CLASSES + 2 * initiator] = used && !case_port_used[port];
       end
     end
 
-    // Ports up, and the shares of the passes that follow. The background
-    // floors go in after the activations, which would refuse them.
+    // Ports up. The background owners hold their pages above a floor of 0,
+    // because the rebalancer takes no floor write that the pool cannot
+    // cover with 512 pages to spare. They fill up to the shares of passes in
+    // which only they have demand, and the case's shares come from a pass
+    // after the fill, with demand on every owner.
     port_up = '1;
     limit = cycle_count + 2000;
     while (port_active != '1 && cycle_count < limit) tick();
@@ -877,10 +887,6 @@
       return;
     end
     idle(1000);
-    foreach (background_ports[k])
-      write_owner_register(owner_address(background_ports[k], 0, 0), background / background_ports.size()
-                           + (k < background % background_ports.size() ? 1 : 0));
-    idle(8);
     check_spare = 1'b1;
 
     // Fill: each background port asks for up to 32 pages, again six cycles
@@ -934,6 +940,14 @@
                            free_count, pages * case_scale));
       return;
     end
+    for (int port = 0; port < PORTS; port++)
+      for (int initiator = 0; initiator < INITIATORS; initiator++)
+        demand[port * INITIATORS * CLASSES + 2 * initiator] = case_leaf_used[port][initiator]
+                                                              || (!case_port_used[port] && initiator == 0);
+    window = 16'd200;
+    idle(400);
+    window = 16'd0;
+    idle(200);
     $display("pool filled: %0d free, floor_reserve %0d, unreserved %0d, cycle %0d", free_count, floor_reserve,
              unreserved, cycle_count);
 

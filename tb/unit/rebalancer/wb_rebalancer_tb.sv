@@ -51,6 +51,11 @@ module wb_rebalancer_tb;
   logic [31:0]                         reg_write_data = '0;
   logic [31:0]                         reg_read_data;
   logic                                reg_hit;
+  logic                                staging;
+  logic [15:2]                         staging_address;
+  logic [15:0]                         staging_value;
+  logic                                staging_refused;
+  logic [PORTS-1:0]                    port_over_share;
 
   wb_rebalancer dut (.*);
 
@@ -575,6 +580,13 @@ module wb_rebalancer_tb;
   int      access_result;
   bit      access_hit;
 
+  // A write that can raise the reserve is staged by the rebalancer, and the
+  // model takes it in the cycle in which it is applied.
+  bit      note_pending;
+  bit      note_staged;
+  int      note_address;
+  int      note_data;
+
   function automatic int tag_for(int port, int leaf, int slot);
     return int'(make_tag(2'(port), 4'(leaf), 1'b0, SLOT_W'(slot)));
   endfunction
@@ -597,6 +609,21 @@ module wb_rebalancer_tb;
     if (live) monitor.observe();
 
   task automatic drive();
+    // a staged write leaves the staging register in the cycle after its apply
+    if (note_pending) begin
+      if (staging === 1'b1)
+        note_staged = 1'b1;
+      else begin
+        if (!note_staged) begin
+          $display("FAILED write of %h to %h raises the reserve and was not staged", note_data, note_address);
+          named_failed++;
+        end
+        note_write(note_address, note_data);
+        config_changed = cycle - 1;
+        note_pending = 1'b0;
+      end
+    end
+
     // answers to the requests of the cycle before
     for (int port = 0; port < PORTS; port++) begin
       cancel_valid[port] = 1'b0;
@@ -785,7 +812,13 @@ module wb_rebalancer_tb;
       reg_read = !access_write;
       reg_addr = 16'(access_address);
       reg_write_data = 32'(access_data);
-      if (access_write) note_write(access_address, access_data);
+      if (access_write && raises_reserve(access_address, access_data)) begin
+        note_pending = 1'b1;
+        note_staged = 1'b0;
+        note_address = access_address;
+        note_data = access_data;
+      end else if (access_write)
+        note_write(access_address, access_data);
     end else if (sweep_on) begin
       sweep_index = (sweep_index + 1) % (PORTS + PORTS * LEAVES);
       sweep_address = sweep_index < PORTS ? port_address(sweep_index, R_HELD)
@@ -809,6 +842,25 @@ module wb_rebalancer_tb;
       access_hit = reg_hit;
       access_pending = 1'b0;
     end
+
+  // a port floor raised, a floor of an enabled class 0 leaf raised, or a
+  // class 0 leaf with a floor enabled
+  function automatic bit raises_reserve(int address, int data);
+    int offset = address - 'h1000;
+    int port = offset / 'h400;
+    int inside_port = offset % 'h400;
+    if (address < 'h1000 || address >= 'h2000) return 1'b0;
+    if (inside_port == 0) return (data & 'h7fff) > port_floor[port];
+    if (inside_port >= 'h100 && inside_port < 'h300) begin
+      int leaf = (inside_port - 'h100) / 'h20;
+      int traffic_class = ((inside_port - 'h100) % 'h20) / 'h10;
+      int field_index = ((inside_port - 'h100) % 'h10) / 4;
+      if (traffic_class != 0 || (inside_port & 3) != 0) return 1'b0;
+      if (field_index == R_FLOOR) return leaf_weight[port][leaf] != 0 && (data & 'h7fff) > leaf_floor[port][leaf];
+      if (field_index == R_WEIGHT) return leaf_weight[port][leaf] == 0 && (data & 'hff) != 0 && leaf_floor[port][leaf] != 0;
+    end
+    return 1'b0;
+  endfunction
 
   // shadow of the configuration registers, upper bits dropped
   function automatic void note_write(int address, int data);
@@ -847,12 +899,20 @@ module wb_rebalancer_tb;
     endtask
 
     task automatic write_register(int address, int data);
-      while (access_pending) tick();
+      longint issued;
+      while (access_pending || note_pending) tick();
       access_write = 1'b1;
       access_address = address;
       access_data = data;
       access_pending = 1'b1;
       tick();
+      issued = cycle;
+      while (note_pending && cycle - issued < 1000) tick();
+      if (note_pending) begin
+        $display("FAILED write of %h to %h still staged after 1,000 cycles", data, address);
+        named_failed++;
+        monitor.summary();
+      end
     endtask
 
     task automatic read_register(int address, output int data, output bit hit);
@@ -882,6 +942,7 @@ module wb_rebalancer_tb;
     task automatic reset_rebalancer();
       live = 1'b0;
       rst_n = 1'b0;
+      note_pending = 1'b0;
       admit_req = '0;
       cancel_valid = '0;
       release_valid = '0;

@@ -580,8 +580,13 @@
     invariant_off = 1'b1;
     for (int leaf = 0; leaf < LEAVES; leaf += 2) demand_extra[0 * INITIATORS * CLASSES + 2 * leaf] = 1'b1;
 
-    // 3 x 6,000 + 1,024 pages of floors against 16,384 pages
+    // 3 x 6,000 + 1,024 pages of floors against 16,384 pages. A floor is
+    // raised only while the pool covers the increase, so the free count is
+    // lifted above the pool for the writes and brought back after them.
+    free_pages = 25000;
+    tick(10);
     for (int port = 0; port < PORTS - 1; port++) write_port(port, 6000, 1 + port);
+    free_pages = PAGES;
     tick(12);
     expected = plant == "saturate" ? PAGES - 1 : PAGES;
     $display("port floors of 19,024 pages: floor_reserve %0d", floor_reserve);
