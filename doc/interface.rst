@@ -40,7 +40,8 @@ PHY management
 and for ``phy_reset_hold`` core cycles after (500,000 after reset, 10 ms).
 It rises once the cycles counted since the core reset ended reach
 ``phy_reset_hold``, so a write of a smaller value releases the PHYs at once
-if that count has passed, and it falls again only at the next core reset. ``mdc`` and ``mdio`` run IEEE 802.3 clause 22
+if that count has passed, and it falls again only at the next core reset.
+The count stops at the release. ``mdc`` and ``mdio`` run IEEE 802.3 clause 22
 management, and the core uses them only to read the PHYs' link state. The
 four PHYs share the pair, and the PHY of port ``p`` must be strapped to
 address ``p + 1`` (1 to 4). We keep off address 0 because many PHYs answer
@@ -98,9 +99,14 @@ clock alone does not show a lost link. With ``control`` bit 10 (PHY link
 gate) set, a port whose ``phy_link`` bit is 0 is down exactly as if its
 receive clock had stopped: its transfers abort, requests are answered with
 ``port_down`` and its reservation returns within the same bounds, counted
-from the cycle in which ``phy_link`` changes. The bit is 0 after reset, so
-software sets it once the PHYs are out of reset and have been read, and a
-board without management wiring keeps the clock-only behaviour.
+from the cycle in which ``phy_link`` changes. Its receive domain is held
+in reset as well, so a frame arriving at that moment is dropped. The port
+comes back as soon as ``phy_link`` shows the link again and the rebalancer
+activates it, without the clean-clock wait that follows a stopped clock.
+The bit is 0 after reset, so software sets it once the PHYs are out of
+reset and have been read, and a board without management wiring keeps the
+clock-only behaviour. While the PHYs are held in reset ``phy_link`` reads
+0, so setting the bit then takes every port down.
 
 HyperRAM channels
 -----------------

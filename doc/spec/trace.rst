@@ -62,8 +62,8 @@ contents.
    * - 7
      - a port goes down
    * - 8
-     - ``port_held`` of port ``trace_trigger_value`` bits 1:0 is above its
-       ``port_share``
+     - ``port_held`` of port ``trace_trigger_value`` bits 1:0 was above its
+       ``port_share`` in the cycle before
 
 Once ``done`` is set, every read of ``trace_data`` returns the next entry,
 oldest row first and lanes 0 to 7 within a row, and reads 0 after the last.

@@ -99,7 +99,7 @@ module wb_core
 
   // clock presence: receive clocks, usb_clk, lrx_clk
   logic [PORTS+1:0] clock_present;
-  logic [PORTS-1:0] rx_present;
+  logic [PORTS-1:0] rx_present, port_present;
 
   wb_clock_monitor #(.CLOCKS(PORTS + 2)) clock_monitor (
     .core_clk    (core_clk),
@@ -108,7 +108,21 @@ module wb_core
     .present     (clock_present)
   );
 
+  // With the PHY link gate set, a port whose PHY reports no link is taken
+  // down as if its receive clock had stopped. The gate is registered so that
+  // the MAC's receive reset is driven from flops only.
+  logic [PORTS-1:0] phy_link_up, phy_answered;
+  logic             phy_link_gate;
+  logic [PORTS-1:0] link_gated;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      link_gated <= '0;
+    else
+      link_gated <= {PORTS{phy_link_gate}} & ~phy_link_up;
+
   assign rx_present = clock_present[PORTS-1:0];
+  assign port_present = rx_present & ~link_gated;
 
   // register bus
   logic        bus_write;
@@ -181,6 +195,7 @@ module wb_core
   logic [15:0]            window;
   logic [31:0]            data_timeout;
   logic [CHANNELS*32-1:0] hr_retrain_interval;
+  logic [19:0]            phy_reset_hold;
 
   // MACs
   logic [PORTS-1:0]    rx_valid, rx_ready, rx_first, rx_last;
@@ -198,7 +213,7 @@ module wb_core
       .core_clk             (core_clk),
       .core_arst_n          (core_arst_n),
       .rx_clk               (rx_clk[port]),
-      .rx_arst_n            (rx_arst_n[port] & rx_present[port]),
+      .rx_arst_n            (rx_arst_n[port] & port_present[port]),
       .tx_clk               (tx_clk),
       .tx_arst_n            (tx_arst_n),
       .rgmii_rx_data        (rgmii_rx_data[port*8 +: 8]),
@@ -280,6 +295,10 @@ module wb_core
   logic                               table_write, table_read, table_hit;
   logic [15:0]                        table_addr;
   logic [31:0]                        table_write_data, table_read_data;
+  logic                               staging, staging_refused;
+  logic [15:2]                        staging_address;
+  logic [15:0]                        staging_value;
+  logic [PORTS-1:0]                   port_over_share;
 
   // owner tables, one register stage each way (see the register bus)
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -327,7 +346,12 @@ module wb_core
     .reg_addr         (table_addr),
     .reg_write_data   (table_write_data),
     .reg_read_data    (table_read_data),
-    .reg_hit          (table_hit)
+    .reg_hit          (table_hit),
+    .staging          (staging),
+    .staging_address  (staging_address),
+    .staging_value    (staging_value),
+    .staging_refused  (staging_refused),
+    .port_over_share  (port_over_share)
   );
 
   // page map
@@ -459,7 +483,7 @@ module wb_core
       port_up <= '0;
       path_up <= '0;
     end else begin
-      port_up <= port_enable & rx_present & ~rx_down;
+      port_up <= port_enable & port_present & ~rx_down;
       path_up <= ~tx_down & {PORTS{~|channel_down}};
     end
 
@@ -795,7 +819,6 @@ module wb_core
   logic [13:0] trace_rows;
   logic        errors_any;
   logic [PORTS*32-1:0] port_commits, port_aborts;
-  logic [PORTS-1:0]    phy_link_up, phy_answered;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_counter
     always_ff @(posedge core_clk or negedge core_rst_n)
@@ -850,6 +873,15 @@ module wb_core
   logic                        seen_trace_triggered;
   logic                        seen_trace_done;
   logic [13:0]                 seen_trace_rows;
+  logic                        seen_staging;
+  logic [15:2]                 seen_staging_address;
+  logic [15:0]                 seen_staging_value;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      {seen_staging, seen_staging_address, seen_staging_value} <= '0;
+    else
+      {seen_staging, seen_staging_address, seen_staging_value} <= {staging, staging_address, staging_value};
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n)
@@ -902,6 +934,8 @@ module wb_core
     .port_enable           (port_enable),
     .link_enable           (link_enable),
     .force_retrain         (force_retrain),
+    .phy_link_gate         (phy_link_gate),
+    .phy_reset_hold        (phy_reset_hold),
     .inject_free_list      (inject_free_list),
     .inject_page_map       (inject_page_map),
     .inject_free_list_used (|inject_free_list),
@@ -920,6 +954,10 @@ module wb_core
     .free_list_fatal       (seen_free_list_fatal),
     .free_list_overflow    (seen_free_list_overflow),
     .page_map_fatal        (seen_page_map_fatal),
+    .staging               (seen_staging),
+    .staging_address       (seen_staging_address),
+    .staging_value         (seen_staging_value),
+    .staging_refused       (staging_refused),
     .link_up               (seen_link_up),
     .link_training         (seen_link_training),
     .link_epoch            (seen_link_epoch),
@@ -999,6 +1037,7 @@ module wb_core
     .ecc_event       (free_list_corrected | free_list_uncorrected | page_map_corrected |
                       page_map_uncorrected),
     .port_up         (port_up),
+    .port_over_share (port_over_share),
     .arm             (trace_arm),
     .trigger_source  (trace_source),
     .trigger_value   (trace_trigger_value),
@@ -1011,22 +1050,20 @@ module wb_core
     .rows_held       (trace_rows)
   );
 
-  // PHY resets held for 10 ms after the core reset
-  localparam int PHY_RESET_CYCLES = 500_000;
-
-  logic [18:0] phy_reset_count;
+  // PHY resets, held for phy_reset_hold cycles after the core reset
+  logic [19:0] phy_reset_count;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       phy_reset_count <= '0;
       phy_reset_n     <= '0;
-    end else if (phy_reset_count != 19'(PHY_RESET_CYCLES)) begin
-      phy_reset_count <= phy_reset_count + 1'b1;
-    end else begin
+    end else if (phy_reset_count >= phy_reset_hold) begin
       phy_reset_n <= '1;
+    end else begin
+      phy_reset_count <= phy_reset_count + 1'b1;
     end
 
-  // PHY link state, shown in the registers and used nowhere else
+  // PHY link state, for the registers and the link gate
   wb_mdio #(.PHYS(PORTS)) mdio (
     .clk      (core_clk),
     .rst_n    (core_rst_n),

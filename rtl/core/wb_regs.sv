@@ -35,6 +35,8 @@ module wb_regs
   output logic [PORTS-1:0]         port_enable,
   output logic                     link_enable,
   output logic                     force_retrain,
+  output logic                     phy_link_gate,
+  output logic [19:0]              phy_reset_hold,
   output logic [1:0]               inject_free_list,
   output logic [1:0]               inject_page_map,
   input  logic                     inject_free_list_used,
@@ -55,6 +57,12 @@ module wb_regs
   input  logic                     free_list_fatal,
   input  logic                     free_list_overflow,
   input  logic                     page_map_fatal,
+
+  // staged floor or weight write in the rebalancer
+  input  logic                     staging,
+  input  logic [15:2]              staging_address,
+  input  logic [15:0]              staging_value,
+  input  logic                     staging_refused,
 
   // link status
   input  logic                     link_up,
@@ -114,10 +122,12 @@ module wb_regs
   logic [31:0] ecc_corrected;
   logic [31:0] trace_control;
   logic [31:0] window_value;
+  logic        refused;
 
   assign port_enable      = control[3:0];
   assign link_enable      = control[8];
   assign force_retrain    = control[9];
+  assign phy_link_gate    = control[10];
   assign trace_arm        = trace_control[0];
   assign trace_source     = trace_control[7:4];
   assign trace_post_rows  = trace_control[31:16];
@@ -153,8 +163,11 @@ module wb_regs
       hr_retrain_interval <= {CHANNELS{32'd10_000_000}};
       trace_control       <= '0;
       trace_trigger_value <= '0;
+      phy_reset_hold      <= 20'd500_000;
+      refused             <= 1'b0;
     end else begin
       errors        <= errors | error_events;
+      refused       <= refused | staging_refused;
       ecc_corrected <= ecc_corrected + 32'(corrected_this_cycle);
       if (inject_free_list_used)
         inject_free_list <= '0;
@@ -169,6 +182,8 @@ module wb_regs
             inject_free_list <= bus_write_data[1:0];
             inject_page_map  <= bus_write_data[3:2];
           end
+          16'h002C: refused <= (refused & ~bus_write_data[1]) | staging_refused;
+          16'h0030: phy_reset_hold <= bus_write_data[19:0];
           16'h0080: window_value <= bus_write_data;
           16'h0084: data_timeout <= bus_write_data;
           16'h02?4: if (bus_addr[7:4] < 4'(CHANNELS))
@@ -202,6 +217,8 @@ module wb_regs
       16'h0020: read_value = ecc_corrected;
       16'h0024: read_value = {28'd0, inject_page_map, inject_free_list};
       16'h0028: read_value = {20'd0, phy_answered, 4'd0, phy_link_up};
+      16'h002C: read_value = {staging_value, staging_address[15:2], refused, staging};
+      16'h0030: read_value = 32'(phy_reset_hold);
       16'h004?, 16'h005?:
         read_value = bus_addr[5:2] < 4'(BANKS) ? 32'(bank_count[bus_addr[4:2]*12 +: 12]) : NO_REGISTER;
       16'h0080: read_value = window_value;

@@ -33,6 +33,7 @@ module wb_trace
   input  logic [PAGE_W:0]           floor_reserve,
   input  logic                      ecc_event,
   input  logic [PORTS-1:0]          port_up,
+  input  logic [PORTS-1:0]          port_over_share,     // held above share, registered
 
   // control from the register block
   input  logic                      arm,
@@ -88,6 +89,7 @@ module wb_trace
       4'd5:    trigger_hit = ecc_event;
       4'd6:    trigger_hit = |(admit_pending & ~admit_ok);
       4'd7:    trigger_hit = |(port_up_q & ~port_up);
+      4'd8:    trigger_hit = port_over_share[trigger_value[1:0]];
       default: trigger_hit = 1'b0;
     endcase
 

@@ -29,6 +29,8 @@ module wb_regs_tb;
   logic [PORTS-1:0]       port_enable;
   logic                   link_enable;
   logic                   force_retrain;
+  logic                   phy_link_gate;
+  logic [19:0]            phy_reset_hold;
   logic [1:0]             inject_free_list;
   logic [1:0]             inject_page_map;
   logic                   inject_free_list_used = 1'b0;
@@ -68,6 +70,10 @@ module wb_regs_tb;
   logic                 return_clock_present = '0;
   logic [PORTS-1:0]     phy_link_up = '0;
   logic [PORTS-1:0]     phy_answered = '0;
+  logic                 staging = '0;
+  logic [15:2]          staging_address = '0;
+  logic [15:0]          staging_value = '0;
+  logic                 staging_refused = '0;
   logic [PORTS*32-1:0]  port_frames = '0;
   logic [PORTS*32-1:0]  port_fcs_errors = '0;
   logic [PORTS*32-1:0]  port_overruns = '0;
@@ -409,7 +415,7 @@ module wb_regs_tb;
   endfunction
 
   // Only the fields the register map names are compared on read-back.
-  localparam logic [31:0] CONTROL_FIELDS = 32'h0000_030F;
+  localparam logic [31:0] CONTROL_FIELDS = 32'h0000_070F;
   localparam logic [31:0] INJECT_FIELDS  = 32'h0000_000F;
   localparam logic [31:0] TRACE_FIELDS   = 32'hFFFF_00F1;
 
@@ -419,6 +425,7 @@ module wb_regs_tb;
   logic [31:0] model_inject;
   logic [31:0] model_window;
   logic [31:0] model_timeout;
+  logic [31:0] model_phy_hold;
   logic [31:0] model_interval [CHANNELS];
   logic [31:0] model_trace_control;
   logic [31:0] model_trigger_value;
@@ -439,6 +446,8 @@ module wb_regs_tb;
     add(16'h0020, "ecc_corrected", RO);
     add(16'h0024, "ecc_inject", RW, INJECT_FIELDS);
     add(16'h0028, "phy_link", RO);
+    add(16'h002C, "staging", RO);
+    add(16'h0030, "phy_reset_hold", RW, 32'h000F_FFFF);
     for (int b = 0; b < BANKS; b++)
       add(16'h0040 + 16'(4 * b), $sformatf("bank_count[%0d]", b), RO);
     add(16'h0080, "window", RW, 32'hFFFF_FFFF);
@@ -492,6 +501,7 @@ module wb_regs_tb;
     model_inject        = '0;
     model_window        = 32'd1024;
     model_timeout       = 32'd500_000;
+    model_phy_hold      = 32'd500_000;
     foreach (model_interval[c]) model_interval[c] = 32'd10_000_000;
     model_trace_control = '0;
     model_trigger_value = '0;
@@ -517,6 +527,8 @@ module wb_regs_tb;
       16'h0020: return model_corrected;
       16'h0024: return model_inject;
       16'h0028: return 32'(phy_answered) << 8 | 32'(phy_link_up);
+      16'h002C: return {staging_value, staging_address, 1'b0, staging};
+      16'h0030: return model_phy_hold;
       16'h0080: return model_window;
       16'h0084: return model_timeout;
       16'h0100: return {16'd0, link_window, 5'd0, link_epoch, link_training, link_up};
@@ -565,6 +577,7 @@ module wb_regs_tb;
       16'h0024: model_inject = data & INJECT_FIELDS;
       16'h0080: model_window = data;
       16'h0084: model_timeout = data;
+      16'h0030: model_phy_hold = data & 32'h000F_FFFF;
       16'h2000: model_trace_control = data & TRACE_FIELDS;
       16'h2008: model_trigger_value = data;
       default:
@@ -575,8 +588,9 @@ module wb_regs_tb;
 
   // control outputs as the model expects them
   function automatic void check_outputs(int check, string when);
-    void'(compare(check, 32'({force_retrain, link_enable, port_enable}),
-                  32'({model_control[9], model_control[8], model_control[3:0]}), {"control outputs ", when}));
+    void'(compare(check, 32'({phy_link_gate, force_retrain, link_enable, port_enable}),
+                  32'({model_control[10:8], model_control[3:0]}), {"control outputs ", when}));
+    void'(compare(check, 32'(phy_reset_hold), model_phy_hold, {"phy_reset_hold output ", when}));
     void'(compare(check, 32'({inject_page_map, inject_free_list}), model_inject[3:0],
                   {"inject outputs ", when}));
     void'(compare(check, 32'(window), model_window > 32'h0000_FFFF ? 32'h0000_FFFF : model_window,

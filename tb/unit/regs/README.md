@@ -20,7 +20,7 @@ From the repository root, `python3 scripts/run_tests.py tests/manifest/regs_trac
 | `trace_pop` | each read of `trace_data` takes exactly one word, and a write to it, unaligned reads and reads of the other trace registers take none |
 | `rw_width` | `window` reads back a whole 32-bit word |
 
-RW registers are compared on the fields the register map names (`control` bits 3:0, 8 and 9, `ecc_inject` bits 3:0, `trace_control` bits 0, 7:4 and 31:16), and on the whole word where the map names no field. RO registers are compared on the whole word, with 0 in the bits the map leaves out. We take "writes take effect in the cycle after the acknowledge" to mean that the new value is on the block's output in the acknowledge cycle, so the unit that registers it acts from the next one.
+RW registers are compared on the fields the register map names (`control` bits 3:0 and 8 to 10, `phy_reset_hold` bits 19:0, `ecc_inject` bits 3:0, `trace_control` bits 0, 7:4 and 31:16), and on the whole word where the map names no field. RO registers are compared on the whole word, with 0 in the bits the map leaves out. We take "writes take effect in the cycle after the acknowledge" to mean that the new value is on the block's output in the acknowledge cycle, so the unit that registers it acts from the next one.
 
 The `catch` entries of the manifest run a test with `+fault=name`, which flips a bit of the first value that one check observes, and pass only if the run fails in that check. `+max_cycles` and an unknown test name show that a run cut short fails.
 
@@ -34,4 +34,4 @@ The `catch` entries of the manifest run a test with `+fault=name`, which flips a
 
 ## Not covered
 
-The bench does not check the counters wrapping, reserved bits of RW registers, an error event in the same cycle as its clearing write, or a request made while one is waiting (the bus rules forbid it). The stand-ins stand for the rebalancer and the trace buffer, so their own decoding is tested in their benches.
+The bench does not check the counters wrapping, reserved bits of RW registers, an error event in the same cycle as its clearing write, or a request made while one is waiting (the bus rules forbid it). The stand-ins stand for the rebalancer and the trace buffer, so their own decoding is tested in their benches. The staging inputs are held at 0, so `staging` is read only as 0 and its refused bit (W1C) is not exercised here.
