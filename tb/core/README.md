@@ -58,7 +58,7 @@ The pool and bank models' counterexamples (`tests/cases/model_pool_*.txt` and `m
 | `model_pool_two_above_floor` | each admission checked alone: two above-floor admissions with room for one leave `unreserved` below the reserve | the second port is refused, and `unreserved` stays at or above `floor_reserve` in every cycle |
 | `model_banks_ecc_bound` | the bound `free_count / 8 + 1` after three dropped entries | the RTL reaches the case's end state (banks 1, 2, 3, 3, 3, 3, 4, 4 with 23 free and 3 lost) without an assertion, and no bank exceeds `ceil(free_count / 8) + 1` |
 
-A pool case is scaled by its maximum transfer, here 16 (2 pages in the case, 32 at full size), so every page count, floor, admission, allocate and completion of the case is multiplied by 16, and so is every expected page figure. The ports that the case does not name hold the rest of the pool: each has one leaf with a floor equal to its share of the 16,256 pages, admitted and allocated before step 0, so it adds nothing to the reserve and the case's 8 pages become the 128 free pages of the bench. A step takes 33 cycles. The admission's fields are shown in the step's first cycle, and the requests, the first allocate and the first completion go in its second, so the events that the case puts in one cycle still meet in one cycle. The rest of a scaled allocate or completion follows at one page a cycle, and an `expect` is checked at the start of its step, at least 16 cycles after the last event (the rebalancer's outputs need six). Admitted and refused counts are the answers since the expect before. Ports 2 and 3 activate after the case's floors are written, and their floors go in afterwards, because the activation rule would hold back a port whose floor exceeds the spare pages.
+A pool case is scaled by its maximum transfer, here 16 (2 pages in the case, 32 at full size), so every page count, floor, admission, allocate and completion of the case is multiplied by 16, and so is every expected page figure. The ports that the case does not name hold the rest of the pool: each has one leaf with a floor of 0 and its share of the 16,256 pages, admitted and allocated before step 0, so it adds nothing to the reserve and the case's 8 pages become the 128 free pages of the bench. Those pages are admitted above the floor, against the shares of a pass in which only the background leaves have demand (8,136 pages a port). After the fill every owner the bench uses has demand again and a rebalancing window of 200 cycles runs a few passes, so the case's owners see the shares they had before (4,132 pages for port 0), and the timer is stopped before step 0. A step takes 33 cycles. The admission's fields are shown in the step's first cycle, and the requests, the first allocate and the first completion go in its second, so the events that the case puts in one cycle still meet in one cycle. The rest of a scaled allocate or completion follows at one page a cycle, and an `expect` is checked at the start of its step, at least 16 cycles after the last event (the rebalancer's outputs need six). Admitted and refused counts are the answers since the expect before. Until the rebalancer staged floor writes, the background leaves held their pages at a floor equal to them, written after the ports were active. The rebalancer now applies a floor write only while the pool covers it with 512 pages to spare, which no floor of 8,128 pages can be when the other background port holds as much, so the background holds its pages above a floor of 0 instead. The case's own floors are written while the ports are down and the whole pool is free, so they are applied at once or after a few cycles. The bench waits after every floor write until `staging` is low, and a write still staged after 1,000 cycles fails the case.
 
 A bank case runs one cycle a step, on a pool drawn down to the case's pages. The RTL drops a double-bit entry only when pops bring it into the bank's fetched register, two places behind the head, so an entry can wait for a later pop only in the read word of a bank of four or more pages. The bench plants each dropped entry as a double-bit release in rounds of one release a bank, followed by as many rotations of eight allocates. A bank's dropped entry waits in the read word at step 0 when the bank has the pages for it and the case pops it, and it is then dropped in the cycle after that pop. Every other entry is dropped while step 0 is set up. In `model_banks_ecc_bound` bank 0 cannot hold two waiting entries in four pages, so both of its entries are dropped before step 0, and bank 1's entry is dropped after the pop of step 2 instead of at step 1. An expected `bank_count`, `free` or `lost_pages` is moved by the difference between the drops that the case and the RTL have made by that step. Bank 0 is therefore expected at 2 pages in the case's step 0, and the case's last step is compared unmoved. Because the expected values follow the drops the RTL makes, the replay also checks that the planned entries were dropped before step 0, that bank 1's entry was dropped in the cycle after its pop, and that the total matches the case.
 

@@ -15,6 +15,8 @@ The model keeps the held count of every owner after the events of each cycle, th
 
 It also checks in every cycle that `unreserved` is at or above `floor_reserve`, that the true unreserved count is at or above the true reserve, and that every engine with reserved pages left finds a free page. The `floor_reserve` prediction is skipped for six cycles after a floor or weight write, which reaches it four or five cycles later. Shares are compared with the formula of the specification after each pass the tests wait for.
 
+A write that can raise the reserve (a higher port floor, a higher floor of an enabled class 0 leaf, or a class 0 leaf with a floor enabled) is staged by the rebalancer. The model takes such a write in the cycle in which `staging` shows it applied, and a test's next register write waits until then, so the tests write floors as before. A raising write that the rebalancer does not stage, or one still staged after 1,000 cycles, fails the run.
+
 ## Running
 
 From the repository root, `python3 scripts/run_tests.py tests/manifest/pool.txt` runs both pool benches. One test is run with `make -s -C tb/unit/rebalancer test TEST=name`, with `ARGS="+seed=n +cycles=n"` where it applies. Build products go to `build/pool_tb/rebalancer/`.
@@ -30,7 +32,7 @@ From the repository root, `python3 scripts/run_tests.py tests/manifest/pool.txt`
 | `shares` | the specification's example, unequal weights and floors with disabled leaves, no demand, one port with demand and pages held |
 | `port_down` | `port_active` low the cycle after `port_up`, the floor out of the reserve, shares recomputed without the port within 160 cycles, no admission while down, back up only with the floor and 512 pages to spare |
 | `min_floors` | floors at 32 pages a leaf and 512 a port, unequal weights, every owner asking all the time, every admitted transfer finishing |
-| `floors_over_pool` | port floors of 19,024 pages against the 16,384-page pool: `floor_reserve` saturates at 16,384, every port share equals its floor, and the reserve follows the floors again once they fit |
+| `floors_over_pool` | port floors of 19,024 pages against the 16,384-page pool: `floor_reserve` saturates at 16,384, every port share equals its floor, and the reserve follows the floors again once they fit. The rebalancer stages a floor that the pool cannot cover, so `free_count` is driven at 25,000 while the floors are written and back at 16,384 before the checks |
 
 The `catch` entries of the manifest run a test twice, plainly and with `+plant=name`, which corrupts the input of one checker, and pass only if the plain run passes that check and the planted run fails in it.
 
