@@ -489,13 +489,19 @@ module wb_rebalancer
       config_floor_after  <= '0;
       config_pending      <= '0;
     end else begin
-      logic signed [8:0] pending;
+      logic signed [8:0] pending, pending_staged;
       pending = '0;
-      if (engine_valid[target_port] && engine_leaf[target_port] == target_leaf)
-        pending = 9'(engine_delta[target_port]);
+      if (engine_valid[reg_port] && engine_leaf[reg_port] == reg_leaf)
+        pending = 9'(engine_delta[reg_port]);
       for (int r = 0; r < RELEASES; r++)
-        if (release_hit[r] && release_port[r] == target_port && release_leaf[r] == target_leaf)
+        if (release_hit[r] && release_port[r] == reg_port && release_leaf[r] == reg_leaf)
           pending = pending - 9'sd1;
+
+      // an apply never meets an engine event of its port
+      pending_staged = '0;
+      for (int r = 0; r < RELEASES; r++)
+        if (release_hit[r] && release_port[r] == staged_port && release_leaf[r] == staged_leaf)
+          pending_staged = pending_staged - 9'sd1;
       config_valid        <= (floor_effect || weight_effect) && (reg_live || apply_now);
       config_port         <= target_port;
       config_held         <= apply_now ? held_a[staged_port]
@@ -503,7 +509,7 @@ module wb_rebalancer
       config_floor_before <= apply_now ? staged_before
                                        : owner_weight_r[reg_port] != '0 ? owner_floor_r[reg_port] : '0;
       config_floor_after  <= apply_now ? staged_after : config_floor;
-      config_pending      <= pending;
+      config_pending      <= apply_now ? pending_staged : pending;
     end
 
   //--------------------------------------------------------------------------
