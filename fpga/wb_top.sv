@@ -7,7 +7,9 @@
 // has locked. Each reset is released in its own clock inside the core.
 module wb_top
   import wb_pkg::*;
-(
+#(
+  parameter int ACTIVE_CLASSES = 1      // 2 builds the journal class trial image
+) (
   input  logic                  ref_clk,
 
   // RGMII
@@ -246,7 +248,7 @@ module wb_top
   (* syn_useioff *) logic  usb_rxf_fall;
   (* syn_useioff *) logic  usb_txe_fall;
 
-  wb_core core (
+  wb_core #(.ACTIVE_CLASSES(ACTIVE_CLASSES)) core (
     .core_clk, .tx_clk, .rx_clk, .hr_clk, .lvds_clk_l, .lvds_clk_r, .lrx_clk, .usb_clk,
 
     .core_arst_n   (main_ready),

@@ -7,7 +7,9 @@
 // rising- and falling-edge halves by the shell's DDR and gearing cells.
 module wb_core
   import wb_pkg::*;
-(
+#(
+  parameter int ACTIVE_CLASSES = 1      // 2 turns on the journal class in the engines and the rebalancer
+) (
   // clocks
   input  logic                     core_clk,
   input  logic                     tx_clk,
@@ -271,7 +273,7 @@ module wb_core
   logic [PORTS*4-1:0]                 cancel_initiator;
   logic [PORTS*6-1:0]                 cancel_pages;
   logic [PORTS-1:0]                   port_up, port_active;
-  logic [PORTS*INITIATORS-1:0]        owner_enable;
+  logic [PORTS*INITIATORS*ACTIVE_CLASSES-1:0] owner_enable;
   logic [PAGE_W:0]                    floor_reserve;
   logic [PAGE_W+1:0]                  unreserved;
   logic                               owner_write, owner_read, owner_hit;
@@ -298,7 +300,7 @@ module wb_core
     owner_hit        <= table_hit;
   end
 
-  wb_rebalancer rebalancer (
+  wb_rebalancer #(.ACTIVE_CLASSES(ACTIVE_CLASSES)) rebalancer (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .admit_req        (admit_req),
@@ -465,14 +467,14 @@ module wb_core
 
   for (genvar port = 0; port < PORTS; port++) begin : g_engine
 
-    wb_xfer_engine #(.PORT(port)) engine (
+    wb_xfer_engine #(.PORT(port), .ACTIVE_CLASSES(ACTIVE_CLASSES)) engine (
       .clk              (core_clk),
       .rst_n            (core_rst_n),
       .port_up          (port_up[port]),
       .link_up          (link_up),
       .path_up          (path_up[port]),
       .pool_ready       (pool_ready),
-      .owner_enable     (owner_enable[port*INITIATORS +: INITIATORS]),
+      .owner_enable     (owner_enable[port*INITIATORS*ACTIVE_CLASSES +: INITIATORS*ACTIVE_CLASSES]),
       .data_timeout     (data_timeout),
       .rx_valid         (rx_valid[port]),
       .rx_ready         (rx_ready[port]),

@@ -42,7 +42,7 @@ module wb_rebalancer
   input  logic [15:0]                   window,
 
   output logic [PORTS-1:0]              port_active,
-  output logic [PORTS*INITIATORS-1:0]   owner_enable,
+  output logic [PORTS*INITIATORS*ACTIVE_CLASSES-1:0] owner_enable,   // leaf l of port p at p * leaves + l
   output logic [PAGE_W:0]               floor_reserve,
   output logic [PAGE_W+1:0]             unreserved,
 
@@ -165,8 +165,7 @@ module wb_rebalancer
 
   always_comb
     for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < INITIATORS; i++)
-        owner_enable[p*INITIATORS + i] = leaf_on[p][ACTIVE_CLASSES == 2 ? 2 * i : i];
+      owner_enable[p*LEAVES +: LEAVES] = leaf_on[p];
 
   //--------------------------------------------------------------------------
   // events of the cycle, registered

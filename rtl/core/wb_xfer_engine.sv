@@ -11,7 +11,8 @@ module wb_xfer_engine
   import wb_pkg::*;
 #(
   parameter int PORT = 0,
-  parameter int ID_W = SLOT_W + 7
+  parameter int ID_W = SLOT_W + 7,
+  parameter int ACTIVE_CLASSES = 1      // 2 gives 32 leaves and the journal class's port limits
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -21,7 +22,7 @@ module wb_xfer_engine
   input  logic                          link_up,
   input  logic                          path_up,
   input  logic                          pool_ready,
-  input  logic [INITIATORS-1:0]         owner_enable,
+  input  logic [INITIATORS*ACTIVE_CLASSES-1:0] owner_enable,
   input  logic [31:0]                   data_timeout,
 
   // MAC receive stream
@@ -104,8 +105,15 @@ module wb_xfer_engine
   localparam logic [2:0] FREE = 3'd0, PENDING = 3'd1, OPEN = 3'd2, DONE = 3'd3, ABORT = 3'd4,
                          CLOSE_COMMIT = 3'd5, CLOSE_ABORT = 3'd6, COMMITTED = 3'd7;
 
+  // leaves {initiator, class} and the port limits sized for them
+  localparam int LEAVES      = INITIATORS * ACTIVE_CLASSES;
+  localparam int LEAF_W      = $clog2(LEAVES);
   localparam int OWNER_FLOOR = MAX_XFER_PAGES;
-  localparam int AHEAD_LIMIT = 8;
+  localparam int CAP         = ACTIVE_CLASSES == 2 ? PORT_CAP_JOURNAL : PORT_CAP;
+  localparam int CAP_W       = $clog2(CAP + 1);
+  localparam int AHEAD_LIMIT = ACTIVE_CLASSES == 2 ? AHEAD_PAGES_JOURNAL : AHEAD_PAGES;
+  localparam int AHEAD_W     = $clog2(AHEAD_LIMIT + 1);
+  localparam int ENTRY_W     = $clog2(AHEAD_LIMIT);
   localparam int CLOSE_DEPTH = 16;
 
   // slot record rows
@@ -124,7 +132,7 @@ module wb_xfer_engine
   typedef struct packed {
     logic [5:0] head;
     logic [5:0] tail;
-    logic [9:0] reserved;
+    logic [CAP_W-1:0] reserved;
     logic [6:0] slots;
   } owner_t;
 
@@ -151,15 +159,23 @@ module wb_xfer_engine
     endcase
   endfunction
 
+  function automatic logic [LEAF_W-1:0] lowest_leaf(input logic [LEAVES-1:0] bits);
+    logic [31:0] wide;
+    wide = 32'(bits);
+    if (LEAVES == 16 || wide[15:0] != '0)
+      return LEAF_W'(lowest16(wide[15:0]));
+    return LEAF_W'({1'b1, lowest16(wide[31:16])});
+  endfunction
+
   // first set bit at or after start, wrapping, else start
-  function automatic logic [3:0] rotate16(input logic [15:0] bits, input logic [3:0] start);
-    logic [15:0] upper;
-    for (int i = 0; i < 16; i++)
-      upper[i] = bits[i] && 4'(i) >= start;
+  function automatic logic [LEAF_W-1:0] rotate_leaf(input logic [LEAVES-1:0] bits, input logic [LEAF_W-1:0] start);
+    logic [LEAVES-1:0] upper;
+    for (int i = 0; i < LEAVES; i++)
+      upper[i] = bits[i] && LEAF_W'(i) >= start;
     if (upper != '0)
-      return lowest16(upper);
+      return lowest_leaf(upper);
     else if (bits != '0)
-      return lowest16(bits);
+      return lowest_leaf(bits);
     return start;
   endfunction
 
@@ -174,8 +190,40 @@ module wb_xfer_engine
     return 5'(count8(bits[7:0])) + 5'(count8(bits[15:8]));
   endfunction
 
-  function automatic logic [5:0] shortfall_of(input logic [9:0] reserved);
-    return reserved < 10'(OWNER_FLOOR) ? 6'(10'(OWNER_FLOOR) - reserved) : 6'd0;
+  function automatic logic [5:0] count_leaves(input logic [LEAVES-1:0] bits);
+    logic [31:0] wide;
+    wide = 32'(bits);
+    if (LEAVES == 16)
+      return 6'(count16(wide[15:0]));
+    return 6'(count16(wide[15:0])) + 6'(count16(wide[31:16]));
+  endfunction
+
+  // ahead entries in groups of eight, summed as a tree
+  function automatic logic [AHEAD_W-1:0] count_ahead(input logic [AHEAD_LIMIT-1:0] bits);
+    logic [63:0] wide;
+    logic [6:0]  pair [4];
+    wide = 64'(bits);
+    if (AHEAD_LIMIT <= 8)
+      return AHEAD_W'(count8(wide[7:0]));
+    for (int g = 0; g < 4; g++)
+      pair[g] = 7'(count8(wide[16*g +: 8])) + 7'(count8(wide[16*g + 8 +: 8]));
+    return AHEAD_W'((pair[0] + pair[1]) + (pair[2] + pair[3]));
+  endfunction
+
+  function automatic logic [5:0] shortfall_of(input logic [CAP_W-1:0] reserved);
+    return reserved < CAP_W'(OWNER_FLOOR) ? 6'(CAP_W'(OWNER_FLOOR) - reserved) : 6'd0;
+  endfunction
+
+  function automatic logic [LEAF_W-1:0] leaf_of(input logic [3:0] initiator, input logic traffic_class);
+    if (ACTIVE_CLASSES == 2)
+      return LEAF_W'({initiator, traffic_class});
+    return LEAF_W'(initiator);
+  endfunction
+
+  function automatic logic [3:0] leaf_initiator(input logic [LEAF_W-1:0] leaf);
+    if (ACTIVE_CLASSES == 2)
+      return 4'(leaf >> 1);
+    return 4'(leaf);
   endfunction
 
   function automatic logic live_state(input logic [2:0] state);
@@ -333,26 +381,26 @@ module wb_xfer_engine
   logic [AHEAD_LIMIT-1:0] ahead_valid;
   logic [SLOT_W-1:0]      ahead_slot  [AHEAD_LIMIT];
   logic [4:0]             ahead_index [AHEAD_LIMIT];
-  logic [INITIATORS-1:0]  ahead_owner [AHEAD_LIMIT];   // one-hot
+  logic [LEAVES-1:0]      ahead_owner [AHEAD_LIMIT];   // one-hot
   logic [PAGE_W-1:0]      ahead_page  [AHEAD_LIMIT];
   logic                   ahead_insert, ahead_drop, ahead_take;
   logic [4:0]             insert_index;
-  logic [3:0]             insert_owner;
+  logic [LEAF_W-1:0]      insert_owner;
   logic [PAGE_W-1:0]      insert_page;
-  logic [2:0]             take_entry;
+  logic [ENTRY_W-1:0]     take_entry;
 
   // registered lookup of the page the parser starts next
-  logic [4:0]        want_index;
-  logic              want_hit;
-  logic [2:0]        want_entry;
-  logic [PAGE_W-1:0] want_page;
+  logic [4:0]         want_index;
+  logic               want_hit;
+  logic [ENTRY_W-1:0] want_entry;
+  logic [PAGE_W-1:0]  want_page;
 
-  logic [2:0] free_entry;
+  logic [ENTRY_W-1:0] free_entry;
   always_comb begin
     free_entry = '0;
     for (int e = AHEAD_LIMIT - 1; e >= 0; e--)
       if (!ahead_valid[e])
-        free_entry = 3'(e);
+        free_entry = ENTRY_W'(e);
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -372,7 +420,7 @@ module wb_xfer_engine
       for (int e = 0; e < AHEAD_LIMIT; e++)
         if (ahead_valid[e] && ahead_slot[e] == parse_slot && ahead_index[e] == want_index) begin
           want_hit   <= 1'b1;
-          want_entry <= 3'(e);
+          want_entry <= ENTRY_W'(e);
           want_page  <= ahead_page[e];
         end
 
@@ -385,22 +433,22 @@ module wb_xfer_engine
         ahead_valid[free_entry] <= 1'b1;
         ahead_slot[free_entry]  <= seq_slot;
         ahead_index[free_entry] <= insert_index;
-        ahead_owner[free_entry] <= INITIATORS'(1) << insert_owner;
+        ahead_owner[free_entry] <= LEAVES'(1) << insert_owner;
         ahead_page[free_entry]  <= insert_page;
       end
     end
 
-  // per initiator ahead pages and the port total, a cycle late
-  logic [INITIATORS-1:0] holds_ahead;
-  logic [3:0]            ahead_count;
-  logic [INITIATORS-1:0] holds_next;
-  logic [3:0]            count_next;
+  // per leaf ahead pages and the port total, a cycle late
+  logic [LEAVES-1:0]  holds_ahead;
+  logic [AHEAD_W-1:0] ahead_count;
+  logic [LEAVES-1:0]  holds_next;
+  logic [AHEAD_W-1:0] count_next;
   always_comb begin
     holds_next = '0;
     for (int e = 0; e < AHEAD_LIMIT; e++)
       if (ahead_valid[e])
         holds_next = holds_next | ahead_owner[e];
-    count_next = count8(ahead_valid);
+    count_next = count_ahead(ahead_valid);
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -805,11 +853,11 @@ module wb_xfer_engine
     if (next_write)
       next_mem[next_write_slot] <= seq_slot;
 
-  // initiator records
-  owner_t owner_mem [INITIATORS];
+  // leaf records
+  owner_t owner_mem [LEAVES];
   owner_t owner_word, owner_write_data;
   logic   owner_write;
-  logic [3:0] seq_owner, owner_write_index;
+  logic [LEAF_W-1:0] seq_owner, owner_write_index;
   assign owner_word = owner_mem[seq_owner];
   always_ff @(posedge clk)
     if (owner_write)
@@ -857,63 +905,71 @@ module wb_xfer_engine
     end
 
   //--------------------------------------------------------------------------
-  // initiator flags and sums
+  // leaf flags and sums
 
-  logic [INITIATORS-1:0] queue_nonempty, head_admitted, queue_single, holds_slot;
-  logic [5:0]            shortfall [INITIATORS];   // below the floor, enabled or not
-  logic [9:0]            port_reserved;
-  logic [9:0]            shortfall_part [4];
-  logic [9:0]            shortfall_sum;
-  logic [9:0]            headroom;                 // cap less the port's reservations
-  logic signed [11:0]    spare;                    // headroom less every enabled shortfall
-  logic [4:0]            slotless;                 // enabled initiators holding no slot
-  logic [INITIATORS-1:0] ahead_ok;
-  logic                  waiting_any;
-  logic [9:0]            part_next [4];
-  logic [4:0]            slotless_next;
+  localparam int PARTS = LEAVES / 4;
+
+  logic [LEAVES-1:0]  queue_nonempty, head_admitted, queue_single, holds_slot;
+  logic [5:0]         shortfall [LEAVES];       // below the floor, enabled or not
+  logic [CAP_W-1:0]   port_reserved;
+  logic [CAP_W-1:0]   shortfall_part [PARTS];
+  logic [CAP_W-1:0]   shortfall_sum;
+  logic [CAP_W-1:0]   headroom;                 // cap less the port's reservations
+  logic signed [11:0] spare;                    // headroom less every enabled shortfall
+  logic [5:0]         slotless;                 // enabled leaves holding no slot
+  logic [LEAVES-1:0]  ahead_ok;
+  logic               waiting_any;
+  logic [CAP_W-1:0]   part_next [PARTS];
+  logic [5:0]         slotless_next;
+  logic [CAP_W-1:0]   sum_next;
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < PARTS; q++) begin
       logic [5:0] term [4];
       for (int i = 0; i < 4; i++)
         term[i] = owner_enable[4*q + i] ? shortfall[4*q + i] : 6'd0;
-      part_next[q] = (10'(term[0]) + 10'(term[1])) + (10'(term[2]) + 10'(term[3]));
+      part_next[q] = (CAP_W'(term[0]) + CAP_W'(term[1])) + (CAP_W'(term[2]) + CAP_W'(term[3]));
     end
-    slotless_next = count16(owner_enable & ~holds_slot);
+    slotless_next = count_leaves(owner_enable & ~holds_slot);
+
+    sum_next = (shortfall_part[0] + shortfall_part[1]) + (shortfall_part[2] + shortfall_part[3]);
+    if (PARTS == 8)
+      sum_next = sum_next + ((shortfall_part[PARTS-4] + shortfall_part[PARTS-3])
+                             + (shortfall_part[PARTS-2] + shortfall_part[PARTS-1]));
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      for (int q = 0; q < 4; q++)
+      for (int q = 0; q < PARTS; q++)
         shortfall_part[q] <= '0;
       shortfall_sum <= '0;
-      headroom      <= 10'(PORT_CAP);
+      headroom      <= CAP_W'(CAP);
       spare         <= '0;
       slotless      <= '0;
       waiting_any   <= 1'b0;
       ahead_ok      <= '0;
     end else begin
-      for (int q = 0; q < 4; q++)
+      for (int q = 0; q < PARTS; q++)
         shortfall_part[q] <= part_next[q];
-      shortfall_sum <= (shortfall_part[0] + shortfall_part[1]) + (shortfall_part[2] + shortfall_part[3]);
-      headroom      <= 10'(PORT_CAP) - port_reserved;
+      shortfall_sum <= sum_next;
+      headroom      <= CAP_W'(CAP) - port_reserved;
       spare         <= $signed(12'(headroom)) - $signed(12'(shortfall_sum));
       slotless      <= slotless_next;
 
-      // an initiator with ahead pages takes another only while no initiator
-      // with pages to allocate holds none
+      // a leaf with ahead pages takes another only while no leaf with pages
+      // to allocate holds none
       waiting_any <= |(queue_nonempty & head_admitted & ~holds_ahead);
-      for (int o = 0; o < INITIATORS; o++)
-        ahead_ok[o] <= ahead_count < 4'(AHEAD_LIMIT) && (!holds_ahead[o] || !waiting_any);
+      for (int o = 0; o < LEAVES; o++)
+        ahead_ok[o] <= ahead_count < AHEAD_W'(AHEAD_LIMIT) && (!holds_ahead[o] || !waiting_any);
     end
 
-  // One initiator to serve, picked in turn, a cycle late. The pick sees the
-  // port state a cycle later still, which costs at most an idle task because
-  // the task checks accepting again.
-  logic [INITIATORS-1:0] owner_wants;
-  logic [3:0]            owner_pointer, owner_pick;
-  logic                  owner_any, accepting_q;
-  assign owner_wants = queue_nonempty & (~head_admitted | (ahead_ok & {INITIATORS{accepting_q}}));
+  // One leaf to serve, picked in turn, a cycle late. The pick sees the port
+  // state a cycle later still, which costs at most an idle task because the
+  // task checks accepting again.
+  logic [LEAVES-1:0] owner_wants;
+  logic [LEAF_W-1:0] owner_pointer, owner_pick;
+  logic              owner_any, accepting_q;
+  assign owner_wants = queue_nonempty & (~head_admitted | (ahead_ok & {LEAVES{accepting_q}}));
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       accepting_q <= 1'b0;
@@ -921,15 +977,19 @@ module wb_xfer_engine
       owner_any   <= 1'b0;
     end else begin
       accepting_q <= accepting;
-      owner_pick  <= rotate16(owner_wants, owner_pointer);
+      owner_pick  <= rotate_leaf(owner_wants, owner_pointer);
       owner_any   <= |owner_wants;
     end
 
+  // demand bit 2i + c is initiator i in class c
   always_comb
-    for (int o = 0; o < INITIATORS; o++) begin
-      demand[2*o]     = queue_nonempty[o] && !(head_admitted[o] && queue_single[o]);
-      demand[2*o + 1] = 1'b0;
-    end
+    for (int o = 0; o < INITIATORS; o++)
+      for (int c = 0; c < CLASSES; c++) begin
+        logic [LEAF_W-1:0] leaf;
+        leaf = leaf_of(4'(o), 1'(c));
+        demand[2*o + c] = (c < ACTIVE_CLASSES) && queue_nonempty[leaf]
+                          && !(head_admitted[leaf] && queue_single[leaf]);
+      end
 
   //--------------------------------------------------------------------------
   // control sequencer
@@ -953,6 +1013,8 @@ module wb_xfer_engine
 
   // fetched record
   logic [3:0]        record_owner;
+  logic              record_class;
+  logic [LEAF_W-1:0] record_leaf, request_leaf;
   logic [7:0]        record_tag;
   logic [14:0]       record_length;
   status_t           status;
@@ -1030,7 +1092,7 @@ module wb_xfer_engine
       logic [15:0] granted;
       granted = status.allocated == pages ? {1'b0, record_length} + 16'd1 : {status.allocated, 10'd0};
       granted_words <= granted;
-      cap_ok <= 10'(pages) <= headroom
+      cap_ok <= CAP_W'(pages) <= headroom
                 && (pages <= own_shortfall || 12'($signed(7'(pages) - 7'(own_shortfall))) <= spare);
       timed_out <= data_timeout != 32'd0 && epoch - status.stamp >= 8'd3;
       offset_ok <= frame_offset == {7'd0, status.received, 2'b00};
@@ -1043,11 +1105,11 @@ module wb_xfer_engine
       if (!accepting)
         request_verdict <= PORT_DOWN;
       else if (request_length == 24'd0 || request_length[1:0] != 2'd0 || request_length > 24'd131072
-               || request_class || !owner_enable[request_owner])
+               || (request_class && ACTIVE_CLASSES == 1) || !owner_enable[request_leaf])
         request_verdict <= BAD_REQUEST;
       else if (command_found && live_state(status.state))
         request_verdict <= TAG_BUSY;
-      else if (free_available == '0 || (holds_slot[request_owner]
+      else if (free_available == '0 || (holds_slot[request_leaf]
                                         && 7'(free_available) - 7'd1 < 7'(slotless)))
         request_verdict <= NO_SLOT;
       else
@@ -1071,6 +1133,7 @@ module wb_xfer_engine
 
   // outputs driven from the sequencer state
   assign record_read = state == S_FETCH0 || state == S_FETCH1 || state == S_FETCH2;
+
   always_comb
     case (state)
       S_FETCH0: record_read_row = ROW_KEY;
@@ -1078,8 +1141,8 @@ module wb_xfer_engine
       default:  record_read_row = ROW_PAGE;
     endcase
 
-  assign admit_initiator  = seq_owner;
-  assign admit_class      = 1'b0;
+  assign admit_initiator  = leaf_initiator(seq_owner);
+  assign admit_class      = ACTIVE_CLASSES == 2 && seq_owner[0];
   assign admit_pages      = pages;
   assign link_slot        = seq_slot;
   assign link_page        = new_page;
@@ -1087,7 +1150,7 @@ module wb_xfer_engine
   assign abort_slot       = seq_slot;
   assign cancel_valid     = cancel_armed && splice_ready;
   assign cancel_initiator = record_owner;
-  assign cancel_class     = 1'b0;
+  assign cancel_class     = ACTIVE_CLASSES == 2 && record_class;
   assign cancel_pages     = cancel_count;
   assign committed        = commit_valid && splice_ready;
   assign aborted          = abort_valid && splice_ready;
@@ -1101,6 +1164,8 @@ module wb_xfer_engine
   assign insert_owner     = seq_owner;
   assign insert_page      = new_page;
   assign free_read_counted = task_kind == T_COUNT;
+  assign record_leaf      = leaf_of(record_owner, record_class);
+  assign request_leaf     = leaf_of(request_owner, request_class);
   assign cancel_count     = pages - status.allocated;
 
   // record writes
@@ -1119,7 +1184,8 @@ module wb_xfer_engine
         record_write      = 1'b1;
         record_write_row  = ROW_KEY;
         record_write_slot = new_slot;
-        record_write_data = RECORD_W'({request_owner, request_tag, 15'(request_length[17:2] - 16'd1)});
+        record_write_data = RECORD_W'({ACTIVE_CLASSES == 2 && request_class, request_owner, request_tag,
+                                       15'(request_length[17:2] - 16'd1)});
       end
       S_REQUEST1: begin
         record_write      = 1'b1;
@@ -1176,7 +1242,7 @@ module wb_xfer_engine
     end
   end
 
-  assign owner_write_index = state == S_INIT ? init_index[3:0] : seq_owner;
+  assign owner_write_index = state == S_INIT ? init_index[LEAF_W-1:0] : seq_owner;
   assign next_write      = state == S_REQUEST1 && queue_nonempty[seq_owner];
   assign next_write_slot = owner_word.tail;
   // the link written is seq_slot, which holds the new slot in S_REQUEST1
@@ -1187,7 +1253,7 @@ module wb_xfer_engine
     owner_write_data = owner_word;
     case (state)
       S_INIT:
-        if (init_index < (SLOT_W+1)'(INITIATORS)) begin
+        if (init_index < (SLOT_W+1)'(LEAVES)) begin
           owner_write      = 1'b1;
           owner_write_data = '0;
         end
@@ -1201,7 +1267,7 @@ module wb_xfer_engine
       S_ADMIT_WAIT:
         if (admit_ok) begin
           owner_write               = 1'b1;
-          owner_write_data.reserved = owner_word.reserved + 10'(pages);
+          owner_write_data.reserved = owner_word.reserved + CAP_W'(pages);
         end
       S_DECIDE:
         if (task_kind == T_OWNER && queue_nonempty[seq_owner] && !(status.state == PENDING
@@ -1217,7 +1283,7 @@ module wb_xfer_engine
       S_SPLICE:
         if (splice_ready && status.admitted) begin
           owner_write               = 1'b1;
-          owner_write_data.reserved = owner_word.reserved - 10'(pages);
+          owner_write_data.reserved = owner_word.reserved - CAP_W'(pages);
         end
       S_COUNT_WRITE: begin
         owner_write            = 1'b1;
@@ -1253,9 +1319,10 @@ module wb_xfer_engine
       head_admitted  <= '0;
       queue_single   <= '0;
       holds_slot     <= '0;
-      for (int o = 0; o < INITIATORS; o++)
+      for (int o = 0; o < LEAVES; o++)
         shortfall[o] <= 6'(OWNER_FLOOR);
       record_owner   <= '0;
+      record_class   <= 1'b0;
       record_tag     <= '0;
       record_length  <= '0;
       status         <= '0;
@@ -1328,7 +1395,7 @@ module wb_xfer_engine
             case (task_pick)
               T_COMMAND: begin
                 seq_slot  <= command_slot;
-                seq_owner <= request_owner;
+                seq_owner <= request_leaf;
                 state     <= S_FETCH0;
               end
               T_CLOSE: begin
@@ -1339,7 +1406,7 @@ module wb_xfer_engine
                 state <= S_COUNT;
               T_OWNER: begin
                 seq_owner     <= owner_pick;
-                owner_pointer <= owner_pick + 4'd1;
+                owner_pointer <= owner_pick + LEAF_W'(1);
                 state         <= S_OWNER;
               end
               default: begin
@@ -1364,7 +1431,7 @@ module wb_xfer_engine
           state <= S_FETCH1;
 
         S_FETCH1: begin
-          {record_owner, record_tag, record_length} <= record_data[26:0];
+          {record_class, record_owner, record_tag, record_length} <= record_data[27:0];
           state <= S_FETCH2;
         end
 
@@ -1458,7 +1525,7 @@ module wb_xfer_engine
                     state  <= S_NOTE;
                   end else begin
                     aborting         <= 1'b1;
-                    head_admitted[record_owner] <= 1'b0;
+                    head_admitted[record_leaf] <= 1'b0;
                     new_status.state <= ABORT;
                     do_note          <= 1'b1;
                     do_ack           <= 1'b1;
@@ -1522,7 +1589,7 @@ module wb_xfer_engine
                 state     <= S_WRITE1;
               end else if (sweep_abort) begin
                 aborting         <= 1'b1;
-                head_admitted[record_owner] <= 1'b0;
+                head_admitted[record_leaf] <= 1'b0;
                 new_status.state <= ABORT;
                 note <= {ERROR, record_failed ? PORT_DOWN : TIMEOUT, 1'b0, 32'(length_bytes)};
                 do_note   <= 1'b1;
@@ -1541,7 +1608,7 @@ module wb_xfer_engine
               commit_valid <= commit;
               abort_valid  <= !commit;
               cancel_armed <= !commit && status.admitted && cancel_count != 6'd0;
-              seq_owner    <= record_owner;
+              seq_owner    <= record_leaf;
               if (commit)
                 note <= {COMMIT, 8'd0, 1'b0, 32'(length_bytes)};
               else
@@ -1551,7 +1618,7 @@ module wb_xfer_engine
 
             default: begin
               // a freed slot counts back to its last initiator
-              seq_owner <= record_owner;
+              seq_owner <= record_leaf;
               state     <= S_COUNT_WRITE;
             end
           endcase
@@ -1570,7 +1637,7 @@ module wb_xfer_engine
           open_slot      <= new_slot;
           open_host_tag  <= request_tag;
           open_initiator <= request_owner;
-          open_class     <= 1'b0;
+          open_class     <= ACTIVE_CLASSES == 2 && request_class;
           open_length    <= request_length[17:0];
           new_page       <= '0;
           do_note        <= 1'b0;
@@ -1584,8 +1651,8 @@ module wb_xfer_engine
         // the answer comes a fixed number of cycles later, ok or deny
         S_ADMIT_WAIT:
           if (admit_ok) begin
-            port_reserved            <= port_reserved + 10'(pages);
-            shortfall[seq_owner]     <= shortfall_of(owner_word.reserved + 10'(pages));
+            port_reserved            <= port_reserved + CAP_W'(pages);
+            shortfall[seq_owner]     <= shortfall_of(owner_word.reserved + CAP_W'(pages));
             head_admitted[seq_owner] <= 1'b1;
             new_status.state    <= OPEN;
             new_status.admitted <= 1'b1;
@@ -1629,8 +1696,8 @@ module wb_xfer_engine
             cancel_armed <= 1'b0;
             close_head   <= close_head + 5'd1;
             if (status.admitted) begin
-              port_reserved        <= port_reserved - 10'(pages);
-              shortfall[seq_owner] <= shortfall_of(owner_word.reserved - 10'(pages));
+              port_reserved        <= port_reserved - CAP_W'(pages);
+              shortfall[seq_owner] <= shortfall_of(owner_word.reserved - CAP_W'(pages));
             end
             new_status.state <= close_commit ? COMMITTED : CLOSE_ABORT;
             do_note   <= close_commit || status.state == CLOSE_COMMIT;
@@ -1677,6 +1744,7 @@ module wb_xfer_engine
               && cancel_armed == (state == S_SPLICE && !close_commit && status.admitted
                                   && cancel_count != 6'd0))
         else $error("wb_xfer_engine %0d: request outputs out of step with the sequencer", PORT);
+
 `endif
 
 endmodule

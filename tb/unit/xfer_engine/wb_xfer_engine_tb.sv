@@ -640,6 +640,23 @@ module wb_xfer_engine_tb;
   int     admit_asks [16];
   int     admitted_pages [16], cancelled_pages [16], linked_pages [16];
   int     cancels_expected [$];   // initiator * 64 + pages
+  int     cancels_seen [$];
+
+  // The page map stand-in records the abort splice at the same clock edge as
+  // the cancel, so cancels are matched at the falling edge to stay clear of
+  // the order in which the two processes run.
+  always @(negedge clk)
+    while (cancels_seen.size() > 0) begin
+      automatic int seen = cancels_seen.pop_front();
+      automatic int match = -1;
+      foreach (cancels_expected[k])
+        if (match < 0 && cancels_expected[k] == seen)
+          match = k;
+      check(match >= 0, "cancel carries the initiator and the unallocated pages of an abort",
+            seen < 0 ? "class 1" : $sformatf("initiator %0d pages %0d", seen / 64, seen % 64));
+      if (match >= 0)
+        cancels_expected.delete(match);
+    end
   longint last_admit_ok = -100;
   int     phantom_pages = 0;
 
@@ -713,14 +730,7 @@ module wb_xfer_engine_tb;
     end
 
     if (cancel_valid && rst_n) begin
-      automatic int match = -1;
-      foreach (cancels_expected[k])
-        if (match < 0 && cancels_expected[k] == 64 * int'(cancel_initiator) + int'(cancel_pages))
-          match = k;
-      check(match >= 0 && !cancel_class, "cancel carries the initiator and the unallocated pages of an abort",
-            $sformatf("initiator %0d pages %0d", cancel_initiator, cancel_pages));
-      if (match >= 0)
-        cancels_expected.delete(match);
+      cancels_seen.push_back(cancel_class ? -1 : 64 * int'(cancel_initiator) + int'(cancel_pages));
       cancelled_pages[cancel_initiator] += cancel_pages;
     end
 
