@@ -313,10 +313,16 @@ with 3 or fewer pages free (specification, Allocator bounds).
        The next request takes tag 7's slot, and a query for tag 7 answers
        not known, so the host cannot tell whether its data is safe.
      - minor
-     - None yet. A history of the last 1,024 ended transfers per port (one
-       EBR each) would keep outcomes for about 35 ms at 4 KB transfers.
-     - none
-     - open
+     - Each engine keeps a history of 4,096 four-bit outcomes, one for
+       every initiator and tag, in one EBR. A commit or abort writes its
+       entry, and a query that no slot answers reads it with ``value`` 0.
+       The outcome stays until the tag is used again. The engines then take
+       12 EBR against the 8 budgeted.
+     - engine unit test of a query after the slot is reused; simulation
+       assertion that every entry read is 0, 4 or 5
+     - built; the assertion was seen to fire on a planted bad outcome, and
+       a query after 70 reused slots answered 4 and 5 from the history in a
+       trial run of the engine bench. No manifest test covers it yet
    * - R-28
      - Floor and weight writes take effect at once and the hardware does not
        check the floor rules. Raising a floor by 64 pages while ``U`` is

@@ -302,9 +302,9 @@ in one cycle see each other only through the rules below.
      - Training starts again. Nothing else changes.
    * - A reset ending and an access in the next cycle
      - A unit is ready only when its own ready output says so (pool ready
-       after 2,048 cycles of initialization, a channel when trained, the
-       link when up), and an access before that is refused or waits as the
-       unit's section says. A receive frame is taken only if it started
+       after 2,048 cycles of initialization, a transfer engine after 4,096,
+       a channel when trained, the link when up), and an access before that
+       is refused or waits as the unit's section says. A receive frame is taken only if it started
        after the port's reset ended.
    * - Two USB commands
      - Taken in order, one register access at a time.

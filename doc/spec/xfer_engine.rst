@@ -26,8 +26,10 @@ and writes it back. The sweep visits the 64 slots in turn and finds
 timeouts, failed stripes and transfers ready to close. Keys are found by a
 search of the 64 keys, four a cycle.
 
-After reset the engine spends 128 cycles clearing its tables. A frame that
-arrives meanwhile waits with ``rx_ready`` low at its first command.
+After reset the engine spends 4,096 cycles clearing its tables, a time set
+by the history of ended transfers (see *Queries*), which is cleared one
+entry a cycle. A frame that arrives meanwhile waits with ``rx_ready`` low at
+its first command.
 
 Receive frames
 ~~~~~~~~~~~~~~
@@ -268,6 +270,13 @@ it reuses the tag. An entry that was never written answers 0 (not known).
 The history is cleared in the 4,096 cycles after a core reset, and the
 port is not accepting until that is done. A host checking a reply for an
 ended transfer must therefore accept either the length or 0 in ``value``.
+
+The entry is written in the cycle of the commit or abort splice, and a new
+request under the same initiator and tag leaves it alone. So while a tag's new transfer is open,
+its queries are answered from the slot, and once that slot has gone the
+history holds the new transfer's outcome. The key is the initiator and tag
+only, so with the journal class on, a class 0 and a class 1 transfer under
+one initiator and tag share an entry, as they share ``tag_busy``.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,9 @@
 // close, a freed slot counted back, one initiator's queue, or one slot of a
 // sweep that finds timeouts, failed stripes and transfers ready to close).
 // Slot records live in one RAM that only the sequencer reads and writes, so
-// no task looks at more than one slot at a time.
+// no task looks at more than one slot at a time. A 4-bit history RAM keeps
+// the outcome of the last ended transfer of every initiator and tag for
+// queries that no slot can answer.
 module wb_xfer_engine
   import wb_pkg::*;
 #(
@@ -815,6 +817,35 @@ module wb_xfer_engine
     .rd_data (record_data)
   );
 
+  // history of ended transfers, one outcome per {initiator, tag}
+  localparam logic [3:0] HISTORY_COMMITTED = 4'd4, HISTORY_ABORTED = 4'd5;
+
+  logic        history_clearing;
+  logic [11:0] history_clear_index;
+  logic        history_write, history_read;
+  logic [11:0] history_write_addr;
+  logic [3:0]  history_write_data, history_data, history_code;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      history_clearing    <= 1'b1;
+      history_clear_index <= '0;
+    end else if (history_clearing) begin
+      history_clear_index <= history_clear_index + 12'd1;
+      if (history_clear_index == 12'hFFF)
+        history_clearing <= 1'b0;
+    end
+
+  wb_sram_sdp #(.WIDTH(4), .DEPTH(4096)) history (
+    .clk     (clk),
+    .wr_en   (history_write),
+    .wr_addr (history_write_addr),
+    .wr_data (history_write_data),
+    .rd_en   (history_read),
+    .rd_addr ({key_owner, key_tag}),
+    .rd_data (history_data)
+  );
+
   // failed stripe flags, set by the crossbar reports
   logic              failed_mem [SLOTS];
   logic              failed_clear;
@@ -1134,6 +1165,12 @@ module wb_xfer_engine
   // outputs driven from the sequencer state
   assign record_read = state == S_FETCH0 || state == S_FETCH1 || state == S_FETCH2;
 
+  // The history is written at the splice and read only by a query's fetch,
+  // and the clear finishes before the sequencer leaves S_INIT.
+  assign history_read       = state == S_FETCH0;
+  assign history_write      = history_clearing || (state == S_SPLICE && splice_ready);
+  assign history_write_addr = history_clearing ? history_clear_index : {record_owner, record_tag};
+  assign history_write_data = history_clearing ? 4'd0 : close_commit ? HISTORY_COMMITTED : HISTORY_ABORTED;
   always_comb
     case (state)
       S_FETCH0: record_read_row = ROW_KEY;
@@ -1323,6 +1360,7 @@ module wb_xfer_engine
         shortfall[o] <= 6'(OWNER_FLOOR);
       record_owner   <= '0;
       record_class   <= 1'b0;
+      history_code   <= '0;
       record_tag     <= '0;
       record_length  <= '0;
       status         <= '0;
@@ -1370,11 +1408,11 @@ module wb_xfer_engine
       case (state)
         S_INIT: begin
           init_index <= init_index + 1'b1;
-          if (init_index == (SLOT_W+1)'(SLOTS - 1) && stripes_ready) begin
+          if (init_index == (SLOT_W+1)'(SLOTS - 1) && stripes_ready && !history_clearing) begin
             free_counted <= (SLOT_W+1)'(SLOTS);
             state        <= S_IDLE;
           end else if (init_index == (SLOT_W+1)'(SLOTS - 1)) begin
-            // wait for the stripe window, rewriting the last entry
+            // wait for the stripe window and the history, rewriting the last entry
             init_index <= init_index;
             free_tail  <= free_tail;
           end
@@ -1441,6 +1479,7 @@ module wb_xfer_engine
         end
 
         S_FETCH3: begin
+          history_code  <= history_data;
           record_page   <= record_data[PAGE_W-1:0];
           record_failed <= failed_mem[seq_slot];
           record_held   <= slot_held;
@@ -1486,7 +1525,7 @@ module wb_xfer_engine
                     default:                 code = 8'd5;
                   endcase
                   if (!command_found) begin
-                    code  = 8'd0;
+                    code  = 8'(history_code);
                     value = '0;
                   end
                   note <= {REPLY, code, 1'b1, value};
@@ -1745,6 +1784,11 @@ module wb_xfer_engine
                                   && cancel_count != 6'd0))
         else $error("wb_xfer_engine %0d: request outputs out of step with the sequencer", PORT);
 
+  always @(posedge clk)
+    if (state == S_FETCH3 && task_kind == T_COMMAND && command_kind == CMD_QUERY && !command_found)
+      assert (history_data == 4'd0 || history_data == HISTORY_COMMITTED || history_data == HISTORY_ABORTED)
+        else $error("wb_xfer_engine %0d: history entry %0d of initiator %0d tag %0d is no outcome",
+                    PORT, history_data, key_owner, key_tag);
 `endif
 
 endmodule
