@@ -432,9 +432,10 @@ maximum transfer for every leaf. We add 256 shared pages so a busy leaf can
 have a second 128 KB transfer admitted while its first one finishes, and
 the pulled-port timeline below shows that 1,280 pages still come back
 within one rebalancing window. The ahead limit was 8 a port in the plan,
-which cannot keep a page for each of 32 leaves. The transfer engine section
-below still gives the plan's 896 pages and 8 ahead pages, which keep a part
-for 16 initiators only, and it has to move to the figures in this table.
+which cannot keep a page for each of 32 leaves. The first release builds
+the engines with 896 pages and 8 ahead pages, which keep a part for its 16
+leaves, and a journal class build takes the figures of this table (see the
+transfer engine's journal class build).
 
 Shares
 ------

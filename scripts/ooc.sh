@@ -3,6 +3,7 @@
 #
 # usage: scripts/ooc.sh TOP FREQ_MHZ [SEED] [extra source files...]
 # Results go to build/ooc/TOP-FREQ-sSEED unless OOC_BUILD names another folder.
+# OOC_PARAMS may hold read_slang parameter overrides, such as -G ACTIVE_CLASSES=2.
 set -eu
 
 if [ $# -lt 2 ]; then
@@ -30,7 +31,7 @@ mkdir -p "$out"
 # synthesis
 start=$(date +%s)
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
-  read_slang -D SYNTHESIS --top $top rtl/core/wb_pkg.sv rtl/lib/*.sv $* $unit
+  read_slang -D SYNTHESIS ${OOC_PARAMS:-} --top $top rtl/core/wb_pkg.sv rtl/lib/*.sv $* $unit
   synth_ecp5 -top $top -json $out/$top.json
   tee -o $out/stat.txt stat
 "

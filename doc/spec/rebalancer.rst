@@ -25,7 +25,8 @@ initiator in one traffic class. The first release builds held counts and
 shares for the 16 class 0 leaves of each port (parameter ``ACTIVE_CLASSES``
 is 1). The class 1 floor and weight registers are stored and read back,
 their held and share registers read 0, and class 1 admissions are denied.
-With ``ACTIVE_CLASSES`` at 2 every register is live.
+With ``ACTIVE_CLASSES`` at 2 every register is live, and ``owner_enable``
+gives the engines one bit for each of the 32 leaves of a port.
 
 .. list-table::
    :header-rows: 1

@@ -64,8 +64,8 @@ request that passes takes a slot and sends nothing yet.
      - Code
    * - port, link and path up and the pool ready
      - 7 ``port_down``
-   * - length is 4 to 131,072 and a multiple of 4, class is 0, initiator is
-       enabled
+   * - length is 4 to 131,072 and a multiple of 4, class is 0 (or 1 in a
+       journal class build), initiator is enabled in that class
      - 1 ``bad_request``
    * - no open transfer has the same initiator and tag
      - 2 ``tag_busy``
@@ -95,7 +95,7 @@ is admitted first and then allocated, and it leaves the queue once it has
 all its pages, so an initiator's next transfer is admitted only when the
 previous one has all its pages. The initiator's ``demand`` bit ``2i`` is set
 while its queue holds anything other than a single admitted head (bit
-``2i + 1`` is the journal class, always 0). The sequencer serves one
+``2i + 1`` is the journal class, 0 unless it is built in). The sequencer serves one
 initiator at a time, taking in turn those whose head waits for admission
 and those whose head can take a page. The head asks the rebalancer for its
 whole page count, ``ceil(length / 4096)``. A denied head stays at the head
@@ -132,6 +132,32 @@ notify (kind 1) is sent with ``value`` the bytes granted so far,
 ``min(4096 × pages allocated, length)``. For example a 10,000-byte transfer
 gets grants of 4,096, 8,192 and 10,000. A lost grant is made good by the
 next one, or by a query.
+
+Journal class build
+~~~~~~~~~~~~~~~~~~~
+
+The parameter ``ACTIVE_CLASSES`` of ``wb_top`` and ``wb_core`` goes to the
+rebalancer and to all four engines. At 1, the first release's value, the
+engine works as described above. At 2 each initiator has a class 0 and a
+class 1 leaf, and every rule above that names an initiator applies to a
+leaf instead: the slot floor, the admission queue and its turn, the 32-page
+floor inside the cap and the ahead rule. A class 1 request passes the
+request checks when its leaf is enabled, and the leaf's ``demand`` bit is
+``2i + 1``. Keys, ``tag_busy`` and the history stay per initiator and tag.
+The port limits become those of the specification's port limits table:
+
+=============================  ==============  ==============
+Limit                          16 leaves (1)   32 leaves (2)
+=============================  ==============  ==============
+Port cap, pages                896             1,280
+Pages ahead of the data        8               40
+Slots kept by the slot floor   one a leaf      one a leaf
+=============================  ==============  ==============
+
+With 32 enabled leaves the floors inside the cap take 1,024 pages, which
+leaves 256 to share. The ahead rule keeps its form, so a lone busy leaf
+can run 40 pages ahead, and a leaf holding none gets the next free place
+before any leaf that holds one.
 
 Data frames
 ~~~~~~~~~~~
@@ -351,8 +377,9 @@ Ports
      - Meaning
    * - ``port_up``, ``link_up``, ``path_up``, ``pool_ready``
      - state inputs, see above
-   * - ``owner_enable[15:0]``
-     - initiators (class 0) with a non-zero ``owner_weight``
+   * - ``owner_enable``
+     - leaves with a non-zero ``owner_weight``, 16 bits for class 0, or 32
+       bits with bit ``2i + c`` for initiator ``i`` in class ``c``
    * - ``data_timeout``
      - the register of that name
    * - ``alloc_req``, ``alloc_ok``, ``alloc_page``
