@@ -4,7 +4,7 @@ SHELL := /bin/bash
 STAGE := python3 scripts/stage.py
 RTL := rtl/core/*.sv rtl/lib/*.sv fpga/*.sv fpga/lib/*.sv
 
-.PHONY: ci lint pins test synth pack mutants model full doc clean
+.PHONY: ci lint pins test synth pack mutants model full doc clean utilization
 
 ci:
 	scripts/ci.sh
@@ -23,6 +23,9 @@ synth:
 
 pack: synth
 	$(STAGE) pack --in build/synth/wb_top.json fpga/wb_top.lpf scripts/pack.sh --out build/pack/report.json -- scripts/pack.sh
+
+utilization: synth
+	python3 scripts/utilization.py
 
 mutants:
 	python3 scripts/mutants.py run
