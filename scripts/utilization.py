@@ -75,6 +75,15 @@ UNIT_MODULES = ["wb_core", "wb_rgmii_mac", "wb_xfer_engine", "wb_allocator", "wb
                 "wb_rebalancer", "wb_hr_channel", "wb_link_path", "wb_usb_bridge", "wb_regs",
                 "wb_trace", "wb_ingress_xbar", "wb_skid", "wb_clock_monitor", "wb_mdio"]
 
+# Why a unit is more than a quarter over its EBR estimate
+EBR_CAUSES = {
+    "page_map": """\
+Each of the eight banks holds 2,048 entries of 34 bits and is read on
+both ports, which takes four EBR at 9 bits a port, and the transfer table
+adds two, 34 in all. The requirements have 24 and the design review
+(R-12) 32.""",
+}
+
 COUNTED = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
 
@@ -101,6 +110,8 @@ def synthesize(out):
 
 
 def flat_counts(path):
+    if not os.path.isfile(path):
+        sys.exit("utilization: no flat synthesis statistics in %s (make synth)" % path)
     counts = {}
     with open(path) as stat:
         for line in stat:
@@ -201,6 +212,8 @@ def main():
         ratio = luts(tally) / lut_estimate if lut_estimate else None
         if ratio is not None and ratio > 1.25 and key not in CAUSES:
             missing_causes.append(title)
+        if ebr_estimate and tally["DP16KD"] > 1.25 * ebr_estimate and key not in EBR_CAUSES:
+            missing_causes.append(title + " (EBR)")
         rows.append((key, title, count, tally, lut_estimate, ebr_estimate, mult_estimate, ratio))
     for key, title, count, tally, lut_estimate, _, _, ratio in rows:
         note = " (%.2f of estimate)" % ratio if ratio else ""
@@ -261,15 +274,18 @@ def write_document(path, rows, kept, flat, source, luts):
         "===========",
         "",
         "Each unit below is counted from one synthesis of the whole design in",
-        "which Yosys kept every module as its own level of hierarchy",
-        "(``read_slang --keep-hierarchy`` and ``synth_ecp5 -noflatten``), so",
-        "every cell belongs to exactly one instance. The netlist was synthesized",
-        "from commit ``%s``." % source,
+        "which every unit instance stays a module of its own and everything",
+        "inside a unit is flattened into it (``read_slang --keep-hierarchy``,",
+        "``keep_hierarchy`` on the unit modules, then ``synth_ecp5``), so every",
+        "cell belongs to exactly one instance. The netlist was synthesized from",
+        "commit ``%s`` with ``make utilization``." % source,
+        "",
         "A carry cell (CCU2C) holds two LUTs and a 16 x 4 distributed RAM",
-        "(TRELLIS_DPR16X4) four, and the LUT column adds them up that way.",
-        "Placement adds a write-port slice (RAMW) for every distributed RAM.",
-        "The estimates are the requirements' figures for every instance of a",
-        "unit together.",
+        "(TRELLIS_DPR16X4) four, and the LUT column adds them up that way. The",
+        "estimates are the requirements' figures for all instances of a unit",
+        "together. Note that nextpnr places a distributed RAM on six LUT sites,",
+        "four for the RAM and two for its write port, so a unit with many of",
+        "them takes more sites than its LUT column.",
         "",
     ] + table + [
         "",
@@ -282,20 +298,26 @@ def write_document(path, rows, kept, flat, source, luts):
         "",
         "The kept hierarchy counts %s LUTs against %s in the flat netlist of"
         % (number(luts(kept)), number(luts(flat_full))),
-        "``make synth``. With the hierarchy kept, Yosys cannot carry a constant",
-        "or an unused output across a module boundary, so logic that the flat",
-        "netlist removes (a FIFO level nobody reads, a parameter-like input tied",
-        "off in ``wb_core``) stays in the unit. ABC also maps each module on its",
-        "own and cannot merge LUTs across a boundary. The per-unit figures are",
-        "therefore an upper bound on what each unit costs in the flat netlist.",
+        "``make synth``. With the units kept, Yosys cannot carry a constant or",
+        "an unused output across a unit's boundary, so logic that the flat",
+        "netlist removes stays in the unit. For example, the port slices keep",
+        "their flush logic although ``wb_core`` ties ``flush`` low, and the",
+        "rebalancer keeps the demand inputs of class 1, which every engine",
+        "drives with 0. ABC also maps each unit on its own. The per-unit",
+        "figures are therefore an upper bound on what each unit costs in the",
+        "flat netlist.",
         "",
         "Units over their estimate",
         "=========================",
         "",
     ]
     for key, title, count, tally, lut_estimate, _, _, ratio in over:
-        heading = "%s (%.2f times the estimate)" % (title, ratio)
+        heading = "%s (%.2f times the LUT estimate)" % (title, ratio)
         lines += [heading, "-" * len(heading), "", CAUSES[key], ""]
+    for key, title, count, tally, _, ebr_estimate, _, _ in rows:
+        if ebr_estimate and tally["DP16KD"] > 1.25 * ebr_estimate:
+            heading = "%s (%d EBR against %d)" % (title, tally["DP16KD"], ebr_estimate)
+            lines += [heading, "-" * len(heading), "", EBR_CAUSES[key], ""]
     if not over:
         lines += ["No unit is more than a quarter over its LUT estimate.", ""]
 
