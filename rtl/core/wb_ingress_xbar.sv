@@ -47,9 +47,9 @@ module wb_ingress_xbar
   logic [CHANNELS-1:0] stripe_end;
 
   // stripes in flight per channel
-  logic [1:0]          flight_port [CHANNELS][FLIGHT];
-  logic [ID_W-1:0]     flight_id   [CHANNELS][FLIGHT];
-  logic                flight_fail [CHANNELS][FLIGHT];
+  logic [1:0]          flight_port [CHANNELS];
+  logic [ID_W-1:0]     flight_id   [CHANNELS];
+  logic [CHANNELS-1:0] flight_fail;
   logic [FLIGHT_W:0]   flight_head [CHANNELS];
   logic [FLIGHT_W:0]   flight_tail [CHANNELS];
   logic [FLIGHT_W:0]   flight_count[CHANNELS];
@@ -116,9 +116,9 @@ module wb_ingress_xbar
   // down before it was written
   always_comb
     for (int c = 0; c < CHANNELS; c++) begin
-      head_done[c]  = completed[c] != '0 && !flight_fail[c][flight_head[c][FLIGHT_W-1:0]];
+      head_done[c]  = completed[c] != '0 && !flight_fail[c];
       head_ready[c] = flight_count[c] != '0
-                      && (head_done[c] || flight_fail[c][flight_head[c][FLIGHT_W-1:0]] || channel_down[c]);
+                      && (head_done[c] || flight_fail[c] || channel_down[c]);
     end
 
   // Each channel moves its finished head into a report register, and each
@@ -168,8 +168,8 @@ module wb_ingress_xbar
       for (int c = 0; c < CHANNELS; c++)
         if (pop[c]) begin
           report_valid[c] <= 1'b1;
-          report_port[c]  <= flight_port[c][flight_head[c][FLIGHT_W-1:0]];
-          report_id[c]    <= flight_id[c][flight_head[c][FLIGHT_W-1:0]];
+          report_port[c]  <= flight_port[c];
+          report_id[c]    <= flight_id[c];
           report_fail[c]  <= !head_done[c];
         end else if (taken[c])
           report_valid[c] <= 1'b0;
@@ -184,6 +184,20 @@ module wb_ingress_xbar
       end
     end
 
+  // The in-flight records are register files with no reset, so they map to
+  // distributed RAM rather than to 1,024 flops and their write and read
+  // muxes. An entry is only used while the count covers it.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_flight
+    wb_regfile #(.WIDTH(3 + ID_W), .DEPTH(FLIGHT)) records (
+      .clk        (clk),
+      .write      (stripe_end[c]),
+      .write_addr (flight_tail[c][FLIGHT_W-1:0]),
+      .write_data ({tainted[c] || channel_down[c], owner[c], in_id[ID_W*owner[c] +: ID_W]}),
+      .read_addr  (flight_head[c][FLIGHT_W-1:0]),
+      .read_data  ({flight_fail[c], flight_port[c], flight_id[c]})
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -191,20 +205,11 @@ module wb_ingress_xbar
         flight_tail[c]  <= '0;
         flight_count[c] <= '0;
         completed[c]    <= '0;
-        for (int i = 0; i < FLIGHT; i++) begin
-          flight_port[c][i] <= '0;
-          flight_id[c][i]   <= '0;
-          flight_fail[c][i] <= 1'b0;
-        end
       end
     end else
       for (int c = 0; c < CHANNELS; c++) begin
-        if (stripe_end[c]) begin
-          flight_port[c][flight_tail[c][FLIGHT_W-1:0]] <= owner[c];
-          flight_id[c][flight_tail[c][FLIGHT_W-1:0]]   <= in_id[ID_W*owner[c] +: ID_W];
-          flight_fail[c][flight_tail[c][FLIGHT_W-1:0]] <= tainted[c] || channel_down[c];
+        if (stripe_end[c])
           flight_tail[c] <= flight_tail[c] + 1'b1;
-        end
         if (pop[c])
           flight_head[c] <= flight_head[c] + 1'b1;
         flight_count[c] <= flight_count[c] + (FLIGHT_W + 1)'(stripe_end[c]) - (FLIGHT_W + 1)'(pop[c]);
