@@ -235,30 +235,7 @@ and packed, with every I/O cell, PLL, edge clock and clock route legal.
 Floorplan
 ---------
 
-Each HyperRAM channel's logic is kept in a placement region beside its own
-pins, because its hr_clk paths have only 10 ns and the pins line the bottom
-edge. ``fpga/floorplan.py`` creates the regions and nextpnr reads it with
-``--pre-place``. Channels 0 to 3 take columns 1 to 30 and channels 4 to 7
-columns 96 to 125, in overlapping row bands that follow their pins.
-
-=========  ==============  ========
-Channels   Columns         Rows
-=========  ==============  ========
-0 and 4    1-30, 96-125    40 to 62
-1 and 5    1-30, 96-125    50 to 80
-2 and 6    1-30, 96-125    68 to 94
-3 and 7    1-30, 96-125    78 to 94
-=========  ==============  ========
-
-A region holds the channel's hr_clk flops, its block RAMs and the LUTs
-whose outputs reach nothing but those, about 11,400 cells for the eight
-channels. Cell names cannot be trusted further than that, because Yosys
-names a LUT after the net it drives and many nets of the drain and the
-crossbar carry a channel's port name. An earlier plan that took every cell
-named under ``core.g_channel[n]`` pinned pieces of the drain into the
-corners and left core_clk at 44 to 46 MHz. nextpnr places a flop together
-with the LUT that feeds its data input, so such a LUT goes to its flop's
-region and the other way round, and a flop fed by a carry chain stays out,
-since the chain cannot follow it. The MACs, the link and the core units are
-placed freely, and the register slices between the channels and the core
-let them sit apart.
+Each HyperRAM channel's hr_clk logic is placed in a region beside its own
+pins, channels 0 to 3 on the left of the lower half and channels 4 to 7 on
+the right. The regions, what they hold and what is left to the placer are
+given in the floorplan document.

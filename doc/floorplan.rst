@@ -1,0 +1,101 @@
+=========
+Floorplan
+=========
+
+The floorplan holds each HyperRAM channel's hr_clk logic beside its own
+pins and leaves everything else to the placer. The channels are the only
+units with a region. Their hr_clk paths have 10 ns, the pins of channels 0
+to 3 run down bank 6 on the lower left and those of channels 4 to 7 down
+bank 3 on the lower right, and a channel whose logic drifts towards the
+middle of a device that is 80% full loses its paths to wire. Without
+regions the first whole-design place and route reached 70.9 MHz on hr_clk
+against 100, and with them the ninth reached 108.8 MHz. The MACs, the
+core units and the link need no region: HeAP puts the MACs along the top
+edge next to their pins, and the register slices between the channels and
+the core let the two sit far apart.
+
+Regions
+=======
+
+``fpga/floorplan.py`` is read by nextpnr through ``--pre-place`` and
+creates one rectangular region a channel with ``createRectangularRegion``.
+Coordinates are nextpnr tile columns (X, 0 to 125) and rows (Y, 0 to 94,
+counted from the top edge). Channels 0 to 3 take the 30 columns next to
+the left edge and channels 4 to 7 the 30 next to the right edge. The row
+bands follow each channel's twelve balls down its bank and overlap, so a
+channel can spill into its neighbour's rows:
+
+=========  =======  =======  ========
+Channels   Left     Right    Rows
+=========  =======  =======  ========
+0 and 4    1-30     96-125   40 to 62
+1 and 5    1-30     96-125   50 to 80
+2 and 6    1-30     96-125   68 to 94
+3 and 7    1-30     96-125   78 to 94
+=========  =======  =======  ========
+
+Columns 31 to 95 and rows 0 to 39 carry no region. For example, channel 2
+(pins V4, U5, U6 and the rest in bank 6) may use any tile from (1, 68) to
+(30, 94), which it shares with channels 1 and 3.
+
+What a region holds
+===================
+
+A region takes a cell only when the cell can be shown to belong to one
+channel:
+
+#. every flop clocked by hr_clk under ``core.g_channel[n]``, and the
+   channel's block RAMs (its write and read stripe FIFOs),
+#. then, in up to four passes, every LUT whose outputs reach cells of that
+   one region and nothing else,
+#. then, for every flop, the LUT that drives its data input joins the
+   flop's region, or the flop joins the LUT's. A flop fed by a carry chain
+   is taken out of its region instead.
+
+The last step is needed because nextpnr packs a flop with the LUT that
+feeds it into one slice. A region that held the flop but not its LUT left
+the legalizer without a legal site (``Unable to find legal placement for
+cell 'core.ingress.pop_LUT4_Z_6'`` in the tenth place and route), and a
+carry chain cannot follow a flop into a region. On the netlist of the
+eleventh place and route the script put 11,356 cells into the eight
+regions. It prints its own count on every run (``floorplan: N cells in
+regions``).
+
+We do not place by name beyond the hr_clk flops and block RAMs. Yosys
+names a LUT after the net it drives, and many nets of the drain and the
+crossbar are channel ports (``u_read_command.u_ram.wr_en``,
+``u_trained_sync.sync_hold``). The floorplan of the ninth and tenth place
+and route took every cell named under ``core.g_channel[n]``, which pinned
+parts of the drain's gather loop into the two lower corners and left
+core_clk at 40.6 to 45.9 MHz. The present rule gave 52.40 MHz on the
+eleventh run and 58.78 MHz on the committed seed of the twelfth.
+
+Left to the placer
+==================
+
+Everything outside the regions is placed freely: the core_clk half of each
+channel (the FIFO write side, the read output registers and the status
+synchronizers), the register slices, the crossbar, the engines, allocator,
+page map and rebalancer, the drain and the link, the MACs, the registers,
+trace and USB bridge. The I/O cells, PLLs, edge clocks and gearing cells
+are fixed by the pin plan. The regions work only with HeAP. The static
+placer left channel 0's cells as far out as X = 64 in the second place and
+route, so the release flow runs
+
+::
+
+    PLACER=heap scripts/pnr.sh SEED --pre-place fpga/floorplan.py --router router1
+
+The placement picture in the run record of the twelfth place and route
+(``runs/2026-12-21-twelfth-pnr/placement.png``) shows where every unit
+landed on seed 3, one colour a unit.
+
+Limits
+======
+
+The regions follow the netlist only through hr_clk and the block RAMs, so
+any logic moved into or out of hr_clk inside a channel changes what they
+hold. A rename of the ``g_channel`` generate block in ``wb_core`` empties
+them, and the script's count then reads 0. The row bands were drawn from the pin plan and
+have not been tuned, and the whole-design runs with them are the ninth to
+twelfth place and route.
