@@ -149,7 +149,15 @@ def main():
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "rtl", "fpga"],
                            capture_output=True, text=True).stdout.strip()
     source = commit + (" with uncommitted RTL changes" if dirty else "")
-    netlist_path = args.json or synthesize(args.build)
+    if args.json:
+        # a netlist made earlier names its own tree next to it
+        netlist_path = args.json
+        recorded = os.path.join(os.path.dirname(netlist_path), "source.txt")
+        source = open(recorded).read().strip() if os.path.isfile(recorded) else "unknown"
+    else:
+        netlist_path = synthesize(args.build)
+        with open(os.path.join(args.build, "source.txt"), "w") as handle:
+            handle.write(source + "\n")
     with open(netlist_path) as handle:
         modules = json.load(handle)["modules"]
 
@@ -305,7 +313,8 @@ def write_document(path, rows, kept, flat, source, luts):
         "rebalancer keeps the demand inputs of class 1, which every engine",
         "drives with 0. ABC also maps each unit on its own. The per-unit",
         "figures are therefore an upper bound on what each unit costs in the",
-        "flat netlist.",
+        "flat netlist. The flat row is read from ``build/synth/stat.txt``,",
+        "which must come from the same tree.",
         "",
         "Units over their estimate",
         "=========================",
