@@ -129,7 +129,9 @@ rebalancer's cause removed (`no cause given for Reservation rebalancer`),
 with the page map's EBR cause removed, with the engine count set to 3,
 a netlist with channel 0's instance renamed out of its unit (`HyperRAM
 channel has 7 instances, 8 expected`), a flat stat without its LUT4 line
-and no flat stat at all.
+and no flat stat at all. `tests/manifest/utilization.txt` repeats four of
+these in CI on a made-up netlist of a few cells a unit
+(`tests/cases/utilization/netlist.py`), in under a second each.
 
 ## Not checked
 
