@@ -1,7 +1,8 @@
 // Write buffer FPGA top level for the LFE5U-85F in CABGA554
 //
 // The shell around wb_core: three PLLs make the fabric, memory and link
-// clocks from the 25 MHz reference, the DDR and 7:1 gearing cells split every
+// clocks from the 25 MHz reference, a fourth copies the USB bridge's CLKOUT
+// at two phases, the DDR and 7:1 gearing cells split every
 // I/O into the edge halves that the core expects, and a small sequencer in
 // the reference clock holds each domain's asynchronous reset until its PLL
 // has locked. Each reset is released in its own clock inside the core.
@@ -124,7 +125,9 @@ module wb_top
     .LOCK (left_lock), .INTLOCK (unused_left[3]), .REFCLK (unused_left[4]), .CLKINTFB (unused_left[5])
   );
 
-  (* BEL = "X125/Y4/EHXPLL_UR" *)
+  // The right side's edge clock takes PLL_LR, because PLL_UR is the only free
+  // PLL with a dedicated input in a 3.3 V bank, which the USB PLL needs.
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
   EHXPLLL #(
     .CLKI_DIV     (5),
     .CLKFB_DIV    (56),
@@ -163,40 +166,87 @@ module wb_top
     .CLKI(eclk_r), .RST(right_gearing_reset), .ALIGNWD(1'b0), .CDIVX(lvds_clk_r)
   );
 
+`ifndef SYNTHESIS
+  // The gearing reset reaches CLKDIVF and the ODDR71B cells over fabric
+  // routing that may take longer than an eclk period (3.59 ns against 3.57 ns
+  // on a routed run). That is safe only because the reset is released while
+  // the edge clock is stopped, so simulation checks that no eclk edge comes
+  // near the release.
+  wb_gearing_check #(.SIDE("left")) left_check (.edge_clock(eclk_l), .gearing_reset(left_gearing_reset));
+  wb_gearing_check #(.SIDE("right")) right_check (.edge_clock(eclk_r), .gearing_reset(right_gearing_reset));
+`endif
+
   // pin clocks
-  // The RGMII and USB captures below are placed against the primary network's
-  // delay, so simulation adds it here, at the middle of its assumed range.
+  // The RGMII captures below are placed against the primary network's delay,
+  // so simulation adds it here, at the middle of its assumed range.
   logic [PORTS-1:0] rx_clk;
   logic             lrx_clk;
-  logic             usb_clk;
 
   for (genvar port = 0; port < PORTS; port++) begin : rx_clock
-    wb_pin_clock #(.NETWORK_PS(2250)) network (.pin(rgmii_rxc[port]), .clk(rx_clk[port]));
+    wb_pin_clock #(.DELAY_PS(2250)) network (.pin(rgmii_rxc[port]), .clk(rx_clk[port]));
   end
-
-  wb_pin_clock #(.NETWORK_PS(3000)) usb_network (.pin(usb_clkout), .clk(usb_clk));
 
   assign lrx_clk = link_return_clk_p;
 
+  // USB PLL: VCO 600 MHz, locked to CLKOUT on the dedicated input of PLL_UR
+  // The feedback comes back through the primary network, so every output
+  // reaches its flops about when CLKOUT reaches the PLL, instead of the 2 to
+  // 4 ns that a pin clock spends in the network. usb_clk runs 0.42 ns after
+  // the feedback and usb_capture_clk 10.42 ns after it. The capture edge then
+  // falls inside the bridge device's data window, and the bridge keeps
+  // 6.67 ns from the capture to its own next edge.
+  logic       usb_clkout_pll;
+  logic       usb_feedback_raw;
+  logic       usb_feedback;
+  logic       usb_clk_raw;
+  logic       usb_clk;
+  logic       usb_capture_raw;
+  logic       usb_capture_clk;
+  logic       usb_lock;
+  logic [3:0] unused_usb;
+
+  wb_pin_clock #(.DELAY_PS(250)) usb_pll_input (.pin(usb_clkout), .clk(usb_clkout_pll));
+
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
+  EHXPLLL #(
+    .CLKI_DIV      (1),
+    .CLKFB_DIV     (1),
+    .FEEDBK_PATH   ("CLKOP"),
+    .CLKOP_ENABLE  ("ENABLED"),
+    .CLKOP_DIV     (10),
+    .CLKOP_CPHASE  (9),
+    .CLKOP_FPHASE  (0),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS_DIV     (10),
+    .CLKOS_CPHASE  (9),
+    .CLKOS_FPHASE  (2),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (10),
+    .CLKOS2_CPHASE (15),
+    .CLKOS2_FPHASE (2)
+  ) usb_pll (
+    .CLKI (usb_clkout_pll), .CLKFB (usb_feedback), .RST (1'b0), .STDBY (1'b0),
+    .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
+    .PLLWAKESYNC (1'b0), .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
+    .CLKOP (usb_feedback_raw), .CLKOS (usb_clk_raw), .CLKOS2 (usb_capture_raw), .CLKOS3 (unused_usb[0]),
+    .LOCK (usb_lock), .INTLOCK (unused_usb[1]), .REFCLK (unused_usb[2]), .CLKINTFB (unused_usb[3])
+  );
+
+  // The feedback has no load but CLKFB, so nextpnr would leave it on fabric
+  // routing. The DCCAs put it and both copies on the primary network.
+  DCCA usb_feedback_buffer (.CLKI(usb_feedback_raw), .CE(1'b1), .CLKO(usb_feedback));
+  DCCA usb_clk_buffer (.CLKI(usb_clk_raw), .CE(1'b1), .CLKO(usb_clk));
+  DCCA usb_capture_buffer (.CLKI(usb_capture_raw), .CE(1'b1), .CLKO(usb_capture_clk));
+
   // reset sequencing
-  logic main_locked;
   logic main_ready;
-  logic [7:0] main_hold;
+  logic usb_pll_ready;
   logic left_ready;
   logic right_ready;
+  logic usb_ready;
 
-  wb_reset_sync main_lock_sync (.clk(ref_clk_global), .arst_n(main_lock), .rst_n(main_locked));
-
-  // PLL lock can chatter while it settles, so the domains wait 256 reference
-  // cycles (10 us) of steady lock
-  always_ff @(posedge ref_clk_global or negedge main_locked)
-    if (!main_locked) begin
-      main_hold  <= '0;
-      main_ready <= 1'b0;
-    end else if (!main_ready) begin
-      main_hold  <= main_hold + 8'd1;
-      main_ready <= &main_hold;
-    end
+  wb_lock_wait main_wait (.clk(ref_clk_global), .lock(main_lock), .ready(main_ready));
+  wb_lock_wait usb_wait (.clk(ref_clk_global), .lock(usb_lock), .ready(usb_pll_ready));
 
   wb_gearing_start left_start (
     .clk(ref_clk_global), .lock(left_lock),
@@ -207,13 +257,15 @@ module wb_top
     .stop(right_stop), .gearing_reset(right_gearing_reset), .ready(right_gearing_ready)
   );
 
-  always_ff @(posedge ref_clk_global or negedge main_locked)
-    if (!main_locked) begin
+  always_ff @(posedge ref_clk_global or negedge main_ready)
+    if (!main_ready) begin
       left_ready  <= 1'b0;
       right_ready <= 1'b0;
+      usb_ready   <= 1'b0;
     end else begin
-      left_ready  <= main_ready & left_gearing_ready;
-      right_ready <= main_ready & right_gearing_ready;
+      left_ready  <= left_gearing_ready;
+      right_ready <= right_gearing_ready;
+      usb_ready   <= usb_pll_ready;
     end
 
   // chip core
@@ -243,8 +295,8 @@ module wb_top
   logic [7:0]              usb_data_in;
   logic [7:0]              usb_data_out;
   logic                    usb_data_oe;
-  (* syn_useioff *) logic  usb_rxf_fall;
-  (* syn_useioff *) logic  usb_txe_fall;
+  (* syn_useioff *) logic  usb_rxf_captured;
+  (* syn_useioff *) logic  usb_txe_captured;
 
   wb_core core (
     .core_clk, .tx_clk, .rx_clk, .hr_clk, .lvds_clk_l, .lvds_clk_r, .lrx_clk, .usb_clk,
@@ -256,7 +308,7 @@ module wb_top
     .lvds_l_arst_n (left_ready),
     .lvds_r_arst_n (right_ready),
     .lrx_arst_n    (main_ready),
-    .usb_arst_n    (main_ready),
+    .usb_arst_n    (usb_ready),
 
     .rgmii_rx_data, .rgmii_rx_ctl (rgmii_rx_ctl_edges),
     .rgmii_tx_data, .rgmii_tx_ctl (rgmii_tx_ctl_edges), .rgmii_tx_clk_pattern,
@@ -270,7 +322,7 @@ module wb_top
     .link_left_data, .link_right_data, .link_return_data,
     .link_sideband_out, .link_sideband_in,
 
-    .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n (usb_rxf_fall), .usb_txe_n (usb_txe_fall),
+    .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n (usb_rxf_captured), .usb_txe_n (usb_txe_captured),
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
 
     .led
@@ -279,37 +331,32 @@ module wb_top
   // bidirectional pins
   BB mdio_pad (.I(mdio_out), .T(~mdio_oe), .O(mdio_in), .B(mdio));
 
-  // USB inputs, in the I/O cells on the falling edge of usb_clk
-  // The bridge device may change D, RXF# and TXE# as soon as CLKOUT rises,
-  // and usb_clk reaches the flops 2 to 4 ns later, so a rising-edge capture
-  // has no hold time. The falling edge lies between the device's latest
-  // change and its next, and the bridge still takes each value at the same
-  // rising edge as it would take the pin.
-  always_ff @(negedge usb_clk) begin
-    usb_rxf_fall <= usb_rxf_n;
-    usb_txe_fall <= usb_txe_n;
+  // USB inputs, in the I/O cells on usb_capture_clk
+  always_ff @(posedge usb_capture_clk) begin
+    usb_rxf_captured <= usb_rxf_n;
+    usb_txe_captured <= usb_txe_n;
   end
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : usb_pad
     logic from_pad;
-    (* syn_useioff *) logic fall;
+    (* syn_useioff *) logic captured;
 
     BB pad (.I(usb_data_out[bit_index]), .T(~usb_data_oe), .O(from_pad), .B(usb_data[bit_index]));
 
-    always_ff @(negedge usb_clk)
-      fall <= from_pad;
+    always_ff @(posedge usb_capture_clk)
+      captured <= from_pad;
 
-    assign usb_data_in[bit_index] = fall;
+    assign usb_data_in[bit_index] = captured;
   end
 
   // RGMII DDR cells
-  // The receive clock reaches the IDDRX1F through the primary network, 1.5 to
-  // 3.0 ns after its pin, so RXD and RX_CTL are delayed by about as much and
-  // the sample stays near the pin edge, in the middle of the PHY's data eye.
-  // 87 taps of an assumed 25 ps make 2.175 ns. Keep DEL_MODE at USER_DEFINED,
-  // because nextpnr takes the DEL_VALUE that every instance carries over a
-  // named mode.
-  localparam int RX_DELAY_TAPS = 87;
+  // The PHYs send RXD and RX_CTL edge-aligned, with their own receive clock
+  // delay off, because the primary network already delays rx_clk by 1.5 to
+  // 3.0 ns. 15 taps of an assumed 25 ps (0.375 ns) on the data centre the
+  // IDDRX1F's set-up and hold in what is left of the window. Keep DEL_MODE at
+  // USER_DEFINED, because nextpnr takes the DEL_VALUE that every instance
+  // carries over a named mode.
+  localparam int RX_DELAY_TAPS = 15;
 
   for (genvar port = 0; port < PORTS; port++) begin : rgmii
     logic rx_ctl_delayed;
@@ -506,13 +553,87 @@ module wb_gearing_start (
 
 endmodule
 
-// Clock from a pin onto the primary network
+// Start-sequence check for one 7:1 side, simulation only
 //
-// On the device the network delays a pin clock by 1.5 to 4 ns with no PLL
-// feedback to take that out, so simulation delays it by NETWORK_PS. Synthesis
-// leaves a plain wire, which nextpnr buffers onto the network itself.
+// Every release of the gearing reset must come at least HOLD_CYCLES eclk
+// periods after the last edge clock edge and before the next one. The
+// sequence gives 16 reference cycles (640 ns, 179 periods) after the release,
+// and the edge clock has been stopped since lock before it.
+`ifndef SYNTHESIS
+/* verilator lint_off BLKSEQ */
+module wb_gearing_check #(
+  parameter string SIDE        = "",
+  parameter int    HOLD_CYCLES = 160
+) (
+  input logic edge_clock,
+  input logic gearing_reset
+);
+
+  localparam realtime ECLK_PERIOD = 12.5ns / 3.5;
+
+  realtime last_edge;
+  realtime released;
+  bit      seen_edge;
+  bit      waiting;
+
+  always @(edge_clock) begin
+    if (waiting) begin
+      if ($realtime - released < HOLD_CYCLES * ECLK_PERIOD)
+        $error("wb_top: %s gearing reset released %0.1f eclk periods before the next edge clock edge, %0d needed",
+               SIDE, ($realtime - released) / ECLK_PERIOD, HOLD_CYCLES);
+      waiting = 1'b0;
+    end
+    seen_edge = 1'b1;
+    last_edge = $realtime;
+  end
+
+  always @(negedge gearing_reset) begin
+    if (seen_edge && $realtime - last_edge < HOLD_CYCLES * ECLK_PERIOD)
+      $error("wb_top: %s gearing reset released %0.1f eclk periods after the last edge clock edge, %0d needed",
+             SIDE, ($realtime - last_edge) / ECLK_PERIOD, HOLD_CYCLES);
+    released = $realtime;
+    waiting  = 1'b1;
+  end
+
+endmodule
+/* verilator lint_on BLKSEQ */
+`endif
+
+// Ready once a PLL has held lock for 256 reference cycles (10 us)
+//
+// Lock can chatter while a PLL settles, and a loss of lock clears the count
+// at once through the synchronizer's asynchronous reset.
+module wb_lock_wait (
+  input  logic clk,
+  input  logic lock,
+  output logic ready
+);
+
+  logic       locked;
+  logic [7:0] hold;
+
+  wb_reset_sync lock_sync (.clk, .arst_n(lock), .rst_n(locked));
+
+  always_ff @(posedge clk or negedge locked)
+    if (!locked) begin
+      hold  <= '0;
+      ready <= 1'b0;
+    end else if (!ready) begin
+      hold  <= hold + 8'd1;
+      ready <= &hold;
+    end
+
+endmodule
+
+// Pin clock delay for simulation
+//
+// A clock taken from a pin reaches its registers later than the pin by a
+// path that nextpnr does not time: the primary network for the receive
+// clocks, and the PLL input route and feedback mismatch for the USB PLL.
+// Simulation adds DELAY_PS, the middle of the range that the interface
+// budgets assume. Synthesis leaves a plain wire.
 module wb_pin_clock #(
-  parameter int NETWORK_PS = 0
+  parameter int DELAY_PS = 0
 ) (
   input  logic pin,
   output logic clk
@@ -521,7 +642,7 @@ module wb_pin_clock #(
 `ifdef SYNTHESIS
   assign clk = pin;
 `else
-  assign #(NETWORK_PS * 1ps) clk = pin;
+  assign #(DELAY_PS * 1ps) clk = pin;
 `endif
 
 endmodule

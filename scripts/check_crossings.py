@@ -25,6 +25,11 @@ FIFO_STORAGE = [
 # The fixed-phase transfer of hr_ck_enable has 7.5 ns from the falling edge
 # of hr_clk to the next hr_clk90 rising edge (HyperRAM clock enable).
 #
+# The USB inputs are taken in their I/O cells on usb_capture_clk, 10.42 ns
+# after usb_clk from the same PLL, and the bridge takes them at the next
+# usb_clk edge 6.67 ns later, less 0.30 ns of skew between the two primary
+# clocks (Interface timing budgets, USB FIFO bridge).
+#
 # The start sequence of a 7:1 side releases the gearing reset and then the
 # ECLKSYNCB stop, 16 reference cycles apart, while the edge clock is stopped
 # (Resets). ECLKSYNCB takes STOP through its own synchronizer, so only the
@@ -32,6 +37,8 @@ FIFO_STORAGE = [
 EXCEPTIONS = [
     {"kind": "fixed phase", "from": {"hr_clk"}, "edge": "fall", "to": {"hr_clk90"},
      "cells": {("IOLOGIC", "TXDATA0"), ("SIOLOGIC", "TXDATA0")}, "bound": 7.5},
+    {"kind": "fixed phase", "from": {"usb_capture_clk"}, "edge": "rise", "to": {"usb_clk"},
+     "cells": {("TRELLIS_FF", port) for port in ("DI", "M", "CE", "LSR")}, "bound": 6.37},
     {"kind": "start sequence", "from": {"ref_clk"}, "edge": None,
      "to": {"eclk_l", "eclk_r", "lvds_clk_l", "lvds_clk_r"},
      "cells": {("ECLKSYNCB", "STOP"), ("CLKDIVF", "RST"), ("IOLOGIC", "LSR")}, "bound": 16 * 40.0},

@@ -35,17 +35,24 @@ module EHXPLLL #(
   realtime last_edge;
   realtime reference_period;
   realtime vco_period;
+  realtime counting_vco;
   int      edges;
   logic    running;
   int      feedback_div;
+  int      feedback_index;
+  int      reference_edges;
+  longint  next_edge [4];
+  longint  feedback_rise;
 
   initial begin
     case (FEEDBK_PATH)
-      "CLKOS":  feedback_div = CLKOS_DIV;
-      "CLKOS2": feedback_div = CLKOS2_DIV;
-      "CLKOS3": feedback_div = CLKOS3_DIV;
-      default:  feedback_div = CLKOP_DIV;
+      "CLKOS":  begin feedback_div = CLKOS_DIV;  feedback_index = 1; end
+      "CLKOS2": begin feedback_div = CLKOS2_DIV; feedback_index = 2; end
+      "CLKOS3": begin feedback_div = CLKOS3_DIV; feedback_index = 3; end
+      default:  begin feedback_div = CLKOP_DIV;  feedback_index = 0; end
     endcase
+    reference_edges = 0;
+    feedback_rise   = -1;
     last_edge        = 0.0;
     reference_period = 0.0;
     vco_period       = 0.0;
@@ -67,7 +74,44 @@ module EHXPLLL #(
         edges = edges + 1;
       else
         running = 1'b1;
+      if (running)
+        track_early_feedback();
     end
+
+  // phase tracking
+  // The phase detector compares every CLKI_DIV-th reference edge with the
+  // feedback output's edge that should line up with it, and every output
+  // moves by the difference, so the outputs follow a reference whose period
+  // wanders or does not divide into whole ticks. A late feedback edge is
+  // corrected when it comes, an early one at the next reference edge.
+  longint detector_edge;
+
+  function automatic longint quarter_feedback();
+    return to_ticks(output_period(feedback_index) / 4.0);
+  endfunction
+
+  function automatic void track_early_feedback();
+    longint error;
+    reference_edges = reference_edges + 1;
+    if (reference_edges % CLKI_DIV != 0)
+      return;
+    detector_edge = now_ticks();
+    if (feedback_rise < 0)
+      return;
+    error = detector_edge - (feedback_rise - to_ticks(output_delay(feedback_index)));
+    if (error > 0 && error < quarter_feedback())
+      for (int i = 0; i < 4; i++)
+        next_edge[i] = next_edge[i] + error;
+  endfunction
+
+  function automatic void track_late_feedback(input longint rise);
+    longint error;
+    feedback_rise = rise;
+    error = rise - to_ticks(output_delay(feedback_index)) - detector_edge;
+    if (error > 0 && error < quarter_feedback())
+      for (int i = 0; i < 4; i++)
+        next_edge[i] = next_edge[i] - error;
+  endfunction
 
   assign LOCK     = running;
   assign INTLOCK  = running;
@@ -83,19 +127,19 @@ module EHXPLLL #(
 
   function automatic realtime output_period(input int index);
     case (index)
-      0:       return CLKOP_DIV * vco_period;
-      1:       return CLKOS_DIV * vco_period;
-      2:       return CLKOS2_DIV * vco_period;
-      default: return CLKOS3_DIV * vco_period;
+      0:       return CLKOP_DIV * counting_vco;
+      1:       return CLKOS_DIV * counting_vco;
+      2:       return CLKOS2_DIV * counting_vco;
+      default: return CLKOS3_DIV * counting_vco;
     endcase
   endfunction
 
   function automatic realtime output_delay(input int index);
     case (index)
-      0:       return shift(vco_period, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
-      1:       return shift(vco_period, CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
-      2:       return shift(vco_period, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
-      default: return shift(vco_period, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
+      0:       return shift(counting_vco, CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE);
+      1:       return shift(counting_vco, CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE);
+      2:       return shift(counting_vco, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE);
+      default: return shift(counting_vco, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE);
     endcase
   endfunction
 
@@ -126,9 +170,9 @@ module EHXPLLL #(
                                     CLKOS_ENABLE == "ENABLED", CLKOP_ENABLE == "ENABLED"};
 
   always begin
-    longint     next_edge [4];
     logic [3:0] level;
     logic [3:0] live;
+    logic       feedback_rose;
     longint     now;
     longint     soonest;
 
@@ -138,6 +182,7 @@ module EHXPLLL #(
     CLKOS2 = 1'b0;
     CLKOS3 = 1'b0;
     wait (running);
+    counting_vco = vco_period;
     live = ENABLED;
     for (int i = 0; i < 4; i++)
       next_edge[i] = now_ticks() + (output_delay(i) > 0.0 ? to_ticks(output_delay(i)) : 0);
@@ -152,16 +197,26 @@ module EHXPLLL #(
         #(from_ticks(soonest - now));
 
       // A low output checks lock before each rising edge.
+      feedback_rose = 1'b0;
       for (int i = 0; i < 4; i++)
         if (live[i] && next_edge[i] == soonest) begin
           if (level[i])
             level[i] = 1'b0;
-          else if (running)
+          else if (running) begin
             level[i] = 1'b1;
-          else
+            feedback_rose = feedback_rose || i == feedback_index;
+          end else
             live[i] = 1'b0;
           next_edge[i] = soonest + to_ticks(output_period(i) / 2.0);
         end
+      if (feedback_rose)
+        track_late_feedback(soonest);
+
+      // The outputs count a VCO period held from lock, so that outputs of one
+      // divider stay in step, and take a new one only when the reference
+      // moves by more than 0.5%. The tracking absorbs smaller changes.
+      if (feedback_rose && (vco_period > counting_vco * 1.005 || vco_period < counting_vco * 0.995))
+        counting_vco = vco_period;
       if (ENABLED[0]) CLKOP = level[0];
       if (ENABLED[1]) CLKOS = level[1];
       if (ENABLED[2]) CLKOS2 = level[2];

@@ -28,7 +28,7 @@ PGO_BIN      := $(BUILD)/pgo/Vwb_top_tb
 PGO_TRAINING := +test=short
 
 # CI runs, one log each; a run writes its exit status as the log's last line
-CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop
+CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop gearing
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -66,6 +66,7 @@ ARGS_planted := +test=short +plant=all
 ARGS_time_limit := +test=short +time_limit_us=200
 ARGS_unknown := +test=none
 ARGS_trace_pop := +test=short +plant=trace_pop
+ARGS_gearing := +test=short +plant=gearing_order
 
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@

@@ -614,6 +614,14 @@ module wb_top_tb;
     finish_run(1'b1);
   end
 
+  // the left edge clock running while its gearing reset is released, which
+  // the shell's start-sequence check must stop
+  initial begin
+    #1ps;
+    if (plant == "gearing_order")
+      force dut.left_stop = 1'b0;
+  end
+
   // two trace pops a cycle apart, which the core's spacing check must stop
   initial begin
     #1ps;
