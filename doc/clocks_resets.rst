@@ -3,8 +3,9 @@ Clocks and resets
 
 Every clock of the prototype comes either from the 25 MHz board oscillator
 through one of three PLLs, or from a pin driven by the device at the other end
-of an interface. The main PLL makes the fabric and memory clocks, and each
-side of the LVDS link has its own PLL feeding its edge clock. A small
+of an interface. The main PLL makes the fabric and memory clocks, each side
+of the LVDS link has its own PLL feeding its edge clock, and the fourth PLL
+copies the USB bridge's CLKOUT at two phases. A small
 sequencer in the reference clock holds every domain in reset until the PLL
 that feeds it has locked, and the core releases each reset in its own clock.
 
@@ -17,15 +18,16 @@ reset sequencer goes through fabric routing into a DCCA (``ref_buffer``) and
 from there onto the primary network as ``ref_clk_global``. Jitter added on that
 short fabric path is filtered by the PLLs.
 
-===========  ======  ========  =========  ====================================
-PLL          Site    CLKI_DIV  CLKFB_DIV  Outputs
-===========  ======  ========  =========  ====================================
-main_pll     PLL_LL  1         5          CLKOP 4, CLKOS 10, CLKOS2 5, CLKOS3 5
-left_pll     PLL_UL  5         56         CLKOP 2
-right_pll    PLL_UR  5         56         CLKOP 2
-===========  ======  ========  =========  ====================================
+===========  ======  ===========  ========  =========  ====================================
+PLL          Site    Reference    CLKI_DIV  CLKFB_DIV  Outputs
+===========  ======  ===========  ========  =========  ====================================
+main_pll     PLL_LL  ref_clk      1         5          CLKOP 4, CLKOS 10, CLKOS2 5, CLKOS3 5
+left_pll     PLL_UL  ref_clk      5         56         CLKOP 2
+right_pll    PLL_LR  ref_clk      5         56         CLKOP 2
+usb_pll      PLL_UR  usb_clkout   1         1          CLKOP 10, CLKOS 10, CLKOS2 10
+===========  ======  ===========  ========  =========  ====================================
 
-All three feed back from CLKOP, so CLKOP runs at the reference times
+All four feed back from CLKOP, so CLKOP runs at the reference times
 CLKFB_DIV over CLKI_DIV, and the VCO at CLKOP times its divider.
 
 * Main PLL: CLKOP = 25 MHz x 5 / 1 = 125 MHz and the VCO runs at
@@ -35,10 +37,17 @@ CLKFB_DIV over CLKI_DIV, and the VCO at CLKOP times its divider.
   280 MHz and the VCO at 280 MHz x 2 = 560 MHz. An ECLKSYNCB puts CLKOP on
   the bank's edge clock, and a CLKDIVF divides it by 3.5 to 80 MHz. The
   ODDR71B cells send on both edges of the 280 MHz edge clock, 560 Mb/s a lane,
-  seven bits in each 80 MHz cycle.
+  seven bits in each 80 MHz cycle. The right PLL sits at PLL_LR and reaches
+  the bank 2 edge clock over the dedicated route from the lower right PLL.
+* USB PLL: CLKI takes CLKOUT straight from A24 (URC_GPLL1T_IN), and the phase
+  detector runs at 60 MHz. CLKOP = 60 MHz and the VCO at 600 MHz. CLKOP is the
+  feedback only, and goes through a DCCA (``usb_feedback_buffer``) so that it
+  returns over the primary network like the clocks it stands for. CLKOS has
+  CPHASE 9 and FPHASE 2, 0.42 ns after CLKOP (``usb_clk``), and CLKOS2 has
+  CPHASE 15 and FPHASE 2, 10.42 ns after it (``usb_capture_clk``).
 
-Both VCOs sit inside the 400 to 800 MHz range and both phase detectors above
-the 3.125 MHz minimum. A divider output is in phase with the feedback when its
+All three VCOs sit inside the 400 to 800 MHz range and every phase detector
+above the 3.125 MHz minimum. A divider output is in phase with the feedback when its
 CPHASE is its divider less one and FPHASE is 0. Each further CPHASE step delays
 it by one VCO period (2 ns) and each FPHASE step by an eighth of one. CLKOS3
 has CPHASE 5 and FPHASE 2 against CLKOS2's 4 and 0, a delay of 1.25 VCO periods
@@ -47,29 +56,33 @@ or 2.5 ns, which is 90 degrees at 100 MHz.
 Clock domains
 -------------
 
-=============  ========  ==========================================  ==================================
-Clock          MHz       Source                                      Used by
-=============  ========  ==========================================  ==================================
-ref_clk        25        oscillator on A2 (ULC_GPLL1T_IN)            PLLs, reset sequencer
-tx_clk         125       main PLL CLKOP                              RGMII transmit, all ports
-core_clk       50        main PLL CLKOS                              core units, registers, trace
-hr_clk         100       main PLL CLKOS2                             HyperRAM controllers and I/O cells
-hr_clk90       100       main PLL CLKOS3, 90 degrees after hr_clk    HyperRAM CK output cells only
-rx_clk[0..3]   125       PHY RXC on PCLKT0_1, PCLKT0_0, PCLKT1_1,    RGMII receive
-                         PCLKT1_0 (25 or 2.5 at the lower speeds)
-eclk_l/eclk_r  280       link PLL CLKOP through ECLKSYNCB            ODDR71B cells only
-lvds_clk_l/r   80        CLKDIVF 3.5 on each edge clock              link framer and its halves
-lrx_clk        80        back-end return clock on PCLKT7_0 (N6)      status and completion receive
-usb_clk        60        USB bridge CLKOUT on GR_PCLK1_0 (C13)       USB FIFO bridge, its inputs taken on
-                                                                     the falling edge
-=============  ========  ==========================================  ==================================
+===============  ========  ==========================================  ==================================
+Clock            MHz       Source                                      Used by
+===============  ========  ==========================================  ==================================
+ref_clk          25        oscillator on A2 (ULC_GPLL1T_IN)            PLLs, reset sequencer
+tx_clk           125       main PLL CLKOP                              RGMII transmit, all ports
+core_clk         50        main PLL CLKOS                              core units, registers, trace
+hr_clk           100       main PLL CLKOS2                             HyperRAM controllers and I/O cells
+hr_clk90         100       main PLL CLKOS3, 90 degrees after hr_clk    HyperRAM CK output cells only
+rx_clk[0..3]     125       PHY RXC on PCLKT0_1, PCLKT0_0, PCLKT1_1,    RGMII receive
+                           PCLKT1_0 (25 or 2.5 at the lower speeds)
+eclk_l/eclk_r    280       link PLL CLKOP through ECLKSYNCB            ODDR71B cells only
+lvds_clk_l/r     80        CLKDIVF 3.5 on each edge clock              link framer and its halves
+lrx_clk          80        back-end return clock on PCLKT7_0 (N6)      status and completion receive
+usb_clkout       60        USB bridge CLKOUT on A24 (URC_GPLL1T_IN)    USB PLL only
+usb_feedback     60        USB PLL CLKOP, in phase with CLKOUT         USB PLL feedback only
+usb_clk          60        USB PLL CLKOS, 0.42 ns after CLKOUT         USB FIFO bridge
+usb_capture_clk  60        USB PLL CLKOS2, 10.42 ns after CLKOUT       USB input registers in the I/O cells
+===============  ========  ==========================================  ==================================
 
 ``fpga/clocks.csv`` holds the same list, and the LPF carries one FREQUENCY
 constraint for each entry (on the port for pin clocks, on the net for the
 others). The receive clocks are constrained at their highest rate.
 
-Thirteen clocks go on the primary network, and nextpnr fills 13 of the 56
-DCCAs with them. A quadrant has 16 primary clocks, so only three remain.
+Fifteen clocks go on the primary network, and nextpnr should fill 15 of the
+56 DCCAs with them (13 before the USB PLL, one of them ``usb_clk`` from its
+pin; the count with the PLL awaits a routed run). A quadrant has 16 primary
+clocks, so only one remains.
 Every ``wb_clock_gate`` and ``wb_clock_div`` in the core takes a DCCA and a
 primary clock of its own on this device, and they should be kept to whole
 domains.
@@ -118,6 +131,7 @@ PLL LOCK                  ref_clk                   lock                        
 ref_clk                   every domain              domain resets                                  reset synchronizer in the core
 ref_clk                   eclk_l, eclk_r            ECLKSYNCB STOP, CLKDIVF and ODDR71B RST        start sequence (below)
 hr_clk (falling edge)     hr_clk90                  hr_ck_enable                                   fixed-phase transfer (below)
+usb_capture_clk           usb_clk                   D[7:0], RXF# and TXE# from the I/O cells       fixed-phase transfer (below)
 ========================  ========================  =============================================  ===================================
 
 PHY management adds no crossing. MDC is a register output in ``core_clk``,
@@ -154,7 +168,8 @@ reset into synchronizer  reaches the asynchronous reset of a ``wb_sync2`` bit wh
 FIFO storage             LUT RAM of a FIFO, written in the write clock and read by the RAM's
                          own ``rd_data`` register in the read clock
 beacon reset             reaches the asynchronous reset of a clock-monitor beacon flop
-fixed phase              ``hr_ck_enable`` from the falling edge of hr_clk, bound 7.5 ns
+fixed phase              ``hr_ck_enable`` from the falling edge of hr_clk, bound 7.5 ns, and
+                         the USB inputs from usb_capture_clk to usb_clk, bound 6.37 ns
 start sequence           ECLKSYNCB STOP, CLKDIVF RST and ODDR71B RST from ref_clk, bound 640 ns
 =======================  ===================================================================
 
@@ -211,6 +226,42 @@ delay, because the preceding hr_clk90 edge comes 2.5 ns before the launch.
 Going straight from an hr_clk rising edge would leave 2.5 ns. The CK output
 then copies hr_clk90 while enabled, so CK edges fall in the middle of the
 DQ bits that the ODDRX1F cells launch from hr_clk.
+
+USB input capture
+~~~~~~~~~~~~~~~~~
+
+usb_capture_clk and usb_clk come from the USB PLL with a fixed offset, so the
+USB inputs cross without a synchronizer. Each is taken in its I/O cell on
+usb_capture_clk, 10.42 ns after CLKOUT, and the bridge takes it at the next
+usb_clk edge, 16.67 + 0.42 - 10.42 = 6.67 ns later. Less 0.30 ns of assumed
+skew between the two primary clocks, the path has 6.37 ns, which the crossing
+check holds it to. Hold is safe by the 10.0 ns from the preceding usb_clk
+edge to the capture edge. Why the capture sits at 10.42 ns is worked out in
+the USB section of the interface timing budgets.
+
+Start sequence
+~~~~~~~~~~~~~~
+
+The gearing reset of a side leaves ``wb_gearing_start`` in ref_clk and reaches
+CLKDIVF RST and every ODDR71B RST of the side over fabric routing, which took
+3.59 ns on a routed run of the shell against the 3.57 ns of an eclk period.
+The edge clock cannot clock a fabric flop, so the reset cannot be retimed in
+eclk. It does not need to be, because the sequence releases it only while the
+edge clock is stopped. STOP has been held since before lock, and it falls 16
+reference cycles (640 ns, 179 eclk periods) after the release, so no edge
+clock edge comes near the release in either direction. On a loss of lock
+the reset is asserted while the PLL's output is unusable anyway, and the
+sequence starts again from the top once lock returns. STOP itself is taken by the
+ECLKSYNCB through its own synchronizer, so only the order of the two
+matters, and the crossing check allows each of them 640 ns.
+
+The shell checks this in simulation (``wb_gearing_check`` in
+``fpga/wb_top.sv``, compiled only outside synthesis). At every release of
+either side's gearing reset it stops the run if an edge of that side's edge
+clock came less than 160 eclk periods (571 ns) before the release or comes
+less than 160 periods after it. Every top-level run carries the check, and
+``top_catch_gearing_release`` forces the left STOP low from the start, which
+the check stops at the first release (0.1 periods after an edge).
 
 Hold
 ----
@@ -298,7 +349,7 @@ tx_arst_n               as core_arst_n
 rx_arst_n[3:0]          as core_arst_n
 hr_arst_n               as core_arst_n
 lrx_arst_n              as core_arst_n
-usb_arst_n              as core_arst_n
+usb_arst_n              as core_arst_n, or USB PLL not yet locked for 256 ref cycles
 lvds_l_arst_n           as core_arst_n, or left start sequence not done
 lvds_r_arst_n           as core_arst_n, or right start sequence not done
 ======================  ==========================================
@@ -306,8 +357,12 @@ lvds_r_arst_n           as core_arst_n, or right start sequence not done
 The sequencer runs in ref_clk_global, which runs from configuration onwards.
 Each PLL's LOCK goes through a reset synchronizer, so a loss of lock clears the
 sequencer at once. Lock can chatter while a PLL settles, so ``main_ready``
-rises only after 256 reference cycles (10.2 us) of steady lock, and it drives
-the six domain resets above directly.
+rises only after 256 reference cycles (10.2 us) of steady lock
+(``wb_lock_wait``), and it drives five of the domain resets above directly.
+The USB PLL has its own ``wb_lock_wait``, and usb_arst_n follows both one
+reference cycle later. The bridge device sends CLKOUT only once it is in its
+synchronous FIFO mode, so the usb_clk domain stays in reset until then, and
+goes back into reset when CLKOUT stops and the PLL loses lock.
 
 A 7:1 side must start with its divider and all its serializers in step, so
 ``wb_gearing_start`` holds ECLKSYNCB STOP and the gearing reset (CLKDIVF RST
@@ -361,7 +416,10 @@ with Icarus, or ``--timescale 1ps/1ps`` with Verilator).
 Model       Behaviour and assumptions
 ==========  ====================================================================
 EHXPLLL     measures the CLKI period and runs the outputs from the dividers and
-            phases above; LOCK after 32 reference edges, dropped at once by RST
+            phases above; LOCK after 32 reference edges, dropped at once by RST;
+            every output moves with the feedback's phase error at each phase
+            detector edge, so the outputs follow a reference that wanders.
+            LOCK does not drop when CLKI stops
 ECLKSYNCB   STOP taken on a falling edge, so the edge clock stops low
 CLKDIVF     DIV "2.0" or "3.5"; counts input edges from the end of RST
 ODDR71B     word taken on SCLK, sent D0 first on both ECLK edges, word-aligned
@@ -381,13 +439,14 @@ The models fix a latency for each DDR and gearing cell. The device's own
 latencies have not been measured here, so a controller must not depend on an
 exact cycle count of these cells.
 
-Clocks from pins reach their registers through the primary network with no
-PLL feedback to take its delay out. The RGMII receive delay cells and the
-falling-edge USB input registers are placed against that delay, so
-``wb_pin_clock`` in the shell adds it in simulation, 2.25 ns for each rx_clk
-and 3.0 ns for usb_clk, the middle of the ranges that the interface budgets
-assume. In synthesis it is a plain wire. lrx_clk and the PLL clocks arrive
-without delay.
+The receive clocks reach their registers through the primary network with no
+PLL feedback to take its delay out, and the RGMII receive delay cells are
+placed against that delay. The USB PLL's outputs reach their flops a little
+after CLKOUT reaches its pin. ``wb_pin_clock`` in the shell adds both in
+simulation, 2.25 ns for each rx_clk and 0.25 ns for CLKOUT on its way to the
+USB PLL, the middle of the ranges that the interface budgets assume. In
+synthesis it is a plain wire. lrx_clk and the other PLL clocks arrive without
+delay.
 
 What was built
 --------------
@@ -396,7 +455,11 @@ The shell was synthesized (Yosys, ``synth_ecp5``) with a stand-in core that
 loops every input to an output, placed with the static placer and routed by
 nextpnr 0.11 with the generated LPF, and packed with ecppack. No real core was
 in the design, so the figures below only show that the clocking and I/O are
-legal.
+legal. That build predates the USB PLL, the move of the right link PLL to
+PLL_LR and the move of CLKOUT to A24. A throwaway design with the right link
+PLL at PLL_LR driving a bank 2 ODDR71B and the USB PLL at PLL_UR fed from A24
+placed and routed in nextpnr 0.11.1, with the edge clock on the dedicated
+route from PLL_LR and all three USB clocks on the primary network.
 
 =====================================  =========================================
 Item                                   Result

@@ -67,8 +67,9 @@ middle of the top edge, in left-to-right order (port 0 on PCLKT0_1, port 1 on
 PCLKT0_0, port 2 on PCLKT1_1, port 3 on PCLKT1_0). Their complement pins
 carry ordinary single-ended signals. The transmit groups sit further out
 because TXC is forwarded from an ODDRX1F and needs no clock pin. Each RXD and
-RX_CTL pin passes a DELAYG of 87 taps in its I/O cell ahead of the IDDRX1F, to
-make up for the receive clock's path through the primary network.
+RX_CTL pin passes a DELAYG of 15 taps in its I/O cell ahead of the IDDRX1F,
+which centres the capture in the window that an edge-aligned PHY leaves after
+the receive clock's path through the primary network.
 
 ======  ======  ======  ======  ======
 Signal  Port 0  Port 1  Port 2  Port 3
@@ -84,7 +85,7 @@ TX_CTL  C6      B8      A21     C22
 TXD0    B6      C8      A22     D22
 TXD1    A5      E8      B21     A23
 TXD2    A6      D8      C21     B23
-TXD3    A8      D9      D21     A24
+TXD3    A8      D9      D21     A25
 ======  ======  ======  ======  ======
 
 ================  ==================  ====  ====  ========
@@ -97,7 +98,7 @@ PHY 0 reset       ``phy_reset_n[0]``  A4    0     LVCMOS33
 PHY 1 reset       ``phy_reset_n[1]``  D5    0     LVCMOS33
 PHY 2 reset       ``phy_reset_n[2]``  C5    0     LVCMOS33
 PHY 3 reset       ``phy_reset_n[3]``  E6    0     LVCMOS33
-USB CLKOUT        ``usb_clkout``      C13   1     LVCMOS33
+USB CLKOUT        ``usb_clkout``      A24   1     LVCMOS33
 RXF#              ``usb_rxf_n``       C16   1     LVCMOS33
 TXE#              ``usb_txe_n``       A16   1     LVCMOS33
 RD#               ``usb_rd_n``        A17   1     LVCMOS33
@@ -114,11 +115,15 @@ USB D6            ``usb_data[6]``     B19   1     LVCMOS33
 USB D7            ``usb_data[7]``     A18   1     LVCMOS33
 ================  ==================  ====  ====  ========
 
-The USB bridge's 60 MHz CLKOUT uses GR_PCLK1_0 (C13), a general routing
-clock pin. D[7:0], RXF# and TXE# are registered in their I/O cells on the
-falling edge of ``usb_clk``, and the bridge's outputs leave from flops in the
-fabric. The reference clock is on A2 (ULC_GPLL1T_IN), the dedicated input
-of the upper-left PLL. Two balls stay free, A13 in bank 0 and A25 in bank 1.
+The USB bridge's 60 MHz CLKOUT enters on A24 (URC_GPLL1T_IN), the
+dedicated input of PLL_UR, which the USB PLL takes. The free lower-right PLL
+has its inputs only in the 1.8 V bank 3, which a 3.3 V CLKOUT cannot use, so
+the right link PLL moved there. The USB PLL copies CLKOUT at two phases, and
+D[7:0], RXF# and TXE# are registered in their I/O cells on the later one
+(``usb_capture_clk``). The bridge's outputs leave from flops in the fabric on
+``usb_clk``. TXD3 of port 3 sits next to CLKOUT on A25 (URC_GPLL1C_IN). The
+reference clock is on A2 (ULC_GPLL1T_IN), the dedicated input of the
+upper-left PLL. Two balls stay free, A13 in bank 0 and C13 in bank 1.
 
 Link
 ----

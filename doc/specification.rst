@@ -716,9 +716,10 @@ takes about 16 × 60 = 960 cycles, and returning the delay line over at most
 channel's reads during a step, which delays the link by up to 20 µs and
 costs nothing else. A step that falls due waits at most 8,192 cycles for
 the channel to go idle. At full write load a whole retraining then takes
-about 0.7 ms, which follows a drift of the device's clock-to-data time of
-about 1 ps a microsecond. Faster drift is lost between steps (a listed
-limit of the channel).
+about 0.7 ms. The board can move the eye by at most about 0.16 ps a
+millisecond, and in the unit bench the retrainer follows 0.25 and 0.5 ps a
+microsecond at full load but not 1 ps (HyperRAM channel, Drift between
+retrainings).
 
 A read that fails its capture checks (no valid first word in time, a gap
 in RWDS, or a pattern mismatch during training) restarts the channel. Both

@@ -33,8 +33,10 @@ ECP5 data sheet  ECP5 and ECP5-5G Family Data Sheet, External Switching       se
                                                                               gearing at speed grade 7
 Trellis          Project Trellis timing database, ECP5 speed grade 7, cell    I/O buffer delays, IDDRX1F set-up and
                  timing                                                       hold, slice flop timing
-RGMII 2.0        Reduced Gigabit Media Independent Interface specification,   TskewT, TsetupT, TholdT and Duty_G
-                 version 2.0, timing table
+RGMII 2.0        Reduced Gigabit Media Independent Interface specification,   TskewT, TsetupT, TholdT, Duty_G and
+                 version 2.0, timing table                                    Duty_T
+IEEE 802.3       IEEE 802.3, clause 22.2.2.11 and 22.3.4, MDIO timing         MDC high and low times, MDIO set-up and
+                                                                              hold at the PHY, MDIO delay from the PHY
 HyperRAM DS      ISSI IS66/67WVH8M8ALL/BLL HyperRAM data sheet, Table 10.3    tIS, tIH, tCKD, tDV, tDSS, tDSH, tCSS
 FT232H DS        FT232H Single Channel Hi-Speed USB to Multipurpose           t2 to t15
                  UART/FIFO IC Datasheet, version 2.1, Table 4.1
@@ -58,8 +60,12 @@ Board skew, a pin against its clock in one group       ±0.10 ns        no layou
 Primary network, PCLK pin buffer to I/O register       1.5 to 3.0 ns   neither the data sheet figures we have nor
                                                                        Trellis give this path
 Primary network, GR_PCLK pin buffer to fabric flop     2.0 to 4.0 ns   adds the fabric route to the DCCA
-``hr_clk`` against ``hr_clk90`` at one bank            ±0.30 ns        two primary clocks from one PLL
+Two primary clocks from one PLL at one bank            ±0.30 ns        ``hr_clk`` against ``hr_clk90``,
+                                                                       ``usb_capture_clk`` against ``usb_clk``
 Phase error, jitter and duty cycle of a PLL edge       ±0.20 ns        no data sheet figure taken
+USB PLL, pin to flop clock with feedback through the   -0.30 to        0 to 0.5 ns of dedicated input route, and
+primary network                                        +0.80 ns        ±0.30 ns between the feedback's network
+                                                                       path and that of the loads
 DELAYF and DELAYG step                                 25 ps, 128      as in the Lattice model, with
                                                        taps            no spread given
 =====================================================  ==============  ============================================
@@ -67,18 +73,34 @@ DELAYF and DELAYG step                                 25 ps, 128      as in the
 Summary
 -------
 
-=====================  ======  ======  ===========================================================
-Interface              Setup   Hold    Closes, and what it rests on
-=====================  ======  ======  ===========================================================
-RGMII receive          -0.03   -0.04   no, by 0.04 ns at the ends of the assumed clock network
-RGMII transmit         +0.10   +0.10   yes, with the PHY's transmit delay on
-HyperRAM write         +0.71   +0.05   only just, on the assumed skew between two clock nets
-HyperRAM read          +0.43   +0.43   only where training sees the whole eye, about 37% of cases
-LVDS link transmit     +0.24   +0.24   on paper, with every term but the bit time assumed
-Return lane            +0.75   +2.01   yes, if the back-end launches data edge-aligned
-USB read, into FPGA    -0.08   +3.01   no, by 0.08 ns at the FT232H's shortest CLKOUT high time
-USB write, to bridge   -2.28   +6.74   no at the slow end of the assumed clock network and routes
-=====================  ======  ======  ===========================================================
+The first two columns are the margins of the budgets as they stood before
+this revision, the next two those of the design now in ``fpga/wb_top.sv``.
+
+=====================  ======  ======  ======  ======  ==========================================================
+Interface              Before          Now             Closes, and what it rests on
+---------------------  --------------  --------------  ----------------------------------------------------------
+\                      Setup   Hold    Setup   Hold
+=====================  ======  ======  ======  ======  ==========================================================
+RGMII receive, 1000    -0.03   -0.04   +0.075  +0.055  yes, with the PHY's receive clock delay off and 15 taps
+RGMII receive, 100/10  n/a     n/a     +0.075  +12.4   yes, as above
+RGMII transmit         +0.10   +0.10   +0.10   +0.10   yes, with the PHY's transmit delay on
+HyperRAM write         +0.71   +0.05   +0.71   +0.05   only just, on the assumed skew between two clock nets
+HyperRAM read          +0.43   +0.43   +0.44   +0.44   only where training sees the whole eye, about 37% of cases
+LVDS link transmit     +0.24   +0.24   +0.24   +0.24   on paper, with every term but the bit time assumed
+Return lane            +0.75   +2.01   +0.75   +2.01   yes, if the back-end launches data edge-aligned
+USB read, into FPGA    -0.08   +3.01   +0.34   +4.76   yes, on the assumed USB PLL figures
+USB capture to bridge  n/a     n/a     +0.23           yes, on a routed figure that the release run must repeat
+USB write, to bridge   -2.28   +6.74   +0.30   +4.66   yes, on the assumed USB PLL figures
+MDIO, to the PHYs      n/a     n/a     +224    +224    yes
+MDIO, from the PHYs    n/a     n/a     +168    +4.2    yes
+=====================  ======  ======  ======  ======  ==========================================================
+
+Every budget now closes on paper, and each rests on assumed figures that a
+board measurement or a data sheet must replace. Three of them have a routed
+figure in them that the release run must supply again (see Figures from the
+release run). The HyperRAM read margin now takes its drift from the
+derivation in the HyperRAM channel section of the specification, which
+changes it by 0.01 ns.
 
 RGMII receive
 -------------
@@ -86,57 +108,82 @@ RGMII receive
 Each PHY drives RXD and RX_CTL with RXC, and the shell captures them in an
 IDDRX1F clocked by ``rx_clk[p]`` straight from its PCLK pin (PCLKT0_1,
 PCLKT0_0, PCLKT1_1, PCLKT1_0). Q0 takes the rising-edge nibble and Q1 the
-falling-edge one. The host model in the testbench sends data centred between
-the RXC edges, as a PHY does with its receive clock delay on, so that is the
-mode we budget at 1000 Mb/s.
+falling-edge one.
 
 The clock reaches the IDDRX1F through its input buffer and the whole primary
-network, 1.5 to 3.0 ns after its pin, while the PHY holds the data for only
-1.2 ns after the edge. Every RXD and RX_CTL pin therefore passes a DELAYG
-ahead of its IDDRX1F, so that data and clock arrive late by about the same
-amount. The delay is fixed at 87 taps (``RX_DELAY_TAPS`` in
-``fpga/wb_top.sv``), 2.175 ns at the assumed 25 ps a tap, which puts the
-sample at the pin edge for a clock path in the middle of its range.
+network, 1.5 to 3.0 ns after its pin. That network is itself a receive clock
+delay, so we ask the PHY for plain RGMII, with its own receive clock delay
+off, and data edge-aligned to RXC. Most gigabit PHYs take this setting from a
+strap pin at reset, and that is what we assume, because ``wb_mdio`` only
+reads register 1 and cannot change a PHY's delay registers. A PHY whose
+receive delay can only be switched off over MDIO would need the master
+extended first. The transmit delay stays on (RGMII transmit below), so the
+two straps differ.
+
+With the delay off the PHY's data is valid from TskewT (0.5 ns) after an RXC
+edge to TskewT before the next edge. At the 45% duty cycle that Duty_G
+allows, the next edge comes 3.6 ns after the first, which leaves a window of
+2.6 ns at the pins. With the delay on, RGMII 2.0 promises only TsetupT and
+TholdT of 1.2 ns each, a window of 2.4 ns, because the PHY's own delay has a
+tolerance too. Every RXD and RX_CTL pin passes a DELAYG of 15 taps
+(``RX_DELAY_TAPS`` in ``fpga/wb_top.sv``, 0.375 ns at the assumed 25 ps a tap)
+ahead of its IDDRX1F, which centres set-up and hold in what the window leaves.
 
 =====================================================  ======  ======  ==================
-Term                                                   Setup   Hold    Source
+Term, 1000 Mb/s                                        Setup   Hold    Source
 =====================================================  ======  ======  ==================
-PHY data valid before and after RXC (TsetupT, TholdT)  +1.20   +1.20   RGMII 2.0, delay
-                                                                       on assumed
+PHY data valid from TskewT after RXC to TskewT before  -0.50   +3.10   RGMII 2.0, delay
+the next edge at Duty_G 45%                                            off assumed
 Board skew                                             -0.10   -0.10   assumed
 Input buffers, data against clock (LVCMOS33)           -0.10   -0.10   Trellis
 Primary network, clock later than data, 1.5 to 3.0 ns  +1.50   -3.00   assumed
-DELAYG on the data, 87 taps of 25 ps                   -2.18   +2.18   Lattice model,
+DELAYG on the data, 15 taps of 25 ps                   -0.375  +0.375  Lattice model,
                                                                        step assumed
 IDDRX1F set-up and hold                                -0.35   -0.22   Trellis
-Margin                                                 -0.03   -0.04
+Margin                                                 +0.075  +0.055
 =====================================================  ======  ======  ==================
 
 The set-up column takes the clock network at its short end and the data's
 input buffer at its slow end (1.06 ns against 0.96 ns for the clock's), and
 the hold column takes the opposite ends. The delay enters at its nominal value
 in both columns, because no spread of the tap is given, and the delay line's
-own insertion delay at tap 0 is not known and is left out.
+own insertion delay at tap 0 is not known and is left out. With 15 taps both
+sides close for any network delay from 1.43 to 3.06 ns. 14 taps give +0.10
+and +0.03, 16 taps +0.05 and +0.08.
 
-The budget still misses by a few tens of picoseconds, and no other tap count
-closes it. Of the PHY's 2.40 ns window, board skew, the input buffers and the
-IDDRX1F take 0.97 ns, which leaves 1.43 ns for the uncertainty of the clock
-path against the 1.5 ns we assume. With 87 taps both sides close for any
-network delay between 1.53 and 2.96 ns. A fixed delay can only move the
-window, so the budget closes once the network delay is known to within
-1.43 ns, from a measurement for example, and the tap count is set against it.
+We tried four ways of closing this budget. The PHY's receive clock delay on,
+with the 87 taps of the earlier shell, missed by a few tens of picoseconds on
+each side, and no tap count closes it, because the 2.4 ns window less the
+0.97 ns that board skew, the buffers and the IDDRX1F take leaves 1.43 ns for a
+clock path that we assume spreads over 1.5 ns.
 
-The DELAYG's ``SCLK_CENTERED`` mode would be the usual choice, since the data
-sheet's centred-receive figures (0.52 ns set-up and hold at the pins, which
-would leave +0.58 ns on each side here) are given for it. The mode reaches the
+=====================  ======  ======  ======  ===================================================
+PHY receive delay      DELAYG  Setup   Hold    Result
+=====================  ======  ======  ======  ===================================================
+on                     none    +2.15   -2.22   fails, the clock arrives after the data has changed
+on                     87      -0.03   -0.04   fails by the 0.07 ns that the window lacks
+off                    none    +0.45   -0.32   fails, the network alone delays the clock too much
+off                    15      +0.075  +0.055  closes
+=====================  ======  ======  ======  ===================================================
+
+The DELAYG's ``SCLK_CENTERED`` mode was not used, for the reason given
+below, and the data sheet's centred-receive figures (0.52 ns set-up and
+hold) do not apply to an edge-aligned source anyway.
+
+At 100 and 10 Mb/s the data is edge-aligned in the same way, so the set-up
+margin stays at +0.075 ns. The hold side gains the longer half period at
+the 40% duty cycle of Duty_T, 16 ns and 160 ns, which gives +12.4 ns and
++156 ns.
+
+A named delay mode cannot be used in this flow. The mode reaches the
 bitstream only as a tap count, and the Trellis fuzzers that mapped the delay
 bits set only ``USER_DEFINED`` values, so nothing shows which count the vendor
-tool writes for this device and edge. nextpnr 0.11.1 writes 39 for the mode,
-but only when the cell carries no DEL_VALUE. Our black-box declaration of
-DELAYG for the SystemVerilog frontend gives every instance a DEL_VALUE, 0 by
-default, and nextpnr takes that over the mode, so in this flow a named mode
-would silently become tap 0. The shell therefore sets its own count, and the
-simulation models stop on any mode but ``USER_DEFINED``.
+tool writes for this device and edge. nextpnr 0.11.1 writes 39 for
+``SCLK_CENTERED``, but only when the cell carries no DEL_VALUE. Our
+black-box declaration of DELAYG for the SystemVerilog frontend gives every
+instance a DEL_VALUE, 0 by default, and nextpnr takes that over the mode, so
+a named mode would silently become tap 0. The shell therefore sets its own
+count, and the simulation models stop on any mode but ``USER_DEFINED``.
 
 The Trellis database holds the delay in the top-edge I/O tiles (PICT0 and
 PICT1) as a seven-bit ``IOLOGICA.DELAY.DEL_VALUE`` or
@@ -148,22 +195,21 @@ the configuration carried ``DEL_VALUE 1010111`` (87) on both
 ``USER_DEFINED`` cells and ``0000000`` on the ``SCLK_CENTERED`` one. Read
 through the Verilog frontend, which passes no DEL_VALUE, the
 ``SCLK_CENTERED`` cell got ``0100111`` (39). nextpnr ties the LOADN of a
-DELAYG low, which holds the line at its value.
+DELAYG low, which holds the line at its value. The change from 87 to 15 taps
+has not been through nextpnr yet, and the release run's configuration must
+show ``DEL_VALUE 0001111`` on the 20 receive pins.
 
 In simulation ``wb_pin_clock`` in ``fpga/wb_top.sv`` delays each receive clock
 by 2.25 ns, the middle of the network range, so the IDDRX1F model samples
-0.075 ns after the pin edge. Without the delay cells it would sample 2.25 ns
-after the edge, past the host model's data change at 2 ns. This checks the
-alignment at one point and does not test the margins.
+1.875 ns after the pin edge. The host model still sends its data centred
+between the RXC edges and changes it 2 ns after each edge, so the bench
+checks the capture at one point, 0.125 ns inside its window, and neither the
+edge-aligned launch nor the margins.
 
-At 100 and 10 Mb/s each nibble stays valid for at least 20 ns after its RXC
-edge, so the delay and the late clock cost nothing there.
-
-On a board we would sweep the PHY's receive clock delay or pad skew
-settings, where the PHY has them, send frames from the host at each setting
-and read ``frames_good`` and ``frames_bad`` for the port. The passing range
-shows the width of the eye and where the IDDRX1F samples inside it. The tap
-count itself can only be changed with a new bitstream.
+On a board we would sweep the DELAYG tap count, one bitstream each, send
+frames from the host at each setting and read ``frames_good`` and
+``frames_bad`` for the port. The passing range shows the width of the eye and
+where the IDDRX1F samples inside it.
 
 RGMII transmit
 --------------
@@ -171,12 +217,13 @@ RGMII transmit
 TXD, TX_CTL and TXC all leave through ODDRX1F cells on ``tx_clk`` in the
 same bank. At 1000 Mb/s the TXC pattern is ``01``, so TXC is high while
 ``tx_clk`` is high and its edges line up with the data changes. The PHY must
-therefore have its transmit clock delay on, which is also what the host
-model assumes (it samples 2 ns after each TXC edge). Jitter of ``tx_clk``
-reaches TXC and the data alike and cancels.
+therefore have its transmit clock delay on (by strap, like the receive
+delay), which is also what the host model assumes (it samples 2 ns after
+each TXC edge). Jitter of ``tx_clk`` reaches TXC and the data alike and
+cancels.
 
 =====================================================  ======  ======  ==================
-Term                                                   Setup   Hold    Source
+Term, 1000 Mb/s                                        Setup   Hold    Source
 =====================================================  ======  ======  ==================
 Skew accepted by a PHY with its delay on (TskewT)      +0.50   +0.50   RGMII 2.0, delay
                                                                        on assumed
@@ -259,8 +306,24 @@ Eye at the register                                    +1.31
 
 RWDS changes within 0.8 ns of the DQ changes (tDSS, tDSH), inside the DQ
 transition, so the DQ eye is also the common eye. Centred on that eye, each
-side keeps 0.66 ns, less up to one tap of rounding (0.03 ns) and an assumed
-0.20 ns of drift between retrainings, which leaves 0.43 ns.
+side keeps 0.66 ns. The HyperRAM channel section of the specification
+derives what moves the eye after training (Drift between retrainings).
+
+=====================================================  ======  ==================
+Term, each side of the working tap                     Margin  Source
+=====================================================  ======  ==================
+Half the eye at the register                           +0.66
+Rounding of the centre to a whole tap                  -0.03   Lattice model,
+                                                               step assumed
+Temperature drift over a 100 ms interval and a         -0.02   derived, assumed
+retraining, 16 ps                                              figures marked there
+Supply noise on the round trip, ±0.17 ns               -0.17   derived, assumed
+                                                               figures marked there
+Margin                                                 +0.44
+=====================================================  ======  ==================
+
+The earlier budget took an assumed 0.20 ns for both kinds of movement and
+kept 0.43 ns.
 
 The read budget closes only where training can see the whole eye, and the
 delay line cannot always reach it. The eye repeats every 5 ns of sampling
@@ -269,15 +332,16 @@ lies inside the range for 1.87 ns of the 5 ns of possible round-trip phase,
 about 37% of parts and temperatures. For about 14% no run of 4 taps exists,
 and the channel never finishes training. In the remaining half the run is
 cut by the end of the range, and the tap sits half a visible run from the
-true edge of the eye, which is less than the drift allowance once fewer than
-16 taps are visible. The round-trip phase cannot be chosen, because tCKD
+true edge of the eye, which is less than the movement allowed above once
+fewer than 16 taps are visible. The round-trip phase cannot be chosen, because tCKD
 alone spreads over 6 ns, and a working channel can drift out of range as the
 device warms.
 
 Seeing a whole eye from every phase needs a reach of one bit time plus the
 eye, about 6.3 ns. Four capture phases 1.25 ns apart, each with the DELAYF
-sweep, would cover it. The main PLL has no free output for them, so this
-needs another clock source, for example the unused fourth PLL.
+sweep, would cover it. The main PLL has no free output for them, and the
+fourth PLL now carries the USB clock, so this needs a clock source that the
+device no longer has.
 
 On a board the check is the training result of each channel over
 temperature. Only the chosen tap is visible (``hr_status[c]`` bits 14:8),
@@ -347,47 +411,61 @@ the core counts ``link_status_errors``.
 USB FIFO bridge
 ---------------
 
-The bridge device drives the 60 MHz CLKOUT, which enters on GR_PCLK1_0 (C13)
-and reaches the shell as ``usb_clk`` through a DCCA and the primary network.
-The device launches and samples on the rising edge of CLKOUT. D[7:0], RXF#
-and TXE# are registered in their I/O cells on the falling edge of
-``usb_clk`` and go to the bridge from there, so the bridge takes each value at
-the same rising edge as it would take the pin. Every bridge output is a
-fabric flop on the rising edge. We assume 0.5 to 2.5 ns from an output flop
-to its pad.
+The bridge device drives the 60 MHz CLKOUT into A24, the dedicated input
+(URC_GPLL1T_IN) of PLL_UR, and launches and samples on CLKOUT's rising edge.
+The USB PLL runs its VCO at 600 MHz and feeds back from CLKOP through a DCCA
+and the primary network, so its outputs reach the flops about when CLKOUT
+reaches the PLL, and the 2 to 4 ns of a pin clock's network path drops out.
+Two further outputs, each behind its own DCCA, clock the shell:
+
+* ``usb_clk`` (CLKOS, 0.42 ns after the feedback) runs the bridge, whose
+  outputs leave from flops in the fabric,
+* ``usb_capture_clk`` (CLKOS2, 10.42 ns after the feedback) takes D[7:0],
+  RXF# and TXE# into their I/O cells, from where the bridge takes them at its
+  next edge.
+
+The bridge therefore takes each input at the same ``usb_clk`` edge as it
+would take the pin, and its logic is unchanged.
 
 The device may change its outputs as soon as CLKOUT rises (t4, t5 and t11
-start at 0 ns), while ``usb_clk`` arrives 2 to 4 ns later, so a rising-edge
-capture would keep the old value for no time at all (-3.97 ns of hold with
-the flops in the fabric). The falling edge sits between the latest output
-change and the next one.
+start at 0 ns) and as late as 9 ns after, and it needs its inputs 7.5 ns
+before the next rising edge. The read capture, the bridge's own edge and the
+write launch share what is left of the 16.67 ns cycle, and the phases of
+CLKOS and CLKOS2 balance the three margins.
 
 =====================================================  ======  ======  ==================
 Term, D[7:0], RXF# and TXE# into the FPGA              Setup   Hold    Source
 =====================================================  ======  ======  ==================
-CLKOUT high time to the capture edge (t2)              +7.50           FT232H DS
-CLKOUT low time from the capture edge (t3)                     +7.50   FT232H DS
+Capture edge 10.42 ns after CLKOUT, next CLKOUT edge   +10.42  +6.25   clocks and resets
+6.25 ns after it
 Device clock to output, 0 to 9 ns (t4, t5, t11)        -9.00   0.00    FT232H DS, part
                                                                        assumed
 Board skew                                             -0.10   -0.10   assumed
 Input buffers, data against clock                      -0.10   -0.10   Trellis
-Clock network from the GR_PCLK pin, 2.0 to 4.0 ns      +2.00   -4.00   assumed
+USB PLL, pin to flop clock, -0.30 to +0.80 ns          -0.30   -0.80   assumed
+PLL phase error and jitter                             -0.20   -0.20   assumed
 Input flop in the I/O cell (IREG) set-up and hold      -0.38   -0.29   Trellis
-Margin                                                 -0.08   +3.01
+Margin                                                 +0.34   +4.76
 =====================================================  ======  ======  ==================
 
-Both high and low times run from 7.5 to 9.17 ns, and each column takes the
-shortest. The set-up side misses by 0.08 ns only where the shortest high
-time, the latest device output and the fastest clock network meet. At the
-nominal 8.33 ns high time it has +0.75 ns, and every 0.1 ns of network delay
-above 2.0 ns adds as much. A flop in the fabric would add the route from the
-pad, up to 4 ns, and take the set-up margin to -3.70 ns.
+=====================================================  ======  ==================
+Term, capture register to the bridge's flops           Setup   Source
+=====================================================  ======  ==================
+``usb_clk`` edge after the capture edge,               +6.67   clocks and resets
+16.67 + 0.42 - 10.42 ns
+``usb_capture_clk`` against ``usb_clk``                -0.30   assumed
+IREG clock to output, routing, logic and set-up,       -6.14   routed, to be
+longest path                                                   repeated
+Margin                                                 +0.23
+=====================================================  ======  ==================
 
-From the falling edge the bridge has only the CLKOUT low time, at least
-7.5 ns, to use each value. nextpnr does not report these half-cycle paths.
-Read from the SDF of the routed run named under what was not checked, the
-longest, from RXF# to the RD# flop, took 5.72 ns of routing, logic and set-up,
-plus 0.42 ns clock to output of the I/O register.
+The 6.14 ns path is the longest that the SDF of the routed run named under
+What was not checked gave from the USB input registers into the bridge (RXF#
+to the RD# flop, 5.72 ns of routing, logic and set-up and 0.42 ns clock to
+output). That run captured on the falling edge of a pin clock, with CLKOUT
+on C13, so the path must be measured again on the release run. The crossing
+check holds it to 6.37 ns (a fixed-phase rule, Clocks and resets), because
+nextpnr does not time paths between two clocks.
 
 =====================================================  ======  ======  ==================
 Term, D[7:0], WR#, RD# and OE# into the device         Setup   Hold    Source
@@ -397,41 +475,116 @@ Device set-up 7.5 ns and hold 0 ns (t7 to t15)         -7.50   0.00    FT232H DS
                                                                        assumed
 Board, CLKOUT in and data out, 0.5 ns each             -1.00   +1.00   assumed
 Clock input buffer (LVCMOS33)                          -1.06   +0.96   Trellis
-Clock network from the GR_PCLK pin                     -4.00   +2.00   assumed
+USB PLL, pin to flop clock, -0.30 to +0.80 ns          -0.80   -0.30   assumed
+PLL phase error and jitter                             -0.20   -0.20   assumed
+``usb_clk`` after the feedback (CLKOS)                 -0.42   +0.42   clocks and resets
 Flop clock to output                                   -0.46   +0.38   Trellis
 Route from flop to pad, 0.5 to 2.5 ns                  -2.50   +0.50   assumed
 Output buffer (LVCMOS33, 8 mA, fast)                   -2.43   +1.90   Trellis
-Margin                                                 -2.28   +6.74
+Margin                                                 +0.30   +4.66
 =====================================================  ======  ======  ==================
 
-The write set-up fails at the slow end of the assumed clock network and
-routes, and no choice of edge in the shell closes it. Data launched from the
-fabric on the rising edge reaches the device 6.7 to 11.5 ns after CLKOUT
-rises, and 9.17 ns is the latest that meets the 7.5 ns set-up. Launched on the
-following falling edge it would arrive 14.2 to 20.6 ns after CLKOUT, across
-the device's next edge. The falling edge before it, with an output delay for
-hold, would fit, but the bridge would then have to set its outputs half a
-cycle earlier, from RXF# and TXE# seen a cycle earlier, which changes its
-protocol. Output flops in the I/O cells (OREG, 1.11 ns clock to output, no
-route) would bring the latest arrival to 9.60 ns and leave -0.43 ns. They
-would need the bridge's own output flops, and eight copies of its enable
-flop, in the I/O cells, which is a change to the bridge, and would still not
-close, so they were not fitted.
+The route from the bridge's output flops to their pads is assumed, and the
+release run must show it under 2.5 ns for RD#, WR#, OE#, D[7:0] and the
+data enable.
 
-Only a clock that reaches the flops earlier closes the write. A copy of
-CLKOUT from a PLL whose feedback passes through the clock network would
-remove the network term and give +1.72 ns, and a phase advance on that PLL
-would add to it. The spare fourth PLL could take this, at the cost of the
-HyperRAM capture phases suggested above.
+We tried three ways of closing the USB budgets. Moving the bridge's output
+flops into the I/O cells (1.11 ns clock to output, no route) left the write
+at -0.43 ns, because the clock still carried the network spread, and it
+needed a change to the bridge. A PLL fed from the old GR_PCLK pin through the
+primary network gives any phase, but its input carries the same 2 to 4 ns,
+and the read set-up, the write set-up and the bridge's half-cycle path then
+add up to -0.63 ns before any margin is shared out, so no phase closes all
+three. Only the PLL on a dedicated input removes the spread. PLL_LR, the
+free lower PLL, has its inputs in the 1.8 V bank 3, which a 3.3 V CLKOUT
+cannot use, so the right link PLL moved from PLL_UR to PLL_LR (which still
+reaches the bank 2 edge clock over its dedicated route) and the USB PLL took
+PLL_UR and its input A24. TXD3 of port 3 moved from A24 to A25.
 
-In simulation ``wb_pin_clock`` delays ``usb_clk`` by 3.0 ns, the middle of
-the assumed network range, while the USB host model changes its
-outputs 1 ns after CLKOUT. A rising-edge capture would take the new values
-there, so the falling-edge capture is what the top-level bench runs on.
+The bridge's domain now leaves reset only when the USB PLL has held lock for
+256 reference cycles (``usb_arst_n``), and goes back into reset when it loses
+lock. A bridge device that has not been switched to its synchronous FIFO
+mode sends no CLKOUT, so the domain stays in reset until it is.
+
+In simulation ``wb_pin_clock`` delays CLKOUT by 0.25 ns on its way to the PLL
+model, the middle of the assumed pin-to-flop range, and the PLL model follows
+the USB host model's CLKOUT, which runs 80 ppm fast. The host model changes
+its outputs 1 ns after CLKOUT and samples the FPGA's at CLKOUT's rising
+edge, so the bench checks that the capture edge and the bridge edge sit on
+the right side of the device's edges, and not the margins.
 
 On a board we would measure CLKOUT against D[7:0] and RXF# at the device and
 at the FPGA balls, then run long read-repeat commands on ``id`` (expected
-0x5742_0001) at both temperature extremes and compare every word.
+0x5742_0001) at both temperature extremes and compare every word. The
+CLKOS and CLKOS2 phases can be stepped by 0.21 ns (one FPHASE step) between
+bitstreams to find the edges of each window.
+
+MDIO
+----
+
+``wb_mdio`` runs MDC at core_clk divided by 24, 2.08 MHz (480 ns, high and
+low for 240 ns each, against the 400 ns and 160 ns minimums of clause 22).
+MDC and MDIO leave from fabric flops in ``core_clk``. Our MDIO bits change
+with the falling edge of MDC, and the PHY samples them on the rising edge.
+The PHY drives read data 0 to 300 ns after a rising edge, and we sample it
+through ``wb_sync2`` at the core_clk edge that launches the next rising edge.
+
+=====================================================  ======  ======  ==================
+Term, MDIO to the PHY                                  Setup   Hold    Source
+=====================================================  ======  ======  ==================
+Half an MDC period                                     +240    +240    ``wb_mdio``
+PHY set-up and hold, 10 ns each                        -10.0   -10.0   IEEE 802.3
+MDC against MDIO at the pins, two fabric flops,        -5.0    -5.0    assumed
+routes and slow 4 mA buffers
+Board skew                                             -1.0    -1.0    assumed
+Margin                                                 +224    +224
+=====================================================  ======  ======  ==================
+
+=====================================================  ======  ======  ==================
+Term, MDIO from the PHY                                Setup   Hold    Source
+=====================================================  ======  ======  ==================
+MDC period from the launching edge to the sample       +480            ``wb_mdio``
+MDC flop to the PHY's pin, 2.8 to 6.4 ns               -6.4    +2.8    Trellis, routes
+                                                                       assumed
+PHY delay after MDC rising, 0 to 300 ns                -300    0       IEEE 802.3
+MDIO pin to the synchronizer flop, 1.5 to 3.6 ns       -3.6    +1.5    Trellis, routes
+                                                                       assumed
+Board, both ways, up to 1 ns each                      -2.0    0       assumed
+Slice flop set-up and hold                             -0.1    -0.1    assumed
+Margin                                                 +168    +4.2
+=====================================================  ======  ======  ==================
+
+The hold side of the read is small only because the PHY may change its data
+as soon as it sees the next rising edge, and we sample at the very core_clk
+edge that launches that edge. The MDC and MDIO routes and the slow buffers
+keep it positive. The master has run only against the PHY model of its unit
+bench.
+
+Figures from the release run
+----------------------------
+
+The budgets take these figures from a routed run or assume them, and the
+release run (``make full`` on the committed seed) must supply them. The last
+routed runs (``runs/2026-12-21-twelfth-pnr``) predate the USB PLL, the pin
+move and the 15-tap receive delay. ``scripts/report_setup.py`` and the routed
+SDF give the path delays.
+
+=====================================  ===============================================  ==================
+Figure                                 Where it comes from                              Budget
+=====================================  ===============================================  ==================
+USB capture register to bridge flop,   crossing check report, fixed-phase rule          +0.23 setup
+at most 6.14 ns                        (``usb_capture_clk`` to ``usb_clk``)
+Bridge output flops to their pads,     SDF, wire and cell delays from the flop to the   USB write
+at most 2.5 ns                         TRELLIS_IO
+DEL_VALUE 15 on the 20 RGMII receive   ``--textcfg`` of the routed run                  RGMII receive
+pins
+USB PLL at PLL_UR with its input from  routed design, PLL cell placement and the        USB, both ways
+A24, right link PLL at PLL_LR          CLKI route
+USB feedback, ``usb_clk`` and          nextpnr log, global routing                      USB, both ways
+``usb_capture_clk`` on the primary
+network
+hr_ck_enable transfer under 7.5 ns     crossing check report, fixed-phase rule          HyperRAM write
+=====================================  ===============================================  ==================
 
 What was not checked
 --------------------
@@ -439,13 +592,17 @@ What was not checked
 No figure here comes from a run of the real design, and none has been
 measured. The ECP5 data sheet figures were taken from quotations of its
 External Switching Characteristics table and have not been compared with the
-current revision. The primary network delay, the delay tap step and the PLL
-figures are assumed, and three of the budgets turn on them. The DELAYG tap
-count and the USB input registers were checked in nextpnr's output only, for
-the small test designs above and for one placed and routed run of the whole
-design on the change that added them (``make synth``, then ``scripts/pnr.sh 2
---router router2 --timing-allow-fail``). Its configuration carries DEL_VALUE
-87 on the 20 RGMII receive pins and an inverted input clock on the 10 USB
-input registers.
-Signal integrity, simultaneous switching and the data sheets of the PHY and
-bridge that will be fitted are not covered.
+current revision. The primary network delay, the USB PLL's input route and
+feedback mismatch, the delay tap step and the PLL figures are assumed, and
+the RGMII receive and both USB budgets turn on them. The earlier DELAYG and
+USB input register changes were checked in nextpnr's output on small test
+designs and on one placed and routed run of the whole design (``make synth``,
+then ``scripts/pnr.sh 2 --router router2 --timing-allow-fail``), whose SDF
+gave the 6.14 ns USB path above. The USB PLL placement, the right link PLL at
+PLL_LR driving the bank 2 edge clock, the dedicated input route from A24 and
+the feedback on the primary network were checked only on a small throwaway
+design through Yosys and nextpnr 0.11.1 (``E2_JECLKI0`` from
+``G_JLRCPLL0CLKOP`` in its configuration, and all three USB clocks promoted
+to globals). The whole design with these changes was synthesized and packed
+but not placed and routed. Signal integrity, simultaneous switching and the
+data sheets of the PHY and bridge that will be fitted are not covered.

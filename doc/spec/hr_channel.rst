@@ -403,6 +403,77 @@ lag the device by the interval plus that time. A retraining that fails is a
 capture fault. The first training takes about 7,400 cycles after the
 start-up wait, so the channel comes up about 225 µs after reset.
 
+Drift between retrainings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Training centres the tap in the eye at one moment, and the eye then moves
+with the round trip: ``hr_clk90`` through the CK output buffer to the device,
+tCKD, and back through the DQ input buffer and the DELAYF to the IDDRX1F.
+Temperature moves it slowly, and that is what retraining follows. Supply
+noise moves it within microseconds and by a bounded amount, so no retraining
+can follow it, and it is charged to the read budget's margin instead.
+
+.. list-table:: Temperature coefficient of the round trip
+   :header-rows: 1
+
+   * - Part
+     - Figure
+     - Source
+   * - tCKD of the device
+     - 48 ps/°C: the whole 1 to 7 ns spread charged to temperature over
+       -40 to +85 °C
+     - HyperRAM data sheet (ISSI IS66/67WVH8M8ALL/BLL), Table 10.3 for
+       tCKD; the industrial grade is assumed. The data sheet gives no
+       coefficient, and the spread also covers process and supply, so this
+       is a pessimistic bound.
+   * - FPGA delays in the loop, about 9.6 ns at their longest (SSTL18 output
+       2.07 ns, LVCMOS18 input 1.35 ns, 127 DELAYF taps 3.18 ns, primary
+       network 3.0 ns)
+     - 29 ps/°C at +0.3% a degree
+     - Trellis for the buffers, the Lattice model for the taps; the network
+       delay and the coefficient, usual for CMOS delay, are assumed, since
+       neither Trellis nor the ECP5 data sheet figures we have give one
+   * - Round trip
+     - 77 ps/°C, taken as 80 ps/°C
+     -
+
+The fastest temperature change we assume at the FPGA die and the device is
+2 °C a second. A load step in the FPGA itself is the fastest cause. A few
+watts into the package and board, with thermal time constants of tens of
+seconds, warm the die by less than 1 °C a second at the start of the step,
+and the air in an enclosure changes by a few degrees a minute. These figures
+are assumed, since no board or enclosure exists yet.
+
+The board can therefore move the eye by at most 80 ps/°C × 2 °C/s = 0.16 ps
+a millisecond (0.00016 ps a microsecond). Over a service interval of 100 ms
+(``hr_retrain_interval`` at reset) and a retraining of about 0.7 ms under
+full load, the tap lags the device by at most 16 ps, which the read budget
+takes as 0.02 ns a side (Interface timing budgets, HyperRAM read).
+
+For supply noise we assume ±1% on the 1.8 V I/O supply, the device supply
+and the 1.1 V core in the band that reaches the delays, and a delay that
+changes by 1% for each 1% of supply. The FPGA part of the loop then moves by
+±0.10 ns and a 7 ns tCKD by ±0.07 ns, ±0.17 ns together, which the read
+budget also takes from each side. Slow supply changes, such as a regulator
+drifting with temperature, are inside the temperature figure.
+
+The unit bench shows the retrainer following far more than this. At full
+write load, with the retraining interval cut to 10,000 cycles (100 µs) so
+that a run holds several retrainings, ``hr_channel_retrain_board`` drifts the
+device's clock-to-data time by 0.25 ps a microsecond, 1,500 times the
+derived rate, and passes only after six retrainings with no capture fault,
+the tap following the device and no stripe held longer than the hold limit.
+A retraining cycle then takes about 0.95 ms, so the device moves by about
+0.24 ns between the start of one retraining and the next working tap, 15
+times what the derived drift builds up over a 100 ms interval.
+``hr_channel_retrain_board_double`` does the same at 0.5 ps a microsecond.
+At 1 ps a microsecond the same test takes a capture fault before its third
+retraining, and ``hr_channel_rejects_fast_drift`` checks that it fails at 2 ps
+a microsecond. The tests at 2 ps a microsecond (``hr_channel_retrain_drift``,
+``hr_channel_retrain_load``) and ``hr_channel_retrain_load_slow_drift`` at 1 ps
+a microsecond remain listed misses, although they ask for far more drift than
+the board can produce.
+
 Resets
 ~~~~~~
 

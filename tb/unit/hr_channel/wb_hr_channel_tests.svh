@@ -321,6 +321,49 @@
                                                       longest_hold));
   endtask
 
+  // Full write load for several retrainings at a multiple of the drift that
+  // the board can produce (HyperRAM channel, Drift between retrainings). The
+  // bench retrains every 100 us where the service interval is 100 ms, so the
+  // tap lags the device by far more than it would on the board.
+  task automatic test_retrain_board();
+    int  value;
+    int  taps_low = 127;
+    int  taps_high = 0;
+    int  wanted = 6;
+    real drift_ps = 0.25;
+    if ($value$plusargs("drift_fs_per_us=%d", value))
+      drift_ps = value / 1000.0;
+    if ($value$plusargs("retrainings=%d", value))
+      wanted = value;
+    check_needed[CK_TRAINING] = 1'b1;
+    time_limit       = 14ms;
+    retrain_interval = 10_000;
+    write_permille = 1000;
+    read_permille  = 3;
+    write_stall    = 0;
+    read_stall     = 0;
+    command_stall  = 0;
+    device.drift_per_us      = drift_ps * 1ps;
+    device.clock_to_data_min = 3ns;
+    device.clock_to_data_max = 8ns;
+    traffic_on = 1'b1;
+    while (retrainings < wanted && faults_seen == 0 && $realtime < time_limit - 2ms)
+      @(posedge core_clk);
+    traffic_on = 1'b0;
+    final_readback();
+    foreach (measured_taps[index]) begin
+      taps_low  = measured_taps[index] < taps_low ? measured_taps[index] : taps_low;
+      taps_high = measured_taps[index] > taps_high ? measured_taps[index] : taps_high;
+    end
+    $display("retrain_board: drift %0.3f ps/us, %0d retrainings in %0.2f ms, tap %0d to %0d, %0d stripes written, longest wait %0d cycles",
+             drift_ps, retrainings, $realtime / 1ms, taps_low, taps_high, total_done, longest_hold);
+    expect_true(retrainings >= wanted, $sformatf("retrained %0d times under full load (%0d)", wanted, retrainings));
+    expect_true(taps_high - taps_low >= 8, $sformatf("tap followed the drift (%0d to %0d)", taps_low, taps_high));
+    expect_true(faults_seen == 0, $sformatf("no capture fault (%0d)", faults_seen));
+    expect_true(longest_hold <= HOLD_LIMIT, $sformatf("no stripe waited more than %0d cycles (%0d)", HOLD_LIMIT,
+                                                      longest_hold));
+  endtask
+
   task automatic test_drift_fault();
     check_needed[CK_CAPTURE] = 1'b1;
     write_permille = 3;
@@ -444,6 +487,7 @@
       "training":      test_training();
       "retrain":       test_retrain();
       "retrain_load":  test_retrain_load();
+      "retrain_board": test_retrain_board();
       "drift_fault":   test_drift_fault();
       "capture_fault": test_capture_fault();
       "hr_reset":      test_reset(1'b0);
