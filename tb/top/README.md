@@ -34,6 +34,7 @@ All commands are run from the repository root. `make -s -C tb/top bin` builds `b
 | timeout | `make -s -C tb/top result-timeout` | the last frame of a transfer lost, `data_timeout` written to 10,000 cycles, abort with `timeout` |
 | resets | `make -s -C tb/top result-resets` | each domain reset alone in mid-traffic, in the order `rx_clk[2]`, `tx_clk`, `hr_clk`, `lvds_clk_l`, `lvds_clk_r`, `lrx_clk`, `usb_clk`, `core_clk` |
 | planted | `make -s -C tb/top catch LOG=planted CHECK="..." MESSAGE="..."` | one run with every plant below, each manifest line looks for its own failure |
+| gearing | `make -s -C tb/top catch-stop LOG=gearing MESSAGE="..."` | the left edge clock's STOP forced low from the start, so the edge clock runs through the gearing reset release, which the shell's start-sequence check (`wb_gearing_check`) must stop |
 | rate | `make -s -C tb/top run ARGS="+test=rate +size=4096 +transfers=40"` | all four ports streaming transfers of one size (`+size=0` for the mixed stream), payload rate a port, link load and channel load |
 | pulled | `make -s -C tb/top run ARGS="+test=pulled"` | port 2's receive clock stopped with sixteen 128 KB transfers admitted, cycles until its pages are free and port 0's share grows |
 | retrain | `make -s -C tb/top run ARGS="+test=retrain"` | the back-end losing lock twice in mid-traffic, no page lost or stored twice |
@@ -44,7 +45,7 @@ The top's reset inputs all come from PLL lock, so the reset test reaches each do
 |---|---|---|
 | `+test=` | `short`, `errors`, `timeout`, `resets`, `rate`, `pulled`, `retrain` | none, which fails |
 | `+time_limit_us=` | the run fails when it reaches this simulated time | 3,000 |
-| `+plant=` | `host_byte`, `skip_expect`, `pool_page`, `leak`, `expect_wrong`, `release_source` or `all` | none |
+| `+plant=` | `host_byte`, `skip_expect`, `pool_page`, `leak`, `expect_wrong`, `release_source` or `all`; `trace_pop` and `gearing_order` only alone | none |
 | `+size=`, `+transfers=` | rate test transfer size and transfers a port, and for the pulled test the 128 KB transfers of each other port | 4,096 and 40, 16 |
 | `+host_verbose`, `+backend_verbose` | log every frame of the hosts or the back-end | off |
 
