@@ -1,11 +1,11 @@
 // Write buffer FPGA top level for the LFE5U-85F in CABGA554
 //
-// The shell around wb_core: three PLLs make the fabric, memory and link
-// clocks from the 25 MHz reference, a fourth copies the USB bridge's CLKOUT
-// at two phases, the DDR and 7:1 gearing cells split every
-// I/O into the edge halves that the core expects, and a small sequencer in
-// the reference clock holds each domain's asynchronous reset until its PLL
-// has locked. Each reset is released in its own clock inside the core.
+// The shell around wb_core. Three PLLs make the fabric, memory and link
+// clocks from the 25 MHz reference, and a fourth copies the USB bridge's
+// CLKOUT at two phases. The DDR and 7:1 gearing cells split every I/O into
+// the edge halves that the core expects, and a small sequencer in the
+// reference clock holds each domain's asynchronous reset until its PLL has
+// locked. Each reset is released in its own clock inside the core.
 module wb_top
   import wb_pkg::*;
 (
@@ -125,8 +125,9 @@ module wb_top
     .LOCK (left_lock), .INTLOCK (unused_left[3]), .REFCLK (unused_left[4]), .CLKINTFB (unused_left[5])
   );
 
-  // The right side's edge clock takes PLL_LR, because PLL_UR is the only free
-  // PLL with a dedicated input in a 3.3 V bank, which the USB PLL needs.
+  // The right link PLL sits at PLL_LR, which reaches the bank 2 edge clock
+  // over a dedicated route. Its own inputs are all in the 1.8 V bank 3, so
+  // PLL_UR and its 3.3 V input A24 are left for the USB clock.
   (* BEL = "X124/Y94/EHXPLL_LR" *)
   EHXPLLL #(
     .CLKI_DIV     (5),
