@@ -212,7 +212,13 @@ usb_clk flop (``handshake_hold_n``), released by the bridge's synchronized
 usb reset.
 
 ``tests/cases/crossings_good`` is a hand-made routed design with one crossing
-of each rule, and the other ``crossings_*`` cases each break one rule.
+of each rule, and the other ``crossings_*`` cases each break one rule. The
+fixed-phase rule of the USB inputs has a case of its own
+(``crossings_usb_capture``), with clocks named as in the design, and a copy
+routed past its bound. A flop in an input cell launches from its INFF pin,
+which the check follows like a fabric flop's Q. Before that was added, an
+input register read straight into another clock passed unseen, which
+``crossings_input_register`` now catches.
 
 HyperRAM clock enable
 ~~~~~~~~~~~~~~~~~~~~~

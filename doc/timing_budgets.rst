@@ -73,8 +73,10 @@ DELAYF and DELAYG step                                 25 ps, 128      as in the
 Summary
 -------
 
-The first two columns are the margins of the budgets as they stood before
-this revision, the next two those of the design now in ``fpga/wb_top.sv``.
+The first two columns are the margins of the budgets at commit ``6140cd9``,
+with the RGMII receive data delayed by 87 taps behind a PHY with its delay
+on, the USB inputs taken on the falling edge of a pin clock and CLKOUT on
+C13. The next two are those of the design now in ``fpga/wb_top.sv``.
 
 =====================  ======  ======  ======  ======  ==========================================================
 Interface              Before          Now             Closes, and what it rests on

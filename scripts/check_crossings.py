@@ -213,7 +213,7 @@ def cell_role(netlist, cell_name):
         return launch, capture, {}
 
     if kind in ("IOLOGIC", "SIOLOGIC"):
-        launch = {port: "CLK" for port in outputs if port.startswith("RXDATA")}
+        launch = {port: "CLK" for port in outputs if port.startswith("RXDATA") or port == "INFF"}
         capture = {port: "CLK" for port in inputs
                    if port.startswith("TXDATA") or port.startswith("TSDATA") or port in ("LSR", "CE")}
         return launch, capture, {"IOLDO": [port for port in inputs if port == "IOLDOI"]}
@@ -437,7 +437,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
     clocks = ClockFinder(netlist, table)
     roles = {name: cell_role(netlist, name) for name in netlist.cells}
 
-    def clock_of(cell_name, clock_port):
+    def clock_of(cell_name, clock_port, launching=False):
         net = netlist.pin_net(cell_name, clock_port)
         if net is None:
             return None, None
@@ -446,7 +446,11 @@ def find_crossings(netlist, delays, lut_ram, table, report):
             raise UnknownClock(f"{cell_name}.{clock_port} is clocked by {netlist.net_name.get(net, net)}, "
                                f"which is not in the clock table")
         cell = netlist.cells[cell_name]
-        edge = "fall" if cell.get("parameters", {}).get("CLKMUX", "").strip() == "INV" else "rise"
+        # An I/O cell inverts the clock of its input and output registers apart.
+        mux = "CLKMUX"
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+            mux = "CLKIMUX" if launching else "CLKOMUX"
+        edge = "fall" if cell.get("parameters", {}).get(mux, "").strip() == "INV" else "rise"
         return clock, edge
 
     # clocks that can reach each net, to prune the path search
@@ -461,7 +465,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
             cell_name, port = driver
             launch, _, combinational = roles[cell_name]
             if port in launch:
-                clock, _ = clock_of(cell_name, launch[port])
+                clock, _ = clock_of(cell_name, launch[port], launching=True)
                 if clock:
                     found.add(clock)
             for input_port in combinational.get(port, []):
@@ -489,7 +493,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
             found = {}
             launch, _, combinational = roles[driver_cell]
             if driver_port in launch:
-                clock, edge = clock_of(driver_cell, launch[driver_port])
+                clock, edge = clock_of(driver_cell, launch[driver_port], launching=True)
                 clock_to_out = launch_delay(netlist, delays, lut_ram, driver_cell, launch[driver_port], driver_port)
                 if clock_to_out is None:
                     report.error("timing-data", f"no clock-to-output delay for {driver_cell}.{driver_port}")

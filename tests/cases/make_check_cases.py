@@ -290,6 +290,48 @@ write("crossings_unparsed_sdf", None, bad.sdf(extra_lines=["  (CELL", '    (CELL
                                                           "  )"]))
 
 
+# a flop in an input cell, clocked by the fast clock and read straight into the slow one
+bad = crossings_base()
+bad.net("pad_in", routed=False)
+bad.cell("pad_in$IOL", "SIOLOGIC", {"CLK": ("input", "fast_clk"), "PADDI": ("input", "pad_in"),
+                                   "INFF": ("output", "pad_captured")},
+         {"MODE": "IREG_OREG", "CLKIMUX": "CLK", "CLKOMUX": "CLK"}, CASE)
+bad.iopaths["pad_in$IOL"].append(("CLK", "INFF", (500, 500, 500)))
+bad.flop("pad_slow_TRELLIS_FF_Q", "slow_clk", "pad_captured", "pad_slow", CASE)
+bad.wire(("pad_in$IOL", "INFF"), ("pad_slow_TRELLIS_FF_Q", "DI"), (1500, 1750, 2000))
+write("crossings_input_register", bad, bad.sdf())
+
+
+def usb_capture(route):
+    """The USB inputs: an input-cell flop on usb_capture_clk read by a usb_clk flop."""
+    d = Design()
+    d.net("usb_capture_clk", routed=False)
+    d.net("usb_clk", routed=False)
+    d.net("usb_rxf_n", routed=False)
+    d.cell("usb_rxf_n$IOL", "SIOLOGIC", {"CLK": ("input", "usb_capture_clk"), "PADDI": ("input", "usb_rxf_n"),
+                                        "INFF": ("output", "rxf_captured")},
+           {"MODE": "IREG_OREG", "CLKIMUX": "CLK", "CLKOMUX": "CLK"}, CASE)
+    d.iopaths["usb_rxf_n$IOL"].append(("CLK", "INFF", (500, 500, 500)))
+    d.flop("core.bridge.rd_n_TRELLIS_FF_Q", "usb_clk", "rd_next", "rd_n", CASE)
+    d.cell("core.bridge.rd_next_LUT4_Z", "TRELLIS_COMB",
+           {"A": ("input", "rxf_captured"), "B": ("input", "rd_n"), "F": ("output", "rd_next")},
+           {"MODE": "LOGIC"}, CASE)
+    d.iopaths["core.bridge.rd_next_LUT4_Z"] += [("A", "F", (176, 192, 208)), ("B", "F", (176, 192, 208))]
+    d.wire(("usb_rxf_n$IOL", "INFF"), ("core.bridge.rd_next_LUT4_Z", "A"), route)
+    d.wire(("core.bridge.rd_n_TRELLIS_FF_Q", "Q"), ("core.bridge.rd_next_LUT4_Z", "B"), W)
+    d.wire(("core.bridge.rd_next_LUT4_Z", "F"), ("core.bridge.rd_n_TRELLIS_FF_Q", "DI"), (104, 113, 122))
+    return d
+
+
+good = usb_capture((3000, 3500, 4000))
+assert not good.check_connections(), good.check_connections()
+write("crossings_usb_capture", good, good.sdf())
+
+# the same path routed past the 6.37 ns that the capture phase leaves
+bad = usb_capture((5000, 5800, 6500))
+write("crossings_usb_capture_over_bound", None, bad.sdf())
+
+
 # hold check ---------------------------------------------------------------
 
 GLOBAL = (0, 0, 0)
