@@ -25,6 +25,11 @@ FIFO_STORAGE = [
 # The fixed-phase transfer of hr_ck_enable has 7.5 ns from the falling edge
 # of hr_clk to the next hr_clk90 rising edge (HyperRAM clock enable).
 #
+# The USB inputs are taken in their I/O cells on usb_capture_clk, 10.42 ns
+# after usb_clk from the same PLL, and the bridge takes them at the next
+# usb_clk edge 6.67 ns later, less 0.30 ns of skew between the two primary
+# clocks (Interface timing budgets, USB FIFO bridge).
+#
 # The start sequence of a 7:1 side releases the gearing reset and then the
 # ECLKSYNCB stop, 16 reference cycles apart, while the edge clock is stopped
 # (Resets). ECLKSYNCB takes STOP through its own synchronizer, so only the
@@ -32,6 +37,8 @@ FIFO_STORAGE = [
 EXCEPTIONS = [
     {"kind": "fixed phase", "from": {"hr_clk"}, "edge": "fall", "to": {"hr_clk90"},
      "cells": {("IOLOGIC", "TXDATA0"), ("SIOLOGIC", "TXDATA0")}, "bound": 7.5},
+    {"kind": "fixed phase", "from": {"usb_capture_clk"}, "edge": "rise", "to": {"usb_clk"},
+     "cells": {("TRELLIS_FF", port) for port in ("DI", "M", "CE", "LSR")}, "bound": 6.37},
     {"kind": "start sequence", "from": {"ref_clk"}, "edge": None,
      "to": {"eclk_l", "eclk_r", "lvds_clk_l", "lvds_clk_r"},
      "cells": {("ECLKSYNCB", "STOP"), ("CLKDIVF", "RST"), ("IOLOGIC", "LSR")}, "bound": 16 * 40.0},
@@ -206,7 +213,7 @@ def cell_role(netlist, cell_name):
         return launch, capture, {}
 
     if kind in ("IOLOGIC", "SIOLOGIC"):
-        launch = {port: "CLK" for port in outputs if port.startswith("RXDATA")}
+        launch = {port: "CLK" for port in outputs if port.startswith("RXDATA") or port == "INFF"}
         capture = {port: "CLK" for port in inputs
                    if port.startswith("TXDATA") or port.startswith("TSDATA") or port in ("LSR", "CE")}
         return launch, capture, {"IOLDO": [port for port in inputs if port == "IOLDOI"]}
@@ -430,7 +437,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
     clocks = ClockFinder(netlist, table)
     roles = {name: cell_role(netlist, name) for name in netlist.cells}
 
-    def clock_of(cell_name, clock_port):
+    def clock_of(cell_name, clock_port, launching=False):
         net = netlist.pin_net(cell_name, clock_port)
         if net is None:
             return None, None
@@ -439,7 +446,11 @@ def find_crossings(netlist, delays, lut_ram, table, report):
             raise UnknownClock(f"{cell_name}.{clock_port} is clocked by {netlist.net_name.get(net, net)}, "
                                f"which is not in the clock table")
         cell = netlist.cells[cell_name]
-        edge = "fall" if cell.get("parameters", {}).get("CLKMUX", "").strip() == "INV" else "rise"
+        # An I/O cell inverts the clock of its input and output registers apart.
+        mux = "CLKMUX"
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+            mux = "CLKIMUX" if launching else "CLKOMUX"
+        edge = "fall" if cell.get("parameters", {}).get(mux, "").strip() == "INV" else "rise"
         return clock, edge
 
     # clocks that can reach each net, to prune the path search
@@ -454,7 +465,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
             cell_name, port = driver
             launch, _, combinational = roles[cell_name]
             if port in launch:
-                clock, _ = clock_of(cell_name, launch[port])
+                clock, _ = clock_of(cell_name, launch[port], launching=True)
                 if clock:
                     found.add(clock)
             for input_port in combinational.get(port, []):
@@ -482,7 +493,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
             found = {}
             launch, _, combinational = roles[driver_cell]
             if driver_port in launch:
-                clock, edge = clock_of(driver_cell, launch[driver_port])
+                clock, edge = clock_of(driver_cell, launch[driver_port], launching=True)
                 clock_to_out = launch_delay(netlist, delays, lut_ram, driver_cell, launch[driver_port], driver_port)
                 if clock_to_out is None:
                     report.error("timing-data", f"no clock-to-output delay for {driver_cell}.{driver_port}")
