@@ -210,6 +210,15 @@ module wb_page_map_tb;
   longint zero_owed_since;
   int     dropped_pages [int];
 
+  // page map writes by cycle, and each walk from its abort's answer to the
+  // release of its last page, for the walk-and-write test
+  int     write_bank_at [longint];
+  int     walk_of_page [int];
+  longint walk_start [$];
+  longint walk_end [$];
+  int     walk_bank [$];
+  int     walk_left [$];
+
   function automatic int tag_of(int port, int initiator, int traffic_class, int slot);
     return int'(make_tag(2'(port), 4'(initiator), traffic_class[0], SLOT_W'(slot)));
   endfunction
@@ -399,6 +408,12 @@ module wb_page_map_tb;
       if (reclaim_owed[page] != tag)
         error(CK_RECLAIM, $sformatf("page %0d released with tag %h, linked with %h", page, tag, reclaim_owed[page]));
       reclaim_owed.delete(page);
+      if (walk_of_page.exists(page)) begin
+        int walk = walk_of_page[page];
+        walk_of_page.delete(page);
+        walk_left[walk]--;
+        if (walk_left[walk] == 0) walk_end[walk] = cycle;
+      end
       if (port == 1) released1++;
       else released0++;
       if (first_release_cycle < 0) first_release_cycle = cycle;
@@ -412,6 +427,8 @@ module wb_page_map_tb;
       transfer xfer = done_command.xfer;
       case (done_command.kind)
         LINK: begin
+          if (xfer.pages.size() > 0)
+            write_bank_at[cycle] = xfer.pages[xfer.pages.size() - 1] % 8;
           xfer.pages.push_back(done_command.page);
           link_count++;
         end
@@ -421,6 +438,10 @@ module wb_page_map_tb;
             error(CK_HIDDEN, $sformatf("drain_nonempty[%0d] high in the cycle of a commit splice onto it", port));
           else if (drain_model[port].size() > 0)
             hidden_on_commit++;
+          if (drain_model[port].size() > 0 && xfer.pages.size() > 0) begin
+            transfer queue_tail = drain_model[port][drain_model[port].size() - 1];
+            write_bank_at[cycle] = queue_tail.pages[queue_tail.pages.size() - 1] % 8;
+          end
           if (xfer.drop) foreach (xfer.pages[k]) dropped_pages[xfer.pages[k]] = 1;
           else if (xfer.pages.size() > 0) drain_model[port].push_back(xfer);
           slot_model[port][xfer.slot] = null;
@@ -428,6 +449,13 @@ module wb_page_map_tb;
         end
         ABORT: begin
           abort_count++;
+          if (xfer.pages.size() > 1 && !xfer.drop) begin
+            foreach (xfer.pages[k]) walk_of_page[xfer.pages[k]] = walk_start.size();
+            walk_start.push_back(cycle);
+            walk_end.push_back(-1);
+            walk_bank.push_back(xfer.pages[0] % 8);
+            walk_left.push_back(xfer.pages.size());
+          end
           foreach (xfer.pages[k])
             if (xfer.drop) dropped_pages[xfer.pages[k]] = 1;
             else reclaim_owed[xfer.pages[k]] = xfer.tag;

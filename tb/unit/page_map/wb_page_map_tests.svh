@@ -163,6 +163,96 @@
     end_check();
   endtask
 
+  // Aborted transfers are walked while the other ports link and commit onto
+  // the same bank, so a page map write lands in every cycle of a walk, taken
+  // over many walks. Every page is in bank 0, where lane 0 shares its read
+  // port with the writes. +walks= aborted transfers of +walk_pages= pages.
+  task automatic test_walk_writes(int walks, int walk_pages);
+    int     aborted = 0;
+    int     shortest = 1 << 30;
+    int     longest = 0;
+    int     covered_to = -1;
+    bit     covered [];
+    int     hits [];
+    transfer growing [PORTS];
+    longint next_walk = 0;
+
+    ready0_percent = 100;
+    pop_percent = 100;
+    while (aborted < walks) begin
+      // port 0: link a transfer's pages, abort it, wait 0 to 3 cycles
+      if (queue[0].size() == 0 && pages_free.size() > 64 && cycle >= next_walk) begin
+        int slot = free_slot(0);
+        if (slot >= 0) begin
+          transfer xfer = whole_transfer(0, slot, 4096 * walk_pages, 0);
+          queue_close(xfer, ABORT);
+          aborted++;
+          next_walk = cycle + pick(48);
+        end
+      end
+
+      // ports 1 to 3: one page linked at a time, committed every eight pages
+      for (int port = 1; port < PORTS; port++)
+        if (plant != "nowrite" && queue[port].size() < 2 && pages_free.size() > 64 && chance(80)) begin
+          if (growing[port] == null) begin
+            int slot = free_slot(port);
+            if (slot >= 0) growing[port] = open_transfer(port, slot, 8 * 4096);
+          end
+          if (growing[port] != null) begin
+            int page = take_page(0);
+            if (page >= 0) queue_link(growing[port], page);
+            if (growing[port].planned == 8) begin
+              queue_close(growing[port], COMMIT);
+              growing[port] = null;
+            end
+          end
+        end
+      tick();
+    end
+    for (int port = 1; port < PORTS; port++)
+      if (growing[port] != null) begin
+        while (growing[port].planned < 8) queue_link(growing[port], take_page(0));
+        queue_close(growing[port], COMMIT);
+      end
+    wait_idle();
+
+    // cycles after each abort's answer that saw a write on the walk's bank
+    foreach (walk_start[w])
+      if (walk_end[w] >= 0) begin
+        int length = int'(walk_end[w] - walk_start[w]) + 1;
+        if (length < shortest) shortest = length;
+        if (length > longest) longest = length;
+      end
+    covered = new[longest > 0 ? longest : 1];
+    hits = new[longest > 0 ? longest : 1];
+    foreach (walk_start[w])
+      for (longint offset = 0; walk_end[w] >= 0 && walk_start[w] + offset <= walk_end[w]; offset++)
+        if (write_bank_at.exists(walk_start[w] + offset) && write_bank_at[walk_start[w] + offset] == walk_bank[w]) begin
+          covered[offset] = 1'b1;
+          hits[offset]++;
+        end
+    begin
+      string counts = "";
+      for (int offset = 0; offset < 16 && offset < longest; offset++) counts = {counts, $sformatf(" %0d", hits[offset])};
+      $display("walks and writes: walks with a write on their bank at offsets 0 to 15:%s", counts);
+    end
+    // the abort's own list update takes the cycle of its answer, so the
+    // walk can meet a write from the cycle after it
+    for (int offset = 1; offset < longest && covered[offset]; offset++) covered_to = offset;
+    begin
+      string missing = "";
+      for (int offset = 1; offset < longest; offset++)
+        if (!covered[offset]) missing = {missing, $sformatf(" %0d", offset)};
+      if (missing != "") $display("walks and writes: no write on the walk's bank at offsets%s", missing);
+    end
+    $display("walks and writes: %0d walks of %0d pages, %0d to %0d cycles from the abort's answer to the last page, %0d page map writes, writes on the walk's bank at every offset from 1 to %0d",
+             walk_start.size(), walk_pages, shortest, longest, write_bank_at.num(), covered_to);
+    expect_true(walk_start.size() == walks, $sformatf("%0d aborted transfers walked", walks));
+    expect_true(covered_to >= shortest - 1,
+                $sformatf("a write on the walk's bank in each of cycles 1 to %0d of a walk", shortest - 1));
+    end_check();
+  endtask
+
   // random traffic
 
   task automatic test_random(int cycles, bit finish = 1'b1);
@@ -438,6 +528,10 @@
     int busy_from = 0;
     int pulled_pages = 896;
     int clash = 0;
+    int walks = 400;
+    int walk_pages = 4;
+    void'($value$plusargs("walks=%d", walks));
+    void'($value$plusargs("walk_pages=%d", walk_pages));
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("busy0=%d", busy_cycles));
     void'($value$plusargs("busy0_from=%d", busy_from));
@@ -455,6 +549,7 @@
       "ecc_drain":     test_ecc_double(1'b1);
       "ecc_splice":    test_ecc_splice();
       "pulled":        test_pulled(pulled_pages, busy_cycles, busy_from, clash != 0);
+      "walk_writes":   test_walk_writes(walks, walk_pages);
       default:         expect_true(1'b0, $sformatf("test '%s' is known", test_name));
     endcase
   endtask

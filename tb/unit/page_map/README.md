@@ -29,6 +29,7 @@ From the repository root, `python3 scripts/run_tests.py tests/manifest/pool.txt`
 | `ecc_single` | a one-bit error in a drain queue entry and in an aborted transfer's entry, corrected, counted once, pages intact |
 | `ecc_reclaim`, `ecc_drain` | a two-bit error in the first entry of a three-page transfer, aborted or committed: its pages are dropped, `lost_pages` rises by 3, `ecc_fatal` holds until reset, later transfers pass |
 | `ecc_splice` | a two-bit error in the entry written by a commit splice behind a queued transfer: the page ahead of it is sent, the three behind it are dropped and counted |
+| `walk_writes` | review R-23: 4-page transfers in bank 0 aborted one after another (`+walks=`, default 400, `+walk_pages=`) while ports 1 to 3 link pages of bank 0 and commit every eight, so page map writes share port A with lane 0's walker reads; passes when the exactly-once and end checks pass and, over all walks, every cycle from the first after an abort's answer to the end of the shortest walk saw a write on the walk's bank |
 | `pulled` | `+pulled=896` or `1280` pages in 32-page transfers aborted one every 7 cycles from cycle 67 after the stop, 128 pages of another port aborted at the stop, `+busy0=64 +busy0_from=400` holds release port 0 for a burst of completions, `+clash=1` puts every page in bank 0 |
 
 The `pulled` test prints its figures and passes when the last page is through a release port within 1,024 cycles of the stop. With random page numbers and seed 0 the page map in the tree gave these.
@@ -45,6 +46,8 @@ The `pulled` test prints its figures and passes when the last page is through a 
 Each bank's second read port serves the second reclaim lane, so pages in one bank come back as fast as random ones.
 
 The `catch` entries of the manifest run a test twice, plainly and with `+plant=name`, which corrupts the input of one checker. They pass only if the plain run passes that check and the planted run fails in it.
+
+The `walk_writes` run with seed 0 covered every offset from 1 to 36 cycles after the abort's answer (walks of 14 to 49 cycles). Offset 0 cannot be met, because the abort's own list update takes that cycle. Before the walk was started at a random time, port 0's next open always took the pipeline three cycles after the answer, and offset 6 was never covered. On a copy of `wb_page_map.sv` with `lane_clash` tied low, so a lane 0 read that meets a write is used instead of retried, the test fails at cycle 45 (release port 1 gets page 16, which no walk owes), while `basic`, `splice_walk` and `pulled` with `+clash=1` still pass.
 
 ## Notes
 
