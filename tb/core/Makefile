@@ -6,7 +6,8 @@ BUILD     := $(ROOT)/build/core_tb
 ALLOCATOR ?= $(ROOT)/rtl/core/wb_allocator.sv
 REBALANCER ?= $(ROOT)/rtl/core/wb_rebalancer.sv
 RTL       := $(ROOT)/rtl/core/wb_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) \
-             $(ROOT)/rtl/core/wb_secded_enc.sv $(ROOT)/rtl/core/wb_secded_dec.sv $(ALLOCATOR) $(REBALANCER)
+             $(ROOT)/rtl/core/wb_secded_enc.sv $(ROOT)/rtl/core/wb_secded_dec.sv $(ALLOCATOR) $(REBALANCER) \
+             $(ROOT)/rtl/core/wb_trace.sv
 BENCH     := $(ROOT)/tb/common/wb_pool_model.sv $(ROOT)/tb/core/wb_core_tb.sv
 DEPS      := $(RTL) $(BENCH) $(ROOT)/tb/core/wb_core_tests.svh
 VFLAGS    := --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal --top-module wb_core_tb -I$(ROOT)/tb/core
@@ -20,9 +21,10 @@ CI_MIN_FULL   := 25000
 FULL_CYCLES   := 1200000
 FULL_MIN_FULL := 500000
 
-CATCH := page ok free floor bound refuse leak double unsent short ecc no-run case case-file loss spare no-drop
+CATCH := page ok free floor bound refuse leak double unsent short ecc no-run case case-file loss spare no-drop \
+         trace-entry trace-parity
 
-.PHONY: all ci full bins test-init test-directed test-directed-small test-ecc test-saturation test-random \
+.PHONY: all ci full bins test-init test-directed test-directed-small test-ecc test-saturation test-random test-trace \
         test-case $(addprefix catch-,$(CATCH))
 
 all: ci
@@ -54,6 +56,9 @@ test-ecc: bins
 
 test-saturation: bins
 	$(FULL_BIN) +test=saturation +cycles=$(CI_CYCLES) +min_full=$(CI_MIN_FULL)
+
+test-trace: bins
+	$(FULL_BIN) +test=trace
 
 SEED ?= 0
 test-random: bins
@@ -103,9 +108,14 @@ catch-spare: bins
 catch-no-drop: bins
 	$(EXPECT) "case expectations" $(FULL_BIN) +test=case +case=$(CASES)/model_banks_ecc_bound.txt +fault=nodrop
 
+catch-trace-entry: bins
+	$(EXPECT) "trace: every entry as the bench saw it" $(FULL_BIN) +test=trace +fault=trace_entry
+catch-trace-parity: bins
+	$(EXPECT) "trace: even byte parity" $(FULL_BIN) +test=trace +fault=trace_parity
+
 CI_CASES := model_pool_release_and_admit model_pool_two_above_floor model_banks_ecc_bound
 
-ci: test-init test-directed test-directed-small test-ecc test-saturation test-random $(addprefix catch-,$(CATCH))
+ci: test-init test-directed test-directed-small test-ecc test-saturation test-random test-trace $(addprefix catch-,$(CATCH))
 	for name in $(CI_CASES); do $(MAKE) --no-print-directory test-case CASE=$$name || exit 1; done
 
 full: bins

@@ -85,6 +85,48 @@ module wb_core_tb;
     .reg_hit          (reg_hit)
   );
 
+  // trace buffer on the allocator and rebalancer boundaries, as in the core
+  logic        trace_arm = 1'b0;
+  logic [3:0]  trace_source = '0;
+  logic [31:0] trace_value = '0;
+  logic [15:0] trace_post = '0;
+  logic        trace_pop = 1'b0;
+  logic [31:0] trace_data;
+  logic        trace_armed;
+  logic        trace_triggered;
+  logic        trace_done;
+  logic [13:0] trace_rows;
+
+  wb_trace trace (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .alloc_req       (alloc_req),
+    .alloc_ok        (alloc_ok),
+    .alloc_page      (alloc_page),
+    .release_valid   (release_valid),
+    .release_page    (release_page),
+    .release_tag     (release_tag),
+    .admit_req       (admit_req),
+    .admit_initiator (admit_initiator),
+    .admit_class     (admit_class),
+    .admit_pages     (admit_pages),
+    .admit_ok        (admit_ok),
+    .free_count      (free_count),
+    .floor_reserve   (floor_reserve),
+    .ecc_event       (ecc_corrected | ecc_uncorrected),
+    .port_up         (port_up),
+    .arm             (trace_arm),
+    .trigger_source  (trace_source),
+    .trigger_value   (trace_value),
+    .post_rows       (trace_post),
+    .read_pop        (trace_pop),
+    .read_data       (trace_data),
+    .armed           (trace_armed),
+    .triggered       (trace_triggered),
+    .done            (trace_done),
+    .rows_held       (trace_rows)
+  );
+
   // page lists of the release agents
   class page_list;
     int items[$];
@@ -482,7 +524,80 @@ module wb_core_tb;
   // Inputs are driven and outputs sampled at the falling edge, half a cycle
   // away from the allocator's edge, because Verilator runs a nonblocking
   // assignment in an initial block as a blocking one.
+  // Rows the trace should hold, one for each cycle with an event. A row is
+  // finished here, half a cycle before the trace writes it: the answers and
+  // free count seen at the last falling edge, and the releases now planned,
+  // which the allocator takes at the coming edge.
+  typedef struct {
+    longint           cycle;
+    logic [7:0][31:0] lanes;
+  } trace_row_t;
+
+  trace_row_t trace_expected [$];
+  bit         trace_recording;
+  bit         trace_arm_before;
+  int         trace_marked = -1;
+  longint     trace_parity_words;
+  longint     trace_parity_errors;
+
+  function automatic void trace_row();
+    trace_row_t row;
+    bit         busy = 1'b0;
+    row.cycle = cycle_count;
+    row.lanes = '0;
+    for (int port = 0; port < ALLOCS; port++)
+      if (cur_req[port]) begin
+        row.lanes[port] = {1'b1, seen_ok[port], seen_ok[port] ? PAGE_W'(seen_page[port]) : PAGE_W'(0), 16'd0};
+        busy = 1'b1;
+      end
+    for (int index = 0; index < RELEASES; index++)
+      if (plan_rel[index]) begin
+        row.lanes[4 + index] = {1'b1, 1'b0, PAGE_W'(plan_page[index]), 3'd0, tag_of(plan_page[index])};
+        busy = 1'b1;
+      end
+    row.lanes[7] = {1'b0, 15'(free_count), 16'(cycle_count)};
+    if (trace_marked < 0 && trace_source == 4'd2 && 32'(free_count) < trace_value) begin
+      row.lanes[7][31] = 1'b1;
+      trace_marked = trace_expected.size();
+      busy = 1'b1;
+    end
+    if (busy)
+      trace_expected.push_back(row);
+  endfunction
+
+  // every stored word of every lane, once capture has stopped
+  function automatic void trace_parity_check();
+    for (int row = 0; row < 2048; row++)
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [35:0] word;
+        case (lane)
+          0: word = trace.g_lane[0].ram.mem[row];
+          1: word = trace.g_lane[1].ram.mem[row];
+          2: word = trace.g_lane[2].ram.mem[row];
+          3: word = trace.g_lane[3].ram.mem[row];
+          4: word = trace.g_lane[4].ram.mem[row];
+          5: word = trace.g_lane[5].ram.mem[row];
+          6: word = trace.g_lane[6].ram.mem[row];
+          default: word = trace.g_lane[7].ram.mem[row];
+        endcase
+        if (fault == "trace_parity" && row == 100 && lane == 2)
+          word[34] = ~word[34];
+        trace_parity_words++;
+        if (word[35:32] != {^word[31:24], ^word[23:16], ^word[15:8], ^word[7:0]})
+          trace_parity_errors++;
+      end
+  endfunction
+
   task automatic tick();
+    if (trace_recording)
+      trace_row();
+    if (trace_arm && !trace_arm_before) begin
+      trace_recording = 1'b1;
+      trace_marked    = -1;
+      trace_expected.delete();
+    end
+    trace_arm_before = trace_arm;
+
     alloc_req     = plan_req;
     release_valid = plan_rel;
     release_page  = {PAGE_W'(plan_page[1]), PAGE_W'(plan_page[0])};
@@ -734,6 +849,7 @@ module wb_core_tb;
       "saturation": test_saturation();
       "random":     test_random();
       "case":       test_case();
+      "trace":      test_trace();
       default: begin
         $display("ERROR unknown test '%s'", test_name);
         named_failed++;

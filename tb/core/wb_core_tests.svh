@@ -506,6 +506,122 @@
     finish_pool();
   endtask
 
+  // trace at saturation
+
+  // Armed on a full pool with a value that cannot fire, the trace sees four
+  // allocates and two releases in every cycle. After +rows= rows the trigger
+  // value is set 40 pages under the free count, so source 2 fires about 20
+  // cycles later with the buffer full, and +post= rows follow. The buffer is
+  // read at the trace's read port, four cycles a read as in the core.
+  task automatic test_trace();
+    int          post = 1000;
+    int          rows_before = 2100;
+    int          pre;
+    int          read_rows;
+    int          marked_rows = 0;
+    int          mismatches = 0;
+    int          full_rows = 0;
+    int          zero_errors = 0;
+    bit          held_back;
+    longint      start;
+    logic [15:0] stamp_at_trigger;
+    logic [31:0] entries [$];
+
+    void'($value$plusargs("post=%d", post));
+    void'($value$plusargs("rows=%d", rows_before));
+    reset_and_wait(1'b0);
+    track_pages = 1'b1;
+    for (int port = 0; port < PORTS; port++)
+      for (int initiator = 0; initiator < 4; initiator++)
+        model.set_floors(port, 32, initiator, initiator == 3 ? 16 : 8);
+
+    trace_source = 4'd2;
+    trace_value  = 32'd0;
+    trace_post   = 16'(post);
+    trace_arm    = 1'b1;
+    idle(2);
+    start = cycle_count;
+    while (trace_done !== 1'b1 && model.free_count > 24 && cycle_count - start < 20_000) begin
+      if (trace_expected.size() == rows_before && trace_value == 0)
+        trace_value = 32'(model.free_count - 40);
+      saturate_cycle(16, held_back);
+    end
+    while (trace_done !== 1'b1 && cycle_count - start < 20_000) tick();
+    trace_recording = 1'b0;
+    $display("trace: done %0d after %0d cycles, trigger at row %0d of %0d, trace_rows %0d", trace_done,
+             cycle_count - start, trace_marked, trace_expected.size(), trace_rows);
+    expect_true(trace_done === 1'b1 && trace_marked >= 0, "trace: source 2 fired and capture completed");
+    if (trace_done !== 1'b1 || trace_marked < 0) begin
+      finish_pool();
+      return;
+    end
+
+    post = post > 2047 ? 2047 : post;
+    pre = trace_marked < 2047 - post ? trace_marked : 2047 - post;
+    read_rows = pre + 1 + post;
+    expect_true(int'(trace_rows) == read_rows && read_rows == 2048 && trace_marked + post < trace_expected.size(),
+                $sformatf("trace: buffer full, %0d rows to read (%0d before the trigger, %0d after)", trace_rows, pre,
+                          post));
+
+    for (int k = 0; k < 8 * read_rows + 3; k++) begin
+      entries.push_back(trace_data);
+      trace_pop = 1'b1;
+      tick();
+      trace_pop = 1'b0;
+      idle(3);
+    end
+    for (int k = 8 * read_rows; k < entries.size(); k++)
+      if (entries[k] != 0) zero_errors++;
+    expect_true(zero_errors == 0 && trace_rows == 0, "trace: trace_data reads 0 after the last entry");
+
+    for (int row = 0; row < read_rows; row++)
+      if (entries[8 * row + 7][31]) begin
+        marked_rows++;
+        if (row != pre) $display("ERROR trace: trigger row read at row %0d, expected %0d", row, pre);
+      end
+    expect_true(marked_rows == 1 && entries[8 * pre + 7][31], "trace: one trigger row, 2,047 less post_rows before it");
+
+    stamp_at_trigger = entries[8 * pre + 7][15:0];
+    for (int row = 0; row < read_rows; row++) begin
+      trace_row_t expected_row = trace_expected[trace_marked - pre + row];
+      longint     offset = expected_row.cycle - trace_expected[trace_marked].cycle;
+      int         in_row = 0;
+      if (fault == "trace_entry" && row == 500)
+        expected_row.lanes[3][20] = ~expected_row.lanes[3][20];
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [31:0] got = entries[8 * row + lane];
+        logic [31:0] want = expected_row.lanes[lane];
+        logic [31:0] mask;
+        bit          same;
+        case (lane)
+          0, 1, 2, 3: mask = want[30] ? 32'hFFFF_FFFF : 32'hC000_FFFF;
+          4, 5:       mask = 32'hBFFF_1FFF;
+          6:          mask = 32'hFFBF_7FFF;
+          default:    mask = 32'hFFFF_0000;
+        endcase
+        same = want[31] ? (got & mask) == (want & mask) : got[31] == 1'b0;
+        if (lane == 7 && 16'(got[15:0] - stamp_at_trigger) != 16'(offset)) same = 1'b0;
+        if (lane < 6) in_row += got[31];
+        if (!same) begin
+          mismatches++;
+          if (mismatches <= 10)
+            $display("ERROR trace: row %0d (cycle %0d after the trigger) lane %0d reads %h, expected %h", row, offset,
+                     lane, got, want);
+        end
+      end
+      if (in_row == 6) full_rows++;
+    end
+    trace_parity_check();
+    $display("trace: %0d rows read, %0d with four allocates and two releases, %0d entries wrong, %0d stored words with %0d parity errors",
+             read_rows, full_rows, mismatches, trace_parity_words, trace_parity_errors);
+    expect_true(mismatches == 0, "trace: every entry as the bench saw it at the allocator");
+    expect_true(trace_parity_words == 8 * 2048 && trace_parity_errors == 0, "trace: even byte parity of every stored entry");
+    expect_true(full_rows * 100 >= read_rows * 95, "trace: 95% of the rows carry four allocates and two releases");
+
+    trace_arm = 1'b0;
+    finish_pool();
+  endtask
+
   // random traffic on the reduced pool
 
   task automatic test_random();

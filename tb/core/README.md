@@ -19,6 +19,7 @@ All commands are run from the repository root. Build products go to `build/core_
 | directed, 64 pages | `make -s -C tb/core test-directed-small` | the same on the reduced pool |
 | ecc | `make -s -C tb/core test-ecc` | single-bit errors corrected and counted (two in one cycle too), double-bit errors dropped, counted and flagged, grants skipping banks left short |
 | saturation | `make -s -C tb/core test-saturation` | 60,000 cycles of saturation episodes, at least 25,000 of them with four allocates and two releases |
+| trace | `make -s -C tb/core test-trace` | the trace buffer on the allocator and rebalancer ports, armed on a full pool at saturation, source 2 fired with the buffer full, 2,048 rows read and compared entry by entry (see below) |
 | random, 64 pages | `make -s -C tb/core test-random SEED=n` | 200,000 random cycles with injected errors, core resets and reclaims on release port 0 |
 | full saturation | `make -s -C tb/core full` | 1,200,000 cycles, at least 500,000 with four allocates and two releases, log in `build/core_tb/saturation_full.log` |
 | case replay | `make -s -C tb/core test-case CASE=name` | one Murphi counterexample of `tests/cases/`, see below |
@@ -30,7 +31,7 @@ The binary can also be run by hand, for example `build/core_tb/full/Vwb_core_tb 
 
 | Plusarg | Meaning | Default |
 |---|---|---|
-| `+test=` | `init`, `directed`, `ecc`, `saturation`, `random` or `case` | none, which fails |
+| `+test=` | `init`, `directed`, `ecc`, `saturation`, `random`, `trace` or `case` | none, which fails |
 | `+case=` | case file for `+test=case` | none, which fails |
 | `+cycles=` | saturation and random run length in cycles, no new episode starts after it | 60,000 and 100,000 |
 | `+min_full=` | cycles with four allocates and two releases that saturation needs to pass | 25,000 |
@@ -47,6 +48,12 @@ Every port has a floor of 32 pages and four initiators with floors of 8, 8, 8 an
 With no page lost, the rotation keeps the free pages striped over the banks from `alloc_ptr`, so every bank holds a page while 8 or more are free and grants never skip a bank. Skipping only happens after a double-bit error, and the ecc and random tests cover it.
 
 Release port 0 takes a reclaim only when no sent page is waiting, and in the saturation episodes a sent page always is, so the full run has no reclaim on port 0 (its log says so). The directed and random tests carry them.
+
+## Trace at saturation
+
+`wb_trace` sits on the allocator's and rebalancer's ports as it does in the core. The bench builds the row that the trace section of the specification gives for every cycle with an event, from the answers it sees and the releases it drives, and keeps them from the cycle after the arm bit rises. It arms on source 2 with a value of 0, which cannot fire, runs four allocates and two releases a cycle down from the full pool, and after 2,100 rows sets the value 40 pages under the free count. The trigger comes about 20 cycles later, and capture stops 1,000 rows after it (`+post=`). The 16,387 reads are made at the trace's own read port, one every four cycles as the core spaces them, because this bench has no register block. The trace unit bench reads through `wb_regs` instead.
+
+Each entry is compared with the bench's row, with the bits the specification leaves open masked (the page of a refused allocate, release bits 30 and 15:13, admission bits 22 and 15) and the cycle stamp taken relative to the trigger row. The run passes when exactly one trigger row is read, 1,047 rows before it and 1,000 after, every entry matches, `trace_data` reads 0 after the last entry, every stored word of the eight lane RAMs has even byte parity, and at least 95% of the rows carry four allocates and two releases. The ports stay down, so lane 6 is empty throughout. On the tree at the time of writing all 2,048 rows carried six allocator events and no entry differed.
 
 ## Counterexample replays
 
@@ -84,6 +91,8 @@ Each `catch-` target plants one error with `+fault=` and passes only if the run 
 | `catch-case-file` | a case file that does not exist | case expectations |
 | `catch-loss` | one bank seen 2,048 pages fuller in the first cycle with a page lost (bank case) | bank bound ceil(free/8) + 1 |
 | `catch-spare` | `unreserved` seen 16,384 lower in one cycle (`model_pool_two_above_floor`) | unreserved at or above floor_reserve |
+| `catch-trace-entry` | one expected trace entry with a page bit flipped | trace: every entry as the bench saw it |
+| `catch-trace-parity` | one stored word's parity seen flipped | trace: even byte parity |
 | `catch-no-drop` | the bank case replayed without its double-bit releases | case expectations |
 
 We also ran each case against a copy of the RTL with the rule it broke put back, outside the manifest. `model_pool_release_and_admit` failed on a rebalancer whose release slots carry their own change when they meet an admission of the same leaf (`floor_reserve` 81 at step 5, expected 80), and `model_pool_two_above_floor` on one that checks each admission against the spare alone (`unreserved` 16 below `floor_reserve` 32). `model_banks_ecc_bound` stopped on an allocator whose `free_count / 8 + 1` assertion stays on after a loss (bank 6 holds 4 pages with 23 free). Each of the two pool cases passed on the other's copy.
