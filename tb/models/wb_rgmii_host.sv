@@ -50,6 +50,7 @@ module wb_rgmii_host #(
   longint  cycles;              // RXC rising edges since time 0
   longint  frames_sent;
   realtime last_rise;           // time of the latest RXC rising edge
+  realtime last_fall;
   event    symbol_taken;
 
   function automatic realtime period();
@@ -123,7 +124,8 @@ module wb_rgmii_host #(
         rx_ctl = current.dv ^ current.er;
         #(quarter);
       end
-      rxc = 1'b0;
+      rxc       = 1'b0;
+      last_fall = $realtime;
       #(quarter);
       current = symbols.size() > 0 ? symbols.pop_front() : IDLE;
       rxd     = current.rise_data;

@@ -11,6 +11,8 @@
 //   id = host.add_transfer(1, 7, 8192, .expected(OFFSET_GAP), .bad_fcs_frame(4));
 //   host.probe_unknown_tag(2, 200);   host.pause(20us);   host.enabled = 1;
 //   host.any_outcome_open();  host.lose_open();  ok = host.done();
+//   host.transfers[id].drop_status = 1;  host.transfers[id].hold_query = 1;  host.query_transfer(id);
+//   host.probe_query(5, 200, STATE_UNKNOWN);
 //
 // Checks are counted in evaluated[] and failures[] by the names in
 // check_names, for the bench to report.
@@ -77,6 +79,11 @@ module wb_transport_host #(
     int      bad_fcs_frame = -1;
     int      lost_frame = -1;
     int      corrupt_frame = -1;
+    int      withhold;            // bytes at the end never sent
+    bit      drop_status;         // the final status is lost on the way in
+    bit      hold_query;          // no query until query_transfer()
+    int      reply_code = -1;     // last query reply
+    int      reply_value;
     realtime requested_time;
     realtime final_time;
     realtime last_news;
@@ -89,6 +96,9 @@ module wb_transport_host #(
   int      open_ids [$];           // requested, no final status
   int      probes [$];             // {initiator, tag} of unknown-tag probes not yet answered
   int      probes_to_send [$];
+  int      query_probes [$];       // {initiator, tag} queried, not yet answered
+  int      query_probes_to_send [$];
+  int      probe_replies [int];    // {initiator, tag} to {state, value[15:0]}
 
   bit      enabled;
   int      max_open = 8;
@@ -105,6 +115,7 @@ module wb_transport_host #(
   longint  notify_frames;
   longint  bad_fcs_frames;
   longint  grants;
+  longint  statuses_dropped;
   realtime first_data_time = -1;
   realtime last_commit_time;
   event    news;
@@ -134,6 +145,19 @@ module wb_transport_host #(
     probes_to_send.push_back(initiator * 256 + tag);
   endfunction
 
+  // A query for a name the host has no open transfer under. The reply goes to
+  // probe_replies for the bench to judge.
+  function automatic void probe_query(int initiator, int tag);
+    query_probes_to_send.push_back(initiator * 256 + tag);
+  endfunction
+
+  // queries a transfer at the next chance, also one held back by hold_query
+  function automatic void query_transfer(int id);
+    transfers[id].hold_query = 1'b0;
+    transfers[id].last_news  = -1s;
+    transfers[id].query_time = -1s;
+  endfunction
+
   function automatic void pause(realtime duration);
     hold_until = $realtime + duration;
   endfunction
@@ -160,6 +184,32 @@ module wb_transport_host #(
     return waiting.size() == 0 && open_ids.size() == 0 && probes.size() == 0 && probes_to_send.size() == 0;
   endfunction
 
+  function automatic int outcome_of(int id);
+    return transfers[id].outcome;
+  endfunction
+
+  function automatic int granted_of(int id);
+    return transfers[id].granted;
+  endfunction
+
+  function automatic int reply_code_of(int id);
+    return transfers[id].reply_code;
+  endfunction
+
+  function automatic int reply_value_of(int id);
+    return transfers[id].reply_value;
+  endfunction
+
+  // final status dropped on arrival, no query until query_transfer()
+  function automatic void lose_status(int id);
+    transfers[id].drop_status = 1'b1;
+    transfers[id].hold_query  = 1'b1;
+  endfunction
+
+  function automatic void hold_back(int id, int bytes);
+    transfers[id].withhold = bytes;
+  endfunction
+
   function automatic int count_outcome(int outcome);
     int total = 0;
     foreach (transfers[i])
@@ -177,12 +227,37 @@ module wb_transport_host #(
     foreach (probes[i])
       check(CK_PROBE, 1'b0, $sformatf("no answer to the probe of initiator %0d tag %0d", probes[i] / 256,
                                       probes[i] % 256));
+
   endfunction
 
   function automatic real payload_rate();
     if (first_data_time < 0 || last_commit_time <= first_data_time)
       return 0.0;
     return payload_committed * 8.0 / ((last_commit_time - first_data_time) / 1ns);
+  endfunction
+
+  // Payload between the first and the last commit, which leaves out the
+  // request and grant before the first data and the status after the last
+  function automatic real steady_rate();
+    realtime first = -1;
+    realtime last = -1;
+    longint  bytes;
+    foreach (transfers[i])
+      if (transfers[i].outcome == 0) begin
+        if (first < 0 || transfers[i].final_time < first)
+          first = transfers[i].final_time;
+        if (transfers[i].final_time > last)
+          last = transfers[i].final_time;
+        bytes += transfers[i].length;
+      end
+    foreach (transfers[i])
+      if (transfers[i].outcome == 0 && transfers[i].final_time == first) begin
+        bytes -= transfers[i].length;
+        break;
+      end
+    if (last <= first)
+      return 0.0;
+    return bytes * 8.0 / ((last - first) / 1ns);
   endfunction
 
   // ---------------------------------------------------------------------
@@ -243,9 +318,11 @@ module wb_transport_host #(
     return -1;
   endfunction
 
+  // The simulator may evaluate both sides of &&, so an empty queue is tested first.
   function automatic bit can_request();
-    return waiting.size() > 0 && open_ids.size() < max_open
-           && find_open(transfers[waiting[0]].initiator, transfers[waiting[0]].tag) < 0;
+    if (waiting.size() == 0)
+      return 1'b0;
+    return open_ids.size() < max_open && find_open(transfers[waiting[0]].initiator, transfers[waiting[0]].tag) < 0;
   endfunction
 
   function automatic int take_request();
@@ -257,6 +334,10 @@ module wb_transport_host #(
     return id;
   endfunction
 
+  function automatic int sendable(transfer item);
+    return item.granted < item.length - item.withhold ? item.granted : item.length - item.withhold;
+  endfunction
+
   // Granted data goes out in the order it was granted, a whole grant at a
   // time, so no granted transfer waits behind later ones for its data
   // timeout. Taking the transfers in request order instead starved the last
@@ -266,7 +347,7 @@ module wb_transport_host #(
     realtime oldest;
     foreach (open_ids[i]) begin
       transfer item = transfers[open_ids[i]];
-      if (item.granted > item.sent && (pick < 0 || item.ready_time < oldest)) begin
+      if (sendable(item) > item.sent && (pick < 0 || item.ready_time < oldest)) begin
         pick   = open_ids[i];
         oldest = item.ready_time;
       end
@@ -283,7 +364,7 @@ module wb_transport_host #(
   task automatic send_data(int id);
     transfer item = transfers[id];
     octets_t frame;
-    int      length = item.granted - item.sent;
+    int      length = sendable(item) - item.sent;
     int      index = item.frames;
     int      request_id = -1;
     bit      faulty = index == item.bad_fcs_frame || index == item.lost_frame || index == item.corrupt_frame;
@@ -375,7 +456,7 @@ module wb_transport_host #(
     ids.delete();
     foreach (open_ids[i]) begin
       transfer item = transfers[open_ids[i]];
-      if ($realtime - item.last_news >= query_after && $realtime - item.query_time >= query_after
+      if (!item.hold_query && $realtime - item.last_news >= query_after && $realtime - item.query_time >= query_after
           && ids.size() < MAX_ENTRIES)
         ids.push_back(open_ids[i]);
     end
@@ -395,6 +476,20 @@ module wb_transport_host #(
     transmit(frame);
   endtask
 
+  task automatic send_query_probes();
+    octets_t frame;
+    int      names [$];
+    while (names.size() < MAX_ENTRIES && query_probes_to_send.size() > 0)
+      names.push_back(query_probes_to_send.pop_front());
+    frame = header(QUERY_FRAME, names.size(), -1, 0, 0, 0, 0);
+    foreach (names[i]) begin
+      append_entry(frame, names[i] / 256, names[i] % 256, 0);
+      query_probes.push_back(names[i]);
+    end
+    query_frames++;
+    transmit(frame);
+  endtask
+
   initial begin
     int id;
     int query_ids [$];
@@ -407,6 +502,8 @@ module wb_transport_host #(
       id = next_data();
       if (probes_to_send.size() > 0)
         send_probe();
+      else if (query_probes_to_send.size() > 0)
+        send_query_probes();
       else if (id >= 0)
         send_data(id);
       else if (query_due(query_ids))
@@ -450,6 +547,14 @@ module wb_transport_host #(
   function automatic void take_entry(int kind, int initiator, int tag, int code, int value);
     int id = find_open(initiator, tag);
 
+    if (kind == REPLY)
+      foreach (query_probes[i])
+        if (query_probes[i] == initiator * 256 + tag) begin
+          probe_replies[query_probes[i]] = code * 65536 + (value > 65535 ? 65535 : value);
+          query_probes.delete(i);
+          return;
+        end
+
     if (kind == ERROR && code == UNKNOWN_TAG) begin
       foreach (probes[i])
         if (probes[i] == initiator * 256 + tag) begin
@@ -481,6 +586,19 @@ module wb_transport_host #(
             $sformatf("notify kind %0d code %0d value %0d for initiator %0d tag %0d, which is not open",
                       kind, code, value, initiator, tag));
       return;
+    end
+
+    if ((kind == COMMITTED || kind == ERROR) && transfers[id].drop_status) begin
+      transfers[id].drop_status = 1'b0;
+      statuses_dropped++;
+      if (verbose)
+        $display("%t host %0d: status kind %0d code %0d of initiator %0d tag %0d dropped", $realtime, PORT, kind,
+                 code, initiator, tag);
+      return;
+    end
+    if (kind == REPLY) begin
+      transfers[id].reply_code  = code;
+      transfers[id].reply_value = value;
     end
 
     transfers[id].last_news = $realtime;
@@ -544,7 +662,7 @@ module wb_transport_host #(
 
   function automatic void take_notify(rgmii_capture capture);
     octets_t     data = capture.data;
-    string       trouble = phy.problems(capture, 1000);
+    string       trouble = phy.problems(capture, phy.speed);
     logic [47:0] destination;
     logic [47:0] source;
     int          count;
