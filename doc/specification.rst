@@ -61,6 +61,15 @@ cannot reach it because a frame's 62 bytes weigh too much against the data
 it carries. For example, 1,480 bytes need two frames and 124 bytes of
 overhead, which gives 922.7 Mb/s.
 
+At 100 and 10 Mb/s a byte on the wire takes 10 or 100 times as long, while
+a frame still costs the same 62 bytes, so every payload rate above scales
+with the line rate. The target of 940 Mb/s is 94% of the gigabit line, and
+the same fraction gives 94 Mb/s a port at 100 Mb/s and 9.4 Mb/s at 10 Mb/s.
+The lengths that reach it are the same at every speed. For example, a 4 KB
+transfer runs at 95.66 Mb/s at 100 Mb/s and at 9.566 Mb/s at 10 Mb/s, where
+its 4,282 wire bytes take 3.43 ms, and a 1,476-byte transfer in one frame
+runs at 9.597 Mb/s.
+
 Core paths
 ----------
 

@@ -5,7 +5,7 @@ ROOT   := $(abspath ../..)
 BUILD  := $(ROOT)/build/top_tb
 RTL    := $(shell cd $(ROOT) && python3 scripts/files.py fpga-sim)
 MODELS := $(addprefix tb/models/,wb_model_pkg.sv wb_transport_pkg.sv wb_rgmii_host.sv wb_transport_host.sv \
-            wb_hyperram_model.sv wb_backend_model.sv wb_usb_host.sv) tb/common/wb_pool_model.sv
+            wb_hyperram_model.sv wb_backend_model.sv wb_usb_host.sv wb_mdio_phy_model.sv) tb/common/wb_pool_model.sv
 BENCH  := tb/top/wb_top_tb.sv
 DEPS   := $(addprefix $(ROOT)/,$(RTL) $(MODELS) $(BENCH)) $(wildcard $(ROOT)/tb/top/*.svh)
 BIN    := $(BUILD)/obj/Vwb_top_tb
@@ -28,7 +28,7 @@ PGO_BIN      := $(BUILD)/pgo/Vwb_top_tb
 PGO_TRAINING := +test=short
 
 # CI runs, one log each; a run writes its exit status as the log's last line
-CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop
+CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop port_rates management
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -66,6 +66,10 @@ ARGS_planted := +test=short +plant=all
 ARGS_time_limit := +test=short +time_limit_us=200
 ARGS_unknown := +test=none
 ARGS_trace_pop := +test=short +plant=trace_pop
+ARGS_port_rates := +test=port_rates +time_limit_us=7000
+ARGS_management := +test=management +time_limit_us=7000
+ARGS_port_rates_planted := +test=port_rates +plant=all +time_limit_us=7000
+ARGS_management_planted := +test=management +plant=all +time_limit_us=7000
 
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@
@@ -90,6 +94,19 @@ catch: bin
 	@grep -q "^FAILED $(CHECK)" $(BUILD)/$(LOG).log
 	@grep -qF "$(MESSAGE)" $(BUILD)/$(LOG).log
 	@echo "caught: $(CHECK)"
+
+# Several tests share one run: make pass LOG=... CHECKS="check;check". Each
+# named check must be ok, and no check common to every test may have failed.
+COMMON_CHECKS := allocates and pages|free count|releases:|pool model|back-end:|host:|registers read|USB device|HyperRAM devices|test ran to its end
+
+pass: bin
+	$(MAKE) --no-print-directory $(BUILD)/$(LOG).log
+	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$(LOG).log
+	@! grep -E '^FAILED ($(COMMON_CHECKS))' $(BUILD)/$(LOG).log
+	@echo "$(CHECKS)" | tr ';' '\n' | while read -r check; do \
+	  grep "^$$check " $(BUILD)/$(LOG).log | grep -q ' ok$$' || { echo "not passed: $$check"; exit 1; }; \
+	  echo "passed: $$check"; \
+	done
 
 # A planted run that an RTL check must stop: make catch-stop LOG=... MESSAGE="..."
 catch-stop: bin

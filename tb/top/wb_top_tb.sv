@@ -45,11 +45,18 @@ module wb_top_tb;
   wire  [CHANNELS*8-1:0] hr_dq;
   logic                  hr_reset_n;
 
-  // No PHY answers on MDIO, and no CI run reaches the end of the 10 ms PHY
-  // reset, so the line only has the pad's pull-up.
   pullup (mdio);
 
   wb_top dut (.*);
+
+  // Management side of the four PHYs, the PHY of port p at address p + 1.
+  // They answer only once phy_reset_n is high, 10 ms after the core reset
+  // unless a test shortens phy_reset_hold.
+  wb_mdio_phy_model #(.PHYS(PORTS), .FIRST_ADDRESS(5'd1)) phys (
+    .mdc(mdc), .mdio(mdio), .reset_n(&phy_reset_n), .master_drive(dut.mdio_oe)
+  );
+
+  initial phys.link = '{default: 1'b1};
 
   // Receive clocks a few hundred ppm apart. The PHYs ignore phy_reset_n,
   // which the core holds low for 10 ms after its reset.

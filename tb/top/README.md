@@ -9,7 +9,7 @@ The bench runs the FPGA top (`fpga/wb_top.sv`) with the chip core inside and the
 | Back-end board | `wb_backend_model` | both link halves and the return lane, return clock 120 ppm slow |
 | USB FIFO device and host | `wb_usb_host` | the 245 FIFO pins, `usb_clkout` 80 ppm fast |
 
-The PHY models ignore `phy_reset_n`, which the core holds low for 10 ms after its reset, because a real PHY would keep the bench idle for that long. No CI run lasts 10 ms, so no PHY answers on `mdio`, which has only the pad's pull-up, and the bench expects `phy_link` to read 0 when it configures the chip. The management master is checked by its own unit bench (`tb/unit/mdio`). Only the true pin of each differential pair exists on the top, so the models take `hr_ck_p` and the `_p` link pins alone.
+The RGMII side of the PHY models ignores `phy_reset_n`, which the core holds low for 10 ms after its reset, because a real PHY would keep the bench idle for that long. Their management side (`wb_mdio_phy_model`, the PHY of port p at address p + 1) sits on `mdc` and `mdio` beside the pad's pull-up and answers only while `phy_reset_n` is high, with every link up unless a test says otherwise. A test that needs the PHYs writes a small `phy_reset_hold`; the others end before 10 ms and expect `phy_link` to read 0 when they configure the chip. Only the true pin of each differential pair exists on the top, so the models take `hr_ck_p` and the `_p` link pins alone.
 
 ## How a run is checked
 
@@ -37,16 +37,29 @@ All commands are run from the repository root. `make -s -C tb/top bin` builds `b
 | rate | `make -s -C tb/top run ARGS="+test=rate +size=4096 +transfers=40"` | all four ports streaming transfers of one size (`+size=0` for the mixed stream), payload rate a port, link load and channel load |
 | pulled | `make -s -C tb/top run ARGS="+test=pulled"` | port 2's receive clock stopped with sixteen 128 KB transfers admitted, cycles until its pages are free and port 0's share grows |
 | retrain | `make -s -C tb/top run ARGS="+test=retrain"` | the back-end losing lock twice in mid-traffic, no page lost or stored twice |
+| port_rates | `make -s -C tb/top pass LOG=port_rates CHECKS="..."` | port 0 at 100 Mb/s (six 4 KB transfers) and port 1 at 10 Mb/s (two of 1,476 bytes) beside two gigabit ports (64 of 4 KB each), `port_speed`, each port's rate against its figure, three single link frames corrupted while the link stays locked |
+| management | `make -s -C tb/top pass LOG=management CHECKS="..."` | PHY reset shortened through `phy_reset_hold`, `phy_link` with a PHY down and one silent, link changes, the PHY link gate taking port 2 down and back with its receive clock running, and on port 0 a committed and an aborted transfer whose final status is lost, queried after 90 small transfers have taken their slots again |
+| speeds | `make -s -C tb/top run ARGS="+test=speeds +slow_transfers=6 +slow_size=4096 +mid_transfers=60 +fast_transfers=600"` | the long version of the rates at 10, 100 and 1000 Mb/s |
+| speed_change | `make -s -C tb/top run ARGS="+test=speed_change"` | port 0's receive clock stopped in mid-traffic and brought back at 100 Mb/s, then at 10 Mb/s, while the other ports stream 64 KB transfers |
+| pulled_cap | `make -s -C tb/top run ARGS="+test=pulled_cap +speed=10"` | port 2 filled to its cap of 896 allocated pages at 1000 Mb/s, changed to the given speed without a gap, and its clock stopped |
+| corrupt | `make -s -C tb/top run ARGS="+test=corrupt"` | 30 corruption events at 60 us intervals on four gigabit ports, among them a frame and its first replay and two frames in a row |
+
+Several tests share one run in CI, and `make pass LOG=... CHECKS="a;b"` judges one of them: each named check must read `ok`, and no check that every test shares (pool model, back-end, hosts, registers, devices, time limit) may have failed.
+
+A port's rate in these tests is its committed payload between its first and its last commit, which leaves out the request and grant before the first data and the status after the last. At 10 Mb/s a 1,476-byte transfer takes 1.23 ms, so the first-data-to-last-commit figure of the rate test would need many transfers to reach the figure. Times are counted in core cycles from the last receive clock edge (or from the cycle in which `phy_link` falls, for the gate) to the core's `port_up` falling, to the pool model holding no allocated page of the port's uncommitted transfers, and to the rebalancer's `port_held` of the port reaching 0.
 
 The top's reset inputs all come from PLL lock, so the reset test reaches each domain by forcing the matching `*_arst_n` input of `dut.core`. Each reset lasts 2 us and is released on an edge of its own clock. The access in the first cycle after it is a request frame whose preamble starts on the next receive clock edge (port 2 for its own reset, port 0 otherwise), or a read of `id` for `usb_clk`, which must answer 0x5742_0001 with `control` kept. Transfers in flight during a reset may end either way, since the specification lets a reset abort them without a notify, but each must end, and their pages must come back. After each reset one 4 KB transfer on every port must commit. A `core_clk` reset comes last, because it discards the pool and the ports stay down until their receive clocks have been seen for 1.31 ms. For it the bench checks that the pool restarts (model reset at the second `pool_ready`), that the first read after the reset answers with the pool not ready or 0xDEAD_BEEF, that the free list is full, and that the link epoch flips with restart columns on the lanes.
 
 | Plusarg | Meaning | Default |
 |---|---|---|
-| `+test=` | `short`, `errors`, `timeout`, `resets`, `rate`, `pulled`, `retrain` | none, which fails |
+| `+test=` | `short`, `errors`, `timeout`, `resets`, `rate`, `pulled`, `retrain`, `port_rates`, `management`, `speeds`, `speed_change`, `pulled_cap`, `corrupt` | none, which fails |
 | `+time_limit_us=` | the run fails when it reaches this simulated time | 3,000 |
 | `+plant=` | `host_byte`, `skip_expect`, `pool_page`, `leak`, `expect_wrong`, `release_source` or `all` | none |
 | `+size=`, `+transfers=` | rate test transfer size and transfers a port, and for the pulled test the 128 KB transfers of each other port | 4,096 and 40, 16 |
 | `+host_verbose`, `+backend_verbose` | log every frame of the hosts or the back-end | off |
+| `+slow_transfers=`, `+slow_size=`, `+mid_transfers=`, `+fast_transfers=` | transfers at 10, 100 and 1000 Mb/s in the speed tests | 2 of 1,476 bytes, 6, 64 |
+| `+speed=` | speed at which `pulled_cap` stops the clock | 1000 |
+| `+events=` | corruption events of `corrupt` | 30 |
 
 ## Checking the checkers
 
@@ -59,6 +72,9 @@ The top's reset inputs all come from PLL lock, so the reset test reaches each do
 | `expect_wrong` | host 3 expects `offset_gap` for a clean transfer | host final status |
 | `release_source` | one completion on release port 0 is handed to the model as a reclaim | releases (`reclaimed on release port 0 in state 3`) |
 | `+time_limit_us=200` | the short test cannot finish in 200 us | test ran to its end within the time limit |
+| `slow_host` | host 1 (10 Mb/s) pauses 1 ms between its transfers | payload rate of every port at or above the figure for its speed |
+| `retrain` | a forced retraining in the middle of the corruption events | corrupted link frames replayed, no retraining |
+| `early_reference` | the stopped-port times are judged 1,000 cycles late | stopped port down within 67 core cycles |
 | `+test=none` | no test selected | every needed check reports NOT RUN |
 
 ## Speed
