@@ -151,6 +151,7 @@ always @(negedge core_clk)
     link_dropped = 1'b1;
 
 int          corrupt_planned;
+int          replays_needed;
 int          corrupt_before;
 int          crc_before;
 int          training_before;
@@ -178,13 +179,16 @@ task automatic corrupt_frames(int count, realtime spacing, bit twice);
       backend.corrupt_frame(int'(backend.expected));
       backend.corrupt_frame(int'(backend.expected));
       corrupt_planned += 2;
+      replays_needed  += 2;
     end else if (twice && i % 3 == 2) begin
       backend.corrupt_frame(-1);
       backend.corrupt_frame(-1);
       corrupt_planned += 2;
+      replays_needed++;
     end else begin
       backend.corrupt_frame(-1);
       corrupt_planned++;
+      replays_needed++;
     end
     if (planted("retrain") && i == count / 2)
       write_register(16'h0004, 32'h0000_030F);
@@ -210,8 +214,9 @@ task automatic corrupt_judge();
                      && backend.training_columns == training_before,
          $sformatf("link_retrains %0d to %0d, %0d training columns, link dropped %0d", retrains_before, retrains,
                    backend.training_columns - training_before, link_dropped));
-  verify(CK_CORRUPT, 32'(replays - replays_before) >= 32'(corrupted),
-         $sformatf("%0d replays for %0d corrupted frames", replays - replays_before, corrupted));
+  verify(CK_CORRUPT, 32'(replays - replays_before) >= 32'(replays_needed),
+         $sformatf("%0d replays for %0d corrupted frames, %0d needed", replays - replays_before, corrupted,
+                   replays_needed));
   verify(CK_CORRUPT, backend.framing_errors == 0 && backend.format_errors == 0 && backend.half_mismatches == 0,
          $sformatf("%0d framing, %0d format errors, %0d half mismatches", backend.framing_errors,
                    backend.format_errors, backend.half_mismatches));
@@ -294,11 +299,13 @@ endtask
 
 // Port 0's receive clock stops in mid-traffic and comes back at 100 Mb/s,
 // then stops again and comes back at 10 Mb/s, while the other ports stream
-// 64 KB transfers. Whatever port 0 had open may end either way.
+// 4 KB transfers. Whatever port 0 had open may end either way. Each port's
+// rate is taken between its first and last commit, so the other ports send
+// small transfers, whose commits come evenly.
 task automatic test_speed_change();
   int speeds [PORTS] = '{1000, 1000, 1000, 1000};
   int steps [2] = '{100, 10};
-  int others = 16;
+  int others = 240;
   need_common();
   checks.need(CK_PORT_DOWN);
   checks.need(CK_PORT_PAGES);
@@ -312,7 +319,7 @@ task automatic test_speed_change();
     void'(add(0, i % 16, i % 2 ? 8704 : 4096, ANY));
   for (int port = 1; port < PORTS; port++)
     for (int i = 0; i < others; i++)
-      void'(add(port, i % 16, 65536));
+      void'(add(port, i % 16, 4096));
   traffic_start = $realtime;
   enable_hosts(4'hF);
   #(150us);
@@ -386,10 +393,10 @@ endtask
 // which puts 896 pages, its cap, in uncommitted transfers with every page
 // allocated. It fills at 1000 Mb/s, because 3.6 MB at 10 Mb/s would take 3 s;
 // for +speed=100 or 10 its PHY then changes speed without a gap, and the
-// clock stops at that speed while the other ports stream 128 KB transfers.
+// clock stops at that speed while the other ports stream 4 KB transfers.
 task automatic test_pulled_cap();
   int          speed = 1000;
-  int          others = 16;
+  int          others = 40;
   int          speeds [PORTS] = '{1000, 1000, 1000, 1000};
   realtime     stop;
   realtime     fill_start;
@@ -428,7 +435,7 @@ task automatic test_pulled_cap();
   for (int port = 0; port < PORTS; port++)
     if (port != 2)
       for (int i = 0; i < others; i++)
-        void'(add(port, i % 16, 131072));
+        void'(add(port, i % 16, 4096));
   traffic_start = $realtime;
   enable_hosts(4'hF);
   #(300us);
