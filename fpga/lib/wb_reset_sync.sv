@@ -20,15 +20,19 @@ module wb_reset_sync #(
     end
 
   // A reset with tens of thousands of loads goes out on a primary clock
-  // network, which reaches every slice's LSR. It travels active high, so
-  // that Yosys folds the inversion below into the flops and no LUT sits
-  // between the DCCA and the loads. Routed in the fabric, the core reset
-  // alone kept router1 ripping up its own arcs without end on some seeds.
+  // network, which reaches every slice's LSR. Routed in the fabric, the core
+  // reset alone kept router1 ripping up its own arcs without end on some
+  // seeds. It travels active high, so that Yosys folds the inversion below
+  // into the flops and no LUT sits between the DCCA and the loads.
+  // nextpnr does not time a net on a clock network, so the release leaves on
+  // the falling edge and has half a period to reach every LSR, whatever the
+  // skew between the two networks. scripts/check_reset_global.py checks the
+  // routed delay against that half period.
   if (HIGH_FANOUT) begin : g_global
     (* keep *) logic reset_on;
     logic            reset_global;
 
-    always_ff @(posedge clk or negedge arst_n)
+    always_ff @(negedge clk or negedge arst_n)
       if (!arst_n)
         reset_on <= 1'b1;
       else

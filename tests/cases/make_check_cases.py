@@ -421,4 +421,70 @@ write("hold_missing_delay", None, good.sdf(drop={(("a_next_LUT4_Z", "F"), ("b_TR
 bad = hold_base()
 bad.cell("bridge", "ECLKBRIDGECS", {"CLK0": ("input", "hr_clk"), "ECSOUT": ("output", "bridge_out")})
 write("hold_unknown_cell", bad, bad.sdf())
+
+# reset on a primary network ------------------------------------------------
+
+RESET_SYNC_GLOBAL = "fpga/lib/wb_reset_sync.sv:36.5"
+
+
+def reset_global(falling=True, route=(900, 1000, 1100)):
+    """The core reset: a falling-edge flop, a DCCA and three flops' LSR in core_clk."""
+    d = Design()
+    for clock in ("core_clk", "hr_clk"):
+        d.net(clock, routed=False)
+        d.cell(f"$gbuf${clock}", "DCCA", {"CLKI": ("input", clock), "CLKO": ("output", f"{clock}$glb")})
+        d.iopaths[f"$gbuf${clock}"].append(("CLKI", "CLKO", (0, 0, 0)))
+    prefix = "core.core_reset.g_global."
+    d.flop("core.core_reset.reset_hold_TRELLIS_FF_Q", "core_clk$glb", "reset_meta", "reset_hold", RESET_SYNC,
+           data_pin="M")
+    d.wire(("$gbuf$core_clk", "CLKO"), ("core.core_reset.reset_hold_TRELLIS_FF_Q", "CLK"), GLOBAL)
+    d.cell("reset_meta_driver", "TRELLIS_COMB", {"F": ("output", "reset_meta")}, {"MODE": "LOGIC"})
+    d.wire(("reset_meta_driver", "F"), ("core.core_reset.reset_hold_TRELLIS_FF_Q", "M"), W)
+    d.cell(prefix + "reset_on_LUT4_Z", "TRELLIS_COMB",
+           {"A": ("input", "reset_hold"), "F": ("output", "reset_on_next")}, {"MODE": "LOGIC"}, RESET_SYNC_GLOBAL)
+    d.iopaths[prefix + "reset_on_LUT4_Z"].append(("A", "F", (176, 192, 208)))
+    d.wire(("core.core_reset.reset_hold_TRELLIS_FF_Q", "Q"), (prefix + "reset_on_LUT4_Z", "A"), W)
+    d.flop(prefix + "reset_on_TRELLIS_FF_Q", "core_clk$glb", "reset_on_next", "reset_on", RESET_SYNC_GLOBAL,
+           falling=falling)
+    d.wire(("$gbuf$core_clk", "CLKO"), (prefix + "reset_on_TRELLIS_FF_Q", "CLK"), GLOBAL)
+    d.wire((prefix + "reset_on_LUT4_Z", "F"), (prefix + "reset_on_TRELLIS_FF_Q", "DI"), (104, 113, 122))
+    d.cell(prefix + "reset_buffer", "DCCA", {"CLKI": ("input", "reset_on"), "CLKO": ("output", "reset_global")})
+    d.iopaths[prefix + "reset_buffer"].append(("CLKI", "CLKO", (0, 0, 0)))
+    d.wire((prefix + "reset_on_TRELLIS_FF_Q", "Q"), (prefix + "reset_buffer", "CLKI"), route)
+    for index in range(3):
+        name = f"core.allocator.count_{index}_TRELLIS_FF_Q"
+        d.flop(name, "core_clk$glb", "reset_meta", f"count_{index}", CASE, reset="reset_global")
+        d.wire(("$gbuf$core_clk", "CLKO"), (name, "CLK"), GLOBAL)
+        d.wire(("reset_meta_driver", "F"), (name, "DI"), W)
+        d.wire((prefix + "reset_buffer", "CLKO"), (name, "LSR"), GLOBAL)
+    return d
+
+
+good = reset_global()
+assert not good.check_connections(), good.check_connections()
+write("reset_global_good", good, good.sdf())
+
+# launched on the rising edge
+bad = reset_global(falling=False)
+write("reset_global_rising", bad, bad.sdf())
+
+# routed to the buffer for 7 ns, past half a period with the network
+bad = reset_global(route=(6000, 6500, 7000))
+write("reset_global_slow", None, bad.sdf())
+
+# the reset network feeding a LUT
+bad = reset_global()
+bad.cell("core.allocator.uses_reset_LUT4_Z", "TRELLIS_COMB",
+         {"A": ("input", "reset_global"), "F": ("output", "uses_reset")}, {"MODE": "LOGIC"}, CASE)
+bad.wire(("core.core_reset.g_global.reset_buffer", "CLKO"), ("core.allocator.uses_reset_LUT4_Z", "A"), GLOBAL)
+write("reset_global_data_load", bad, bad.sdf())
+
+# an hr_clk flop reset from the core reset network
+bad = reset_global()
+bad.flop("core.channel.state_TRELLIS_FF_Q", "hr_clk$glb", "reset_meta", "state", CASE, reset="reset_global")
+bad.wire(("$gbuf$hr_clk", "CLKO"), ("core.channel.state_TRELLIS_FF_Q", "CLK"), GLOBAL)
+bad.wire(("reset_meta_driver", "F"), ("core.channel.state_TRELLIS_FF_Q", "DI"), W)
+bad.wire(("core.core_reset.g_global.reset_buffer", "CLKO"), ("core.channel.state_TRELLIS_FF_Q", "LSR"), GLOBAL)
+write("reset_global_other_clock", bad, bad.sdf())
+
 print("written")
