@@ -489,6 +489,18 @@ module wb_core
       path_up <= ~tx_down & {PORTS{~|channel_down}};
     end
 
+  // One epoch counter serves every engine, because they all take the same
+  // data_timeout and leave reset together.
+  logic [7:0] epoch;
+  logic       timeout_on;
+  wb_xfer_epoch epochs (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .data_timeout (data_timeout),
+    .epoch        (epoch),
+    .timeout_on   (timeout_on)
+  );
+
   for (genvar port = 0; port < PORTS; port++) begin : g_engine
 
     wb_xfer_engine #(.PORT(port), .ACTIVE_CLASSES(ACTIVE_CLASSES)) engine (
@@ -499,7 +511,8 @@ module wb_core
       .path_up          (path_up[port]),
       .pool_ready       (pool_ready),
       .owner_enable     (owner_enable[port*INITIATORS*ACTIVE_CLASSES +: INITIATORS*ACTIVE_CLASSES]),
-      .data_timeout     (data_timeout),
+      .epoch            (epoch),
+      .timeout_on       (timeout_on),
       .rx_valid         (rx_valid[port]),
       .rx_ready         (rx_ready[port]),
       .rx_data          (rx_data[port*32 +: 32]),

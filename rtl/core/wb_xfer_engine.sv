@@ -25,7 +25,8 @@ module wb_xfer_engine
   input  logic                          path_up,
   input  logic                          pool_ready,
   input  logic [INITIATORS*ACTIVE_CLASSES-1:0] owner_enable,
-  input  logic [31:0]                   data_timeout,
+  input  logic [7:0]                    epoch,        // shared data-timeout epoch
+  input  logic                          timeout_on,
 
   // MAC receive stream
   input  logic                          rx_valid,
@@ -411,12 +412,6 @@ module wb_xfer_engine
       want_hit    <= 1'b0;
       want_entry  <= '0;
       want_page   <= '0;
-      for (int e = 0; e < AHEAD_LIMIT; e++) begin
-        ahead_slot[e]  <= '0;
-        ahead_index[e] <= '0;
-        ahead_owner[e] <= '0;
-        ahead_page[e]  <= '0;
-      end
     end else begin
       want_hit <= 1'b0;
       for (int e = 0; e < AHEAD_LIMIT; e++)
@@ -431,13 +426,18 @@ module wb_xfer_engine
           ahead_valid[e] <= 1'b0;
       if (ahead_take)
         ahead_valid[take_entry] <= 1'b0;
-      if (ahead_insert) begin
+      if (ahead_insert)
         ahead_valid[free_entry] <= 1'b1;
-        ahead_slot[free_entry]  <= seq_slot;
-        ahead_index[free_entry] <= insert_index;
-        ahead_owner[free_entry] <= LEAVES'(1) << insert_owner;
-        ahead_page[free_entry]  <= insert_page;
-      end
+    end
+
+  // An entry's fields are read only while its valid bit is set, so only
+  // the valid bits are reset.
+  always_ff @(posedge clk)
+    if (ahead_insert) begin
+      ahead_slot[free_entry]  <= seq_slot;
+      ahead_index[free_entry] <= insert_index;
+      ahead_owner[free_entry] <= LEAVES'(1) << insert_owner;
+      ahead_page[free_entry]  <= insert_page;
     end
 
   // per leaf ahead pages and the port total, a cycle late
@@ -910,32 +910,6 @@ module wb_xfer_engine
       close_mem[close_tail[3:0]] <= {seq_slot, next_sequence};
 
   //--------------------------------------------------------------------------
-  // data timeout epochs
-
-  // a new data_timeout restarts the epoch counter, so a shorter value acts
-  // within one new epoch instead of after the old one runs out
-  logic [31:0] timeout_half, timeout_half_q, timeout_count;
-  logic [7:0]  epoch;
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      timeout_half   <= '0;
-      timeout_half_q <= '0;
-      timeout_count  <= '0;
-      epoch          <= '0;
-    end else begin
-      timeout_half   <= (data_timeout >> 1) + 32'(data_timeout[0]);
-      timeout_half_q <= timeout_half;
-      if (timeout_half != timeout_half_q)
-        timeout_count <= timeout_half == 32'd0 ? 32'd0 : timeout_half - 32'd1;
-      else if (timeout_count == 32'd0) begin
-        timeout_count <= timeout_half == 32'd0 ? 32'd0 : timeout_half - 32'd1;
-        if (timeout_half != 32'd0)
-          epoch <= epoch + 8'd1;
-      end else
-        timeout_count <= timeout_count - 32'd1;
-    end
-
-  //--------------------------------------------------------------------------
   // leaf flags and sums
 
   localparam int PARTS = LEAVES / 4;
@@ -1125,7 +1099,7 @@ module wb_xfer_engine
       granted_words <= granted;
       cap_ok <= CAP_W'(pages) <= headroom
                 && (pages <= own_shortfall || 12'($signed(7'(pages) - 7'(own_shortfall))) <= spare);
-      timed_out <= data_timeout != 32'd0 && epoch - status.stamp >= 8'd3;
+      timed_out <= timeout_on && epoch - status.stamp >= 8'd3;
       offset_ok <= frame_offset == {7'd0, status.received, 2'b00};
       beyond_grant <= 17'(status.received) + 17'(frame_length[15:2]) > 17'(granted);
       frame_ok  <= frame_length != 16'd0 && frame_length[1:0] == 2'd0 && frame_length <= 16'd1476;

@@ -5,7 +5,8 @@ ROOT   := $(abspath ../../..)
 BUILD  ?= $(ROOT)/build/engine_tb
 RTL    := $(ROOT)/rtl/core/wb_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) \
           $(ROOT)/rtl/core/wb_xfer_keys.sv $(ROOT)/rtl/core/wb_xfer_notify.sv \
-          $(ROOT)/rtl/core/wb_xfer_stripes.sv $(ROOT)/rtl/core/wb_xfer_engine.sv \
+          $(ROOT)/rtl/core/wb_xfer_stripes.sv $(ROOT)/rtl/core/wb_xfer_epoch.sv \
+          $(ROOT)/rtl/core/wb_xfer_engine.sv \
           $(ROOT)/rtl/core/wb_ingress_xbar.sv
 HERE   := $(ROOT)/tb/unit/xfer_engine
 VFLAGS := --binary --timing -fno-life --assert -j 3 --output-split 20000 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I$(HERE)

@@ -86,6 +86,10 @@ module wb_xfer_engine_tb;
   logic [ID_W-1:0]   done_id;
   logic              committed, aborted;
 
+  logic [7:0] epoch;
+  logic       timeout_on;
+  wb_xfer_epoch epochs (.*);
+
   wb_xfer_engine #(.PORT(PORT)) dut (.*);
 
   logic [PORTS-1:0]           in_valid, in_ready, in_last, xbar_done_valid, xbar_done_fail;
