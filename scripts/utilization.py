@@ -2,9 +2,12 @@
 """Per-unit utilization of the whole design, written to doc/utilization.rst.
 
 usage: scripts/utilization.py [--json HIER_JSON] [--flat FLAT_STAT] [--out RST]
+                              [--build DIR] [--param NAME=VALUE]...
 
 Without --json the design is synthesized with its hierarchy kept, into
 build/utilization. --flat names the stat of the flat netlist (make synth).
+--param overrides a parameter of wb_top, such as ACTIVE_CLASSES=2 for the
+journal class build; the flat stat must then come from the same override.
 """
 import argparse
 import json
@@ -87,7 +90,7 @@ adds two, 34 in all. The requirements have 24 and the design review
 COUNTED = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
 
-def synthesize(out):
+def synthesize(out, params):
     os.makedirs(out, exist_ok=True)
     files = subprocess.run([sys.executable, "scripts/files.py", "fpga-synth"], cwd=ROOT,
                            check=True, capture_output=True, text=True).stdout.split()
@@ -97,7 +100,8 @@ def synthesize(out):
     kept = " ".join("%s$*" % module for module in UNIT_MODULES)
     script = "\n".join([
         "read_verilog -lib +/ecp5/cells_bb.v",
-        "read_slang -D SYNTHESIS --keep-hierarchy --top wb_top " + " ".join(files),
+        "read_slang -D SYNTHESIS --keep-hierarchy --top wb_top "
+        + "".join("-G %s " % param for param in params) + " ".join(files),
         "hierarchy -top wb_top",
         "setattr -mod -set keep_hierarchy 1 " + kept,
         "synth_ecp5 -top wb_top -json %s/wb_top.json" % out,
@@ -140,7 +144,11 @@ def main():
     parser.add_argument("--flat", default="build/synth/stat.txt")
     parser.add_argument("--out", default="doc/utilization.rst")
     parser.add_argument("--build", default="build/utilization")
+    parser.add_argument("--param", action="append", default=[])
     args = parser.parse_args()
+    for param in args.param:
+        if not re.fullmatch(r"\w+=\w+", param):
+            sys.exit("utilization: --param takes NAME=VALUE, not %s" % param)
     os.chdir(ROOT)
 
     flat = flat_counts(args.flat)
@@ -149,13 +157,15 @@ def main():
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "rtl", "fpga"],
                            capture_output=True, text=True).stdout.strip()
     source = commit + (" with uncommitted RTL changes" if dirty else "")
+    if args.param:
+        source += " with " + ", ".join(args.param)
     if args.json:
         # a netlist made earlier names its own tree next to it
         netlist_path = args.json
         recorded = os.path.join(os.path.dirname(netlist_path), "source.txt")
         source = open(recorded).read().strip() if os.path.isfile(recorded) else "unknown"
     else:
-        netlist_path = synthesize(args.build)
+        netlist_path = synthesize(args.build, args.param)
         with open(os.path.join(args.build, "source.txt"), "w") as handle:
             handle.write(source + "\n")
     with open(netlist_path) as handle:
