@@ -51,16 +51,18 @@ UNITS = [
 # when a unit is over and has no entry here.
 CAUSES = {
     "engine": """\
-An engine comes to about 4,300 LUTs against the 1,800 budgeted for each of
+An engine comes to about 4,000 LUTs against the 1,800 budgeted for each of
 the four. About three quarters of it is the sequencer module itself
 (``wb_xfer_engine``), and the stripe sequencing (``wb_xfer_stripes``), the
 notify framer (``wb_xfer_notify``) and the key tables (``wb_xfer_keys``)
 add about 1,000 LUTs together. In the sequencer the larger parts are the
 receive parser, the table of eight pages allocated ahead, which is held
 in flops and matched on every entry, and the shortfall sums of all 16
-initiators, which are added up again every cycle (about 300 LUTs).
-Every engine also builds its own data-timeout epoch counter from the one
-``data_timeout`` register (52 carry cells and 104 flops).""",
+initiators, which are added up again every cycle (about 300 LUTs). The
+sums stay, because ``owner_enable`` can change in many bits in one cycle,
+and a running sum would then need the same adders for the changed bits.
+The four engines share one data-timeout epoch counter, which is counted
+with the core glue.""",
     "rebalancer": """\
 The owner tables take 416 distributed RAMs (1,664 LUTs, and 2,496 LUT
 sites once their write-port slices are placed) where the estimate has four
@@ -68,10 +70,11 @@ EBR. A leaf's held count and floor are read on up to five ports in the
 same cycle (the engine event, both releases, the admission lookup and the
 registers or the pass), and the ECP5 register file keeps one copy of a
 table for every read port. The register read port alone accounts for 64
-of the 416. The logic is 5,698 LUT4 and 1,771 carry cells when the unit is
-synthesized alone: the held-count, margin and shortfall arithmetic of the
-four ports and the admission check, which forms the page and base sums of
-all 16 sets of ports every cycle.""",
+of the 416. The logic is mostly the held-count, margin and shortfall
+arithmetic of the four ports and the admission check, which forms the page
+and base sums of all 16 sets of ports every cycle. The staging of floor and
+weight writes that could raise the reserve took the unit from 10,920 LUTs
+(netlist of ``4ffb3f1``) to 11,616 (``055d4cb``).""",
 }
 
 UNIT_MODULES = ["wb_core", "wb_rgmii_mac", "wb_xfer_engine", "wb_allocator", "wb_page_map",
@@ -80,6 +83,12 @@ UNIT_MODULES = ["wb_core", "wb_rgmii_mac", "wb_xfer_engine", "wb_allocator", "wb
 
 # Why a unit is more than a quarter over its EBR estimate
 EBR_CAUSES = {
+    "engine": """\
+Each engine takes three EBR: the stripe buffers (512 words of 32 bits),
+the slot records (256 rows of 34 bits) and the history of ended transfers
+(4,096 entries of 4 bits, one for every initiator and tag), which answers
+a query after the transfer's slot has been reused. The estimate of two an
+engine covers the first two.""",
     "page_map": """\
 Each of the eight banks holds 2,048 entries of 34 bits and is read on
 both ports, which takes four EBR at 9 bits a port, and the transfer table
@@ -309,7 +318,8 @@ def write_document(path, rows, kept, flat, source, luts):
         "",
         "The crossbar with its register slices, the clock monitor and PHY",
         "management master, the glue in ``wb_core`` and the FPGA shell have no",
-        "estimate of their own in the requirements.",
+        "estimate of their own in the requirements. The glue includes the",
+        "data-timeout epoch counter that the four engines share.",
         "",
         "Hierarchy and the flat netlist",
         "==============================",
