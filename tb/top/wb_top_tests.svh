@@ -164,9 +164,8 @@ task automatic test_timeout();
 
   // 1.5 data_timeout and a few sweeps
   wait_quiet(400us, "the data timeout");
-  $display("%t engine 1: data_timeout %0d, epoch %0d, epoch counter %0d", $realtime,
-           dut.core.g_engine[1].engine.data_timeout, dut.core.g_engine[1].engine.epoch,
-           dut.core.g_engine[1].engine.timeout_count);
+  $display("%t engines: data_timeout %0d, epoch %0d, epoch counter %0d", $realtime,
+           dut.core.data_timeout, dut.core.epoch, dut.core.epochs.timeout_count);
   #(20us);
   check_counters(fcs_errors, aborts);
   check_pool_registers();
