@@ -125,9 +125,15 @@ not check this mapping cell by cell.
 
 ## Candidates
 
-Not tried. The ahead table could become a small RAM with a per-slot list,
-since the parser takes a slot's pages in index order, so a lookup reads one
-head instead of matching 40 entries. The rebalancer's register read port
+Two scratch copies of the journal engine, synthesized alone as above,
+show where the ahead table's cost sits. Leaving out the one-hot owner
+fields and their OR into the per-leaf flags saved 594 LUT4 and 1,344
+flops (5,775 LUT4, 2,772 FF), so a per-leaf count of ahead pages would
+save part of that. Picking the hit's page through an AND-OR instead of
+the priority chain saved 28 LUT4, which is within ABC's noise. Neither
+is in the RTL. The larger step, not tried, is to keep the ahead pages in
+a small RAM as a list a slot, since the parser takes a slot's pages in
+index order, so a lookup reads one head instead of matching 40 entries. The rebalancer's register read port
 could share another read port, as listed in the run record of 2026-12-21
 on utilization (64 of the 416 RAMs today, 128 with the class).
 
