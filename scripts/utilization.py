@@ -2,9 +2,12 @@
 """Per-unit utilization of the whole design, written to doc/utilization.rst.
 
 usage: scripts/utilization.py [--json HIER_JSON] [--flat FLAT_STAT] [--out RST]
+                              [--build DIR] [--param NAME=VALUE]...
 
 Without --json the design is synthesized with its hierarchy kept, into
 build/utilization. --flat names the stat of the flat netlist (make synth).
+--param overrides a parameter of wb_top, such as ACTIVE_CLASSES=2 for the
+journal class build; the flat stat must then come from the same override.
 """
 import argparse
 import json
@@ -48,16 +51,18 @@ UNITS = [
 # when a unit is over and has no entry here.
 CAUSES = {
     "engine": """\
-An engine comes to about 4,300 LUTs against the 1,800 budgeted for each of
+An engine comes to about 4,000 LUTs against the 1,800 budgeted for each of
 the four. About three quarters of it is the sequencer module itself
 (``wb_xfer_engine``), and the stripe sequencing (``wb_xfer_stripes``), the
 notify framer (``wb_xfer_notify``) and the key tables (``wb_xfer_keys``)
 add about 1,000 LUTs together. In the sequencer the larger parts are the
 receive parser, the table of eight pages allocated ahead, which is held
 in flops and matched on every entry, and the shortfall sums of all 16
-initiators, which are added up again every cycle (about 300 LUTs).
-Every engine also builds its own data-timeout epoch counter from the one
-``data_timeout`` register (52 carry cells and 104 flops).""",
+initiators, which are added up again every cycle (about 300 LUTs). The
+sums stay, because ``owner_enable`` can change in many bits in one cycle,
+and a running sum would then need the same adders for the changed bits.
+The four engines share one data-timeout epoch counter, which is counted
+with the core glue.""",
     "rebalancer": """\
 The owner tables take 416 distributed RAMs (1,664 LUTs, and 2,496 LUT
 sites once their write-port slices are placed) where the estimate has four
@@ -65,10 +70,11 @@ EBR. A leaf's held count and floor are read on up to five ports in the
 same cycle (the engine event, both releases, the admission lookup and the
 registers or the pass), and the ECP5 register file keeps one copy of a
 table for every read port. The register read port alone accounts for 64
-of the 416. The logic is 5,698 LUT4 and 1,771 carry cells when the unit is
-synthesized alone: the held-count, margin and shortfall arithmetic of the
-four ports and the admission check, which forms the page and base sums of
-all 16 sets of ports every cycle.""",
+of the 416. The logic is mostly the held-count, margin and shortfall
+arithmetic of the four ports and the admission check, which forms the page
+and base sums of all 16 sets of ports every cycle. The staging of floor and
+weight writes that could raise the reserve took the unit from 10,920 LUTs
+(netlist of ``4ffb3f1``) to 11,616 (``055d4cb``).""",
 }
 
 UNIT_MODULES = ["wb_core", "wb_rgmii_mac", "wb_xfer_engine", "wb_allocator", "wb_page_map",
@@ -77,6 +83,12 @@ UNIT_MODULES = ["wb_core", "wb_rgmii_mac", "wb_xfer_engine", "wb_allocator", "wb
 
 # Why a unit is more than a quarter over its EBR estimate
 EBR_CAUSES = {
+    "engine": """\
+Each engine takes three EBR: the stripe buffers (512 words of 32 bits),
+the slot records (256 rows of 34 bits) and the history of ended transfers
+(4,096 entries of 4 bits, one for every initiator and tag), which answers
+a query after the transfer's slot has been reused. The estimate of two an
+engine covers the first two.""",
     "page_map": """\
 Each of the eight banks holds 2,048 entries of 34 bits and is read on
 both ports, which takes four EBR at 9 bits a port, and the transfer table
@@ -87,7 +99,7 @@ adds two, 34 in all. The requirements have 24 and the design review
 COUNTED = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
 
-def synthesize(out):
+def synthesize(out, params):
     os.makedirs(out, exist_ok=True)
     files = subprocess.run([sys.executable, "scripts/files.py", "fpga-synth"], cwd=ROOT,
                            check=True, capture_output=True, text=True).stdout.split()
@@ -97,7 +109,8 @@ def synthesize(out):
     kept = " ".join("%s$*" % module for module in UNIT_MODULES)
     script = "\n".join([
         "read_verilog -lib +/ecp5/cells_bb.v",
-        "read_slang -D SYNTHESIS --keep-hierarchy --top wb_top " + " ".join(files),
+        "read_slang -D SYNTHESIS --keep-hierarchy --top wb_top "
+        + "".join("-G %s " % param for param in params) + " ".join(files),
         "hierarchy -top wb_top",
         "setattr -mod -set keep_hierarchy 1 " + kept,
         "synth_ecp5 -top wb_top -json %s/wb_top.json" % out,
@@ -140,7 +153,11 @@ def main():
     parser.add_argument("--flat", default="build/synth/stat.txt")
     parser.add_argument("--out", default="doc/utilization.rst")
     parser.add_argument("--build", default="build/utilization")
+    parser.add_argument("--param", action="append", default=[])
     args = parser.parse_args()
+    for param in args.param:
+        if not re.fullmatch(r"\w+=\w+", param):
+            sys.exit("utilization: --param takes NAME=VALUE, not %s" % param)
     os.chdir(ROOT)
 
     flat = flat_counts(args.flat)
@@ -149,13 +166,15 @@ def main():
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "rtl", "fpga"],
                            capture_output=True, text=True).stdout.strip()
     source = commit + (" with uncommitted RTL changes" if dirty else "")
+    if args.param:
+        source += " with " + ", ".join(args.param)
     if args.json:
         # a netlist made earlier names its own tree next to it
         netlist_path = args.json
         recorded = os.path.join(os.path.dirname(netlist_path), "source.txt")
         source = open(recorded).read().strip() if os.path.isfile(recorded) else "unknown"
     else:
-        netlist_path = synthesize(args.build)
+        netlist_path = synthesize(args.build, args.param)
         with open(os.path.join(args.build, "source.txt"), "w") as handle:
             handle.write(source + "\n")
     with open(netlist_path) as handle:
@@ -299,7 +318,8 @@ def write_document(path, rows, kept, flat, source, luts):
         "",
         "The crossbar with its register slices, the clock monitor and PHY",
         "management master, the glue in ``wb_core`` and the FPGA shell have no",
-        "estimate of their own in the requirements.",
+        "estimate of their own in the requirements. The glue includes the",
+        "data-timeout epoch counter that the four engines share.",
         "",
         "Hierarchy and the flat netlist",
         "==============================",
