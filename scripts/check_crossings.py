@@ -154,6 +154,7 @@ PDPW16KD_READ = re.compile(r"^(?:DO\d+|ADR\d+|CSR\d+|CER|OCER|CLKR|RST)$")
 CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO"), "TRELLIS_ECLKBUF": ("ECLKI", "ECLKO"),
                  "ECLKSYNCB": ("ECLKI", "ECLKO")}
 IGNORED = {"EHXPLLL", "TRELLIS_IO", "GSR", "SGSR"}
+CONSTANTS = {"$PACKER_VCC", "$PACKER_GND"}
 
 
 def cell_role(netlist, cell_name):
@@ -224,8 +225,13 @@ def cell_role(netlist, cell_name):
     if kind == "CLKDIVF":
         return {}, {port: "CLKI" for port in ("RST", "ALIGNWD") if port in inputs}, {}
 
+    # A buffer enabled by a constant has nothing to capture, and its input
+    # may be a PLL output or the core reset's launching flop.
     if kind == "DCCA":
-        return {}, {"CE": "CLKI"} if "CE" in inputs else {}, {}
+        enable = netlist.driver.get(netlist.pin_net(cell_name, "CE")) if "CE" in inputs else None
+        if enable is None or enable[0] in CONSTANTS:
+            return {}, {}, {}
+        return {}, {"CE": "CLKI"}, {}
 
     if kind in IGNORED or kind == "TRELLIS_ECLKBUF":
         return {}, {}, {}

@@ -176,6 +176,12 @@ def crossings_base():
     d.flop("slow_reset.reset_hold_TRELLIS_FF_Q", "slow_clk", "reset_meta", "slow_rst_n", RESET_SYNC,
            reset="main_ready", data_pin="M")
     d.wire(("$PACKER_VCC", "F"), ("slow_reset.reset_meta_TRELLIS_FF_Q", "DI"), (104, 113, 122))
+
+    # a clock buffer enabled by a constant, on a PLL output the table does not name
+    d.net("pll_raw", routed=False)
+    d.cell("pll_buffer", "DCCA", {"CLKI": ("input", "pll_raw"), "CE": ("input", "$PACKER_VCC_NET"),
+                                  "CLKO": ("output", "pll_clk")})
+    d.wire(("$PACKER_VCC", "F"), ("pll_buffer", "CE"), (104, 113, 122))
     d.wire(("slow_reset.reset_meta_TRELLIS_FF_Q", "Q"), ("slow_reset.reset_hold_TRELLIS_FF_Q", "M"), W)
     d.wire(("main_ready_TRELLIS_FF_Q", "Q"), ("slow_reset.reset_meta_TRELLIS_FF_Q", "LSR"), (2000, 2500, 3000))
     d.wire(("main_ready_TRELLIS_FF_Q", "Q"), ("slow_reset.reset_hold_TRELLIS_FF_Q", "LSR"), (2000, 2500, 3000))

@@ -19,6 +19,7 @@
         (INTERCONNECT main_ready_TRELLIS_FF_Q/Q setting_sync.sync_meta_TRELLIS_FF_Q/LSR (2000:2500:3000) (2000:2500:3000))
         (INTERCONNECT main_ready_TRELLIS_FF_Q/Q setting_sync.sync_hold_TRELLIS_FF_Q/LSR (2000:2500:3000) (2000:2500:3000))
         (INTERCONNECT \$PACKER_VCC/F slow_reset.reset_meta_TRELLIS_FF_Q/DI (104:113:122) (104:113:122))
+        (INTERCONNECT \$PACKER_VCC/F pll_buffer/CE (104:113:122) (104:113:122))
         (INTERCONNECT slow_reset.reset_meta_TRELLIS_FF_Q/Q slow_reset.reset_hold_TRELLIS_FF_Q/M (300:400:500) (300:400:500))
         (INTERCONNECT main_ready_TRELLIS_FF_Q/Q slow_reset.reset_meta_TRELLIS_FF_Q/LSR (2000:2500:3000) (2000:2500:3000))
         (INTERCONNECT main_ready_TRELLIS_FF_Q/Q slow_reset.reset_hold_TRELLIS_FF_Q/LSR (2000:2500:3000) (2000:2500:3000))
@@ -155,6 +156,10 @@
       (SETUPHOLD (posedge LSR) (posedge CLK) (229:292:356) (0:0:0))
       (SETUPHOLD (negedge LSR) (posedge CLK) (229:292:356) (0:0:0))
     )
+  )
+  (CELL
+    (CELLTYPE "DCCA")
+    (INSTANCE pll_buffer)
   )
   (CELL
     (CELLTYPE "TRELLIS_FF")
