@@ -21,9 +21,9 @@ short fabric path is filtered by the PLLs.
 ===========  ======  ===========  ========  =========  ====================================
 PLL          Site    Reference    CLKI_DIV  CLKFB_DIV  Outputs
 ===========  ======  ===========  ========  =========  ====================================
-main_pll     PLL_LL  ref_clk      1         5          CLKOP 4, CLKOS 10, CLKOS2 5, CLKOS3 5
-left_pll     PLL_UL  ref_clk      5         56         CLKOP 2
-right_pll    PLL_LR  ref_clk      5         56         CLKOP 2
+main_pll     PLL_LL  global copy  1         5          CLKOP 4, CLKOS 10, CLKOS2 5, CLKOS3 5
+left_pll     PLL_UL  A2 directly  5         56         CLKOP 2
+right_pll    PLL_LR  global copy  5         56         CLKOP 2
 usb_pll      PLL_UR  usb_clkout   1         1          CLKOP 10, CLKOS 10, CLKOS2 10
 ===========  ======  ===========  ========  =========  ====================================
 
@@ -79,13 +79,15 @@ usb_capture_clk  60        USB PLL CLKOS2, 10.42 ns after CLKOUT       USB input
 constraint for each entry (on the port for pin clocks, on the net for the
 others). The receive clocks are constrained at their highest rate.
 
-Fifteen clocks go on the primary network, and nextpnr should fill 15 of the
-56 DCCAs with them (13 before the USB PLL, one of them ``usb_clk`` from its
-pin; the count with the PLL awaits a routed run). A quadrant has 16 primary
-clocks, so only one remains.
-Every ``wb_clock_gate`` and ``wb_clock_div`` in the core takes a DCCA and a
-primary clock of its own on this device, and they should be kept to whole
-domains.
+Fifteen clocks go on the primary network, and with the core reset (see
+Core reset network below) 16 nets fill 16 of the 56 DCCAs. The last
+whole-design routed run (``runs/2026-12-21-twelfth-pnr``, netlist of
+``1d62548``) predates both the USB PLL and the reset DCCA and used 13. A
+quadrant has 16 primary clocks, so a net that reaches every quadrant leaves
+no primary clock free, and any further global net must stay out of at least
+one quadrant. Every ``wb_clock_gate`` and ``wb_clock_div`` in the core takes
+a DCCA and a primary clock of its own on this device, and they should be
+kept to whole domains.
 
 Crossings
 ---------
@@ -129,6 +131,7 @@ rx_clk[p]                 core_clk                  receive speed tracking      
 each watched clock        core_clk                  beacon of the clock-presence monitor           two-flop
 PLL LOCK                  ref_clk                   lock                                           reset synchronizer
 ref_clk                   every domain              domain resets                                  reset synchronizer in the core
+core_clk                  rx_clk[p], lrx_clk        port held down (clock missing, PHY link gate)  reset synchronizer, paired FIFO reset
 ref_clk                   eclk_l, eclk_r            ECLKSYNCB STOP, CLKDIVF and ODDR71B RST        start sequence (below)
 hr_clk (falling edge)     hr_clk90                  hr_ck_enable                                   fixed-phase transfer (below)
 usb_capture_clk           usb_clk                   D[7:0], RXF# and TXE# from the I/O cells       fixed-phase transfer (below)
@@ -379,6 +382,44 @@ synchronization) after lock. The link domain reset follows one reference cycle
 later, and is asserted within one reference cycle when the side's PLL loses
 lock, or at once when the main PLL does.
 
+Inside the core, each ``rx_arst_n[p]`` is also held while the clock-presence
+monitor reports the port's receive clock missing, or while the PHY link gate
+takes the port down, and ``lrx_arst_n`` while lrx_clk is missing. Both
+conditions come from ``core_clk`` flops and enter the paired resets like any
+other asynchronous reset.
+
+Core reset network
+~~~~~~~~~~~~~~~~~~
+
+The core reset has tens of thousands of loads. Routed in the fabric, its
+17,000 LSR arcs kept router1 ripping up its own routes on some seeds
+(commit ``a6b2ebc``), so the
+FPGA version of ``wb_reset_sync`` (``fpga/lib``) puts it on a primary clock
+network when ``HIGH_FANOUT`` is set, which ``wb_core`` does for the core
+reset only. After the usual two flops (``reset_meta`` and ``reset_hold``) a
+third flop (``reset_on``, asynchronously set by ``core_arst_n``) drives a
+DCCA (``core.core_reset.g_global.reset_buffer``) with CE tied high, and the
+loads take its output active high, so Yosys folds the inversion into the
+flops and no LUT sits between the DCCA and the LSR pins.
+
+=====================  ==============================================
+Event                  Core reset
+=====================  ==============================================
+core_arst_n falls      asserted at once, through ``reset_on`` and the DCCA
+core_arst_n rises      released at the third core_clk edge
+=====================  ==============================================
+
+The behavioural wrapper (``rtl/lib``) ignores ``HIGH_FANOUT`` and releases
+at the second edge, so the FPGA build and the unit benches differ by one
+cycle in when the core leaves reset. Nothing in the core counts from the
+release to the cycle, because every unit reports its own ready. The release
+is launched by ``reset_on`` in core_clk and reaches the loads over a primary
+network like core_clk itself, so it has most of the 20 ns period. The
+crossing and hold checks treat a DCCA as a clock buffer and do not follow
+the reset through it, and no whole-design routed run has been made with the
+reset DCCA yet, so whether nextpnr times the release from the DCCA to the
+LSR pins has not been seen in a report.
+
 Paired FIFO resets
 ~~~~~~~~~~~~~~~~~~
 
@@ -401,6 +442,12 @@ stopped when the beacon has not changed for ``STOP_CYCLES`` core cycles
 (64). The slowest watched clock is rx_clk at 10 Mb/s (2.5 MHz), whose beacon
 changes every 800 ns or 40 core cycles, so a running clock never reaches the
 limit.
+
+A clock is declared present again once its beacon has changed without a
+gap for ``CLEAN_CYCLES`` core cycles (65,536, 1.31 ms). Every clock reads as
+missing after a core reset until then, so after a core reset every port and
+the return lane stay down for at least 1.31 ms, and the ``status`` bits of
+the watched clocks read 0.
 
 Note that a change needs up to three core cycles to arrive through the
 synchronizer. With ``STOP_CYCLES`` at 64 the stop is declared up to 67 core
@@ -437,7 +484,9 @@ DELAYF      128 taps of an assumed 25 ps, LOADN low reloads DEL_VALUE, MOVE
             steps once as it falls, up while DIRECTION is low, CFLAG at the end
             of the range; every edge passes, however short the pulse
 DELAYG      DEL_VALUE taps of 25 ps, every edge passes; only ``USER_DEFINED``
-DCCA        CE taken on the falling edge
+DCCA        CE passes while CLKI is low (a latch), so a gated clock has no
+            runt pulse and a buffer with CE tied high passes a level, such as
+            the core reset, as well as a clock
 BB          T high for input
 ==========  ====================================================================
 
