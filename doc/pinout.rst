@@ -38,15 +38,18 @@ I/O standards and buffer settings
 ======================  ==========  =========  ================================
 Pins                    Standard    Slew       Other settings
 ======================  ==========  =========  ================================
-RGMII TX, USB outputs   LVCMOS33    fast       8 mA
-MDC, MDIO, PHY resets   LVCMOS33    slow       4 mA, pull-up on MDIO
+RGMII TX, USB D[7:0],   LVCMOS33    fast       8 mA
+RD#, WR#, OE#
+MDC, MDIO, PHY resets,  LVCMOS33    slow       4 mA, pull-up on MDIO
+SIWU#
 RXF#, TXE#              LVCMOS33    n/a        pull-up, so a missing bridge reads as not ready
 other 3.3 V inputs      LVCMOS33    n/a        no pull
 link lanes and clocks   LVDS        n/a        true differential output
 return lane and clock   LVDS        n/a        100 ohm on-die termination
 sideband, LEDs          LVCMOS25    slow       pull-down on sideband inputs
 HyperRAM CK/CK#         SSTL18D_I   fast       n/a
-HyperRAM CS#, RWDS, DQ  LVCMOS18    fast       no pull
+HyperRAM RWDS, DQ       LVCMOS18    fast       no pull
+HyperRAM CS#            LVCMOS18    fast       pull left at the device default
 HyperRAM reset          LVCMOS18    slow       n/a
 ======================  ==========  =========  ================================
 
@@ -236,6 +239,11 @@ DCCA before it enters the primary network.
 The pin plan was also carried through nextpnr with the real top level, a
 stand-in core that loops inputs to outputs, and this LPF. It placed, routed
 and packed, with every I/O cell, PLL, edge clock and clock route legal.
+Since then CLKOUT moved from C13 to A24 and TXD3 of port 3 from A24 to A25
+(commit ``79146fb``). The whole-design runs up to
+``runs/2026-12-21-twelfth-pnr`` (netlist of ``1d62548``) used the earlier
+plan, and the present one has been routed only in a throwaway design of the
+USB and right link PLLs (clock and reset plan, What was built).
 
 Floorplan
 ---------
