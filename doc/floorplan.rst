@@ -44,19 +44,21 @@ What a region holds
 A region takes a cell only when the cell can be shown to belong to one
 channel:
 
-#. every flop clocked by hr_clk under ``core.g_channel[n]``, and the
+#. every flop clocked by hr_clk whose name lies under ``g_channel[n]``
+   in the core or under the shell's ``hyperram[n]`` block, and the
    channel's block RAMs (its write and read stripe FIFOs),
 #. then, in up to four passes, every LUT whose outputs reach cells of that
    one region and nothing else,
 #. then, for every flop, the LUT that drives its data input joins the
-   flop's region, or the flop joins the LUT's. A flop fed by a carry chain
-   is taken out of its region instead.
+   flop's region, or the flop joins the LUT's. A flop fed by a slice that
+   is not in logic mode (a carry chain or LUT RAM) is taken out of its
+   region instead.
 
 The last step is needed because nextpnr packs a flop with the LUT that
 feeds it into one slice. A region that held the flop but not its LUT left
 the legalizer without a legal site (``Unable to find legal placement for
 cell 'core.ingress.pop_LUT4_Z_6'`` in the tenth place and route), and a
-carry chain cannot follow a flop into a region. On the netlist of the
+carry chain or LUT RAM cannot follow a flop into a region. On the netlist of the
 eleventh place and route the script put 11,356 cells into the eight
 regions. It prints its own count on every run (``floorplan: N cells in
 regions``).
@@ -96,6 +98,9 @@ Limits
 The regions follow the netlist only through hr_clk and the block RAMs, so
 any logic moved into or out of hr_clk inside a channel changes what they
 hold. A rename of the ``g_channel`` generate block in ``wb_core`` empties
-them, and the script's count then reads 0. The row bands were drawn from the pin plan and
-have not been tuned, and the whole-design runs with them are the ninth to
-twelfth place and route.
+them, and the script's count then reads 0. The row bands were drawn from
+the pin plan and have not been tuned, and the whole-design runs with them
+are the ninth to twelfth place and route, the last on the netlist of
+``1d62548``. The USB PLL, the move of the right link PLL to PLL_LR, the
+15-tap RGMII receive delays and the core reset's DCCA came later, and no
+whole-design place and route has run with them and the regions yet.
