@@ -46,7 +46,9 @@ and a frame that arrives while it changes is normally counted in
 A port accepts requests while it is enabled (``control``), its receive
 clock is present, its PHY reports a link when the PHY link gate is set,
 every domain behind it is out of reset, the link is up, every HyperRAM
-channel is trained and the pool is ready. While it is not accepting, every
+channel is trained, the pool is ready and no double-bit error has been found
+in the page map (with its transfer table) or the replay window since the last core
+reset. While it is not accepting, every
 request is answered with ``port_down`` and no grant is sent, while data for
 bytes already granted is still taken. A port whose receive clock stops is
 down within 67 core cycles of the last edge, and its uncommitted pages are
@@ -691,3 +693,8 @@ the specification. The RTL differs in these points:
   clock the 1.31 ms clean-run wait is far longer than the walk, but a port
   taken down by the PHY link gate can come back while its pages are still
   being walked.
+* A double-bit error in the page map (with its transfer table) or the replay
+  window sets ``errors`` bit 3 and counts its lost pages, but the ports
+  keep accepting. Only the free list's loss is accounted for, so after such
+  an error ``U`` and the held counts no longer match the pool until a core
+  reset.
