@@ -24,8 +24,8 @@ and transmit in ``tx_clk``.
 =========================  ====  ============================================================
 Pins                       Dir   What is seen
 =========================  ====  ============================================================
-``rgmii_rxc[p]``           in    PHY receive clock, 125, 25 or 2.5 MHz. Data is taken edge
-                                 aligned (the PHY's own receive delay off).
+``rgmii_rxc[p]``           in    PHY receive clock, 125, 25 or 2.5 MHz. The PHY must send
+                                 data edge aligned, with its own receive clock delay off.
 ``rgmii_rx_ctl[p]``,       in    frames from the PHY. Only Ethernet II frames with EtherType
 ``rgmii_rxd[4p+3:4p]``           0x88B5, transport version 1, a good FCS and 64 to 1,518 bytes
                                  are used, every other frame is dropped.
@@ -46,11 +46,11 @@ and a frame that arrives while it changes is normally counted in
 A port accepts requests while it is enabled (``control``), its receive
 clock is present, its PHY reports a link when the PHY link gate is set,
 every domain behind it is out of reset, the link is up, every HyperRAM
-channel is trained, the pool is ready and no double-bit error has been found
-in the page map (with its transfer table) or the replay window since the last core
-reset. While it is not accepting, every
-request is answered with ``port_down`` and no grant is sent, while data for
-bytes already granted is still taken. A port whose receive clock stops is
+channel is trained, the pool is ready and no double-bit error has been
+found in the page map (with its transfer table) or the replay window since
+the last core reset. While it is not accepting, every request is answered
+with ``port_down`` and no grant is sent, while data for bytes already
+granted is still taken. A port whose receive clock stops is
 down within 67 core cycles of the last edge, and its uncommitted pages are
 back in the pool within 853 core cycles. It is enabled again once its
 clock has run without a gap for 65,536 core cycles (1.31 ms), its reclaim
@@ -219,7 +219,7 @@ Registers
 
 Every register is in ``core_clk``. A register access is one request on the
 register bus, which the USB bridge makes. It reaches the register block
-three core cycles after the bridge makes it and is acknowledged in the
+four core cycles after the bridge makes it and is acknowledged in the
 following cycle. A write takes effect at the end of the cycle in which it
 reaches the register block, and one cycle later for the rebalancer's
 registers (0x1000 to 0x1FFF), unless the table says otherwise. Status that
