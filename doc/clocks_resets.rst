@@ -82,7 +82,8 @@ others). The receive clocks are constrained at their highest rate.
 Fifteen clocks go on the primary network, and with the core reset (see
 Core reset network below) 16 nets fill 16 of the 56 DCCAs. The last
 whole-design routed run (``runs/2026-12-21-twelfth-pnr``, netlist of
-``1d62548``) predates both the USB PLL and the reset DCCA and used 13. A
+``1d62548``) predates both the USB PLL and the reset DCCA, when 13 nets
+used the primary network. A
 quadrant has 16 primary clocks, so a net that reaches every quadrant leaves
 no primary clock free, and any further global net must stay out of at least
 one quadrant. Every ``wb_clock_gate`` and ``wb_clock_div`` in the core takes
@@ -393,14 +394,15 @@ Core reset network
 
 The core reset has tens of thousands of loads. Routed in the fabric, its
 17,000 LSR arcs kept router1 ripping up its own routes on some seeds
-(commit ``a6b2ebc``), so the
-FPGA version of ``wb_reset_sync`` (``fpga/lib``) puts it on a primary clock
-network when ``HIGH_FANOUT`` is set, which ``wb_core`` does for the core
-reset only. After the usual two flops (``reset_meta`` and ``reset_hold``) a
-third flop (``reset_on``, asynchronously set by ``core_arst_n``) drives a
-DCCA (``core.core_reset.g_global.reset_buffer``) with CE tied high, and the
-loads take its output active high, so Yosys folds the inversion into the
-flops and no LUT sits between the DCCA and the LSR pins.
+(commit ``a6b2ebc``), so the FPGA version of ``wb_reset_sync``
+(``fpga/lib``) puts it on a primary clock network when ``HIGH_FANOUT`` is
+set, which ``wb_core`` does for the core reset only. After the usual two
+flops (``reset_meta`` and ``reset_hold``) a third flop (``reset_on``,
+asynchronously set by ``core_arst_n``) drives a DCCA
+(``core.core_reset.g_global.reset_buffer``) with CE tied high. The loads
+take the DCCA's output as an active-high reset, so Yosys folds the
+inversion into the flops and no LUT sits between the DCCA and the LSR
+pins.
 
 =====================  ==============================================
 Event                  Core reset
