@@ -252,9 +252,10 @@ traffic class (0 or 1).
      - RW
      - 0
      - Clearing a port enable takes the port down in the second cycle
-       after the write, as a stopped clock would. Setting it lets the
-       rebalancer activate the port at its next activation turn once the
-       pool can honour its floors. Link enable and a rising edge of force
+       after the write. Its transfers then end as for a stopped clock,
+       while its MAC keeps receiving and requests are answered with
+       ``port_down``. Setting it lets the rebalancer activate the port at
+       its next activation turn once the pool can honour its floors. Link enable and a rising edge of force
        retrain act at once, and force retrain stays set until written 0.
        The PHY link gate acts from the second cycle after the write.
        The other bits read back as written and do nothing.
