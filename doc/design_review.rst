@@ -7,9 +7,11 @@ requirements and the plan alone, by working concrete cases through it and
 recomputing its budgets. Each fault found is a row below, with the case
 that shows it, how serious it is, the fix now in the specification (or why
 there is none), and the test or run that covers it. A second reading of the
-plan and the work on the specification added rows R-15 onwards. A row is
-covered when its test or run exists and passes. Until then its status is
-planned, and the status names the test once it is written.
+plan and the work on the specification added rows R-15 onwards. Tests are
+named as in ``tests/manifest`` (CI) and ``tests/manifest_full`` (release
+runs), runs by their record in ``runs/``, and the Murphi models are run by
+``make model``. A row is covered when its test or run exists and passes,
+and stays open, with its reason, until then.
 
 Serious means that a requirement fails in normal use or under a single
 fault. Minor means a budget or check is wrong without a requirement
@@ -21,6 +23,15 @@ the 16-bit sequence space, the bank pin counts and the trace and multiplier
 budgets. The free-list bounds hold and are tighter than the plan stated. A
 bank holds at most ``ceil(free / 8)`` pages and a request is refused only
 with 3 or fewer pages free (specification, Allocator bounds).
+
+The status of a test is the result of its manifest on commit ``055d4cb``
+(``python3 scripts/run_tests.py`` on the core, pool, link, transfer
+engine, register and trace, HyperRAM, PHY management, MAC, FPGA and
+top-level manifests), and the status of a run is that of its record. The
+Murphi models were not run on ``055d4cb``. Their files have not changed
+since ``276363b``, and their status is that of ``make model`` as the README
+gives it (link 46 s, pool 152 s, banks 6 s, six planted rule changes
+caught).
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +52,13 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - The status word carries the expected sequence number under a CRC.
        The sender goes back to its oldest page when the expected number
        lags, or when the completion stalls for three frame times.
-     - link model with frames lost and corrupted while locked, top-level
-       test corrupting single frames in mid-traffic
-     - link model and ``link_corrupt_frame`` pass; top-level test
-       planned
+     - Murphi link model with frames lost and corrupted while locked,
+       ``link_corrupt_frame``, ``top_link_corrupt_frames``,
+       ``top_link_corrupt_long`` (release)
+     - covered: the Murphi link model, ``link_corrupt_frame`` and
+       ``top_link_corrupt_frames`` (three frames corrupted, replayed,
+       no retraining) pass; ``top_link_corrupt_long`` has no recorded
+       run
    * - R-2
      - The back-end holds pages 0 to 5,000, ``core_clk`` is reset and the
        sender starts again at 0. The back-end discards 0 as held and reports
@@ -56,9 +70,11 @@ with 3 or fewer pages free (specification, Allocator bounds).
        sender loses its state. The back-end adopts the number on a new
        epoch, and completions outside the window or of another epoch are
        ignored.
-     - link model with a sender restart, top-level ``core_clk`` reset and
-       each link domain's reset in mid-traffic
-     - link model, ``link_core_reset`` and ``top_resets`` pass
+     - Murphi link model with a sender restart, ``link_core_reset``,
+       ``link_core_reset_first_cycle``, ``link_case_double_reset``,
+       ``link_reset_lvds_l``, ``link_reset_lvds_r``,
+       ``link_reset_lrx``, ``top_resets``
+     - covered: all pass
    * - R-3
      - Free 513, reserve 512. Four above-floor admissions in one cycle each
        see 1 page of slack and all pass, leaving 509 against 512. Also, a
@@ -68,9 +84,13 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - One central check in port order, the k-th admission passing only if
        the slack less the earlier ones covers it. The reserve is recomputed
        every cycle from each owner's net change, at both levels.
-     - pipeline model (reserve equals the true shortfall), pool model
-       checking ``U >= reserve`` every cycle in the saturation test
-     - pool model and ``core_saturation_full`` pass
+     - Murphi pool model (reserve equals the true shortfall),
+       ``core_model_pool_release_and_admit``,
+       ``core_model_pool_two_above_floor``, ``rebalancer_central``,
+       ``core_saturation_full`` (``U >= reserve`` every cycle)
+     - covered: all pass; the saturation run had 283,659 cycles in
+       which one owner allocated and released, and a least margin of 0
+       over the reserve (``runs/2026-12-21-saturation``)
    * - R-4
      - ``hr_clk`` is reset in mid-read. The read FIFO's write pointer drops
        from 45 to 0 while the core's read pointer stays at 40, so the core
@@ -79,9 +99,13 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - Every asynchronous FIFO has a paired reset that holds both sides
        until both domains are out of reset. Partial stripes are dropped and
        reads start again after the flush.
-     - top-level test of each domain's reset alone in mid-traffic, with an
-       access in the first cycle after the reset ends
-     - ``hr_channel_hr_reset`` and ``top_resets`` pass
+     - ``hr_channel_hr_reset``, ``hr_channel_hr_reset_seed2``,
+       ``hr_channel_core_reset``, the ``mac_rx_reset``,
+       ``mac_tx_reset`` and ``mac_core_reset`` tests,
+       ``usb_bridge_usb_reset``, ``link_reset_lvds_l``,
+       ``link_reset_lvds_r``, ``link_reset_lrx``, ``top_resets`` (each
+       domain alone in mid-traffic)
+     - covered: all pass
    * - R-5
      - With four allocates and two releases a cycle the pool falls from
        16,384 to 16 free in 8,184 cycles, so a long run proves nothing
@@ -92,8 +116,9 @@ with 3 or fewer pages free (specification, Allocator bounds).
        free, hold between 16 and 64, refill), each from a new pointer phase.
        Pass: 500,000 cycles with four allocates and two releases, and no
        refusal with 16 or more free.
-     - core-level saturation test and its run record
-     - ``core_saturation_full`` passes (575,556 cycles of four and two)
+     - ``core_saturation_full`` and ``runs/2026-12-21-saturation``
+     - covered: passes with 575,556 cycles of four allocates and two
+       releases and no refusal with 16 or more free
    * - R-6
      - Sixteen initiators each stream a 1 MB transfer, 4,096 uncommitted
        pages. Walking them back at one page a cycle takes four rebalancing
@@ -102,10 +127,16 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - Stop declared within 64 cycles, a pass at once, one splice per
        aborted transfer, a walk at two pages a cycle, and a cap on a port's
        uncommitted pages (now 1,280, see R-16 and R-18).
-     - top-level test stopping one receive clock at each link speed with
-       the port at its cap, measuring cycles until its pages are free
-     - ``top`` pulled-port run passes with 512 pages reserved, not at
-       the cap
+     - ``top_pulled_port`` (release, 512 pages reserved),
+       ``top_pulled_cap_1000``, ``top_pulled_cap_100`` and
+       ``top_pulled_cap_10`` (release, at the 896-page cap),
+       ``page_map_pulled_896`` and ``page_map_pulled_1280`` with their
+       ``_busy`` and ``_clash`` runs
+     - open at the cap: the pulled-port run of
+       ``runs/2026-12-21-rate-runs`` freed 512 pages 664 cycles after
+       the stop, the page-map runs pass (598 and 781 cycles for 896 +
+       128 and 1,280 + 128 pages), and the ``top_pulled_cap`` runs have
+       no recorded result
    * - R-7
      - 64 initiators busy, initiator 0 with weight 1 gets 107 pages and its
        1 MB transfer never commits. Two 1 MB transfers an initiator hold all
@@ -113,18 +144,26 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - serious
      - Whole-transfer admission, a largest transfer of 128 KB (32 pages),
        and a floor of at least one largest transfer for every enabled owner.
-     - core-level test with unequal weights and minimum floors, pipeline
-       model check that no state blocks all owners
-     - pool model passes; core-level test planned
+     - ``rebalancer_min_floors``, ``rebalancer_unequal``,
+       ``rebalancer_unequal_seed3``, Murphi pool model; a core-level
+       test with unequal weights and minimum floors
+     - open: the unit tests and the Murphi pool model pass, the
+       core-level test is not in the manifests yet
    * - R-8
      - A request frame per transfer and a 36-byte header give 930.5 Mb/s at
        4 KB, below 940.
      - serious
      - A 24-byte header, requests in data-frame headers or several to a
        frame, giving 956.6 Mb/s at 4 KB.
-     - rate table in the specification, full-length runs at 4 KB, 64 KB,
-       128 KB and mixed sizes
-     - short 4 KB run at 945.7 to 946.2 Mb/s; full-length runs planned
+     - rate table in the specification, ``top_rate_4k``,
+       ``top_rate_64k``, ``top_rate_128k``, ``top_rate_128k_tail`` and
+       ``top_rate_mixed`` (release)
+     - open: two-turnover runs gave 955.4 to 955.8 Mb/s a port at 4 KB
+       and 955.6 to 956.1 at 64 KB (``runs/2026-12-21-rate-runs``), 48
+       transfers of 128 KB gave 955.3 to 955.9
+       (``runs/2026-12-21-host-send-order``); the three-turnover
+       release runs have not been run, ``top_rate_128k`` is a listed
+       miss and the mixed stream has no result
    * - R-9
      - 8.5 KB transfers use three pages. Sent as full frames they need
        104% of the link, and with stripe k fixed in channel k channel 0 is
@@ -132,16 +171,23 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - serious
      - A length per page, only filled stripes written, read and sent, and
        stripe k of page p in channel (k + p) mod 8.
-     - full-length run with odd sizes reporting link and channel load
-     - planned
+     - ``top_rate_8k5`` (release), reporting link and channel load
+     - covered by the two-turnover 8.5 KB run of
+       ``runs/2026-12-21-rate-runs``: 951.3 to 951.7 Mb/s a port, link
+       74.7%, channels 62.0 to 62.4%; the three-turnover run has not
+       been run
    * - R-10
      - HyperRAM channel 7's clock pair cannot be SSTL18D in bank 4, which
        supports LVCMOS and LVTTL only.
      - serious
      - Channels 4 to 7 in bank 3, the reference clock on A2, bank 4 keeps
        only the HyperRAM reset.
-     - ``pins_check`` and ``pins_reject_sstl_in_bank4``, packing
-     - ``pins_reject_sstl_in_bank4`` passes
+     - ``pins_check``, ``pins_reject_sstl_in_bank4``, packing (``make
+       pack``)
+     - ``pins_reject_sstl_in_bank4`` passes; ``pins_check`` fails on
+       ``055d4cb`` because the check cannot parse the parameter list of
+       ``wb_top``, so the plan itself is not checked until the parser
+       follows
    * - R-11
      - An EBR port is at most 36 bits, so a one-EBR buffer moves 1.6 Gb/s
        against 3.76 Gb/s needed. Widening every buffer to 128 bits needs
@@ -150,29 +196,36 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - Four 32-bit ingress lanes moving stripes to different channels, and
        an egress that reads all eight channels at 32 bits with the stripes
        interleaved in the frame.
-     - full-length rate runs, utilization of the first placed design
-     - planned
+     - rate runs (R-8, R-9), ``runs/2026-12-21-utilization``
+     - covered: 951 to 956 Mb/s a port through the 32-bit lanes over
+       two turnovers, and 133 of 208 EBR in the whole design on the RTL
+       of ``6140cd9``, before the transfer history added four
    * - R-12
      - 14 link, 13 tag and 7 check bits make 34 bits a page-map entry, and
        24 EBR hold only 27.
      - minor
      - 32 EBR for the page map, 142 of 208 in all.
-     - utilization report
-     - open: the page map uses 34 EBR
+     - ``runs/2026-12-21-utilization`` (``doc/utilization.rst``)
+     - open: the page map uses 34 EBR (RTL of ``6140cd9``)
    * - R-13
      - One 36-bit trace write a cycle loses events when four allocates and
        two releases share a cycle.
      - minor
      - Eight lanes of 2,048 × 36 bits written together.
-     - trace test at saturation checked against the pool model
-     - ``trace_source*`` tests pass at four allocates and two releases
+     - ``core_trace_saturation``, ``trace_source0`` to
+       ``trace_source7``, ``trace_catch_saturation``
+     - covered: all pass, and ``core_trace_saturation`` compares 2,048
+       rows of four allocates and two releases entry by entry
    * - R-14
      - The pin and crossing checks ran only at release, so a swapped pin or
        a halved frequency constraint passed CI.
      - minor
      - Pin, bank, standard and frequency checks in CI.
-     - ``pins_reject_halved_frequency`` and the planted-fault check
-     - ``pins_reject_halved_frequency`` and planted fault 3 caught
+     - ``pins_reject_halved_frequency``, ``pins_reject_swapped_lpf``,
+       the planted-fault check (``make mutants``, fault 3 in the LPF)
+     - covered: both reject tests pass; the planted LPF fault was
+       caught in the CI run of ``31f5632`` (README), ``make mutants``
+       was not run on ``055d4cb``
    * - R-15
      - Each channel stores 512 bytes of all 16,384 pages, 8 MB, which fills
        a 64 Mb device. Training after an ``hr_clk`` reset, or periodic
@@ -182,9 +235,9 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - 128 Mb devices (same package, pins and 1.8 V), the pool in the lower
        8 MB, the pattern at 0x80_0000, and neither path able to address the
        other's half. The plan and the bench's 64 Mb devices change.
-     - HyperRAM unit test checking that no training access falls below
-       0x80_0000, top-level ``hr_clk`` reset with the back-end's data check
-     - ``hr_channel_training`` checks every write address; passes
+     - ``hr_channel_training`` (no training access below 0x80_0000),
+       ``top_resets`` (``hr_clk`` reset with the back-end's data check)
+     - covered: both pass
    * - R-16
      - One initiator fills its port's 896 pages, 64 slots and 8 ahead pages,
        and another below its floor cannot start. With the journal class a
@@ -195,10 +248,9 @@ with 3 or fewer pages free (specification, Allocator bounds).
        slots, 40 ahead pages. The reclaim still fits one window (R-18). The
        engine as built keeps the parts for 16 initiators within 896 pages
        and 8 ahead pages, which covers the first release only.
-     - core-level test with one initiator saturating its port while another
-       starts from nothing
-     - fixed for 16 owners a port (``engine_owner_limits`` passes); 32
-       owners open
+     - ``engine_owner_limits``
+     - covered for 16 owners a port (passes); 32 owners open until the
+       journal class is built
    * - R-17
      - The last data frame of a transfer is dropped for a bad FCS. No later
        frame shows a gap, so the transfer never ends and holds its pages.
@@ -206,8 +258,8 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - serious
      - The data timeout aborts a granted transfer that gets no data, and
        the host can query a tag for its state, bytes granted and outcome.
-     - top-level test dropping the last frame and a grant
-     - ``top_timeout`` and the engine timeout test pass
+     - ``top_timeout``, ``engine_timeout``, ``engine_query``
+     - covered: all pass
    * - R-18
      - The reclaim list is one linked list, and its next link is known only
        after a read and a registered SECDED correction, two cycles a page.
@@ -221,9 +273,9 @@ with 3 or fewer pages free (specification, Allocator bounds).
        map as built, eight lists at three cycles a page on two lanes, each
        lane on its own port of the dual-port banks, takes 781 cycles for
        1,280 + 128 pages, with random pages and with every page in one bank.
-     - top-level pulled-port test (R-6), page-map unit runs
-       (``page_map_pulled_1280_clash``)
-     - fixed
+     - ``page_map_pulled_896``, ``page_map_pulled_1280`` and their
+       ``_busy`` and ``_clash`` runs, ``top_pulled_port`` (release)
+     - covered: all pass
    * - R-19
      - The admission check compares against the free-list count, which
        still holds reserved pages not yet allocated. With 600 free of which
@@ -231,8 +283,9 @@ with 3 or fewer pages free (specification, Allocator bounds).
        pages of slack where there are none.
      - serious
      - The check uses the unreserved count ``U`` (pool less lost less held).
-     - pipeline model, pool model in the core-level bench
-     - pool model passes
+     - Murphi pool model, ``rebalancer_random`` (``unreserved`` checked
+       every cycle), ``core_saturation_full``
+     - covered: all pass
    * - R-20
      - A free page is lost to a double-bit error while ``U`` equals the
        reserve. An owner then admits its floor, which needs one page more
@@ -240,8 +293,9 @@ with 3 or fewer pages free (specification, Allocator bounds).
        others hold theirs.
      - minor
      - Every admission also needs its page count to be at most ``U``.
-     - core-level ECC test with admissions at the floor
-     - planned
+     - a core-level ECC test with admissions at the floor
+     - open: the rebalancer's check against ``U`` is built, and no test
+       in the manifests loses a page while ``U`` equals the reserve
    * - R-21
      - A full retraining sweep holds a channel for about 80 µs. A port whose
        next stripe goes there stops taking data, and its 4 KB receive FIFO
@@ -251,12 +305,17 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - Retraining in steps of at most 16 taps and 2,000 ``hr_clk`` cycles,
        restoring the working delay and passing queued stripes between
        steps, and a due step waits at most 8,192 cycles for idle time. At
-       full load a retraining follows about 1 ps/µs of drift, not 2.
-     - ``hr_channel_retrain_load_slow_drift``, ``hr_channel_retrain_slow_drift``;
-       listed misses ``hr_channel_retrain_load`` and
-       ``hr_channel_retrain_drift`` at 2 ps/µs; top-level run at full load
-       across a retraining
-     - fixed, faster drift open
+       full load a retraining follows 0.5 ps/µs of drift but not 1, far
+       above the 0.00016 ps/µs that the board can cause.
+     - ``hr_channel_retrain_board``,
+       ``hr_channel_retrain_board_double``,
+       ``hr_channel_retrain_slow_drift``,
+       ``hr_channel_rejects_fast_drift``; listed misses
+       ``hr_channel_retrain_drift``, ``hr_channel_retrain_load`` and
+       ``hr_channel_retrain_load_slow_drift``; a top-level run at full
+       load across a retraining
+     - fixed at the board's drift (the four tests pass); faster drift
+       open, and the top-level run is not in the manifests yet
    * - R-22
      - Two ports lose their receive clocks in the same window. Their 2,560
        pages share the walk's two pages a cycle and take about 1,410 cycles.
@@ -272,16 +331,22 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - serious
      - The end of a list comes from its count, and the walk of a list's
        last page waits a cycle for a splice onto that list.
-     - page-map unit test splicing in every cycle of a walk
-     - planned
+     - ``page_map_walk_writes``, ``page_map_walk_writes_seed2``,
+       ``page_map_splice_walk``, ``page_map_catch_walk_writes``
+     - covered: all pass
    * - R-24
      - A double-bit error in a page-map link hides the rest of its list, an
        unknown number of pages.
      - minor
      - The pool stops admitting and flags the error until a ``core_clk``
        reset, since the accounting cannot be repaired in place.
-     - core-level page-map ECC test
-     - planned
+     - ``page_map_ecc_reclaim``, ``page_map_ecc_drain``,
+       ``page_map_ecc_splice`` (flag and lost pages), a core-level
+       page-map ECC test
+     - open: the page map flags the error and the unit tests pass, but
+       the ports keep admitting after it, because ``ecc_fatal`` reaches
+       only the ``errors`` register, and no core-level test is in the
+       manifests
    * - R-25
      - The FPGA is reconfigured while the back-end holds pages up to 5,000
        in epoch 0. The sender powers up in epoch 0, the back-end ignores its
@@ -291,8 +356,10 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - Training carries a restart mark after a sender reset until the
        back-end has adopted the new sequence number. The training column
        needs a bit for it.
-     - link model with the restart flag off and on
-     - link model and ``link_case_status_across_reset`` pass
+     - Murphi link model with the restart flag off and on,
+       ``link_case_status_across_reset``, ``link_case_double_reset``,
+       ``link_catch_restart_across``, ``link_catch_restart_double``
+     - covered: all pass
    * - R-26
      - A full frame takes 6.4 µs and status words come every 0.5 µs, so
        the expected number always lags the frame in flight. Going back on
@@ -301,12 +368,12 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - serious
      - A lagging expected number starts a replay only when the frame it
        names ended at least 3 µs before the status word arrived.
-     - link model (replay on a lag is optional there),
-       ``link_sparse_no_replay``, top-level 4 KB rate run at line rate
-       with no faults and no replays
-     - covered: ``link_sparse_no_replay`` passes, and the 4 KB rate run
-       of 2,000 transfers a port has no duplicate (18 before the fix of a
-       stale sent mark in the sender). The two-turnover runs have not been
+     - Murphi link model (replay on a lag is optional there),
+       ``link_sparse_no_replay``, ``link_catch_stale_slot_unreached``,
+       ``runs/2026-12-21-link-lag-slot``, ``top_rate_4k`` (release)
+     - covered: the link tests pass, and the 4 KB rate run of 2,000
+       transfers a port has no duplicate (18 before the fix of a stale
+       sent mark in the sender); the two-turnover runs have not been
        repeated
    * - R-27
      - 63 slots hold long transfers and tag 7's committed notify is lost.
@@ -318,19 +385,26 @@ with 3 or fewer pages free (specification, Allocator bounds).
        entry, and a query that no slot answers reads it with ``value`` 0.
        The outcome stays until the tag is used again. The engines then take
        12 EBR against the 8 budgeted.
-     - engine unit test of a query after the slot is reused; simulation
-       assertion that every entry read is 0, 4 or 5
-     - built; the assertion was seen to fire on a planted bad outcome, and
-       a query after 70 reused slots answered 4 and 5 from the history in a
-       trial run of the engine bench. No manifest test covers it yet
+     - ``top_history``, ``engine_query``
+     - covered: ``top_history`` passes (a committed and an aborted
+       transfer queried after 90 small transfers took their slots again
+       answer 4 and 5 from the history), although its manifest line
+       still lists it as a miss with a cause that no longer holds;
+       ``engine_query`` passes
    * - R-28
      - Floor and weight writes take effect at once and the hardware does not
        check the floor rules. Raising a floor by 64 pages while ``U`` is
        only 32 above the reserve leaves ``U`` below the reserve, so some
        owner can no longer reach its floor.
      - minor
-     - None in hardware yet. Software raises a floor only while ``U -
-       reserve`` covers the increase. A staged write applied by the
-       rebalancer when the pool allows would close it.
-     - none
-     - open
+     - A floor or weight write that can raise the reserve is staged,
+       and the rebalancer applies it once ``U - reserve`` covers the
+       increase with 512 pages to spare. A second raising write to
+       another register is refused and flagged in ``staging``.
+     - rebalancer unit tests (every raising write staged and applied),
+       ``core_model_pool_release_and_admit`` and
+       ``core_model_pool_two_above_floor`` (floor writes wait for
+       ``staging``); a top-level test of a staged write
+     - open: staged writes are built and every raising write of the
+       unit and core benches is staged and applied, but no test in the
+       manifests yet holds a write while ``U - reserve`` is short of it
