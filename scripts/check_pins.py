@@ -85,7 +85,7 @@ def package_constants(path):
 def top_ports(path, names, report):
     with open(path) as handle:
         text = re.sub(r"//[^\n]*", "", handle.read())
-    header = re.search(r"\bmodule\s+wb_top\b(.*?)\(\s*(.*?)\)\s*;", text, re.S)
+    header = re.search(r"\bmodule\s+wb_top\b\s*((?:import\s[^;]*;\s*)*(?:#\s*\([^()]*\))?)\s*\(\s*(.*?)\)\s*;", text, re.S)
     if not header:
         report.error("parse", f"{path}: no wb_top port list found")
         return {}
