@@ -80,10 +80,8 @@ constraint for each entry (on the port for pin clocks, on the net for the
 others). The receive clocks are constrained at their highest rate.
 
 Fifteen clocks go on the primary network, and with the core reset (see
-Core reset network below) 16 nets fill 16 of the 56 DCCAs. The last
-whole-design routed run (``runs/2026-12-21-twelfth-pnr``, netlist of
-``1d62548``) predates both the USB PLL and the reset DCCA, when 13 nets
-used the primary network. A
+Core reset network below) 16 nets fill 16 of the 56 DCCAs, as in every
+seed of ``runs/2026-12-22-thirteenth-pnr``. A
 quadrant has 16 primary clocks, so a net that reaches every quadrant leaves
 no primary clock free, and any further global net must stay out of at least
 one quadrant. Every ``wb_clock_gate`` and ``wb_clock_div`` in the core takes
@@ -392,35 +390,43 @@ other asynchronous reset.
 Core reset network
 ~~~~~~~~~~~~~~~~~~
 
-The core reset has tens of thousands of loads. Routed in the fabric, its
-17,000 LSR arcs kept router1 ripping up its own routes on some seeds
-(commit ``a6b2ebc``), so the FPGA version of ``wb_reset_sync``
-(``fpga/lib``) puts it on a primary clock network when ``HIGH_FANOUT`` is
-set, which ``wb_core`` does for the core reset only. After the usual two
-flops (``reset_meta`` and ``reset_hold``) a third flop (``reset_on``,
-asynchronously set by ``core_arst_n``) drives a DCCA
-(``core.core_reset.g_global.reset_buffer``) with CE tied high. The loads
-take the DCCA's output as an active-high reset, so Yosys folds the
-inversion into the flops and no LUT sits between the DCCA and the LSR
-pins.
+The core reset has about 15,000 flops to reach. Routed in the fabric, its
+LSR arcs kept router1 ripping up its own routes on seed 3
+(``runs/2026-12-22-thirteenth-pnr``), so the FPGA version of
+``wb_reset_sync`` (``fpga/lib``) puts it on a primary clock network when
+``HIGH_FANOUT`` is set, which ``wb_core`` does for the core reset only.
+After the usual two flops (``reset_meta`` and ``reset_hold``) a third flop
+(``reset_on``, asynchronously set by ``core_arst_n`` and clocked on the
+falling edge) drives a DCCA (``core.core_reset.g_global.reset_buffer``)
+with CE tied high. The loads take the DCCA's output as an active-high
+reset, so Yosys folds the inversion into the flops and no LUT sits between
+the DCCA and the LSR pins.
 
 =====================  ==============================================
 Event                  Core reset
 =====================  ==============================================
 core_arst_n falls      asserted at once, through ``reset_on`` and the DCCA
-core_arst_n rises      released at the third core_clk edge
+core_arst_n rises      released at the falling edge after the second rising core_clk edge
 =====================  ==============================================
 
+nextpnr gives a net on the primary network no delay and times nothing
+through it, so the release is not in its report. Launching on the falling
+edge gives the release half a period, 10 ns, to reach every LSR pin,
+whatever the skew between the reset's network and core_clk's.
+``scripts/check_reset_global.py`` checks this on every routed seed. It
+adds the routed delay from ``reset_on`` to the DCCA, the flop's clock to Q,
+the LSR set-up and 3.0 ns for the network itself (the top of the 1.5 to
+3.0 ns assumed for a clock network in the interface budgets, with the
+capture clock's own insertion not subtracted), and fails if the sum is
+over half a period, if the release could arrive before the previous rising
+edge's hold, if the launching flop runs on the rising edge, or if the
+network reaches anything but a core_clk flop's LSR. On the posedge netlist
+of the thirteenth run the sum was 5.3 to 6.1 ns.
+
 The behavioural wrapper (``rtl/lib``) ignores ``HIGH_FANOUT`` and releases
-at the second edge, so the FPGA build and the unit benches differ by one
-cycle in when the core leaves reset. Nothing in the core counts from the
-release to the cycle, because every unit reports its own ready. The release
-is launched by ``reset_on`` in core_clk and reaches the loads over a primary
-network like core_clk itself, so it has most of the 20 ns period. The
-crossing and hold checks treat a DCCA as a clock buffer and do not follow
-the reset through it, and no whole-design routed run has been made with the
-reset DCCA yet, so whether nextpnr times the release from the DCCA to the
-LSR pins has not been seen in a report.
+at the second rising edge, so the FPGA build and the unit benches differ by
+half a cycle in when the core leaves reset. Nothing in the core counts
+from the release to the cycle, because every unit reports its own ready.
 
 Paired FIFO resets
 ~~~~~~~~~~~~~~~~~~

@@ -688,14 +688,8 @@ Differences in the RTL
 Where the RTL as built and the specification differ, the rows above give
 the specification. The RTL differs in these points:
 
-* A pulled port is enabled again without waiting for its reclaim lists to
-  empty. The page map's ``reclaim_busy`` is not used, and the rebalancer
-  checks only the clock, the PHY link gate and the floors. After a stopped
-  clock the 1.31 ms clean-run wait is far longer than the walk, but a port
-  taken down by the PHY link gate can come back while its pages are still
-  being walked.
-* A double-bit error in the page map (with its transfer table) or the replay
-  window sets ``errors`` bit 3 and counts its lost pages, but the ports
-  keep accepting. Only the free list's loss is accounted for, so after such
-  an error ``U`` and the held counts no longer match the pool until a core
-  reset.
+* A port that went down comes back only once every reclaim list is empty,
+  not only its own. The core holds ``port_up`` low while the port's engine
+  is still aborting and until ``reclaim_busy`` has been low for seven
+  cycles, so a port taken down by the PHY link gate can wait for another
+  port's walk.

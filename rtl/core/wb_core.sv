@@ -480,12 +480,31 @@ module wb_core
   // The channels' and MACs' state comes from their own corners of the
   // device, so the engines and the rebalancer see the port and the path one
   // cycle late, registered here.
+  //
+  // A port that went down comes back only after its engine has aborted its
+  // transfers and the page map has walked every reclaim list, and then a
+  // few quiet cycles more, because a splice reaches reclaim_busy a cycle or
+  // two after the engine hands it over. An uncorrectable error in the page
+  // map or the replay window leaves the pool's accounting unknown, so every
+  // port stays down until a core reset.
+  logic [PORTS-1:0] port_clearing;
+  logic [2:0]       reclaim_quiet [PORTS];
+  logic             pool_fatal;
+
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      port_up <= '0;
-      path_up <= '0;
+      port_up       <= '0;
+      path_up       <= '0;
+      reclaim_quiet <= '{default: '0};
     end else begin
-      port_up <= port_enable & port_present & ~rx_down;
+      for (int port = 0; port < PORTS; port++) begin
+        if (port_clearing[port] || reclaim_busy)
+          reclaim_quiet[port] <= '0;
+        else if (reclaim_quiet[port] != 3'd7)
+          reclaim_quiet[port] <= reclaim_quiet[port] + 1'b1;
+        port_up[port] <= port_enable[port] && port_present[port] && !rx_down[port] && !pool_fatal
+                         && (port_up[port] || reclaim_quiet[port] == 3'd7);
+      end
       path_up <= ~tx_down & {PORTS{~|channel_down}};
     end
 
@@ -567,7 +586,8 @@ module wb_core
       .done_id          (done_id[port*ID_W +: ID_W]),
       .done_fail        (done_fail[port]),
       .committed        (committed[port]),
-      .aborted          (aborted[port])
+      .aborted          (aborted[port]),
+      .clearing         (port_clearing[port])
     );
   end
 
@@ -748,6 +768,8 @@ module wb_core
   logic [31:0]       link_replays, link_retrains, link_status_errors;
   logic [15:0]       drain_restarts;
   logic              window_corrected, window_fatal;
+
+  assign pool_fatal = page_map_fatal | window_fatal;
 
   wb_link_path link (
     .core_clk             (core_clk),
@@ -1094,7 +1116,7 @@ module wb_core
   // inputs and status that no register shows yet
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = &{1'b0, release_completion, link_sideband_in, reclaim_busy, unreserved, port_active,
+  assign unused = &{1'b0, release_completion, link_sideband_in, unreserved, port_active,
                     wr_done_page, drain_restarts};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -95,7 +95,10 @@ module wb_xfer_engine
 
   // counter events
   output logic                          committed,
-  output logic                          aborted
+  output logic                          aborted,
+
+  // still aborting after the port went down
+  output logic                          clearing
 );
 
   // notify kinds and error codes
@@ -258,6 +261,7 @@ module wb_xfer_engine
   logic [SLOT_W-1:0] parse_slot;
 
   assign accepting = port_up && link_up && path_up && pool_ready && init_done && !kill_active;
+  assign clearing  = kill_request || kill_active || (port_up_q && !port_up);
 
   //--------------------------------------------------------------------------
   // stripe buffers

@@ -85,6 +85,7 @@ module wb_xfer_engine_tb;
   logic              done_valid, done_fail;
   logic [ID_W-1:0]   done_id;
   logic              committed, aborted;
+  logic              clearing;
 
   logic [7:0] epoch;
   logic       timeout_on;
