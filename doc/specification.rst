@@ -102,7 +102,11 @@ Total                                          275     281
 
 The worst burst is 256 / 281 = 91.1% efficient, against the 70% that the
 requirements budget with. Chip select stays low for at most 14 + 256 + 4 =
-274 clocks, 2.74 µs, inside the device's 4 µs limit. At 281 clocks a
+274 clocks, 2.74 µs, inside the device's 4 µs limit. The channel as built
+(HyperRAM channel, below) keeps chip select low for up to 277 clocks on a
+read and high for at least 5 between transactions, so its worst read burst
+takes 283 clocks, 90.5%, and the figures below fall by less than 1%
+(11.58 Gb/s over eight channels, 64.9% busy at 940 Mb/s a port). At 281 clocks a
 burst, a channel moves 512 bytes every 2.81 µs, 1.458 Gb/s, and the eight
 channels 11.66 Gb/s. The traffic at 940 Mb/s a port is 3.76 Gb/s of writes
 and 3.76 Gb/s of reads, 7.52 Gb/s, so an evenly loaded channel is 64.5%

@@ -141,6 +141,10 @@ made good by the next one.
    * - 8
      - ``no_slot``
      - the owner has no transfer slot left
+   * - 9
+     - ``no_buffer``
+     - data starts a stripe while all four stripe buffers hold other
+       transfers' partly filled stripes
 
 Link frames
 ~~~~~~~~~~~
@@ -318,9 +322,9 @@ written with 1.
    * - 0x0024
      - ``ecc_inject``
      - RW
-     - bits 1:0 free list, bits 3:2 page map (01 one bit, 10 two bits);
-       the free list takes bits 1:0 in the cycle after the write, and the
-       page map clears bits 3:2 when it uses them
+     - bits 1:0 free list, bits 3:2 page map (01 one bit, 10 two bits,
+       00 and 11 nothing); the free list takes bits 1:0 in the cycle after
+       the write, and the page map clears bits 3:2 when it uses them
    * - 0x0028
      - ``phy_link``
      - RO
