@@ -261,7 +261,6 @@ module wb_xfer_engine
   logic [SLOT_W-1:0] parse_slot;
 
   assign accepting = port_up && link_up && path_up && pool_ready && init_done && !kill_active;
-  assign clearing  = kill_request || kill_active || (port_up_q && !port_up);
 
   //--------------------------------------------------------------------------
   // stripe buffers
@@ -1019,6 +1018,8 @@ module wb_xfer_engine
   logic              kill_request, port_up_q;
   logic [6:0]        kill_left;
   logic [SLOT_W-1:0] sweep_slot;
+
+  assign clearing = kill_request || kill_active || (port_up_q && !port_up);
 
   // fetched record
   logic [3:0]        record_owner;
