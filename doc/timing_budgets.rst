@@ -203,10 +203,11 @@ show ``DEL_VALUE 0001111`` on the 20 receive pins.
 
 In simulation ``wb_pin_clock`` in ``fpga/wb_top.sv`` delays each receive clock
 by 2.25 ns, the middle of the network range, so the IDDRX1F model samples
-1.875 ns after the pin edge. The host model still sends its data centred
-between the RXC edges and changes it 2 ns after each edge, so the bench
-checks the capture at one point, 0.125 ns inside its window, and neither the
-edge-aligned launch nor the margins.
+1.875 ns after the pin edge. The host model of the top-level bench sends its
+data edge-aligned and changes it with each RXC edge, so the bench checks the
+capture at that one point, 1.875 ns after the data changes, and not the
+margins. The MAC unit bench has no network delay and keeps the host's data
+centred between the edges.
 
 On a board we would sweep the DELAYG tap count, one bitstream each, send
 frames from the host at each setting and read ``frames_good`` and

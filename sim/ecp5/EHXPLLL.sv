@@ -144,9 +144,15 @@ module EHXPLLL #(
   endfunction
 
   // Delays are counted in whole ticks of the time precision, the way the
-  // simulator rounds each delay.
+  // simulator rounds each delay. The scale is kept after the first call,
+  // because the power is a library call and the clocks ask for it at every
+  // edge.
+  real tick_scale;
+
   function automatic real ticks_per_unit();
-    return 10.0 ** ($timeunit - $timeprecision);
+    if (tick_scale == 0.0)
+      tick_scale = 10.0 ** ($timeunit - $timeprecision);
+    return tick_scale;
   endfunction
 
   function automatic longint to_ticks(realtime value);

@@ -11,13 +11,16 @@
 //   host.get_frame(capture, 100us, found);  problems = host.problems(capture);
 //
 // Frames are given without preamble and FCS. Receive data is centred between
-// the RXC edges, as from a PHY with its clock delay on. Transmit pins are
-// sampled SAMPLE_DELAY after each TXC edge, as a PHY with its internal delay
-// would, and the speed of each transmitted frame is taken from the TXC period.
+// the RXC edges, as from a PHY with its clock delay on, or with EDGE_ALIGNED
+// changes with each RXC edge, as from a PHY with its clock delay off.
+// Transmit pins are sampled SAMPLE_DELAY after each TXC edge, as a PHY with
+// its internal delay would, and the speed of each transmitted frame is taken
+// from the TXC period.
 module wb_rgmii_host #(
   parameter int  START_SPEED  = 1000,   // Mb/s
   parameter real START_PHASE  = 0.0,    // ns before the first RXC edge
-  parameter real SAMPLE_DELAY = 2.0     // ns after a TXC edge
+  parameter real SAMPLE_DELAY = 2.0,    // ns after a TXC edge
+  parameter bit  EDGE_ALIGNED = 1'b0
 ) (
   output logic       rxc,
   output logic [3:0] rxd,
@@ -59,9 +62,15 @@ module wb_rgmii_host #(
   endfunction
 
   // Delays are counted in whole ticks of the time precision, the way the
-  // simulator rounds each delay.
+  // simulator rounds each delay. The scale is kept after the first call,
+  // because the power is a library call and the clocks ask for it at every
+  // edge.
+  real tick_scale;
+
   function automatic real ticks_per_unit();
-    return 10.0 ** ($timeunit - $timeprecision);
+    if (tick_scale == 0.0)
+      tick_scale = 10.0 ** ($timeunit - $timeprecision);
+    return tick_scale;
   endfunction
 
   function automatic longint to_ticks(realtime value);
@@ -106,6 +115,12 @@ module wb_rgmii_host #(
       emitted_ticks = emitted_ticks + cycle_ticks;
       quarter       = from_ticks(cycle_ticks / 4);
       last_quarter  = from_ticks(cycle_ticks - 3 * (cycle_ticks / 4));
+      if (EDGE_ALIGNED) begin
+        current = symbols.size() > 0 ? symbols.pop_front() : IDLE;
+        rxd     = current.rise_data;
+        rx_ctl  = current.dv;
+        -> symbol_taken;
+      end
       rxc       = 1'b1;
       last_rise = $realtime;
       cycles++;
@@ -114,6 +129,18 @@ module wb_rgmii_host #(
         running = 1'b0;
         wait (!stop_request);
         running = 1'b1;
+      end
+
+      // Edge-aligned data changes in the time steps of the RXC edges, so a
+      // cycle costs two time steps.
+      if (EDGE_ALIGNED) begin
+        #(from_ticks(cycle_ticks / 2));
+        rxd       = current.fall_data;
+        rx_ctl    = current.dv ^ current.er;
+        rxc       = 1'b0;
+        last_fall = $realtime;
+        #(from_ticks(cycle_ticks - cycle_ticks / 2));
+        continue;
       end
 
       if (rxd == current.fall_data && rx_ctl == (current.dv ^ current.er))
@@ -295,81 +322,121 @@ module wb_rgmii_host #(
     -> frame_captured;
   endfunction
 
+  // The pins are read SAMPLE_DELAY after each TXC edge, but the value is
+  // taken later, at the next pin change or TXC edge, from the pins as they
+  // stood since the change before. A sample point of its own would be a time
+  // step, and every time step costs an evaluation of the whole design.
+  logic [3:0] rise_data;
+  logic [3:0] fall_data;
+  logic       rise_ctl;
+  logic       fall_ctl;
+  logic [4:0] pins = '0;              // {tx_ctl, txd} since their last change
+  bit         sample_pending;
+  bit         sample_fall;
+  realtime    sample_time;
+
+  function automatic void decode_cycle();
+    // speed from the TXC period; a pause of more than two slow periods is a stop
+    tx_period = tx_rise - tx_previous_rise;
+    if (tx_previous_rise == 0 || tx_period > 800ns) begin
+      clock_gap = 1'b1;
+      if (in_frame)
+        finish_frame();
+      return;
+    end
+    if (tx_period > 7.9ns && tx_period < 8.1ns)
+      tx_speed = 1000;
+    else if (tx_period > 39.6ns && tx_period < 40.4ns)
+      tx_speed = 100;
+    else if (tx_period > 396ns && tx_period < 404ns)
+      tx_speed = 10;
+    else begin
+      // one odd period is allowed where the speed changes between frames
+      if (in_frame)
+        pin_error($sformatf("TXC period %0t fits no speed", tx_period));
+      return;
+    end
+
+    if (rise_ctl) begin
+      if (!in_frame) begin
+        in_frame    = 1'b1;
+        frame_start = tx_rise;
+        frame_speed = tx_speed;
+        frame_gap   = clock_gap ? -1 : idle_nibbles / 2;
+        frame_error = 1'b0;
+        frame_bytes.delete();
+        nibbles.delete();
+      end
+      if (tx_speed != frame_speed)
+        pin_error("TXC period changed inside a frame");
+      if (rise_ctl ^ fall_ctl)
+        frame_error = 1'b1;
+      if (frame_speed == 1000)
+        frame_bytes.push_back({fall_data, rise_data});
+      else begin
+        nibbles.push_back(rise_data);
+        if (fall_data != rise_data)
+          pin_error($sformatf("nibble %h not held through the TXC period (%h)", rise_data, fall_data));
+      end
+    end else begin
+      if (in_frame)
+        finish_frame();
+      idle_nibbles += tx_speed == 1000 ? 2 : 1;
+      if (fall_ctl)
+        pin_error("TX_ER without TX_EN");
+    end
+  endfunction
+
+  function automatic void take_sample();
+    sample_pending = 1'b0;
+    if (!sample_fall) begin
+      rise_data = pins[3:0];
+      rise_ctl  = pins[4];
+    end else begin
+      fall_data = pins[3:0];
+      fall_ctl  = pins[4];
+      decode_cycle();
+    end
+  endfunction
+
+  function automatic void sample_after(bit fall);
+    if (sample_pending)
+      take_sample();
+    sample_pending = 1'b1;
+    sample_fall    = fall;
+    sample_time    = $realtime + SAMPLE_DELAY * 1ns;
+  endfunction
+
+  initial
+    forever begin
+      @(txd or tx_ctl);
+      if (sample_pending && $realtime > sample_time)
+        take_sample();
+      pins = {tx_ctl, txd};
+    end
+
   initial begin
-    logic [3:0] rise_data;
-    logic [3:0] fall_data;
-    logic       rise_ctl;
-    logic       fall_ctl;
     clock_gap = 1'b1;
     forever begin
       @(posedge txc);
+      if (sample_pending)
+        take_sample();
       tx_previous_rise = tx_rise;
       tx_rise          = $realtime;
-      #(SAMPLE_DELAY * 1ns);
-      rise_data = txd;
-      rise_ctl  = tx_ctl;
+      sample_after(1'b0);
       @(negedge txc);
-      #(SAMPLE_DELAY * 1ns);
-      fall_data = txd;
-      fall_ctl  = tx_ctl;
-
-      // speed from the TXC period; a pause of more than two slow periods is a stop
-      tx_period = tx_rise - tx_previous_rise;
-      if (tx_previous_rise == 0 || tx_period > 800ns) begin
-        clock_gap = 1'b1;
-        if (in_frame)
-          finish_frame();
-        continue;
-      end
-      if (tx_period > 7.9ns && tx_period < 8.1ns)
-        tx_speed = 1000;
-      else if (tx_period > 39.6ns && tx_period < 40.4ns)
-        tx_speed = 100;
-      else if (tx_period > 396ns && tx_period < 404ns)
-        tx_speed = 10;
-      else begin
-        // one odd period is allowed where the speed changes between frames
-        if (in_frame)
-          pin_error($sformatf("TXC period %0t fits no speed", tx_period));
-        continue;
-      end
-
-      if (rise_ctl) begin
-        if (!in_frame) begin
-          in_frame    = 1'b1;
-          frame_start = tx_rise;
-          frame_speed = tx_speed;
-          frame_gap   = clock_gap ? -1 : idle_nibbles / 2;
-          frame_error = 1'b0;
-          frame_bytes.delete();
-          nibbles.delete();
-        end
-        if (tx_speed != frame_speed)
-          pin_error("TXC period changed inside a frame");
-        if (rise_ctl ^ fall_ctl)
-          frame_error = 1'b1;
-        if (frame_speed == 1000)
-          frame_bytes.push_back({fall_data, rise_data});
-        else begin
-          nibbles.push_back(rise_data);
-          if (fall_data != rise_data)
-            pin_error($sformatf("nibble %h not held through the TXC period (%h)", rise_data, fall_data));
-        end
-      end else begin
-        if (in_frame)
-          finish_frame();
-        idle_nibbles += tx_speed == 1000 ? 2 : 1;
-        if (fall_ctl)
-          pin_error("TX_ER without TX_EN");
-      end
+      sample_after(1'b1);
     end
   end
 
   // A frame whose TXC stops is closed here, because the decoder waits for
   // edges that may not come.
-  always #(500ns)
+  always #(500ns) begin
+    if (sample_pending && sample_fall && $realtime > sample_time)
+      take_sample();
     if (in_frame && $realtime - tx_rise > 1000ns)
       finish_frame();
+  end
 
   // next transmitted frame, waiting up to `timeout`
   task automatic get_frame(output rgmii_capture capture, input realtime timeout, output bit found);

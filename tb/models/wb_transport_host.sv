@@ -17,8 +17,9 @@
 // Checks are counted in evaluated[] and failures[] by the names in
 // check_names, for the bench to report.
 module wb_transport_host #(
-  parameter int  PORT        = 0,
-  parameter real START_PHASE = 0.0
+  parameter int  PORT         = 0,
+  parameter real START_PHASE  = 0.0,
+  parameter bit  EDGE_ALIGNED = 1'b0
 ) (
   output logic       rxc,
   output logic [3:0] rxd,
@@ -30,7 +31,7 @@ module wb_transport_host #(
   import wb_model_pkg::*;
   import wb_transport_pkg::*;
 
-  wb_rgmii_host #(.START_PHASE(START_PHASE)) phy (.*);
+  wb_rgmii_host #(.START_PHASE(START_PHASE), .EDGE_ALIGNED(EDGE_ALIGNED)) phy (.*);
 
   localparam logic [47:0] HOST_ADDRESS = 48'h02_00_00_00_01_00 | 48'(PORT);
   localparam logic [47:0] CHIP_ADDRESS = 48'h02_57_42_00_00_00 | 48'(PORT);

@@ -59,11 +59,13 @@ module wb_top_tb;
   initial phys.link = '{default: 1'b1};
 
   // Receive clocks a few hundred ppm apart. The PHYs ignore phy_reset_n,
-  // which the core holds low for 10 ms after its reset.
+  // which the core holds low for 10 ms after its reset. Their receive clock
+  // delay is strapped off, so the data is edge-aligned to RXC, as the shell's
+  // DELAYG cells and the primary network's delay expect.
   localparam real PORT_PPM [PORTS] = '{150.0, -100.0, 300.0, -250.0};
 
   for (genvar port = 0; port < PORTS; port++) begin : host
-    wb_transport_host #(.PORT(port), .START_PHASE(1.3 * port + 0.7)) transport (
+    wb_transport_host #(.PORT(port), .START_PHASE(1.3 * port + 0.7), .EDGE_ALIGNED(1'b1)) transport (
       .rxc(rgmii_rxc[port]), .rxd(rgmii_rxd[4*port +: 4]), .rx_ctl(rgmii_rx_ctl[port]),
       .txc(rgmii_txc[port]), .txd(rgmii_txd[4*port +: 4]), .tx_ctl(rgmii_tx_ctl[port])
     );
