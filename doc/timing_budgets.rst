@@ -392,7 +392,10 @@ data on ``lrx_clk`` straight from the pin, with no delay cell, so the sample
 falls up to 3 ns after the pin edge, as it would on RGMII receive without its
 DELAYG cells. That suits a
 back-end that launches data and clock from one register edge (edge-aligned),
-which we assume and which the back-end must be built to.
+which we assume and which the back-end must be built to. The back-end model
+of the top-level bench launches this way. It writes each bit before the clock
+edge in the same time step, so the capture takes the bit of its own edge, as
+it would behind the network's delay.
 
 =====================================================  ======  ======  ==================
 Term                                                   Setup   Hold    Source

@@ -27,7 +27,9 @@
 // Counters (pages_stored, duplicates, crc_errors and the others below) are
 // public and never reset.
 module wb_backend_model #(
-  parameter int DESKEW_COLUMNS = 16
+  parameter int DESKEW_COLUMNS = 16,
+  // return data launched with each clock edge instead of centred between them
+  parameter bit EDGE_ALIGNED   = 1'b0
 ) (
   input  logic [4:0] left_data,
   input  logic       left_clk,
@@ -369,9 +371,15 @@ module wb_backend_model #(
   assign side_data[1] = right_data;
 
   // Delays are counted in whole ticks of the time precision, the way the
-  // simulator rounds each delay.
+  // simulator rounds each delay. The scale is kept after the first call,
+  // because the power is a library call and the clocks ask for it at every
+  // edge.
+  real tick_scale;
+
   function automatic real ticks_per_unit();
-    return 10.0 ** ($timeunit - $timeprecision);
+    if (tick_scale == 0.0)
+      tick_scale = 10.0 ** ($timeunit - $timeprecision);
+    return tick_scale;
   endfunction
 
   function automatic longint to_ticks(realtime value);
@@ -390,17 +398,19 @@ module wb_backend_model #(
   // time of a word. We sample seven bit centres after every rising edge and
   // close a word after the second of them.
   //
-  // Only the closing centre is a time step of the sampler's own. The other
-  // six are read back at the close from a record of the lane changes, which
-  // gives the value each lane had at that centre, and a change at the very
-  // centre counts as later, as it would for a sample taken in that step. A
-  // time step costs an evaluation of the whole design, and this saves six of
-  // seven on each side.
+  // The centres are read back from a record of the lane changes, which gives
+  // the value each lane had at that centre, and a change at the very centre
+  // counts as later, as it would for a sample taken in that step. The word is
+  // closed at the falling edge four bit times after the rise, so the sampler
+  // adds no time step of its own, because a time step costs an evaluation of
+  // the whole design.
   for (genvar side = 0; side < 2; side++) begin : sampler
     realtime    last_rise = 0;
     realtime    period;
     realtime    bit_time;
     longint     busy_until;        // last centre of the word being sampled
+    longint     close_at;          // second centre, after which the word closes
+    bit         close_pending;
     longint     centres [$];       // centres not yet taken into a column
     longint     change_times [$];
     logic [4:0] change_values [$];
@@ -430,7 +440,32 @@ module wb_backend_model #(
       end
     endfunction
 
-    always @(posedge side_clk[side])
+    // seven centres from the previous word's third on, after a whole word
+    function automatic void close_word();
+      close_pending = 1'b0;
+      if (centres.size() == 12) begin
+        logic [34:0] column;
+        logic [4:0]  lanes;
+        for (int k = 0; k < 7; k++) begin
+          lanes = lanes_at(centres[k]);
+          for (int lane = 0; lane < 5; lane++)
+            column[7*lane + 6 - k] = lanes[lane];
+        end
+        repeat (7) void'(centres.pop_front());
+        if (side == 0) begin
+          left_columns.push_back(column);
+          left_times.push_back($realtime);
+        end else
+          right_columns.push_back(column);
+        pair_columns();
+      end else
+        repeat (2) void'(centres.pop_front());
+      forget_before(centres[0]);
+    endfunction
+
+    always @(posedge side_clk[side]) begin
+      if (close_pending && now_ticks() > close_at)
+        close_word();
       if (now_ticks() >= busy_until) begin
         longint half;
         longint full;
@@ -446,29 +481,15 @@ module wb_backend_model #(
           busy_until = now_ticks() + half + 6 * full;
           for (int k = 0; k < 7; k++)
             centres.push_back(now_ticks() + half + k * full);
-          #(from_ticks(half + full));
-
-          // seven centres from the previous word's third on, after a whole word
-          if (centres.size() == 12) begin
-            logic [34:0] column;
-            logic [4:0]  lanes;
-            for (int k = 0; k < 7; k++) begin
-              lanes = lanes_at(centres[k]);
-              for (int lane = 0; lane < 5; lane++)
-                column[7*lane + 6 - k] = lanes[lane];
-            end
-            repeat (7) void'(centres.pop_front());
-            if (side == 0) begin
-              left_columns.push_back(column);
-              left_times.push_back($realtime);
-            end else
-              right_columns.push_back(column);
-            pair_columns();
-          end else
-            repeat (2) void'(centres.pop_front());
-          forget_before(centres[0]);
+          close_at      = now_ticks() + half + full;
+          close_pending = 1'b1;
         end
       end
+    end
+
+    always @(negedge side_clk[side])
+      if (close_pending && now_ticks() > close_at)
+        close_word();
   end
 
   // ---------------------------------------------------------------------
@@ -912,6 +933,21 @@ module wb_backend_model #(
         return_cycle   = longint'(return_ideal) - return_emitted;
         return_emitted = return_emitted + return_cycle;
         quarter        = from_ticks(return_cycle / 4);
+
+        // Edge-aligned bits go out in the time steps of the clock edges. The
+        // data is written before the clock, so a capture clocked straight from
+        // the pin takes the bit launched with its edge, as it would behind the
+        // delay of a clock network.
+        if (EDGE_ALIGNED) begin
+          return_data = return_bits.pop_front();
+          return_clk  = 1'b1;
+          #(from_ticks(return_cycle / 2));
+          return_data = return_bits.pop_front();
+          return_clk  = 1'b0;
+          #(from_ticks(return_cycle - return_cycle / 2));
+          continue;
+        end
+
         return_data    = return_bits.pop_front();
         #(from_ticks(return_cycle - 3 * (return_cycle / 4)));
         return_clk  = 1'b1;

@@ -84,7 +84,9 @@ module wb_top_tb;
       busy += device.done_cs_low_time;
   end
 
-  wb_backend_model backend (
+  // The back-end launches its return data edge-aligned, as the return lane's
+  // capture straight from the pin expects.
+  wb_backend_model #(.EDGE_ALIGNED(1'b1)) backend (
     .left_data(link_left_data_p), .left_clk(link_left_clk_p),
     .right_data(link_right_data_p), .right_clk(link_right_clk_p),
     .return_data(link_return_data_p), .return_clk(link_return_clk_p)
