@@ -4,9 +4,9 @@ The bench runs the FPGA top (`fpga/wb_top.sv`) with the chip core inside and the
 
 | Device | Model | At the pins |
 |---|---|---|
-| Four hosts | `tb/models/wb_transport_host.sv` on `wb_rgmii_host` | RGMII, receive clocks at +150, -100, +300 and -250 ppm |
+| Four hosts | `tb/models/wb_transport_host.sv` on `wb_rgmii_host` | RGMII, receive clocks at +150, -100, +300 and -250 ppm, data edge-aligned to RXC |
 | Eight HyperRAMs | `wb_hyperram_model` | `hr_ck_p`, `hr_cs_n`, `hr_dq`, `hr_rwds`, `hr_reset_n` |
-| Back-end board | `wb_backend_model` | both link halves and the return lane, return clock 120 ppm slow |
+| Back-end board | `wb_backend_model` | both link halves and the return lane, return clock 120 ppm slow, return data edge-aligned |
 | USB FIFO device and host | `wb_usb_host` | the 245 FIFO pins, `usb_clkout` 80 ppm fast |
 
 The RGMII side of the PHY models ignores `phy_reset_n`, which the core holds low for 10 ms after its reset, because a real PHY would keep the bench idle for that long. Their management side (`wb_mdio_phy_model`, the PHY of port p at address p + 1) sits on `mdc` and `mdio` beside the pad's pull-up and answers only while `phy_reset_n` is high, with every link up unless a test says otherwise. A test that needs the PHYs writes a small `phy_reset_hold`; the others end before 10 ms and expect `phy_link` to read 0 when they configure the chip. Only the true pin of each differential pair exists on the top, so the models take `hr_ck_p` and the `_p` link pins alone.
@@ -80,7 +80,9 @@ The top's reset inputs all come from PLL lock, so the reset test reaches each do
 
 ## Speed
 
-The whole top runs one core of the shared machine. On the 40-transfer 4 KB rate run (2.78 ms simulated) the CI build (-O3, link-time optimisation) simulates about 28 us a second, and the profile-guided build that `make run` uses (`make bin-pgo`, trained on the short test, 5 to 6 minutes to build) about 40 us a second, against about 20 us a second for the -O2 build of commit `b1ce507`. Most of the time goes into evaluating the core at every time step of the pin models (RGMII receive clocks in quarter periods, the 7:1 serializers on both edges of 280 MHz, the back-end's sampling). Before any transfer the channels wait 150 us and train for about 65 us, and the clock-presence monitor needs 1.31 ms of clean running before it lets a port or the return lane out of reset, so every run spends its first 1.34 ms bringing the chip up. A pool turnover (64 MB) at line rate takes about 143 ms of simulated time.
+The whole top runs one core of the shared machine. Every distinct simulated time at which a clock, pin or model changes is a time step, and Verilator evaluates every trigger and the whole act region (clock, pad and pin logic) about twice in each step, whatever changed. On commit `055d4cb` that was 70% of the time, the registered logic of the core 10% and the models 4%, so the speed follows the number of time steps, about 5,300 a simulated microsecond at line rate. The models therefore add as few steps of their own as they can: the hosts send edge-aligned receive data and read the transmit pins from the value held since their last change, and the back-end sends edge-aligned return data and closes each link word at the forwarded clock's falling edge from a record of the lane changes. What is left comes from the PLL outputs, the receive clocks with their 2.25 ns network delay and DELAYG cells, the HyperRAM devices and DELAYF cells, and the USB clocks, all of which the chip sees. `runs/2026-12-22-bench-speed` has the profile and the figures.
+
+On the 4 KB rate run with 200 transfers a port (8.26 ms simulated) the CI build went from 9.8 to 10.6 us a second, run beside the build of `055d4cb` on the loaded machine, and the profile-guided build that `make run` uses (`make bin-pgo`, trained on the short test) ran four shortened rate runs side by side at 12.2 to 14.7 us a second. On a quieter machine the profiled build of an earlier commit reached about 40 us a second. Verilator's threads do not help (`--threads 2` ran the short test 1.26 times slower on 2.5 times the CPU), because only the registered logic is split over them. Before any transfer the channels wait 150 us and train for about 65 us, and the clock-presence monitor needs 1.31 ms of clean running before it lets a port or the return lane out of reset, so every run spends its first 1.34 ms bringing the chip up. A pool turnover (64 MB) at line rate takes about 143 ms of simulated time.
 
 Each clock model takes a whole number of picoseconds a cycle, chosen so that its edges follow the ideal clock with its ppm offset. Before commit `c318875` each quarter period was rounded on its own, which dropped the offsets: ports 0, 1 and 3 ran at exactly 125 MHz, port 2 at +500 ppm and the return clock at exactly 80 MHz.
 
@@ -89,4 +91,4 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 * No run of this bench has been seen to put a reclaim on release port 0 (0 of 178 releases in the resets test, none in the errors and pulled tests), so that case is exercised only by the core-level bench.
 * The model's floor reserve counts allocated pages, where the rebalancer counts reserved ones, so the reserve check (free count at or above the reserve) is looser than the rebalancer's own rule.
 * A transfer in flight at a domain reset may end with any status, as the specification allows, so for those transfers the bench only checks that they end and that their pages come back. The same holds for the access in the first cycle after a reset of a port's domain.
-* The full-length rate runs of `tests/manifest_full/top.txt` (three pool turnovers) take about six hours each; runs of two turnovers are recorded in `runs/2026-12-21-rate-runs`.
+* The full-length rate runs of `tests/manifest_full/top.txt` (three pool turnovers, 301 to 424 ms simulated) need 23.6 us a second each to end within five hours. Five of them side by side on the shared machine got about 12 us a second each in shortened runs, which is 6.9 to 9.7 hours a run (`runs/2026-12-22-bench-speed`), so they fit only on a machine with a free core for each run. Runs of two turnovers are recorded in `runs/2026-12-21-rate-runs`.
