@@ -28,9 +28,11 @@ Verilator evaluates every trigger and the whole act region at every time
 step, whatever changed in it, and the models themselves cost little. We
 counted the calls of the evaluation functions with `perf probe` over the
 first 2,000 us of `+test=rate +size=4096 +transfers=200`: 44.75 million
-trigger evaluations, 21.85 million act passes and 12.29 million nba passes,
-which makes 10.6 million time steps, or about 5,300 a simulated microsecond
-with two act passes each. A probe on the delay scheduler's
+trigger evaluations, 21.85 million act passes and 12.29 million nba passes.
+In the generated evaluation loop every act and nba pass follows a trigger
+evaluation and every time step ends on one that finds nothing, which makes
+10.6 million time steps, or about 5,300 a simulated microsecond with two act
+passes each. A probe on the delay scheduler's
 `await_suspend` counted the timed events, by the process that made them,
 over the first 1,800 us:
 
@@ -46,13 +48,14 @@ over the first 1,800 us:
 | USB clock and device outputs, reference clock | 230 | 230 |
 | all | 11,597 | 9,743 |
 
-Events of one time step count once each, so the host transmit sampling
-(four processes in one step) cost 250 time steps a microsecond, not 994.
+Several events in one time step cost one step, so the host transmit
+sampling (four processes waking together) cost 250 time steps a
+microsecond, not 994.
 
 ## Changes
 
 * The hosts send receive data edge-aligned to RXC, as the PHYs are strapped
-  in the RGMII budget of `doc/timing_budgets.rst`, so the data changes in the
+  in "Interface timing budgets", section RGMII receive, so the data changes in the
   time steps of the RXC edges instead of at its own quarter points. The MAC
   unit bench has no clock network delay and keeps the centred data.
 * The hosts read the transmit pins from the value held since their last
