@@ -203,10 +203,11 @@ show ``DEL_VALUE 0001111`` on the 20 receive pins.
 
 In simulation ``wb_pin_clock`` in ``fpga/wb_top.sv`` delays each receive clock
 by 2.25 ns, the middle of the network range, so the IDDRX1F model samples
-1.875 ns after the pin edge. The host model still sends its data centred
-between the RXC edges and changes it 2 ns after each edge, so the bench
-checks the capture at one point, 0.125 ns inside its window, and neither the
-edge-aligned launch nor the margins.
+1.875 ns after the pin edge. The host model of the top-level bench sends its
+data edge-aligned and changes it with each RXC edge, so the bench checks the
+capture at that one point, 1.875 ns after the data changes, and not the
+margins. The MAC unit bench has no network delay and keeps the host's data
+centred between the edges.
 
 On a board we would sweep the DELAYG tap count, one bitstream each, send
 frames from the host at each setting and read ``frames_good`` and
@@ -391,7 +392,10 @@ data on ``lrx_clk`` straight from the pin, with no delay cell, so the sample
 falls up to 3 ns after the pin edge, as it would on RGMII receive without its
 DELAYG cells. That suits a
 back-end that launches data and clock from one register edge (edge-aligned),
-which we assume and which the back-end must be built to.
+which we assume and which the back-end must be built to. The back-end model
+of the top-level bench launches this way. It writes each bit before the clock
+edge in the same time step, so the capture takes the bit of its own edge, as
+it would behind the network's delay.
 
 =====================================================  ======  ======  ==================
 Term                                                   Setup   Hold    Source
