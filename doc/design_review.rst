@@ -280,8 +280,9 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - minor
      - The pool stops admitting and flags the error until a ``core_clk``
        reset, since the accounting cannot be repaired in place.
-     - core-level page-map ECC test
-     - planned
+     - top-level ``ecc_fatal`` (the admission stop is in the core, which
+       only the top-level bench holds)
+     - flag and core reset pass; ports still admit, listed miss
    * - R-25
      - The FPGA is reconfigured while the back-end holds pages up to 5,000
        in epoch 0. The sender powers up in epoch 0, the back-end ignores its

@@ -28,7 +28,8 @@ PGO_BIN      := $(BUILD)/pgo/Vwb_top_tb
 PGO_TRAINING := +test=short
 
 # CI runs, one log each; a run writes its exit status as the log's last line
-CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop gearing port_rates management
+CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop gearing port_rates management \
+           trace ecc ecc_fatal hr_retrain trace_planted
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -71,6 +72,16 @@ ARGS_port_rates := +test=port_rates +time_limit_us=7000
 ARGS_management := +test=management +time_limit_us=7000
 ARGS_port_rates_planted := +test=port_rates +plant=all +time_limit_us=7000
 ARGS_management_planted := +test=management +plant=all +time_limit_us=7000
+ARGS_trace := +test=trace +time_limit_us=8000
+ARGS_trace_planted := +test=trace +plant=trace_entry +rows=24 +post=8 +time_limit_us=8000
+ARGS_trace_full := +test=trace +rows=2100 +post=1000 +time_limit_us=40000
+ARGS_ecc := +test=ecc +time_limit_us=6000
+ARGS_ecc_planted := +test=ecc +plant=ecc_checks +time_limit_us=6000
+ARGS_ecc_fatal := +test=ecc_fatal +time_limit_us=4000
+ARGS_ecc_fatal_planted := +test=ecc_fatal +plant=ecc_fatal_single +time_limit_us=4000
+ARGS_hr_retrain := +test=hr_retrain +time_limit_us=8000
+ARGS_hr_retrain_planted := +test=hr_retrain +plant=retrain_interval +time_limit_us=8000
+ARGS_hr_retrain_full := +test=hr_retrain +transfers=600 +time_limit_us=40000
 
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@

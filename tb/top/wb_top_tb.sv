@@ -227,11 +227,29 @@ module wb_top_tb;
     return int'(bank_count[bank * 12 +: 12]);
   endfunction
 
+  // port floors as a test has written them
+  int model_port_floor [PORTS] = '{default: 1024};
+
   function automatic void set_model_floors(logic [PORTS-1:0] active);
     for (int port = 0; port < PORTS; port++)
       for (int initiator = 0; initiator < INITIATORS; initiator++)
-        model.set_floors(port, active[port] && floors_set ? 1024 : 0, initiator,
+        model.set_floors(port, active[port] && floors_set ? model_port_floor[port] : 0, initiator,
                          active[port] && floors_set ? 32 : 0);
+  endfunction
+
+  // A free-list entry with a double-bit error is dropped on its way to the
+  // head of its bank, which shows as one bank a page short of the model.
+  wire [15:0] free_list_lost = dut.core.free_list_lost;
+
+  function automatic void drop_lost_entries();
+    for (int bank = 0; bank < BANKS; bank++)
+      if (int'(free_list_lost) > model.lost_count && bank_of(bank) == model.count[bank] - 1) begin
+        int page;
+        int position = model.lose_corrupt_entry(bank, page);
+        if (position >= 0)
+          $display("%t free-list entry of page %0d dropped %0d places behind the head of bank %0d", $realtime,
+                   page, position, bank);
+      end
   endfunction
 
   // Each committed page is handed to the back-end with the data its host sent.
@@ -278,6 +296,8 @@ module wb_top_tb;
           model.rel_reclaim[0] = 1'b1;
         end
         model.cycle(last_req, last_rel);
+        if (int'(free_list_lost) != model.lost_count)
+          drop_lost_entries();
         if (|last_rel)
           verify(CK_SOURCE, model.release_errors == release_errors, "see the pool model errors above");
         expected_ok = model.grant_ok;

@@ -44,6 +44,12 @@ All commands are run from the repository root. `make -s -C tb/top bin` builds `b
 | speed_change | `make -s -C tb/top run ARGS="+test=speed_change"` | port 0's receive clock stopped in mid-traffic and brought back at 100 Mb/s, then at 10 Mb/s, while the other ports stream 64 KB transfers |
 | pulled_cap | `make -s -C tb/top run ARGS="+test=pulled_cap +speed=10"` | port 2 filled to its cap of 896 allocated pages at 1000 Mb/s, changed to the given speed without a gap, and its clock stopped |
 | corrupt | `make -s -C tb/top run ARGS="+test=corrupt"` | 30 corruption events at 60 us intervals on four gigabit ports, among them a frame and its first replay and two frames in a row |
+| trace | `make -s -C tb/top pass LOG=trace CHECKS="..."` | two captures read out over USB and compared entry by entry, one triggered by the free count (source 2) and one by port 1 above its share (source 8), see Trace below |
+| trace, full | `make -s -C tb/top pass LOG=trace_full CHECKS="..."` | the same with the buffer full before each trigger (2,100 rows armed, 1,000 after), all 16,384 entries of each capture read |
+| ecc | `make -s -C tb/top pass LOG=ecc CHECKS="..."` | single-bit errors in the free list, a page map entry, a transfer record and both copies of a replay window record in mid-traffic, then a double-bit error in the free list, see Error correction below |
+| ecc_fatal | `make -s -C tb/top pass LOG=ecc_fatal CHECKS="..."` | a double-bit page map error through `ecc_inject`, the fatal flag, requests on every port answered with `port_down`, and a core reset that rebuilds the pool |
+| hr_retrain | `make -s -C tb/top pass LOG=hr_retrain CHECKS="..."` | every channel's `hr_retrain_interval` cut to 10,000 cycles while four ports stream 4 KB transfers at line rate, at least one whole retraining of every channel under load |
+| hr_retrain, full | `make -s -C tb/top pass LOG=hr_retrain_full CHECKS="..."` | the same over 600 transfers a port (about 20 ms) |
 
 Several tests share one run in CI, and `make pass LOG=... CHECKS="a;b"` judges one of them: each named check must read `ok`, and no check that every test shares (pool model, back-end, hosts, registers, devices, time limit) may have failed.
 
@@ -53,14 +59,17 @@ The top's reset inputs all come from PLL lock, so the reset test reaches each do
 
 | Plusarg | Meaning | Default |
 |---|---|---|
-| `+test=` | `short`, `errors`, `timeout`, `resets`, `rate`, `pulled`, `retrain`, `port_rates`, `management`, `speeds`, `speed_change`, `pulled_cap`, `corrupt` | none, which fails |
+| `+test=` | `short`, `errors`, `timeout`, `resets`, `rate`, `pulled`, `retrain`, `port_rates`, `management`, `speeds`, `speed_change`, `pulled_cap`, `corrupt`, `trace`, `ecc`, `ecc_fatal`, `hr_retrain` | none, which fails |
 | `+time_limit_us=` | the run fails when it reaches this simulated time | 3,000 |
-| `+plant=` | `host_byte`, `skip_expect`, `pool_page`, `leak`, `expect_wrong`, `release_source` or `all`; `trace_pop` and `gearing_order` only alone | none |
+| `+plant=` | `host_byte`, `skip_expect`, `pool_page`, `leak`, `expect_wrong`, `release_source` or `all`; `trace_pop`, `gearing_order`, `trace_entry`, `ecc_checks`, `ecc_fatal_single` and `retrain_interval` only alone | none |
 | `+size=`, `+transfers=` | rate test transfer size and transfers a port, and for the pulled test the 128 KB transfers of each other port | 4,096 and 40, 16 |
 | `+host_verbose`, `+backend_verbose` | log every frame of the hosts or the back-end | off |
 | `+slow_transfers=`, `+slow_size=`, `+mid_transfers=`, `+fast_transfers=` | transfers at 10, 100 and 1000 Mb/s in the speed tests | 2 of 1,476 bytes, 6, 64 |
 | `+speed=` | speed at which `pulled_cap` stops the clock | 1000 |
 | `+events=` | corruption events of `corrupt` | 30 |
+| `+rows=`, `+post=` | trace rows recorded after the arm before the trigger is set up, and `post_rows` | 96, 32 |
+| `+interval=` | `hr_retrain_interval` of every channel in `hr_retrain` | 10,000 |
+| `+progress_us=` | interval of the progress line of the trace, ecc and retraining tests | 250 |
 
 ## Checking the checkers
 
@@ -77,6 +86,35 @@ The top's reset inputs all come from PLL lock, so the reset test reaches each do
 | `retrain` | a forced retraining in the middle of the corruption events | corrupted link frames replayed, no retraining |
 | `early_reference` | the stopped-port times are judged 1,000 cycles late | stopped port down within 67 core cycles |
 | `+test=none` | no test selected | every needed check reports NOT RUN |
+| `trace_entry` | the free count in the middle row's expected state word has bit 0 flipped before the compare | trace: every entry read over USB as the bench saw it |
+| `ecc_checks` | the first free-list flip left out, and the double-bit flip made a single one | ECC: single-bit error in every protected table corrected and counted; ECC: free-list double-bit error drops one page |
+| `ecc_fatal_single` | `ecc_inject` written with a single-bit page map error instead of a double one | ECC: page-map double-bit error flags ECC fatal |
+| `retrain_interval` | `hr_retrain_interval` left at its reset value | HyperRAM: every channel retrained whole at full write load |
+
+## Trace
+
+The bench keeps its own copy of the trace from the cycle after `trace_control` bit 0 rises. At every falling edge of `core_clk` it builds the row that the trace section of the specification gives for the cycle: the allocate answers with the requests of the cycle before, the two release ports with each page's owner tag as the bench saw it linked, the lowest port's admission answer with the fields of its request, and the free count. A row is kept when it has an event, or when the bench's own reading of the trigger fires: `free_count` under `trace_trigger_value` for source 2, or `port_held` above `port_share` of the selected port in the cycle before for source 8. The rows are compared with what `read repeat` of `trace_data` returns, with the open bits masked as in the core-level bench (the page of a refused allocate, release bits 30 and 15:13, admission bits 22 and 15) and each cycle stamp taken relative to the trigger row. Every capture is read in one `read repeat` of all its entries and eight more, which must read 0.
+
+The first capture fires on the free count. The trace is armed with a value of 0, which cannot fire, and once the bench has `+rows=` rows the value is written 3 pages under the free count, and the back-end holds its completions for 80 us so that the count falls through it. The second capture fires on port 1 above its share. Port 1's floor is written to 0 and its host left idle, so after a rebalancing pass its share is 0, and its next admission takes it above the share. The ports stream transfers of 4, 8.5 and 16 KB throughout.
+
+## Error correction
+
+Single-bit errors are made one at a time in mid-traffic, and after each one `ecc_corrected` must rise:
+
+| Table | How the error is made | Rise expected |
+|---|---|---|
+| free list | bit 0 of the next word to be read from a bank's RAM, flipped in the simulation | exactly 1 |
+| page map entry | `ecc_inject` bits 3:2 written with 01 | exactly 1 |
+| transfer record | bit 0 of the record of an open 32 KB transfer, flipped in the simulation | at least 1 |
+| replay window | bit 0 of both copies of the oldest record, while the back-end holds its completions and one link frame is corrupted so the window is sent again | at least 2 |
+
+Before each of them the trace is armed on any ECC event (source 5) with no rows after the trigger, and `trace_status` must show it triggered once the rise is seen. A register injection into the free list only corrupts a released page, which then waits behind the whole free list (about 140 ms at line rate), so the bench flips the stored word instead. A word that is read more than once before it is written again may be counted more than once, so the forced flips of records only need a rise. Then two bits of a free-list word are flipped, and `lost_pages` must read 1 while the pool model drops the same page, after which the pool runs one page smaller to the end. The `errors` bits are cleared after the channels' start-up (bit 5 is set while they train) and are checked after each step.
+
+The fatal test writes `ecc_inject` with a double-bit page map error in mid-traffic. The ECC fatal bit (bit 3 of `errors`) and `lost_pages` must show it, and one new request on every port must end with `port_down`. A core reset must then clear the flag and rebuild the full pool.
+
+## HyperRAM retraining
+
+`hr_retrain_interval` of every channel is written to `+interval=` cycles before the ports start. The bench counts the reads and writes of the training pattern (byte address 0x80_0000 and up) at each device while every host still has transfers waiting. A whole retraining is 129 pattern reads, and a failed one would restart the channel and write the pattern again, so at least 258 reads and no write in that time mean at least one whole retraining under load. The `status` channel bits are read every 10 us during the load, and at the end every transfer must have committed with no abort or overrun, and the HyperRAM error bit of `errors` must be clear.
 
 ## Speed
 
