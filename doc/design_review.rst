@@ -254,8 +254,8 @@ with 3 or fewer pages free (specification, Allocator bounds).
        full load a retraining follows about 1 ps/µs of drift, not 2.
      - ``hr_channel_retrain_load_slow_drift``, ``hr_channel_retrain_slow_drift``;
        listed misses ``hr_channel_retrain_load`` and
-       ``hr_channel_retrain_drift`` at 2 ps/µs; top-level run at full load
-       across a retraining
+       ``hr_channel_retrain_drift`` at 2 ps/µs; top-level ``hr_retrain``
+       at line rate across several retrainings of every channel
      - fixed, faster drift open
    * - R-22
      - Two ports lose their receive clocks in the same window. Their 2,560

@@ -7,6 +7,7 @@ int CK_TRACE_EMPTY  = checks.add("trace: trace_data reads 0 after the last entry
 int CK_ECC_SINGLE   = checks.add("ECC: single-bit error in every protected table corrected and counted");
 int CK_ECC_FLAGS    = checks.add("ECC: errors bits set by their events and cleared by writing 1");
 int CK_ECC_TRACE    = checks.add("ECC: trace source 5 fires on a corrected error in every table");
+int CK_ECC_CLEAR    = checks.add("ECC: errors bit 1 cleared by writing 1 after a free-list double-bit error");
 int CK_ECC_DROP     = checks.add("ECC: free-list double-bit error drops one page, counted and flagged");
 int CK_ECC_FATAL    = checks.add("ECC: page-map double-bit error flags ECC fatal and every port stops admitting");
 int CK_ECC_RESTART  = checks.add("ECC: a core reset clears the fatal state and rebuilds the pool");
@@ -21,6 +22,7 @@ int               feed_sizes [$] = '{4096, 8704, 4096, 65536};
 int               feed_backlog = 6;
 int               feed_expected = 0;
 int               feed_added [PORTS];
+int               feed_initiators = 16;
 
 function automatic int host_pending(int port);
   case (port)
@@ -35,7 +37,7 @@ task automatic feed();
   forever begin
     for (int port = 0; port < PORTS; port++)
       while (feed_ports[port] && host_pending(port) < feed_backlog) begin
-        void'(add(port, feed_added[port] % 16, feed_sizes[(feed_added[port] + port) % feed_sizes.size()],
+        void'(add(port, feed_added[port] % feed_initiators, feed_sizes[(feed_added[port] + port) % feed_sizes.size()],
                   feed_expected));
         feed_added[port]++;
       end
@@ -142,7 +144,8 @@ always @(negedge core_clk) begin
     // owner tags as the engines link pages
     for (int port = 0; port < PORTS; port++)
       if (link_valid[port] && link_ready[port]) begin
-        int slot = int'(link_slot[port * SLOT_W +: SLOT_W]);
+        int slot;
+        slot = int'(link_slot[port * SLOT_W +: SLOT_W]);
         page_tag[int'(link_page[port * PAGE_W +: PAGE_W])] =
           {2'(port), 4'(slot_initiator[port][slot]), 1'b0, SLOT_W'(slot)};
       end
@@ -303,7 +306,11 @@ endtask
 // under a value written while armed (source 2), so the buffer has filled
 // before the trigger when +rows= is 2,048 or more. The second fires when
 // port 1 holds more than its share (source 8): its floor is written to 0
-// and it stays idle, so its share is 0 until it asks again.
+// and it stays idle, so its share is 0 until it asks again. Each port
+// sends through two initiators only, so their queues always hold a
+// transfer waiting for admission and the busy ports have demand, without
+// which every port would be a member of the pass and port 1 would keep a
+// share.
 task automatic test_trace();
   int          post = 32;
   int          rows = 96;
@@ -323,6 +330,7 @@ task automatic test_trace();
     fault_progress();
   join_none
   feed_sizes = '{4096, 8704, 4096, 16384};
+  feed_initiators = 2;
   feed_ports = 4'hF;
   fork
     feed();
@@ -410,11 +418,11 @@ task automatic arm_on_ecc();
   trace_arm(5, 0, 0);
 endtask
 
-task automatic expect_ecc_trigger(string table);
+task automatic expect_ecc_trigger(string table_name);
   logic [31:0] value;
   bit          ok;
   read_register(16'h2004, value, ok);
-  verify(CK_ECC_TRACE, ok && value[1], $sformatf("%s: trace_status %h, source 5 did not fire", table, value));
+  verify(CK_ECC_TRACE, ok && value[1], $sformatf("%s: trace_status %h, source 5 did not fire", table_name, value));
   write_register(16'h2000, 32'h0);
 endtask
 
@@ -457,6 +465,7 @@ task automatic test_ecc();
   checks.need(CK_ECC_FLAGS);
   checks.need(CK_ECC_DROP);
   checks.need(CK_ECC_TRACE);
+  checks.need(CK_ECC_CLEAR);
   checks.need(CK_COUNTERS);
   link_errors_allowed = 1'b1;
 
@@ -580,7 +589,7 @@ task automatic test_ecc();
          $sformatf("free count %0d with %0d lost in the model", free_count, model.lost_count));
   write_register(16'h000C, 32'h3);
   read_register(16'h000C, value, ok);
-  verify(CK_ECC_FLAGS, ok && value == 0, $sformatf("errors %h after writing 1 to bits 1:0", value));
+  verify(CK_ECC_CLEAR, ok && value == 0, $sformatf("errors %h after writing 1 to bits 1:0", value));
 endtask
 
 // A double-bit error in a page map entry: the pages behind it are dropped,

@@ -25,6 +25,8 @@ All commands are run from the repository root. Build products go to `build/core_
 | case replay | `make -s -C tb/core test-case CASE=name` | one Murphi counterexample of `tests/cases/`, see below |
 | everything for CI | `make -s -C tb/core ci` | all of the above except the full run, every `catch-` target and every case |
 
+The page map and the core's admission gate are not in this bench, so a page map double-bit error (design review R-24) is tested at the top level instead (`ecc_fatal` in `tb/top`).
+
 Each run ends with one line, `N passed, N failed`, and exits non-zero on any failure. An assertion inside the allocator stops the simulation with a non-zero exit before that line is printed.
 
 The binary can also be run by hand, for example `build/core_tb/full/Vwb_core_tb +test=saturation +cycles=200000 +min_full=80000 +seed=3`.

@@ -128,3 +128,7 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 * The model's floor reserve counts allocated pages, where the rebalancer counts reserved ones, so the reserve check (free count at or above the reserve) is looser than the rebalancer's own rule.
 * A transfer in flight at a domain reset may end with any status, as the specification allows, so for those transfers the bench only checks that they end and that their pages come back. The same holds for the access in the first cycle after a reset of a port's domain.
 * The full-length rate runs of `tests/manifest_full/top.txt` (three pool turnovers) take about six hours each; runs of two turnovers are recorded in `runs/2026-12-21-rate-runs`.
+* After a page map double-bit error the core sets the ECC fatal flag and counts the dropped pages but keeps admitting, where the specification (Error protection) stops every port until a core reset. In the `ecc_fatal` run new 4 KB requests on ports 0 and 2 committed after the flag was set, and those on ports 1 and 3 had no answer within 300 us. `top_ecc_page_map_fatal` is a listed miss until the core gates admission on the flag.
+* The trace at the top level sees the traffic of four gigabit ports, about one event a row and at most two allocates and one release in a row, so the top-level captures check the readout path and the row contents, not the allocator at saturation. Four allocates and two releases a cycle are shown only by the core-level trace test.
+* The free list's `ecc_inject` is not used at the top level, because the corrupted entry is a released page that is read only after the whole free list has gone round (about 140 ms at line rate). The free list, transfer record and replay window errors are made by flipping the stored word in the simulation, and only the page map is injected through its register.
+* `errors` bit 5 (HyperRAM error) is set at every start while the channels train, so a test that judges it clears `errors` after configuring.
