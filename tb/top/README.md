@@ -45,7 +45,7 @@ All commands are run from the repository root. `make -s -C tb/top bin` builds `b
 | pulled_cap | `make -s -C tb/top run ARGS="+test=pulled_cap +speed=10"` | port 2 filled to its cap of 896 allocated pages at 1000 Mb/s, changed to the given speed without a gap, and its clock stopped |
 | corrupt | `make -s -C tb/top run ARGS="+test=corrupt"` | 30 corruption events at 60 us intervals on four gigabit ports, among them a frame and its first replay and two frames in a row |
 | trace | `make -s -C tb/top pass LOG=trace CHECKS="..."` | two captures read out over USB and compared entry by entry, one triggered by the free count (source 2) and one by port 1 above its share (source 8), see Trace below |
-| trace, full | `make -s -C tb/top pass LOG=trace_full CHECKS="..."` | the same with the buffer full before each trigger (2,100 rows armed, 1,000 after), all 16,384 entries of each capture read |
+| trace, full | `make -s -C tb/top pass LOG=trace_full CHECKS="..."` | the same with the buffer full before each trigger (1,100 rows recorded before the trigger is set up, 1,000 after it), all 16,384 entries of each capture read |
 | ecc | `make -s -C tb/top pass LOG=ecc CHECKS="..."` | single-bit errors in the free list, a page map entry, a transfer record and both copies of a replay window record in mid-traffic, then a double-bit error in the free list, see Error correction below |
 | ecc_fatal | `make -s -C tb/top pass LOG=ecc_fatal CHECKS="..."` | a double-bit page map error through `ecc_inject`, the fatal flag, requests on every port answered with `port_down`, and a core reset that rebuilds the pool |
 | hr_retrain | `make -s -C tb/top pass LOG=hr_retrain CHECKS="..."` | every channel's `hr_retrain_interval` cut to 10,000 cycles while four ports stream 4 KB transfers at line rate, at least one whole retraining of every channel under load |
