@@ -599,8 +599,11 @@
           6:          mask = 32'hFFBF_7FFF;
           default:    mask = 32'hFFFF_0000;
         endcase
-        same = want[31] ? (got & mask) == (want & mask) : got[31] == 1'b0;
-        if (lane == 7 && 16'(got[15:0] - stamp_at_trigger) != 16'(offset)) same = 1'b0;
+        // the state word is in every row, the other lanes only when valid
+        if (lane == 7)
+          same = (got & mask) == (want & mask) && 16'(got[15:0] - stamp_at_trigger) == 16'(offset);
+        else
+          same = want[31] ? (got & mask) == (want & mask) : got[31] == 1'b0;
         if (lane < 6) in_row += got[31];
         if (!same) begin
           mismatches++;
