@@ -55,7 +55,7 @@ Release port 0 takes a reclaim only when no sent page is waiting, and in the sat
 
 `wb_trace` sits on the allocator's and rebalancer's ports as it does in the core. The bench builds the row that the trace section of the specification gives for every cycle with an event, from the answers it sees and the releases it drives, and keeps them from the cycle after the arm bit rises. It arms on source 2 with a value of 0, which cannot fire, runs four allocates and two releases a cycle down from the full pool, and after 2,100 rows sets the value 40 pages under the free count. The trigger comes about 20 cycles later, and capture stops 1,000 rows after it (`+post=`). The 16,387 reads are made at the trace's own read port, one every four cycles as the core spaces them, because this bench has no register block. The trace unit bench reads through `wb_regs` instead.
 
-Each entry is compared with the bench's row, with the bits the specification leaves open masked (the page of a refused allocate, release bits 30 and 15:13, admission bits 22 and 15) and the cycle stamp taken relative to the trigger row. The run passes when exactly one trigger row is read, 1,047 rows before it and 1,000 after, every entry matches, `trace_data` reads 0 after the last entry, every stored word of the eight lane RAMs has even byte parity, and at least 95% of the rows carry four allocates and two releases. The ports stay down, so lane 6 is empty throughout. On the tree at the time of writing all 2,048 rows carried six allocator events and no entry differed.
+Each entry is compared with the bench's row, with the bits the specification leaves open masked (the page of a refused allocate, release bits 30 and 15:13, admission bits 22 and 15) and the cycle stamp taken relative to the trigger row. The state word (lane 7) is compared in every row, free count included. Before commit `09bbc3d` it was compared in full only on the trigger row, so a wrong free count elsewhere passed. The run passes when exactly one trigger row is read, 1,047 rows before it and 1,000 after, every entry matches, `trace_data` reads 0 after the last entry, every stored word of the eight lane RAMs has even byte parity, and at least 95% of the rows carry four allocates and two releases. The ports stay down, so lane 6 is empty throughout. On commit `09bbc3d` (`make -s -C tb/core test-trace`, 15 passed) all 2,048 rows carried six allocator events and no entry differed, state words included, and `make -s -C tb/core catch-trace-entry` caught its plant.
 
 ## Counterexample replays
 
