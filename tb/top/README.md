@@ -108,7 +108,7 @@ Single-bit errors are made one at a time in mid-traffic, and after each one `ecc
 | transfer record | bit 0 of the record of an open 32 KB transfer, flipped in the simulation | at least 1 |
 | replay window | bit 0 of both copies of the oldest record, while the back-end holds its completions and one link frame is corrupted so the window is sent again | at least 2 |
 
-Before each of them the trace is armed on any ECC event (source 5) with no rows after the trigger, and `trace_status` must show it triggered once the rise is seen. A register injection into the free list only corrupts a released page, which then waits behind the whole free list (about 140 ms at line rate), so the bench flips the stored word instead. A word that is read more than once before it is written again may be counted more than once, so the forced flips of records only need a rise. Then two bits of a free-list word are flipped, and `lost_pages` must read 1 while the pool model drops the same page, after which the pool runs one page smaller to the end. The `errors` bits are cleared after the channels' start-up (bit 5 is set while they train) and are checked after each step.
+Before each of them the trace is armed on any ECC event (source 5) with no rows after the trigger, and `trace_status` must show it triggered once the rise is seen. A register injection into the free list only corrupts a released page, which then waits behind the whole free list (about 140 ms at line rate), so the bench flips the stored word instead. A word that is read more than once before it is written again may be counted more than once, so the forced flips of records only need a rise. Then two bits of a free-list word are flipped, and `lost_pages` must read 1 while the pool model drops the same page, after which the pool runs one page smaller to the end. The `errors` bits are cleared after the channels' start-up (bit 5 is set while they train) and are checked after each step. The runs behind these figures are recorded in `runs/2026-12-22-fault-tests`.
 
 The fatal test writes `ecc_inject` with a double-bit page map error in mid-traffic. The ECC fatal bit (bit 3 of `errors`) and `lost_pages` must show it, and one new request on every port must end with `port_down`. A core reset must then clear the flag and rebuild the full pool.
 
@@ -132,3 +132,6 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 * The trace at the top level sees the traffic of four gigabit ports, about one event a row and at most two allocates and one release in a row, so the top-level captures check the readout path and the row contents, not the allocator at saturation. Four allocates and two releases a cycle are shown only by the core-level trace test.
 * The free list's `ecc_inject` is not used at the top level, because the corrupted entry is a released page that is read only after the whole free list has gone round (about 140 ms at line rate). The free list, transfer record and replay window errors are made by flipping the stored word in the simulation, and only the page map is injected through its register.
 * `errors` bit 5 (HyperRAM error) is set at every start while the channels train, so a test that judges it clears `errors` after configuring.
+* Trace source 5 (any ECC event) does not fire on a corrected replay window error, although the window is one of the tables under SECDED (specification, Error protection), so `top_ecc_trace_source` is a listed miss. It fires for the free list, the page map entry and the transfer record.
+* `errors` bit 1 reads 1 again after a write of 1 once a free-list entry has been dropped, where the register map makes the bit W1C, so `top_ecc_fatal_bit_clear` is a listed miss.
+* The full-size trace run and the 600-transfer retraining run of `tests/manifest_full/top.txt` have not been run to their end. One capture of the whole buffer (16,384 entries) was read and matched on commit `291a980`, before the state word was compared in every row (`runs/2026-12-22-fault-tests`).
