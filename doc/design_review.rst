@@ -312,10 +312,9 @@ caught).
        ``hr_channel_retrain_slow_drift``,
        ``hr_channel_rejects_fast_drift``; listed misses
        ``hr_channel_retrain_drift``, ``hr_channel_retrain_load`` and
-       ``hr_channel_retrain_load_slow_drift``; a top-level run at full
-       load across a retraining
-     - fixed at the board's drift (the four tests pass); faster drift
-       open, and the top-level run is not in the manifests yet
+       ``hr_channel_retrain_load_slow_drift``; top-level ``top_hr_retrain``
+       at line rate across several retrainings of every channel
+     - fixed at the board's drift; faster drift open
    * - R-22
      - Two ports lose their receive clocks in the same window. Their 2,560
        pages share the walk's two pages a cycle and take about 1,410 cycles.
@@ -340,13 +339,11 @@ caught).
      - minor
      - The pool stops admitting and flags the error until a ``core_clk``
        reset, since the accounting cannot be repaired in place.
-     - ``page_map_ecc_reclaim``, ``page_map_ecc_drain``,
-       ``page_map_ecc_splice`` (flag and lost pages), a core-level
-       page-map ECC test
-     - open: the page map flags the error and the unit tests pass, but
-       the ports keep admitting after it, because ``ecc_fatal`` reaches
-       only the ``errors`` register, and no core-level test is in the
-       manifests
+     - top-level ``top_ecc_fatal`` (the admission stop is in the core,
+       which only the top-level bench holds); ``page_map_ecc_reclaim``,
+       ``page_map_ecc_drain``, ``page_map_ecc_splice`` (flag and lost pages)
+     - fixed in the core: a page-map or replay-window ``ecc_fatal`` holds
+       every port down until a ``core_clk`` reset
    * - R-25
      - The FPGA is reconfigured while the back-end holds pages up to 5,000
        in epoch 0. The sender powers up in epoch 0, the back-end ignores its
