@@ -82,6 +82,7 @@ module wb_backend_model #(
   int frames_seen;
   int frames_dropped;
   int frames_corrupted;
+  int corrupted_expected;       // of those, the frame the back-end was waiting for
   int training_columns;
   int restart_columns;
   int bad_training;
@@ -716,8 +717,12 @@ module wb_backend_model #(
       note($sformatf("frame %0d dropped on purpose", seq));
       return;
     end
+    // Only a corrupted frame that would have been stored costs a replay. One
+    // that is already held, or ahead of the expected number, is dropped anyway.
     if (take_target(corrupt_targets, seq)) begin
       frames_corrupted++;
+      if (locked && seq == expected)
+        corrupted_expected++;
       frame_words[2 + (body > 0 ? body / 2 : -1)][5] ^= 1'b1;
       note($sformatf("frame %0d corrupted on purpose", seq));
     end

@@ -28,7 +28,8 @@ PGO_BIN      := $(BUILD)/pgo/Vwb_top_tb
 PGO_TRAINING := +test=short
 
 # CI runs, one log each; a run writes its exit status as the log's last line
-CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop gearing port_rates management
+CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop gearing port_rates management \
+           port_rates_planted management_planted
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -71,6 +72,7 @@ ARGS_port_rates := +test=port_rates +time_limit_us=7000
 ARGS_management := +test=management +time_limit_us=7000
 ARGS_port_rates_planted := +test=port_rates +plant=all +time_limit_us=7000
 ARGS_management_planted := +test=management +plant=all +time_limit_us=7000
+ARGS_speed_change_planted := +test=speed_change +plant=all +time_limit_us=20000
 
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@

@@ -52,6 +52,13 @@ function automatic int outcome_of(int port, int id);
   endcase
 endfunction
 
+function automatic bit ended(int port, int ids [$]);
+  foreach (ids[i])
+    if (outcome_of(port, ids[i]) == PENDING)
+      return 1'b0;
+  return 1'b1;
+endfunction
+
 // 940 Mb/s at the gigabit line rate, and the same fraction of 100 and 10 Mb/s
 function automatic real rate_figure(int mbps);
   return 0.94 * mbps;
@@ -151,8 +158,9 @@ always @(negedge core_clk)
     link_dropped = 1'b1;
 
 int          corrupt_planned;
-int          replays_needed;
+int          corrupt_events;
 int          corrupt_before;
+int          expected_before;
 int          crc_before;
 int          training_before;
 logic [31:0] retrains_before;
@@ -163,6 +171,7 @@ task automatic corrupt_start();
   read_register(16'h010C, retrains_before, ok);
   read_register(16'h0108, replays_before, ok);
   corrupt_before  = backend.frames_corrupted;
+  expected_before = backend.corrupted_expected;
   crc_before      = backend.crc_errors;
   training_before = backend.training_columns;
   link_dropped    = 1'b0;
@@ -171,24 +180,25 @@ endtask
 
 // One frame every spacing, the next one the back-end takes. With twice set,
 // every third event corrupts a frame and its first replay, and the one after
-// it two frames in a row.
+// it two frames in a row. A frame taken during the replay of an earlier
+// event may be one the back-end already holds, which needs no replay, so the
+// replays are judged against the corrupted frames that the back-end was
+// waiting for.
 task automatic corrupt_frames(int count, realtime spacing, bit twice);
   for (int i = 0; i < count; i++) begin
     #(spacing);
+    corrupt_events++;
     if (twice && i % 3 == 1) begin
       backend.corrupt_frame(int'(backend.expected));
       backend.corrupt_frame(int'(backend.expected));
       corrupt_planned += 2;
-      replays_needed  += 2;
     end else if (twice && i % 3 == 2) begin
       backend.corrupt_frame(-1);
       backend.corrupt_frame(-1);
       corrupt_planned += 2;
-      replays_needed++;
     end else begin
       backend.corrupt_frame(-1);
       corrupt_planned++;
-      replays_needed++;
     end
     if (planted("retrain") && i == count / 2)
       write_register(16'h0004, 32'h0000_030F);
@@ -201,22 +211,24 @@ task automatic corrupt_judge();
   bit          ok_retrains;
   bit          ok_replays;
   int          corrupted = backend.frames_corrupted - corrupt_before;
+  int          waited = backend.corrupted_expected - expected_before;
   int          crc = backend.crc_errors - crc_before;
   watch_link = 1'b0;
   read_register(16'h010C, retrains, ok_retrains);
   read_register(16'h0108, replays, ok_replays);
-  $display("link corruption: %0d frames planned, %0d corrupted, %0d CRC errors at the back-end, %0d replays, %0d retrains, %0d training columns, link dropped %0d",
-           corrupt_planned, corrupted, crc, replays - replays_before, retrains - retrains_before,
-           backend.training_columns - training_before, link_dropped);
+  $display("link corruption: %0d events, %0d frames planned, %0d corrupted, %0d of them expected next, %0d CRC errors at the back-end, %0d replays (%0.2f an event), %0d retrains, %0d training columns, link dropped %0d",
+           corrupt_events, corrupt_planned, corrupted, waited, crc, replays - replays_before,
+           real'(replays - replays_before) / (corrupt_events > 0 ? corrupt_events : 1),
+           retrains - retrains_before, backend.training_columns - training_before, link_dropped);
   verify(CK_CORRUPT, corrupt_planned > 0 && corrupted == corrupt_planned && crc == corrupted,
          $sformatf("%0d frames planned, %0d corrupted, %0d CRC errors counted", corrupt_planned, corrupted, crc));
   verify(CK_CORRUPT, ok_retrains && ok_replays && retrains == retrains_before && !link_dropped
                      && backend.training_columns == training_before,
          $sformatf("link_retrains %0d to %0d, %0d training columns, link dropped %0d", retrains_before, retrains,
                    backend.training_columns - training_before, link_dropped));
-  verify(CK_CORRUPT, 32'(replays - replays_before) >= 32'(replays_needed),
-         $sformatf("%0d replays for %0d corrupted frames, %0d needed", replays - replays_before, corrupted,
-                   replays_needed));
+  verify(CK_CORRUPT, waited > 0 && 32'(replays - replays_before) >= 32'(waited),
+         $sformatf("%0d replays for %0d corrupted frames, %0d of them expected next", replays - replays_before,
+                   corrupted, waited));
   verify(CK_CORRUPT, backend.framing_errors == 0 && backend.format_errors == 0 && backend.half_mismatches == 0,
          $sformatf("%0d framing, %0d format errors, %0d half mismatches", backend.framing_errors,
                    backend.format_errors, backend.half_mismatches));
@@ -250,10 +262,15 @@ task automatic test_speeds(bit corrupt);
     link_errors_allowed = 1'b1;
   end
 
+  // planted: port 0's PHY runs at 1000 Mb/s where 100 is expected
   for (int port = 0; port < PORTS; port++) begin
-    `ON_HOST(port, phy.set_speed(speeds[port]))
+    `ON_HOST(port, phy.set_speed(planted("speed_expect") && port == 0 ? 1000 : speeds[port]))
     `ON_HOST(port, query_after = 100us * (1000 / speeds[port]))
   end
+
+  // A 4 KB transfer takes 3.4 ms on the wire at 10 Mb/s, so with eight open
+  // the last one granted would wait past the 10 ms data timeout.
+  host[1].transport.max_open = 2;
   configure(4'hF);
   expect_port_speeds(speeds);
 
@@ -268,7 +285,7 @@ task automatic test_speeds(bit corrupt);
     fork
       begin
         #(300us);
-        pause_host(1, 1ms);
+        pause_host(1, 2ms);
       end
     join_none
   traffic_start = $realtime;
@@ -365,10 +382,12 @@ task automatic test_speed_change();
     // transfers that must commit at the new speed, then some left in flight for the next stop
     committed_before = host_committed(0);
     host[0].transport.query_after = 100us * (1000 / steps[step]);
+    // planted: the first frame of the last one at 100 Mb/s has a bad FCS
     for (int i = 0; i < count; i++)
-      resumed.push_back(add(0, 12 + i, steps[step] == 10 ? 1476 : 4096));
+      resumed.push_back(add(0, 12 + i, steps[step] == 10 ? 1476 : 4096, 0,
+                            planted("resume_abort") && step == 0 && i == count - 1 ? 0 : -1));
     host[0].transport.enabled = 1'b1;
-    while (host_committed(0) < committed_before + count && $realtime - restart < 10ms)
+    while ($realtime - restart < 10ms && !ended(0, resumed))
       #(10us);
     foreach (resumed[i])
       if (outcome_of(0, resumed[i]) != 0)
@@ -389,9 +408,11 @@ endtask
 // ---------------------------------------------------------------------
 // pulled port at its cap
 
-// Port 2 takes 28 transfers of 128 KB and sends all but their last 4 bytes,
+// Port 2 takes 28 transfers of 128 KB and sends all but their last stripe,
 // which puts 896 pages, its cap, in uncommitted transfers with every page
-// allocated. It fills at 1000 Mb/s, because 3.6 MB at 10 Mb/s would take 3 s;
+// allocated. The data stops on a stripe boundary because a port has only
+// four stripe buffers, and a fifth transfer left part way through a stripe
+// would be aborted with no_buffer. It fills at 1000 Mb/s, because 3.6 MB at 10 Mb/s would take 3 s;
 // for +speed=100 or 10 its PHY then changes speed without a gap, and the
 // clock stops at that speed while the other ports stream 4 KB transfers.
 task automatic test_pulled_cap();
@@ -415,7 +436,7 @@ task automatic test_pulled_cap();
   expect_port_speeds(speeds);
   host[2].transport.max_open = 32;
   for (int i = 0; i < 28; i++)
-    host[2].transport.hold_back(add(2, i % 16, 131072, ANY), 4);
+    host[2].transport.hold_back(add(2, i % 16, 131072, ANY), 512);
   fill_start = $realtime;
   host[2].transport.enabled = 1'b1;
 
@@ -491,6 +512,7 @@ task automatic wait_phy_link(input logic [31:0] wanted, input realtime reference
     @(negedge core_clk);
   if ({20'd0, dut.core.phy_answered, 4'd0, dut.core.phy_link_up} == wanted)
     seen = $realtime - CORE_PERIOD / 2 - reference;
+  $display("%t phy_link %h shown %0.1f us after the change", $realtime, wanted, seen / 1us);
   read_register(16'h0028, value, ok);
   verify(CK_PHY_READ, ok && value == wanted, $sformatf("phy_link reads %h, expected %h", value, wanted));
 endtask
@@ -500,6 +522,7 @@ task automatic phy_checks(output bit all_up);
   bit          ok;
   realtime     seen;
   realtime     release_start;
+  realtime     reference;
   all_up = 1'b0;
 
   verify(CK_PHY_READ, phy_reset_n === 4'b0000, $sformatf("phy_reset_n %b before the hold is shortened",
@@ -507,9 +530,13 @@ task automatic phy_checks(output bit all_up);
   read_register(16'h0030, value, ok);
   verify(CK_PHY_READ, ok && value == 500_000, $sformatf("phy_reset_hold reads %h after reset", value));
 
-  // port 1's PHY without link, port 3's not answering
+  // port 1's PHY without link, port 3's not answering; planted: port 0's without link too
   phys.set_link(1, 1'b0);
   phys.present[3] = 1'b0;
+  if (planted("phy_read"))
+    phys.set_link(0, 1'b0);
+  if (planted("phy_early"))
+    phys.fault = "early";
   release_start = $realtime;
   write_register(16'h0030, 1000);
   read_register(16'h0030, value, ok);
@@ -529,19 +556,24 @@ task automatic phy_checks(output bit all_up);
   verify(CK_PHY_READ, ok && value == 32'h0000_0705,
          $sformatf("phy_link %h with port 1's PHY down and port 3's silent, expected 00000705", value));
 
+  phys.set_link(0, 1'b1);
   phys.set_link(1, 1'b1);
   phys.present[3] = 1'b1;
   wait_phy_link(PHY_ALL_UP, $realtime, 300us, seen);
   verify(CK_PHY_CHANGE, seen >= 0 && seen <= 125us,
          $sformatf("link up of PHY 1 and answer of PHY 3 shown after %0t", seen));
 
+  // planted: the PHY drops its link 150 us after the time taken as the change
+  reference = $realtime;
+  if (planted("late_change"))
+    #(150us);
   phys.set_link(2, 1'b0);
-  wait_phy_link(32'h0000_0F0B, $realtime, 300us, seen);
+  wait_phy_link(32'h0000_0F0B, reference, 300us, seen);
   verify(CK_PHY_CHANGE, seen >= 0 && seen <= 125us, $sformatf("link drop of PHY 2 shown after %0t", seen));
 
   phys.set_link(2, 1'b1);
   wait_phy_link(PHY_ALL_UP, $realtime, 300us, seen);
-  verify(CK_PHY_CHANGE, seen >= 0 && seen <= 250us, $sformatf("PHY 2 link back after %0t", seen));
+  verify(CK_PHY_CHANGE, seen >= 0 && seen <= 125us, $sformatf("PHY 2 link back after %0t", seen));
   all_up = seen >= 0;
 endtask
 
@@ -590,14 +622,26 @@ task automatic phy_gate_checks();
   #(100us);
   clock_kept = dut.core.rx_present[2] === 1'b1;
 
-  phys.set_link(2, 1'b1);
+  // planted: the PHY's link comes back 200 us after the time taken as its return
   back = $realtime;
-  while (dut.core.port_up[2] !== 1'b1 && $realtime - back < 2ms)
-    #(1us);
-  $display("%t port 2 up %0t after its PHY link came back", $realtime, $realtime - back);
-  verify(CK_PHY_GATE, dut.core.port_up[2] === 1'b1 && clock_kept,
-         $sformatf("port 2 up %0d %0t after its link returned, receive clock kept %0d", dut.core.port_up[2],
-                   $realtime - back, clock_kept));
+  if (planted("late_link"))
+    fork
+      begin
+        #(200us);
+        phys.set_link(2, 1'b1);
+      end
+    join_none
+  else
+    phys.set_link(2, 1'b1);
+  // Up within one MDIO round and one rebalancing window, well inside the
+  // 1.31 ms clean-clock wait that a stopped clock needs.
+  while (dut.core.port_up[2] !== 1'b1 && $realtime - back < 2.5ms)
+    @(negedge core_clk);
+  $display("%t port 2 up %0.1f us after its PHY link came back", $realtime, ($realtime - back) / 1us);
+  verify(CK_PHY_GATE, dut.core.port_up[2] === 1'b1 && $realtime - back <= 125us + 1024 * CORE_PERIOD
+                      && clock_kept,
+         $sformatf("port 2 up %0d %0.1f us after its link returned, receive clock kept %0d",
+                   dut.core.port_up[2], ($realtime - back) / 1us, clock_kept));
 
   committed_before = host_committed(2);
   for (int i = 0; i < 2; i++)
@@ -615,18 +659,28 @@ int history_port = -1;
 int history_name [2];
 int history_slot [2] = '{-1, -1};
 bit history_reused [2];
+bit history_ended [2];
 
 always @(negedge core_clk)
-  if (live && history_port >= 0 && open_valid[history_port]) begin
+  if (live && history_port >= 0) begin
     int slot;
     int name;
-    slot = int'(open_slot[history_port * SLOT_W +: SLOT_W]);
-    name = int'(open_initiator[history_port * 4 +: 4]) * 256 + int'(open_host_tag[history_port * 8 +: 8]);
-    for (int k = 0; k < 2; k++)
-      if (name == history_name[k])
-        history_slot[k] = slot;
-      else if (slot == history_slot[k])
-        history_reused[k] = 1'b1;
+    if (open_valid[history_port]) begin
+      slot = int'(open_slot[history_port * SLOT_W +: SLOT_W]);
+      name = int'(open_initiator[history_port * 4 +: 4]) * 256 + int'(open_host_tag[history_port * 8 +: 8]);
+      for (int k = 0; k < 2; k++)
+        if (name == history_name[k])
+          history_slot[k] = slot;
+        else if (slot == history_slot[k])
+          history_reused[k] = 1'b1;
+    end
+    if (splice_ready[history_port] && (commit_valid[history_port] || abort_valid[history_port])) begin
+      slot = int'(commit_valid[history_port] ? commit_slot[history_port * SLOT_W +: SLOT_W]
+                                             : abort_slot[history_port * SLOT_W +: SLOT_W]);
+      for (int k = 0; k < 2; k++)
+        if (slot == history_slot[k] && !history_reused[k])
+          history_ended[k] = 1'b1;
+    end
   end
 
 // A committed transfer and an aborted one lose their final status at the
@@ -652,9 +706,14 @@ task automatic history_checks(int port);
     void'(add(port, 5 + i % 10, 64));
   enable_hosts(4'hF);
 
+  // planted: the two are queried as soon as they end, while their slots still hold them
   start = $realtime;
-  while (!(history_reused[0] && history_reused[1]) && $realtime - start < 1ms)
-    #(5us);
+  if (planted("history_slot"))
+    while (!(history_ended[0] && history_ended[1]) && $realtime - start < 1ms)
+      @(negedge core_clk);
+  else
+    while (!(history_reused[0] && history_reused[1]) && $realtime - start < 1ms)
+      #(5us);
   $display("%t history: slots %0d and %0d taken again %0d %0d", $realtime, history_slot[0], history_slot[1],
            history_reused[0], history_reused[1]);
   verify(CK_HISTORY, history_reused[0] && history_reused[1],

@@ -55,7 +55,7 @@ The top's reset inputs all come from PLL lock, so the reset test reaches each do
 |---|---|---|
 | `+test=` | `short`, `errors`, `timeout`, `resets`, `rate`, `pulled`, `retrain`, `port_rates`, `management`, `speeds`, `speed_change`, `pulled_cap`, `corrupt` | none, which fails |
 | `+time_limit_us=` | the run fails when it reaches this simulated time | 3,000 |
-| `+plant=` | `host_byte`, `skip_expect`, `pool_page`, `leak`, `expect_wrong`, `release_source` or `all`; `trace_pop` and `gearing_order` only alone | none |
+| `+plant=` | one plant of the table below by name, or `all`; `trace_pop` and `gearing_order` only alone | none |
 | `+size=`, `+transfers=` | rate test transfer size and transfers a port, and for the pulled test the 128 KB transfers of each other port | 4,096 and 40, 16 |
 | `+host_verbose`, `+backend_verbose` | log every frame of the hosts or the back-end | off |
 | `+slow_transfers=`, `+slow_size=`, `+mid_transfers=`, `+fast_transfers=` | transfers at 10, 100 and 1000 Mb/s in the speed tests | 2 of 1,476 bytes, 6, 64 |
@@ -73,10 +73,22 @@ The top's reset inputs all come from PLL lock, so the reset test reaches each do
 | `expect_wrong` | host 3 expects `offset_gap` for a clean transfer | host final status |
 | `release_source` | one completion on release port 0 is handed to the model as a reclaim | releases (`reclaimed on release port 0 in state 3`) |
 | `+time_limit_us=200` | the short test cannot finish in 200 us | test ran to its end within the time limit |
-| `slow_host` | host 1 (10 Mb/s) pauses 1 ms between its transfers | payload rate of every port at or above the figure for its speed |
+| `slow_host` | host 1 (10 Mb/s) holds its second transfer's frame for 2 ms | payload rate of every port at or above the figure for its speed |
+| `speed_expect` | port 0's PHY runs at 1,000 Mb/s where the test expects 100 | `port_speed` shows the speed of each port |
 | `retrain` | a forced retraining in the middle of the corruption events | corrupted link frames replayed, no retraining |
-| `early_reference` | the stopped-port times are judged 1,000 cycles late | stopped port down within 67 core cycles |
+| `early_reference` | the stopped-port times are judged 1,000 cycles late | stopped port down within 67 core cycles, and pages back within 853 |
+| `resume_abort` | the first frame of the last transfer at 100 Mb/s after the speed change has a bad FCS | port takes transfers again after a speed change |
+| `phy_read` | port 0's PHY has no link either when `phy_link` is first read | `phy_link` shows the link and answer of every PHY |
+| `late_change` | PHY 2 drops its link 150 us after the time the bench takes as the change | PHY link change in `phy_link` within one round |
+| `late_link` | PHY 2's link comes back 200 us after the time the bench takes as its return | PHY link gate takes a port down and back |
+| `phy_early` | PHY 1 drives its turnaround zero one bit early, over the master's last bit | clause 22 frames and timing at the PHYs (`master and PHY both drive MDIO`) |
+| `history_slot` | the two transfers whose status was lost are queried as soon as they end, while their slots still hold them, so the reply carries the length | ended transfers answered from the history |
 | `+test=none` | no test selected | every needed check reports NOT RUN |
+
+The port plants run in `port_rates_planted` and `management_planted`, which
+CI runs beside the other logs, and `resume_abort` in `speed_change_planted`
+(`tests/manifest_full/top.txt`), because only the long speed-change test
+evaluates that check.
 
 ## Speed
 
