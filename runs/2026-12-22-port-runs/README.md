@@ -40,9 +40,10 @@ paused for 1 ms from 300 us, which ended before its first frame at 10 Mb/s
 did, so the rate between its two commits stayed at 9.566 Mb/s and the catch
 failed. It now holds the second frame for 2 ms. Every other port check got
 a plant of its own (table in `tb/top/README.md`), and the two planted runs
-now run in CI beside the others, where they add about 90 s of wall time to
-the three-at-a-time batch (8 and 7 minutes of CPU here, about 3 and 2.5 at
-the bench's usual speed). The management checks that measured with loose
+now run in CI beside the others. They simulate 3.2 and 5.0 ms, about 115
+and 180 s at the bench's usual 28 us a second, so they add about 100 s to
+the three-at-a-time batch. That is an estimate, since no CI run was made
+here. The management checks that measured with loose
 bounds were tightened to the specification's: a PHY's return within one
 round (125 us, was 250 us), and a gated port back within one round and one
 rebalancing window (145.5 us, was 2 ms, which the 1.31 ms clean-clock wait
@@ -159,7 +160,7 @@ ERROR [port_speed shows the speed of each port] port 0 port_speed 1, host at 10 
 
 The first failure is the monitor's latency. The clock and reset plan has
 the stop declared up to 67 core cycles after the last edge, and `port_up`
-follows two registers later, so at 1000 Mb/s, where the last edge comes
+follows through further registers, so at 1000 Mb/s, where the last edge comes
 right after the last beacon change, the port is down after 69 cycles
 against the 67 of the interface specification. The other two come from the
 speed measurement. `wb_rgmii_mac` counts `rx_clk` cycles in the receive
@@ -186,12 +187,24 @@ ERROR [corrupted link frames replayed, no retraining] 33 replays for 50 corrupte
 
 The bench counted one replay for each single event and for two frames in
 a row, and two for a frame and its first replay. With events 60 us apart
-at line rate, an event can fall inside the replay of the one before, and
-the frame the back-end takes next is then one it already holds, which it
-drops whatever its CRC. The back-end model now counts the corrupted frames
-it was waiting for, and the check asks for at least one replay each.
+at line rate, an event can fall while the back-end is still waiting for
+the replay of an earlier corrupted frame, and the frame it takes next is
+then ahead of the expected number, which it drops whatever its CRC. Such a
+frame costs no replay. The back-end model now counts the corrupted frames
+it was waiting for, and the check asks for at least one replay each. The
+run of `5a778ea` (CI build, 7 min 58 s) passed every check:
 
-The run of `5a778ea` was not finished when this record was written.
+```
+link corruption: 30 events, 50 frames planned, 50 corrupted, 33 of them expected next, 50 CRC errors at the back-end, 33 replays (1.10 an event), 0 retrains, 0 training columns, link dropped 0
+backend: 432 stored, 0 duplicates, 50 CRC errors, 186 ahead, 0 unlocked, 0 lost by reset, 0 failures
+36 passed, 0 failed
+```
+
+So 17 of the 50 corrupted frames were ahead of the expected number, none
+was one the back-end already held, and each of the other 33 took exactly
+one replay, 1.10 replays a corruption event. The four ports ran at 956.9,
+956.9, 956.7 and 956.9 Mb/s between their first and last commits, the same
+as on `055d4cb`.
 
 ## What was not run
 

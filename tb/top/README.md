@@ -41,7 +41,7 @@ All commands are run from the repository root. `make -s -C tb/top bin` builds `b
 | port_rates | `make -s -C tb/top pass LOG=port_rates CHECKS="..."` | port 0 at 100 Mb/s (six 4 KB transfers) and port 1 at 10 Mb/s (two of 1,476 bytes) beside two gigabit ports (64 of 4 KB each), `port_speed`, each port's rate against its figure, three single link frames corrupted while the link stays locked |
 | management | `make -s -C tb/top pass LOG=management CHECKS="..."` | PHY reset shortened through `phy_reset_hold`, `phy_link` with a PHY down and one silent, link changes, the PHY link gate taking port 2 down and back with its receive clock running, and on port 0 a committed and an aborted transfer whose final status is lost, queried after 90 small transfers have taken their slots again |
 | speeds | `make -s -C tb/top run ARGS="+test=speeds +slow_transfers=6 +slow_size=4096 +mid_transfers=60 +fast_transfers=600"` | the long version of the rates at 10, 100 and 1000 Mb/s |
-| speed_change | `make -s -C tb/top run ARGS="+test=speed_change"` | port 0's receive clock stopped in mid-traffic and brought back at 100 Mb/s, then at 10 Mb/s, while the other ports stream 64 KB transfers |
+| speed_change | `make -s -C tb/top run ARGS="+test=speed_change"` | port 0's receive clock stopped in mid-traffic and brought back at 100 Mb/s, then at 10 Mb/s, while the other ports stream 4 KB transfers |
 | pulled_cap | `make -s -C tb/top run ARGS="+test=pulled_cap +speed=10"` | port 2 filled to its cap of 896 allocated pages at 1000 Mb/s by 28 transfers of 128 KB that each hold back their last stripe, changed to the given speed without a gap, and its clock stopped |
 | corrupt | `make -s -C tb/top run ARGS="+test=corrupt"` | 30 corruption events at 60 us intervals on four gigabit ports, among them a frame and its first replay and two frames in a row, and the replays an event takes |
 
@@ -49,7 +49,7 @@ Several tests share one run in CI, and `make pass LOG=... CHECKS="a;b"` judges o
 
 A port's rate in these tests is its committed payload between its first and its last commit, which leaves out the request and grant before the first data and the status after the last. At 10 Mb/s a 1,476-byte transfer takes 1.23 ms, so the first-data-to-last-commit figure of the rate test would need many transfers to reach the figure. Times are counted in core cycles from the last receive clock edge (or from the cycle in which `phy_link` falls, for the gate) to the core's `port_up` falling, to the pool model holding no allocated page of the port's uncommitted transfers, and to the rebalancer's `port_held` of the port reaching 0.
 
-The management test judges a PHY's link change in `phy_link` against one MDIO round (125 us) from the moment the PHY model changes its link, and the gated port's return against one round and one rebalancing window (145.5 us) from the moment its PHY's link comes back. The second bound lies well inside the 1.31 ms clean-clock wait that a stopped clock needs, so a port that waited for it would fail. The corruption tests count, in the back-end model, the corrupted frames that the back-end was waiting for (its expected sequence number). Each of them must start at least one replay. A corrupted frame that the back-end already holds, or one ahead of the expected number, is dropped anyway and needs none, which happens when an event falls inside the replay of the one before.
+The management test judges a PHY's link change in `phy_link` against one MDIO round (125 us) from the moment the PHY model changes its link, and the gated port's return against one round and one rebalancing window (145.5 us) from the moment its PHY's link comes back. The second bound lies well inside the 1.31 ms clean-clock wait that a stopped clock needs, so a port that waited for it would fail. The corruption tests count, in the back-end model, the corrupted frames that the back-end was waiting for (its expected sequence number). Each of them must start at least one replay. A corrupted frame that the back-end already holds, or one ahead of the expected number, is dropped anyway and needs none, which happens when an event falls while the back-end still waits for the replay of the one before.
 
 The top's reset inputs all come from PLL lock, so the reset test reaches each domain by forcing the matching `*_arst_n` input of `dut.core`. Each reset lasts 2 us and is released on an edge of its own clock. The access in the first cycle after it is a request frame whose preamble starts on the next receive clock edge (port 2 for its own reset, port 0 otherwise), or a read of `id` for `usb_clk`, which must answer 0x5742_0001 with `control` kept. Transfers in flight during a reset may end either way, since the specification lets a reset abort them without a notify, but each must end, and their pages must come back. After each reset one 4 KB transfer on every port must commit. A `core_clk` reset comes last, because it discards the pool and the ports stay down until their receive clocks have been seen for 1.31 ms. For it the bench checks that the pool restarts (model reset at the second `pool_ready`), that the first read after the reset answers with the pool not ready or 0xDEAD_BEEF, that the free list is full, and that the link epoch flips with restart columns on the lanes.
 
@@ -104,7 +104,7 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 * The model's floor reserve counts allocated pages, where the rebalancer counts reserved ones, so the reserve check (free count at or above the reserve) is looser than the rebalancer's own rule.
 * A transfer in flight at a domain reset may end with any status, as the specification allows, so for those transfers the bench only checks that they end and that their pages come back. The same holds for the access in the first cycle after a reset of a port's domain.
 * The full-length rate runs of `tests/manifest_full/top.txt` (three pool turnovers) take about six hours each; runs of two turnovers are recorded in `runs/2026-12-21-rate-runs`.
-* A receive clock that stops at 1000 Mb/s takes `port_up` down 69 core cycles after its last edge, against the 67 of the interface specification (host ports). The monitor declares the stop up to 67 cycles after the edge, and `port_up` is registered twice more. At 100 and 10 Mb/s the last edge comes later after the last beacon change, and the port was down after 66 and 59 cycles (`runs/2026-12-22-port-runs`).
+* A receive clock that stops at 1000 Mb/s takes `port_up` down 69 core cycles after its last edge, against the 67 of the interface specification (host ports). The monitor declares the stop up to 67 cycles after the edge, and `port_up` follows it through further registers. At 100 and 10 Mb/s the last edge comes later after the last beacon change, and the port was down after 66 and 59 cycles (`runs/2026-12-22-port-runs`).
 * The link speed is measured in the receive domain, which is held in reset while the port's clock is missing and through the 1.31 ms clean-clock wait. A port whose clock comes back at another speed is therefore up with its old `port_speed` for two to three speed windows, and frames in that time are lost. The specification has the speed follow 10 to 15 us after the clock changes (`top_speed_change`).
 * The PHY model fixes its answer when the register address ends (frame bit 45) and the master takes the link bit 16 MDC periods later, so a link change in between shows in `phy_link` up to 7.7 us after one round. The management test saw 93.0, 122.1 and 124.2 us against its 125 us bound, so a shift of the test's timing can make it fail without any change in the RTL.
 * The management test does not check that requests to a gated port are answered with `port_down`, nor that a frame arriving as the gate closes is dropped. The history is checked on port 0 for one committed and one aborted transfer, not for a tag reused while its old outcome is in the history.
