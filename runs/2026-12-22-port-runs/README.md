@@ -112,7 +112,45 @@ pages, not the cap:
 (core cycles from the last receive clock edge, `055d4cb`, 128 pages, 58
 minutes a run)
 
-The three runs of `5a778ea` were still running when this record was written.
+On `5a778ea` port 2 reached its cap in every run, 896 pages reserved and
+allocated, at 32.06 to 32.10 ms, and the other ports then streamed 40
+transfers of 4 KB each at 956.3 Mb/s. Each run took 43 to 44 minutes.
+
+| Speed at the stop | Down after | Pages free after | Reservation back after | Share lent after |
+|---|---|---|---|---|
+| 1000 Mb/s | 69 | 916 | 916 | 118 |
+| 100 Mb/s | 66 | 927 | 927 | 115 |
+| 10 Mb/s | 39 | 897 | 897 | 88 |
+
+(core cycles from the last receive clock edge, `5a778ea`, 896 pages)
+
+```
+stopping port 2's receive clock at 1000 Mb/s, port 0 share 4096
+port 2: down after 69 core cycles, uncommitted pages free after 916, reservation back after 916, share lent after 118
+ERROR [stopped port down within 67 core cycles] pulled at 1000 Mb/s with 896 pages: port 2 down after 69 core cycles
+ERROR [pages of a stopped port back within 853 core cycles] pulled at 1000 Mb/s with 896 pages: port 2 pages back after 916 core cycles, share lent after 118
+```
+
+Every page is back within one rebalancing window (1,024 cycles), which is
+what the requirements ask, but not within the 853 cycles of the interface
+specification (host ports), so all three runs fail that check. The pages
+come back 897 to 927 cycles after the stop. The README's known issue on the
+engine's splice rate (one aborted transfer about every 18 cycles against the
+7 of the specification's pulled-port timeline) fits this: 28 transfers
+cost about 500 cycles of splices where the timeline has about 200. At 1000
+Mb/s the port is also down 2 cycles late, as in the speed-change run. The
+100 Mb/s run failed one more check, in the bench:
+
+```
+ERROR host 2 [query replies agree with the host] initiator 3 tag 0 ended lost, a later reply says state 2
+```
+
+Six query replies that the chip had queued before the stop were still
+going out at 100 Mb/s when the bench declared port 2's transfers lost, and
+the host model accepts only a final state from a reply that arrives after
+that. The model should accept any state there for a transfer that it gave
+up on purpose. It was not changed, because no run could be repeated before
+this record was written. The three lines stay listed as misses.
 
 ### Ports at 10, 100 and 1000 Mb/s
 
