@@ -9,7 +9,7 @@ optimization). The long runs of `055d4cb` used the profile-guided build of
 `tests/manifest_full/top.txt`, and those of `5a778ea` the CI build, so that
 no second build was needed. All ran one core each, at most three long runs
 at a time, on a machine with a load of 17 to 50 from other jobs, where the
-whole top simulated 11 to 14 us a second.
+whole top simulated 10 to 14 us a second.
 
 ## CI runs
 
@@ -81,6 +81,15 @@ link bit 16 MDC periods later. The gated port came back 19.4 us after its
 PHY's link.
 
 ## Long runs
+
+| Line of `tests/manifest_full/top.txt` | `055d4cb` | `5a778ea` |
+|---|---|---|
+| `top_port_speeds_long` | every rate figure met, two 10 Mb/s transfers timed out (bench) | SPEEDS_ROW |
+| `top_speed_change` | fails, stop latency and stale speed (RTL) | not repeated, listed miss |
+| `top_pulled_cap_1000` | cap not reached (bench), down after 69 | at the cap, down after 69, pages back after 916 (RTL), listed miss |
+| `top_pulled_cap_100` | cap not reached (bench) | at the cap, pages back after 927 (RTL), late replies rejected (bench), listed miss |
+| `top_pulled_cap_10` | cap not reached (bench) | at the cap, pages back after 897 (RTL), listed miss |
+| `top_link_corrupt_long` | replay count wrong (bench) | passes, 1.10 replays an event |
 
 ### Pulled port at its cap (review R-6)
 
