@@ -84,7 +84,7 @@ PHY's link.
 
 | Line of `tests/manifest_full/top.txt` | `055d4cb` | `5a778ea` |
 |---|---|---|
-| `top_port_speeds_long` | every rate figure met, two 10 Mb/s transfers timed out (bench) | SPEEDS_ROW |
+| `top_port_speeds_long` | every rate figure met, two 10 Mb/s transfers timed out (bench) | passes, every transfer committed, 36 passed, 0 failed |
 | `top_speed_change` | fails, stop latency and stale speed (RTL) | not repeated, listed miss |
 | `top_pulled_cap_1000` | cap not reached (bench), down after 69 | at the cap, down after 69, pages back after 916 (RTL), listed miss |
 | `top_pulled_cap_100` | cap not reached (bench) | at the cap, pages back after 927 (RTL), late replies rejected (bench), listed miss |
@@ -185,7 +185,15 @@ transfers open.
 | 2 | 1000 Mb/s | 600 of 4 KB | 955.540 Mb/s | 940.0 |
 | 3 | 1000 Mb/s | 600 of 4 KB | 956.131 Mb/s | 940.0 |
 
-The run of `5a778ea` with two transfers open at 10 Mb/s was not finished when this record was written.
+The run of `5a778ea` (CI build, 26 min 26 s, 22.1 ms simulated) passed
+every check, with all 1,266 transfers committed and every page stored once:
+
+| Port | Speed | Transfers | Rate between first and last commit, `5a778ea` | Figure |
+|---|---|---|---|---|
+| 0 | 100 Mb/s | 60 of 4 KB | 95.620 Mb/s | 94.0 |
+| 1 | 10 Mb/s | 6 of 4 KB | 9.565 Mb/s | 9.4 |
+| 2 | 1000 Mb/s | 600 of 4 KB | 955.540 Mb/s | 940.0 |
+| 3 | 1000 Mb/s | 600 of 4 KB | 956.131 Mb/s | 940.0 |
 
 ### Speed change in mid-traffic
 
@@ -258,6 +266,6 @@ as on `055d4cb`.
 `top_catch_port_resume` (the `resume_abort` plant in a 20 ms speed-change
 run) was not run. Without the plant the check already fails at 100 Mb/s,
 so the run could not show the plant's own failure until the speed fault is
-fixed, and the line is a listed miss. The fixed speed test was not repeated
-at full length before this record was written. No run here used a
-netlist, and none was repeated from a clean checkout.
+fixed, and the line is a listed miss. The speed-change test was not
+repeated on `5a778ea`, since its failures are in the RTL. No run here used
+a netlist, and none was repeated from a clean checkout.
