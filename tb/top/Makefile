@@ -29,7 +29,7 @@ PGO_TRAINING := +test=short
 
 # CI runs, one log each; a run writes its exit status as the log's last line
 CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop gearing port_rates management \
-           trace ecc ecc_fatal hr_retrain trace_planted
+           trace ecc ecc_fatal hr_retrain trace_planted port_rates_planted management_planted
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -82,6 +82,7 @@ ARGS_ecc_fatal_planted := +test=ecc_fatal +plant=ecc_fatal_single +time_limit_us
 ARGS_hr_retrain := +test=hr_retrain +time_limit_us=8000
 ARGS_hr_retrain_planted := +test=hr_retrain +plant=retrain_interval +time_limit_us=8000
 ARGS_hr_retrain_full := +test=hr_retrain +transfers=600 +time_limit_us=40000
+ARGS_speed_change_planted := +test=speed_change +plant=all +time_limit_us=20000
 
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@

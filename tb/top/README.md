@@ -41,9 +41,9 @@ All commands are run from the repository root. `make -s -C tb/top bin` builds `b
 | port_rates | `make -s -C tb/top pass LOG=port_rates CHECKS="..."` | port 0 at 100 Mb/s (six 4 KB transfers) and port 1 at 10 Mb/s (two of 1,476 bytes) beside two gigabit ports (64 of 4 KB each), `port_speed`, each port's rate against its figure, three single link frames corrupted while the link stays locked |
 | management | `make -s -C tb/top pass LOG=management CHECKS="..."` | PHY reset shortened through `phy_reset_hold`, `phy_link` with a PHY down and one silent, link changes, the PHY link gate taking port 2 down and back with its receive clock running, and on port 0 a committed and an aborted transfer whose final status is lost, queried after 90 small transfers have taken their slots again |
 | speeds | `make -s -C tb/top run ARGS="+test=speeds +slow_transfers=6 +slow_size=4096 +mid_transfers=60 +fast_transfers=600"` | the long version of the rates at 10, 100 and 1000 Mb/s |
-| speed_change | `make -s -C tb/top run ARGS="+test=speed_change"` | port 0's receive clock stopped in mid-traffic and brought back at 100 Mb/s, then at 10 Mb/s, while the other ports stream 64 KB transfers |
-| pulled_cap | `make -s -C tb/top run ARGS="+test=pulled_cap +speed=10"` | port 2 filled to its cap of 896 allocated pages at 1000 Mb/s, changed to the given speed without a gap, and its clock stopped |
-| corrupt | `make -s -C tb/top run ARGS="+test=corrupt"` | 30 corruption events at 60 us intervals on four gigabit ports, among them a frame and its first replay and two frames in a row |
+| speed_change | `make -s -C tb/top run ARGS="+test=speed_change"` | port 0's receive clock stopped in mid-traffic and brought back at 100 Mb/s, then at 10 Mb/s, while the other ports stream 4 KB transfers |
+| pulled_cap | `make -s -C tb/top run ARGS="+test=pulled_cap +speed=10"` | port 2 filled to its cap of 896 allocated pages at 1000 Mb/s by 28 transfers of 128 KB that each hold back their last stripe, changed to the given speed without a gap, and its clock stopped |
+| corrupt | `make -s -C tb/top run ARGS="+test=corrupt"` | 30 corruption events at 60 us intervals on four gigabit ports, among them a frame and its first replay and two frames in a row, and the replays an event takes |
 | trace | `make -s -C tb/top pass LOG=trace CHECKS="..."` | two captures read out over USB and compared entry by entry, one triggered by the free count (source 2) and one by port 1 above its share (source 8), see Trace below |
 | trace, full | `make -s -C tb/top pass LOG=trace_full CHECKS="..."` | the same with the buffer full before each trigger (1,100 rows recorded before the trigger is set up, 1,000 after it), all 16,384 entries of each capture read |
 | ecc | `make -s -C tb/top pass LOG=ecc CHECKS="..."` | single-bit errors in the free list, a page map entry, a transfer record and both copies of a replay window record in mid-traffic, then a double-bit error in the free list, see Error correction below |
@@ -55,13 +55,15 @@ Several tests share one run in CI, and `make pass LOG=... CHECKS="a;b"` judges o
 
 A port's rate in these tests is its committed payload between its first and its last commit, which leaves out the request and grant before the first data and the status after the last. At 10 Mb/s a 1,476-byte transfer takes 1.23 ms, so the first-data-to-last-commit figure of the rate test would need many transfers to reach the figure. Times are counted in core cycles from the last receive clock edge (or from the cycle in which `phy_link` falls, for the gate) to the core's `port_up` falling, to the pool model holding no allocated page of the port's uncommitted transfers, and to the rebalancer's `port_held` of the port reaching 0.
 
+The management test judges a PHY's link change in `phy_link` against one MDIO round (125 us) from the moment the PHY model changes its link, and the gated port's return against one round and one rebalancing window (145.5 us) from the moment its PHY's link comes back. The second bound lies well inside the 1.31 ms clean-clock wait that a stopped clock needs, so a port that waited for it would fail. The corruption tests count, in the back-end model, the corrupted frames that the back-end was waiting for (its expected sequence number). Each of them must start at least one replay. A corrupted frame that the back-end already holds, or one ahead of the expected number, is dropped anyway and needs none, which happens when an event falls while the back-end still waits for the replay of the one before.
+
 The top's reset inputs all come from PLL lock, so the reset test reaches each domain by forcing the matching `*_arst_n` input of `dut.core`. Each reset lasts 2 us and is released on an edge of its own clock. The access in the first cycle after it is a request frame whose preamble starts on the next receive clock edge (port 2 for its own reset, port 0 otherwise), or a read of `id` for `usb_clk`, which must answer 0x5742_0001 with `control` kept. Transfers in flight during a reset may end either way, since the specification lets a reset abort them without a notify, but each must end, and their pages must come back. After each reset one 4 KB transfer on every port must commit. A `core_clk` reset comes last, because it discards the pool and the ports stay down until their receive clocks have been seen for 1.31 ms. For it the bench checks that the pool restarts (model reset at the second `pool_ready`), that the first read after the reset answers with the pool not ready or 0xDEAD_BEEF, that the free list is full, and that the link epoch flips with restart columns on the lanes.
 
 | Plusarg | Meaning | Default |
 |---|---|---|
 | `+test=` | `short`, `errors`, `timeout`, `resets`, `rate`, `pulled`, `retrain`, `port_rates`, `management`, `speeds`, `speed_change`, `pulled_cap`, `corrupt`, `trace`, `ecc`, `ecc_fatal`, `hr_retrain` | none, which fails |
 | `+time_limit_us=` | the run fails when it reaches this simulated time | 3,000 |
-| `+plant=` | `host_byte`, `skip_expect`, `pool_page`, `leak`, `expect_wrong`, `release_source` or `all`; `trace_pop`, `gearing_order`, `trace_entry`, `ecc_checks`, `ecc_fatal_single` and `retrain_interval` only alone | none |
+| `+plant=` | one plant of the table below by name, or `all`; `trace_pop`, `gearing_order`, `trace_entry`, `ecc_checks`, `ecc_fatal_single` and `retrain_interval` only alone | none |
 | `+size=`, `+transfers=` | rate test transfer size and transfers a port, and for the pulled test the 128 KB transfers of each other port | 4,096 and 40, 16 |
 | `+host_verbose`, `+backend_verbose` | log every frame of the hosts or the back-end | off |
 | `+slow_transfers=`, `+slow_size=`, `+mid_transfers=`, `+fast_transfers=` | transfers at 10, 100 and 1000 Mb/s in the speed tests | 2 of 1,476 bytes, 6, 64 |
@@ -82,9 +84,16 @@ The top's reset inputs all come from PLL lock, so the reset test reaches each do
 | `expect_wrong` | host 3 expects `offset_gap` for a clean transfer | host final status |
 | `release_source` | one completion on release port 0 is handed to the model as a reclaim | releases (`reclaimed on release port 0 in state 3`) |
 | `+time_limit_us=200` | the short test cannot finish in 200 us | test ran to its end within the time limit |
-| `slow_host` | host 1 (10 Mb/s) pauses 1 ms between its transfers | payload rate of every port at or above the figure for its speed |
+| `slow_host` | host 1 (10 Mb/s) holds its second transfer's frame for 2 ms | payload rate of every port at or above the figure for its speed |
+| `speed_expect` | port 0's PHY runs at 1,000 Mb/s where the test expects 100 | `port_speed` shows the speed of each port |
 | `retrain` | a forced retraining in the middle of the corruption events | corrupted link frames replayed, no retraining |
-| `early_reference` | the stopped-port times are judged 1,000 cycles late | stopped port down within 67 core cycles |
+| `early_reference` | the stopped-port times are judged 1,000 cycles late | stopped port down within 67 core cycles, and pages back within 853 |
+| `resume_abort` | the first frame of the last transfer at 100 Mb/s after the speed change has a bad FCS | port takes transfers again after a speed change |
+| `phy_read` | port 0's PHY has no link either when `phy_link` is first read | `phy_link` shows the link and answer of every PHY |
+| `late_change` | PHY 2 drops its link 150 us after the time the bench takes as the change | PHY link change in `phy_link` within one round |
+| `late_link` | PHY 2's link comes back 200 us after the time the bench takes as its return | PHY link gate takes a port down and back |
+| `phy_early` | PHY 1 drives its turnaround zero one bit early, over the master's last bit | clause 22 frames and timing at the PHYs (`master and PHY both drive MDIO`) |
+| `history_slot` | the two transfers whose status was lost are queried as soon as they end, while their slots still hold them, so the reply carries the length | ended transfers answered from the history |
 | `+test=none` | no test selected | every needed check reports NOT RUN |
 | `trace_entry` | the free count in the middle row's expected state word has bit 0 flipped before the compare | trace: every entry read over USB as the bench saw it |
 | `ecc_checks` | the first free-list flip left out, and the double-bit flip made a single one | ECC: single-bit error in every protected table corrected and counted; ECC: free-list double-bit error drops one page |
@@ -116,6 +125,11 @@ The fatal test writes `ecc_inject` with a double-bit page map error in mid-traff
 
 `hr_retrain_interval` of every channel is written to `+interval=` cycles before the ports start. The bench counts the reads and writes of the training pattern (byte address 0x80_0000 and up) at each device while every host still has transfers waiting. A whole retraining is 129 pattern reads, and a failed one would restart the channel and write the pattern again, so at least 258 reads and no write in that time mean at least one whole retraining under load. The `status` channel bits are read every 10 us during the load, and at the end every transfer must have committed with no abort or overrun, and the HyperRAM error bit of `errors` must be clear.
 
+The port plants run in `port_rates_planted` and `management_planted`, which
+CI runs beside the other logs, and `resume_abort` in `speed_change_planted`
+(`tests/manifest_full/top.txt`), because only the long speed-change test
+evaluates that check.
+
 ## Speed
 
 The whole top runs one core of the shared machine. Every distinct simulated time at which a clock, pin or model changes is a time step, and Verilator evaluates every trigger and the whole act region (clock, pad and pin logic) about twice in each step, whatever changed. On commit `055d4cb` that was 70% of the time, the registered logic of the core 10% and the models 4%, so the speed follows the number of time steps, about 5,300 a simulated microsecond at line rate. The models therefore add as few steps of their own as they can: the hosts send edge-aligned receive data and read the transmit pins from the value held since their last change, and the back-end sends edge-aligned return data and closes each link word at the forwarded clock's falling edge from a record of the lane changes. What is left comes from the PLL outputs, the receive clocks with their 2.25 ns network delay and DELAYG cells, the HyperRAM devices and DELAYF cells, and the USB clocks, all of which the chip sees. `runs/2026-12-22-bench-speed` has the profile and the figures.
@@ -137,3 +151,9 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 * Trace source 5 (any ECC event) does not fire on a corrected replay window error, although the window is one of the tables under SECDED (specification, Error protection), so `top_ecc_trace_source` is a listed miss. It fires for the free list, the page map entry and the transfer record.
 * `errors` bit 1 reads 1 again after a write of 1 once a free-list entry has been dropped, where the register map makes the bit W1C, so `top_ecc_fatal_bit_clear` is a listed miss.
 * The full-size trace run and the 600-transfer retraining run of `tests/manifest_full/top.txt` have not been run to their end. One capture of the whole buffer (16,384 entries) was read and matched on commit `291a980`, before the state word was compared in every row (`runs/2026-12-22-fault-tests`).
+* A receive clock that stops at 1000 Mb/s takes `port_up` down 69 core cycles after its last edge, against the 67 of the interface specification (host ports). The monitor declares the stop up to 67 cycles after the edge, and `port_up` follows it through further registers. At 100 and 10 Mb/s the last edge comes later after the last beacon change, and the port was down after 66 and 59 cycles (`runs/2026-12-22-port-runs`).
+* The link speed is measured in the receive domain, which is held in reset while the port's clock is missing and through the 1.31 ms clean-clock wait. A port whose clock comes back at another speed is therefore up with its old `port_speed` for two to three speed windows, and frames in that time are lost. The specification has the speed follow 10 to 15 us after the clock changes (`top_speed_change`).
+* The PHY model fixes its answer when the register address ends (frame bit 45) and the master takes the link bit 16 MDC periods later, so a link change in between shows in `phy_link` up to 7.7 us after one round. The management test saw 93.0, 122.1 and 124.2 us against its 125 us bound, so a shift of the test's timing can make it fail without any change in the RTL.
+* With port 2 at its cap of 896 pages, its pages were back 916, 927 and 897 core cycles after its clock stopped at 1000, 100 and 10 Mb/s, within the rebalancing window but over the 853 cycles of the interface specification (`top_pulled_cap_*`, `runs/2026-12-22-port-runs`).
+* The host model rejects a query reply with a state other than committed, aborted or not known for a transfer that the bench has given up with `lose_all`, so replies queued before a stop and sent slowly at 100 Mb/s fail the run (`top_pulled_cap_100`). It should accept any state for such a transfer.
+* The management test does not check that requests to a gated port are answered with `port_down`, nor that a frame arriving as the gate closes is dropped. The history is checked on port 0 for one committed and one aborted transfer, not for a tag reused while its old outcome is in the history.
