@@ -342,8 +342,9 @@ caught).
      - top-level ``top_ecc_fatal`` (the admission stop is in the core,
        which only the top-level bench holds); ``page_map_ecc_reclaim``,
        ``page_map_ecc_drain``, ``page_map_ecc_splice`` (flag and lost pages)
-     - fixed in the core: a page-map or replay-window ``ecc_fatal`` holds
-       every port down until a ``core_clk`` reset
+     - fixed in the core: after a page-map or replay-window ``ecc_fatal``
+       every engine refuses requests with ``port_down`` until a
+       ``core_clk`` reset
    * - R-25
      - The FPGA is reconfigured while the back-end holds pages up to 5,000
        in epoch 0. The sender powers up in epoch 0, the back-end ignores its

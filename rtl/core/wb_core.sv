@@ -484,9 +484,7 @@ module wb_core
   // A port that went down comes back only after its engine has aborted its
   // transfers and the page map has walked every reclaim list, and then a
   // few quiet cycles more, because a splice reaches reclaim_busy a cycle or
-  // two after the engine hands it over. An uncorrectable error in the page
-  // map or the replay window leaves the pool's accounting unknown, so every
-  // port stays down until a core reset.
+  // two after the engine hands it over.
   logic [PORTS-1:0] port_clearing;
   logic [2:0]       reclaim_quiet [PORTS];
   logic             pool_fatal;
@@ -502,7 +500,7 @@ module wb_core
           reclaim_quiet[port] <= '0;
         else if (reclaim_quiet[port] != 3'd7)
           reclaim_quiet[port] <= reclaim_quiet[port] + 1'b1;
-        port_up[port] <= port_enable[port] && port_present[port] && !rx_down[port] && !pool_fatal
+        port_up[port] <= port_enable[port] && port_present[port] && !rx_down[port]
                          && (port_up[port] || reclaim_quiet[port] == 3'd7);
       end
       path_up <= ~tx_down & {PORTS{~|channel_down}};
@@ -528,7 +526,7 @@ module wb_core
       .port_up          (port_up[port]),
       .link_up          (link_up),
       .path_up          (path_up[port]),
-      .pool_ready       (pool_ready),
+      .pool_ready       (pool_ready && !pool_fatal),
       .owner_enable     (owner_enable[port*INITIATORS*ACTIVE_CLASSES +: INITIATORS*ACTIVE_CLASSES]),
       .epoch            (epoch),
       .timeout_on       (timeout_on),
@@ -769,7 +767,31 @@ module wb_core
   logic [15:0]       drain_restarts;
   logic              window_corrected, window_fatal;
 
+  // An uncorrectable error in the page map or the replay window leaves the
+  // pool's accounting unknown, so every engine refuses new requests with
+  // port_down until a core reset. Transfers already granted still finish.
   assign pool_fatal = page_map_fatal | window_fatal;
+
+  // The fatal and overflow flags stay set until reset, but errors bits 1 to
+  // 3 are W1C, so they take an event: a new uncorrectable word, or a flag
+  // rising where its table has no pulse of its own.
+  logic free_list_fatal_q, window_fatal_q, free_list_overflow_q;
+  logic free_list_fatal_event, page_map_fatal_event, window_fatal_event;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      free_list_fatal_q    <= 1'b0;
+      window_fatal_q       <= 1'b0;
+      free_list_overflow_q <= 1'b0;
+    end else begin
+      free_list_fatal_q    <= free_list_fatal;
+      window_fatal_q       <= window_fatal;
+      free_list_overflow_q <= free_list_overflow;
+    end
+
+  assign window_fatal_event    = window_fatal && !window_fatal_q;
+  assign free_list_fatal_event = free_list_uncorrected || (free_list_fatal && !free_list_fatal_q);
+  assign page_map_fatal_event  = page_map_uncorrected || window_fatal_event;
 
   wb_link_path link (
     .core_clk             (core_clk),
@@ -945,8 +967,8 @@ module wb_core
       seen_trace_rows} <=
         {pool_ready, free_count, floor_reserve, alloc_ptr, release_ptr, (free_list_lost +
         page_map_lost), bank_count, {window_corrected, page_map_corrected, free_list_corrected},
-        (free_list_fatal | free_list_uncorrected), free_list_overflow, (page_map_fatal |
-        page_map_uncorrected | window_fatal), link_up, link_training, link_epoch, link_window,
+        free_list_fatal_event, (free_list_overflow && !free_list_overflow_q), page_map_fatal_event,
+        link_up, link_training, link_epoch, link_window,
         link_next_sequence, link_completion, link_replays, link_retrains, link_status_errors,
         link_crc_event, hr_trained, hr_delay, hr_collisions, (|channel_down & pool_ready),
         rx_present, clock_present[PORTS], (clock_present[PORTS+1]), port_frames, port_fcs_errors,
@@ -1072,7 +1094,7 @@ module wb_core
     .free_count      (free_count),
     .floor_reserve   (floor_reserve),
     .ecc_event       (free_list_corrected | free_list_uncorrected | page_map_corrected |
-                      page_map_uncorrected),
+                      page_map_uncorrected | window_corrected | window_fatal_event),
     .port_up         (port_up),
     .port_over_share (port_over_share),
     .arm             (trace_arm),

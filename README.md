@@ -21,7 +21,7 @@ builds the documents and runs the planted-fault check.
 
 | Target | What it does |
 |---|---|
-| `make lint` | Verilator lint of the chip core and of the FPGA top |
+| `make lint` | Verilator lint of the chip core and of the FPGA top, and elaboration of the top by slang |
 | `make pins` | pin, bank, I/O standard, pair and frequency check of `fpga/wb_top.lpf` |
 | `make test` | every test listed in `tests/manifest/*.txt` |
 | `make synth` | Yosys `synth_ecp5` of `wb_top` |
