@@ -38,6 +38,14 @@ class wb_pool_model;
   int short_init[PORTS];
   int delta_port[PORTS];
   int delta_init[PORTS][INITIATORS];
+  bit port_on[PORTS];
+
+  // Pages admitted and not yet allocated. With admissions given, an allocate
+  // draws on its owner's reservation; without them (agents driving the
+  // allocator alone) an allocate reserves its own page.
+  bit admissions_given;
+  int unused[PORTS][INITIATORS];
+  int unused_total;
 
   // inputs and results of one cycle
   int       req_owner[wb_pkg::ALLOCS];
@@ -67,6 +75,7 @@ class wb_pool_model;
     corrupt  = new[pages];
     foreach (floor_port[p]) floor_port[p] = 0;
     foreach (floor_init[p, i]) floor_init[p][i] = 0;
+    foreach (port_on[p]) port_on[p] = 1'b1;
     init();
   endfunction
 
@@ -91,6 +100,8 @@ class wb_pool_model;
     end
     foreach (held_port[p]) held_port[p] = 0;
     foreach (held_init[p, i]) held_init[p][i] = 0;
+    foreach (unused[p, i]) unused[p][i] = 0;
+    unused_total = 0;
     alloc_ptr   = 0;
     release_ptr = 0;
     free_count  = npages;
@@ -108,6 +119,21 @@ class wb_pool_model;
     floor_port[port] = port_floor;
     floor_init[port][initiator] = initiator_floor;
     recompute_shortfalls();
+  endfunction
+
+  // enabled floors one owner at a time, and whether a port counts
+  function void set_port_floor(int port, int port_floor);
+    floor_port[port] = port_floor;
+    recompute_shortfalls();
+  endfunction
+
+  function void set_initiator_floor(int port, int initiator, int initiator_floor);
+    floor_init[port][initiator] = initiator_floor;
+    recompute_shortfalls();
+  endfunction
+
+  function void set_port_on(int port, bit on);
+    port_on[port] = on;
   endfunction
 
   function void clear_floors();
@@ -147,8 +173,48 @@ class wb_pool_model;
   function int reserve();
     int total = 0;
     foreach (short_port[p])
-      total += (short_port[p] > short_init[p]) ? short_port[p] : short_init[p];
+      if (port_on[p])
+        total += (short_port[p] > short_init[p]) ? short_port[p] : short_init[p];
     return total;
+  endfunction
+
+  // pages that no owner holds: free pages less those admitted and not yet allocated
+  function int unreserved();
+    return free_count - unused_total;
+  endfunction
+
+  // a port's reserve term with its own and one initiator's held counts raised
+  function int port_term(int port, int initiator, int pages);
+    int port_short = shortfall(floor_port[port], held_port[port] + pages);
+    int init_short = short_init[port]
+                   - shortfall(floor_init[port][initiator], held_init[port][initiator])
+                   + shortfall(floor_init[port][initiator], held_init[port][initiator] + pages);
+    if (!port_on[port])
+      return 0;
+    return (port_short > init_short) ? port_short : init_short;
+  endfunction
+
+  // above-floor part of an admission of n pages: n less the fall of the port's term
+  function int above_floor(int id, int pages);
+    int port = id / INITIATORS;
+    int initiator = id % INITIATORS;
+    return pages - (port_term(port, initiator, 0) - port_term(port, initiator, pages));
+  endfunction
+
+  // admission and unused pages handed back by an abort
+  function void admit(int id, int pages);
+    unused[id / INITIATORS][id % INITIATORS] += pages;
+    unused_total += pages;
+    add_held(id, pages);
+  endfunction
+
+  function void cancel(int id, int pages);
+    if (unused[id / INITIATORS][id % INITIATORS] < pages)
+      fail($sformatf("owner %0d.%0d cancels %0d pages with %0d reserved and not allocated", id / INITIATORS,
+                     id % INITIATORS, pages, unused[id / INITIATORS][id % INITIATORS]));
+    unused[id / INITIATORS][id % INITIATORS] -= pages;
+    unused_total -= pages;
+    add_held(id, -pages);
   endfunction
 
   // reserve from scratch, to catch drift in the running sums
@@ -159,7 +225,8 @@ class wb_pool_model;
       int init_short = 0;
       for (int i = 0; i < INITIATORS; i++)
         init_short += shortfall(floor_init[p][i], held_init[p][i]);
-      total += (port_short > init_short) ? port_short : init_short;
+      if (port_on[p])
+        total += (port_short > init_short) ? port_short : init_short;
     end
     return total;
   endfunction
@@ -182,7 +249,8 @@ class wb_pool_model;
       int init_short = 0;
       for (int i = 0; i < INITIATORS; i++)
         init_short += shortfall(floor_init[p][i], held_init[p][i] + delta_init[p][i]);
-      total += (port_short > init_short) ? port_short : init_short;
+      if (port_on[p])
+        total += (port_short > init_short) ? port_short : init_short;
     end
     return total;
   endfunction
@@ -269,7 +337,17 @@ class wb_pool_model;
     corrupt[page] = 0;
     state[page]   = HELD;
     owner[page]   = id;
-    add_held(id, 1);
+    if (!admissions_given) begin
+      add_held(id, 1);
+    end else if (id < 0 || unused[id / INITIATORS][id % INITIATORS] == 0) begin
+      fail($sformatf("page %0d allocated to owner %0d.%0d, which has no page admitted and not allocated", page,
+                     id / INITIATORS, id % INITIATORS));
+      if (id >= 0)
+        add_held(id, 1);
+    end else begin
+      unused[id / INITIATORS][id % INITIATORS]--;
+      unused_total--;
+    end
   endfunction
 
   // Release port 0 carries completions of sent pages, and pages of aborted
@@ -375,6 +453,8 @@ class wb_pool_model;
     foreach (held_port[p])
       if (held_port[p] != 0)
         fail($sformatf("port %0d still holds %0d pages", p, held_port[p]));
+    if (unused_total != 0)
+      fail($sformatf("%0d pages admitted and never allocated or cancelled", unused_total));
     if (reserve() != reserve_from_scratch())
       fail($sformatf("running reserve %0d, recomputed %0d", reserve(), reserve_from_scratch()));
     return errors - errors_at_start;

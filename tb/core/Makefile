@@ -9,7 +9,7 @@ RTL       := $(ROOT)/rtl/core/wb_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv))
              $(ROOT)/rtl/core/wb_secded_enc.sv $(ROOT)/rtl/core/wb_secded_dec.sv $(ALLOCATOR) $(REBALANCER) \
              $(ROOT)/rtl/core/wb_trace.sv
 BENCH     := $(ROOT)/tb/common/wb_pool_model.sv $(ROOT)/tb/core/wb_core_tb.sv
-DEPS      := $(RTL) $(BENCH) $(ROOT)/tb/core/wb_core_tests.svh
+DEPS      := $(RTL) $(BENCH) $(ROOT)/tb/core/wb_core_tests.svh $(ROOT)/tb/core/wb_core_tests_pool.svh
 VFLAGS    := --binary --timing -fno-life -j 3 --timescale 1ns/1ps -Wno-fatal --top-module wb_core_tb -I$(ROOT)/tb/core
 
 FULL_BIN  := $(BUILD)/full/Vwb_core_tb
@@ -22,10 +22,10 @@ FULL_CYCLES   := 1200000
 FULL_MIN_FULL := 500000
 
 CATCH := page ok free floor bound refuse leak double unsent short ecc no-run case case-file loss spare no-drop \
-         trace-entry trace-parity
+         trace-entry trace-parity r7-skip r7-share r20-admit
 
 .PHONY: all ci full bins test-init test-directed test-directed-small test-ecc test-saturation test-random test-trace \
-        test-case $(addprefix catch-,$(CATCH))
+        test-case test-r7 test-floor-loss $(addprefix catch-,$(CATCH))
 
 all: ci
 
@@ -60,6 +60,14 @@ test-saturation: bins
 test-trace: bins
 	$(FULL_BIN) +test=trace
 
+# 64 busy owners with unequal weights and minimum floors (review R-7), and
+# an admission at the floor after a page is lost (review R-20)
+test-r7: bins
+	$(FULL_BIN) +test=r7 +cycles=100000
+
+test-floor-loss: bins
+	$(FULL_BIN) +test=floor_loss
+
 SEED ?= 0
 test-random: bins
 	$(SMALL_BIN) +test=random +cycles=200000 +seed=$(SEED)
@@ -80,7 +88,7 @@ catch-ok: bins
 catch-free: bins
 	$(EXPECT) "free count, bank counts and pointers" $(FULL_BIN) $(SHORT) +fault=free
 catch-floor: bins
-	$(EXPECT) "free count at or above the floor reserve" $(FULL_BIN) $(SHORT) +fault=floor
+	$(EXPECT) "unreserved pages at or above the floor reserve" $(FULL_BIN) $(SHORT) +fault=floor
 catch-bound: bins
 	$(EXPECT) "bank bound and four eligible banks" $(FULL_BIN) $(SHORT) +fault=bound
 catch-refuse: bins
@@ -108,6 +116,13 @@ catch-spare: bins
 catch-no-drop: bins
 	$(EXPECT) "case expectations" $(FULL_BIN) +test=case +case=$(CASES)/model_banks_ecc_bound.txt +fault=nodrop
 
+catch-r7-skip: bins
+	$(EXPECT) "R-7: no owner waits over 1,024 cycles" $(FULL_BIN) +test=r7 +cycles=20000 +fault=r7_skip
+catch-r7-share: bins
+	$(EXPECT) "R-7: shares by weight" $(FULL_BIN) +test=r7 +cycles=20000 +fault=r7_share
+catch-r20-admit: bins
+	$(EXPECT) "R-20: an admission at the floor refused" $(FULL_BIN) +test=floor_loss +fault=r20_admit
+
 catch-trace-entry: bins
 	$(EXPECT) "trace: every entry as the bench saw it" $(FULL_BIN) +test=trace +fault=trace_entry
 catch-trace-parity: bins
@@ -115,7 +130,8 @@ catch-trace-parity: bins
 
 CI_CASES := model_pool_release_and_admit model_pool_two_above_floor model_banks_ecc_bound
 
-ci: test-init test-directed test-directed-small test-ecc test-saturation test-random test-trace $(addprefix catch-,$(CATCH))
+ci: test-init test-directed test-directed-small test-ecc test-saturation test-random test-trace test-r7 test-floor-loss \
+    $(addprefix catch-,$(CATCH))
 	for name in $(CI_CASES); do $(MAKE) --no-print-directory test-case CASE=$$name || exit 1; done
 
 full: bins

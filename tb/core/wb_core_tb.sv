@@ -193,7 +193,7 @@ module wb_core_tb;
 
   string  check_name [CK_N] = '{"grants and pages match the model",
                                 "free count, bank counts and pointers match the model",
-                                "free count at or above the floor reserve",
+                                "unreserved pages at or above the floor reserve (pool model)",
                                 "bank bound and four eligible banks",
                                 "overflow and ECC flags",
                                 "ready and grants around reset",
@@ -417,16 +417,21 @@ module wb_core_tb;
       if ($isunknown(release_ptr) || int'(release_ptr) != model.release_ptr)
         error(CK_STATE, $sformatf("release_ptr %0d, model %0d", release_ptr, model.release_ptr));
 
-      // floor reserve
+      // Floor reserve against the unreserved pages: the free count less the
+      // pages admitted and not yet allocated. The allocator agents admit
+      // nothing, so there each allocate reserves its own page. A lost page
+      // can leave the pool one short of the reserve, which the rule allows.
       begin
         int reserve = model.reserve() + (fault_now("floor") ? NPAGES : 0);
+        int spare_pages = observed_free - model.unused_total;
         check_count[CK_FLOOR]++;
-        if (observed_free < reserve)
-          error(CK_FLOOR, $sformatf("free_count %0d below floor reserve %0d", observed_free, reserve));
+        if (spare_pages + model.lost_count < reserve)
+          error(CK_FLOOR, $sformatf("%0d unreserved pages (free_count %0d) below floor reserve %0d", spare_pages,
+                                    observed_free, reserve));
         if (model.reserve() != model.reserve_from_scratch())
           error(CK_FLOOR, $sformatf("running reserve %0d, recomputed %0d", model.reserve(), model.reserve_from_scratch()));
-        if (observed_free - reserve < min_floor_margin)
-          min_floor_margin = observed_free - reserve;
+        if (spare_pages - reserve < min_floor_margin)
+          min_floor_margin = spare_pages - reserve;
       end
 
       // Bank bound, which holds only while the rotation is intact. A lost
@@ -825,6 +830,7 @@ module wb_core_tb;
   endtask
 
   `include "wb_core_tests.svh"
+  `include "wb_core_tests_pool.svh"
 
   initial begin
     int run_seed;
@@ -857,6 +863,8 @@ module wb_core_tb;
       "random":     test_random();
       "case":       test_case();
       "trace":      test_trace();
+      "r7":         test_r7();
+      "floor_loss": test_floor_loss();
       default: begin
         $display("ERROR unknown test '%s'", test_name);
         named_failed++;

@@ -1,10 +1,10 @@
 # Core-level bench
 
-The bench drives the allocator's four allocate ports and two release ports directly and checks every cycle against the pool model (`tb/common/wb_pool_model.sv`). The model repeats the bank rotation of the allocator contract, so it predicts `alloc_ok` and `alloc_page` for every request, and it tracks each page (free, held, committed, sent, lost), its owner and the floor reserve. As in the core, release port 0 carries completions of sent pages and, in cycles without a completion, held pages from the reclaim walk, and release port 1 carries only the reclaim walk. The bench tells the model which of the two each release is, and the model checks the page's state against it.
+The bench drives the allocator's four allocate ports and two release ports directly and checks every cycle against the pool model (`tb/common/wb_pool_model.sv`). The model repeats the bank rotation of the allocator contract, so it predicts `alloc_ok` and `alloc_page` for every request, and it tracks each page (free, held, committed, sent, lost), its owner and the floor reserve. Held counts are reserved pages, as the rebalancer counts them: where the bench admits transfers (the R-7 and R-20 tests) an admission reserves its pages and an allocate draws on them, and where the agents drive the allocator alone each allocate reserves its own page. As in the core, release port 0 carries completions of sent pages and, in cycles without a completion, held pages from the reclaim walk, and release port 1 carries only the reclaim walk. The bench tells the model which of the two each release is, and the model checks the page's state against it.
 
 The rebalancer sits beside the allocator as it does in the core, on the same `free_count`, `alloc_ok` and release ports, with each release's owner tag taken from the model. Its ports stay down in every test but the case replays below, so it does not touch the allocator tests.
 
-In every cycle the bench compares the grants, `free_count`, every bank count and both pointers with the model, checks that `free_count` is at or above the floor reserve, and, while no page has been lost, that no bank holds more than `free_count / 8 + 1` pages and that at least four banks are eligible with 16 or more pages free. With one to three pages lost the bound is `ceil(free_count / 8) + 1`, as the allocator contract gives it. At the end of each test every page is released, the model checks that nothing is held or queued twice, and the whole pool is allocated once more, so every page must leave from the bank the model expects.
+In every cycle the bench compares the grants, `free_count`, every bank count and both pointers with the model, checks that the unreserved pages (`free_count` less the pages admitted and not yet allocated) are at or above the floor reserve, or at most the lost pages below it, and, while no page has been lost, that no bank holds more than `free_count / 8 + 1` pages and that at least four banks are eligible with 16 or more pages free. With one to three pages lost the bound is `ceil(free_count / 8) + 1`, as the allocator contract gives it. At the end of each test every page is released, the model checks that nothing is held or queued twice, and the whole pool is allocated once more, so every page must leave from the bank the model expects.
 
 The bench runs in Verilator 5 only. Icarus 13 rejects parts of it, and even where it accepts a class, its writes to array members of the class land on the wrong element, so the pool model cannot run there.
 
@@ -21,6 +21,8 @@ All commands are run from the repository root. Build products go to `build/core_
 | saturation | `make -s -C tb/core test-saturation` | 60,000 cycles of saturation episodes, at least 25,000 of them with four allocates and two releases |
 | trace | `make -s -C tb/core test-trace` | the trace buffer on the allocator and rebalancer ports, armed on a full pool at saturation, source 2 fired with the buffer full, 2,048 rows read and compared entry by entry (see below) |
 | random, 64 pages | `make -s -C tb/core test-random SEED=n` | 200,000 random cycles with injected errors, core resets and reclaims on release port 0 |
+| busy owners (R-7) | `make -s -C tb/core test-r7` | 100,000 cycles with all 64 owners asking for 128 KB transfers, see below |
+| floor after a loss (R-20) | `make -s -C tb/core test-floor-loss` | an admission at the floor with the pool one page short after a double-bit error, see below |
 | full saturation | `make -s -C tb/core full` | 1,200,000 cycles, at least 500,000 with four allocates and two releases, log in `build/core_tb/saturation_full.log` |
 | case replay | `make -s -C tb/core test-case CASE=name` | one Murphi counterexample of `tests/cases/`, see below |
 | everything for CI | `make -s -C tb/core ci` | all of the above except the full run, every `catch-` target and every case |
@@ -31,9 +33,9 @@ The binary can also be run by hand, for example `build/core_tb/full/Vwb_core_tb 
 
 | Plusarg | Meaning | Default |
 |---|---|---|
-| `+test=` | `init`, `directed`, `ecc`, `saturation`, `random`, `trace` or `case` | none, which fails |
+| `+test=` | `init`, `directed`, `ecc`, `saturation`, `random`, `trace`, `case`, `r7` or `floor_loss` | none, which fails |
 | `+case=` | case file for `+test=case` | none, which fails |
-| `+cycles=` | saturation and random run length in cycles, no new episode starts after it | 60,000 and 100,000 |
+| `+cycles=` | saturation, random and R-7 run length in cycles, no new episode starts after it | 60,000, 100,000 and 100,000 |
 | `+min_full=` | cycles with four allocates and two releases that saturation needs to pass | 25,000 |
 | `+seed=` | random seed | 0 |
 | `+max_cycles=` | hard limit, the run fails when it is reached | 5,000,000 |
@@ -54,6 +56,14 @@ Release port 0 takes a reclaim only when no sent page is waiting, and in the sat
 `wb_trace` sits on the allocator's and rebalancer's ports as it does in the core. The bench builds the row that the trace section of the specification gives for every cycle with an event, from the answers it sees and the releases it drives, and keeps them from the cycle after the arm bit rises. It arms on source 2 with a value of 0, which cannot fire, runs four allocates and two releases a cycle down from the full pool, and after 2,100 rows sets the value 40 pages under the free count. The trigger comes about 20 cycles later, and capture stops 1,000 rows after it (`+post=`). The 16,387 reads are made at the trace's own read port, one every four cycles as the core spaces them, because this bench has no register block. The trace unit bench reads through `wb_regs` instead.
 
 Each entry is compared with the bench's row, with the bits the specification leaves open masked (the page of a refused allocate, release bits 30 and 15:13, admission bits 22 and 15) and the cycle stamp taken relative to the trigger row. The run passes when exactly one trigger row is read, 1,047 rows before it and 1,000 after, every entry matches, `trace_data` reads 0 after the last entry, every stored word of the eight lane RAMs has even byte parity, and at least 95% of the rows carry four allocates and two releases. The ports stay down, so lane 6 is empty throughout. On the tree at the time of writing all 2,048 rows carried six allocator events and no entry differed.
+
+## Owners against their floors
+
+In these two tests the bench stands in for the four engines. Each port asks for one initiator's transfer at a time, taking its waiting initiators in turn, with the fields a cycle ahead of the request and six cycles between requests. It allocates one page a cycle against an admitted transfer, and an initiator asks again only when its transfer has all its pages, as the engine does. The model takes every admission, so its reserve check works on reserved pages.
+
+**R-7.** Every port has a floor of 512 pages, the sum of its 16 leaves' floors of 32 pages (one largest transfer), port weights 1, 2, 4 and 8, and leaf weights from 1 to 241 (`1 + 16 × (7k mod 16)` for leaf k). All 64 owners ask for 128 KB transfers throughout. A transfer commits 200 cycles after its last page, and its pages complete on release port 0 at one a cycle, which is all the pool turns over, so the pool is taken up to the shares. The test passes when no owner waits over 1,024 cycles with a transfer not yet admitted while it holds nothing (its held count plus 32 within its floor), every owner commits transfers, every admitted transfer gets all its pages and commits, no admission with pages above the floor takes an owner past the share it had, the room above the reserve falls below one transfer an owner, and the shares read back every 8,192 cycles match the rule of the specification's Shares section. On the tree at the time of writing the run admitted and committed 3,564 transfers, no allocate was refused, the longest such wait was 121 cycles, and owner 0.0 (weight 1) committed 9 transfers against 204 for owner 3.9 (weight 241 on the port of weight 8).
+
+**R-20.** Owner 0.0 has a floor of 32 pages on port 0 (port floor 32), and owner 1.0 on port 1 has none and borrows everything else. The background owner is admitted until the unreserved count equals the reserve (32), a page it releases is written into its bank with a double-bit error, and it is admitted back to the reserve. Allocating its last 185 admitted pages brings the bad entry to the head of its bank, where it is dropped, so `unreserved` reads 31 against a `floor_reserve` of 32. Owner 0.0 then asks for its floor 40 times and must be refused each time, because 32 pages are more than the pool has unreserved. One completion brings the count back to 32, and the next request must pass and get all 32 pages.
 
 ## Counterexample replays
 
@@ -78,7 +88,7 @@ Each `catch-` target plants one error with `+fault=` and passes only if the run 
 | `catch-page` | the model flips bit 0 of one predicted page | grants and pages match the model |
 | `catch-ok` | one predicted `alloc_ok` bit inverted | grants and pages match the model |
 | `catch-free` | observed `free_count` one too high in one cycle | free count, bank counts and pointers |
-| `catch-floor` | reserve raised by the pool size in one cycle | free count at or above the floor reserve |
+| `catch-floor` | reserve raised by the pool size in one cycle | unreserved pages at or above the floor reserve |
 | `catch-bound` | one bank seen 2,048 pages fuller in one cycle | bank bound and four eligible banks |
 | `catch-refuse` | one grant seen as refused with 16,000 free | no request refused with 16 or more pages free |
 | `catch-leak` | one allocated page never released | end of run pool check |
@@ -94,5 +104,8 @@ Each `catch-` target plants one error with `+fault=` and passes only if the run 
 | `catch-trace-entry` | one expected trace entry with a page bit flipped | trace: every entry as the bench saw it |
 | `catch-trace-parity` | one stored word's parity seen flipped | trace: even byte parity |
 | `catch-no-drop` | the bank case replayed without its double-bit releases | case expectations |
+| `catch-r7-skip` | the bench stops asking for admissions after 5,000 cycles of the R-7 run | R-7: no owner waits over 1,024 cycles |
+| `catch-r7-share` | port 3's expected share one page too high | R-7: shares by weight |
+| `catch-r20-admit` | the R-20 test expects the admission at the floor to pass | R-20: an admission at the floor refused |
 
 We also ran each case against a copy of the RTL with the rule it broke put back, outside the manifest. `model_pool_release_and_admit` failed on a rebalancer whose release slots carry their own change when they meet an admission of the same leaf (`floor_reserve` 81 at step 5, expected 80), and `model_pool_two_above_floor` on one that checks each admission against the spare alone (`unreserved` 16 below `floor_reserve` 32). `model_banks_ecc_bound` stopped on an allocator whose `free_count / 8 + 1` assertion stays on after a loss (bank 6 holds 4 pages with 23 free). Each of the two pool cases passed on the other's copy.
