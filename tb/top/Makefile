@@ -28,7 +28,7 @@ PGO_BIN      := $(BUILD)/pgo/Vwb_top_tb
 PGO_TRAINING := +test=short
 
 # CI runs, one log each; a run writes its exit status as the log's last line
-CI_RUNS := resets short planted errors timeout time_limit unknown trace_pop gearing port_rates management
+CI_RUNS := resets pool short planted errors timeout time_limit unknown trace_pop gearing port_rates management
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -71,6 +71,9 @@ ARGS_port_rates := +test=port_rates +time_limit_us=7000
 ARGS_management := +test=management +time_limit_us=7000
 ARGS_port_rates_planted := +test=port_rates +plant=all +time_limit_us=7000
 ARGS_management_planted := +test=management +plant=all +time_limit_us=7000
+ARGS_pool := +test=pool +time_limit_us=7000
+ARGS_pool_planted := +test=pool +plant=pool_all +time_limit_us=7000
+ARGS_pool_long := +test=pool +pool_transfers=40 +pool_phase_us=8000 +pool_two_us=6000 +time_limit_us=40000
 
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@
@@ -98,7 +101,7 @@ catch: bin
 
 # Several tests share one run: make pass LOG=... CHECKS="check;check". Each
 # named check must be ok, and no check common to every test may have failed.
-COMMON_CHECKS := allocates and pages|free count|releases:|pool model|back-end:|host:|registers read|USB device|HyperRAM devices|test ran to its end
+COMMON_CHECKS := allocates and pages|free count|unreserved pages|floor_reserve and unreserved|floor and weight writes|releases:|pool model|back-end:|host:|registers read|USB device|HyperRAM devices|test ran to its end
 
 pass: bin
 	$(MAKE) --no-print-directory $(BUILD)/$(LOG).log

@@ -106,7 +106,9 @@ module wb_top_tb;
 
   int CK_PAGES     = checks.add("allocates and pages match the pool model");
   int CK_STATE     = checks.add("free count, bank counts and pointers match the model");
-  int CK_RESERVE   = checks.add("free count at or above the floor reserve");
+  int CK_RESERVE   = checks.add("unreserved pages at or above the floor reserve (pool model)");
+  int CK_RESERVE_RTL = checks.add("floor_reserve and unreserved as the pool model has them");
+  int CK_STAGING   = checks.add("floor and weight writes at once or staged as the model decides");
   int CK_SOURCE    = checks.add("releases: completions of sent pages, reclaims of held ones");
   int CK_POOL_END  = checks.add("pool model end check: no page leaked or held twice");
   int CK_MODEL     = checks.add("pool model consistency");
@@ -153,7 +155,7 @@ module wb_top_tb;
 
   // +plant=NAME, or all of them at once
   function automatic bit planted(string name);
-    return plant == name || plant == "all";
+    return plant == name || plant == "all" || plant == "pool_all" && name.substr(0, 3) == "pool" && name != "pool_page";
   endfunction
 
   // ---------------------------------------------------------------------
@@ -175,6 +177,21 @@ module wb_top_tb;
   wire [2:0]                 alloc_ptr   = dut.core.alloc_ptr;
   wire [2:0]                 release_ptr = dut.core.release_ptr;
   wire [PORTS-1:0]           port_active = dut.core.port_active;
+  wire [PORTS-1:0]           admit_req   = dut.core.admit_req;
+  wire [PORTS-1:0]           admit_ok    = dut.core.admit_ok;
+  wire [PORTS*4-1:0]         admit_initiator = dut.core.admit_initiator;
+  wire [PORTS*6-1:0]         admit_pages = dut.core.admit_pages;
+  wire [PORTS-1:0]           cancel_valid = dut.core.cancel_valid;
+  wire [PORTS*4-1:0]         cancel_initiator = dut.core.cancel_initiator;
+  wire [PORTS*6-1:0]         cancel_pages = dut.core.cancel_pages;
+  wire [PAGE_W:0]            floor_reserve = dut.core.floor_reserve;
+  wire [PAGE_W+1:0]          unreserved  = dut.core.unreserved;
+  wire                       table_write = dut.core.table_write;
+  wire [15:0]                table_addr  = dut.core.table_addr;
+  wire [31:0]                table_data  = dut.core.table_write_data;
+  wire                       staged_apply = dut.core.rebalancer.apply_now;
+  wire                       staging     = dut.core.staging;
+  wire                       staging_refused = dut.core.staging_refused;
   wire [PORTS*4-1:0]         alloc_owner = {dut.core.g_engine[3].engine.seq_owner,
                                             dut.core.g_engine[2].engine.seq_owner,
                                             dut.core.g_engine[1].engine.seq_owner,
@@ -203,6 +220,9 @@ module wb_top_tb;
   logic [3:0]  last_req;
   int          last_owner [ALLOCS];
   logic [1:0]  last_rel;
+  logic [PORTS-1:0] last_cancel;
+  int          last_cancel_initiator [PORTS];
+  int          last_cancel_pages [PORTS];
   int          last_page [RELEASES];
   bit          last_completion;
   longint      core_cycles;
@@ -215,23 +235,201 @@ module wb_top_tb;
   int          pool_starts;
   int          leak_planted;
   int          source_planted;
+  int          reclaim_planted;
   int          skip_planted;
 
   int          slot_initiator [PORTS][SLOTS];
   int          slot_tag [PORTS][SLOTS];
   int          slot_length [PORTS][SLOTS];
   int          slot_pages [PORTS][SLOTS][$];
-  bit          floors_set;
+  logic [PORTS-1:0] asked;
+  int          asked_initiator [PORTS];
+  int          asked_pages [PORTS];
+  longint      admissions_seen;
+  longint      cancels_seen;
 
   function automatic int bank_of(int bank);
     return int'(bank_count[bank * 12 +: 12]);
   endfunction
 
-  function automatic void set_model_floors(logic [PORTS-1:0] active);
-    for (int port = 0; port < PORTS; port++)
-      for (int initiator = 0; initiator < INITIATORS; initiator++)
-        model.set_floors(port, active[port] && floors_set ? 1024 : 0, initiator,
-                         active[port] && floors_set ? 32 : 0);
+  // ---------------------------------------------------------------------
+  // floors and weights as the rebalancer should hold them
+
+  // A write that can raise the reserve by D > 0 is staged, anything else
+  // takes effect at once; one write is staged at a time (rebalancer section,
+  // staged floor and weight writes). Class 1 registers are left alone.
+  int  floor_of_port [PORTS];
+  int  weight_of_port [PORTS];
+  int  floor_of [PORTS][INITIATORS];
+  int  weight_of [PORTS][INITIATORS];
+  bit  staged;
+  int  staged_address;
+  int  staged_value;
+  int  staged_increase;
+  int  staged_margin = -1;
+  longint writes_at_once;
+  longint writes_staged;
+  longint writes_refused;
+  longint staged_applied;
+  int  staging_lag;
+
+  function automatic void reset_floors();
+    foreach (floor_of_port[p]) begin
+      floor_of_port[p]  = 1024;
+      weight_of_port[p] = 1;
+      for (int i = 0; i < INITIATORS; i++) begin
+        floor_of[p][i]  = 32;
+        weight_of[p][i] = 1;
+      end
+    end
+    staged = 1'b0;
+    push_floors();
+  endfunction
+
+  function automatic void push_floors();
+    for (int p = 0; p < PORTS; p++) begin
+      model.set_port_floor(p, floor_of_port[p]);
+      for (int i = 0; i < INITIATORS; i++)
+        model.set_initiator_floor(p, i, weight_of[p][i] != 0 ? floor_of[p][i] : 0);
+    end
+  endfunction
+
+  // kind: 0 port floor, 1 port weight, 2 initiator floor, 3 initiator weight, -1 none
+  function automatic int register_kind(int address, output int port, output int initiator);
+    int offset = address & 16'h03FF;
+    port      = (address >> 10) & 3;
+    initiator = (offset - 16'h100) >> 5;
+    if ((address >> 12) != 1)
+      return -1;
+    if (offset == 0) return 0;
+    if (offset == 4) return 1;
+    if (offset >= 16'h100 && offset < 16'h300 && (offset & 16'h10) == 0) begin
+      if ((offset & 16'hF) == 0) return 2;
+      if ((offset & 16'hF) == 4) return 3;
+    end
+    return -1;
+  endfunction
+
+  function automatic int increase_of(int address, int value);
+    int port;
+    int initiator;
+    case (register_kind(address, port, initiator))
+      0: return value - floor_of_port[port];
+      2: return weight_of[port][initiator] != 0 ? value - floor_of[port][initiator] : 0;
+      3: return (weight_of[port][initiator] == 0 && value != 0) ? floor_of[port][initiator] : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  longint config_changed;
+
+  function automatic void set_register(int address, int value);
+    int port;
+    int initiator;
+    config_changed++;
+    case (register_kind(address, port, initiator))
+      0: floor_of_port[port] = value;
+      1: weight_of_port[port] = value;
+      2: floor_of[port][initiator] = value;
+      3: weight_of[port][initiator] = value;
+      default: ;
+    endcase
+    push_floors();
+  endfunction
+
+  // a write as the rebalancer's register port takes it
+  function automatic void floor_write(int address, int value);
+    int port;
+    int initiator;
+    int kind = register_kind(address, port, initiator);
+    int increase;
+    if (kind < 0)
+      return;
+    value    = (kind == 1 || kind == 3) ? value & 8'hFF : value & 16'h7FFF;
+    increase = increase_of(address, value);
+    if (increase <= 0 || planted("pool_staging") && writes_staged == 3) begin
+      set_register(address, value);
+      port_floor_sooner(address);
+      writes_at_once++;
+      if (staged && staged_address == address)
+        staged = 1'b0;
+    end else if (!staged || staged_address == address) begin
+      staged          = 1'b1;
+      staged_address  = address;
+      staged_value    = value;
+      writes_staged++;
+    end else begin
+      writes_refused++;
+    end
+  endfunction
+
+  function automatic void apply_staged();
+    verify(CK_STAGING, staged, "the rebalancer applied a staged write where none is staged");
+    if (!staged)
+      return;
+    staged_increase = increase_of(staged_address, staged_value);
+    if (staged_increase < 0)
+      staged_increase = 0;
+    staged_margin = model.unreserved() - model.reserve();
+    set_register(staged_address, staged_value);
+    port_floor_sooner(staged_address);
+    staged = 1'b0;
+    staged_applied++;
+  endfunction
+
+  // floor_reserve and unreserved lag the pool by six cycles, with the ports
+  // active two cycles before; terms and U are kept for each cycle here
+  localparam int HISTORY = 16;
+  int     term_history [HISTORY][PORTS];
+  int     held_history [HISTORY][PORTS];
+  int     leaves_history [HISTORY][PORTS];
+  bit     active_history [HISTORY][PORTS];
+  int     spare_history [HISTORY];
+  longint history_cycles;
+  longint reserve_compared;
+
+  function automatic void keep_history();
+    int slot = int'(history_cycles % HISTORY);
+    for (int p = 0; p < PORTS; p++) begin
+      term_history[slot][p]   = model.short_port[p] > model.short_init[p] ? model.short_port[p] : model.short_init[p];
+      held_history[slot][p]   = model.held_port[p];
+      leaves_history[slot][p] = model.short_init[p];
+      active_history[slot][p] = port_active[p];
+    end
+    spare_history[slot] = model.unreserved();
+    history_cycles++;
+  endfunction
+
+  // A port_floor write shows in floor_reserve a cycle sooner than the others,
+  // so the cycle before takes its new term.
+  function automatic void port_floor_sooner(int address);
+    int port;
+    int initiator;
+    int slot = int'((history_cycles - 1 + HISTORY) % HISTORY);
+    int port_short;
+    if (register_kind(address, port, initiator) != 0 || history_cycles == 0)
+      return;
+    port_short = wb_pool_model::shortfall(floor_of_port[port], held_history[slot][port]);
+    term_history[slot][port] = port_short > leaves_history[slot][port] ? port_short : leaves_history[slot][port];
+  endfunction
+
+  function automatic void compare_reserve();
+    int events = int'((history_cycles - 6 + HISTORY) % HISTORY);
+    int ports  = int'((history_cycles - 3 + HISTORY) % HISTORY);
+    int expected = 0;
+    if (history_cycles < 8)
+      return;
+    for (int p = 0; p < PORTS; p++)
+      if (active_history[ports][p])
+        expected += term_history[events][p];
+    if (expected > PAGES)
+      expected = PAGES;
+    reserve_compared++;
+    if (planted("pool_reserve") && reserve_compared == 5000)
+      expected++;
+    verify(CK_RESERVE_RTL, int'(floor_reserve) == expected && int'(unreserved) == spare_history[events],
+           $sformatf("floor_reserve %0d unreserved %0d, model %0d and %0d", floor_reserve, unreserved, expected,
+                     spare_history[events]));
   endfunction
 
   // Each committed page is handed to the back-end with the data its host sent.
@@ -277,6 +475,10 @@ module wb_top_tb;
           source_planted++;
           model.rel_reclaim[0] = 1'b1;
         end
+        if (planted("pool_reclaim") && reclaim_planted == 0 && last_rel[0] && !last_completion) begin
+          reclaim_planted++;
+          model.rel_reclaim[0] = 1'b0;
+        end
         model.cycle(last_req, last_rel);
         if (|last_rel)
           verify(CK_SOURCE, model.release_errors == release_errors, "see the pool model errors above");
@@ -297,19 +499,59 @@ module wb_top_tb;
           if (bank_of(bank) != model.count[bank])
             verify(CK_STATE, 1'b0, $sformatf("bank %0d holds %0d, model %0d", bank, bank_of(bank),
                                                    model.count[bank]));
-        verify(CK_RESERVE, model.free_count >= model.reserve(),
-                     $sformatf("free count %0d below the reserve %0d", model.free_count, model.reserve()));
+
+        // admissions answered now and cancels of the cycle before
+        for (int port = 0; port < PORTS; port++) begin
+          if (asked[port] && admit_ok[port]) begin
+            note_admission(port, asked_initiator[port], asked_pages[port]);
+            model.admit(model.owner_id(port, asked_initiator[port]), asked_pages[port]);
+            admissions_seen++;
+          end
+          if (last_cancel[port]) begin
+            model.cancel(model.owner_id(port, last_cancel_initiator[port]), last_cancel_pages[port]);
+            cancels_seen++;
+          end
+        end
+        verify(CK_RESERVE, model.unreserved() >= model.reserve()
+                           + (planted("pool_reserve") && reserve_compared == 5000 ? PAGES + 1 : 0),
+                     $sformatf("%0d pages unreserved (%0d free), below the reserve %0d", model.unreserved(),
+                               model.free_count, model.reserve()));
+
+        // register writes of this cycle come after the events of the one before
+        for (int port = 0; port < PORTS; port++)
+          model.set_port_on(port, port_active[port]);
+        if (staged_apply)
+          apply_staged();
+        if (table_write)
+          floor_write(int'(table_addr), int'(table_data));
+        if (staging !== staged)
+          staging_lag++;
+        else
+          staging_lag = 0;
+        verify(CK_STAGING, staging_lag <= 2, $sformatf("staging %b, model %b", staging, staged));
+        keep_history();
+        compare_reserve();
       end else if (pool_ready === 1'b1) begin
         live = 1'b1;
         pool_starts++;
         model.init();
-        set_model_floors(port_active);
+        model.admissions_given = 1'b1;
+        reset_floors();
+        history_cycles = 0;
         for (int port = 0; port < PORTS; port++)
           for (int slot = 0; slot < SLOTS; slot++)
             slot_pages[port][slot].delete();
       end
 
       // inputs for the coming edge
+      for (int port = 0; port < PORTS; port++) begin
+        asked[port]           = live && admit_req[port];
+        asked_initiator[port] = int'(admit_initiator[4 * port +: 4]);
+        asked_pages[port]     = int'(admit_pages[6 * port +: 6]);
+        last_cancel[port]     = live && cancel_valid[port];
+        last_cancel_initiator[port] = int'(cancel_initiator[4 * port +: 4]);
+        last_cancel_pages[port] = int'(cancel_pages[6 * port +: 6]);
+      end
       last_req        = live ? alloc_req : '0;
       last_rel        = live ? release_valid : '0;
       last_completion = completion_valid;
@@ -358,15 +600,6 @@ module wb_top_tb;
       end
     end
   end
-
-  // the model's floors follow the ports' active state
-  logic [PORTS-1:0] active_before;
-
-  always @(negedge core_clk)
-    if (live && port_active !== active_before) begin
-      active_before = port_active;
-      set_model_floors(port_active);
-    end
 
   // ---------------------------------------------------------------------
   // registers through the USB host
@@ -422,8 +655,6 @@ module wb_top_tb;
       write_register(16'h0084, 32'(data_timeout));
     write_register(16'h0004, 32'h0000_0100 | 32'(ports));
     expect_register(16'h0004, 32'h0000_0100 | 32'(ports), "control");
-    floors_set = 1'b1;
-    set_model_floors(port_active);
     wait_status(32'h0000_0002, 32'h0000_0002, 200us, "link up");
     $display("%t link up", $realtime);
     #(10us);
