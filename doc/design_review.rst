@@ -113,9 +113,12 @@ with 3 or fewer pages free (specification, Allocator bounds).
      - serious
      - Whole-transfer admission, a largest transfer of 128 KB (32 pages),
        and a floor of at least one largest transfer for every enabled owner.
-     - core-level test with unequal weights and minimum floors, pipeline
-       model check that no state blocks all owners
-     - pool model passes; core-level test planned
+     - core-level test with unequal weights and minimum floors
+       (``core_r7_busy_owners``), pipeline model check that no state blocks
+       all owners
+     - covered: the pool model passes, and in the core-level test all 64
+       owners commit, every admitted transfer gets its pages and commits,
+       and no owner waits over 1,024 cycles below its floor
    * - R-8
      - A request frame per transfer and a 36-byte header give 930.5 Mb/s at
        4 KB, below 940.
@@ -240,8 +243,11 @@ with 3 or fewer pages free (specification, Allocator bounds).
        others hold theirs.
      - minor
      - Every admission also needs its page count to be at most ``U``.
-     - core-level ECC test with admissions at the floor
-     - planned
+     - core-level test of an admission at the floor after a page is lost
+       (``core_r20_floor_after_loss``)
+     - covered: with ``unreserved`` one below ``floor_reserve`` after the
+       loss, the floor request is refused 40 times and passes after one
+       completion
    * - R-21
      - A full retraining sweep holds a channel for about 80 µs. A port whose
        next stripe goes there stops taking data, and its 4 KB receive FIFO
@@ -329,8 +335,11 @@ with 3 or fewer pages free (specification, Allocator bounds).
        only 32 above the reserve leaves ``U`` below the reserve, so some
        owner can no longer reach its floor.
      - minor
-     - None in hardware yet. Software raises a floor only while ``U -
-       reserve`` covers the increase. A staged write applied by the
-       rebalancer when the pool allows would close it.
-     - none
-     - open
+     - A write that can raise the reserve is staged and applied only once
+       ``U - reserve`` covers its increase with 512 pages to spare
+       (rebalancer section, staged floor and weight writes).
+     - top-level pool test: a raise staged in mid-traffic, a second raise
+       refused, a cut taken at once, the staged raise then applied
+       (``top_pool_staged_write``); every floor and weight write of every
+       top-level run followed against the staging rule
+     - see the pool test in the top-level bench README

@@ -213,6 +213,38 @@ An owner with nothing held asks with ``m >= 32 >= n`` and gets ``a = 0``,
 so it is only refused by rules 1 to 3 or when fewer than ``n`` pages are
 unreserved.
 
+Time to reach the floor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The same holds for any owner whose held count is at least one largest
+transfer (32 pages) below its enabled floor. Every request it makes has
+``m >= n`` and ``a = 0``, and its shortfall is part of the reserve, so
+``U >= n`` as long as no page is lost. For a port the condition is that its
+own shortfall exceeds its leaves' by 32 pages, which gives ``a = 0`` to a
+request of any of its leaves. Only rules 1 to 3 can refuse such a request,
+and each of them clears within seven cycles of the last register write,
+activation or admission of the port. The engine keeps one largest transfer
+inside its port cap for every enabled leaf and takes its waiting initiators
+in turn, one task each.
+
+We bound this with one rebalancing window. An owner whose transfer waits for
+admission while its held count plus 32 is at most its floor is admitted
+within 1,024 cycles. The engine's turns over 16 initiators and a burst of
+register writes take a small part of that.
+
+The last step to the floor is different. A request that crosses the floor
+has ``a > 0`` and needs room above the reserve and a share that covers it.
+The next pass makes the owner a member, so its share is its floor plus its
+part of what is lent, and borrowers above their new shares are refused
+pages above their floors. The room then comes back only as the borrowers'
+transfers end, as for a staged write, so this step is not bounded here. The
+engine adds its own pacing too. An initiator's next transfer is admitted
+only when the one before has all its pages, which needs the data of all but
+8 of them. For example, an initiator with a floor of 64 pages and 128 KB
+transfers holds 32 pages at once and reaches 64 only when 24 pages of its
+first transfer have arrived, about 0.84 ms at line rate with the port to
+itself.
+
 Active ports
 ~~~~~~~~~~~~
 
