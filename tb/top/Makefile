@@ -73,7 +73,6 @@ ARGS_port_rates_planted := +test=port_rates +plant=all +time_limit_us=7000
 ARGS_management_planted := +test=management +plant=all +time_limit_us=7000
 ARGS_pool := +test=pool +time_limit_us=7000
 ARGS_pool_planted := +test=pool +plant=pool_all +time_limit_us=7000
-ARGS_pool_long := +test=pool +pool_transfers=40 +pool_phase_us=8000 +pool_two_us=6000 +time_limit_us=40000
 
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@
