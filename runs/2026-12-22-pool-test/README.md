@@ -58,6 +58,20 @@ Two earlier versions of the test taught us about the bench rather than the chip.
 | `test-r7` (100,000 cycles) | 15 passed, 0 failed, 3 s | 3,564 transfers admitted and committed, no allocate refused, longest wait below the floor 121 cycles, owner 0.0 (weight 1) 9 commits, owner 3.9 (weight 241) 204, least room above the reserve 1,162 pages |
 | `test-floor-loss` | 12 passed, 0 failed, under 1 s | `unreserved` 31 against `floor_reserve` 32 after the loss, 40 of 40 requests refused, admitted after one completion with all 32 pages |
 
+## Long run
+
+The long version on the build of `ce2dc9f`, with 40 transfers a busy initiator, 8 ms of phase one and 6 ms of phase two, ran 17.5 ms of simulated time in 1,390 s and failed 6 checks, all from the bench. Each busy host kept 16 transfers open and requested them in the order they were added, so initiator 1 of ports 0 and 1 and then initiator 0.2 were never requested, their shares stayed at their floors, and the transfers still waiting when the ports went down were requested only afterwards, so the run did not end within its 2 ms. What did run shows the lending the short version cannot reach:
+
+```
+owner         floor weight  share   held peak above longest wait
+owner 0.0    32     1      398    384    352        12
+owner 1.0    36     4      769    416    380        12
+ports down and up again: 310 pages reclaimed on release port 0
+686 windows, 680 share comparisons, 25 above-floor admissions, 36 admissions, 1 cancels
+```
+
+Owner 0.0 held 384 pages against a share of 398, within one transfer of it, and no held, share, floor, reserve or staging check failed. The hosts of the busy ports now keep 32 transfers open and the long run asks for 12 a busy initiator, so every transfer is requested at once. That version has not been run.
+
 ## Not run
 
-The long pool run (`top_pool_long`) was started on `ce2dc9f`; see the bench README for whether it finished. The pool test has not been run on an idle machine, so its CI time is estimated at about 4 ms simulated, 140 s at the CI build's 28 us a second.
+The corrected long run. The pool test has not been run on an idle machine, so its CI time is estimated at about 4 ms simulated, 140 s at the CI build's 28 us a second.
