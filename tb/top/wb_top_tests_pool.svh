@@ -515,8 +515,10 @@ task automatic test_pool();
       for (int t = 1; t < pool_transfers; t++)
         add_held_back(PLAN_PORT[k], PLAN_INITIATOR[k], 131072);
     end
-  set_max_open(0, 16);
-  set_max_open(1, 16);
+  // every transfer of the test is requested at once, so no owner waits
+  // behind another's transfers in its host
+  set_max_open(0, 32);
+  set_max_open(1, 32);
   traffic_start = $realtime;
   enable_hosts(4'b0011);
   #(pool_phase_us * 1us / 2);

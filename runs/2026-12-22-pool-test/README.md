@@ -70,7 +70,7 @@ ports down and up again: 310 pages reclaimed on release port 0
 686 windows, 680 share comparisons, 25 above-floor admissions, 36 admissions, 1 cancels
 ```
 
-Owner 0.0 held 384 pages against a share of 398, within one transfer of it, and no held, share, floor, reserve or staging check failed. The hosts of the busy ports now keep 32 transfers open and the long run asks for 12 a busy initiator, so every transfer is requested at once. That version has not been run.
+Owner 0.0 held 384 pages against a share of 398, within one transfer of it, and no held, share, floor, reserve or staging check failed. The hosts of the busy ports now keep 32 transfers open and the long run asks for 12 a busy initiator, so every transfer is requested at once. The CI version gave the same figures with this change (45 passed, 0 failed, 441 s), and the corrected long run has not finished in the session.
 
 ## Not run
 

@@ -45,7 +45,7 @@ All commands are run from the repository root. `make -s -C tb/top bin` builds `b
 | pulled_cap | `make -s -C tb/top run ARGS="+test=pulled_cap +speed=10"` | port 2 filled to its cap of 896 allocated pages at 1000 Mb/s, changed to the given speed without a gap, and its clock stopped |
 | corrupt | `make -s -C tb/top run ARGS="+test=corrupt"` | 30 corruption events at 60 us intervals on four gigabit ports, among them a frame and its first replay and two frames in a row |
 | pool | `make -s -C tb/top pass LOG=pool CHECKS="..."` | floors and weights written over the register bus, lending to busy owners, idle owners starting on a busy and an idle port, a staged floor raise in mid-traffic, three ports taken down with their transfers in flight (see below) |
-| pool_long | `make -s -C tb/top run ARGS="+test=pool +pool_transfers=40 +pool_phase_us=8000 +pool_two_us=6000 +time_limit_us=40000"` | the pool test with 14 ms of traffic |
+| pool_long | `make -s -C tb/top run ARGS="+test=pool +pool_transfers=12 +pool_phase_us=8000 +pool_two_us=6000 +time_limit_us=40000"` | the pool test with 14 ms of traffic |
 
 Several tests share one run in CI, and `make pass LOG=... CHECKS="a;b"` judges one of them: each named check must read `ok`, and no check that every test shares (pool model, back-end, hosts, registers, devices, time limit) may have failed.
 
@@ -105,7 +105,7 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 ## Known issues
 
 * Reclaims on release port 0 come only when both read lanes of the page map's walk have a page waiting, which needs several aborted lists walked at once, with walkers on both lanes. The pool test gets 5 of them when three ports go down together (run of `ce2dc9f`); the resets, errors and pulled tests get none. A change in the walk's timing could leave the pool test with none, and its check would then fail.
-* The pool test cannot show the busy owners' held counts growing up to their shares. Held pages follow the data, about 29 pages a millisecond a port, and the staging rule keeps at least 512 pages above the reserve, so in 4 ms no busy owner comes near its share (the lowest is 123 pages against a peak of 64 held). The shares themselves are checked against the rule in every steady window, and every admission above a floor against the share it had. The core-level R-7 test shows owners limited by their shares.
+* The CI version of the pool test cannot show the busy owners' held counts growing up to their shares. Held pages follow the data, about 29 pages a millisecond a port, and the staging rule keeps at least 512 pages above the reserve, so in 4 ms no busy owner comes near its share (the lowest is 123 pages against a peak of 64 held). The shares themselves are checked against the rule in every steady window, and every admission above a floor against the share it had. In the long run of `ce2dc9f`, which failed for a bench fault since corrected (`runs/2026-12-22-pool-test`), owner 0.0 held 384 pages against a share of 398, and the core-level R-7 test shows owners limited by their shares.
 * In the pool test borrowers are never short of room, so an owner's last step to its floor (a request crossing it) waits only for its own data; the wait for borrowers' transfers to end is not exercised at the top level.
 * A transfer in flight at a domain reset may end with any status, as the specification allows, so for those transfers the bench only checks that they end and that their pages come back. The same holds for the access in the first cycle after a reset of a port's domain.
 * The full-length rate runs of `tests/manifest_full/top.txt` (three pool turnovers) take about six hours each; runs of two turnovers are recorded in `runs/2026-12-21-rate-runs`.
