@@ -144,11 +144,12 @@ caught).
      - serious
      - Whole-transfer admission, a largest transfer of 128 KB (32 pages),
        and a floor of at least one largest transfer for every enabled owner.
-     - ``rebalancer_min_floors``, ``rebalancer_unequal``,
-       ``rebalancer_unequal_seed3``, Murphi pool model; a core-level
-       test with unequal weights and minimum floors
-     - open: the unit tests and the Murphi pool model pass, the
-       core-level test is not in the manifests yet
+     - core-level test with unequal weights and minimum floors
+       (``core_r7_busy_owners``), pipeline model check that no state blocks
+       all owners
+     - covered: the pool model passes, and in the core-level test all 64
+       owners commit, every admitted transfer gets its pages and commits,
+       and no owner waits over 1,024 cycles below its floor
    * - R-8
      - A request frame per transfer and a 36-byte header give 930.5 Mb/s at
        4 KB, below 940.
@@ -293,9 +294,11 @@ caught).
        others hold theirs.
      - minor
      - Every admission also needs its page count to be at most ``U``.
-     - a core-level ECC test with admissions at the floor
-     - open: the rebalancer's check against ``U`` is built, and no test
-       in the manifests loses a page while ``U`` equals the reserve
+     - core-level test of an admission at the floor after a page is lost
+       (``core_r20_floor_after_loss``)
+     - covered: with ``unreserved`` one below ``floor_reserve`` after the
+       loss, the floor request is refused 40 times and passes after one
+       completion
    * - R-21
      - A full retraining sweep holds a channel for about 80 µs. A port whose
        next stripe goes there stops taking data, and its 4 KB receive FIFO
@@ -395,14 +398,11 @@ caught).
        only 32 above the reserve leaves ``U`` below the reserve, so some
        owner can no longer reach its floor.
      - minor
-     - A floor or weight write that can raise the reserve is staged,
-       and the rebalancer applies it once ``U - reserve`` covers the
-       increase with 512 pages to spare. A second raising write to
-       another register is refused and flagged in ``staging``.
-     - rebalancer unit tests (every raising write staged and applied),
-       ``core_model_pool_release_and_admit`` and
-       ``core_model_pool_two_above_floor`` (floor writes wait for
-       ``staging``); a top-level test of a staged write
-     - open: staged writes are built and every raising write of the
-       unit and core benches is staged and applied, but no test in the
-       manifests yet holds a write while ``U - reserve`` is short of it
+     - A write that can raise the reserve is staged and applied only once
+       ``U - reserve`` covers its increase with 512 pages to spare
+       (rebalancer section, staged floor and weight writes).
+     - top-level pool test: a raise staged in mid-traffic, a second raise
+       refused, a cut taken at once, the staged raise then applied
+       (``top_pool_staged_write``); every floor and weight write of every
+       top-level run followed against the staging rule
+     - see the pool test in the top-level bench README

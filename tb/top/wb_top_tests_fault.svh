@@ -355,8 +355,6 @@ task automatic test_trace();
   // quota state: port 1 above its share
   feed_ports = 4'b1101;
   write_register(16'h1400, 0);
-  model_port_floor[1] = 0;
-  set_model_floors(port_active);
   while (!host[1].transport.done() && $realtime - traffic_start < 20ms)
     #(10us);
   #(60us);
