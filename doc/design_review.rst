@@ -56,9 +56,11 @@ caught).
        ``link_corrupt_frame``, ``top_link_corrupt_frames``,
        ``top_link_corrupt_long`` (release)
      - covered: the Murphi link model, ``link_corrupt_frame`` and
-       ``top_link_corrupt_frames`` (three frames corrupted, replayed,
-       no retraining) pass; ``top_link_corrupt_long`` has no recorded
-       run
+       ``top_link_corrupt_frames`` (three frames corrupted, replayed, no
+       retraining) pass, and ``top_link_corrupt_long`` passed on
+       ``5a778ea`` with 33 replays for the 33 corrupted frames the
+       back-end waited for and every page stored once
+       (``runs/2026-12-22-port-runs``)
    * - R-2
      - The back-end holds pages 0 to 5,000, ``core_clk`` is reset and the
        sender starts again at 0. The back-end discards 0 as held and reports
@@ -132,11 +134,12 @@ caught).
        ``top_pulled_cap_10`` (release, at the 896-page cap),
        ``page_map_pulled_896`` and ``page_map_pulled_1280`` with their
        ``_busy`` and ``_clash`` runs
-     - open at the cap: the pulled-port run of
-       ``runs/2026-12-21-rate-runs`` freed 512 pages 664 cycles after
-       the stop, the page-map runs pass (598 and 781 cycles for 896 +
-       128 and 1,280 + 128 pages), and the ``top_pulled_cap`` runs have
-       no recorded result
+     - covered for the requirement, open against the interface
+       specification: at the cap of 896 pages the pages came back 916, 927
+       and 897 cycles after the clock stopped at 1000, 100 and 10 Mb/s,
+       within the 1,024-cycle window but over the 853 cycles that the
+       interface specification gives, so ``top_pulled_cap_*`` are listed
+       misses (``runs/2026-12-22-port-runs``)
    * - R-7
      - 64 initiators busy, initiator 0 with weight 1 gets 107 pages and its
        1 MB transfer never commits. Two 1 MB transfers an initiator hold all
@@ -185,10 +188,8 @@ caught).
        only the HyperRAM reset.
      - ``pins_check``, ``pins_reject_sstl_in_bank4``, packing (``make
        pack``)
-     - ``pins_reject_sstl_in_bank4`` passes; ``pins_check`` fails on
-       ``055d4cb`` because the check cannot parse the parameter list of
-       ``wb_top``, so the plan itself is not checked until the parser
-       follows
+     - covered: ``pins_reject_sstl_in_bank4`` and ``pins_check`` pass
+       since the check reads the parameter list of ``wb_top``
    * - R-11
      - An EBR port is at most 36 bits, so a one-EBR buffer moves 1.6 Gb/s
        against 3.76 Gb/s needed. Widening every buffer to 128 bits needs
@@ -389,9 +390,7 @@ caught).
      - ``top_history``, ``engine_query``
      - covered: ``top_history`` passes (a committed and an aborted
        transfer queried after 90 small transfers took their slots again
-       answer 4 and 5 from the history), although its manifest line
-       still lists it as a miss with a cause that no longer holds;
-       ``engine_query`` passes
+       answer 4 and 5 from the history), and ``engine_query`` passes
    * - R-28
      - Floor and weight writes take effect at once and the hardware does not
        check the floor rules. Raising a floor by 64 pages while ``U`` is
@@ -405,4 +404,6 @@ caught).
        refused, a cut taken at once, the staged raise then applied
        (``top_pool_staged_write``); every floor and weight write of every
        top-level run followed against the staging rule
-     - see the pool test in the top-level bench README
+     - covered: ``top_pool_staged_write`` passes, with the staged raise
+       applied with 1,400 pages above the reserve
+       (``runs/2026-12-22-pool-test``)
