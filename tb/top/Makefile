@@ -89,9 +89,9 @@ ARGS_pool_planted := +test=pool +plant=pool_all +time_limit_us=7000
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@
 
-# every CI run, three at a time
+# every CI run, six at a time
 runs: bin
-	$(MAKE) --no-print-directory -j3 $(addprefix $(BUILD)/,$(addsuffix .log,$(CI_RUNS)))
+	$(MAKE) --no-print-directory -j6 $(addprefix $(BUILD)/,$(addsuffix .log,$(CI_RUNS)))
 
 # A run passes when it exits 0 after its summary line.
 result-%: bin

@@ -25,7 +25,7 @@ A run ends when every transfer has its final status, every registered page is st
 
 ## Tests
 
-All commands are run from the repository root. `make -s -C tb/top bin` builds `build/top_tb/obj/Vwb_top_tb` (about two minutes with three jobs). In CI the first manifest line runs every CI simulation three at a time into `build/top_tb/NAME.log`, and the other lines judge those logs, running a simulation again only when its log is missing or older than the binary.
+All commands are run from the repository root. `make -s -C tb/top bin` builds `build/top_tb/obj/Vwb_top_tb` (about two minutes with three jobs). In CI the first manifest line runs every CI simulation six at a time into `build/top_tb/NAME.log`, and the other lines judge those logs, running a simulation again only when its log is missing or older than the binary.
 
 | Test | Command | What it covers |
 |---|---|---|
