@@ -57,6 +57,35 @@ for _ in range(4):
     if added == 0:
         break
 
+# The USB inputs are taken in their I/O cells on usb_capture_clk, and the
+# logic from there to the next usb_clk flops has 6.37 ns, which nextpnr does
+# not time because the two clocks are unrelated to it. Left free, that logic
+# landed 20 columns from the pins on one seed and took 6.62 ns, so the LUTs
+# up to two levels behind the input cells and the flops they reach stay in a
+# region beside the USB pins on the top edge (X83 to X96).
+ctx.createRectangularRegion("usb", 76, 1, 104, 12)
+frontier = []
+for name, cell in ctx.cells:
+    if cell.type in ("SIOLOGIC", "IOLOGIC") and "CLK" in cell.ports:
+        clock = cell.ports["CLK"].net
+        if clock is not None and "usb_capture_clk" in clock.name:
+            frontier += [cell.ports[port].net for port in ("INFF", "RXDATA0", "RXDATA1") if port in cell.ports]
+usb_cells = 0
+for level in range(3):
+    reached = []
+    for net in frontier:
+        for user in users(net):
+            cell = user.cell
+            if cell.name in region_of:
+                continue
+            if cell.type == "TRELLIS_FF" or (cell.type == "TRELLIS_COMB" and mode(cell) == "LOGIC" and level < 2):
+                region_of[cell.name] = "usb"
+                usb_cells += 1
+                if cell.type == "TRELLIS_COMB":
+                    reached += [cell.ports[port].net for port in ("F", "OFX") if port in cell.ports]
+    frontier = reached
+print("floorplan: %d cells behind the USB input cells" % usb_cells)
+
 # A flop and the LUT that feeds its data input are placed as one cluster, so
 # both must share a region or the legalizer finds no place for the pair. A
 # flop fed by a carry chain stays free, since the chain cannot follow it.

@@ -78,7 +78,7 @@ log gives one path a clock.
 | Allocator takes four allocates and two releases every core cycle with no bubble, at saturation in the core-level bench | 575,556 cycles of 4 + 2 in a 1.2M-cycle run (500,000 needed), no refusal with 16 or more free, free never below the floor reserve | `runs/2026-12-21-saturation`; `core_saturation_full` runs in CI |
 | Allocator timed alone at 67 MHz (core 50 MHz plus a third) | 88.1 and 89.8 MHz on seeds 1 and 2 | `runs/2026-12-21-allocator-ooc` |
 | Every other unit timed alone with a third to spare | HyperRAM channel 158.4 to 165.0 MHz (133), MAC 167 MHz on rx_clk and tx_clk on three of four seeds, engine 112.5 and 110.5 (67) after `860af45`, page map 83.1 and 78.6 (67), rebalancer 69.8 to 73.1 (67), drain 104.3 and 108.0 (67), link 81.5 and 80.3 (67), framer 155.4 (107), status receiver 114.8 (107), USB bridge 179.4 (80), MDIO master 200.6 and 198.3 (67) | `runs/*-ooc`, `runs/2026-12-22-area`, `runs/2026-12-21-link-lag-slot` |
-| Every clock met in the whole design on the committed seed (1) and on at least one of three others, all four reported, no `--timing-allow-fail` | on the netlist of `e0c59fa` every clock met on all four seeds: core_clk 54.70 to 62.88 MHz (50), hr_clk 110.04 to 126.31 (100), rx_clk 129.37 to 162.73 (125), tx_clk 158.70 to 171.61 (125), lvds_clk 99.74 to 296.47 (80), lrx_clk 108.44 to 127.76 (80), usb_clk 106.02 to 116.97 (60); no hold violation; the reset network check passes on all four. Seed 3, which router1 never finished before, now routes in 21 minutes since the core reset left the fabric (`a6b2ebc`). The USB capture path missed its 6.37 ns bound on seeds 1 and 4 of this run (see Open) | `runs/2026-12-22-fourteenth-pnr`, `runs/2026-12-22-thirteenth-pnr` |
+| Every clock met in the whole design on the committed seed (1) and on at least one of three others, all four reported, no `--timing-allow-fail` | on the netlist of `e0c59fa` with the USB region of `fpga/floorplan.py`, every clock met on all four seeds: core_clk 55.05 to 59.90 MHz (50), hr_clk 113.34 to 121.73 (100), rx_clk 135.50 to 159.26 (125), tx_clk 161.60 to 174.98 (125), lvds_clk 90.73 to 282.81 (80), lrx_clk 116.21 to 123.87 (80), usb_clk 126.33 to 135.92 (60); the crossing, hold and reset network checks pass on all four; seed 1 packs into a bitstream. Seed 3, which router1 never finished before, routes in 24 minutes since the core reset left the fabric (`a6b2ebc`). The RTL changed in `wb_core` after this netlist (`934536e`) | `runs/2026-12-22-fourteenth-pnr`, `runs/2026-12-22-thirteenth-pnr` |
 | End to end through the real FPGA top with every device modelled at the pins, every page's data checked at the back-end and every allocate predicted by the pool model | short, error, timeout, per-domain reset, pool, port-speed, management, trace, ECC and retraining runs and their planted faults pass in CI | `tb/top`, `tests/manifest/top.txt` |
 | Lending and floors at the top level: unequal floors and weights over the register bus, idle share lent, idle owners reaching their floors within the specified bound, a staged floor raise and a refused one in mid-traffic, reclaims on release port 0 checked by the pool model | `top_pool_*` pass on the tree of `38d4b97`: longest wait below the floor 19 cycles against 1,024; owners reached their floors 12, 24,514 and 51,587 cycles after their first request, paced by their own data; 5 reclaims on release port 0 | `runs/2026-12-22-pool-test` |
 | Unequal weights and minimum floors with 64 busy owners, none starved (review R-7), and admission at the floor after a lost page (R-20) | core level: 3,564 transfers admitted and committed in 100,000 cycles, longest wait 121 cycles; the floor request refused 40 times with `unreserved` one under `floor_reserve`, then admitted | `core_r7_busy_owners`, `core_r20_floor_after_loss` |
@@ -90,7 +90,7 @@ log gives one path a clock.
 | SECDED at the top level: single-bit errors in the free list, page map, transfer record and replay window corrected and counted with every page intact; a free-list double-bit error drops one page; a page-map double-bit error refuses new requests with `port_down` until a core reset (R-24) | `top_ecc_*` pass on `934536e` | `runs/2026-12-22-fault-tests` |
 | HyperRAM retraining under full write load at the top level, no abort and every page intact (R-21) | 484 to 532 pattern reads a channel in 1.37 ms, about four whole retrainings, ports at 939 to 941 Mb/s | `top_hr_retrain_load`, `runs/2026-12-22-fault-tests` |
 | Two pool turnovers with all four ports at line rate, no page leaked or held twice against the pool model | 4 KB, 8.5 KB and 64 KB at 951.3 to 956.1 Mb/s a port (`b1ce507`); 128 KB ran at 955.7 to 956.4 Mb/s with every check passing but the host model's starved last transfer (known issue 13) | `runs/2026-12-21-rate-runs`, `runs/2026-12-21-host-send-order` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,323 crossing bits in 329 groups on all four seeds of `055d4cb` and on seeds 2 and 3 of `e0c59fa` | `runs/2026-12-22-thirteenth-pnr`, `runs/2026-12-22-fourteenth-pnr` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,323 crossing bits in 329 groups on all four seeds of `055d4cb` and of `e0c59fa` with the USB region | `runs/2026-12-22-thirteenth-pnr`, `runs/2026-12-22-fourteenth-pnr` |
 | Hold on every clock | no violation on any routed seed; worst slack 0.228 ns from the SDF, clock skew not included | same |
 | Every external interface has a timing budget with its assumed figures marked, and each closes | every budget closes on paper, each on assumed figures marked as such; three carry a routed figure that the release run must supply again | `doc/timing_budgets.rst` |
 | HyperRAM drift that the board can produce, followed at full load | derived as 0.00016 ps/µs; the retrainer follows 0.5 ps/µs at full load | `doc/specification.rst` (HyperRAM channel), `hr_channel_retrain_board*` |
@@ -105,7 +105,7 @@ log gives one path a clock.
 |---|---|
 | Release runs (`make full`) from a clean checkout within five hours | not run as one target. Its parts ran separately on the commits named in this README |
 | Full-length rate runs, three pool turnovers at each size and the mixed stream | not run: at the 12 us a second that the bench reaches with five runs side by side on this machine they take 6.9 to 9.7 hours each, against 23.6 us a second needed for five hours; profiling put 70% of the time in Verilator's per-time-step evaluation, and cutting the models' time steps gained about 8% (`runs/2026-12-22-bench-speed`) |
-| USB capture path in the routed design | the 6.37 ns from the USB input cells to the next `usb_clk` flop, which nextpnr does not time, was missed on seeds 1 and 4 of `e0c59fa` (6.388 and 6.616 ns). `fpga/floorplan.py` now keeps that logic beside the USB pins; RUN_U |
+| USB capture path in the routed design | the 6.37 ns from the USB input cells to the next `usb_clk` flop, which nextpnr does not time, was missed on seeds 1 and 4 of `e0c59fa` (6.388 and 6.616 ns). `fpga/floorplan.py` now keeps that logic beside the USB pins, and with it all four seeds pass (5.16 to 6.07 ns, seed 4 keeping 0.30 ns) and meet every clock; the release run must check it again |
 | LUT estimate (47,700) | not met: 61,695 LUTs flat (`2a2d324`), 67,891 of 83,640 LUT cells placed (81%). The engines (2.21 times their estimate) and the rebalancer (2.32) carry the excess; `doc/utilization.rst` gives the causes |
 | Journal traffic class within the device | not met: with its leaves and the 32-owner port limits the design packs into 85,686 LUT cells, 102% of the device; the engines grow 94% and the rebalancer 25% against the requirements' tenth (`runs/2026-12-22-journal-trial`) |
 | Speed change in mid-traffic at the top level | `top_speed_change` fails: the speed is measured only once the port's receive domain leaves reset after the 1.31 ms clean-clock wait, so the port comes back with its old speed and loses its first frames (known issue 3) |

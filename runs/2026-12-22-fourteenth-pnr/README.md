@@ -76,3 +76,53 @@ the USB pins.
 
 `ecppack --compress` packed seed 1 into a 1,636,151-byte bitstream (not
 committed).
+
+## The same netlist with the USB region
+
+The same netlist, placed again on seeds 1 to 4 with the region (the
+`fpga/floorplan.py` of this record's commit):
+
+```
+PLACER=heap RUN=r15u/seedSEED scripts/pnr.sh SEED --pre-place fpga/floorplan.py --router router1
+floorplan: 160 cells behind the USB input cells
+floorplan: 11555 cells in regions, 6338 of them hr_clk flops and block RAMs
+```
+
+| Seed | router1 | Whole run | Longest USB capture path (bound 6.37 ns) | Crossings | Worst hold |
+|---|---|---|---|---|---|
+| 1 (committed) | 1,479 s | 2,791 s | 5.373 ns | passed | 0.228 ns |
+| 2 | 1,383 s | 2,549 s | 5.155 ns | passed | 0.394 ns |
+| 3 | 1,435 s | 2,547 s | 5.288 ns | passed | 0.363 ns |
+| 4 | 1,424 s | 2,686 s | 6.069 ns | passed | 0.363 ns |
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 57.12 | 59.90 | 55.05 | 59.68 |
+| hr_clk | 100 | 113.77 | 113.34 | 118.48 | 121.73 |
+| link_return_clk_p (lrx_clk) | 80 | 123.87 | 118.91 | 122.80 | 116.21 |
+| lvds_clk_l | 80 | 90.73 | 98.52 | 95.94 | 94.84 |
+| lvds_clk_r | 80 | 278.86 | 282.81 | 246.91 | 248.88 |
+| ref_clk_global | 25 | 87.51 | 78.28 | 89.03 | 85.53 |
+| rgmii_rxc[0] | 125 | 140.79 | 147.67 | 142.11 | 150.85 |
+| rgmii_rxc[1] | 125 | 138.29 | 148.68 | 155.16 | 136.59 |
+| rgmii_rxc[2] | 125 | 135.50 | 152.09 | 146.39 | 153.44 |
+| rgmii_rxc[3] | 125 | 155.21 | 149.41 | 159.26 | 148.19 |
+| tx_clk | 125 | 167.42 | 161.60 | 164.47 | 174.98 |
+| usb_clk | 60 | 135.26 | 135.41 | 135.92 | 126.33 |
+
+```
+release rule: passed, committed seed 1 and seeds 2, 3, 4 meet every clock
+```
+
+Every seed passes the crossing check (2,323 bits in 329 groups), the hold
+check (112,464 endpoints) and the reset network check (release 4.92 to 5.10
+ns against 10 ns). Seed 4's USB path, at 6.069 ns, keeps only 0.30 ns, so
+the region bounds the distance but not every route; the release run must
+check it again. `ecppack --compress` packed seed 1 into 1,634,601 bytes
+(not committed). The placement picture is seed 1 of this second run.
+
+## Not checked
+
+The RTL has changed since `e0c59fa` in `wb_core` only (the errors register
+events, the trace's ECC input and the fatal refusal of `934536e`), a few
+flops and LUTs; no place and route of that netlist is recorded.
