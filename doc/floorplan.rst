@@ -72,6 +72,22 @@ parts of the drain's gather loop into the two lower corners and left
 core_clk at 40.6 to 45.9 MHz. The present rule gave 52.40 MHz on the
 eleventh run and 58.78 MHz on the committed seed of the twelfth.
 
+The USB inputs
+==============
+
+A ninth region, ``usb``, covers X 76 to 104 and Y 1 to 12, beside the USB
+pins on the top edge (X 83 to 96). The USB inputs are taken in their I/O
+cells on ``usb_capture_clk``, and the logic from there to the next
+``usb_clk`` flops has 6.37 ns (Interface timing budgets, USB FIFO bridge).
+nextpnr treats the two PLL outputs as unrelated clocks and does not time
+that path, so only the crossing check measures it. The script follows the
+nets out of every I/O cell clocked by ``usb_capture_clk`` through up to two
+levels of LUTs and takes those LUTs and the flops they reach, 160 cells on
+the netlist of ``e0c59fa``. Left free, the ``usb_wr_n`` flop landed twenty
+columns from its input cell on one seed and the path took 6.62 ns; with the
+region the four seeds of ``runs/2026-12-22-fourteenth-pnr`` took 5.16 to
+6.07 ns.
+
 Left to the placer
 ==================
 
@@ -88,9 +104,9 @@ route, so the release flow runs
 
     PLACER=heap scripts/pnr.sh SEED --pre-place fpga/floorplan.py --router router1
 
-The placement picture in the run record of the twelfth place and route
-(``runs/2026-12-21-twelfth-pnr/placement.png``) shows where every unit
-landed on seed 3, one colour a unit.
+The placement picture in the run record of the fourteenth place and route
+(``runs/2026-12-22-fourteenth-pnr/placement.png``) shows where every unit
+landed on seed 1, one colour a unit.
 
 Limits
 ======

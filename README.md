@@ -105,7 +105,6 @@ log gives one path a clock.
 |---|---|
 | Release runs (`make full`) from a clean checkout within five hours | not run as one target. Its parts ran separately on the commits named in this README |
 | Full-length rate runs, three pool turnovers at each size and the mixed stream | not run: at the 12 us a second that the bench reaches with five runs side by side on this machine they take 6.9 to 9.7 hours each, against 23.6 us a second needed for five hours; profiling put 70% of the time in Verilator's per-time-step evaluation, and cutting the models' time steps gained about 8% (`runs/2026-12-22-bench-speed`) |
-| USB capture path in the routed design | the 6.37 ns from the USB input cells to the next `usb_clk` flop, which nextpnr does not time, was missed on seeds 1 and 4 of `e0c59fa` (6.388 and 6.616 ns). `fpga/floorplan.py` now keeps that logic beside the USB pins, and with it all four seeds pass (5.16 to 6.07 ns, seed 4 keeping 0.30 ns) and meet every clock; the release run must check it again |
 | LUT estimate (47,700) | not met: 61,695 LUTs flat (`2a2d324`), 67,891 of 83,640 LUT cells placed (81%). The engines (2.21 times their estimate) and the rebalancer (2.32) carry the excess; `doc/utilization.rst` gives the causes |
 | Journal traffic class within the device | not met: with its leaves and the 32-owner port limits the design packs into 85,686 LUT cells, 102% of the device; the engines grow 94% and the rebalancer 25% against the requirements' tenth (`runs/2026-12-22-journal-trial`) |
 | Speed change in mid-traffic at the top level | `top_speed_change` fails: the speed is measured only once the port's receive domain leaves reset after the 1.31 ms clean-clock wait, so the port comes back with its old speed and loses its first frames (known issue 3) |
@@ -131,3 +130,4 @@ log gives one path a clock.
 16. The rebalancer's claim that stale leaf values never make the above-floor part too small was checked by a random search over small states, not proved. The Murphi pool model leaves out shares and the port cap.
 17. The crossing check's rules rely on instance and register names (`sync_meta`, `sync_hold`, `rd_data`, `u_wr_gray_sync`, `g_beacon`, `reset_buffer`); a rename makes it fail, not pass.
 18. A double-bit error drops a free-list entry up to two places behind the head; once `ecc_fatal` is set the allocator turns its bank-bound assertion off.
+19. The path from the USB input cells to the next `usb_clk` flops has 6.37 ns, which nextpnr does not time because it sees two unrelated clocks; only the crossing check measures it. Left free it missed on two seeds of `e0c59fa` (6.388 and 6.616 ns); with the USB region of `fpga/floorplan.py` it passes on all four, but seed 4 keeps only 0.30 ns (`runs/2026-12-22-fourteenth-pnr`).
