@@ -491,9 +491,10 @@ module wb_core
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
-      port_up       <= '0;
-      path_up       <= '0;
-      reclaim_quiet <= '{default: '0};
+      port_up <= '0;
+      path_up <= '0;
+      for (int port = 0; port < PORTS; port++)
+        reclaim_quiet[port] <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         if (port_clearing[port] || reclaim_busy)

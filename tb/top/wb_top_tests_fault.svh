@@ -57,7 +57,7 @@ task automatic fault_progress();
   end
 endtask
 
-function automatic void set_max_open(int transfers);
+function automatic void set_every_max_open(int transfers);
   host[0].transport.max_open = transfers;
   host[1].transport.max_open = transfers;
   host[2].transport.max_open = transfers;
@@ -621,7 +621,7 @@ task automatic test_ecc_fatal();
   fork
     fault_progress();
   join_none
-  set_max_open(8);
+  set_every_max_open(8);
   feed_sizes = '{4096, 8704};
   feed_ports = 4'hF;
   fork
@@ -741,7 +741,7 @@ task automatic test_hr_retrain();
     fault_progress();
   join_none
   write_register(16'h000C, 32'h3F);
-  set_max_open(16);
+  set_every_max_open(16);
   for (int port = 0; port < PORTS; port++)
     for (int i = 0; i < transfers; i++)
       void'(add(port, i % 16, 4096));
