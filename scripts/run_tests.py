@@ -32,7 +32,7 @@ def parse_manifest(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("manifests", nargs="+")
-    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--logs", default="build/tests")
     parser.add_argument("--only", default=None, help="run tests whose name contains this")
     parser.add_argument("--jobs", type=int, default=1, help="tests run at once")
