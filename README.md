@@ -54,8 +54,19 @@ Figures come from the run records named with them, made on 2026-12-21 and
 2026-12-22 from the commits they name. Release 1.0 has not been made: the
 release runs (`make full`) have not been run as one target from a clean
 checkout, and the full-length rate runs do not fit in its five hours (Open,
-below). CI (`.ci/run` from a clean clone, empty HOME) is recorded under
-Open with its commit.
+below).
+
+CI (`.ci/run` from a clean clone with an empty HOME) ran on `97e6606` in
+1,936 s beside four place-and-route runs and gave 416 passed, 47 failed:
+the top-level bench did not compile, because two test files declared the
+same helper, and Icarus could not parse an array reset in `wb_core`, which
+failed both four-state tests. Both are fixed in `07ef96c`. On the final
+tree the top-level manifest (46 tests, 18 simulations six at a time) and
+the four-state, core, engine, utilization, release-check and FPGA
+manifests passed in this checkout; no clean-clone run of the final commit
+was made. A test now counts as hung after 30 minutes instead of 15,
+because building the grown top-level bench took up to 25 minutes on the
+loaded machine.
 
 Place and route for a release uses HeAP with the regions of
 `fpga/floorplan.py` and router1 (`scripts/full.sh`), about an hour a seed:
