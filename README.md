@@ -59,7 +59,7 @@ below).
 CI (`.ci/run` from a clean clone with an empty HOME) ran on `97e6606` in
 1,936 s beside four place-and-route runs and gave 416 passed, 47 failed:
 the top-level bench did not compile, because two test files declared the
-same helper, and Icarus could not parse an array reset in `wb_core`, which
+same function, and Icarus could not parse an array reset in `wb_core`, which
 failed both four-state tests. Both are fixed in `07ef96c`. On the final
 tree the top-level manifest (46 tests, 18 simulations six at a time) and
 the four-state, core, engine, utilization, release-check and FPGA
