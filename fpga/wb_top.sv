@@ -310,6 +310,7 @@ module wb_top
   logic [CHANNELS-1:0]     hr_delay_move;
   logic [CHANNELS-1:0]     hr_delay_direction;
   logic [CHANNELS-1:0]     hr_delay_limit;
+  logic [CHANNELS-1:0]     hr_capture_phase;
   logic [5*LANE_BITS-1:0]  link_left_data;
   logic [5*LANE_BITS-1:0]  link_right_data;
   logic [1:0]              link_return_data;
@@ -338,7 +339,7 @@ module wb_top
 
     .hr_cs_n (hr_cs_n_core), .hr_ck_enable, .hr_dq_out, .hr_dq_oe, .hr_rwds_out, .hr_rwds_oe,
     .hr_dq_in, .hr_rwds_in, .hr_delay_load_n, .hr_delay_move, .hr_delay_direction,
-    .hr_delay_limit, .hr_reset_n,
+    .hr_delay_limit, .hr_capture_phase, .hr_reset_n,
 
     .link_left_data, .link_right_data, .link_return_data,
     .link_sideband_out, .link_sideband_in,
@@ -427,8 +428,17 @@ module wb_top
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : hyperram
     logic [8:0] delay_limit;
+    logic [8:0] delayed_pin;
+    logic [8:0] rise_pin;
+    logic [8:0] fall_pin;
 
     assign hr_delay_limit[channel] = |delay_limit;
+
+    // read capture in fabric flops on both clock phases (wb_hr_capture)
+    wb_hr_capture capture (
+      .hr_clk, .hr_clk90, .phase(hr_capture_phase[channel]), .pin(delayed_pin),
+      .rise(rise_pin), .fall(fall_pin)
+    );
 
     ODDRX1F ck_out (
       .SCLK(hr_clk90), .RST(1'b0), .D0(ck_enable_fall[channel]), .D1(1'b0), .Q(hr_ck_p[channel])
@@ -481,7 +491,9 @@ module wb_top
         .DIRECTION(hr_delay_direction[channel]), .Z(delayed), .CFLAG(delay_limit[lane])
       );
 
-      IDDRX1F data_in (.D(delayed), .SCLK(hr_clk), .RST(1'b0), .Q0(rise_in), .Q1(fall_in));
+      assign delayed_pin[lane] = delayed;
+      assign rise_in           = rise_pin[lane];
+      assign fall_in           = fall_pin[lane];
     end
   end
 

@@ -385,7 +385,8 @@ written with 1.
    * - 0x0200 + 0x10c
      - ``hr_status[c]``
      - RO
-     - bit 0 trained, bits 14:8 delay setting
+     - bit 0 trained, bits 14:8 delay tap, bit 15 capture phase (0 on
+       ``hr_clk``, 1 on ``hr_clk90``)
    * - 0x0204 + 0x10c
      - ``hr_retrain_interval[c]``
      - RW

@@ -71,7 +71,8 @@ All core-side signals are in ``core_clk``.
      - the inverse of ``down``
    * - ``delay_setting``
      - out
-     - delay tap chosen by the last successful training, 0 after reset
+     - capture phase (bit 7) and delay tap (bits 6:0) chosen by the last
+       successful training, 0 after reset
    * - ``collisions``
      - out
      - refresh collisions seen on stripe bursts since the channel last
@@ -110,8 +111,9 @@ Device side
 ~~~~~~~~~~~
 
 The device-side ports are in ``hr_clk``. The FPGA shell turns them into pin
-activity with ODDRX1F and IDDRX1F cells, delays reads with a DELAYF, and
-drives CK and CK# from ``hr_clk90`` while ``ck_enable`` is high.
+activity with ODDRX1F cells, delays reads with a DELAYF, samples them in
+the read capture (``wb_hr_capture``, below), and drives CK and CK# from
+``hr_clk90`` while ``ck_enable`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +135,12 @@ drives CK and CK# from ``hr_clk90`` while ``ck_enable`` is high.
      - write mask, always 00 (no byte is masked)
    * - ``dq_in``, ``rwds_in``
      - in
-     - bits 7:0 (bit 0) captured on the rising edge of ``hr_clk``, bits 15:8
-       (bit 1) on the following falling edge
+     - bits 7:0 (bit 0) captured on a rising edge of the capture phase's
+       clock, bits 15:8 (bit 1) on the following falling edge
+   * - ``capture_phase``
+     - out
+     - 0 captures on the edges of ``hr_clk``, 1 on the edges of ``hr_clk90``,
+       a quarter period later
    * - ``delay_load_n``, ``delay_move``, ``delay_direction``
      - out
      - DELAYF LOADN, MOVE and DIRECTION
@@ -154,6 +160,18 @@ rising CK edge lands either in bits 7:0 of cycle ``n + P`` (aligned) or in
 bits 15:8 of that cycle, with the byte of the falling edge in bits 7:0 of
 the next cycle (shifted). The channel handles both and learns ``P`` and the
 alignment in training.
+
+Each of the nine input pins passes its DELAYF and then ``wb_hr_capture``,
+which samples it in fabric flops on both edges of ``hr_clk`` and on both
+edges of ``hr_clk90``. On each ``hr_clk`` rising edge the capture puts the
+pair of the phase that ``capture_phase`` selects on ``dq_in`` and
+``rwds_in``: for phase 0 the samples of the previous rising and falling
+edges of ``hr_clk``, as an IDDRX1F would give them, and for phase 1 those
+of the previous rising and falling edges of ``hr_clk90``. The round trip
+``P`` and the alignment below hold for either phase. A quarter period of
+phase and the delay line's 127 taps (3.18 ns) together reach over one bit
+time and the eye, which the delay line alone cannot (Interface timing
+budgets, HyperRAM read).
 
 The shell must instantiate DELAYF with ``DEL_MODE`` USER_DEFINED and
 ``DEL_VALUE`` 0. Following the ECP5 model, LOADN low returns the delay to
@@ -335,18 +353,25 @@ After every reset the channel runs these steps, with ``down`` high:
    ``2m`` is ``b(2m)`` and byte ``2m + 1`` is the inverse of ``b(2m + 1)``,
    where ``b(0)`` = 0x01 and ``b(n + 1)`` is ``b(n)`` multiplied by ``x`` in
    GF(2^8) modulo 0x11D. The pattern begins 01 FD 04 F7 10 DF 40 7F.
-4. Load tap 0, then read the pattern at each tap from 0 up to 127 (or until
-   CFLAG rises), stepping one tap between reads.
-5. Take the longest run of passing taps (the lowest one on a tie) and set
-   the tap to ``start + (length - 1) / 2``, rounded down, by loading tap 0
-   and stepping up. A longest run of fewer than 4 taps fails the training.
+4. Load tap 0 in phase 0, then read the pattern at each tap from 0 up to
+   127 (or until CFLAG rises), stepping one tap between reads. Then do the
+   same in phase 1, starting again from a load of tap 0.
+5. Take the longest run of passing taps within one phase (on a tie the one
+   found first, so phase 0 before phase 1 and the lower tap first) and set
+   that phase and the tap ``start + (length - 1) / 2``, rounded down, by
+   loading tap 0 and stepping up. A run never continues from one phase into
+   the other. A longest run of fewer than 4 taps fails the training.
 6. Read the pattern once more at that tap. This read must pass, and it sets
    ``P`` and the alignment.
 7. Write CR0 = 0x8F17 (variable latency), report the tap on
    ``delay_setting`` and drop ``down``.
 
-A failed training starts again at step 2. For example, if taps 20 to 69 pass
-(aligned) and 80 to 127 pass (shifted), the channel settles on tap 44.
+A failed training starts again at step 2. For example, if in phase 0 taps
+20 to 69 pass (aligned) and 80 to 127 pass (shifted), and in phase 1 taps 0
+to 49 pass, the channel settles on tap 44 of phase 0, since the runs of 50
+taps tie and phase 0 was read first. The capture phase sets only where the
+samples are taken, so the channel changes it with no wait, while a load or
+a step of the delay line is followed by the four-cycle wait above.
 
 Retraining follows the device as its clock-to-data time drifts. Once
 ``retrain_interval`` cycles have passed since the last training, a
@@ -361,13 +386,14 @@ MAC receive FIFO covers only 32.8 µs at line rate.
 A step starts when the channel has no burst to run. Under traffic it waits
 at most 8,192 cycles, and then goes before the waiting stripes once the
 burst in progress has ended. The step moves the delay line from the working
-tap to the next tap of the sweep, reads the pattern at up to 16 taps and
-moves back to the working tap, where the queued stripes run. The line only
+tap to the next tap of the sweep, in the sweep's phase, reads the pattern at
+up to 16 taps and moves back to the working tap and phase, where the queued
+stripes run. The line only
 counts up, so a lower tap is reached by loading tap 0 and moving up from
 there. If no stripe waits when a step is used up, the channel does not go
 back but carries straight on with a new step from the tap it has reached.
 The last step loads the centre of the widest window and makes the measuring
-read of step 6. Only that read changes the working tap, ``P``, the
+read of step 6. Only that read changes the working tap and phase, ``P``, the
 alignment and ``delay_setting``.
 
 .. list-table::

@@ -59,6 +59,7 @@ module wb_core
   output logic [CHANNELS-1:0]      hr_delay_move,
   output logic [CHANNELS-1:0]      hr_delay_direction,
   input  logic [CHANNELS-1:0]      hr_delay_limit,
+  output logic [CHANNELS-1:0]      hr_capture_phase,
   output logic                     hr_reset_n,
 
   // link transmit, 7 bits a lane, bit 6 sent first; lanes 0-4 left, 5-9 right
@@ -665,7 +666,7 @@ module wb_core
   logic [CHANNELS*PAGE_W-1:0] hr_cmd_page;
   logic [CHANNELS*32-1:0]     hr_rd_data;
   logic [CHANNELS-1:0]        hr_trained;
-  logic [CHANNELS*7-1:0]      hr_delay;
+  logic [CHANNELS*8-1:0]      hr_delay;
   logic [CHANNELS*16-1:0]     hr_collisions;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
@@ -690,7 +691,7 @@ module wb_core
       .rd_last          (hr_rd_last[channel]),
       .down             (channel_down[channel]),
       .trained          (hr_trained[channel]),
-      .delay_setting    (hr_delay[channel*7 +: 7]),
+      .delay_setting    (hr_delay[channel*8 +: 8]),
       .collisions       (hr_collisions[channel*16 +: 16]),
       .retrain_interval (hr_retrain_interval[channel*32 +: 32]),
       .cs_n             (hr_cs_n[channel]),
@@ -704,7 +705,8 @@ module wb_core
       .delay_load_n     (hr_delay_load_n[channel]),
       .delay_move       (hr_delay_move[channel]),
       .delay_direction  (hr_delay_direction[channel]),
-      .delay_limit      (hr_delay_limit[channel])
+      .delay_limit      (hr_delay_limit[channel]),
+      .capture_phase    (hr_capture_phase[channel])
     );
   end
 
@@ -916,7 +918,7 @@ module wb_core
   logic [31:0]                 seen_link_status_errors;
   logic                        seen_link_crc_event;
   logic [CHANNELS-1:0]         seen_hr_trained;
-  logic [CHANNELS*7-1:0]       seen_hr_delay;
+  logic [CHANNELS*8-1:0]       seen_hr_delay;
   logic [CHANNELS*16-1:0]      seen_hr_collisions;
   logic                        seen_hr_error_event;
   logic [PORTS-1:0]            seen_rx_present;

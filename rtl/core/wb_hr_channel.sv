@@ -39,7 +39,7 @@ module wb_hr_channel
   // core_clk status; down is high while the hr side is in reset or untrained
   output logic                 down,
   output logic                 trained,
-  output logic [6:0]           delay_setting,
+  output logic [7:0]           delay_setting,
   output logic [15:0]          collisions,
   input  logic [31:0]          retrain_interval,
 
@@ -55,7 +55,8 @@ module wb_hr_channel
   output logic                 delay_load_n,
   output logic                 delay_move,
   output logic                 delay_direction,
-  input  logic                 delay_limit
+  input  logic                 delay_limit,
+  output logic                 capture_phase
 );
 
   localparam int STRIPE_WORDS  = STRIPE_BYTES / 4;
@@ -325,13 +326,14 @@ module wb_hr_channel
 
   // status
   logic [6:0]  delay_hr;
-  logic [6:0]  delay_synced;
-  logic [6:0]  delay_previous;
+  logic        phase_hr;
+  logic [7:0]  delay_synced;
+  logic [7:0]  delay_previous;
   logic [15:0] collision_gray;
   logic [15:0] collision_gray_core;
 
-  wb_sync2 #(.WIDTH(7)) u_delay_sync (
-    .clk(core_clk), .rst_n(core_pair_rst_n), .d(delay_hr), .q(delay_synced)
+  wb_sync2 #(.WIDTH(8)) u_delay_sync (
+    .clk(core_clk), .rst_n(core_pair_rst_n), .d({phase_hr, delay_hr}), .q(delay_synced)
   );
 
   wb_sync2 #(.WIDTH(16)) u_collision_sync (
@@ -874,8 +876,12 @@ module wb_hr_channel
   logic        startup_busy;
   logic [2:0]  wait_count;
   logic [6:0]  tap;
+  logic        phase;
   logic [6:0]  seek_target;
+  logic        seek_phase;
   logic [6:0]  sweep_next;
+  logic        sweep_next_phase;
+  logic        best_phase;
   logic [6:0]  run_start;
   logic [7:0]  run_length;
   logic [6:0]  best_start;
@@ -990,8 +996,12 @@ module wb_hr_channel
       startup_busy    <= 1'b0;
       wait_count      <= '0;
       tap             <= '0;
+      phase           <= 1'b0;
       seek_target     <= '0;
+      seek_phase      <= 1'b0;
       sweep_next      <= '0;
+      sweep_next_phase <= 1'b0;
+      best_phase      <= 1'b0;
       run_start       <= '0;
       run_length      <= '0;
       best_start      <= '0;
@@ -1008,6 +1018,7 @@ module wb_hr_channel
       pipe_trained    <= 3'(PIPE_MIN);
       aligned_trained <= 1'b1;
       delay_hr        <= '0;
+      phase_hr        <= 1'b0;
       active_page     <= '0;
       bus_start       <= 1'b0;
       bus_kind        <= KIND_REGISTER;
@@ -1081,6 +1092,7 @@ module wb_hr_channel
           if (!issued) begin
             delay_load_n <= 1'b0;
             tap          <= '0;
+            phase        <= 1'b0;
             run_length   <= '0;
             best_length  <= '0;
             sweep_done   <= 1'b0;
@@ -1108,6 +1120,7 @@ module wb_hr_channel
               if (run_better) begin
                 best_length <= run_length + 1'b1;
                 best_start  <= run_empty ? tap : run_start;
+                best_phase  <= phase;
               end
             end else
               run_length <= '0;
@@ -1116,10 +1129,11 @@ module wb_hr_channel
         // In service a full step goes back to the working tap when stripes
         // wait, and otherwise carries straight on as a new step.
         SEQ_SWEEP_STEP:
-          if (tap_top || limit_sample) begin
+          if ((tap_top || limit_sample) && phase) begin
             sweep_done <= 1'b1;
             if (variable_mode && centre_late && waiting) begin
               seek_target <= delay_hr;
+              seek_phase  <= phase_hr;
               seek_next   <= AFTER_READY;
               seq         <= SEQ_SEEK;
             end else begin
@@ -1128,8 +1142,17 @@ module wb_hr_channel
               seq <= SEQ_CENTRE;
             end
           end else if (variable_mode && step_full && waiting) begin
-            sweep_next  <= tap + 1'b1;
+            // the end of phase 0 goes on at tap 0 of phase 1, in a new run
+            if (tap_top || limit_sample) begin
+              sweep_next       <= '0;
+              sweep_next_phase <= 1'b1;
+              run_length       <= '0;
+            end else begin
+              sweep_next       <= tap + 1'b1;
+              sweep_next_phase <= phase;
+            end
             seek_target <= delay_hr;
+            seek_phase  <= phase_hr;
             seek_next   <= AFTER_READY;
             seq         <= SEQ_SEEK;
           end else begin
@@ -1137,10 +1160,17 @@ module wb_hr_channel
               step_cycles <= '0;
               step_taps   <= '0;
             end
-            delay_move  <= 1'b1;
-            tap         <= tap + 1'b1;
-            wait_count  <= 3'(MOVE_SPACING);
-            seek_target <= tap + 1'b1;
+            if (tap_top || limit_sample) begin
+              run_length  <= '0;
+              seek_target <= '0;
+              seek_phase  <= 1'b1;
+            end else begin
+              delay_move  <= 1'b1;
+              tap         <= tap + 1'b1;
+              wait_count  <= 3'(MOVE_SPACING);
+              seek_target <= tap + 1'b1;
+              seek_phase  <= phase;
+            end
             seek_next   <= AFTER_SWEEP_READ;
             seq         <= SEQ_SEEK;
           end
@@ -1155,13 +1185,15 @@ module wb_hr_channel
               seq <= SEQ_CONFIG_FIXED;
           end else begin
             seek_target <= centre_tap;
+            seek_phase  <= best_phase;
             seek_next   <= AFTER_MEASURE;
             seq         <= SEQ_SEEK;
           end
 
         // The delay line only counts up, so a lower tap is reached through a
         // load of tap 0.
-        SEQ_SEEK:
+        SEQ_SEEK: begin
+          phase <= seek_phase;
           if (wait_count == 0) begin
             if (tap == seek_target)
               case (seek_next)
@@ -1179,6 +1211,7 @@ module wb_hr_channel
               wait_count   <= 3'(MOVE_SPACING);
             end
           end
+        end
 
         SEQ_MEASURE:
           if (!issued) begin
@@ -1192,6 +1225,7 @@ module wb_hr_channel
               pipe_trained    <= bus_pipe;
               aligned_trained <= bus_aligned;
               delay_hr        <= tap;
+              phase_hr        <= phase;
               retrain_count   <= '0;
               retrain_due     <= 1'b0;
               retraining      <= 1'b0;
@@ -1236,6 +1270,7 @@ module wb_hr_channel
               seq <= SEQ_CENTRE;
             else begin
               seek_target <= sweep_next;
+              seek_phase  <= sweep_next_phase;
               seek_next   <= AFTER_SWEEP_READ;
               seq         <= SEQ_SEEK;
             end
@@ -1268,6 +1303,8 @@ module wb_hr_channel
 
       in_step <= seq == SEQ_READY ? start_step : in_step;
     end
+
+  assign capture_phase = phase;
 
   // The channel counts 128 words a stripe and leaves wr_last to the testbench.
   logic unused;

@@ -78,7 +78,7 @@ module wb_regs
 
   // HyperRAM status
   input  logic [CHANNELS-1:0]      hr_trained,
-  input  logic [CHANNELS*7-1:0]    hr_delay,
+  input  logic [CHANNELS*8-1:0]    hr_delay,
   input  logic [CHANNELS*16-1:0]   hr_collisions,
   input  logic                     hr_error_event,
 
@@ -228,7 +228,7 @@ module wb_regs
       16'h0108: read_value = link_replays;
       16'h010C: read_value = link_retrains;
       16'h0110: read_value = link_status_errors;
-      16'h02?0: read_value = {17'd0, hr_delay[channel*7 +: 7], 7'd0, hr_trained[channel]};
+      16'h02?0: read_value = {16'd0, hr_delay[channel*8 +: 8], 7'd0, hr_trained[channel]};
       16'h02?4: read_value = hr_retrain_interval[channel*32 +: 32];
       16'h02?8: read_value = 32'(hr_collisions[channel*16 +: 16]);
       16'h1??0, 16'h1??4, 16'h1??8, 16'h1??C:

@@ -16,6 +16,7 @@ module wb_hr_phy_model (
   input  logic        delay_move,
   input  logic        delay_direction,
   output logic        delay_limit,
+  input  logic        capture_phase,
 
   // device pins
   output logic        hr_ck,
@@ -30,6 +31,14 @@ module wb_hr_phy_model (
 
   logic ck_enable_fall;
   logic [8:0] limit;
+  logic [8:0] delayed_pin;
+  logic [8:0] rise_pin;
+  logic [8:0] fall_pin;
+
+  // read capture on both clock phases, as in the shell
+  wb_hr_capture capture (
+    .hr_clk, .hr_clk90, .phase(capture_phase), .pin(delayed_pin), .rise(rise_pin), .fall(fall_pin)
+  );
 
   // CK from the 90 degree clock, enable retimed on the falling edge first
   always_ff @(negedge hr_clk)
@@ -80,7 +89,9 @@ module wb_hr_phy_model (
       .Z(delayed), .CFLAG(limit[lane])
     );
 
-    IDDRX1F data_in (.D(delayed), .SCLK(hr_clk), .RST(1'b0), .Q0(rise_in), .Q1(fall_in));
+    assign delayed_pin[lane] = delayed;
+    assign rise_in           = rise_pin[lane];
+    assign fall_in           = fall_pin[lane];
   end
 
   assign tap = pin[0].capture_delay.taps;

@@ -4,8 +4,8 @@ SHELL   := /bin/bash
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/hr_tb
 CHANNEL ?= $(ROOT)/rtl/core/wb_hr_channel.sv
-RTL     := $(ROOT)/rtl/core/wb_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(ROOT)/rtl/core/wb_async_fifo.sv $(ROOT)/rtl/core/wb_reset_pair.sv $(CHANNEL)
-CELLS   := $(addprefix $(ROOT)/sim/ecp5/,IDDRX1F.sv DELAYF.sv BB.sv)
+RTL     := $(ROOT)/rtl/core/wb_pkg.sv $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) $(ROOT)/rtl/core/wb_async_fifo.sv $(ROOT)/rtl/core/wb_reset_pair.sv $(ROOT)/rtl/core/wb_hr_capture.sv $(CHANNEL)
+CELLS   := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.sv BB.sv)
 BENCH   := $(ROOT)/tb/models/wb_hyperram_model.sv $(ROOT)/tb/models/wb_hr_phy_model.sv \
            $(ROOT)/tb/unit/hr_channel/wb_hr_channel_tb.sv
 DEPS    := $(RTL) $(CELLS) $(BENCH) $(wildcard $(ROOT)/tb/unit/hr_channel/*.svh)

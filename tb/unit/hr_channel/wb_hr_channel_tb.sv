@@ -80,7 +80,7 @@ module wb_hr_channel_tb;
   logic                rd_last;
   logic                down;
   logic                trained;
-  logic [6:0]          delay_setting;
+  logic [7:0]          delay_setting;
   logic [15:0]         collisions;
   logic [31:0]         retrain_interval = '0;
 
@@ -96,6 +96,7 @@ module wb_hr_channel_tb;
   logic                delay_move;
   logic                delay_direction;
   logic                delay_limit;
+  logic                capture_phase;
 
   logic                hr_ck;
   logic                hr_cs_n;
@@ -108,7 +109,7 @@ module wb_hr_channel_tb;
 
   wb_hr_phy_model phy (
     .hr_clk, .hr_clk90, .cs_n, .ck_enable, .dq_out, .dq_oe, .rwds_out, .rwds_oe, .dq_in, .rwds_in,
-    .delay_load_n, .delay_move, .delay_direction, .delay_limit,
+    .delay_load_n, .delay_move, .delay_direction, .delay_limit, .capture_phase,
     .hr_ck, .hr_cs_n, .hr_dq, .hr_rwds, .pin_driven, .tap
   );
 
