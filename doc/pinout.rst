@@ -189,12 +189,13 @@ DQ6     K1     R6     R3     W2     K26      R21      R24      W25
 DQ7     L1     T4     P3     W3     L26      T23      P24      W24
 ======  =====  =====  =====  =====  =======  =======  =======  =======
 
-The read path uses generic X1 DDR cells (DELAYF and IDDRX1F) rather than a
-DQS group. A DQS group would need one group per channel, and each lower side
-bank has only three, so RWDS is sampled as data and the controllers train the
-delay themselves. Each DQ and RWDS pin combines the ODDRX1F, the tristate
-register, the DELAYF and the IDDRX1F in one IOLOGIC, which nextpnr packs
-without complaint.
+The read path uses a DELAYF in each pin's I/O cell and fabric flops on two
+clock phases behind it rather than a DQS group. A DQS group would need one
+group per channel, and each lower side bank has only three, so RWDS is
+sampled as data and the controllers train the delay and the phase
+themselves. Each DQ and RWDS pin combines the ODDRX1F, the tristate register
+and the DELAYF in one IOLOGIC, and the DELAYF output leaves the cell for the
+fabric (Interface timing budgets, HyperRAM read).
 
 How the plan was checked
 ------------------------

@@ -87,7 +87,7 @@ RGMII receive, 1000    -0.03   -0.04   +0.075  +0.055  yes, with the PHY's recei
 RGMII receive, 100/10  n/a     n/a     +0.075  +12.4   yes, as above
 RGMII transmit         +0.10   +0.10   +0.10   +0.10   yes, with the PHY's transmit delay on
 HyperRAM write         +0.71   +0.05   +0.71   +0.05   only just, on the assumed skew between two clock nets
-HyperRAM read          +0.43   +0.43   +0.44   +0.44   no: the whole eye is seen for 37.3% of phases, none for 13.3%
+HyperRAM read          +0.44   +0.44   +0.19   +0.19   yes for every round-trip phase (+0.14 where the eye is cut), on the routed aperture
 LVDS link transmit     +0.24   +0.24   +0.24   +0.24   on paper, with every term but the bit time assumed
 Return lane            +0.75   +2.01   +0.75   +2.01   yes, if the back-end launches data edge-aligned
 USB read, into FPGA    -0.08   +3.01   +0.34   +4.76   yes, on the assumed USB PLL figures
@@ -98,11 +98,10 @@ MDIO, from the PHYs    n/a     n/a     +168    +4.2    yes
 =====================  ======  ======  ======  ======  ==========================================================
 
 Every budget now closes on paper, and each rests on assumed figures that a
-board measurement or a data sheet must replace. Three of them have a routed
+board measurement or a data sheet must replace. Four of them have a routed
 figure in them that the release run must supply again (see Figures from the
-release run). The HyperRAM read margin now takes its drift from the
-derivation in the HyperRAM channel section of the specification, which
-changes it by 0.01 ns.
+release run). The HyperRAM read margin takes its drift from the derivation
+in the HyperRAM channel section of the specification.
 
 RGMII receive
 -------------
@@ -288,11 +287,13 @@ HyperRAM read
 
 The device drives DQ and RWDS edge-aligned, 1 to 7 ns after each CK edge
 (tCKD). The shell does not use RWDS as a strobe. All nine pins of a channel
-pass a DELAYF set to one shared tap and are sampled by an IDDRX1F on
-``hr_clk``, and training reads the pattern at every tap and settles on the
-centre of the longest passing run. Training therefore removes the round trip
-(``hr_clk90``, the CK buffer, the board both ways and tCKD), and the budget
-is the eye that is left and how well the tap is centred in it.
+pass a DELAYF set to one shared tap and are sampled in fabric flops on both
+edges of ``hr_clk`` (phase 0) and on both edges of ``hr_clk90`` (phase 1), a
+quarter period later (``wb_hr_capture``). Training reads the pattern at
+every tap in both phases and settles on the centre of the longest passing
+run. Training therefore removes the round trip (``hr_clk90``, the CK buffer,
+the board both ways and tCKD) and the offset between the two clocks, and the
+budget is the eye that is left and how well the tap is centred in it.
 
 =====================================================  ======  ==================
 Term                                                   Eye     Source
@@ -302,72 +303,83 @@ DQ data valid at the device (tDV)                      +2.70   HyperRAM DS, part
 Board skew inside the channel, ±0.10 ns                -0.20   assumed
 Input buffers (LVCMOS18, 1.23 to 1.35 ns)              -0.12   Trellis
 Delay mismatch of nine DELAYFs at one tap              -0.10   assumed
-IDDRX1F set-up and hold                                -0.57   Trellis
 ``hr_clk`` jitter and duty cycle, ±0.20 ns             -0.40   assumed
-Eye at the register                                    +1.31
+Capture aperture of one phase: flop set-up and hold    -1.07   limit of the
+and the routed skew of the nine pins                           read-capture
+                                                               skew check
+Eye at the flops                                       +0.81
 =====================================================  ======  ==================
 
 RWDS changes within 0.8 ns of the DQ changes (tDSS, tDSH), inside the DQ
-transition, so the DQ eye is also the common eye. Centred on that eye, each
-side keeps 0.66 ns. The HyperRAM channel section of the specification
-derives what moves the eye after training (Drift between retrainings).
+transition, so the DQ eye is also the common eye. The capture aperture is
+what the nine pins of one phase take out of the eye between them: each
+flop's set-up and hold, and the spread of the routed delay from the DELAYF
+to the flop less the clock's arrival there. The floorplan keeps each pin's
+capture flops in the three columns beside it, and
+``scripts/check_read_skew.py`` measures the aperture of every channel and
+phase in the routed design and fails above 1.07 ns. That limit is the
+0.57 ns of set-up and hold that an IDDRX1F takes plus 0.50 ns for routing.
+The routed figures are in the summary above.
+
+Centred on the eye, each side keeps 0.41 ns. The HyperRAM channel section of
+the specification derives what moves the eye after training (Drift between
+retrainings).
 
 =====================================================  ======  ==================
 Term, each side of the working tap                     Margin  Source
 =====================================================  ======  ==================
-Half the eye at the register                           +0.66
+Half the eye at the flops                              +0.41
 Rounding of the centre to a whole tap                  -0.03   Lattice model,
                                                                step assumed
 Temperature drift over a 100 ms interval and a         -0.02   derived, assumed
 retraining, 16 ps                                              figures marked there
 Supply noise on the round trip, ±0.17 ns               -0.17   derived, assumed
                                                                figures marked there
-Margin                                                 +0.44
+Margin                                                 +0.19
 =====================================================  ======  ==================
 
-The earlier budget took an assumed 0.20 ns for both kinds of movement and
-kept 0.43 ns.
-
-The read budget closes only where training can see the whole eye, and the
-delay line cannot always reach it. The eye repeats every 5 ns of sampling
-phase, while 127 steps of 25 ps cover only 3.18 ns, so a single capture
-phase needs a reach of one bit time plus the eye, 6.31 ns.
-``scripts/hr_read_reach.py`` sweeps the eye start over the 5 ns with the
-budget's terms above and sets the tap at the centre of the longest run of 4
-or more passing taps, as training does:
+The eye repeats every 5 ns of sampling phase, while 127 steps of 25 ps
+cover only 3.18 ns, so one capture phase would need a reach of one bit time
+plus the eye. The second phase starts 2.5 ns later, and the two ranges
+together cover 5.68 ns, so every eye is seen by at least one phase, whole or
+cut by the end of a range. ``scripts/hr_read_reach.py`` sweeps the eye start
+over the 5 ns with the terms above, sets the tap at the centre of the
+longest run of 4 or more passing taps in either phase, as training does, and
+gives the margin left at that tap:
 
 =============================================  =======  ==========  ==========  ======
 Capture scheme                                 No run   Whole eye   Margin < 0  Worst
 =============================================  =======  ==========  ==========  ======
-IDDRX1F on ``hr_clk`` (as built)               13.3%    37.3%       14.1%       -0.20
-``hr_clk`` and ``hr_clk90``, both in fabric    0%       74.6%       0%          +0.27
-Four phases 1.25 ns apart                      0%       100%        0%          +0.42
+``hr_clk`` and ``hr_clk90`` in fabric (built)  0%       94.6%       0%          +0.14
+Same, with an IDDRX1F's 0.57 ns aperture       0%       74.6%       0%          +0.27
+IDDRX1F on ``hr_clk`` alone                    13.3%    37.3%       14.1%       -0.20
 =============================================  =======  ==========  ==========  ======
 
-As built, a channel whose round trip falls in the first column never
-finishes training, and ``path_up`` then never rises. The round-trip phase
-cannot be chosen, because tCKD alone spreads over 6 ns, and a working
-channel can drift out of range as the device warms. This budget is not met.
+In the 5.4% of phases where neither range sees the whole eye, the cut run is
+still centred with at least 0.14 ns a side. The read budget closes for every
+round-trip phase, on the assumed figures marked above and the routed
+aperture.
 
-The repairs looked at all fail on this device or this flow. A second phase
-from an inverted ``hr_clk`` is one bit time away and changes nothing.
-Moving CK with an output DELAYF moves it against the write data and the
-command bytes, and the write hold allows 0.05 ns. Each pin has one delay
-cell, used by the reads. nextpnr requires the DELAYF output to feed only the
-IDDRX1F, so a pin cannot also be sampled in the fabric on ``hr_clk90``.
-Capturing both phases in fabric flops removes the failing cases but puts
-the margin on routed skew across nine pins, which nextpnr cannot
-constrain. Four phases need two more 100 MHz clocks, and every PLL output
-is in use (the link PLLs' 560 MHz VCO cannot make 100 MHz, and the fourth
-PLL follows the USB clock). RWDS as a strobe through DQSBUFM needs each
-channel in one DQS group, and the 1.8 V banks 3 and 6 have six groups for
-eight channels.
+The capture on a single phase cannot be mended on this device in any other
+way. A second phase from an inverted ``hr_clk`` is one bit time away and
+changes nothing, and moving CK with an output DELAYF moves it against the
+write data, whose hold allows 0.05 ns. nextpnr lets a DELAYF output feed
+either the pin's input register cells or the fabric, never both. The IDDRX2F
+gearing on a 200 MHz edge clock would sample at the same two phases inside
+the I/O cell, but the main PLL runs its VCO at 500 MHz for the 125 MHz
+``tx_clk`` and cannot make 200 MHz. RWDS as a strobe through DQSBUFM needs
+each channel in one DQS group, and the 1.8 V banks 3 and 6 have six groups
+for eight channels.
+
+Phase 1's falling-edge sample reaches its ``hr_clk`` flop 2.5 ns after the
+``hr_clk90`` edge that took it, a fixed-phase transfer bounded by the
+crossing check (Clocks and resets, HyperRAM read capture).
 
 On a board the check is the training result of each channel over
-temperature. Only the chosen tap is visible (``hr_status[c]`` bits 14:8),
-so the start and length of the passing run would have to be exported, or
-the training reads captured with a logic analyser, before the margin can be
-read off.
+temperature. Only the chosen phase and tap are visible (``hr_status[c]``
+bits 15:8), so the start and length of the passing run would have to be
+exported, or the training reads captured with a logic analyser, before the
+margin can be read off.
 
 LVDS link transmit
 ------------------
@@ -607,6 +619,10 @@ USB feedback, ``usb_clk`` and          nextpnr log, global routing              
 ``usb_capture_clk`` on the primary
 network
 hr_ck_enable transfer under 7.5 ns     crossing check report, fixed-phase rule          HyperRAM write
+Read-capture aperture of every         ``scripts/check_read_skew.py`` on the routed     HyperRAM read
+channel and phase, at most 1.07 ns     design
+Phase 1 falling-edge sample to its     crossing check report, fixed-phase rule          HyperRAM read
+``hr_clk`` flop under 2.2 ns
 =====================================  ===============================================  ==================
 
 What was not checked

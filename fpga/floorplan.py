@@ -63,6 +63,38 @@ for _ in range(4):
     if added == 0:
         break
 
+# HyperRAM read capture. The sample flops behind each pin's DELAYF, the
+# phase multiplexers and the flops after them stay in the three columns
+# beside that pin, within two rows of it, so that the nine pins of a channel
+# see about the same routed delay. The read-capture skew check measures what
+# is left.
+bel_place = re.compile(r"X(\d+)/Y(\d+)/")
+capture_cells = 0
+for name, cell in ctx.cells:
+    if cell.type != "IOLOGIC" or "INDD" not in cell.ports or "BEL" not in cell.attrs:
+        continue
+    samples = [user.cell for user in users(cell.ports["INDD"].net)
+               if user.cell.type == "TRELLIS_FF" and ".capture." in user.cell.name]
+    if not samples:
+        continue
+    column, row = (int(value) for value in bel_place.match(str(cell.attrs["BEL"])).groups())
+    left = 1 if column < 63 else 123
+    region = "capture_x%d_y%d" % (column, row)
+    ctx.createRectangularRegion(region, left, max(row - 2, 0), left + 2, row + 2)
+    chosen = set()
+    for sample in samples:
+        chosen.add(sample.name)
+        for user in users(sample.ports["Q"].net):
+            if user.cell.type == "TRELLIS_COMB" and mode(user.cell) == "LOGIC":
+                chosen.add(user.cell.name)
+                for output in users(user.cell.ports["F"].net):
+                    if output.cell.type == "TRELLIS_FF" and ".capture." in output.cell.name:
+                        chosen.add(output.cell.name)
+    for member in chosen:
+        region_of[member] = region
+    capture_cells += len(chosen)
+print("floorplan: %d read-capture cells beside their pins" % capture_cells)
+
 # The USB inputs are taken in their I/O cells on usb_capture_clk, and the
 # logic from there to the next usb_clk flops has 6.37 ns, which nextpnr does
 # not time because the two clocks are unrelated to it. Left free, that logic

@@ -3,7 +3,11 @@
 import math
 
 # terms of the HyperRAM read budget (doc/timing_budgets.rst)
-EYE = 1.31          # ns at the register
+EYE_BEFORE_CAPTURE = 2.70 - 0.20 - 0.12 - 0.10 - 0.40   # tDV less board, buffers, DELAYFs, clock
+IDDR_APERTURE = 0.57        # IDDRX1F set-up and hold
+FABRIC_APERTURE = 1.07      # limit of the read-capture skew check, flop set-up, hold and skew
+EYE = EYE_BEFORE_CAPTURE - IDDR_APERTURE
+FABRIC_EYE = EYE_BEFORE_CAPTURE - FABRIC_APERTURE
 BIT = 5.0           # ns, the eye repeats every bit time
 TAP = 0.025         # ns a DELAYF step
 TAPS = 128
@@ -48,9 +52,9 @@ def evaluate(name, phases, eye=EYE):
 
 
 print(f"{'capture scheme':44s} {'no run':>6s} {'whole':>6s} {'m < 0':>6s} {'worst':>7s}")
-evaluate("IDDRX1F on hr_clk (as built)", [0.0])
+evaluate("hr_clk and hr_clk90 in fabric (as built)", [0.0, 2.5], FABRIC_EYE)
+evaluate("same, with the IDDRX1F's set-up and hold", [0.0, 2.5])
+evaluate("IDDRX1F on hr_clk alone", [0.0])
 evaluate("hr_clk inverted beside it", [0.0, 5.0])
 evaluate("CK 0.05 ns later, all the write hold allows", [0.0, 0.05])
-evaluate("hr_clk and hr_clk90, both in fabric", [0.0, 2.5])
-evaluate("same, 0.5 ns lost to fabric routing", [0.0, 2.5], EYE - 0.5)
-evaluate("four phases 1.25 ns apart", [0.0, 1.25, 2.5, 3.75])
+evaluate("four phases 1.25 ns apart", [0.0, 1.25, 2.5, 3.75], FABRIC_EYE)

@@ -434,7 +434,7 @@ Drift between retrainings
 
 Training centres the tap in the eye at one moment, and the eye then moves
 with the round trip: ``hr_clk90`` through the CK output buffer to the device,
-tCKD, and back through the DQ input buffer and the DELAYF to the IDDRX1F.
+tCKD, and back through the DQ input buffer and the DELAYF to the capture flops.
 Temperature moves it slowly, and that is what retraining follows. Supply
 noise moves it within microseconds and by a bounded amount, so no retraining
 can follow it, and it is charged to the read budget's margin instead.
