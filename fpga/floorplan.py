@@ -88,7 +88,7 @@ for name, cell in ctx.cells:
             if user.cell.type == "TRELLIS_COMB" and mode(user.cell) == "LOGIC":
                 chosen.add(user.cell.name)
                 for output in users(user.cell.ports["F"].net):
-                    if output.cell.type == "TRELLIS_FF" and ".capture." in output.cell.name:
+                    if output.cell.type == "TRELLIS_FF":
                         chosen.add(output.cell.name)
     for member in chosen:
         region_of[member] = region
