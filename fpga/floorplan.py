@@ -6,7 +6,7 @@ import re
 rows = {0: (40, 62), 1: (50, 80), 2: (68, 94), 3: (78, 94)}
 for channel in range(8):
     low, high = rows[channel % 4]
-    left, right = (1, 30) if channel < 4 else (96, 125)
+    left, right = (5, 30) if channel < 4 else (96, 121)
     ctx.createRectangularRegion("hyperram%d" % channel, left, low, right, high)
 
 
@@ -64,10 +64,12 @@ for _ in range(4):
         break
 
 # HyperRAM read capture. The sample flops behind each pin's DELAYF, the
-# phase multiplexers and the flops after them stay in the three columns
-# beside that pin, within two rows of it, so that the nine pins of a channel
-# see about the same routed delay. The read-capture skew check measures what
-# is left.
+# phase multiplexers and the flops after them stay in the three slice
+# columns beside that pin (X 1 and 125 hold no slices), within two rows of
+# it, so that the nine pins of a channel see about the same routed delay.
+# The channel regions keep clear of those columns, because HeAP filled them
+# with channel logic first and then found no legal site for a capture flop.
+# The read-capture skew check measures what is left.
 bel_place = re.compile(r"X(\d+)/Y(\d+)/")
 capture_cells = 0
 for name, cell in ctx.cells:
@@ -78,9 +80,9 @@ for name, cell in ctx.cells:
     if not samples:
         continue
     column, row = (int(value) for value in bel_place.match(str(cell.attrs["BEL"])).groups())
-    left = 1 if column < 63 else 123
+    left = 1 if column < 63 else 122
     region = "capture_x%d_y%d" % (column, row)
-    ctx.createRectangularRegion(region, left, max(row - 2, 0), left + 2, row + 2)
+    ctx.createRectangularRegion(region, left, max(row - 2, 0), left + 3, row + 2)
     chosen = set()
     for sample in samples:
         chosen.add(sample.name)
