@@ -21,23 +21,22 @@ Regions
 creates one rectangular region a channel with ``createRectangularRegion``.
 Coordinates are nextpnr tile columns (X, 0 to 126) and rows (Y, 0 to 95,
 counted from the top edge). Logic slices lie in columns 2 to 124, and rows
-46, 58, 70, 82 and 94 hold block RAM instead. Channels 0 to 3 take columns 5
-to 30 on the left and channels 4 to 7 columns 96 to 121 on the right,
-leaving the three slice columns at each edge to the read capture (below).
-The row bands follow each channel's twelve balls down its bank and overlap,
-so a channel can spill into its neighbour's rows:
+46, 58, 70, 82 and 94 hold block RAM instead. Channels 0 to 3 take the 30
+columns next to the left edge and channels 4 to 7 the 30 next to the right
+edge. The row bands follow each channel's twelve balls down its bank and
+overlap, so a channel can spill into its neighbour's rows:
 
 =========  =======  =======  ========
 Channels   Left     Right    Rows
 =========  =======  =======  ========
-0 and 4    5-30     96-121   40 to 62
-1 and 5    5-30     96-121   50 to 80
-2 and 6    5-30     96-121   68 to 94
-3 and 7    5-30     96-121   78 to 94
+0 and 4    1-30     96-125   40 to 62
+1 and 5    1-30     96-125   50 to 80
+2 and 6    1-30     96-125   68 to 94
+3 and 7    1-30     96-125   78 to 94
 =========  =======  =======  ========
 
 Columns 31 to 95 and rows 0 to 39 carry no region. For example, channel 2
-(pins V4, U5, U6 and the rest in bank 6) may use any tile from (5, 68) to
+(pins V4, U5, U6 and the rest in bank 6) may use any tile from (1, 68) to
 (30, 94), which it shares with channels 1 and 3.
 
 What a region holds
@@ -77,23 +76,35 @@ eleventh run and 58.78 MHz on the committed seed of the twelfth.
 The read capture
 ================
 
-Each of the 72 HyperRAM read pins has a small region of its own, the three
-slice columns beside the pin's I/O cell (X 2 to 4 on the left, X 122 to 124
-on the right) and the rows within two of the pin's row. It takes the
-four sample flops that the pin's DELAYF output reaches, the two phase
-multiplexers they feed and the two flops after those, 576 cells in all,
-which are taken out of the channel regions. The script finds them through
-the DELAYF output and the nets that follow, because the output flops carry
-the shell's ``rise_in`` and ``fall_in`` names. Training chooses one tap for
-all nine pins of a channel, so what counts is that the nine routes look
-alike, and ``scripts/check_read_skew.py`` measures the spread after
-routing (Interface timing budgets, HyperRAM read).
+The 72 HyperRAM read pins have their capture cells fixed beside them, in
+the same pattern for every pin, so that the nine pins of a channel see
+about the same routed delay. Training chooses one tap for all nine, so what
+counts is that the routes look alike, and ``scripts/check_read_skew.py``
+measures the spread after routing (Interface timing budgets, HyperRAM
+read). nextpnr allows one clock and one clock polarity in a logic tile, so
+each kind of cell takes tiles of its own. With near, middle and far the
+slice columns 2, 3 and 4 on the left (124, 123 and 122 on the right), the
+k-th capture pin of I/O row Y, counted in PIO order, takes slice k of these
+tiles:
 
-The first capture regions took X 1 to 3 and 123 to 125, only two slice
-columns each, and lay inside the channel regions, and HeAP found no legal
-site for a capture flop (``Unable to find legal placement for cell
-'hyperram[7].capture.rise_1_TRELLIS_FF_Q_8'``). The capture regions now
-have the three slice columns at each edge to themselves.
+==================  ========================================  ====================
+Tile                Cells                                     Clock
+==================  ========================================  ====================
+(near, Y)           both phase multiplexers and output flops  hr_clk, rising
+(middle, Y)         phase 0 rising-edge sample                hr_clk, rising
+(far, Y)            phase 0 falling-edge sample               hr_clk, falling
+(near, Y + 1)       phase 1 rising-edge sample                hr_clk90, rising
+(middle, Y + 1)     phase 1 falling-edge sample               hr_clk90, falling
+==================  ========================================  ====================
+
+That is 576 cells. The script finds them through each pin's DELAYF output
+and the nets that follow, because the output flops carry the shell's
+``rise_in`` and ``fall_in`` names, and it stops with an error if a pin does
+not have the four samples, two multiplexers and two output flops, or if an
+I/O row holds more than four capture pins. Regions of a few tiles per pin
+did not work: HeAP filled those tiles with other clocks first and then
+found no legal site for a capture flop (``Unable to find legal placement
+for cell 'hyperram[7].capture.rise_1_TRELLIS_FF_Q_8'``).
 
 The USB inputs
 ==============

@@ -6,7 +6,7 @@ import re
 rows = {0: (40, 62), 1: (50, 80), 2: (68, 94), 3: (78, 94)}
 for channel in range(8):
     low, high = rows[channel % 4]
-    left, right = (5, 30) if channel < 4 else (96, 121)
+    left, right = (1, 30) if channel < 4 else (96, 125)
     ctx.createRectangularRegion("hyperram%d" % channel, left, low, right, high)
 
 
@@ -63,39 +63,69 @@ for _ in range(4):
     if added == 0:
         break
 
-# HyperRAM read capture. The sample flops behind each pin's DELAYF, the
-# phase multiplexers and the flops after them stay in the three slice
-# columns beside that pin (X 1 and 125 hold no slices), within two rows of
-# it, so that the nine pins of a channel see about the same routed delay.
-# The channel regions keep clear of those columns, because HeAP filled them
-# with channel logic first and then found no legal site for a capture flop.
-# The read-capture skew check measures what is left.
-bel_place = re.compile(r"X(\d+)/Y(\d+)/")
-capture_cells = 0
+# HyperRAM read capture. Every pin's sample flops, phase multiplexers and
+# output flops are fixed in the slice columns beside it (X 1 and 125 hold no
+# slices), in the same pattern for every pin, so that the nine pins of a
+# channel see about the same routed delay. nextpnr allows one clock and one
+# clock polarity in a logic tile, so each of the five kinds of cell below has
+# tiles of its own. For the k-th capture pin of an I/O row Y, counting out
+# from the edge: the multiplexer pair and output flops in slice k of
+# (near, Y), the hr_clk rising and falling samples in slice k of (middle, Y)
+# and (far, Y), and the hr_clk90 samples in slice k of (near, Y + 1) and
+# (middle, Y + 1). HeAP, left to itself, filled these tiles with other clocks
+# and then found no legal site for a capture flop. The read-capture skew
+# check measures what is left.
+bel_place = re.compile(r"X(\d+)/Y(\d+)/IOLOGIC([A-D])")
+capture_rows = {}
 for name, cell in ctx.cells:
     if cell.type != "IOLOGIC" or "INDD" not in cell.ports or "BEL" not in cell.attrs:
         continue
-    samples = [user.cell for user in users(cell.ports["INDD"].net)
-               if user.cell.type == "TRELLIS_FF" and ".capture." in user.cell.name]
+    samples = [user.cell for user in users(cell.ports["INDD"].net) if user.cell.type == "TRELLIS_FF"]
     if not samples:
         continue
-    column, row = (int(value) for value in bel_place.match(str(cell.attrs["BEL"])).groups())
-    left = 1 if column < 63 else 122
-    region = "capture_x%d_y%d" % (column, row)
-    ctx.createRectangularRegion(region, left, max(row - 2, 0), left + 3, row + 2)
-    chosen = set()
-    for sample in samples:
-        chosen.add(sample.name)
-        for user in users(sample.ports["Q"].net):
-            if user.cell.type == "TRELLIS_COMB" and mode(user.cell) == "LOGIC":
-                chosen.add(user.cell.name)
-                for output in users(user.cell.ports["F"].net):
-                    if output.cell.type == "TRELLIS_FF":
-                        chosen.add(output.cell.name)
-    for member in chosen:
-        region_of[member] = region
-    capture_cells += len(chosen)
-print("floorplan: %d read-capture cells beside their pins" % capture_cells)
+    match = bel_place.match(str(cell.attrs["BEL"]))
+    if match is None or len(samples) != 4:
+        raise RuntimeError("read capture of %s: %d sample flops at %s" % (name, len(samples), cell.attrs["BEL"]))
+    column, row, letter = int(match.group(1)), int(match.group(2)), match.group(3)
+    capture_rows.setdefault((column, row), []).append((letter, samples))
+
+def sample_kind(flop):
+    clock = flop.ports["CLK"].net.name
+    inverted = "CLKMUX" in flop.params and str(flop.params["CLKMUX"]) == "INV"
+    return ("hr_clk90" in clock, inverted)
+
+def multiplexer(flop):
+    found = [user.cell for user in users(flop.ports["Q"].net)]
+    if len(found) != 1 or found[0].type != "TRELLIS_COMB" or mode(found[0]) != "LOGIC":
+        raise RuntimeError("read capture: %s does not feed one multiplexer LUT" % flop.name)
+    outputs = [user.cell for user in users(found[0].ports["F"].net)]
+    if len(outputs) != 1 or outputs[0].type != "TRELLIS_FF":
+        raise RuntimeError("read capture: %s does not feed one output flop" % found[0].name)
+    return found[0], outputs[0]
+
+capture_cells = 0
+for (column, row), pins in sorted(capture_rows.items()):
+    if len(pins) > 4:
+        raise RuntimeError("read capture: %d pins in I/O row %d" % (len(pins), row))
+    near, middle, far = (2, 3, 4) if column < 63 else (124, 123, 122)
+    for slot, (letter, samples) in enumerate(sorted(pins)):
+        slice_name = "SLICE" + "ABCD"[slot]
+        kinds = {sample_kind(flop): flop for flop in samples}
+        if len(kinds) != 4:
+            raise RuntimeError("read capture at X%d/Y%d/%s: sample clocks %s" % (column, row, letter, sorted(kinds)))
+        rise_lut, rise_out = multiplexer(kinds[(False, False)])
+        fall_lut, fall_out = multiplexer(kinds[(False, True)])
+        places = [
+            (rise_lut, near, row, "K0"), (rise_out, near, row, "FF0"),
+            (fall_lut, near, row, "K1"), (fall_out, near, row, "FF1"),
+            (kinds[(False, False)], middle, row, "FF0"), (kinds[(False, True)], far, row, "FF0"),
+            (kinds[(True, False)], near, row + 1, "FF0"), (kinds[(True, True)], middle, row + 1, "FF0"),
+        ]
+        for member, x, y, site in places:
+            member.setAttr("BEL", "X%d/Y%d/%s.%s" % (x, y, slice_name, site))
+            region_of.pop(member.name, None)
+            capture_cells += 1
+print("floorplan: %d read-capture cells fixed beside their pins" % capture_cells)
 
 # The USB inputs are taken in their I/O cells on usb_capture_clk, and the
 # logic from there to the next usb_clk flops has 6.37 ns, which nextpnr does
