@@ -22,9 +22,13 @@
   train_state_t train_state = T_STARTUP;
   bit      retraining;
   int      sweep_tap;
-  bit      sweep_pass [128];
+  bit      sweep_phase;
+  bit      sweep_pass [2][128];
+  longint  sweep_read_cycle;
   int      expected_centre;
+  bit      expected_centre_phase;
   int      expected_delay;
+  bit      expected_phase;
   int      trained_pipe;
   bit      trained_aligned;
   longint  trained_cycle;
@@ -33,7 +37,7 @@
   int      failed_trainings;
   int      sweep_low_tap;
   int      sweep_high_tap;
-  int      measured_taps [$];
+  int      measured_positions [$];
 
   // bus monitor state
   longint  hr_cycle;
@@ -48,6 +52,8 @@
   longint  last_move_cycle = -100;
   longint  last_load_cycle = -100;
   int      bus_tap;
+  bit      bus_phase;
+  bit      bus_phase_moved;
   logic [47:0] bus_command;
   realtime bus_start_time;
 
@@ -266,22 +272,34 @@
   // ---------------------------------------------------------------------
   // training tracker
 
+  function automatic void clear_sweep();
+    for (int phase = 0; phase < 2; phase++)
+      for (int t = 0; t < 128; t++)
+        sweep_pass[phase][t] = 1'b0;
+  endfunction
+
+  // Longest run within one phase, the first found on a tie, so phase 0
+  // before phase 1 and the lower tap first.
   function automatic void sweep_finished();
     int best_start = 0;
     int best_length = 0;
-    int run_start = 0;
-    int run_length = 0;
-    for (int t = 0; t <= sweep_tap; t++) begin
-      if (sweep_pass[t]) begin
-        if (run_length == 0)
-          run_start = t;
-        run_length++;
-        if (run_length > best_length) begin
-          best_length = run_length;
-          best_start  = run_start;
-        end
-      end else
-        run_length = 0;
+    bit best_phase = 1'b0;
+    for (int phase = 0; phase < 2; phase++) begin
+      int run_start = 0;
+      int run_length = 0;
+      for (int t = 0; t < 128; t++) begin
+        if (sweep_pass[phase][t]) begin
+          if (run_length == 0)
+            run_start = t;
+          run_length++;
+          if (run_length > best_length) begin
+            best_length = run_length;
+            best_start  = run_start;
+            best_phase  = 1'(phase);
+          end
+        end else
+          run_length = 0;
+      end
     end
     sweep_low_tap  = best_start;
     sweep_high_tap = best_start + best_length - 1;
@@ -296,20 +314,27 @@
       if (verbose_bench)
         $display("%t sweep found no window of 4 taps", $realtime);
     end else begin
-      expected_centre = best_start + (best_length - 1) / 2;
-      train_state     = T_CENTRE;
+      expected_centre       = best_start + (best_length - 1) / 2;
+      expected_centre_phase = best_phase;
+      train_state           = T_CENTRE;
       if (verbose_bench)
-        $display("%t sweep window %0d to %0d, centre %0d", $realtime, best_start, best_start + best_length - 1,
-                 expected_centre);
+        $display("%t sweep window %0d to %0d in phase %0d, centre %0d", $realtime, best_start,
+                 best_start + best_length - 1, best_phase, expected_centre);
     end
+  endfunction
+
+  // Phase 1 samples a quarter period (100 taps) later, so its tap t sees the
+  // pin as phase 0 would at tap t - 100.
+  function automatic int sampling_position(int tap_value, bit phase);
+    return tap_value - (phase ? 100 : 0);
   endfunction
 
   function automatic void training_read(capture_t result);
     case (train_state)
       T_SERVICE: begin
         check_count[CK_TRAINING]++;
-        if (bus_tap != 0)
-          error(CK_TRAINING, $sformatf("retraining starts at tap %0d", bus_tap));
+        if (bus_tap != 0 || bus_phase != 1'b0)
+          error(CK_TRAINING, $sformatf("retraining starts at tap %0d of phase %0d", bus_tap, bus_phase));
         if (retrain_interval == 0 || hr_cycle - trained_cycle < longint'(retrain_interval))
           error(CK_TRAINING, $sformatf("retraining %0d cycles after the last training, interval %0d",
                                        hr_cycle - trained_cycle, retrain_interval));
@@ -319,24 +344,36 @@
           $display("%t retraining starts, %0d cycles after the last training", $realtime, hr_cycle - trained_cycle);
         train_state = T_SWEEP;
         sweep_tap   = -1;
+        sweep_phase = 1'b0;
+        clear_sweep();
         training_read(result);
         return;
       end
+      // phase 0 from tap 0 up, then a load of tap 0 and phase 1 from tap 0 up
       T_SWEEP: begin
         check_count[CK_TRAINING]++;
-        if (bus_tap != sweep_tap + 1)
-          error(CK_TRAINING, $sformatf("sweep read at tap %0d after tap %0d", bus_tap, sweep_tap));
-        sweep_tap = bus_tap;
+        if (sweep_phase == 1'b0 && sweep_tap >= 127) begin
+          sweep_phase = 1'b1;
+          sweep_tap   = -1;
+          if (last_load_cycle <= sweep_read_cycle)
+            error(CK_TRAINING, "phase 1 of the sweep starts without a load of tap 0");
+        end
+        if (bus_tap != sweep_tap + 1 || bus_phase != sweep_phase)
+          error(CK_TRAINING, $sformatf("sweep read at tap %0d of phase %0d after tap %0d of phase %0d", bus_tap,
+                                       bus_phase, sweep_tap, sweep_phase));
+        sweep_tap        = bus_tap;
+        sweep_read_cycle = bus_start_cycle;
         if (sweep_tap >= 0 && sweep_tap < 128)
-          sweep_pass[sweep_tap] = result.pass;
-        if (sweep_tap >= 127)
+          sweep_pass[sweep_phase][sweep_tap] = result.pass;
+        if (sweep_phase && sweep_tap >= 127)
           sweep_finished();
       end
       T_CENTRE: begin
         check_count[CK_TRAINING]++;
-        if (bus_tap != expected_centre)
-          error(CK_TRAINING, $sformatf("centre read at tap %0d, expected %0d (window %0d to %0d)",
-                                       bus_tap, expected_centre, sweep_low_tap, sweep_high_tap));
+        if (bus_tap != expected_centre || bus_phase != expected_centre_phase)
+          error(CK_TRAINING, $sformatf("centre read at tap %0d of phase %0d, expected tap %0d of phase %0d (window %0d to %0d)",
+                                       bus_tap, bus_phase, expected_centre, expected_centre_phase, sweep_low_tap,
+                                       sweep_high_tap));
         if (!result.pass) begin
           failed_trainings++;
           if (retraining) begin
@@ -346,14 +383,15 @@
             train_state = T_STARTUP;
         end else begin
           expected_delay  = expected_centre;
+          expected_phase  = expected_centre_phase;
           trained_pipe    = result.pipe;
           trained_aligned = result.aligned;
           trained_cycle   = hr_cycle;
-          measured_taps.push_back(expected_centre);
+          measured_positions.push_back(sampling_position(expected_centre, expected_centre_phase));
           if (retraining) begin
             if (verbose_bench)
-              $display("%t retraining done in %0.1f us, tap %0d", $realtime, ($realtime - retrain_started) / 1us,
-                       expected_centre);
+              $display("%t retraining done in %0.1f us, tap %0d of phase %0d", $realtime,
+                       ($realtime - retrain_started) / 1us, expected_centre, expected_centre_phase);
             retrainings++;
             retraining  = 1'b0;
             train_state = T_SERVICE;
@@ -413,12 +451,16 @@
         bus_start_cycle = hr_cycle;
         bus_start_time  = $realtime;
         bus_tap         = tap;
+        bus_phase       = capture_phase;
+        bus_phase_moved = 1'b0;
         restart_marker  = bus_restarts;
         setup_ck        = ck_enable;
         setup_oe        = dq_oe;
       end
     end else begin
       bus_index++;
+      if (capture_phase != bus_phase)
+        bus_phase_moved = 1'b1;
       if (bus_index < MAX_CYCLES) begin
         sample_dq[bus_index]      = dq_in;
         sample_rwds[bus_index]    = rwds_in;
@@ -496,8 +538,9 @@
         error(CK_ORDER, $sformatf("stripe burst %h in training state %s", bus_command, train_state.name()));
       if (retraining)
         stripe_bursts_in_retraining++;
-      checked(CK_TRAINING, bus_tap == expected_delay,
-              $sformatf("stripe burst at tap %0d, working tap %0d", bus_tap, expected_delay));
+      checked(CK_TRAINING, bus_tap == expected_delay && bus_phase == expected_phase,
+              $sformatf("stripe burst at tap %0d of phase %0d, working tap %0d of phase %0d", bus_tap, bus_phase,
+                        expected_delay, expected_phase));
       if (hold_start >= 0) begin
         longint hold;
         hold = bus_start_cycle - hold_start;
@@ -580,14 +623,19 @@
       train_state = T_SWEEP;
       retraining  = 1'b0;
       sweep_tap   = -1;
+      sweep_phase = 1'b0;
+      clear_sweep();
       previous_stripe = 1'b0;
 
     end else if (bus_command == PATTERN_READ) begin
       result = reference_capture(bus_index, 1'b0);
       check_read_shape(result, low_cycles);
+      checked(CK_TRAINING, !bus_phase_moved, $sformatf("capture phase changed during the pattern read at tap %0d",
+                                                       bus_tap));
       if (verbose_bench > 1)
-        $display("%t pattern read tap %0d %s F %0d P %0d %s %s", $realtime, bus_tap, result.pass ? "pass" : "fail",
-                 result.first, result.pipe, result.aligned ? "aligned" : "shifted", result.reason);
+        $display("%t pattern read tap %0d phase %0d %s F %0d P %0d %s %s", $realtime, bus_tap, bus_phase,
+                 result.pass ? "pass" : "fail", result.first, result.pipe, result.aligned ? "aligned" : "shifted",
+                 result.reason);
       training_read(result);
       previous_stripe = 1'b0;
 
@@ -596,6 +644,8 @@
       if (bus_command[47]) begin
         result = reference_capture(bus_index, 1'b1);
         check_read_shape(result, low_cycles);
+        checked(CK_TRAINING, !bus_phase_moved, $sformatf("capture phase changed during the stripe read of page %0d",
+                                                         bus_command[34:21]));
         check_count[CK_CAPTURE]++;
         if (!result.pass) begin
           if (verbose_bench)

@@ -4,7 +4,7 @@
 // Core-side agents write and read stripes under random stalls, a bus monitor
 // follows every transaction on the device side and repeats the capture rules
 // of the specification on the channel's own inputs, and a training tracker
-// predicts the tap that each training must settle on. The test is chosen
+// predicts the capture phase and tap that each training must settle on. The test is chosen
 // with +test=NAME.
 
 module wb_hr_channel_tb;

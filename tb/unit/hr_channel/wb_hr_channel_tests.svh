@@ -10,18 +10,23 @@
   // ---------------------------------------------------------------------
   // delay setting as seen from the core
 
+  // bit 7 the capture phase, bits 6:0 the tap
   bit         delay_was_down = 1'b1;
-  logic [6:0] delay_previous;
+  logic [7:0] delay_previous;
+
+  function automatic logic [7:0] expected_setting();
+    return {expected_phase, 7'(expected_delay)};
+  endfunction
 
   always @(posedge core_clk) begin
     if (down && !delay_was_down)
-      checked(CK_TRAINING, delay_setting == 0, $sformatf("delay_setting %0d after the channel restarted", delay_setting));
+      checked(CK_TRAINING, delay_setting == 0, $sformatf("delay_setting %h after the channel restarted", delay_setting));
     if (!down && delay_was_down)
-      checked(CK_TRAINING, delay_setting == 7'(expected_delay),
-              $sformatf("delay_setting %0d when down fell, training chose %0d", delay_setting, expected_delay));
+      checked(CK_TRAINING, delay_setting == expected_setting(),
+              $sformatf("delay_setting %h when down fell, training chose %h", delay_setting, expected_setting()));
     else if (!down && delay_setting != delay_previous)
-      checked(CK_TRAINING, delay_setting == 7'(expected_delay),
-              $sformatf("delay_setting moved to %0d, training chose %0d", delay_setting, expected_delay));
+      checked(CK_TRAINING, delay_setting == expected_setting(),
+              $sformatf("delay_setting moved to %h, training chose %h", delay_setting, expected_setting()));
     delay_was_down = down;
     delay_previous = delay_setting;
   end
@@ -39,6 +44,17 @@
     while (down && $realtime - start < limit)
       @(posedge core_clk);
     expect_true(!down, what);
+  endtask
+
+  // An hr_clk reset reaches down two or three core_clk cycles later, so the
+  // wait for the channel to come up starts only once down is high.
+  task automatic reset_hr_side(realtime length);
+    realtime start;
+    drive_reset(1'b0, length);
+    start = $realtime;
+    while (!down && $realtime - start < 1us)
+      @(posedge core_clk);
+    checked(CK_DOWN, down, "down not high 1 us after the hr reset");
   endtask
 
   function automatic bit idle();
@@ -257,11 +273,11 @@
     // train again at other clock-to-data times
     foreach (delays[index]) begin
       device.clock_to_data = delays[index];
-      drive_reset(1'b0, 40ns);
+      reset_hr_side(40ns);
       wait_up(1ms, $sformatf("trained with clock-to-data %0t", delays[index]));
       if (verbose_bench)
-        $display("%t trained at tap %0d, P %0d %s", $realtime, delay_setting, trained_pipe,
-                 trained_aligned ? "aligned" : "shifted");
+        $display("%t trained at tap %0d of phase %0d, P %0d %s", $realtime, delay_setting[6:0], delay_setting[7],
+                 trained_pipe, trained_aligned ? "aligned" : "shifted");
       run_until(12, 8, 400us);
     end
 
@@ -283,7 +299,7 @@
   task automatic test_retrain();
     int value;
     int taps_low = 127;
-    int taps_high = 0;
+    int taps_high = -100;
     check_needed[CK_TRAINING] = 1'b1;
     retrain_interval = 10_000;
     write_permille = 3;
@@ -293,14 +309,15 @@
       device.drift_per_us = value * 1fs;
     device.clock_to_data_min = 3ns;
     device.clock_to_data_max = 8ns;
-    run_until(300, 200, 3ms);
+    time_limit = 8ms;
+    run_until(600, 400, 6ms);
     final_readback();
-    foreach (measured_taps[index]) begin
-      taps_low  = measured_taps[index] < taps_low ? measured_taps[index] : taps_low;
-      taps_high = measured_taps[index] > taps_high ? measured_taps[index] : taps_high;
+    foreach (measured_positions[index]) begin
+      taps_low  = measured_positions[index] < taps_low ? measured_positions[index] : taps_low;
+      taps_high = measured_positions[index] > taps_high ? measured_positions[index] : taps_high;
     end
     expect_true(retrainings >= 6, $sformatf("retrained at the interval (%0d)", retrainings));
-    expect_true(taps_high - taps_low >= 15, $sformatf("tap followed the drift (%0d to %0d)", taps_low, taps_high));
+    expect_true(taps_high - taps_low >= 15, $sformatf("tap followed the drift (position %0d to %0d)", taps_low, taps_high));
     expect_true(faults_seen == 0, $sformatf("no capture fault (%0d)", faults_seen));
     expect_true(longest_hold <= HOLD_LIMIT, $sformatf("no stripe waited more than %0d cycles (%0d)", HOLD_LIMIT,
                                                       longest_hold));
@@ -342,7 +359,7 @@
   task automatic test_retrain_board();
     int  value;
     int  taps_low = 127;
-    int  taps_high = 0;
+    int  taps_high = -100;
     int  wanted = 6;
     real drift_ps = 0.25;
     if ($value$plusargs("drift_fs_per_us=%d", value))
@@ -365,14 +382,14 @@
       @(posedge core_clk);
     traffic_on = 1'b0;
     final_readback();
-    foreach (measured_taps[index]) begin
-      taps_low  = measured_taps[index] < taps_low ? measured_taps[index] : taps_low;
-      taps_high = measured_taps[index] > taps_high ? measured_taps[index] : taps_high;
+    foreach (measured_positions[index]) begin
+      taps_low  = measured_positions[index] < taps_low ? measured_positions[index] : taps_low;
+      taps_high = measured_positions[index] > taps_high ? measured_positions[index] : taps_high;
     end
-    $display("retrain_board: drift %0.3f ps/us, %0d retrainings in %0.2f ms, tap %0d to %0d, %0d stripes written, longest wait %0d cycles",
+    $display("retrain_board: drift %0.3f ps/us, %0d retrainings in %0.2f ms, position %0d to %0d, %0d stripes written, longest wait %0d cycles",
              drift_ps, retrainings, $realtime / 1ms, taps_low, taps_high, total_done, longest_hold);
     expect_true(retrainings >= wanted, $sformatf("retrained %0d times under full load (%0d)", wanted, retrainings));
-    expect_true(taps_high - taps_low >= 8, $sformatf("tap followed the drift (%0d to %0d)", taps_low, taps_high));
+    expect_true(taps_high - taps_low >= 8, $sformatf("tap followed the drift (position %0d to %0d)", taps_low, taps_high));
     expect_true(faults_seen == 0, $sformatf("no capture fault (%0d)", faults_seen));
     expect_true(longest_hold <= HOLD_LIMIT, $sformatf("no stripe waited more than %0d cycles (%0d)", HOLD_LIMIT,
                                                       longest_hold));
@@ -464,6 +481,129 @@
     expect_true(cycles_per_stripe <= 271.0, $sformatf("a stripe write costs 271 cycles (%.1f)", cycles_per_stripe));
   endtask
 
+  // The read budget's eye of 1.31 ns at the capture flops, with the device's
+  // clock-to-data time stepped over a whole bit time. At every step the
+  // channel must train within READ_REACH_LIMIT of its reset and carry stripes
+  // with the device 0.22 ns later and 0.22 ns earlier than at training, the
+  // budget's rounding, drift and supply noise on each side (Interface timing
+  // budgets, HyperRAM read).
+  //
+  // The device model starts a byte's noise at the CK edge at the earliest, so
+  // its eye is 5 ns less output_skew only while clock_to_data is at least
+  // output_skew. The steps therefore start at 4 ns, so that the earlier
+  // margin run stays above the skew of 3.69 ns.
+  localparam realtime READ_REACH_LIMIT = 500us;
+
+  task automatic settle_for_timing_change();
+    traffic_on = 1'b0;
+    wait_idle(300us);
+    while (bus_active || !cs_n)
+      @(posedge hr_clk);
+  endtask
+
+  task automatic stripes_at(realtime clock_to_data, string what, input int faults_before, input int restarts_before,
+                            output bit ok);
+    int done_before;
+    int reads_before;
+    settle_for_timing_change();
+    device.clock_to_data = clock_to_data;
+    done_before  = total_done;
+    reads_before = total_reads;
+    run_until(6, 6, 300us);
+    settle_for_timing_change();
+    ok = faults_seen == faults_before && restarts == restarts_before && !down
+      && total_done - done_before >= 6 && total_reads - reads_before >= 6;
+    expect_true(ok, $sformatf("%s: %0d stripes written and %0d read at clock-to-data %0.2f ns, %0d capture faults",
+                              what, total_done - done_before, total_reads - reads_before, clock_to_data / 1ns,
+                              faults_seen - faults_before));
+  endtask
+
+  task automatic test_read_reach();
+    int      value;
+    int      from_ps = 4000;
+    int      to_ps   = 9000;
+    int      step_ps = 250;
+    int      margin_ps = 220;
+    int      failed_steps;
+    string   summary [$];
+    check_needed[CK_TRAINING] = 1'b1;
+    check_needed[CK_CAPTURE]  = 1'b1;
+    check_needed[CK_READ]     = 1'b1;
+    check_needed[CK_WRITE]    = 1'b1;
+    if ($value$plusargs("reach_from_ps=%d", value))
+      from_ps = value;
+    if ($value$plusargs("reach_to_ps=%d", value))
+      to_ps = value;
+    if ($value$plusargs("reach_step_ps=%d", value))
+      step_ps = value;
+    if ($value$plusargs("reach_margin_ps=%d", value))
+      margin_ps = value;
+    time_limit     = 30ms;
+    write_permille = 10;
+    read_permille  = 4;
+    device.collision_percent = 5;
+    device.output_skew = 5ns - 1.31ns;
+    expect_true(from_ps * 1ps - margin_ps * 1ps >= device.output_skew,
+                $sformatf("every clock-to-data step at least the output skew of %0.2f ns, so the eye is 1.31 ns",
+                          device.output_skew / 1ns));
+
+    for (int step_at = from_ps; step_at <= to_ps; step_at += step_ps) begin
+      realtime nominal;
+      realtime released;
+      int      faults_before;
+      int      restarts_before;
+      int      trainings_before;
+      bit      up;
+      bit      later_ok;
+      bit      earlier_ok;
+      logic [7:0] chosen;
+      nominal = step_at * 1ps;
+      settle_for_timing_change();
+      device.clock_to_data = nominal;
+      trainings_before = trainings;
+      released = $realtime;
+      reset_hr_side(40ns);
+      while (down && $realtime - released < READ_REACH_LIMIT)
+        @(posedge core_clk);
+      up = !down && trainings == trainings_before + 1;
+      expect_true(up, $sformatf("clock-to-data %0.2f ns: trained within %0.0f us of the reset (%0.1f us, %0d failed sweeps)",
+                                nominal / 1ns, READ_REACH_LIMIT / 1us, ($realtime - released) / 1us,
+                                failed_trainings));
+      if (!up) begin
+        $display("reach step %0.2f ns: not trained, down %0b", nominal / 1ns, down);
+        summary.push_back($sformatf("%5.2f ns  not trained", nominal / 1ns));
+        failed_steps++;
+        continue;
+      end
+      chosen = delay_setting;
+      $display("reach step %0.2f ns: phase %0d tap %0d, P %0d %s, window %0d to %0d, trained in %0.1f us",
+               nominal / 1ns, chosen[7], chosen[6:0], trained_pipe,
+               trained_aligned ? "aligned" : "shifted", sweep_low_tap, sweep_high_tap, ($realtime - released) / 1us);
+      wait_core(2);
+      restarts_before = restarts;
+      faults_before   = faults_seen;
+      stripes_at(nominal, "at training", faults_before, restarts_before, up);
+      stripes_at(nominal + margin_ps * 1ps, "later by the margin", faults_before, restarts_before, later_ok);
+      stripes_at(nominal - margin_ps * 1ps, "earlier by the margin", faults_before, restarts_before, earlier_ok);
+      summary.push_back($sformatf("%5.2f ns  phase %0d tap %3d  %s", nominal / 1ns, chosen[7], chosen[6:0],
+                                  up && later_ok && earlier_ok ? "clean" : "capture faults"));
+      if (!(up && later_ok && earlier_ok))
+        failed_steps++;
+      if (down)
+        wait_up(READ_REACH_LIMIT, "channel up again after the capture fault");
+    end
+
+    $display("");
+    $display("clock-to-data  chosen setting  stripes at +-%0d ps", margin_ps);
+    foreach (summary[index])
+      $display("%s", summary[index]);
+    expect_true(failed_steps == 0, $sformatf("every clock-to-data step trained and kept its margin (%0d steps failed)",
+                                             failed_steps));
+    settle_for_timing_change();
+    device.clock_to_data = from_ps * 1ps;
+    final_readback();
+  endtask
+
   // ---------------------------------------------------------------------
   // main
 
@@ -507,6 +647,7 @@
       "hr_reset":      test_reset(1'b0);
       "core_reset":    test_reset(1'b1);
       "spacing":       test_spacing();
+      "read_reach":    test_read_reach();
       default: begin
         $display("unknown test %s", test_name);
         named_failed++;
