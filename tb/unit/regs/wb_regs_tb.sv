@@ -62,7 +62,7 @@ module wb_regs_tb;
   logic [31:0]          link_status_errors = '0;
   logic                 link_crc_event = '0;
   logic [CHANNELS-1:0]  hr_trained = '0;
-  logic [CHANNELS*7-1:0] hr_delay = '0;
+  logic [CHANNELS*8-1:0] hr_delay = '0;     // phase in bit 7 and tap in bits 6:0 a channel
   logic [CHANNELS*16-1:0] hr_collisions = '0;
   logic                 hr_error_event = '0;
   logic [PORTS-1:0]     rx_clock_present = '0;
@@ -126,7 +126,7 @@ module wb_regs_tb;
   logic [31:0] link_status_errors_in = '0;
   logic link_crc_event_in = '0;
   logic [CHANNELS-1:0] hr_trained_in = '0;
-  logic [CHANNELS*7-1:0] hr_delay_in = '0;
+  logic [CHANNELS*8-1:0] hr_delay_in = '0;
   logic [CHANNELS*16-1:0] hr_collisions_in = '0;
   logic hr_error_event_in = '0;
   logic [PORTS-1:0] rx_clock_present_in = '0;
@@ -547,7 +547,8 @@ module wb_regs_tb;
     if (address >= 16'h0200 && address < 16'h0280) begin
       channel = int'(address[6:4]);
       case (address[3:0])
-        4'h0: return 32'(hr_trained[channel]) | 32'(hr_delay[channel * 7 +: 7]) << 8;
+        4'h0: return 32'(hr_trained[channel]) | 32'(hr_delay[channel * 8 +: 7]) << 8
+                   | 32'(hr_delay[channel * 8 + 7]) << 15;
         4'h4: return model_interval[channel];
         4'h8: return 32'(hr_collisions[channel * 16 +: 16]);
         default: ;
@@ -699,7 +700,7 @@ module wb_regs_tb;
     link_status_errors   = $urandom;
     hr_trained           = 8'($urandom);
     for (int c = 0; c < CHANNELS; c++) begin
-      hr_delay[c * 7 +: 7]       = 7'($urandom);
+      hr_delay[c * 8 +: 8]       = 8'($urandom);
       hr_collisions[c * 16 +: 16] = 16'($urandom);
     end
     rx_clock_present     = 4'($urandom);

@@ -245,7 +245,7 @@
     for (int c = 0; c < CHANNELS; c++) begin
       hr_trained = 8'(1 << c);
       for (int other = 0; other < CHANNELS; other++) begin
-        hr_delay[other * 7 +: 7]        = 7'(other * 13 + 5);
+        hr_delay[other * 8 +: 8]        = 8'(other * 45 + 5);
         hr_collisions[other * 16 +: 16] = 16'(other * 'h1111 + 1);
       end
       for (int other = 0; other < CHANNELS; other++) begin
