@@ -13,7 +13,7 @@ module wb_four_state_tb;
 
   localparam int DOMAINS = 6;
   localparam int CORE = 0, TX = 1, HR = 2, LEFT = 3, RIGHT = 4, USB = 5;
-  localparam int OUTPUTS = 27;
+  localparam int OUTPUTS = 28;
   localparam logic [31:0] ID = 32'h5742_0001;
 
   // run settings
@@ -82,6 +82,7 @@ module wb_four_state_tb;
   logic [CHANNELS-1:0]    hr_delay_move;
   logic [CHANNELS-1:0]    hr_delay_direction;
   logic [CHANNELS-1:0]    hr_delay_limit = '0;
+  logic [CHANNELS-1:0]    hr_capture_phase;
   logic                   hr_reset_n;
   logic [5*LANE_BITS-1:0] link_left_data;
   logic [5*LANE_BITS-1:0] link_right_data;
@@ -171,6 +172,7 @@ module wb_four_state_tb;
   `WATCH(24, usb_oe_n, USB)
   `WATCH(25, usb_siwu_n, USB)
   `WATCH(26, led, CORE)
+  `WATCH(27, hr_capture_phase, HR)
 
   // clocks seen running after the release
   int edges [DOMAINS];
