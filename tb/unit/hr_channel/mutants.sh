@@ -20,6 +20,8 @@ dq_contention | stripes | s/dq_oe     <= !is_read \x7c\x7c bus_state == BUS_SETU
 rwds_early | stripes | s/rwds_oe   <= is_write && bus_state == BUS_ACTIVE && cycle >= 9'd3;/rwds_oe   <= is_write && bus_state == BUS_ACTIVE && cycle >= 9'd2;/ | bus cycle timing and delay control
 no_fault | capture_fault | s/bus_fault      <= bus_kind == KIND_READ && capture_error;/bus_fault      <= 1'b0;/ | capture faults exactly on failing reads
 config_value | collisions | s/CONFIG_VARIABLE = 16'h8F17/CONFIG_VARIABLE = 16'h8F1F/ | command words and register values
+phase_best | training | s/best_phase  <= phase;/best_phase  <= 1'b0;/ | training steps and chosen tap
+phase_pin | stripes | s/assign capture_phase = phase;/assign capture_phase = 1'b0;/ | training steps and chosen tap
 read_flush | hr_reset | s/\.rd_clk\(core_clk\), \.rd_arst_n\(core_rst_n\), \.rd_en\(read_fetch\)/.rd_clk(core_clk), .rd_arst_n(1'b1), .rd_en(read_fetch)/; s/\.wr_clk\(hr_clk\), \.wr_arst_n\(hr_side_arst_n\), \.wr_en\(read_push\)/.wr_clk(hr_clk), .wr_arst_n(1'b1), .wr_en(read_push)/ | read data, order and rd_last
 TABLE
 )
