@@ -30,7 +30,7 @@ PGO_TRAINING := +test=short
 # CI runs, one log each; a run writes its exit status as the log's last line
 CI_RUNS := resets pool short planted errors timeout time_limit unknown trace_pop gearing port_rates management \
            trace ecc ecc_fatal hr_retrain trace_planted port_rates_planted management_planted \
-           ahead_kept disabled_port line_rate_four pulled_many pulled_enable
+           ahead_kept disabled_port line_rate_four pulled_many pulled_enable hr_read_reach
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -83,6 +83,7 @@ ARGS_ecc_fatal_planted := +test=ecc_fatal +plant=ecc_fatal_single +time_limit_us
 ARGS_hr_retrain := +test=hr_retrain +time_limit_us=8000
 ARGS_hr_retrain_planted := +test=hr_retrain +plant=retrain_interval +time_limit_us=8000
 ARGS_hr_retrain_full := +test=hr_retrain +transfers=600 +time_limit_us=40000
+ARGS_hr_read_reach := +test=hr_read_reach +time_limit_us=4000
 ARGS_speed_change_planted := +test=speed_change +plant=all +time_limit_us=20000
 ARGS_pool := +test=pool +time_limit_us=7000
 ARGS_pool_planted := +test=pool +plant=pool_all +time_limit_us=7000

@@ -13,6 +13,7 @@ int CK_ECC_FATAL    = checks.add("ECC: page-map double-bit error flags ECC fatal
 int CK_ECC_RESTART  = checks.add("ECC: a core reset clears the fatal state and rebuilds the pool");
 int CK_HR_RETRAIN   = checks.add("HyperRAM: every channel retrained whole at full write load");
 int CK_HR_CLEAN     = checks.add("HyperRAM: no channel restart, abort or overrun while retraining");
+int CK_HR_REACH     = checks.add("HyperRAM: every channel trained on a 1.31 ns eye, path_up high and traffic committed");
 
 // ---------------------------------------------------------------------
 // traffic that keeps the ports busy until told to stop
@@ -703,11 +704,10 @@ end
 // (10,000 by default, 100 us) while the four ports stream +transfers= 4 KB
 // transfers each, 16 open at a time, as the rate test does at line rate.
 // The load counts as full while every host still has a transfer waiting
-// behind its 16 open ones. A
-// retraining is 128 pattern reads and one more at the chosen tap, and a
-// failed one would restart the channel and write the pattern again, so
-// 2 x 129 reads and no pattern write under load hold at least one whole
-// retraining of the channel.
+// behind its 16 open ones. A retraining is 128 pattern reads in each capture
+// phase and one more at the chosen tap, and a failed one would restart the
+// channel and write the pattern again, so 2 x 257 reads and no pattern write
+// under load hold at least one whole retraining of the channel.
 task automatic test_hr_retrain();
   int          interval = 10_000;
   int          transfers = 56;
@@ -757,7 +757,7 @@ task automatic test_hr_retrain();
   $display("pattern reads by channel over %0t of load: %p, pattern writes %p", load_end - load_start, pattern_reads,
            pattern_writes);
   for (int channel = 0; channel < CHANNELS; channel++)
-    verify(CK_HR_RETRAIN, pattern_reads[channel] >= 2 * 129 && pattern_writes[channel] == 0,
+    verify(CK_HR_RETRAIN, pattern_reads[channel] >= 2 * 257 && pattern_writes[channel] == 0,
            $sformatf("channel %0d: %0d pattern reads and %0d pattern writes under load", channel,
                      pattern_reads[channel], pattern_writes[channel]));
   verify(CK_HR_CLEAN, trained, "a channel read as untrained in status during the load");
@@ -774,6 +774,90 @@ task automatic test_hr_retrain();
   check_pool_registers();
 endtask
 
+// Every device gets the read budget's eye of 1.31 ns (output skew 3.69 ns)
+// and its own clock-to-data time, +reach_base_ps= (6,750) plus channel times
+// +reach_step_ps= (250). From 7.25 to 8.25 ns (channels 2 to 6 by default)
+// the eye lies where the delay line alone finds no run of four taps or leaves
+// less than the budget's 0.22 ns a side (Interface timing budgets, HyperRAM
+// read), so those channels must train in phase 1. The model's eye is 5 ns
+// less the skew only while clock_to_data is at least the skew, which is why
+// no channel goes below 3.69 ns.
+realtime reach_path_time;
+realtime reach_down_time;
+
+function automatic void set_device_timing(int channel, realtime clock_to_data, realtime output_skew);
+  case (channel)
+    0: begin memory[0].device.clock_to_data = clock_to_data; memory[0].device.output_skew = output_skew; end
+    1: begin memory[1].device.clock_to_data = clock_to_data; memory[1].device.output_skew = output_skew; end
+    2: begin memory[2].device.clock_to_data = clock_to_data; memory[2].device.output_skew = output_skew; end
+    3: begin memory[3].device.clock_to_data = clock_to_data; memory[3].device.output_skew = output_skew; end
+    4: begin memory[4].device.clock_to_data = clock_to_data; memory[4].device.output_skew = output_skew; end
+    5: begin memory[5].device.clock_to_data = clock_to_data; memory[5].device.output_skew = output_skew; end
+    6: begin memory[6].device.clock_to_data = clock_to_data; memory[6].device.output_skew = output_skew; end
+    default: begin memory[7].device.clock_to_data = clock_to_data; memory[7].device.output_skew = output_skew; end
+  endcase
+endfunction
+
+task automatic test_hr_read_reach();
+  int          base_ps = 6750;
+  int          step_ps = 250;
+  int          none [PORTS] = '{0, 0, 0, 0};
+  logic [31:0] value;
+  bit          ok;
+  need_common();
+  checks.need(CK_HR_REACH);
+  checks.need(CK_COUNTERS);
+  void'($value$plusargs("reach_base_ps=%d", base_ps));
+  void'($value$plusargs("reach_step_ps=%d", step_ps));
+  for (int channel = 0; channel < CHANNELS; channel++)
+    set_device_timing(channel, (base_ps + channel * step_ps) * 1ps, 3.69ns);
+
+  // path_up rises once every channel has trained, and no channel restarts after
+  fork
+    begin
+      wait (dut.core.path_up === {PORTS{1'b1}});
+      reach_path_time = $realtime;
+      wait (dut.core.channel_down !== '0);
+      reach_down_time = $realtime;
+    end
+  join_none
+  configure(4'hF);
+  write_register(16'h000C, 32'h20);
+  verify(CK_HR_REACH, dut.core.path_up === {PORTS{1'b1}} && reach_path_time > 0,
+         $sformatf("path_up %b after the channels trained", dut.core.path_up));
+  $display("%t path_up high on every port since %0t", $realtime, reach_path_time);
+
+  // chosen phase and tap, and the status against the channel's delay_setting
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    read_register(16'h0200 + 16'(channel * 16), value, ok);
+    $display("channel %0d: clock-to-data %0d ps, hr_status %h, phase %0d tap %0d", channel,
+             base_ps + channel * step_ps, value, value[15], value[14:8]);
+    verify(CK_HR_REACH, ok && value[0] && value[15:8] == dut.core.hr_delay[channel * 8 +: 8],
+           $sformatf("hr_status[%0d] %h, delay_setting %h", channel, value, dut.core.hr_delay[channel * 8 +: 8]));
+  end
+
+  // a short run of traffic over every channel
+  for (int port = 0; port < PORTS; port++)
+    for (int i = 0; i < 4; i++)
+      void'(add(port, i, i == 2 ? 8704 : 4096));
+  traffic_start = $realtime;
+  enable_hosts(4'hF);
+  wait_quiet(1ms, "the transfers over the trained channels");
+  #(20us);
+  verify(CK_HR_REACH, quiet() && dut.core.path_up === {PORTS{1'b1}} && reach_down_time == 0,
+         $sformatf("traffic done %0b, path_up %b at the end, a channel down at %0t", quiet(), dut.core.path_up,
+                   reach_down_time));
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    read_register(16'h0200 + 16'(channel * 16), value, ok);
+    verify(CK_HR_REACH, ok && value[0], $sformatf("hr_status[%0d] %h after the traffic", channel, value));
+  end
+  read_register(16'h000C, value, ok);
+  verify(CK_HR_REACH, ok && !value[5], $sformatf("errors %h, HyperRAM error set", value));
+  check_counters(none, none);
+  check_pool_registers();
+  report_rates(1'b0);
+endtask
+
 task automatic run_fault_test(output bit found);
   found = 1'b1;
   case (test_name)
@@ -781,6 +865,7 @@ task automatic run_fault_test(output bit found);
     "ecc":        test_ecc();
     "ecc_fatal":  test_ecc_fatal();
     "hr_retrain": test_hr_retrain();
+    "hr_read_reach": test_hr_read_reach();
     default: found = 1'b0;
   endcase
 endtask
