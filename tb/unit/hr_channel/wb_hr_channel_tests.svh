@@ -553,6 +553,7 @@
       int      faults_before;
       int      restarts_before;
       int      trainings_before;
+      int      failed_before;
       bit      up;
       bit      later_ok;
       bit      earlier_ok;
@@ -561,6 +562,7 @@
       settle_for_timing_change();
       device.clock_to_data = nominal;
       trainings_before = trainings;
+      failed_before    = failed_trainings;
       released = $realtime;
       reset_hr_side(40ns);
       while (down && $realtime - released < READ_REACH_LIMIT)
@@ -568,7 +570,7 @@
       up = !down && trainings == trainings_before + 1;
       expect_true(up, $sformatf("clock-to-data %0.2f ns: trained within %0.0f us of the reset (%0.1f us, %0d failed sweeps)",
                                 nominal / 1ns, READ_REACH_LIMIT / 1us, ($realtime - released) / 1us,
-                                failed_trainings));
+                                failed_trainings - failed_before));
       if (!up) begin
         $display("reach step %0.2f ns: not trained, down %0b", nominal / 1ns, down);
         summary.push_back($sformatf("%5.2f ns  not trained", nominal / 1ns));
