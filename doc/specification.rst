@@ -756,11 +756,11 @@ takes about 16 × 60 = 960 cycles, and returning the delay line over at most
 127 taps at 5 cycles a move takes at most 635 more. The drain waits for the
 channel's reads during a step, which delays the link by up to 20 µs and
 costs nothing else. A step that falls due waits at most 8,192 cycles for
-the channel to go idle. At full write load a whole retraining then takes
-about 0.7 ms. The board can move the eye by at most about 0.16 ps a
-millisecond, and in the unit bench the retrainer follows 0.25 and 0.5 ps a
-microsecond at full load but not 1 ps (HyperRAM channel, Drift between
-retrainings).
+the channel to go idle. At full write load a whole retraining, 128 taps
+in each of the two capture phases, then takes about 1.5 ms. The board can
+move the eye by at most about 0.16 ps a millisecond, and in the unit bench
+the retrainer follows 0.25 ps a microsecond at full load but not 0.5 ps
+(HyperRAM channel, Drift between retrainings).
 
 A read that fails its capture checks (no valid first word in time, a gap
 in RWDS, or a pattern mismatch during training) restarts the channel. Both

@@ -363,7 +363,7 @@ After every reset the channel runs these steps, with ``down`` high:
    the other. A longest run of fewer than 4 taps fails the training.
 6. Read the pattern once more at that tap. This read must pass, and it sets
    ``P`` and the alignment.
-7. Write CR0 = 0x8F17 (variable latency), report the tap on
+7. Write CR0 = 0x8F17 (variable latency), report the phase and tap on
    ``delay_setting`` and drop ``down``.
 
 A failed training starts again at step 2. For example, if in phase 0 taps
@@ -419,15 +419,17 @@ with the working tap at 64, a step that resumes at tap 32 loads tap 0 and
 moves up 32 taps (165 cycles), reads taps 32 to 47 (about 900 cycles) and
 moves up 17 taps back to 64 (85 cycles), about 1,150 cycles in all.
 
-A retraining takes 128 pattern reads of about 55 cycles and some 2,000 to
-3,000 cycles of moves, about 10,000 cycles of channel time in about eight
-steps, so an interval of 100 ms costs about 0.1% of the bandwidth. How long
+A retraining takes 256 pattern reads of about 55 cycles and some 4,000 to
+6,000 cycles of moves, about 20,000 cycles of channel time in about 16
+steps, so an interval of 100 ms costs about 0.2% of the bandwidth. How long
 it takes depends on the load. At two thirds load the steps find idle time
-quickly and a retraining takes 0.2 to 0.3 ms, while at full load the 8,192
-cycle limit sets the pace and it takes about 0.7 ms. The tap can therefore
-lag the device by the interval plus that time. A retraining that fails is a
-capture fault. The first training takes about 7,400 cycles after the
-start-up wait, so the channel comes up about 225 µs after reset.
+quickly and a retraining takes 0.37 to 0.51 ms, while at full load the
+8,192 cycle limit sets the pace and it takes about 1.5 ms
+(``hr_channel_retrain_drift``, ``hr_channel_retrain_board_double``). The
+tap can therefore lag the device by the interval plus that time. A
+retraining that fails is a capture fault. The first training takes 10,000
+to 14,000 cycles after the start-up wait, so the channel comes up 250 to
+290 µs after reset (``hr_channel_read_reach``).
 
 Drift between retrainings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +474,7 @@ are assumed, since no board or enclosure exists yet.
 
 The board can therefore move the eye by at most 80 ps/°C × 2 °C/s = 0.16 ps
 a millisecond (0.00016 ps a microsecond). Over a service interval of 100 ms
-(``hr_retrain_interval`` at reset) and a retraining of about 0.7 ms under
+(``hr_retrain_interval`` at reset) and a retraining of about 1.5 ms under
 full load, the tap lags the device by at most 16 ps, which the read budget
 takes as 0.02 ns a side (Interface timing budgets, HyperRAM read).
 
@@ -488,17 +490,17 @@ write load, with the retraining interval cut to 10,000 cycles (100 µs) so
 that a run holds several retrainings, ``hr_channel_retrain_board`` drifts the
 device's clock-to-data time by 0.25 ps a microsecond, 1,500 times the
 derived rate, and passes only after six retrainings with no capture fault,
-the tap following the device and no stripe held longer than the hold limit.
-A retraining cycle then takes about 0.95 ms, so the device moves by about
-0.24 ns between the start of one retraining and the next working tap, 15
-times what the derived drift builds up over a 100 ms interval.
-``hr_channel_retrain_board_double`` does the same at 0.5 ps a microsecond.
-At 1 ps a microsecond the same test takes a capture fault before its third
-retraining, and ``hr_channel_rejects_fast_drift`` checks that it fails at 2 ps
-a microsecond. The tests at 2 ps a microsecond (``hr_channel_retrain_drift``,
-``hr_channel_retrain_load``) and ``hr_channel_retrain_load_slow_drift`` at 1 ps
-a microsecond remain listed misses, although they ask for far more drift than
-the board can produce.
+the sampling point following the device and no stripe held longer than the
+hold limit. Six retrainings took 10.69 ms, so the device moves by about
+0.45 ns between the start of one retraining and the next working tap, 28
+times what the derived drift builds up over a 100 ms interval. At 0.5 ps a
+microsecond (``hr_channel_retrain_board_double``) a stripe read fails its
+capture during the third retraining, and ``hr_channel_rejects_fast_drift``
+checks that the test fails at 2 ps a microsecond. These, the tests at 2 ps a
+microsecond (``hr_channel_retrain_drift``, ``hr_channel_retrain_load``),
+``hr_channel_retrain_load_slow_drift`` at 1 ps a microsecond and the 3 ms
+run of ``hr_channel_retrain_slow_drift`` remain listed misses, although
+they ask for far more drift than the board can produce.
 
 Resets
 ~~~~~~

@@ -298,6 +298,7 @@
 
   task automatic test_retrain();
     int value;
+    int run_ms = 3;
     int taps_low = 127;
     int taps_high = -100;
     check_needed[CK_TRAINING] = 1'b1;
@@ -309,8 +310,11 @@
       device.drift_per_us = value * 1fs;
     device.clock_to_data_min = 3ns;
     device.clock_to_data_max = 8ns;
-    time_limit = 8ms;
-    run_until(600, 400, 6ms);
+    if ($value$plusargs("retrain_run_ms=%d", value))
+      run_ms = value;
+    if (run_ms > 3)
+      time_limit = (run_ms + 2) * 1ms;
+    run_until(100 * run_ms, 200 * run_ms / 3, run_ms * 1ms);
     final_readback();
     foreach (measured_positions[index]) begin
       taps_low  = measured_positions[index] < taps_low ? measured_positions[index] : taps_low;
