@@ -103,26 +103,38 @@ def multiplexer(flop):
         raise RuntimeError("read capture: %s does not feed one output flop" % found[0].name)
     return found[0], outputs[0]
 
+# Sites of each kind of capture cell: the tile as columns out from the edge
+# and rows down from the pin's row, then the slice and flop for each PIO
+# letter. The INDD output of each letter reaches some slice inputs faster
+# than others, so the sites were picked from a sweep of the one-channel test
+# design to give the four letters similar delays within each phase.
+CAPTURE_SITES = {
+    (False, False): (4, 0, {"A": "SLICEC.FF0", "B": "SLICEB.FF1", "C": "SLICEA.FF0", "D": "SLICED.FF0"}),
+    (False, True): (4, 1, {"A": "SLICEC.FF0", "B": "SLICEA.FF1", "C": "SLICEB.FF0", "D": "SLICED.FF0"}),
+    (True, False): (3, 0, {"A": "SLICEA.FF1", "B": "SLICEB.FF0", "C": "SLICEC.FF1", "D": "SLICED.FF1"}),
+    (True, True): (2, 0, {"A": "SLICEB.FF0", "B": "SLICEA.FF0", "C": "SLICEC.FF1", "D": "SLICED.FF0"}),
+}
+OUTPUT_TILE = (2, 1)
+
 capture_cells = 0
 for (column, row), pins in sorted(capture_rows.items()):
     if len(pins) > 4:
         raise RuntimeError("read capture: %d pins in I/O row %d" % (len(pins), row))
-    near, middle, far = (2, 3, 4) if column < 63 else (124, 123, 122)
-    for slot, (letter, samples) in enumerate(sorted(pins)):
-        slice_name = "SLICE" + "ABCD"[slot]
+    outward = 1 if column < 63 else -1
+    for letter, samples in pins:
         kinds = {sample_kind(flop): flop for flop in samples}
         if len(kinds) != 4:
             raise RuntimeError("read capture at X%d/Y%d/%s: sample clocks %s" % (column, row, letter, sorted(kinds)))
         rise_lut, rise_out = multiplexer(kinds[(False, False)])
         fall_lut, fall_out = multiplexer(kinds[(False, True)])
-        places = [
-            (rise_lut, near, row, "K0"), (rise_out, near, row, "FF0"),
-            (fall_lut, near, row, "K1"), (fall_out, near, row, "FF1"),
-            (kinds[(False, False)], middle, row, "FF0"), (kinds[(False, True)], far, row, "FF0"),
-            (kinds[(True, False)], near, row + 1, "FF0"), (kinds[(True, True)], middle, row + 1, "FF0"),
-        ]
-        for member, x, y, site in places:
-            member.setAttr("BEL", "X%d/Y%d/%s.%s" % (x, y, slice_name, site))
+        places = []
+        for kind, (across, down, sites) in CAPTURE_SITES.items():
+            places.append((kinds[kind], across, down, sites[letter]))
+        across, down = OUTPUT_TILE
+        places += [(rise_lut, across, down, "SLICE%s.K0" % letter), (rise_out, across, down, "SLICE%s.FF0" % letter),
+                   (fall_lut, across, down, "SLICE%s.K1" % letter), (fall_out, across, down, "SLICE%s.FF1" % letter)]
+        for member, across, down, site in places:
+            member.setAttr("BEL", "X%d/Y%d/%s" % (column + outward * across, row + down, site))
             region_of.pop(member.name, None)
             capture_cells += 1
 print("floorplan: %d read-capture cells fixed beside their pins" % capture_cells)
