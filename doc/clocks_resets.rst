@@ -520,9 +520,14 @@ The check takes the carry chain, the multipliers and the LUT RAM read as
 reaching every output from every input, which can only add paths, and it
 does not look at block RAM ports. It treats an active-low and an
 active-high reset alike, so a reset combined in any other way than an AND
-of active-low resets could hide a path. ``tests/cases/reset_crossing_case.sv``
-is its own two-clock design, synthesized by ``tests/manifest/reset_crossings.txt``
-in a good version and with each of three faults.
+of active-low resets could hide a path. A DELAYF passes only its data input
+to Z. A HyperRAM channel's reset loads tap 0 through LOADN, which moves the
+pad data in time but changes nothing the capture flops would not see from
+the pad anyway, so that is not taken as a path into the hr_clk90 samples.
+``tests/cases/reset_crossing_case.sv`` is its own two-clock design,
+synthesized by ``tests/manifest/reset_crossings.txt`` in a good version
+(with a delay line loaded from the pair reset) and with each of four
+faults.
 
 Clock-presence monitor
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -13,10 +13,15 @@ from check_crossings import CannotRun, Report, finish, read_clocks
 
 # Cells whose outputs follow their inputs without a clock. The carry, the
 # multiplier and the LUT RAM read are taken as reaching every output from
-# every input, which can only add paths.
+# every input, which can only add paths. A delay line passes only its data
+# input to Z. LOADN, MOVE and DIRECTION change how long that takes, not what
+# passes, and Z carries pad data that its capture flops sample without a
+# fixed phase anyway (HyperRAM read capture), so a reset reaching LOADN is
+# not a reset crossing.
 COMBINATIONAL = {
     "LUT4": None, "PFUMX": None, "L6MUX21": None, "CCU2C": None, "MULT18X18D": None, "ALU54B": None,
-    "DCCA": None, "DELAYF": None, "DELAYG": None,
+    "DCCA": None, "DELAYG": None,
+    "DELAYF": {"Z": ("A",), "CFLAG": ("LOADN", "MOVE", "DIRECTION")},
     "TRELLIS_DPR16X4": {"DO": ("RAD",)},
 }
 CLOCK_BUFFERS = {"DCCA": "CLKI", "ECLKSYNCB": "ECLKI", "TRELLIS_ECLKBUF": "ECLKI", "TRELLIS_IO": "B"}

@@ -1,7 +1,8 @@
 // Two-clock design for the reset crossing check's own tests
 module wb_reset_crossing_case #(
   // 1: far reset straight into the near pair reset, 2: far reset flop into a
-  // near D input, 3: far reset into a near synchronous reset
+  // near D input, 3: far reset into a near synchronous reset, 4: a flop held
+  // in the near pair reset into a delay line's data input sampled on far_clk
   parameter int FAULT = 0
 ) (
   input  logic       near_clk,
@@ -9,6 +10,8 @@ module wb_reset_crossing_case #(
   input  logic       far_clk,
   input  logic       far_arst_n,
   input  logic       start,
+  input  logic       pad,
+  output logic       far_sample,
   output logic [3:0] near_count,
   output logic [3:0] far_count,
   output logic       near_held
@@ -60,5 +63,22 @@ module wb_reset_crossing_case #(
       far_count <= '0;
     else
       far_count <= far_count + 1'b1;
+
+  // delay line loaded from the near pair reset, sampled on far_clk
+  logic delay_load_n;
+  logic delayed;
+
+  always_ff @(posedge near_clk or negedge pair_rst_n)
+    if (!pair_rst_n)
+      delay_load_n <= 1'b0;
+    else
+      delay_load_n <= 1'b1;
+
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) line (
+    .A(FAULT == 4 ? near_held : pad), .LOADN(delay_load_n), .MOVE(1'b0), .DIRECTION(1'b0), .Z(delayed), .CFLAG()
+  );
+
+  always_ff @(posedge far_clk)
+    far_sample <= delayed;
 
 endmodule

@@ -8,7 +8,7 @@ mkdir -p $out
 rm -f $out/case.json
 TMPDIR=/tmp yosys -q -l $out/yosys.log -p "
   read_verilog -lib +/ecp5/cells_bb.v
-  read_slang -D SYNTHESIS --top wb_reset_crossing_case -G FAULT=$fault fpga/lib/wb_sync2.sv fpga/lib/wb_reset_sync.sv \
-    tests/cases/reset_crossing_case.sv
+  read_slang -D SYNTHESIS --top wb_reset_crossing_case -G FAULT=$fault fpga/lib/ecp5_cells.sv fpga/lib/wb_sync2.sv \
+    fpga/lib/wb_reset_sync.sv tests/cases/reset_crossing_case.sv
   synth_ecp5 -top wb_reset_crossing_case -json $out/case.json
 "
