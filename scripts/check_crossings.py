@@ -78,6 +78,7 @@ class Netlist:
                 raise CannotRun(f"{path}: expected one flattened module, found {len(modules)}")
             module = next(iter(modules.values()))
             self.cells = module["cells"]
+            self.ports = module.get("ports", {})
             netnames = module["netnames"]
             for name, cell in self.cells.items():
                 if not isinstance(cell["type"], str) or not isinstance(cell["connections"], dict):
@@ -722,10 +723,7 @@ def summarize(crossings, report):
                                       f"{crossing['port']} ({crossing['clock']}): routed delay "
                                       f"{crossing['delay']:.3f} ns, not under {crossing['bound']:.3f} ns")
 
-    header = ("from", "to", "kind", "instance", "bits", "worst ns", "bound ns")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    for row in [header] + rows:
-        print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+    print_table(("from", "to", "kind", "instance", "bits", "worst ns", "bound ns"), rows)
 
     kinds = defaultdict(int)
     for crossing in crossings:
@@ -744,6 +742,28 @@ def write_csv(path, crossings):
                              crossing["source"], crossing["destination"], crossing["port"],
                              f"{crossing['delay']:.3f}", f"{crossing['bound']:.3f}",
                              crossing["problem"][1] if crossing["problem"] else ""])
+
+
+def print_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    for row in [header] + rows:
+        print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+
+
+def routed_parser(description):
+    """Arguments that every check of a routed design takes."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("routed", help="routed design written by nextpnr --write")
+    parser.add_argument("--sdf", help="delays written by nextpnr --sdf (default: routed.sdf beside the design)")
+    parser.add_argument("--clocks", default="fpga/clocks.csv")
+    parser.add_argument("--expect", metavar="KIND",
+                        help="pass only if the check fails with at least one error of this kind")
+    return parser
+
+
+def timing_arguments(parser):
+    parser.add_argument("--database", default=TRELLIS, help="Trellis ECP5 database, for the LUT RAM timing")
+    parser.add_argument("--speed", default="7", help="speed grade of the timing data")
 
 
 def finish(report, args, summary):
@@ -773,15 +793,9 @@ exit_status = 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="routed design written by nextpnr --write")
-    parser.add_argument("--sdf", help="delays written by nextpnr --sdf (default: routed.sdf beside the design)")
-    parser.add_argument("--clocks", default="fpga/clocks.csv")
-    parser.add_argument("--database", default=TRELLIS, help="Trellis ECP5 database, for the LUT RAM timing")
-    parser.add_argument("--speed", default="7", help="speed grade of the timing data")
+    parser = routed_parser(__doc__)
+    timing_arguments(parser)
     parser.add_argument("--csv", help="write every crossing, one row a bit, to this file")
-    parser.add_argument("--expect", metavar="KIND",
-                        help="pass only if the check fails with at least one error of this kind")
     args = parser.parse_args()
 
     report = Report("check_crossings")

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 """Check hold on every register path within each clock of a routed design, from nextpnr's SDF."""
-import argparse
 import heapq
 import json
 import math
@@ -9,8 +8,9 @@ import re
 import sys
 from collections import defaultdict
 
-from check_crossings import (CLOCK_BUFFERS, CannotRun, ClockFinder, Delays, Netlist, Report, TRELLIS, finish,
-                             inputs_present, launch_delay, lut_ram_read_delay, read_clocks)
+from check_crossings import (CLOCK_BUFFERS, CannotRun, ClockFinder, Delays, Netlist, Report, finish, inputs_present,
+                             launch_delay, lut_ram_read_delay, print_table, read_clocks, routed_parser,
+                             timing_arguments)
 
 # Clocks that keep a fixed phase to another clock of the same period, in ns
 # after it. hr_clk90 is CLKOS3 of the main PLL, 1.25 VCO periods after
@@ -184,6 +184,16 @@ class Timing:
         return launch_time - capture_time
 
 
+def load_timing(args, sdf):
+    """The routed design, its delays and its clocks, read for a timing check."""
+    table = read_clocks(args.clocks)
+    netlist = Netlist(args.routed)
+    delays = Delays(sdf)
+    lut_ram = lut_ram_read_delay(args.database, args.speed)
+    io_read = io_logic_read_delay(args.database, args.speed)
+    return Timing(netlist, delays, lut_ram, io_read, table)
+
+
 def propagate(timing, sources):
     """Earliest data arrival (ns) at every pin that the given launch points reach."""
     netlist, delays = timing.netlist, timing.delays
@@ -343,15 +353,9 @@ exit_status = 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="routed design written by nextpnr --write")
-    parser.add_argument("--sdf", help="delays written by nextpnr --sdf (default: routed.sdf beside the design)")
+    parser = routed_parser(__doc__)
+    timing_arguments(parser)
     parser.add_argument("--log", help="nextpnr log of the run (default: nextpnr.log beside the design)")
-    parser.add_argument("--clocks", default="fpga/clocks.csv")
-    parser.add_argument("--database", default=TRELLIS, help="Trellis ECP5 database, for the LUT RAM timing")
-    parser.add_argument("--speed", default="7", help="speed grade of the timing data")
-    parser.add_argument("--expect", metavar="KIND",
-                        help="pass only if the check fails with at least one error of this kind")
     args = parser.parse_args()
 
     report = Report("check_hold")
@@ -364,12 +368,7 @@ def main():
         print(f"nextpnr: {reported} hold violations in its report after routing")
         if reported:
             report.error("hold", f"nextpnr reports {reported} hold violations in {log}")
-        table = read_clocks(args.clocks)
-        netlist = Netlist(args.routed)
-        delays = Delays(sdf)
-        lut_ram = lut_ram_read_delay(args.database, args.speed)
-        io_read = io_logic_read_delay(args.database, args.speed)
-        timing = Timing(netlist, delays, lut_ram, io_read, table)
+        timing = load_timing(args, sdf)
         results, violations, used_pins, checked, foreign, unclocked = check(timing)
 
         arrivals = [timing.insertion(*pin) for pin in used_pins]
@@ -387,9 +386,7 @@ def main():
             worst = summary_row["worst"]
             rows.append((clock, str(len(summary_row["endpoints"])), str(len(summary_row["io"])),
                          f"{worst['slack']:.3f}", str(summary_row["violations"]), f"{worst['cell']}.{worst['pin']}"))
-        widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-        for row in [header] + rows:
-            print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+        print_table(header, rows)
         print(f"endpoints checked {checked}, reached only from other clocks {foreign}, "
               f"reached from no clocked register {unclocked}")
 

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Check the routed delay of a reset that travels on a primary clock network."""
-import argparse
 import os
 import sys
 
-from check_crossings import CannotRun, ClockFinder, Delays, Netlist, Report, finish, inputs_present, read_clocks
+from check_crossings import (CannotRun, ClockFinder, Delays, Netlist, Report, finish, inputs_present, read_clocks,
+                             routed_parser)
 
 # nextpnr gives a net on a primary network no delay and times nothing through
 # it. The reset is launched on the falling edge of its clock, so its release
@@ -89,14 +89,9 @@ exit_status = 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="routed design written by nextpnr --write")
-    parser.add_argument("--sdf", help="delays written by nextpnr --sdf (default: routed.sdf beside the design)")
-    parser.add_argument("--clocks", default="fpga/clocks.csv")
+    parser = routed_parser(__doc__)
     parser.add_argument("--buffer", default="reset_buffer", help="part of the DCCA instance name")
     parser.add_argument("--count", type=int, default=1, help="number of such buffers expected")
-    parser.add_argument("--expect", metavar="KIND",
-                        help="pass only if the check fails with at least one error of this kind")
     args = parser.parse_args()
 
     report = Report("check_reset_global")
