@@ -25,6 +25,10 @@ FIFO_STORAGE = [
 # The fixed-phase transfer of hr_ck_enable has 7.5 ns from the falling edge
 # of hr_clk to the next hr_clk90 rising edge (HyperRAM clock enable).
 #
+# The read samples taken on hr_clk90 reach the next hr_clk rising edge 7.5 ns
+# after a rising and 2.5 ns after a falling hr_clk90 edge, each less 0.30 ns
+# of skew between the two primary clocks (HyperRAM read capture).
+#
 # The USB inputs are taken in their I/O cells on usb_capture_clk, 10.42 ns
 # after usb_clk from the same PLL, and the bridge takes them at the next
 # usb_clk edge 6.67 ns later, less 0.30 ns of skew between the two primary
@@ -37,6 +41,10 @@ FIFO_STORAGE = [
 EXCEPTIONS = [
     {"kind": "fixed phase", "from": {"hr_clk"}, "edge": "fall", "to": {"hr_clk90"},
      "cells": {("IOLOGIC", "TXDATA0"), ("SIOLOGIC", "TXDATA0")}, "bound": 7.5},
+    {"kind": "fixed phase", "from": {"hr_clk90"}, "edge": "rise", "to": {"hr_clk"}, "capture_edge": "rise",
+     "cells": {("TRELLIS_FF", "DI"), ("TRELLIS_FF", "M")}, "bound": 7.2},
+    {"kind": "fixed phase", "from": {"hr_clk90"}, "edge": "fall", "to": {"hr_clk"}, "capture_edge": "rise",
+     "cells": {("TRELLIS_FF", "DI"), ("TRELLIS_FF", "M")}, "bound": 2.2},
     {"kind": "fixed phase", "from": {"usb_capture_clk"}, "edge": "rise", "to": {"usb_clk"},
      "cells": {("TRELLIS_FF", port) for port in ("DI", "M", "CE", "LSR")}, "bound": 6.37},
     {"kind": "start sequence", "from": {"ref_clk"}, "edge": None,
@@ -528,7 +536,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
     for cell_name in netlist.cells:
         _, capture, _ = roles[cell_name]
         for port, clock_port in capture.items():
-            clock, _ = clock_of(cell_name, clock_port)
+            clock, capture_edge = clock_of(cell_name, clock_port)
             if clock is None:
                 continue
             foreign = set(periods) - {clock}
@@ -539,7 +547,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
                     continue
                 crossings.append({
                     "source": source_cell, "source_port": source_port, "source_clock": source_clock, "edge": edge,
-                    "destination": cell_name, "port": port, "clock": clock,
+                    "destination": cell_name, "port": port, "clock": clock, "capture_edge": capture_edge,
                     "delay": delay + setup, "depth": depth, "fan_in": len(sources),
                 })
 
@@ -635,6 +643,7 @@ def classify_rule(crossing, netlist, structure, periods):
     for exception in EXCEPTIONS:
         if (crossing["source_clock"] in exception["from"] and crossing["clock"] in exception["to"]
                 and exception["edge"] in (None, crossing["edge"])
+                and exception.get("capture_edge") in (None, crossing["capture_edge"])
                 and (destination["type"], crossing["port"]) in exception["cells"]):
             crossing["kind"] = exception["kind"]
             crossing["bound"] = exception["bound"]
@@ -705,11 +714,11 @@ def classify_rule(crossing, netlist, structure, periods):
 def summarize(crossings, report):
     groups = defaultdict(list)
     for crossing in crossings:
-        key = (crossing["source_clock"], crossing["clock"], crossing["kind"], crossing["instance"])
+        key = (crossing["source_clock"], crossing["clock"], crossing["kind"], crossing["instance"], crossing["bound"])
         groups[key].append(crossing)
 
     rows = []
-    for (source_clock, clock, kind, instance), members in sorted(groups.items()):
+    for (source_clock, clock, kind, instance, _), members in sorted(groups.items()):
         worst = max(members, key=lambda crossing: crossing["delay"])
         rows.append((source_clock, clock, kind, instance or "(top)", str(len(members)),
                      f"{worst['delay']:.2f}", f"{worst['bound']:.2f}"))

@@ -338,10 +338,51 @@ bad = usb_capture((5000, 5800, 6500))
 write("crossings_usb_capture_over_bound", None, bad.sdf())
 
 
-# hold check ---------------------------------------------------------------
-
+CAPTURE = "rtl/core/wb_hr_capture.sv:46.3"
 GLOBAL = (0, 0, 0)
 DCCA_ARC = (100, 150, 200)
+
+
+def read_capture(fall_route=(600, 700, 800), rise_skew=0):
+    """HyperRAM read samples on both hr_clk90 edges, taken through the phase mux by hr_clk flops."""
+    d = Design()
+    for clock in ("hr_clk", "hr_clk90"):
+        d.net(clock, routed=False)
+        d.cell(f"$gbuf${clock}", "DCCA", {"CLKI": ("input", clock), "CLKO": ("output", f"{clock}$glb")})
+        d.iopaths[f"$gbuf${clock}"].append(("CLKI", "CLKO", DCCA_ARC))
+    d.net("delayed_pin", routed=False)
+    d.net("phase", routed=False)
+    for edge, route, skew in (("rise", W, rise_skew), ("fall", fall_route, 0)):
+        sample = f"capture.{edge}_1_TRELLIS_FF_Q"
+        d.flop(sample, "hr_clk90$glb", "delayed_pin", f"{edge}_1", CAPTURE, falling=edge == "fall", data_pin="M")
+        d.wire(("$gbuf$hr_clk90", "CLKO"), (sample, "CLK"), GLOBAL)
+        mux = f"capture.{edge}_LUT4_Z"
+        d.cell(mux, "TRELLIS_COMB", {"A": ("input", f"{edge}_1"), "B": ("input", "phase"),
+                                     "F": ("output", f"{edge}_next")}, {"MODE": "LOGIC"}, CAPTURE)
+        d.iopaths[mux] += [("A", "F", (176, 192, 208)), ("B", "F", (176, 192, 208))]
+        d.wire((sample, "Q"), (mux, "A"), route)
+        output = f"capture.{edge}_TRELLIS_FF_Q"
+        d.flop(output, "hr_clk$glb", f"{edge}_next", edge, CAPTURE)
+        d.wire(("$gbuf$hr_clk", "CLKO"), (output, "CLK"), (skew,) * 3)
+        d.wire((mux, "F"), (output, "DI"), (104, 113, 122))
+    return d
+
+
+good = read_capture()
+assert not good.check_connections(), good.check_connections()
+write("crossings_read_capture", good, good.sdf())
+
+# the falling-edge sample routed past the 2.2 ns to the next hr_clk edge
+bad = read_capture(fall_route=(1200, 1500, 1800))
+write("crossings_read_capture_over_bound", None, bad.sdf())
+
+# the rising-edge sample's output flop clocked 3.5 ns late
+bad = read_capture(rise_skew=3500)
+write("hold_read_capture_violation", None, bad.sdf())
+
+
+# hold check ---------------------------------------------------------------
+
 
 
 def hold_base(skew=0):
