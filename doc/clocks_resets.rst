@@ -63,7 +63,7 @@ ref_clk          25        oscillator on A2 (ULC_GPLL1T_IN)            PLLs, res
 tx_clk           125       main PLL CLKOP                              RGMII transmit, all ports
 core_clk         50        main PLL CLKOS                              core units, registers, trace
 hr_clk           100       main PLL CLKOS2                             HyperRAM controllers and I/O cells
-hr_clk90         100       main PLL CLKOS3, 90 degrees after hr_clk    HyperRAM CK output cells only
+hr_clk90         100       main PLL CLKOS3, 90 degrees after hr_clk    HyperRAM CK cells and read capture
 rx_clk[0..3]     125       PHY RXC on PCLKT0_1, PCLKT0_0, PCLKT1_1,    RGMII receive
                            PCLKT1_0 (25 or 2.5 at the lower speeds)
 eclk_l/eclk_r    280       link PLL CLKOP through ECLKSYNCB            ODDR71B cells only
@@ -140,6 +140,7 @@ core_clk                  rx_clk[p], lrx_clk        port held down (clock missin
 either side of a pair     the other side            own and pair reset (``wb_reset_pair``)         two-flop
 ref_clk                   eclk_l, eclk_r            ECLKSYNCB STOP, CLKDIVF and ODDR71B RST        start sequence (below)
 hr_clk (falling edge)     hr_clk90                  hr_ck_enable                                   fixed-phase transfer (below)
+hr_clk90 (both edges)     hr_clk                    HyperRAM read samples of phase 1               fixed-phase transfer (below)
 usb_capture_clk           usb_clk                   D[7:0], RXF# and TXE# from the I/O cells       fixed-phase transfer (below)
 ========================  ========================  =============================================  ===================================
 
@@ -177,8 +178,10 @@ reset into synchronizer  reaches the asynchronous reset of a ``wb_sync2`` bit wh
 FIFO storage             LUT RAM of a FIFO, written in the write clock and read by the RAM's
                          own ``rd_data`` register in the read clock
 beacon reset             reaches the asynchronous reset of a clock-monitor beacon flop
-fixed phase              ``hr_ck_enable`` from the falling edge of hr_clk, bound 7.5 ns, and
-                         the USB inputs from usb_capture_clk to usb_clk, bound 6.37 ns
+fixed phase              ``hr_ck_enable`` from the falling edge of hr_clk, bound 7.5 ns, the
+                         HyperRAM read samples from hr_clk90 into rising-edge hr_clk flops,
+                         bound 7.2 ns from a rising and 2.2 ns from a falling edge, and the
+                         USB inputs from usb_capture_clk to usb_clk, bound 6.37 ns
 start sequence           ECLKSYNCB STOP, CLKDIVF RST and ODDR71B RST from ref_clk, bound 640 ns
 =======================  ===================================================================
 
@@ -222,9 +225,9 @@ usb reset.
 
 ``tests/cases/crossings_good`` is a hand-made routed design with one crossing
 of each rule, and the other ``crossings_*`` cases each break one rule. The
-fixed-phase rule of the USB inputs has a case of its own
-(``crossings_usb_capture``), with clocks named as in the design, and a copy
-routed past its bound. A flop in an input cell launches from its INFF pin,
+fixed-phase rules of the USB inputs and of the HyperRAM read samples have
+cases of their own (``crossings_usb_capture``, ``crossings_read_capture``),
+with clocks named as in the design, and a copy of each routed past its bound. A flop in an input cell launches from its INFF pin,
 which the check follows like a fabric flop's Q. Before that was added, an
 input register read straight into another clock passed unseen, which
 ``crossings_input_register`` now catches.
@@ -241,6 +244,50 @@ delay, because the preceding hr_clk90 edge comes 2.5 ns before the launch.
 Going straight from an hr_clk rising edge would leave 2.5 ns. The CK output
 then copies hr_clk90 while enabled, so CK edges fall in the middle of the
 DQ bits that the ODDRX1F cells launch from hr_clk.
+
+HyperRAM read capture
+~~~~~~~~~~~~~~~~~~~~~
+
+``wb_hr_capture`` samples each read pin behind its DELAYF on both edges of
+hr_clk (phase 0) and of hr_clk90 (phase 1), and on every hr_clk rising edge
+the chosen phase's two samples go into one pair of output flops. Phase 0
+stays within hr_clk. The phase 1 samples cross into hr_clk without a
+synchronizer, because the two clocks keep their 2.5 ns offset. A sample taken
+on the hr_clk90 rising edge (2.5 ns) has until the hr_clk edge at 10 ns, and
+one taken on the falling edge (7.5 ns) only 2.5 ns. Less 0.30 ns of assumed
+skew between the two primary clocks, the crossing check holds these paths to
+7.2 ns and 2.2 ns. Hold is safe by 2.5 ns and 7.5 ns plus the path delay,
+because the hr_clk edge before the launch comes that much earlier, and the
+hold check counts those gaps.
+
+The margin of the read itself now depends on where the 36 sample flops of a
+channel sit. Training sets one tap and one phase for all nine pins, so the
+flops of one phase must sample within one window.
+``scripts/check_read_skew.py`` takes, for each flop, the routed delay from
+the pin's INDD output, the clock arrival and the flop's set-up and hold, and
+from them the interval over which the pin must be stable, each fall flop
+referred to its own falling edge. The span of the 18 intervals of a phase is
+its aperture, and it must stay within 1.07 ns. That is the 0.57 ns of set-up
+and hold that the read budget took for the IDDRX1F plus the 0.50 ns of
+routing for which ``scripts/hr_read_reach.py`` still keeps a positive worst
+margin. A pin whose falling-edge hr_clk flop lands 40 columns from its I/O
+cell (``read_skew_reject_far_flop``) widens phase 0 of the channel to
+2.310 ns.
+
+The routed one-channel design in ``tests/cases/read_skew`` puts nine pins on
+the sites of channel 0 behind the main PLL, and shows that placement decides
+the result (static placer, seed 1):
+
+=========================================  ========  ========
+Sample flops                               Phase 0   Phase 1
+=========================================  ========  ========
+placed freely                              1.544 ns  1.402 ns
+in columns 2 to 4 beside their I/O cell    1.043 ns  0.956 ns
+=========================================  ========  ========
+
+Placed freely the channel fails, and that case is a listed miss of the
+release checks. ``fpga/floorplan.py`` keeps the sample flops only inside the
+channel region, which by these figures is not close enough.
 
 USB input capture
 ~~~~~~~~~~~~~~~~~
@@ -307,8 +354,9 @@ paths that both share cannot differ between them, so its spread between
 minimum and maximum is given back. A path between the two edges of one clock
 gains half a period. hr_clk90 runs 2.5 ns after hr_clk (CLKOS3 against
 CLKOS2, see PLLs), so the ``hr_ck_enable`` transfer from the falling edge of
-hr_clk gains 2.5 ns. Every other pair of clocks is left to the crossing
-check.
+hr_clk gains 2.5 ns, and the read samples from hr_clk90 into hr_clk gain
+2.5 ns from a rising and 7.5 ns from a falling edge. Every other pair of
+clocks is left to the crossing check.
 
 The hand-made case ``tests/cases/hold_good`` works out as follows, with the
 global buffer at 0.10 to 0.20 ns and no further clock delay:
@@ -323,7 +371,11 @@ hr_clk fall to hr_clk90      0.979       2.5       0.200                0      3
 ===========================  ==========  ========  ===================  =====  =====
 
 All figures are in ns. In ``hold_violation`` the capture clock of one flop
-arrives 1.5 ns late, which gives -1.009 ns.
+arrives 1.5 ns late, which gives -1.009 ns. The read-capture case
+(``crossings_read_capture``) has its worst hold path from the hr_clk90
+rising-edge sample: 0.959 ns of data after the 0.100 ns buffer, a 2.5 ns edge
+gap, the hr_clk buffer at 0.200 ns and 0.268 ns of hold give 3.091 ns, and
+with that output flop's clock 3.5 ns late it falls to -0.409 ns.
 
 The check models less than a sign-off timer, and these are the gaps:
 
