@@ -111,16 +111,19 @@ def capture_windows(timing, report, pin, io_cell):
     for sink, sink_port, kind in others:
         report.error("structure", f"{pin} reaches {sink}.{sink_port} ({kind}), which is not a fabric capture flop")
     for (flop, data_pin), (low, high) in paths.items():
-        if data_pin not in DATA_PINS:
-            raise CannotRun(f"{pin} reaches {flop}.{data_pin}, which is not a data input", "structure")
         clock = timing.clock_pin.get((flop, "CLK"))
-        if clock not in PHASES:
-            raise CannotRun(f"{pin} is captured by {flop} on {clock}, not on hr_clk or hr_clk90", "structure")
         edge = timing.edge(flop, "CLK")
-        key = (PHASES[clock], edge)
+        key = (PHASES.get(clock), edge)
+        if data_pin not in DATA_PINS:
+            report.error("structure", f"{pin} reaches {flop}.{data_pin}, which is not a data input")
+            continue
+        if clock not in PHASES:
+            report.error("structure", f"{pin} is captured by {flop} on {clock}, not on hr_clk or hr_clk90")
+            continue
         if key in flops:
-            raise CannotRun(f"{pin} has two capture flops on the {edge} edge of {clock}: "
-                            f"{flops[key]['flop']} and {flop}", "structure")
+            report.error("structure", f"{pin} has two capture flops on the {edge} edge of {clock}: "
+                                      f"{flops[key]['flop']} and {flop}")
+            continue
         checks = delays.checks.get((flop, data_pin), {}).get(("CLK", edge))
         if checks is None:
             raise CannotRun(f"{flop}.{data_pin} has no set-up and hold check in the SDF", "timing-data")

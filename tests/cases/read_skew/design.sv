@@ -1,6 +1,6 @@
 // One HyperRAM channel's read capture on the pins of channel 0, clocked as in wb_top
 module wb_read_skew_case #(
-  parameter int FAULT = 0    // 1: RWDS taken by an IDDRX1F in its I/O cell
+  parameter int FAULT = 0    // 1: RWDS taken by an IDDRX1F in its I/O cell, 2: DQ0 also sampled on core_clk
 ) (
   input  logic       ref_clk,
   inout  wire  [7:0] hr_dq,
@@ -95,6 +95,14 @@ module wb_read_skew_case #(
       assign captured[lane]    = rise_pin[lane];
       assign captured[9+lane]  = fall_pin[lane];
     end
+  end
+
+  // an unloaded flop, kept so that the other cases route as before
+  if (FAULT == 2) begin : core_clk_sample
+    (* keep *) logic spare;
+
+    (* keep *) always_ff @(posedge core_clk)
+      spare <= delayed_pin[0];
   end
 
   always_ff @(posedge hr_clk)
