@@ -75,6 +75,7 @@ for seed in $seeds; do
     step crossings_seed$seed python3 scripts/check_crossings.py build/pnr/seed$seed/routed.json \
       --csv build/full/crossings_seed$seed.csv
     step hold_seed$seed python3 scripts/check_hold.py build/pnr/seed$seed/routed.json
+    step read_skew_seed$seed python3 scripts/check_read_skew.py build/pnr/seed$seed/routed.json
     step reset_global_seed$seed python3 scripts/check_reset_global.py build/pnr/seed$seed/routed.json
   fi
 done
