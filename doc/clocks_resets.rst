@@ -272,22 +272,28 @@ and hold that the read budget took for the IDDRX1F plus the 0.50 ns of
 routing for which ``scripts/hr_read_reach.py`` still keeps a positive worst
 margin. A pin whose falling-edge hr_clk flop lands 40 columns from its I/O
 cell (``read_skew_reject_far_flop``) widens phase 0 of the channel to
-2.310 ns.
+2.310 ns. ``scripts/full.sh`` runs the check on every routed seed.
 
 The routed one-channel design in ``tests/cases/read_skew`` puts nine pins on
 the sites of channel 0 behind the main PLL, and shows that placement decides
-the result (static placer, seed 1):
+the result. With the static placer on seeds 1 to 8, phase 0 spans
+(``runs/2026-12-23-read-skew-cases``):
 
-=========================================  ========  ========
-Sample flops                               Phase 0   Phase 1
-=========================================  ========  ========
-placed freely                              1.544 ns  1.402 ns
-in columns 2 to 4 beside their I/O cell    1.043 ns  0.956 ns
-=========================================  ========  ========
+=========================================  =================  ============
+Sample flops                               Phase 0            Within limit
+=========================================  =================  ============
+placed freely                              1.296 to 1.544 ns  no seed
+in columns 2 to 4 beside their I/O cell    1.043 to 1.331 ns  seed 1 only
+=========================================  =================  ============
 
-Placed freely the channel fails, and that case is a listed miss of the
-release checks. ``fpga/floorplan.py`` keeps the sample flops only inside the
-channel region, which by these figures is not close enough.
+Phase 1 spans 0.94 to 1.11 ns beside the pins and 1.24 to 1.67 ns placed
+freely. Even next to its I/O cell, a flop's route from INDD takes 0.38 to
+1.43 ns depending on the wires it gets, so a region alone does not hold the
+channel within 1.07 ns. The release checks keep seed 1 beside the pins as the
+passing case and seed 1 placed freely as a listed miss.
+``fpga/floorplan.py`` keeps the sample flops only inside the channel region,
+so the whole design is not expected to pass this check with the present
+floorplan.
 
 USB input capture
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,67 @@
+# Read-capture skew of one HyperRAM channel, routed on the sites of channel 0
+
+The read capture of `cf5ff9b` samples each of a channel's nine pins in fabric
+flops on both edges of hr_clk and of hr_clk90, so the spread between those
+flops now takes the place of the IDDRX1F's set-up and hold in the read
+budget. `scripts/check_read_skew.py` measures it after routing as the
+aperture of each phase, which must stay within 1.07 ns (Clocks and resets,
+HyperRAM read capture). We routed the one-channel test design with the
+static placer on seeds 1 to 8, placed freely and with each pin's sample
+flops kept in columns 2 to 4 beside its I/O cell:
+
+```
+tests/cases/read_skew/route.sh read_skew_beside 0 tests/cases/read_skew/beside.py
+nextpnr-ecp5 --85k --speed 7 --package CABGA554 --json build/release/cases/read_skew_beside/case.json \
+  --lpf build/release/cases/read_skew_beside/case.lpf [--pre-place tests/cases/read_skew/beside.py] \
+  --placer static --seed SEED --write build/sweep/MODESEED.json --sdf build/sweep/MODESEED.sdf
+python3 scripts/check_read_skew.py build/sweep/MODESEED.json --sdf build/sweep/MODESEED.sdf \
+  --clocks tests/cases/read_skew/clocks.csv
+```
+
+## Result
+
+Apertures in ns, phase 0 / phase 1:
+
+| Seed | Placed freely | Beside the I/O cells |
+|---|---|---|
+| 1 | 1.544 / 1.402 | 1.043 / 0.956 |
+| 2 | 1.447 / 1.335 | 1.331 / 1.113 |
+| 3 | 1.433 / 1.239 | 1.181 / 0.985 |
+| 4 | 1.413 / 1.426 | 1.159 / 0.938 |
+| 5 | 1.416 / 1.241 | 1.173 / 0.989 |
+| 6 | 1.341 / 1.427 | 1.318 / 0.954 |
+| 7 | 1.296 / 1.668 | 1.163 / 1.077 |
+| 8 | 1.380 / 1.306 | 1.175 / 0.973 |
+
+Only seed 1 beside the pins stays within 1.07 ns in both phases. The set-up
+and hold that the SDF gives a fabric flop's M input (0 and 0.268 ns) are
+the same on every flop, so the rest is routing. On seed 1 beside the pins
+the routes from INDD to the 36 flops take 0.376 to 1.425 ns, and the
+slowest sits one column from the fastest:
+
+```
+hr_dq[4] capture.rise_0_TRELLIS_FF_Q_5 (hr_clk rise): data 0.384 to 0.469 ns
+hr_dq[7] capture.rise_0_TRELLIS_FF_Q_8 (hr_clk rise): data 1.151 to 1.425 ns   (X3/Y52, pin at X0/Y53)
+```
+
+A placement region therefore does not hold a channel within the limit, and
+the whole design, whose floorplan keeps these flops anywhere in the channel
+region, is not expected to pass. Fixed sites for the 36 flops of each channel
+were not tried.
+
+## Checks on the whole design
+
+On the routed design of the fifteenth run (`build/pnr/r15b/seed1`, netlist
+of `47653d3`, still capturing in the IDDRX1F) the check ran in 17 s and
+failed as it should, on every pin:
+
+```
+ERROR [structure] hr_rwds[7] reaches hyperram[7].pin[8].rwds.pad$IOL.DI (IOLOGIC), which is not a fabric capture flop
+ERROR [structure] channel 7 phase 1 has capture flops on 0 pins (0 flops), not 9 (18)
+check_read_skew: FAILED, 376 errors
+```
+
+The crossing and hold checks with the new fixed-phase rules gave the same
+output on that design as in `runs/2026-12-23-fifteenth-pnr`. No routed
+whole design with `wb_hr_capture` was available, so neither the aperture nor
+the 2.2 ns bound of the falling-edge samples has been seen on it.
