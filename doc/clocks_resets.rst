@@ -283,11 +283,12 @@ the result. With the static placer on seeds 1 to 8, phase 0 spans
 Sample flops                               Phase 0            Within limit
 =========================================  =================  ============
 placed freely                              1.296 to 1.544 ns  no seed
+in the channel 0 region of the floorplan   1.107 to 1.362 ns  no seed
 in columns 2 to 4 beside their I/O cell    1.043 to 1.331 ns  seed 1 only
 =========================================  =================  ============
 
-Phase 1 spans 0.94 to 1.11 ns beside the pins and 1.24 to 1.67 ns placed
-freely. Even next to its I/O cell, a flop's route from INDD takes 0.38 to
+Phase 1 spans 0.94 to 1.11 ns beside the pins, 1.14 to 1.34 ns in the
+region and 1.24 to 1.67 ns placed freely. Even next to its I/O cell, a flop's route from INDD takes 0.38 to
 1.43 ns depending on the wires it gets, so a region alone does not hold the
 channel within 1.07 ns. The release checks keep seed 1 beside the pins as the
 passing case and seed 1 placed freely as a listed miss.

@@ -6,8 +6,20 @@ flops now takes the place of the IDDRX1F's set-up and hold in the read
 budget. `scripts/check_read_skew.py` measures it after routing as the
 aperture of each phase, which must stay within 1.07 ns (Clocks and resets,
 HyperRAM read capture). We routed the one-channel test design with the
-static placer on seeds 1 to 8, placed freely and with each pin's sample
-flops kept in columns 2 to 4 beside its I/O cell:
+static placer on seeds 1 to 8 in three ways: placed freely, with each pin's
+sample flops kept in columns 2 to 4 beside its I/O cell, and with every
+hr_clk and hr_clk90 flop in the channel 0 region of `fpga/floorplan.py`
+(X1 to X30, Y40 to Y62), as the whole design places them. The last used
+this pre-place script:
+
+```
+ctx.createRectangularRegion("hyperram0", 1, 40, 30, 62)
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and cell.ports["CLK"].net is not None and "hr_clk" in cell.ports["CLK"].net.name:
+        ctx.constrainCellToRegion(name, "hyperram0")
+```
+
+The commands were:
 
 ```
 tests/cases/read_skew/route.sh read_skew_beside 0 tests/cases/read_skew/beside.py
@@ -22,16 +34,16 @@ python3 scripts/check_read_skew.py build/sweep/MODESEED.json --sdf build/sweep/M
 
 Apertures in ns, phase 0 / phase 1:
 
-| Seed | Placed freely | Beside the I/O cells |
-|---|---|---|
-| 1 | 1.544 / 1.402 | 1.043 / 0.956 |
-| 2 | 1.447 / 1.335 | 1.331 / 1.113 |
-| 3 | 1.433 / 1.239 | 1.181 / 0.985 |
-| 4 | 1.413 / 1.426 | 1.159 / 0.938 |
-| 5 | 1.416 / 1.241 | 1.173 / 0.989 |
-| 6 | 1.341 / 1.427 | 1.318 / 0.954 |
-| 7 | 1.296 / 1.668 | 1.163 / 1.077 |
-| 8 | 1.380 / 1.306 | 1.175 / 0.973 |
+| Seed | Placed freely | Beside the I/O cells | Channel region |
+|---|---|---|---|
+| 1 | 1.544 / 1.402 | 1.043 / 0.956 | 1.224 / 1.315 |
+| 2 | 1.447 / 1.335 | 1.331 / 1.113 | 1.249 / 1.260 |
+| 3 | 1.433 / 1.239 | 1.181 / 0.985 | 1.107 / 1.338 |
+| 4 | 1.413 / 1.426 | 1.159 / 0.938 | 1.303 / 1.168 |
+| 5 | 1.416 / 1.241 | 1.173 / 0.989 | 1.261 / 1.325 |
+| 6 | 1.341 / 1.427 | 1.318 / 0.954 | 1.230 / 1.223 |
+| 7 | 1.296 / 1.668 | 1.163 / 1.077 | 1.362 / 1.144 |
+| 8 | 1.380 / 1.306 | 1.175 / 0.973 | 1.297 / 1.237 |
 
 Only seed 1 beside the pins stays within 1.07 ns in both phases. The set-up
 and hold that the SDF gives a fabric flop's M input (0 and 0.268 ns) are
@@ -44,10 +56,11 @@ hr_dq[4] capture.rise_0_TRELLIS_FF_Q_5 (hr_clk rise): data 0.384 to 0.469 ns
 hr_dq[7] capture.rise_0_TRELLIS_FF_Q_8 (hr_clk rise): data 1.151 to 1.425 ns   (X3/Y52, pin at X0/Y53)
 ```
 
-A placement region therefore does not hold a channel within the limit, and
-the whole design, whose floorplan keeps these flops anywhere in the channel
-region, is not expected to pass. Fixed sites for the 36 flops of each channel
-were not tried.
+A placement region therefore does not hold a channel within the limit. In
+the channel region every seed fails both phases, so the whole design is not
+expected to pass with its present floorplan. Fixed sites for the 36 flops of
+each channel were not tried, and a region of one row beside each pin (X2 to
+X3) could not be legalized by the static placer.
 
 ## Checks on the whole design
 
