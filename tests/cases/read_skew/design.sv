@@ -97,7 +97,7 @@ module wb_read_skew_case #(
     end
   end
 
-  // an unloaded flop, kept so that the other cases route as before
+  // left unloaded, so that the other cases keep their netlist and placement
   if (FAULT == 2) begin : core_clk_sample
     (* keep *) logic spare;
 
