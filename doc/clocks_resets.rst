@@ -292,9 +292,9 @@ region and 1.24 to 1.67 ns placed freely. Even next to its I/O cell, a flop's ro
 1.43 ns depending on the wires it gets, so a region alone does not hold the
 channel within 1.07 ns. The release checks keep seed 1 beside the pins as the
 passing case and seed 1 placed freely as a listed miss.
-``fpga/floorplan.py`` keeps the sample flops only inside the channel region,
-so the whole design is not expected to pass this check with the present
-floorplan.
+``fpga/floorplan.py`` keeps the sample flops only inside the channel region.
+On three routed seeds of the whole design two to four of the 16 channel
+phases a seed were over the limit, all of them phase 0, at up to 1.250 ns.
 
 USB input capture
 ~~~~~~~~~~~~~~~~~

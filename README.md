@@ -147,4 +147,4 @@ log gives one path a clock.
 18. A double-bit error drops a free-list entry up to two places behind the head; once `ecc_fatal` is set the allocator turns its bank-bound assertion off.
 19. The path from the USB input cells to the next `usb_clk` flops has 6.37 ns, which nextpnr does not time because it sees two unrelated clocks; only the crossing check measures it. With the USB region of `fpga/floorplan.py` it took 5.15 to 5.90 ns on the four seeds of `47653d3`.
 20. The PHY model fixes its answer 16 MDC periods before the master samples the link bit, and the management test saw 124.2 us against its 125 us bound.
-21. The fabric read capture of `cf5ff9b` puts the HyperRAM read margin on the routed spread of each channel's 36 sample flops, which `scripts/check_read_skew.py` holds to 1.07 ns a phase. On the one-channel design routed on the sites of channel 0 (`runs/2026-12-23-read-skew-cases`) the flops placed freely span 1.30 to 1.54 ns in phase 0 on all eight seeds (`read_skew_placed_freely`, a listed miss of the release checks), in the channel 0 region of `fpga/floorplan.py` 1.11 to 1.36 ns, and kept beside their I/O cells 1.04 to 1.33 ns, within the limit on seed 1 only. `fpga/floorplan.py` keeps them only in the channel region, and no routed whole design with this capture has been checked.
+21. The fabric read capture of `cf5ff9b` puts the HyperRAM read margin on the routed spread of each channel's 36 sample flops, which `scripts/check_read_skew.py` holds to 1.07 ns a phase. On the one-channel design routed on the sites of channel 0 (`runs/2026-12-23-read-skew-cases`) the flops placed freely span 1.30 to 1.54 ns in phase 0 on all eight seeds (`read_skew_placed_freely`, a listed miss of the release checks), in the channel 0 region of `fpga/floorplan.py` 1.11 to 1.36 ns, and kept beside their I/O cells 1.04 to 1.33 ns, within the limit on seed 1 only. `fpga/floorplan.py` keeps them only in the channel region. On the whole design routed on seeds 2, 3 and 4 (`build/pnr/r16`), two to four phase 0 apertures a seed are over the limit, at up to 1.250 ns, so the check fails on every seed; the crossing and hold checks pass, the falling-edge samples taking at most 1.783 ns of their 2.2 ns.

@@ -75,6 +75,34 @@ check_read_skew: FAILED, 376 errors
 ```
 
 The crossing and hold checks with the new fixed-phase rules gave the same
-output on that design as in `runs/2026-12-23-fifteenth-pnr`. No routed
-whole design with `wb_hr_capture` was available, so neither the aperture nor
-the 2.2 ns bound of the falling-edge samples has been seen on it.
+output on that design as in `runs/2026-12-23-fifteenth-pnr`.
+
+The whole design with `wb_hr_capture` was then routed outside this record
+(`build/pnr/r16`, netlist `build/r16.json`). Seeds 2, 3 and 4 finished and
+seed 1 stopped while routing. We ran the three checks on the finished seeds
+without writing into that folder:
+
+```
+python3 scripts/check_read_skew.py build/pnr/r16/seedSEED/routed.json
+python3 scripts/check_crossings.py build/pnr/r16/seedSEED/routed.json --csv build/r16/crossings_seedSEED.csv
+python3 scripts/check_hold.py build/pnr/r16/seedSEED/routed.json
+```
+
+| Channel | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|
+| 0 | 1.003 / 0.923 | **1.124** / 0.918 | **1.130** / 0.918 |
+| 1 | **1.171** / 0.893 | 0.987 / 0.893 | **1.250** / 0.923 |
+| 2 | **1.188** / 0.938 | **1.126** / 0.893 | 0.865 / 0.923 |
+| 3 | **1.124** / 0.938 | 0.950 / 0.923 | **1.181** / 0.893 |
+| 4 | 0.854 / 0.741 | 0.858 / 0.738 | 0.851 / 0.741 |
+| 5 | 0.851 / 0.870 | 0.851 / 0.812 | 0.976 / 0.812 |
+| 6 | **1.126** / 0.741 | 0.851 / 0.792 | 1.069 / 0.812 |
+| 7 | 1.001 / 0.866 | 0.976 / 0.812 | 0.858 / 0.741 |
+
+Apertures in ns, phase 0 / phase 1, over 1.07 ns in bold. Every phase 1 is
+within the limit and two to four phase 0 apertures a seed are not, all on
+hr_clk rising-edge flops, so the skew check fails on every seed. The
+crossing check passed on all three with 3,069 bits in 865 groups; the
+falling-edge samples took at most 1.783 ns of their 2.2 ns and the rising-edge
+ones 1.458 ns of 7.2 ns. The hold check passed on all three, worst hr_clk
+slack 0.394 ns.
