@@ -293,7 +293,7 @@ region and 1.24 to 1.67 ns placed freely. Even next to its I/O cell, a flop's ro
 channel within 1.07 ns. The release checks keep seed 1 beside the pins as the
 passing case and seed 1 placed freely as a listed miss.
 ``fpga/floorplan.py`` keeps the sample flops only inside the channel region.
-On three routed seeds of the whole design two to four of the 16 channel
+On three routed seeds of the whole design (same record) two to four of the 16 channel
 phases a seed were over the limit, all of them phase 0, at up to 1.250 ns.
 
 USB input capture
