@@ -25,6 +25,10 @@ FIFO_STORAGE = [
 # The fixed-phase transfer of hr_ck_enable has 7.5 ns from the falling edge
 # of hr_clk to the next hr_clk90 rising edge (HyperRAM clock enable).
 #
+# The read samples taken on hr_clk90 reach the next hr_clk rising edge 7.5 ns
+# after a rising and 2.5 ns after a falling hr_clk90 edge, each less 0.30 ns
+# of skew between the two primary clocks (HyperRAM read capture).
+#
 # The USB inputs are taken in their I/O cells on usb_capture_clk, 10.42 ns
 # after usb_clk from the same PLL, and the bridge takes them at the next
 # usb_clk edge 6.67 ns later, less 0.30 ns of skew between the two primary
@@ -37,6 +41,10 @@ FIFO_STORAGE = [
 EXCEPTIONS = [
     {"kind": "fixed phase", "from": {"hr_clk"}, "edge": "fall", "to": {"hr_clk90"},
      "cells": {("IOLOGIC", "TXDATA0"), ("SIOLOGIC", "TXDATA0")}, "bound": 7.5},
+    {"kind": "fixed phase", "from": {"hr_clk90"}, "edge": "rise", "to": {"hr_clk"}, "capture_edge": "rise",
+     "cells": {("TRELLIS_FF", "DI"), ("TRELLIS_FF", "M")}, "bound": 7.2},
+    {"kind": "fixed phase", "from": {"hr_clk90"}, "edge": "fall", "to": {"hr_clk"}, "capture_edge": "rise",
+     "cells": {("TRELLIS_FF", "DI"), ("TRELLIS_FF", "M")}, "bound": 2.2},
     {"kind": "fixed phase", "from": {"usb_capture_clk"}, "edge": "rise", "to": {"usb_clk"},
      "cells": {("TRELLIS_FF", port) for port in ("DI", "M", "CE", "LSR")}, "bound": 6.37},
     {"kind": "start sequence", "from": {"ref_clk"}, "edge": None,
@@ -78,6 +86,7 @@ class Netlist:
                 raise CannotRun(f"{path}: expected one flattened module, found {len(modules)}")
             module = next(iter(modules.values()))
             self.cells = module["cells"]
+            self.ports = module.get("ports", {})
             netnames = module["netnames"]
             for name, cell in self.cells.items():
                 if not isinstance(cell["type"], str) or not isinstance(cell["connections"], dict):
@@ -527,7 +536,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
     for cell_name in netlist.cells:
         _, capture, _ = roles[cell_name]
         for port, clock_port in capture.items():
-            clock, _ = clock_of(cell_name, clock_port)
+            clock, capture_edge = clock_of(cell_name, clock_port)
             if clock is None:
                 continue
             foreign = set(periods) - {clock}
@@ -538,7 +547,7 @@ def find_crossings(netlist, delays, lut_ram, table, report):
                     continue
                 crossings.append({
                     "source": source_cell, "source_port": source_port, "source_clock": source_clock, "edge": edge,
-                    "destination": cell_name, "port": port, "clock": clock,
+                    "destination": cell_name, "port": port, "clock": clock, "capture_edge": capture_edge,
                     "delay": delay + setup, "depth": depth, "fan_in": len(sources),
                 })
 
@@ -634,6 +643,7 @@ def classify_rule(crossing, netlist, structure, periods):
     for exception in EXCEPTIONS:
         if (crossing["source_clock"] in exception["from"] and crossing["clock"] in exception["to"]
                 and exception["edge"] in (None, crossing["edge"])
+                and exception.get("capture_edge") in (None, crossing["capture_edge"])
                 and (destination["type"], crossing["port"]) in exception["cells"]):
             crossing["kind"] = exception["kind"]
             crossing["bound"] = exception["bound"]
@@ -704,11 +714,11 @@ def classify_rule(crossing, netlist, structure, periods):
 def summarize(crossings, report):
     groups = defaultdict(list)
     for crossing in crossings:
-        key = (crossing["source_clock"], crossing["clock"], crossing["kind"], crossing["instance"])
+        key = (crossing["source_clock"], crossing["clock"], crossing["kind"], crossing["instance"], crossing["bound"])
         groups[key].append(crossing)
 
     rows = []
-    for (source_clock, clock, kind, instance), members in sorted(groups.items()):
+    for (source_clock, clock, kind, instance, _), members in sorted(groups.items()):
         worst = max(members, key=lambda crossing: crossing["delay"])
         rows.append((source_clock, clock, kind, instance or "(top)", str(len(members)),
                      f"{worst['delay']:.2f}", f"{worst['bound']:.2f}"))
@@ -722,10 +732,7 @@ def summarize(crossings, report):
                                       f"{crossing['port']} ({crossing['clock']}): routed delay "
                                       f"{crossing['delay']:.3f} ns, not under {crossing['bound']:.3f} ns")
 
-    header = ("from", "to", "kind", "instance", "bits", "worst ns", "bound ns")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    for row in [header] + rows:
-        print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+    print_table(("from", "to", "kind", "instance", "bits", "worst ns", "bound ns"), rows)
 
     kinds = defaultdict(int)
     for crossing in crossings:
@@ -744,6 +751,28 @@ def write_csv(path, crossings):
                              crossing["source"], crossing["destination"], crossing["port"],
                              f"{crossing['delay']:.3f}", f"{crossing['bound']:.3f}",
                              crossing["problem"][1] if crossing["problem"] else ""])
+
+
+def print_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    for row in [header] + rows:
+        print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+
+
+def routed_parser(description):
+    """Arguments that every check of a routed design takes."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("routed", help="routed design written by nextpnr --write")
+    parser.add_argument("--sdf", help="delays written by nextpnr --sdf (default: routed.sdf beside the design)")
+    parser.add_argument("--clocks", default="fpga/clocks.csv")
+    parser.add_argument("--expect", metavar="KIND",
+                        help="pass only if the check fails with at least one error of this kind")
+    return parser
+
+
+def timing_arguments(parser):
+    parser.add_argument("--database", default=TRELLIS, help="Trellis ECP5 database, for the LUT RAM timing")
+    parser.add_argument("--speed", default="7", help="speed grade of the timing data")
 
 
 def finish(report, args, summary):
@@ -773,15 +802,9 @@ exit_status = 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("routed", help="routed design written by nextpnr --write")
-    parser.add_argument("--sdf", help="delays written by nextpnr --sdf (default: routed.sdf beside the design)")
-    parser.add_argument("--clocks", default="fpga/clocks.csv")
-    parser.add_argument("--database", default=TRELLIS, help="Trellis ECP5 database, for the LUT RAM timing")
-    parser.add_argument("--speed", default="7", help="speed grade of the timing data")
+    parser = routed_parser(__doc__)
+    timing_arguments(parser)
     parser.add_argument("--csv", help="write every crossing, one row a bit, to this file")
-    parser.add_argument("--expect", metavar="KIND",
-                        help="pass only if the check fails with at least one error of this kind")
     args = parser.parse_args()
 
     report = Report("check_crossings")
