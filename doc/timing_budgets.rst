@@ -319,7 +319,14 @@ capture flops in the three columns beside it, and
 ``scripts/check_read_skew.py`` measures the aperture of every channel and
 phase in the routed design and fails above 1.07 ns. That limit is the
 0.57 ns of set-up and hold that an IDDRX1F takes plus 0.50 ns for routing.
-The routed figures are in the summary above.
+With the capture cells on the fixed sites of ``fpga/floorplan.py`` the
+widest aperture was 0.974 ns on the committed seed and 0.964 and 0.963 ns on
+seeds 2 and 4 (``runs/2026-12-23-sixteenth-pnr``). A fabric flop's set-up
+and hold there are 0 and 0.268 ns, and the rest is routing, which nextpnr
+does not time, so the figure must be taken again from every routed seed.
+The budget keeps the limit, not the routed figure, and
+``scripts/hr_read_reach.py`` finds that a margin remains in every phase up
+to an aperture of 1.41 ns.
 
 Centred on the eye, each side keeps 0.41 ns. The HyperRAM channel section of
 the specification derives what moves the eye after training (Drift between

@@ -58,3 +58,20 @@ evaluate("IDDRX1F on hr_clk alone", [0.0])
 evaluate("hr_clk inverted beside it", [0.0, 5.0])
 evaluate("CK 0.05 ns later, all the write hold allows", [0.0, 0.05])
 evaluate("four phases 1.25 ns apart", [0.0, 1.25, 2.5, 3.75], FABRIC_EYE)
+
+
+def worst_margin(aperture):
+    worst = math.inf
+    for step in range(STEPS):
+        start = BIT * step / STEPS
+        found = [run for run in (best_run(start, phase, EYE_BEFORE_CAPTURE - aperture) for phase in (0.0, 2.5)) if run]
+        if not found:
+            return -math.inf
+        worst = min(worst, max(found, key=lambda run: run[0])[1])
+    return worst
+
+
+widest = FABRIC_APERTURE
+while worst_margin(widest + 0.01) >= 0:
+    widest += 0.01
+print(f"widest capture aperture that keeps a margin in every phase: {widest:.2f} ns")

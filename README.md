@@ -66,15 +66,16 @@ which brought CI down from 4,063 s on `130f68f` (1,598 s on `2871924`
 beside four place-and-route runs). The commits after `5b7d0dc` change only
 the README and run records.
 
-Place and route for a release uses HeAP with the regions of
-`fpga/floorplan.py` and router1 (`scripts/full.sh`), about 60 to 80
-minutes a seed:
+Place and route for a release uses HeAP with the regions and the fixed
+read-capture sites of `fpga/floorplan.py` and router1 (`scripts/full.sh`),
+about 60 to 80 minutes a seed:
 
 ```
 make synth
 PLACER=heap scripts/pnr.sh SEED --pre-place fpga/floorplan.py --router router1
 python3 scripts/pnr_summary.py --committed 1 1 2 3 4
 python3 scripts/report_setup.py build/pnr/seedSEED/routed.json
+python3 scripts/check_read_skew.py build/pnr/seedSEED/routed.json
 ```
 
 `scripts/report_setup.py` lists the worst setup paths of every clock from
@@ -87,8 +88,8 @@ log gives one path a clock.
 |---|---|---|
 | Allocator takes four allocates and two releases every core cycle with no bubble, at saturation in the core-level bench | 575,556 cycles of 4 + 2 in a 1.2M-cycle run (500,000 needed), no refusal with 16 or more free, free never below the floor reserve | `runs/2026-12-21-saturation`; `core_saturation_full` runs in CI |
 | Allocator timed alone at 67 MHz (core 50 MHz plus a third) | 88.1 and 89.8 MHz on seeds 1 and 2 | `runs/2026-12-21-allocator-ooc` |
-| Every other unit timed alone with a third to spare | engine 94.17 and 96.44 MHz (67) on the repaired RTL, HyperRAM channel 153.6 MHz (133) with the paired resets, trace 85.26 (67) with the packed ring, MAC 167 MHz on rx_clk and tx_clk on three of four seeds, page map 83.1 and 78.6 (67), rebalancer 69.8 to 73.1 (67), drain 104.3 and 108.0 (67), link 81.5 and 80.3 (67), framer 155.4 (107), status receiver 114.8 (107), USB bridge 179.4 (80), MDIO master 200.6 and 198.3 (67) | `runs/2026-12-23-fault-repairs`, `runs/2026-12-22-reset-crossings`, `runs/2026-12-22-trace-capacity`, `runs/*-ooc`, `runs/2026-12-22-area`, `runs/2026-12-21-link-lag-slot` |
-| Every clock met in the whole design on the committed seed (1) and on at least one of three others, all four reported, no `--timing-allow-fail` | on the netlist of `47653d3` (every repair below), seeds 1, 3 and 4 meet every clock and seed 2 misses lvds_clk_l at 76.14 MHz: core_clk 55.40 to 57.77 MHz (50), hr_clk 110.91 to 124.56 (100), rx_clk 130.63 to 158.00 (125), tx_clk 133.51 to 149.84 (125), lvds_clk 76.14 to 277.01 (80), lrx_clk 108.73 to 118.60 (80), usb_clk 124.95 to 140.10 (60); 75,077 of 83,640 LUT cells (89%); the crossing, hold and reset network checks pass on all four; seed 1 packs into a bitstream | `runs/2026-12-23-fifteenth-pnr` |
+| Every other unit timed alone with a third to spare | engine 94.17 and 96.44 MHz (67) on the repaired RTL, HyperRAM channel 164.77 and 160.88 MHz (133) with the two-phase read capture, trace 85.26 (67) with the packed ring, MAC 167 MHz on rx_clk and tx_clk on three of four seeds, page map 83.1 and 78.6 (67), rebalancer 69.8 to 73.1 (67), drain 104.3 and 108.0 (67), link 81.5 and 80.3 (67), framer 155.4 (107), status receiver 114.8 (107), USB bridge 179.4 (80), MDIO master 200.6 and 198.3 (67) | `runs/2026-12-23-hr-read-reach`, `runs/2026-12-23-fault-repairs`, `runs/2026-12-22-trace-capacity`, `runs/*-ooc`, `runs/2026-12-22-area`, `runs/2026-12-21-link-lag-slot` |
+| Every clock met in the whole design on the committed seed (1) and on at least one of three others, all four reported, no `--timing-allow-fail` | on the netlist of `cf5ff9b` (the two-phase read capture; no RTL change since) with the floorplan of `73e8ac9`, seeds 1, 2 and 4 meet every clock and seed 3 was stopped in routing (55,538 wires still overused after 4,749 s): core_clk 58.27 to 60.69 MHz (50), hr_clk 112.02 to 118.62 (100), rx_clk 138.56 to 158.55 (125), tx_clk 153.47 to 161.13 (125), lvds_clk 84.42 to 294.81 (80), lrx_clk 120.53 to 133.56 (80), usb_clk 137.12 to 141.82 (60); 75,299 of 83,640 LUT cells (90%); the crossing, hold, reset network and read-capture skew checks pass on all three; seed 1 packs into a bitstream | `runs/2026-12-23-sixteenth-pnr` |
 | End to end through the real FPGA top with every device modelled at the pins, every page's data checked at the back-end and every allocate predicted by the pool model | short, error, timeout, per-domain reset, pool, port-speed, management, trace, ECC, retraining, kept-ahead, disabled-port, line-rate and pulled-port runs and their planted faults pass in CI | `tb/top`, `tests/manifest/top.txt` |
 | Every enabled leaf keeps an allocated-ahead page of its own | an initiator's 4 KB transfer is granted and commits while another stalls with its pages ahead; with four stalled, all 12 idle initiators are granted (none on `130f68f`) | `engine_ahead_kept*`, `top_ahead_kept`, `runs/2026-12-23-fault-repairs` |
 | Four transfers of a port in turn at line rate | FIFO peak 381 of 1,023 words, no overrun, all four committed; `port_overruns` 0 at the top level | `engine_line_rate_four`, `top_line_rate_four` |
@@ -97,17 +98,19 @@ log gives one path a clock.
 | Ports at 10 and 100 Mb/s beside two at 1000, each at its own line rate | 95.620, 9.565, 955.540 and 956.131 Mb/s in the long run (`5a778ea`), and the CI version every run | `runs/2026-12-22-port-runs`, `top_port_speeds` |
 | Pulled port: uncommitted pages back within 853 core cycles of the last edge and within one rebalancing window | at the 896-page cap 600, 599 and 576 core cycles at 1000, 100 and 10 Mb/s on the RTL of `47653d3` (916 to 927 on `130f68f`); 48 transfers open, back after 149 cycles with the clock stopped and 82 with the enable cleared; in the unit bench 64 open transfers spliced within 265 cycles of `port_up` falling | `runs/2026-12-23-fault-repairs`, `runs/2026-12-22-pulled-port-splices`, `top_pulled_many`, `top_pulled_enable`, `engine_pulled_64` |
 | A request to a port that is not accepting is answered with `port_down` | refused with value 4,096 after the port's enable is cleared, in the unit and top benches | `engine_port_down_answer`, `top_disabled_port` |
+| HyperRAM read capture trains and keeps its margin at every round-trip phase | on a 1.31 ns eye, clock-to-data 4.0 to 9.0 ns in 0.25 ns steps all train and run 0.22 ns either side without a capture fault (5 of 21 steps failed on `edd80ae`); at the top level eight channels at 6.75 to 8.5 ns all train in phase 1 and `path_up` rises at 273 us (three never trained on `edd80ae`) | `hr_channel_read_reach`, `top_hr_read_reach`, `runs/2026-12-23-hr-read-reach` |
+| Every external interface has a timing budget that closes | yes, on assumed figures marked as such. The HyperRAM read closes for every round-trip phase with +0.19 ns a side, +0.14 where neither capture phase sees the whole eye, on a 1.07 ns capture aperture; the routed aperture was 0.974 ns at most on the committed seed (`scripts/check_read_skew.py`) | `doc/timing_budgets.rst`, `scripts/hr_read_reach.py`, `runs/2026-12-23-sixteenth-pnr` |
 | PHY management at the top level: link state of every PHY over MDIO, the PHY link gate, the ended-transfer history answering a lost notify (R-27) | `top_phy_management`, `top_phy_link_gate`, `top_history` pass in CI with ten planted faults caught | `runs/2026-12-22-port-runs` |
 | Single link frames corrupted in mid-traffic with the link locked: every page stored once (R-1) | 33 replays for 33 corrupted expected frames, no retraining, every page stored once in the 30-event run | `runs/2026-12-22-port-runs` |
 | Trace capture holds 16K events around a trigger on allocator and quota state | 16,384 distinct events read around the trigger at one event every 217 cycles and in bursts of seven a cycle (2,050 and 14,330 on `130f68f`); at saturation 16,384 events over 2,731 cycles, every entry matched | `trace_capacity_sparse`, `trace_capacity_burst`, `core_trace_saturation`, `runs/2026-12-22-trace-capacity` |
 | Trace armed over USB on allocator state (free count) and on quota state (port above its share), every entry read back and checked against the bench | both captures match entry by entry, with cycle stamps and the trigger state entry | `top_trace_free_count` |
 | SECDED at the top level: single-bit errors in the free list, page map, transfer record and replay window corrected and counted with every page intact; a free-list double-bit error drops one page; a page-map double-bit error refuses new requests with `port_down` until a core reset (R-24) | `top_ecc_*` pass in CI | `runs/2026-12-22-fault-tests` |
-| HyperRAM retraining under full write load at the top level, no abort and every page intact (R-21) | 484 to 532 pattern reads a channel in 1.37 ms, about four whole retrainings, ports at 939 to 941 Mb/s | `top_hr_retrain_load`, `runs/2026-12-22-fault-tests` |
+| HyperRAM retraining under full write load at the top level, no abort and every page intact (R-21) | 624 to 707 pattern reads a channel in 1.37 ms, about two and a half retrainings of both capture phases, ports at 941.6 to 943.4 Mb/s (bench of `a41927a`) | `top_hr_retrain_load`, `runs/2026-12-23-hr-read-reach` |
 | Two pool turnovers with all four ports at line rate, no page leaked or held twice against the pool model | 4 KB, 8.5 KB and 64 KB at 951.3 to 956.1 Mb/s a port (`b1ce507`); 128 KB ran at 955.7 to 956.4 Mb/s with every check passing but the host model's starved last transfer (known issue 11). Not repeated on the repaired RTL | `runs/2026-12-21-rate-runs`, `runs/2026-12-21-host-send-order` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,917 crossing bits in 721 groups on all four seeds of `47653d3` | `runs/2026-12-23-fifteenth-pnr` |
-| No asynchronous reset reaches running logic of another clock between its edges | no path on the synthesized netlist (11,973 paths in 1,727 groups on `130f68f`); checked in CI after synthesis | `scripts/check_reset_crossings.py`, `runs/2026-12-22-reset-crossings` |
-| Hold on every clock | no violation on any routed seed; worst slack 0.228 ns from the SDF, clock skew not included | `runs/2026-12-23-fifteenth-pnr` |
-| HyperRAM drift that the board can produce, followed at full load | derived as 0.00016 ps/µs; the retrainer follows 0.5 ps/µs at full load | `doc/specification.rst` (HyperRAM channel), `hr_channel_retrain_board*` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 3,069 crossing bits in 865 groups on seeds 1, 2 and 4 of `cf5ff9b`, the hr_clk90 read samples into hr_clk within their fixed-phase bounds (at most 1.57 ns of 2.2 ns) | `runs/2026-12-23-sixteenth-pnr` |
+| No asynchronous reset reaches running logic of another clock between its edges | no path on the synthesized netlist (11,973 paths in 1,727 groups on `130f68f`); checked in CI after synthesis, with a delay line's controls not followed to its output (`7699f6b`) | `scripts/check_reset_crossings.py`, `runs/2026-12-22-reset-crossings` |
+| Hold on every clock | no violation on any routed seed; worst slack 0.228 ns from the SDF, clock skew not included | `runs/2026-12-23-sixteenth-pnr` |
+| HyperRAM drift that the board can produce, followed at full load | derived as 0.00016 ps/µs; the retrainer follows 0.25 ps/µs at full load, and no longer 0.5, since a retraining now reads both capture phases (about 1.5 ms at full load) | `doc/specification.rst` (HyperRAM channel), `hr_channel_retrain_board*`, `runs/2026-12-23-hr-read-reach` |
 | Every top-level port has a pin, bank and legal I/O standard, pairs on legal sites, frequencies match the clock table | checked in CI, nine planted faults rejected | `make pins` |
 | Murphi models of the link and the allocator pipeline, each under five minutes | link 46 s, pool 152 s, banks 6 s, six planted rule changes caught | `make model` (not rerun since 2026-12-21; needs rumur, which this machine does not have) |
 | Coverage of 90% of RTL lines | 96.6% of `rtl/core` (2,533 of 2,622 line and branch points) on the tree of `9eb126e`, 272 tests of which the three listed misses failed; 96.9% on `894c082` | `scripts/coverage.sh`, `runs/2026-12-21-coverage` |
@@ -117,7 +120,6 @@ log gives one path a clock.
 
 | Target | Where it stands |
 |---|---|
-| Every external interface has a timing budget that closes | not met for the HyperRAM read: the capture reaches 3.18 ns of the 6.31 ns it needs, so a channel whose round trip falls in 13.3% of phases never finishes training and `path_up` never rises, and 14.1% train with a negative margin (`scripts/hr_read_reach.py`). Every repair weighed (a second capture phase, CK delay, fabric capture, four phases, RWDS strobe) needs a clock, a DQS group or a placement check this device or flow does not give (`doc/timing_budgets.rst`, HyperRAM read). The other budgets close on assumed figures marked as such |
 | Release runs (`make full`) from a clean checkout within five hours | not run as one target. Its parts ran separately on the commits named in this README |
 | Full-length rate runs, three pool turnovers at each size and the mixed stream | not run: at the 12 us a second that the bench reaches with five runs side by side on this machine they take 6.9 to 9.7 hours each, against 23.6 us a second needed for five hours; profiling put 70% of the time in Verilator's per-time-step evaluation, and cutting the models' time steps gained about 8% (`runs/2026-12-22-bench-speed`) |
 | LUT estimate (47,700) | not met: 68,645 LUTs flat and 75,077 of 83,640 LUT cells placed (89%) on the repaired RTL. The engines (3.18 times their estimate, with the 24-entry ahead table and the port-down pass) and the rebalancer (2.32) carry the excess; `doc/utilization.rst` gives the causes |
@@ -127,24 +129,26 @@ log gives one path a clock.
 
 ### Known issues
 
-1. Timing: the device is 89% full. router1 meets every clock on seeds 1, 3 and 4 but takes 44 to 60 minutes to route. Seed 2 misses lvds_clk_l on the left reset's 12.1 ns route to the right FIFO's write-side reset synchronizers, and seeds 1 and 4 keep only 4.91 and 1.08 MHz there (`runs/2026-12-23-fifteenth-pnr`). router2 diverged on four of six seeds of an earlier netlist (`runs/2026-12-21-twelfth-pnr`). The channel regions of `fpga/floorplan.py` hold the hr_clk flops other than the reset synchronizers, the block RAMs and their private LUT cones.
+1. Timing: the device is 90% full. router1 meets every clock on seeds 1, 2 and 4 of the seventeenth run but took 88 to 108 minutes a seed beside a CI run, and seed 3 was stopped after 79 minutes of routing with 55,538 wires still overused (`runs/2026-12-23-sixteenth-pnr`). lvds_clk_l, which seed 2 of the fifteenth run missed on the left reset's 12.1 ns route to the right FIFO's write-side reset synchronizers, kept 4.42 to 22.62 MHz. router2 diverged on four of six seeds of an earlier netlist (`runs/2026-12-21-twelfth-pnr`). The channel regions of `fpga/floorplan.py` hold the hr_clk flops other than the reset synchronizers and the read capture, the block RAMs and their private LUT cones, and the read-capture cells are fixed on their sites.
 2. The core reset leaves `wb_reset_sync` on a primary network, which nextpnr neither delays nor times. `scripts/check_reset_global.py` bounds its release at half a period with 3.0 ns assumed for the network, and the FPGA build leaves reset half a cycle after the behavioural one.
 3. Two RTL faults found by the long port runs and not fixed: a port whose receive clock comes back at another speed keeps its old `port_speed` until two speed windows after the clean-clock wait and loses its first frames (`top_speed_change`); and `port_up` fell 69 core cycles after the last receive clock edge at 1000 Mb/s against the interface specification's 67 on `a1719c9` (`top_pulled_cap_1000`, a listed miss of the full-length manifest). On the RTL of `47653d3` the same run went down after 67, so the latency depends on where the stop falls against the monitor's sampling and the cause is not removed.
 4. The host model rejects a late query reply for a transfer it has given up, which failed `top_pulled_cap_100` on `a1719c9` (full-length manifest); on `47653d3` no reply came late and the run passed, so the model is not mended.
 5. A pulled port's transfer whose full stripes still wait in the engine's eight stripe buffers is spliced only once they have gone, up to about 1,024 cycles later and longer behind a retraining channel, so its pages can come back after the window. This is derived, not measured (`engine_port_down_queued` shows the order, not the worst time).
-6. Listed misses in the benches: `hr_channel_retrain_drift`, `hr_channel_retrain_load` and `hr_channel_retrain_load_slow_drift`. Stepped retraining follows 0.5 ps/µs at full load, not the 2 ps/µs these tests use; the drift the board can produce is far lower, and the tests of that drift pass.
+6. Listed misses in the benches: `hr_channel_retrain_drift`, `hr_channel_retrain_load`, `hr_channel_retrain_load_slow_drift`, `hr_channel_retrain_board_double` and the 3 ms run of `hr_channel_retrain_slow_drift`. A retraining reads both capture phases, about 1.5 ms at full load, so the stepped retrainer follows 0.25 ps/µs at full load but not the 0.5 to 2 ps/µs these tests use, and a 3 ms run at two-thirds load holds four retrainings against the six it asks (the same drift over 6 ms passes). The drift the board can produce is far lower, and the tests of that drift pass.
 7. A port that went down comes back only once every reclaim list is empty, not only its own, so a port taken down by the PHY link gate can wait for another port's walk (`doc/interface.rst`, Differences in the RTL).
 8. The trace's cycle stamp has 16 bits, so entries 65,536 or more cycles apart (1.31 ms) cannot be told from ones 65,536 cycles closer, and only the lowest port's admission answer of a cycle is recorded. The top-level trace sees one event every few hundred core cycles and its CI captures held 134 and 34 events, so a full ring at the top level was not run; the unit and core benches fill it. The free list's `ecc_inject` is not used at the top level, because the corrupted page is read only after the whole free list has gone round; the tests flip the stored word instead.
 9. Only five reclaims reach release port 0 in the CI pool run; the page map uses it only when both read lanes hold a page, so a change in the walk's timing could leave none and fail the check. Borrowers are never short of room in the top-level pool test, so giving share back as transfers end is not exercised there.
 10. `errors` bit 5 is set at every start while the channels train.
 11. No two-turnover 128 KB run has finished with the host model that sends in grant order (`1d62548`); the earlier runs timed out each port's last transfer because the host starved it. No two-turnover run was repeated on the repaired RTL, and the link replays without a fault seen in `runs/2026-12-21-rate-runs` have been checked only by 4 KB runs of 400 and 2,000 transfers a port since their fix (review R-26).
 12. The engine bench does not check that an aborted transfer's ahead entries are freed, nor the rule that a leaf that is not enabled takes only shared ahead pages; no test makes a failure report arrive between a pulled port's splice and the slot's reuse. A class 1 grant, status or reply cannot arise in this build (class 1 requests are refused), so the notify class bit of those kinds is tested only on refusals.
-13. The reset-crossing check does not look at block RAM ports and assumes resets are combined as an AND of active-low signals. In the FPGA build the core, hr, tx, rx and lrx resets are one net, so it cannot see a path that only one of those resets would take; a synthesis of `wb_core` alone with each reset its own port showed none but 280 paths from `tx_arst_n` into the MAC transmit FIFO's storage, read only by logic held in the same reset. The MAC's reset pair has no hold handshake, so a far-side pulse shorter than about two local cycles could be missed.
-14. Interface budgets rest on assumed figures: the HyperRAM write closes only on the assumed skew between two clock nets, and the USB budgets on assumed USB PLL figures (`doc/timing_budgets.rst`).
+13. The reset-crossing check does not look at block RAM ports and assumes resets are combined as an AND of active-low signals. In the FPGA build the core, hr, tx, rx and lrx resets are one net, so it cannot see a path that only one of those resets would take; a synthesis of `wb_core` alone with each reset its own port showed none but 280 paths from `tx_arst_n` into the MAC transmit FIFO's storage, read only by logic held in the same reset. The MAC's reset pair has no hold handshake, so a far-side pulse shorter than about two local cycles could be missed. A DELAYF passes only its data input to Z in the check, so a reset that reaches a delay line's LOADN, MOVE or DIRECTION is not followed into the capture flops; the HyperRAM channels' resets load tap 0 that way, which moves the pad data in time but is sampled like pad data.
+14. Interface budgets rest on assumed figures: the HyperRAM write closes only on the assumed skew between two clock nets, the HyperRAM read on the assumed tDV, board skew, DELAYF mismatch and clock jitter with the capture aperture at its 1.07 ns limit, and the USB budgets on assumed USB PLL figures (`doc/timing_budgets.rst`).
 15. Verilator 5.046 loses writes made in nested loops that wait for the clock unless `-fno-life` is given; every bench Makefile sets it. Verilator threads make the top bench slower.
 16. The rebalancer's claim that stale leaf values never make the above-floor part too small was checked by a random search over small states, not proved. The Murphi pool model leaves out shares and the port cap.
 17. The crossing check's rules rely on instance and register names (`sync_meta`, `sync_hold`, `rd_data`, `u_wr_gray_sync`, `g_beacon`, `reset_buffer`); a rename makes it fail, not pass.
 18. A double-bit error drops a free-list entry up to two places behind the head; once `ecc_fatal` is set the allocator turns its bank-bound assertion off.
 19. The path from the USB input cells to the next `usb_clk` flops has 6.37 ns, which nextpnr does not time because it sees two unrelated clocks; only the crossing check measures it. With the USB region of `fpga/floorplan.py` it took 5.15 to 5.90 ns on the four seeds of `47653d3`.
 20. The PHY model fixes its answer 16 MDC periods before the master samples the link bit, and the management test saw 124.2 us against its 125 us bound.
-21. The fabric read capture of `cf5ff9b` puts the HyperRAM read margin on the routed spread of each channel's 36 sample flops, which `scripts/check_read_skew.py` holds to 1.07 ns a phase. On the one-channel design routed on the sites of channel 0 (`runs/2026-12-23-read-skew-cases`) the flops placed freely span 1.30 to 1.54 ns in phase 0 on all eight seeds (`read_skew_placed_freely`, a listed miss of the release checks), in the channel 0 region of `fpga/floorplan.py` 1.11 to 1.36 ns, and kept beside their I/O cells 1.04 to 1.33 ns, within the limit on seed 1 only. `fpga/floorplan.py` keeps them only in the channel region. On the whole design routed on seeds 2, 3 and 4 (`build/pnr/r16`), two to four phase 0 apertures a seed are over the limit, at up to 1.250 ns, so the check fails on every seed; the crossing and hold checks pass, the falling-edge samples taking at most 1.783 ns of their 2.2 ns.
+21. The HyperRAM read margin rests on the routed spread of each channel's 36 sample flops, which nextpnr does not time (the paths start at input pads). `scripts/check_read_skew.py` holds it to 1.07 ns a phase, and only the fixed sites of `fpga/floorplan.py`, chosen from a sweep of the one-channel test design, keep it there: the seventeenth run's seeds 1, 2 and 4 reached at most 0.974 ns, while one pattern for every PIO letter gave up to 1.250 ns on the sixteenth run's seeds 2 to 4, a region beside each pin 1.04 to 1.33 ns on the test design and free placement 1.30 to 1.54 ns (`read_skew_placed_freely`, a listed miss of the release checks, `runs/2026-12-23-read-skew-cases`). A congested seed could route a capture pin the long way, so the check must pass on every routed seed. The check takes each route's minimum and maximum delay as independent, which is pessimistic, and it does not model clock skew on the global network (nextpnr writes 0 ps).
+22. The channel bench's capture flops are ideal, with no set-up, hold or routed skew, so `hr_channel_read_reach` tests the eye, the phase choice and the centring, not the routing; the device model also widens its eye when clock-to-data is below its output skew, so the reach tests stay above 3.69 ns.
+23. A retraining reads 256 taps, both capture phases, whatever the eye, so it holds the channel for twice the steps it took with one phase (about 0.2% of the bandwidth at the 100 ms interval) even when phase 0 already sees the whole eye.

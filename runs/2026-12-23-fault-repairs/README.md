@@ -13,7 +13,7 @@ alone on two seeds, and the whole design placed and routed in
 | Four transfers in turn at line rate overrun the receive FIFO | `engine_line_rate_four`, `top_line_rate_four` | FIFO peak 1,023 of 1,023 words, 2 overruns, 2 of 4 committed; top: `port_overruns` 2, two `offset_gap` aborts | peak 381 words, 0 overruns, 4 of 4 committed; top: `port_overruns` 0 |
 | Pulled port's pages late with many transfers open | `engine_pulled_48`, `engine_pulled_64`, `engine_port_down_slots`, `top_pulled_many`, `top_pulled_enable` | last splice 1,011 and 1,219 cycles after `port_up` fell (bounds 337 and 449); top: back after 1,039 and 1,020 cycles | last splice 201 and 265 cycles; 64 slots at the 896-page cap spliced by 390; top: back after 149 and 82 |
 | Remote resets reach running logic between its edges | `scripts/check_reset_crossings.py` on the synthesized netlist, `tests/manifest/reset_crossings.txt` | 11,973 paths in 1,727 groups | none |
-| HyperRAM read capture cannot train for some round-trip phases | `scripts/hr_read_reach.py` | 13.3% of phases give no run of 4 taps | not repaired |
+| HyperRAM read capture cannot train for some round-trip phases | `scripts/hr_read_reach.py` | 13.3% of phases give no run of 4 taps | not repaired here; repaired by the two-phase capture, `runs/2026-12-23-hr-read-reach` |
 | `staging` reads 0x0000_1000 after reset | `rebalancer_staging` | 0x00001000 after reset, 0x04B01000 after an apply | 0 |
 | Notify names class 0 | `engine_notify_class` | class 0 for a class 1 request | class 1 |
 | Fragment of a notify after a transmit reset | `mac_tx_reset_notify_*` | 9, 12 and 8 stray frames at 1000, 100 and 10 Mb/s in 12 resets | none |
