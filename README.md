@@ -57,14 +57,14 @@ release runs (`make full`) have not been run as one target from a clean
 checkout, and the full-length rate runs do not fit in its five hours (Open,
 below).
 
-CI (`.ci/run` from a clean clone with an empty HOME) passed on `5b7d0dc` in
-1,724 s: 510 tests passed, none failed, and the three listed misses of the
-HyperRAM retraining benches failed as listed. Synthesis, the
-reset-crossing check, packing and the planted faults passed in the same
-run. The manifests now run six side by side, each one's tests in order,
-which brought CI down from 4,063 s on `130f68f` (1,598 s on `2871924`
-beside four place-and-route runs). The commits after `5b7d0dc` change only
-the README and run records.
+CI (`.ci/run` from a clean clone with an empty HOME) passed on `9fa7e0a` in
+1,710 s: 528 tests passed, none failed, and the six listed misses (five
+HyperRAM retraining runs and `read_skew_placed_freely`) failed as listed.
+Synthesis, the reset-crossing check, packing and the planted faults passed
+in the same run. The manifests run six side by side, each one's tests in
+order. That is over the twenty-minute aim, and the top-level bench build
+alone took 1,178 s of it. The commit after
+`9fa7e0a` changes only this paragraph.
 
 Place and route for a release uses HeAP with the regions and the fixed
 read-capture sites of `fpga/floorplan.py` and router1 (`scripts/full.sh`),
