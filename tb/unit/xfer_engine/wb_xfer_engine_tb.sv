@@ -202,7 +202,7 @@ module wb_xfer_engine_tb;
     declare("journal class demand stays low");
     declare("counter pulses come with their splice");
     declare("at most 24 pages allocated ahead of the data");
-    declare("a second ahead page leaves every idle enabled initiator its kept page");
+    declare("a second ahead page leaves every idle leaf its kept page");
     declare("page held for a whole stripe");
     declare("stripes are 128 words with wr_last on the last");
   end
@@ -721,13 +721,10 @@ module wb_xfer_engine_tb;
       automatic int own_short = 32 - own < 0 ? 0 : 32 - own;
       automatic int short_sum = 0;
       bit admit;
-      for (int o = 0; o < INITIATORS; o++)
-        if (owner_enable[o]) begin
-          automatic int held = pages_held(o);
-          short_sum += 32 - held < 0 ? 0 : 32 - held;
-        end
-      if (!owner_enable[i])
-        own_short = 0;
+      for (int o = 0; o < INITIATORS; o++) begin
+        automatic int held = pages_held(o);
+        short_sum += 32 - held < 0 ? 0 : 32 - held;
+      end
       check(up_history != 0, "no admission while the port, link or path is down or the pool not ready");
       check(n >= 1 && n <= 32 && !admit_class && owner_enable[i], "admission request fields",
             $sformatf("initiator %0d pages %0d class %0d", i, n, admit_class));
@@ -934,8 +931,8 @@ module wb_xfer_engine_tb;
     end
   end
 
-  // Pages allocated ahead of the data: 24 a port, one kept for every
-  // enabled initiator and 8 shared. The engine sees a written page a cycle
+  // Pages allocated ahead of the data: 24 a port, one kept for every leaf,
+  // enabled or not, and 8 shared. The engine sees a written page a cycle
   // or more after the host, so the host's count is never the higher one.
   function automatic int ahead_pages(int initiator);
     int n = 0;
@@ -954,17 +951,17 @@ module wb_xfer_engine_tb;
         check(0, "at most 24 pages allocated ahead of the data", $sformatf("%0d ahead", ahead));
     end
 
-  // a page linked to an initiator that already holds ahead pages, or that
-  // is not enabled, comes out of the shared part
+  // a page linked to an initiator that already holds ahead pages comes out
+  // of the shared part
   function automatic void check_shared_ahead(Transfer t);
     int total = ahead_pages(-1) + 1;
     int idle = 0;
-    if (!ahead_check || (owner_enable[t.initiator] && ahead_pages(t.initiator) == 0))
+    if (!ahead_check || ahead_pages(t.initiator) == 0)
       return;
     for (int i = 0; i < INITIATORS; i++)
-      if (i != t.initiator && owner_enable[i] && (ahead_pages(i) == 0 || plant == "all_idle"))
+      if (i != t.initiator && (ahead_pages(i) == 0 || plant == "all_idle"))
         idle++;
-    check(total + idle <= AHEAD_PAGES, "a second ahead page leaves every idle enabled initiator its kept page",
+    check(total + idle <= AHEAD_PAGES, "a second ahead page leaves every idle leaf its kept page",
           $sformatf("initiator %0d: %0d ahead with this page, %0d idle initiators", t.initiator, total, idle));
   endfunction
 

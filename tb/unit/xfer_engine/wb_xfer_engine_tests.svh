@@ -269,44 +269,60 @@
   endtask
 
   // ---------------------------------------------------------------------
-  // no_slot: the slot floor keeps one slot for an enabled initiator
+  // no_slot: the slot floor keeps one slot for every leaf, enabled or not
 
   task automatic test_no_slot();
     Transfer held [$];
     Transfer batch [$];
+    Transfer rest [$];
     Transfer last;
+    int opened = 0;
 
+    // with two initiators enabled, the 14 others still keep a slot each
     owner_enable = 16'h0003;
     deny_mask = 1;
-    for (int i = 0; i < 63; i++)
+    for (int i = 0; i < SLOTS - 15; i++)
       held.push_back(new_transfer(0, i, 4));
-    for (int i = 0; i < 63; i += 16) begin
+    for (int i = 0; i < held.size(); i += 16) begin
       batch.delete();
-      for (int j = i; j < i + 16 && j < 63; j++)
+      for (int j = i; j < i + 16 && j < held.size(); j++)
         batch.push_back(held[j]);
       send_requests(batch);
     end
     wait_cycles(200);
-    begin
-      int opened = 0;
-      foreach (held[i])
-        opened += int'(held[i].opened);
-      check(opened == 63, "63 slots taken by one initiator while another holds none", $sformatf("%0d", opened));
-    end
+    foreach (held[i])
+      opened += int'(held[i].opened);
+    check(opened == SLOTS - 15, "49 slots taken by one initiator while 15 leaves hold none",
+          $sformatf("%0d", opened));
     send_raw_request(0, 0, 100, 4);
-    expect_note("no_slot when the last slot is kept for another initiator", ERROR, 0, 100, NO_SLOT, 4);
+    expect_note("no_slot when the last slots are kept for other leaves", ERROR, 0, 100, NO_SLOT, 4);
     last = new_transfer(1, 1, 8);
     send_request(last);
     wait_cycles(200);
-    check(last.opened, "the initiator holding no slot takes the last one");
+    check(last.opened, "the initiator holding no slot takes a kept one");
     send_raw_request(1, 0, 2, 12);
-    expect_note("no_slot when every slot is taken", ERROR, 1, 2, NO_SLOT, 12);
+    expect_note("no_slot for a second slot while disabled leaves hold none", ERROR, 1, 2, NO_SLOT, 12);
+
+    // every leaf enabled takes the slot kept for it
+    owner_enable = '1;
+    for (int i = 2; i < 16; i++)
+      rest.push_back(new_transfer(i, 1, 4));
+    send_requests(rest);
+    wait_cycles(200);
+    opened = 0;
+    foreach (rest[i])
+      opened += int'(rest[i].opened);
+    check(opened == 14, "every other leaf takes its kept slot", $sformatf("%0d of 14", opened));
+    send_raw_request(2, 0, 2, 12);
+    expect_note("no_slot when every slot is taken", ERROR, 2, 2, NO_SLOT, 12);
 
     deny_mask = 0;
     frame_bytes = 4;
     foreach (held[i])
       stream(held[i], -1, 0);
     stream(last);
+    foreach (rest[i])
+      stream(rest[i]);
     foreach (held[i])
       stream(held[i]);
   endtask

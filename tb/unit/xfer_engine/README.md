@@ -10,12 +10,12 @@ Besides the checks of each test, the engine bench checks in every run that:
 - every stripe lands in channel (k + p) mod 8 with the transfer's data and zeros after its last word, and only for filled stripes,
 - a commit comes after every page is linked, all data is sent and every stripe has its `wr_done`,
 - opens take free slots in the order they became free,
-- every admission request fits the port cap and the floor rule for the other enabled initiators, and asks for the head's whole page count,
+- every admission request fits the port cap and the floor rule for every other leaf, enabled or not, and asks for the head's whole page count,
 - no allocation or admission is made while `port_up`, `link_up`, `path_up` or `pool_ready` is low,
-- at most 24 pages are allocated ahead of the data, and an initiator already holding ahead pages gets another only while every other enabled initiator holding none still has its kept page,
+- at most 24 pages are allocated ahead of the data, and an initiator already holding ahead pages gets another only while every other leaf holding none, enabled or not, still has its kept page,
 - every abort's unallocated pages come back as a cancel, and at the end every page is back, every transfer closed and no error, reply or committed notify left unclaimed.
 
-The `ahead_kept`, `line_rate_four` and `pulled` tests leave the eight-page ahead check out, since each enabled leaf keeps an ahead page of its own. A notify may name class 1 only for an initiator and tag whose last refused request asked for class 1.
+The `ahead_kept`, `line_rate_four` and `pulled` tests leave the eight-page ahead check out, since each leaf keeps an ahead page of its own. A notify may name class 1 only for an initiator and tag whose last refused request asked for class 1.
 
 ## Running
 
@@ -26,7 +26,7 @@ From the repository root, `python3 scripts/run_tests.py tests/manifest/xfer_engi
 | engine | `sizes` | 4 KB, 8.5 KB, 64 KB, 128 KB, 4 B, 10,000 B and 4,100 B transfers, requests riding in data frames and batched in request frames, four initiators at once |
 | engine | `admission` | denials then admission, demand, the next transfer waiting for the previous one's pages |
 | engine | `errors` | every bad request, `tag_busy`, `unknown_tag`, each `out_of_range` case, `offset_gap`, a short frame, a request riding on a refused frame |
-| engine | `no_slot`, `no_buffer` | the slot floor, four partial stripes |
+| engine | `no_slot`, `no_buffer` | the slot floor with 14 leaves disabled and then with all enabled, four partial stripes |
 | engine | `timeout` | a lost last frame, the timeout window, no timeout before admission or with a timeout of 0 |
 | engine | `port_down` | aborts without notify, commit of a complete transfer, refusal while the port is down and during the port-down passes |
 | engine | `port_down_slots` | all 64 slots open with the 896-page cap granted when the port goes down: every abort spliced within 460 cycles of `port_up` falling, and the splice times printed |
