@@ -553,14 +553,21 @@ module wb_xfer_engine_tb;
 
   // Grants and commits are checked against the transfer as they arrive;
   // errors and replies wait for the test to claim them.
+  // A member of a transfer that may be null is read only under an if,
+  // because the simulator may evaluate both sides of && on a null handle.
   function automatic void take_note(note_t note);
     Transfer t;
     int key = key_of(note.initiator, note.tag);
+    bit open_now = 0, committed_now = 0;
     t = known.exists(key) ? known[key] : null;
+    if (t != null) begin
+      open_now      = t.opened && !t.closed;
+      committed_now = t.committed_splice && !t.commit_seen && note.value == longint'(t.length);
+    end
     case (note.kind)
       GRANT: begin
         longint expected;
-        check(t != null && t.opened && !t.closed && note.code == 0 && note.traffic_class == 0,
+        check(open_now && note.code == 0 && note.traffic_class == 0,
               "grant for an open transfer",
               $sformatf("initiator %0d tag %0d", note.initiator, note.tag));
         if (t != null) begin
@@ -580,8 +587,7 @@ module wb_xfer_engine_tb;
         note.used = 1;
       end
       COMMITTED: begin
-        check(t != null && t.committed_splice && !t.commit_seen && note.code == 0 && note.traffic_class == 0
-              && note.value == longint'(t.length), "committed notify after the commit splice",
+        check(committed_now && note.code == 0 && note.traffic_class == 0, "committed notify after the commit splice",
               $sformatf("initiator %0d tag %0d value %0d", note.initiator, note.tag, note.value));
         if (t != null)
           t.commit_seen = 1;
@@ -589,10 +595,11 @@ module wb_xfer_engine_tb;
       end
       ERROR: begin
         // codes 1, 2, 3 and 8 answer a request or a frame, not the open transfer
-        if (t != null && t.opened && !t.closed && t.error_code < 0 && note.code inside {[4:7], 9}) begin
-          t.error_code  = note.code;
-          t.error_value = int'(note.value);
-        end
+        if (open_now && note.code inside {[4:7], 9})
+          if (t.error_code < 0) begin
+            t.error_code  = note.code;
+            t.error_value = int'(note.value);
+          end
       end
       REPLY: ;
       default:
@@ -832,7 +839,10 @@ module wb_xfer_engine_tb;
         automatic int key = key_of(open_initiator, open_host_tag);
         automatic Transfer t = known.exists(key) ? known[key] : null;
         automatic int expected_slot = free_slot_order.size() > 0 ? free_slot_order[0] : -1;
-        check(t != null && !t.opened && int'(open_length) == t.length && !open_class,
+        automatic bit fresh = 0;
+        if (t != null)
+          fresh = !t.opened && int'(open_length) == t.length;
+        check(fresh && !open_class,
               "open matches a request the host sent",
               $sformatf("initiator %0d tag %0d length %0d", open_initiator, open_host_tag, open_length));
         check(int'(open_slot) == expected_slot, "free slots are taken in the order they became free",
@@ -840,17 +850,21 @@ module wb_xfer_engine_tb;
         check(opened_by_slot[open_slot] == null, "a slot is opened only when free", $sformatf("slot %0d", open_slot));
         if (free_slot_order.size() > 0)
           free_slot_order.delete(0);
-        if (t != null && !t.opened) begin
-          t.opened = 1;
-          t.slot   = open_slot;
-          opened_by_slot[open_slot] = t;
-        end
+        if (t != null)
+          if (!t.opened) begin
+            t.opened = 1;
+            t.slot   = open_slot;
+            opened_by_slot[open_slot] = t;
+          end
       end
 
       // link and splice handshakes
       if (link_valid && link_ready) begin
         automatic Transfer t = opened_by_slot[link_slot];
-        check(t != null && !t.closed && t.admitted && t.links < t.pages, "link to an open admitted transfer",
+        automatic bit wants_page = 0;
+        if (t != null)
+          wants_page = !t.closed && t.admitted && t.links < t.pages;
+        check(wants_page, "link to an open admitted transfer",
               $sformatf("slot %0d", link_slot));
         check(int'(link_page) == unlinked_page, "the linked page is the one allocated",
               $sformatf("page %0d, allocated %0d", link_page, unlinked_page));
@@ -867,7 +881,10 @@ module wb_xfer_engine_tb;
       end else if ((commit_valid || abort_valid) && splice_ready) begin
         automatic int slot = commit_valid ? commit_slot : abort_slot;
         automatic Transfer t = opened_by_slot[slot];
-        check(!(commit_valid && abort_valid) && t != null && !t.closed, "splice of an open transfer",
+        automatic bit open_now = 0;
+        if (t != null)
+          open_now = !t.closed;
+        check(!(commit_valid && abort_valid) && open_now, "splice of an open transfer",
               $sformatf("slot %0d", slot));
         if (t != null) begin
           t.closed = 1;
