@@ -225,6 +225,7 @@ module wb_xfer_engine_tb;
     int error_code = -1;
     int error_value;
     longint last_activity;
+    longint opened_at = -1, first_grant_at = -1;
     int written [256];
     bit done [256];
     int stripe_failures;
@@ -580,6 +581,8 @@ module wb_xfer_engine_tb;
           check(t.links > t.grants_seen, "a grant follows the link of its page",
                 $sformatf("%0d links, grant %0d", t.links, t.grants_seen + 1));
           check(t.admitted, "a grant follows the admission");
+          if (t.grants_seen == 0)
+            t.first_grant_at = cycle;
           t.grants_seen++;
           t.granted = int'(note.value);
           t.last_activity = cycle;
@@ -852,8 +855,9 @@ module wb_xfer_engine_tb;
           free_slot_order.delete(0);
         if (t != null)
           if (!t.opened) begin
-            t.opened = 1;
-            t.slot   = open_slot;
+            t.opened    = 1;
+            t.slot      = open_slot;
+            t.opened_at = cycle;
             opened_by_slot[open_slot] = t;
           end
       end
@@ -1131,6 +1135,7 @@ module wb_xfer_engine_tb;
 
   `include "wb_xfer_engine_tests.svh"
   `include "wb_xfer_engine_tests_limits.svh"
+  `include "wb_xfer_engine_tests_bursts.svh"
 
   // ---------------------------------------------------------------------
   // end of run checks and summary

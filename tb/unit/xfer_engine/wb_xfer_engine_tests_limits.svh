@@ -275,10 +275,12 @@
   // One frame on the wire, written into the FIFO word by word. A word that
   // finds the FIFO full drops the frame, as the MAC counts an overrun.
   task automatic line_send(Frame frame);
-    int words = (frame.bytes.size() + 3) / 4;
+    int words;
     int written = 0;
     int half_bytes = 0;
     bit dropped = 0;
+    frame.pad();
+    words = (frame.bytes.size() + 3) / 4;
     while (half_bytes < 2 * (8 + frame.bytes.size() + 4 + 12)) begin
       @(negedge clk);
       half_bytes += 5;
@@ -287,8 +289,13 @@
           dropped = 1;
           line_words_in -= written;
           line_overruns++;
-          $display("receive FIFO overrun at cycle %0d: initiator %0d offset %0d dropped", cycle,
-                   frame.data_transfer.initiator, frame.data_offset);
+          // the transfer's next frame shows a gap, so it is expected to abort
+          if (frame.data_transfer != null) begin
+            frame.data_transfer.doomed = 1;
+            $display("receive FIFO overrun at cycle %0d: initiator %0d offset %0d dropped", cycle,
+                     frame.data_transfer.initiator, frame.data_offset);
+          end else
+            $display("receive FIFO overrun at cycle %0d: a frame of type %0d dropped", cycle, frame.bytes[14] & 8'h0F);
         end else begin
           written++;
           line_words_in++;
@@ -449,6 +456,166 @@
     stream(after);
   endtask
 
+  // ---------------------------------------------------------------------
+  // a leaf enabled while the others use its kept part of a port limit
+
+  // The late leaf's request takes the same steps to its grant as in the
+  // ahead_kept test, and no other leaf can take a page meanwhile, so it has
+  // the same bound, GRANT_BOUND.
+
+  task automatic test_late_leaf_ahead();
+    Transfer stalled [$];
+    Transfer late = new_transfer(15, 1, 4096);
+    int grants_before = 0, grants_after = 0, sent = 0, ahead;
+    longint asked, granted_at = -1;
+
+    owner_enable[15] = 1'b0;
+    for (int i = 0; i < 15; i++)
+      stalled.push_back(new_transfer(i, 1, 16384));
+    send_requests(stalled);
+    wait_cycles(3000);
+    ahead = ahead_pages(-1);
+    check(ahead == AHEAD_PAGES - 1, "the leaves hold 23 pages ahead and leave the disabled leaf its kept page",
+          $sformatf("%0d pages ahead", ahead));
+
+    owner_enable[15] = 1'b1;
+    wait_cycles(1500);
+    foreach (stalled[i])
+      grants_before += stalled[i].grants_seen;
+    send_request(late);
+    asked = cycle;
+    wait_granted(late, 4096, GRANT_BOUND + 1000);
+    if (late.granted == 4096)
+      granted_at = cycle;
+    foreach (stalled[i]) begin
+      grants_after += stalled[i].grants_seen;
+      sent += stalled[i].sent;
+    end
+    $display("late leaf: %0d pages ahead before it was enabled, its grant %0d cycles after its request",
+             ahead, granted_at < 0 ? -1 : granted_at - asked);
+    check(granted_at >= 0 && granted_at - asked <= GRANT_BOUND,
+          "a leaf enabled late takes its kept ahead page at its next turn",
+          granted_at < 0 ? $sformatf("no grant in %0d cycles, %0d pages ahead", GRANT_BOUND + 1000, ahead_pages(-1))
+                         : $sformatf("grant %0d cycles after the request", granted_at - asked));
+    check(grants_after == grants_before && sent == 0, "the other leaves still stall while the late leaf is granted",
+          $sformatf("%0d grants before, %0d after, %0d bytes sent", grants_before, grants_after, sent));
+
+    // whole stripes a frame, since 16 transfers stream at once
+    frame_bytes = 2 * STRIPE_BYTES;
+    stalled.push_back(late);
+    foreach (stalled[i])
+      fork
+        automatic Transfer t = stalled[i];
+        stream(t);
+      join_none
+    wait fork;
+  endtask
+
+  task automatic test_late_leaf_slot();
+    Transfer held [$];
+    Transfer late = new_transfer(15, 1, 4096);
+    Transfer batch [$];
+    int opened = 0;
+    longint asked;
+
+    // initiators 0 to 14 ask for every slot, and one must stay kept
+    owner_enable[15] = 1'b0;
+    for (int k = 0; k < SLOTS; k++)
+      held.push_back(new_transfer(k % 15, 1 + k / 15, 4));
+    for (int f = 0; f < SLOTS; f += 16) begin
+      batch = held[f : f + 15];
+      send_requests(batch);
+    end
+    wait_cycles(2000);
+    foreach (held[i])
+      opened += int'(held[i].opened);
+    check(opened == SLOTS - 1, "with one leaf disabled the others take 63 slots and leave it its kept slot",
+          $sformatf("%0d slots taken", opened));
+    if (!held[SLOTS - 1].opened)
+      expect_note("no_slot for the request that would take the disabled leaf's kept slot", ERROR,
+                  held[SLOTS - 1].initiator, held[SLOTS - 1].tag, NO_SLOT, 4);
+
+    owner_enable[15] = 1'b1;
+    wait_cycles(100);
+    send_request(late);
+    asked = cycle;
+    wait_granted(late, 4096, GRANT_BOUND + 1000);
+    begin
+      bit refused;
+      note_t refusal;
+      take_note_of(ERROR, 15, 1, 1, refused, refusal);
+      check(late.opened && !refused, "a leaf enabled late takes its kept slot",
+            refused ? $sformatf("refused with code %0d", refusal.code) : $sformatf("opened %0d", late.opened));
+    end
+    check(late.granted == 4096 && late.first_grant_at - asked <= GRANT_BOUND,
+          "a leaf enabled late is granted in its kept slot",
+          late.granted == 4096 ? $sformatf("grant %0d cycles after the request", late.first_grant_at - asked)
+                               : $sformatf("no grant in %0d cycles", GRANT_BOUND + 1000));
+
+    held.push_back(late);
+    foreach (held[i])
+      if (held[i].opened)
+        fork
+          automatic Transfer t = held[i];
+          stream(t);
+        join_none
+    wait fork;
+  endtask
+
+  task automatic test_late_leaf_cap();
+    Transfer first [$];
+    Transfer second [$];
+    Transfer late = new_transfer(15, 1, 131072);
+    int stop = 31 * PAGE_BYTES + STRIPE_BYTES;
+    int admitted = 0;
+    longint asked;
+
+    // Each of initiators 0 to 14 asks for two 128 KB transfers. Initiators
+    // 0 to 12 in turn send their first one's data up to its last page, so
+    // that it has all its pages and the second one comes up for admission.
+    // The cap takes 12 of those seconds, which leaves the disabled leaf its
+    // 32 pages, and the 13th waits. Frames of whole stripes keep no stripe
+    // buffer with a transfer.
+    owner_enable[15] = 1'b0;
+    frame_bytes = 2 * STRIPE_BYTES;
+    for (int i = 0; i < 15; i++) begin
+      first.push_back(new_transfer(i, 1, 131072));
+      second.push_back(new_transfer(i, 2, 131072));
+    end
+    send_requests(first);
+    send_requests(second);
+    for (int i = 0; i < 13; i++) begin
+      stream(first[i], stop, 0);
+      wait_admitted(second[i], 2000);
+    end
+    foreach (second[i])
+      admitted += int'(second[i].admitted);
+    check(admitted == 12 && pages_held(-1) == PORT_CAP - 32,
+          "with one leaf disabled the others fill the cap to 864 pages and leave it its 32",
+          $sformatf("%0d second transfers admitted, %0d pages held", admitted, pages_held(-1)));
+
+    owner_enable[15] = 1'b1;
+    wait_cycles(100);
+    send_request(late);
+    asked = cycle;
+    wait_granted(late, 4096, GRANT_BOUND + 1000);
+    check(late.admitted && late.granted >= 4096 && late.first_grant_at - asked <= GRANT_BOUND,
+          "a leaf enabled late is admitted inside its kept part of the cap and granted",
+          late.granted >= 4096 ? $sformatf("grant %0d cycles after the request", late.first_grant_at - asked)
+                               : $sformatf("admitted %0d, no grant in %0d cycles, %0d pages held", late.admitted,
+                                           GRANT_BOUND + 1000, pages_held(-1)));
+    if (late.admitted)
+      stream(late);
+
+    // the rest go with the port
+    foreach (transfers[i])
+      if (!transfers[i].closed && transfers[i].sent < transfers[i].length)
+        transfers[i].doomed = 1;
+    port_up = 1'b0;
+    wait_cycles(6000);
+    port_up = 1'b1;
+  endtask
+
   initial begin
     wait (test_start);
     if (test_name == "ahead_kept") begin
@@ -508,6 +675,33 @@
     if (test_name == "pulled_64") begin
       test_known = 1;
       test_pulled(4);
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "late_leaf_ahead") begin
+      test_known = 1;
+      test_late_leaf_ahead();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "late_leaf_slot") begin
+      test_known = 1;
+      test_late_leaf_slot();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "late_leaf_cap") begin
+      test_known = 1;
+      test_late_leaf_cap();
       test_done = 1;
     end
   end

@@ -17,6 +17,8 @@ Besides the checks of each test, the engine bench checks in every run that:
 
 The `ahead_kept`, `line_rate_four` and `pulled` tests leave the eight-page ahead check out, since each leaf keeps an ahead page of its own. A notify may name class 1 only for an initiator and tag whose last refused request asked for class 1.
 
+The burst tests put their request and query frames on the same model of the line and the receive FIFO as `line_rate_four`, back to back ahead of the data. The host there keeps at most four transfers started and unfinished at once, because their 1,476-byte frames end inside stripes and a fifth would draw `no_buffer`. A transfer that loses a frame to an overrun is expected to abort from then on.
+
 ## Running
 
 From the repository root, `python3 scripts/run_tests.py tests/manifest/xfer_engine.txt` runs everything (about 40 s of building and 40 s of runs). One test is run with `make -s -C tb/unit/xfer_engine engine TEST=name` or `xbar TEST=name`, with `ARGS=+seed=n` for another random sequence. Build products go to `build/engine_tb/`.
@@ -42,6 +44,9 @@ From the repository root, `python3 scripts/run_tests.py tests/manifest/xfer_engi
 | engine | `notify_class` | the class bit of `bad_request` and `port_down` notifies |
 | engine | `port_down_answer` | a request while `port_up` is low answered with `port_down`, nothing stale after |
 | engine | `line_rate_four` | four transfers in turn at 1000 Mb/s through a model of the MAC's 1,023-word receive FIFO, no overrun |
+| engine | `request_burst_48`, `request_burst_64`, `request_burst_uneven` | request frames back to back ahead of line-rate data through the receive FIFO model: 48 entries for one 64 KB and 47 4-byte transfers, 64 entries for 64 KB and 128 KB transfers, and 48 in frames of 13, 16, 7 and 12 entries, every transfer committed |
+| engine | `query_burst` | four frames of 16 queries ahead of a 128 KB transfer's next data frames, every reply in order |
+| engine | `late_leaf_ahead`, `late_leaf_slot`, `late_leaf_cap` | a leaf enabled while the others hold 23 pages ahead, 63 slots or 864 pages of the cap gets its kept page, slot or 32 pages and its grant |
 | engine | `pulled_48`, `pulled_64` | the port-down round with 48 and 64 transfers open, the last abort splice within 7 cycles a transfer of `port_up` falling |
 | crossbar | `random`, `parallel`, `round_robin`, `stall`, `flight`, `down` | whole stripes, four at once, turns, a stalled channel, eight in flight, a down channel |
 
