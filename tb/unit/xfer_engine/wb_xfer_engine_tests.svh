@@ -292,6 +292,8 @@
     wait_cycles(200);
     foreach (held[i])
       opened += int'(held[i].opened);
+    if (plant == "open_count")
+      opened--;
     check(opened == SLOTS - 15, "49 slots taken by one initiator while 15 leaves hold none",
           $sformatf("%0d", opened));
     send_raw_request(0, 0, 100, 4);

@@ -170,6 +170,8 @@
 
     check(line_overruns == 0, "a request burst ahead of line-rate data, every frame taken without a receive FIFO overrun",
           $sformatf("%0d overruns, FIFO peak %0d of %0d words", line_overruns, line_peak, FIFO_WORDS));
+    if (plant == "taken_count")
+      taken--;
     check(taken == list.size(), "every entry of the request burst is taken",
           $sformatf("%0d of %0d", taken, list.size()));
     check(committed == list.size() && errors == 0, "every transfer of the request burst commits",

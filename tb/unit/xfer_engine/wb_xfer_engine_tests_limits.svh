@@ -491,6 +491,8 @@
       grants_after += stalled[i].grants_seen;
       sent += stalled[i].sent;
     end
+    if (plant == "stall_sent")
+      sent += 4;
     $display("late leaf: %0d pages ahead before it was enabled, its grant %0d cycles after its request",
              ahead, granted_at < 0 ? -1 : granted_at - asked);
     check(granted_at >= 0 && granted_at - asked <= GRANT_BOUND,
