@@ -276,6 +276,17 @@ module wb_xfer_engine
   logic              live_kill;
   logic [SLOT_W-1:0] parse_slot;
 
+  // The next command waits in a stage with its search result while the
+  // sequencer works on the one before, so entries of one frame overlap.
+  logic [1:0]        staged_kind;
+  logic [3:0]        staged_owner;
+  logic              staged_class;
+  logic [7:0]        staged_tag;
+  logic [23:0]       staged_length;
+  logic              staged_entry, staged_searching;
+  logic              staged_found;
+  logic [SLOT_W-1:0] staged_slot;
+
   assign accepting = port_up && link_up && path_up && pool_ready && init_done && !kill_active;
 
   //--------------------------------------------------------------------------
@@ -392,8 +403,8 @@ module wb_xfer_engine
     .write_owner  (key_write_owner),
     .write_tag    (key_write_tag),
     .search       (search),
-    .search_owner (key_owner),
-    .search_tag   (key_tag),
+    .search_owner (staged_owner),
+    .search_tag   (staged_tag),
     .found_valid  (found_valid),
     .found        (found),
     .found_slot   (found_slot)
@@ -501,14 +512,14 @@ module wb_xfer_engine
       ahead_count <= count_next;
       holds_seen  <= holds_ahead;
       count_seen  <= ahead_count;
-      idle_seen   <= count_leaves(owner_enable & ~holds_ahead);
+      idle_seen   <= count_leaves(~holds_ahead);
     end
 
   //--------------------------------------------------------------------------
   // receive parser
 
   localparam logic [3:0] P_HEAD = 4'd0, P_ENTRY = 4'd1, P_SEARCH = 4'd2, P_COMMAND = 4'd3,
-                         P_SETUP = 4'd4, P_DATA = 4'd5, P_END = 4'd6, P_SKIP = 4'd7;
+                         P_SETUP = 4'd4, P_DATA = 4'd5, P_END = 4'd6, P_SKIP = 4'd7, P_STAGED = 4'd8;
 
   logic [3:0]   parse_state;
   logic [3:0]   raw_index;
@@ -522,7 +533,8 @@ module wb_xfer_engine
   // command is with the sequencer finishes that command first.
   logic         parse_up, port_fall, parse_cut, command_pending;
   assign port_fall       = parse_up && !port_up;
-  assign command_pending = parse_state == P_SEARCH || parse_state == P_COMMAND || parse_state == P_END;
+  assign command_pending = command_valid || parse_state == P_SEARCH || parse_state == P_STAGED
+                           || parse_state == P_COMMAND || parse_state == P_END;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -550,6 +562,15 @@ module wb_xfer_engine
   logic [23:0] entry_first;   // bytes 1 to 3 of the entry
   logic [3:0]  entry_owner;
   logic        entry_class;
+
+  // Key writes made since the staged search began, applied to its result
+  // at the handover. Only the command in flight writes keys, two at most.
+  logic [1:0]        seen_count;
+  logic              seen_match [2];
+  logic [SLOT_W-1:0] seen_slot [2];
+  logic              handover_found;
+  logic [SLOT_W-1:0] handover_slot;
+  logic              write_seen, write_match;
 
   // data frame progress
   logic [15:0]       position;      // words of the transfer written so far
@@ -601,10 +622,45 @@ module wb_xfer_engine
 
   logic search_idle;   // one search a key
   assign take   = rx_valid && rx_ready;
-  assign search = parse_state == P_SEARCH && !command_valid && !found_valid && search_idle;
+  assign search = parse_state == P_SEARCH && !staged_searching && !found_valid && search_idle && init_done;
+
+  assign write_seen  = key_write && (search || staged_searching || parse_state == P_STAGED);
+  assign write_match = key_write_valid && key_write_owner == staged_owner && key_write_tag == staged_tag;
+
+  always_comb begin
+    handover_found = staged_found;
+    handover_slot  = staged_slot;
+    for (int w = 0; w < 2; w++)
+      if (2'(w) < seen_count) begin
+        if (seen_match[w]) begin
+          handover_found = 1'b1;
+          handover_slot  = seen_slot[w];
+        end else if (handover_slot == seen_slot[w])
+          handover_found = 1'b0;
+      end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      seen_count <= '0;
+    else if (search)
+      seen_count <= 2'(write_seen);
+    else if (write_seen && seen_count != 2'd2)
+      seen_count <= seen_count + 2'd1;
+
+  always_ff @(posedge clk)
+    if (write_seen && (search || seen_count != 2'd2)) begin
+      seen_match[search ? 0 : seen_count[0]] <= write_match;
+      seen_slot[search ? 0 : seen_count[0]]  <= key_write_slot;
+    end
+
+  logic [4:0] next_entry;
+  logic       more_entries;
+  assign next_entry   = entry_index + 5'd1;
 
   logic [4:0] entry_limit;
-  assign entry_limit = entry_count > 8'd16 ? 5'd16 : entry_count[4:0];
+  assign entry_limit  = entry_count > 8'd16 ? 5'd16 : entry_count[4:0];
+  assign more_entries = staged_entry && next_entry < entry_limit && !frame_ended && !parse_cut && !port_fall;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -637,6 +693,15 @@ module wb_xfer_engine
       key_owner      <= '0;
       key_class      <= 1'b0;
       key_tag        <= '0;
+      staged_kind    <= CMD_QUERY;
+      staged_owner   <= '0;
+      staged_class   <= 1'b0;
+      staged_tag     <= '0;
+      staged_length  <= '0;
+      staged_entry   <= 1'b0;
+      staged_searching <= 1'b0;
+      staged_found   <= 1'b0;
+      staged_slot    <= '0;
       search_idle    <= 1'b1;
       command_valid  <= 1'b0;
       command_kind   <= CMD_QUERY;
@@ -659,6 +724,10 @@ module wb_xfer_engine
     end else begin
       if (take)
         carry <= rx_data[31:16];
+      if (command_done)
+        command_valid <= 1'b0;
+      if (found_valid)
+        search_idle <= 1'b1;
       if (live_kill)
         parse_live <= 1'b0;
       if (port_fall)
@@ -699,18 +768,20 @@ module wb_xfer_engine
               frame_ended <= rx_last;
               if (ethertype_ok && version_type[7:4] == 4'd1) begin
                 host_address <= {source_high, source_low};
+                staged_entry <= 1'b0;
                 if (request_flag) begin
-                  from_header  <= 1'b1;
-                  key_owner    <= request_owner;
-                  key_class    <= request_class;
-                  key_tag      <= request_tag;
-                  command_kind <= CMD_REQUEST;
-                  parse_state  <= P_SEARCH;
+                  from_header   <= 1'b1;
+                  staged_owner  <= request_owner;
+                  staged_class  <= request_class;
+                  staged_tag    <= request_tag;
+                  staged_length <= {request_length[23:8], aligned[7:0]};
+                  staged_kind   <= CMD_REQUEST;
+                  parse_state   <= P_SEARCH;
                 end else if (version_type[3:0] == 4'd1) begin
-                  key_owner    <= frame_owner;
-                  key_class    <= frame_class;
-                  key_tag      <= frame_tag;
-                  command_kind <= CMD_DATA;
+                  staged_owner <= frame_owner;
+                  staged_class <= frame_class;
+                  staged_tag   <= frame_tag;
+                  staged_kind  <= CMD_DATA;
                   parse_state  <= P_SEARCH;
                 end else if ((version_type[3:0] == 4'd2 || version_type[3:0] == 4'd3)
                              && entry_count != 8'd0 && !rx_last) begin
@@ -724,8 +795,16 @@ module wb_xfer_engine
             end
           end
 
+        // The entry before may still be with the sequencer. A frame cut
+        // or ended here waits for it before the next header.
         P_ENTRY:
-          if (take) begin
+          if (parse_cut && command_valid && !command_done)
+            parse_state <= P_COMMAND;
+          else if (parse_cut) begin
+            parse_cut   <= 1'b0;
+            raw_index   <= '0;
+            parse_state <= P_HEAD;
+          end else if (take) begin
             frame_ended <= rx_last;
             entry_half  <= !entry_half;
             if (!entry_half) begin
@@ -733,41 +812,59 @@ module wb_xfer_engine
               entry_owner <= aligned[7:4];
               entry_class <= aligned[0];
               if (rx_last)
-                parse_state <= P_HEAD;
+                parse_state <= command_valid && !command_done ? P_COMMAND : P_HEAD;
             end else if (!aligned_whole)
-              parse_state <= P_HEAD;
+              parse_state <= command_valid && !command_done ? P_COMMAND : P_HEAD;
             else begin
-              key_owner   <= entry_owner;
-              key_class   <= entry_class;
-              key_tag     <= entry_first[7:0];
-              from_header <= 1'b0;
-              parse_state <= P_SEARCH;
-              if (version_type[3:0] == 4'd2) begin
-                request_owner  <= entry_owner;
-                request_class  <= entry_class;
-                request_tag    <= entry_first[7:0];
-                request_length <= {entry_first[15:8], entry_first[23:16], aligned[7:0]};
-                command_kind   <= CMD_REQUEST;
-              end else
-                command_kind <= CMD_QUERY;
+              staged_owner  <= entry_owner;
+              staged_class  <= entry_class;
+              staged_tag    <= entry_first[7:0];
+              staged_length <= {entry_first[15:8], entry_first[23:16], aligned[7:0]};
+              staged_kind   <= version_type[3:0] == 4'd2 ? CMD_REQUEST : CMD_QUERY;
+              staged_entry  <= 1'b1;
+              parse_state   <= P_SEARCH;
             end
           end
 
         P_SEARCH: begin
-          if (search)
-            search_idle <= 1'b0;
-          if (found_valid) begin
-            search_idle   <= 1'b1;
-            command_valid <= 1'b1;
-            command_found <= found;
-            command_slot  <= found_slot;
-            parse_state   <= P_COMMAND;
+          if (search) begin
+            search_idle      <= 1'b0;
+            staged_searching <= 1'b1;
+          end
+          if (found_valid && staged_searching) begin
+            staged_searching <= 1'b0;
+            staged_found     <= found;
+            staged_slot      <= found_slot;
+            parse_state      <= P_STAGED;
           end
         end
 
+        // hand the staged command over once the one before is done
+        P_STAGED:
+          if (!command_valid || command_done) begin
+            key_owner     <= staged_owner;
+            key_class     <= staged_class;
+            key_tag       <= staged_tag;
+            command_kind  <= staged_kind;
+            command_found <= handover_found;
+            command_slot  <= handover_slot;
+            command_valid <= 1'b1;
+            if (staged_kind == CMD_REQUEST) begin
+              request_owner  <= staged_owner;
+              request_class  <= staged_class;
+              request_tag    <= staged_tag;
+              request_length <= staged_length;
+            end
+            if (more_entries) begin
+              entry_index <= next_entry;
+              entry_half  <= 1'b0;
+              parse_state <= P_ENTRY;
+            end else
+              parse_state <= P_COMMAND;
+          end
+
         P_COMMAND:
           if (command_done) begin
-            command_valid <= 1'b0;
             parse_cut     <= 1'b0;
             if (parse_cut || port_fall || (!port_up && command_kind == CMD_DATA)) begin
               from_header <= 1'b0;
@@ -792,10 +889,11 @@ module wb_xfer_engine
             end else if (from_header) begin
               from_header <= 1'b0;
               if (version_type[3:0] == 4'd1) begin
-                key_owner    <= frame_owner;
-                key_class    <= frame_class;
-                key_tag      <= frame_tag;
-                command_kind <= CMD_DATA;
+                staged_owner <= frame_owner;
+                staged_class <= frame_class;
+                staged_tag   <= frame_tag;
+                staged_kind  <= CMD_DATA;
+                staged_entry <= 1'b0;
                 parse_state  <= P_SEARCH;
               end else if ((version_type[3:0] == 4'd2 || version_type[3:0] == 4'd3)
                            && entry_count != 8'd0 && !frame_ended) begin
@@ -804,9 +902,6 @@ module wb_xfer_engine
                 parse_state <= P_ENTRY;
               end else
                 parse_state <= frame_ended ? P_HEAD : P_SKIP;
-            end else if (entry_index + 5'd1 < entry_limit && !frame_ended) begin
-              entry_index <= entry_index + 5'd1;
-              parse_state <= P_ENTRY;
             end else
               parse_state <= frame_ended ? P_HEAD : P_SKIP;
           end
@@ -866,6 +961,9 @@ module wb_xfer_engine
     if (write_en && page_start)
       assert (want_hit) else $error("wb_xfer_engine %0d: no ahead page for slot %0d page %0d",
                                     PORT, parse_slot, position[14:10]);
+  always @(posedge clk)
+    if (write_seen && !search)
+      assert (seen_count != 2'd2) else $error("wb_xfer_engine %0d: a third key write during one staged search", PORT);
   always @(posedge clk)
     if (parse_state == P_SETUP && position[6:0] != 7'd0)
       assert (partial_hit) else $error("wb_xfer_engine %0d: slot %0d has no partial stripe", PORT, parse_slot);
@@ -992,8 +1090,8 @@ module wb_xfer_engine
   logic [CAP_W-1:0]   shortfall_part [PARTS];
   logic [CAP_W-1:0]   shortfall_sum;
   logic [CAP_W-1:0]   headroom;                 // cap less the port's reservations
-  logic signed [11:0] spare;                    // headroom less every enabled shortfall
-  logic [5:0]         slotless;                 // enabled leaves holding no slot
+  logic signed [11:0] spare;                    // headroom less every shortfall
+  logic [5:0]         slotless;                 // leaves holding no slot
   logic [LEAVES-1:0]  ahead_ok;
   logic [CAP_W-1:0]   part_next [PARTS];
   logic [5:0]         slotless_next;
@@ -1003,10 +1101,10 @@ module wb_xfer_engine
     for (int q = 0; q < PARTS; q++) begin
       logic [5:0] term [4];
       for (int i = 0; i < 4; i++)
-        term[i] = owner_enable[4*q + i] ? shortfall[4*q + i] : 6'd0;
+        term[i] = shortfall[4*q + i];
       part_next[q] = (CAP_W'(term[0]) + CAP_W'(term[1])) + (CAP_W'(term[2]) + CAP_W'(term[3]));
     end
-    slotless_next = count_leaves(owner_enable & ~holds_slot);
+    slotless_next = count_leaves(~holds_slot);
 
     sum_next = (shortfall_part[0] + shortfall_part[1]) + (shortfall_part[2] + shortfall_part[3]);
     if (PARTS == 8)
@@ -1031,12 +1129,12 @@ module wb_xfer_engine
       spare         <= $signed(12'(headroom)) - $signed(12'(shortfall_sum));
       slotless      <= slotless_next;
 
-      // an enabled leaf holding none takes its kept page, any other takes a
-      // shared one only while every idle enabled leaf keeps its own
+      // A leaf holding none takes its kept page, any other takes a shared
+      // one only while every idle leaf keeps its own. Disabled leaves keep
+      // theirs too, so a leaf enabled later finds its page free.
       for (int o = 0; o < LEAVES; o++)
         ahead_ok[o] <= count_seen < AHEAD_W'(AHEAD_LIMIT)
-                       && ((owner_enable[o] && !holds_seen[o])
-                           || 7'(count_seen) + 7'(idle_seen) < 7'(AHEAD_LIMIT));
+                       && (!holds_seen[o] || 7'(count_seen) + 7'(idle_seen) < 7'(AHEAD_LIMIT));
     end
 
   // One leaf to serve, picked in turn, a cycle late. The pick sees the port
@@ -1169,20 +1267,24 @@ module wb_xfer_engine
     return S_IDLE;
   endfunction
 
-  // task pick in turn
+  // Waiting commands take two tasks in every three, so a burst of entries
+  // keeps pace with the line. The other tasks go in turn, and the sweep is
+  // always ready and comes last, so their turn never wraps.
   logic [TASKS-1:0] task_ready;
   logic [2:0]       task_pick;
+  logic [1:0]       commands_run;
   always_comb begin
     task_ready[T_COMMAND] = command_valid;
     task_ready[T_CLOSE]   = close_ready_q;
     task_ready[T_COUNT]   = free_counted != free_tail && !kill_active && !kill_fence;
     task_ready[T_OWNER]   = owner_any;
     task_ready[T_SWEEP]   = 1'b1;
-    // the sweep is always ready and comes last, so a turn never wraps
     task_pick = T_SWEEP;
-    for (int i = TASKS - 1; i >= 0; i--)
+    for (int i = TASKS - 1; i > 0; i--)
       if (task_ready[i] && 3'(i) >= task_pointer)
         task_pick = 3'(i);
+    if (command_valid && commands_run != 2'd2)
+      task_pick = T_COMMAND;
   end
 
   // derived values of the fetched record
@@ -1205,7 +1307,7 @@ module wb_xfer_engine
       // the initiator read and the length are ready a cycle before the status
       pages         <= 6'(record_length[14:10]) + 6'd1;
       length_bytes  <= {1'b0, record_length, 2'b00} + 18'd4;
-      own_shortfall <= owner_enable[seq_owner] ? shortfall_of(owner_word.reserved) : 6'd0;
+      own_shortfall <= shortfall_of(owner_word.reserved);
     end else if (state == S_FETCH3) begin
       logic [15:0] granted;
       granted = status.allocated == pages ? {1'b0, record_length} + 16'd1 : {status.allocated, 10'd0};
@@ -1439,7 +1541,8 @@ module wb_xfer_engine
       state          <= S_INIT;
       init_index     <= '0;
       task_kind      <= T_SWEEP;
-      task_pointer   <= '0;
+      task_pointer   <= T_CLOSE;
+      commands_run   <= '0;
       seq_slot       <= '0;
       seq_owner      <= '0;
       note           <= '0;
@@ -1554,8 +1657,10 @@ module wb_xfer_engine
             head_admitted  <= '0;
             state          <= S_KILL;
           end else begin
-            task_kind    <= task_pick;
-            task_pointer <= task_pick == 3'(TASKS - 1) ? 3'd0 : task_pick + 3'd1;
+            task_kind     <= task_pick;
+            commands_run  <= task_pick == T_COMMAND ? commands_run + 2'd1 : 2'd0;
+            if (task_pick != T_COMMAND)
+              task_pointer <= task_pick == 3'(TASKS - 1) ? T_CLOSE : task_pick + 3'd1;
             case (task_pick)
               T_COMMAND: begin
                 seq_slot  <= command_slot;

@@ -1,7 +1,7 @@
 // Transfer keys of one engine and their search by initiator and tag
 //
-// The 64 keys sit in four banks of 16, and a search compares one row of all
-// four banks a cycle, so it ends within 17 cycles. At most one valid key
+// The 64 keys sit in eight banks of 8, and a search compares one row of all
+// eight banks a cycle, so it ends within 10 cycles. At most one valid key
 // matches, because a new request clears the old key of its initiator and
 // tag before writing its own.
 module wb_xfer_keys
@@ -24,21 +24,30 @@ module wb_xfer_keys
   output logic [SLOT_W-1:0] found_slot
 );
 
-  localparam int KEY_BANKS = 4;
+  localparam int KEY_BANKS = 8;
   localparam int ROWS = SLOTS / KEY_BANKS;
 
   // search pipeline: compare a row, then look at the registered matches
   logic                 active, checking;
-  logic [3:0]           row, row_checked;
+  logic [2:0]           row, row_checked;
   logic [12:0]          wanted;
   logic [KEY_BANKS-1:0] match, row_match;
+
+  // at most one bank matches
+  function automatic logic [2:0] bank_of(input logic [KEY_BANKS-1:0] bits);
+    logic [2:0] bank;
+    bank = '0;
+    for (int b = 0; b < KEY_BANKS; b++)
+      bank = bank | (bits[b] ? 3'(b) : 3'd0);
+    return bank;
+  endfunction
 
   for (genvar b = 0; b < KEY_BANKS; b++) begin : g_bank
     logic [12:0] entries [ROWS];
 
     always_ff @(posedge clk)
-      if (write_en && write_slot[1:0] == 2'(b))
-        entries[write_slot[5:2]] <= {write_valid, write_owner, write_tag};
+      if (write_en && write_slot[2:0] == 3'(b))
+        entries[write_slot[5:3]] <= {write_valid, write_owner, write_tag};
 
     assign row_match[b] = entries[row] == wanted;
   end
@@ -65,17 +74,17 @@ module wb_xfer_keys
         row    <= '0;
         wanted <= {1'b1, search_owner, search_tag};
       end else if (active)
-        row <= row + 4'd1;
+        row <= row + 3'd1;
 
-      if (active && row == 4'(ROWS - 1))
+      if (active && row == 3'(ROWS - 1))
         active <= 1'b0;
 
-      if (checking && (|match || row_checked == 4'(ROWS - 1))) begin
+      if (checking && (|match || row_checked == 3'(ROWS - 1))) begin
         active      <= 1'b0;
         checking    <= 1'b0;
         found_valid <= 1'b1;
         found       <= |match;
-        found_slot  <= {row_checked, match[1] ? 2'd1 : match[2] ? 2'd2 : match[3] ? 2'd3 : 2'd0};
+        found_slot  <= {row_checked, bank_of(match)};
       end
     end
 
