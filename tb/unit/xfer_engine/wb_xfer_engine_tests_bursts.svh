@@ -140,6 +140,8 @@
       first += sizes[f];
     end
 
+    // the engine clears its tables for 4,096 cycles after reset
+    wait_cycles(4500);
     line_active = 1;
     start = cycle;
     fork
