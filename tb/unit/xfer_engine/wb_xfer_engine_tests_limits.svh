@@ -549,6 +549,8 @@
       check(late.opened && !refused, "a leaf enabled late takes its kept slot",
             refused ? $sformatf("refused with code %0d", refusal.code) : $sformatf("opened %0d", late.opened));
     end
+    $display("late leaf: %0d slots taken before it was enabled, its grant %0d cycles after its request", opened,
+             late.granted == 4096 ? late.first_grant_at - asked : -1);
     check(late.granted == 4096 && late.first_grant_at - asked <= GRANT_BOUND,
           "a leaf enabled late is granted in its kept slot",
           late.granted == 4096 ? $sformatf("grant %0d cycles after the request", late.first_grant_at - asked)
@@ -569,7 +571,7 @@
     Transfer second [$];
     Transfer late = new_transfer(15, 1, 131072);
     int stop = 31 * PAGE_BYTES + STRIPE_BYTES;
-    int admitted = 0;
+    int admitted = 0, held;
     longint asked;
 
     // Each of initiators 0 to 14 asks for two 128 KB transfers. Initiators
@@ -592,15 +594,18 @@
     end
     foreach (second[i])
       admitted += int'(second[i].admitted);
-    check(admitted == 12 && pages_held(-1) == PORT_CAP - 32,
+    held = pages_held(-1);
+    check(admitted == 12 && held == PORT_CAP - 32,
           "with one leaf disabled the others fill the cap to 864 pages and leave it its 32",
-          $sformatf("%0d second transfers admitted, %0d pages held", admitted, pages_held(-1)));
+          $sformatf("%0d second transfers admitted, %0d pages held", admitted, held));
 
     owner_enable[15] = 1'b1;
     wait_cycles(100);
     send_request(late);
     asked = cycle;
     wait_granted(late, 4096, GRANT_BOUND + 1000);
+    $display("late leaf: %0d pages held before it was enabled, its grant %0d cycles after its request", held,
+             late.granted >= 4096 ? late.first_grant_at - asked : -1);
     check(late.admitted && late.granted >= 4096 && late.first_grant_at - asked <= GRANT_BOUND,
           "a leaf enabled late is admitted inside its kept part of the cap and granted",
           late.granted >= 4096 ? $sformatf("grant %0d cycles after the request", late.first_grant_at - asked)

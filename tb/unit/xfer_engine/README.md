@@ -21,7 +21,7 @@ The burst tests put their request and query frames on the same model of the line
 
 ## Running
 
-From the repository root, `python3 scripts/run_tests.py tests/manifest/xfer_engine.txt` runs everything (about 40 s of building and 40 s of runs). One test is run with `make -s -C tb/unit/xfer_engine engine TEST=name` or `xbar TEST=name`, with `ARGS=+seed=n` for another random sequence. Build products go to `build/engine_tb/`.
+From the repository root, `python3 scripts/run_tests.py tests/manifest/xfer_engine.txt` runs everything (about a minute of building and two minutes of runs on one job). One test is run with `make -s -C tb/unit/xfer_engine engine TEST=name` or `xbar TEST=name`, with `ARGS=+seed=n` for another random sequence. Build products go to `build/engine_tb/`.
 
 | Bench | Test | What it covers |
 |---|---|---|
