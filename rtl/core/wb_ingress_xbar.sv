@@ -1,8 +1,10 @@
 // Ingress crossbar: four engines' stripe lanes to eight channels' write inputs
 //
-// A channel is given to one port for a whole stripe, chosen round-robin among
-// the ports whose next stripe goes there, so four stripes can move at once to
-// different channels. Each channel keeps its stripes in flight in order and
+// A channel is given to one port for a stripe, chosen round-robin among the
+// ports whose next stripe goes there, so four stripes can move at once to
+// different channels. A stripe that ends short is padded with zeros to 128
+// words by the crossbar after the port's last word, which frees the port's
+// lane for its next stripe. Each channel keeps its stripes in flight in order and
 // matches them with its write completions. A channel that is down takes and
 // drops whole stripes, and every stripe it has not completed is reported back
 // to its port as failed.
@@ -41,10 +43,11 @@ module wb_ingress_xbar
 
   localparam int FLIGHT_W = $clog2(FLIGHT);
 
-  logic [CHANNELS-1:0] owned, tainted;
+  logic [CHANNELS-1:0] owned, tainted, padding;
   logic [1:0]          owner   [CHANNELS];
   logic [1:0]          pointer [CHANNELS];
-  logic [CHANNELS-1:0] stripe_end;
+  logic [6:0]          words   [CHANNELS];
+  logic [CHANNELS-1:0] port_end, word_taken, stripe_end;
 
   // stripes in flight per channel
   logic [1:0]          flight_port [CHANNELS];
@@ -64,14 +67,16 @@ module wb_ingress_xbar
   endfunction
 
   // channel side
+  logic [PAGE_W-1:0] pad_page [CHANNELS];
   always_comb
     for (int c = 0; c < CHANNELS; c++) begin
-      wr_valid[c]               = owned[c] && in_valid[owner[c]] && !channel_down[c];
-      wr_data[32*c +: 32]       = in_data[32*owner[c] +: 32];
-      wr_last[c]                = in_last[owner[c]];
-      wr_page[PAGE_W*c +: PAGE_W] = in_page[PAGE_W*owner[c] +: PAGE_W];
-      stripe_end[c]             = owned[c] && in_valid[owner[c]] && in_last[owner[c]]
-                                  && (wr_ready[c] || channel_down[c]);
+      wr_valid[c]   = owned[c] && (padding[c] || in_valid[owner[c]]) && !channel_down[c];
+      wr_data[32*c +: 32] = padding[c] ? 32'd0 : in_data[32*owner[c] +: 32];
+      wr_last[c]    = words[c] == 7'd127;
+      wr_page[PAGE_W*c +: PAGE_W] = padding[c] ? pad_page[c] : in_page[PAGE_W*owner[c] +: PAGE_W];
+      word_taken[c] = owned[c] && (padding[c] || in_valid[owner[c]]) && (wr_ready[c] || channel_down[c]);
+      port_end[c]   = word_taken[c] && !padding[c] && in_last[owner[c]];
+      stripe_end[c] = word_taken[c] && words[c] == 7'd127;
     end
 
   // port side
@@ -79,7 +84,7 @@ module wb_ingress_xbar
     for (int p = 0; p < PORTS; p++) begin
       logic [2:0] c;
       c = in_channel[3*p +: 3];
-      in_ready[p] = owned[c] && owner[c] == 2'(p) && (wr_ready[c] || channel_down[c]);
+      in_ready[p] = owned[c] && !padding[c] && owner[c] == 2'(p) && (wr_ready[c] || channel_down[c]);
     end
 
   // arbitration, one stripe at a time per channel
@@ -87,9 +92,12 @@ module wb_ingress_xbar
     if (!rst_n) begin
       owned   <= '0;
       tainted <= '0;
+      padding <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
-        owner[c]   <= '0;
-        pointer[c] <= '0;
+        owner[c]    <= '0;
+        pointer[c]  <= '0;
+        words[c]    <= '0;
+        pad_page[c] <= '0;
       end
     end else
       for (int c = 0; c < CHANNELS; c++) begin
@@ -106,8 +114,16 @@ module wb_ingress_xbar
         end else begin
           if (channel_down[c])
             tainted[c] <= 1'b1;
-          if (stripe_end[c])
-            owned[c] <= 1'b0;
+          if (word_taken[c])
+            words[c] <= words[c] + 7'd1;
+          if (port_end[c] && !stripe_end[c]) begin
+            padding[c]  <= 1'b1;
+            pad_page[c] <= in_page[PAGE_W*owner[c] +: PAGE_W];
+          end
+          if (stripe_end[c]) begin
+            owned[c]   <= 1'b0;
+            padding[c] <= 1'b0;
+          end
         end
       end
 
@@ -190,7 +206,7 @@ module wb_ingress_xbar
   for (genvar c = 0; c < CHANNELS; c++) begin : g_flight
     wb_regfile #(.WIDTH(3 + ID_W), .DEPTH(FLIGHT)) records (
       .clk        (clk),
-      .write      (stripe_end[c]),
+      .write      (port_end[c]),
       .write_addr (flight_tail[c][FLIGHT_W-1:0]),
       .write_data ({tainted[c] || channel_down[c], owner[c], in_id[ID_W*owner[c] +: ID_W]}),
       .read_addr  (flight_head[c][FLIGHT_W-1:0]),
@@ -208,11 +224,11 @@ module wb_ingress_xbar
       end
     end else
       for (int c = 0; c < CHANNELS; c++) begin
-        if (stripe_end[c])
+        if (port_end[c])
           flight_tail[c] <= flight_tail[c] + 1'b1;
         if (pop[c])
           flight_head[c] <= flight_head[c] + 1'b1;
-        flight_count[c] <= flight_count[c] + (FLIGHT_W + 1)'(stripe_end[c]) - (FLIGHT_W + 1)'(pop[c]);
+        flight_count[c] <= flight_count[c] + (FLIGHT_W + 1)'(port_end[c]) - (FLIGHT_W + 1)'(pop[c]);
         completed[c]    <= completed[c] + (FLIGHT_W + 1)'(wr_done_valid[c])
                            - (FLIGHT_W + 1)'(pop[c] && head_done[c]);
       end

@@ -2,8 +2,9 @@
 //
 // Eight 512-byte stripe buffers share one 1024 x 32 RAM. The engine fills a
 // buffer for one transfer slot, queues it when the stripe is full or the
-// transfer's data ends, and the queue sends the buffers out in order, one
-// word a cycle, padding past the filled words with zeros. The engine starts
+// transfer's data ends, and the queue sends the filled words of each buffer
+// out in order, one a cycle. The crossbar pads a short stripe with zeros, so
+// the lane is not held for the rest of it. The engine starts
 // no new stripe while PARTIALS buffers are left part filled (partials_full),
 // so the transfer being received keeps buffers to fill while its earlier
 // stripes go out. Each stripe sent takes the next sequence number.
@@ -117,7 +118,7 @@ module wb_xfer_stripes
   // lane read pipeline
   logic [7:0]  read_word;
   logic        sending;
-  logic        issue, issued, issued_zero, issued_last;
+  logic        issue, issued, issued_last;
   logic [31:0] ram_data;
   logic [31:0] out_data [2];
   logic        out_last [2];
@@ -129,7 +130,7 @@ module wb_xfer_stripes
   logic [15:0] mark;
 
   assign window_open = 7'(sequence_number[6:0] - mark[6:0]) < 7'd64;
-  assign issue = !queue_empty && read_word < 8'd128 && (sending || window_open)
+  assign issue = !queue_empty && read_word < buffer_fill[head_buffer] && (sending || window_open)
                  && 3'(out_count) + 3'(issued) < 3'd2 + 3'(stripe_valid && stripe_ready);
 
   wb_sram_sdp #(.WIDTH(32), .DEPTH(BUFFERS * 128)) buffers (
@@ -155,7 +156,6 @@ module wb_xfer_stripes
       read_word   <= '0;
       sending     <= 1'b0;
       issued      <= 1'b0;
-      issued_zero <= 1'b0;
       issued_last <= 1'b0;
       out_count   <= '0;
       out_head    <= 1'b0;
@@ -165,8 +165,7 @@ module wb_xfer_stripes
       end
     end else begin
       issued      <= issue;
-      issued_zero <= {1'b0, read_word[6:0]} >= buffer_fill[head_buffer];
-      issued_last <= read_word[6:0] == 7'd127;
+      issued_last <= read_word + 8'd1 == buffer_fill[head_buffer];
       if (issue) begin
         read_word <= read_word + 8'd1;
         sending   <= 1'b1;
@@ -178,7 +177,7 @@ module wb_xfer_stripes
 
       // two-word output buffer behind the RAM
       if (issued) begin
-        out_data[out_head ^ out_count[0]] <= issued_zero ? 32'd0 : ram_data;
+        out_data[out_head ^ out_count[0]] <= ram_data;
         out_last[out_head ^ out_count[0]] <= issued_last;
       end
       out_count <= out_count + 2'(issued) - 2'(stripe_valid && stripe_ready);
