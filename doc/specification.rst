@@ -423,9 +423,10 @@ checks once its earlier transfers have drained.
 Port limits
 -----------
 
-Each port has three limits, and inside each of them every enabled leaf has
-a part kept for it alone, so that one initiator cannot use up the port and
-hold the others below their floors:
+Each port has three limits, and inside each of them every leaf has a part
+kept for it alone, so that one initiator cannot use up the port and hold
+the others below their floors. A disabled leaf keeps its part too, because
+pages and slots lent to others cannot be taken back when it is enabled:
 
 =================================  ======  ==============  ======
 Limit                              Total   Kept per leaf   Shared
@@ -435,10 +436,10 @@ Transfer slots                     64      1               32
 Pages allocated ahead of the data  40      1               8
 =================================  ======  ==============  ======
 
-The shared column is for 32 enabled leaves, the most a port can have with
-the journal class. A limit is checked like the floors: after the
-admission, the port's total plus the kept parts that other enabled leaves
-have not yet used must not exceed the limit. A leaf with nothing in use
+The shared column is for the 32 leaves of a port with the journal class. A
+limit is checked like the floors: after the admission, the port's total
+plus the kept parts that other leaves have not yet used must not exceed the
+limit. A leaf with nothing in use
 can therefore always take one slot, one allocated-ahead page and a 32-page
 transfer. The page limit must be at least 32 × 32 = 1,024 to keep a
 maximum transfer for every leaf. We add 256 shared pages so a busy leaf can
@@ -575,6 +576,11 @@ The host sends data in order within the granted bytes. When the last byte
 is in HyperRAM the engine commits the transfer and sends a committed
 status. Any fault in a transfer aborts it, returns its pages through a
 reclaim list and sends an error status.
+
+A port takes up to 64 request or query entries in any 32 µs ahead of data
+at line rate, as many requests as it has slots. The engine needs about
+0.38 µs an entry, so longer bursts can overrun the receive FIFO (see the
+transfer engine's requests).
 
 Lost frames
 -----------

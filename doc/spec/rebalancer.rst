@@ -224,7 +224,7 @@ own shortfall exceeds its leaves' by 32 pages, which gives ``a = 0`` to a
 request of any of its leaves. Only rules 1 to 3 can refuse such a request,
 and each of them clears within seven cycles of the last register write,
 activation or admission of the port. The engine keeps one largest transfer
-inside its port cap for every enabled leaf and takes its waiting initiators
+inside its port cap for every leaf and takes its waiting initiators
 in turn, one task each.
 
 We bound this with one rebalancing window. An owner whose transfer waits for

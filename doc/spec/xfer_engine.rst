@@ -25,7 +25,16 @@ sequencer reads and writes, and a task reads one slot's record, decides,
 and writes it back. The sweep visits the 64 slots in turn and finds
 timeouts, failed stripes and transfers ready to close. When the port goes
 down, the sequencer runs port-down passes instead of the sweep (see
-*Aborts*). Keys are found by a search of the 64 keys, four a cycle.
+*Aborts*). Keys are found by a search of the 64 keys, eight a cycle, which
+ends within 10 cycles.
+
+Waiting parser commands take two tasks in every three, and the other tasks
+take their turns in the order listed above, with the sweep last, so the
+sweep gets at least every twelfth task. The parser reads and searches the
+next entry of a request or query frame while the sequencer works on the
+one before. A request that takes a slot writes its key meanwhile, so the
+search result is corrected with the key writes made since the search began
+when the entry is handed to the sequencer.
 
 After reset the engine spends 4,096 cycles clearing its tables, a time set
 by the history of ended transfers (see *Queries*), which is cleared one
@@ -74,10 +83,11 @@ request that passes takes a slot and sends nothing yet.
      - 8 ``no_slot``
 
 A transfer counts as open for ``tag_busy`` from its request until it is
-committed or aborted. The slot floor keeps one slot for every enabled
-initiator: an initiator that holds no slot may take any free slot, and one
-that already holds slots may take another only if at least one free slot
-then remains for every enabled initiator holding none. A slot stays held
+committed or aborted. The slot floor keeps one slot for every initiator,
+enabled or not, so an initiator enabled later finds its slot. An initiator
+that holds no slot may take any free slot, and one that already holds slots
+may take another only if at least one free slot then remains for every
+other initiator holding none. A slot stays held
 until its transfer is aborted and its abort splice done, or committed and
 fully drained (the page map's ``slot_free``), and then until the sequencer
 has counted it back to its initiator, which takes one task. Free slots are
@@ -87,6 +97,18 @@ possible.
 
 A taken request opens the transfer in the page map's transfer table
 (``open_*``, one cycle) and joins its initiator's admission queue.
+
+Each entry costs the sequencer one task of its own and, in a burst, half a
+task of the others, so the engine takes about one entry every 19 cycles
+(0.38 µs), while a frame of 16 entries takes 1.5 µs on the line. Entries
+therefore wait in the receive FIFO, and so do the frames behind them. In
+the engine bench, 48 and 64 request entries in 16-entry frames were taken
+896 and 1,196 cycles after the first request frame, and 64 query entries
+1,234 cycles, with line-rate data frames behind them and at most 620 of the
+FIFO's 1,023 words in use. A host may send up to 64 entries, as many
+requests as a port has slots, in any 32 µs at line rate. More entries than
+that ahead of line-rate data can overrun the receive FIFO, because the
+engine needs about 0.38 µs an entry to catch up.
 
 Admission
 ~~~~~~~~~
@@ -107,11 +129,12 @@ left the queue.
 Before asking, the head must also fit the port cap. Let ``R`` be the pages
 of the port's admitted transfers that are not yet committed or aborted,
 ``r`` the same count for one initiator, and ``s = max(0, 32 - r)`` the
-shortfall of each enabled initiator below its floor of 32 pages inside the
+shortfall of each initiator, enabled or not, below its floor of 32 pages inside the
 cap, with ``S`` their sum. A head of ``n`` pages from an initiator with
 shortfall ``s`` may be asked for only if ``R + n <= 896`` and either
-``n <= s`` or ``R + S - s + n <= 896``. Every enabled initiator can
-therefore always get one largest transfer admitted inside the cap.
+``n <= s`` or ``R + S - s + n <= 896``. Every initiator can therefore
+always get one largest transfer admitted inside the cap, also when it is
+enabled while the others are busy.
 
 Allocation and grants
 ~~~~~~~~~~~~~~~~~~~~~
@@ -119,22 +142,20 @@ Allocation and grants
 Pages are allocated one at a time against the admitted head of an
 initiator's queue, taking initiators in turn. A page is *ahead* from its
 allocation until the first data word is written into it. The port holds at
-most 24 ahead pages, one kept for each enabled initiator and 8 shared, and
-the limit is checked like the port cap. An enabled initiator holding no
+most 24 ahead pages, one kept for each initiator, enabled or not, and 8
+shared, and the limit is checked like the port cap. An initiator holding no
 ahead page takes one at its next turn whenever the port holds fewer than 24.
-Any other initiator, one already holding ahead pages or one not enabled, may
-take a page only while the port's ahead pages, with this one, plus one for
-every other enabled initiator holding none, stay within 24. So an enabled
-initiator always finds its kept page free, unless an initiator was enabled
-while the shared places were taken, in which case it waits for a written
-page. With all 16 initiators enabled, a lone busy initiator therefore runs 9
+One already holding ahead pages may take another only while the port's
+ahead pages, with this one, plus one for every other initiator holding
+none, stay within 24. So every initiator finds its kept page free, also one
+enabled while the others are busy. A lone busy initiator therefore runs 9
 pages ahead, and an initiator that starts while another one has stopped
 sending still gets its first grant at once. Busy initiators share the 8
 shared places in turn. No page is allocated while the port, link or path is
 down or the pool is not ready. A refused allocate is tried again on a later
 turn.
 
-For example, with 16 initiators enabled, initiator 0 holds 9 ahead pages
+For example, initiator 0 holds 9 ahead pages
 of a 128 KB transfer and sends nothing. Initiator 1's request is admitted,
 and at its next turn it takes its kept page and gets a grant of 4,096
 bytes. The port then holds 10 ahead pages and 14 idle initiators keep one
@@ -169,10 +190,9 @@ Pages ahead of the data        24              40
 Slots kept by the slot floor   one a leaf      one a leaf
 =============================  ==============  ==============
 
-With 32 enabled leaves the floors inside the cap take 1,024 pages, which
-leaves 256 to share. The ahead rule keeps its form with one page kept a
-leaf and 8 shared, so a lone busy leaf runs 9 pages ahead when all 32
-leaves are enabled.
+The floors of the 32 leaves inside the cap take 1,024 pages, which leaves
+256 to share. The ahead rule keeps its form with one page kept a leaf and 8
+shared, so a lone busy leaf runs 9 pages ahead.
 
 Data frames
 ~~~~~~~~~~~
@@ -202,8 +222,8 @@ run in this order and the first failing one decides.
    * - otherwise
      - the payload is written
 
-The key search and these checks hold ``rx_ready`` low for at most 27 cycles
-after the header (17 for the search, then the record read and the decision),
+The key search and these checks hold ``rx_ready`` low for at most 20 cycles
+after the header (10 for the search, then the record read and the decision),
 and the end of the frame costs about 8 more, while the sequencer writes
 back the words received. A frame's checks wait for the sequencer's current
 task, so a frame can wait one task longer.
@@ -215,10 +235,13 @@ the next frame then shows a gap.
 The payload goes into the port's eight stripe buffers, one buffer per stripe.
 Byte ``b`` of a transfer belongs to page ``b / 4096`` of the transfer and to
 stripe ``k = (b mod 4096) / 512`` of that page. A stripe is handed to the
-crossbar when it is full, or when the transfer's last word is written, in
-which case the words after the data are sent as zeros. It goes to channel
-``(k + p) mod 8``, where ``p`` is the page number, and the crossbar takes it
-whole. When a frame ends inside a stripe the buffer stays with its transfer
+crossbar when it is full, or when the transfer's last word is written. It
+goes to channel ``(k + p) mod 8``, where ``p`` is the page number. Only the
+filled words go over the port's lane, and the crossbar writes the rest of a
+short stripe to the channel as zeros while the lane goes on with the next
+stripe. A 4-byte transfer therefore holds the lane for one word, not 128,
+and a burst of small transfers is limited by the channels, each of which
+still writes 128 words a stripe. When a frame ends inside a stripe the buffer stays with its transfer
 until the next frame of that transfer fills it. The ``no_buffer`` check
 keeps at most four transfers of a port part way through a stripe. The
 engine takes a receive word every cycle while a buffer is free, and holds
@@ -305,7 +328,7 @@ sweep aborts a granted open transfer whose record is three or more epochs
 old, so an abort comes between ``data_timeout`` and
 ``1.5 × data_timeout + T`` cycles after the last data frame or grant, where
 ``T`` is the time the sweep takes to come back to the slot. A sweep visit
-takes about 8 cycles and the sweep gets at least every fifth task, so ``T``
+takes about 8 cycles and the sweep gets at least every twelfth task, so ``T``
 is 64 visits, about 520 cycles with nothing else to do and a few thousand
 cycles under full load. The epoch has 8 bits, so a slot left unvisited for
 253 epochs is caught a few epochs late, which matters only for a
@@ -435,8 +458,11 @@ Ingress crossbar
 
 Each engine offers one stripe at a time with its channel number, page and
 stripe id (slot and sequence number). A free channel picks, round-robin,
-one of the ports whose stripe goes to it and keeps that port for the whole
-128-word stripe, so up to four stripes move at once to different channels.
+one of the ports whose stripe goes to it and keeps that port up to the
+stripe's last word, so up to four stripes move at once to different
+channels. A stripe that ends short is padded with zeros to 128 words by the
+crossbar, and the channel takes no other port's stripe until the padding is
+done.
 A channel is not given a new stripe while eight of its stripes wait for
 their write completion. ``wr_done_valid`` completes a channel's stripes in
 the order they were taken. Each port receives at most one report a cycle,
