@@ -35,8 +35,9 @@
 
   // Request to grant is a parser task, an open, the leaf's admission turn,
   // the rebalancer's answer, its allocation turn, the allocate and a link of
-  // 3 to 11 cycles. With tasks of about 8 cycles, the sweep taking every
-  // fifth task and two leaves wanting service that is well under 200 cycles.
+  // 3 to 11 cycles. With tasks of about 8 cycles, at most two commands
+  // ahead of each other task and two leaves wanting service that is well
+  // under 200 cycles.
   localparam int GRANT_BOUND = 500;
 
   // After the last data frame the sweep comes back to the slot within about
