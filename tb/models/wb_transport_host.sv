@@ -11,6 +11,7 @@
 //   id = host.add_transfer(1, 7, 8192, .expected(OFFSET_GAP), .bad_fcs_frame(4));
 //   host.probe_unknown_tag(2, 200);   host.pause(20us);   host.enabled = 1;
 //   host.any_outcome_open();  host.lose_open();  ok = host.done();
+//   host.requests_first = 1;   host.request_sizes = '{13, 16, 7, 12};
 //   host.transfers[id].drop_status = 1;  host.transfers[id].hold_query = 1;  host.query_transfer(id);
 //   host.probe_query(5, 200, STATE_UNKNOWN);
 //
@@ -104,6 +105,8 @@ module wb_transport_host #(
   bit      enabled;
   int      max_open = 8;
   bit      in_turn;                // one frame of each transfer with granted data in turn
+  bit      requests_first;         // every request frame ahead of any data
+  int      request_sizes [$];      // entries of the next request frames, 16 once empty
   realtime query_after = 100us;
   realtime hold_until;
   bit      verbose;
@@ -402,7 +405,8 @@ module wb_transport_host #(
   task automatic send_requests();
     octets_t frame;
     int      ids [$];
-    while (ids.size() < MAX_ENTRIES && can_request())
+    int      entries = request_sizes.size() > 0 ? request_sizes.pop_front() : MAX_ENTRIES;
+    while (ids.size() < entries && can_request())
       ids.push_back(take_request());
     frame = header(REQUEST_FRAME, ids.size(), -1, 0, 0, 0, 0);
     foreach (ids[i])
@@ -508,6 +512,8 @@ module wb_transport_host #(
         send_probe();
       else if (query_probes_to_send.size() > 0)
         send_query_probes();
+      else if (requests_first && can_request())
+        send_requests();
       else if (id >= 0)
         send_data(id);
       else if (query_due(query_ids))

@@ -30,7 +30,7 @@ PGO_TRAINING := +test=short
 # CI runs, one log each; a run writes its exit status as the log's last line
 CI_RUNS := resets pool short planted errors timeout time_limit unknown trace_pop gearing port_rates management \
            trace ecc ecc_fatal hr_retrain trace_planted port_rates_planted management_planted \
-           ahead_kept disabled_port line_rate_four pulled_many pulled_enable hr_read_reach
+           ahead_kept disabled_port line_rate_four pulled_many pulled_enable hr_read_reach request_burst late_leaf
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -92,6 +92,9 @@ ARGS_disabled_port := +test=disabled_port +time_limit_us=5000
 ARGS_line_rate_four := +test=line_rate_four +time_limit_us=8000
 ARGS_pulled_many := +test=pulled_many +time_limit_us=6000
 ARGS_pulled_enable := +test=pulled_many +pull=enable +time_limit_us=6000
+ARGS_request_burst := +test=request_burst +time_limit_us=5000
+ARGS_request_burst_uneven := +test=request_burst +uneven=1 +time_limit_us=60000
+ARGS_late_leaf := +test=late_leaf +time_limit_us=8000
 
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@

@@ -1,9 +1,12 @@
-// Top-level tests: kept ahead pages, port_down answers, four transfers in turn at line rate, a pulled port with many transfers open
+// Top-level tests: kept ahead pages, port_down answers, four transfers in turn at line rate, a pulled port with many transfers open,
+// request bursts ahead of line-rate data, a leaf enabled late
 
 int CK_AHEAD_KEPT   = checks.add("a leaf's 4 KB transfer commits while another stalls with its pages ahead");
 int CK_DISABLED     = checks.add("a request to a disabled port answered with port_down");
 int CK_LINE_FOUR    = checks.add("four transfers in turn at line rate: no overrun, every transfer committed");
 int CK_PULLED_MANY  = checks.add("pulled port with many transfers open: pages back within 853 core cycles");
+int CK_REQUEST_BURST = checks.add("request frames ahead of line-rate data: no overrun, every transfer committed");
+int CK_LATE_LEAF    = checks.add("a leaf enabled while the kept ahead pages are lent gets its 4 KB grant within 300 us");
 
 // Port 0, reset floors and weights. Initiator 0 asks for 128 KB and sends
 // nothing, and 30 us later initiator 1 asks for 4 KB. The data timeout is
@@ -246,6 +249,181 @@ task automatic test_pulled_many();
   wait_quiet(2ms, "the pulled port");
 endtask
 
+// Port 0, reset values. Three request frames of 16 entries go out back to
+// back: initiator 0 asks for 64 KB first, then initiators 1 to 15 ask for
+// 4 bytes three times each and initiator 0 twice more, 47 entries of
+// 4 bytes in all. Initiator 0's data follows at line rate as soon
+// as it is granted, while the engine is still taking the entries, so the
+// receive FIFO fills meanwhile. With +uneven=1 the 16 initiators open three
+// transfers of 64 or 128 KB each in request frames of 13, 16, 7 and 12
+// entries, and the run stops at the first overrun because the whole stream
+// takes about 45 ms.
+localparam int UNEVEN_FRAMES [4] = '{13, 16, 7, 12};
+
+task automatic test_request_burst();
+  int          ids [$];
+  int          uneven;
+  int          committed;
+  realtime     start;
+  realtime     limit;
+  realtime     overrun_at = -1;
+  logic [31:0] overruns;
+  bit          ok;
+  need_common();
+  checks.need(CK_REQUEST_BURST);
+  void'($value$plusargs("uneven=%d", uneven));
+
+  configure(4'hF);
+  host[0].transport.requests_first = 1'b1;
+  if (uneven != 0) begin
+    foreach (UNEVEN_FRAMES[i])
+      host[0].transport.request_sizes.push_back(UNEVEN_FRAMES[i]);
+    for (int i = 0; i < 48; i++)
+      ids.push_back(add(0, i % 16, i < 16 ? 65536 : 131072, ANY));
+    limit = 55ms;
+  end else begin
+    ids.push_back(add(0, 0, 65536, ANY));
+    for (int round = 0; round < 3; round++)
+      for (int initiator = 1; initiator < INITIATORS; initiator++)
+        ids.push_back(add(0, initiator, 4, ANY));
+    repeat (2)
+      ids.push_back(add(0, 0, 4, ANY));
+    limit = 2ms;
+  end
+  host[0].transport.max_open = ids.size();
+  traffic_start = $realtime;
+  start = $realtime;
+  enable_hosts(4'h1);
+
+  while (!ended(0, ids) && $realtime - start < limit) begin
+    #(20us);
+    read_register(16'h1024, overruns, ok);
+    if (overrun_at < 0 && ok && overruns != 0) begin
+      overrun_at = $realtime - start;
+      $display("%t port 0 port_overruns %0d, seen %0.1f us after the first request frame", $realtime, overruns,
+               overrun_at / 1us);
+      if (uneven != 0)
+        break;
+    end
+  end
+
+  if (uneven != 0 && overrun_at >= 0) begin
+    host[0].transport.enabled = 1'b0;
+    host[0].transport.lose_all();
+  end else begin
+    wait_quiet(1ms, "the request burst");
+  end
+  read_register(16'h1024, overruns, ok);
+  committed = 0;
+  foreach (ids[i])
+    committed += int'(outcome_of(0, ids[i]) == 0);
+  $display("%t request burst: %0d of %0d committed, port_overruns %0d, %0d request frames, %0d data frames",
+           $realtime, committed, ids.size(), overruns, host[0].transport.request_frames,
+           host[0].transport.data_frames);
+  foreach (ids[i])
+    if (outcome_of(0, ids[i]) != 0)
+      $display("  initiator %0d tag %0d (%0d bytes): %s", host[0].transport.transfers[ids[i]].initiator,
+               host[0].transport.transfers[ids[i]].tag, host[0].transport.transfers[ids[i]].length,
+               code_name(outcome_of(0, ids[i])));
+  verify(CK_REQUEST_BURST, ok && overruns == 0 && committed == ids.size(),
+         $sformatf("port 0 port_overruns %0d%s, %0d of %0d committed", overruns,
+                   overrun_at >= 0 ? $sformatf(" (first seen %0.1f us after the first request frame)", overrun_at / 1us) : "",
+                   committed, ids.size()));
+  report_rates(1'b0);
+endtask
+
+// pages granted and not yet sent, as the host sees them
+function automatic int ahead_granted(int ids [$]);
+  int total = 0;
+  foreach (ids[i])
+    total += (host[0].transport.granted_of(ids[i]) - host[0].transport.transfers[ids[i]].sent) / PAGE_BYTES;
+  return total;
+endfunction
+
+// Port 0 with initiator 15 disabled (owner_weight 0). Initiators 0 to 14
+// ask for 16 KB each in one request frame and send nothing, so the port's
+// ahead pages fill up. Initiator 15 is then enabled, which the rebalancer
+// stages, and 30 us after the write applies it asks for 4 KB. Its kept
+// ahead page must bring its grant within 300 us while the others still
+// stall, and then every transfer sends its data and commits.
+localparam logic [15:0] WEIGHT_15 = 16'h12E4;   // owner_weight, port 0, initiator 15, class 0
+
+task automatic test_late_leaf();
+  int          ids [$];
+  int          late;
+  int          ahead = -1;
+  int          ahead_before;
+  int          stalled;
+  realtime     start;
+  realtime     written;
+  realtime     asked;
+  realtime     granted_at = -1;
+  logic [31:0] staging_value;
+  bit          ok;
+  need_common();
+  checks.need(CK_LATE_LEAF);
+
+  configure(4'hF);
+  write_register(WEIGHT_15, 32'd0);
+  host[0].transport.max_open = INITIATORS;
+  for (int initiator = 0; initiator < 15; initiator++) begin
+    ids.push_back(add(0, initiator, 16384));
+    host[0].transport.hold_back(ids[initiator], 16384);
+  end
+  traffic_start = $realtime;
+  start = $realtime;
+  enable_hosts(4'h1);
+
+  // grants ahead settle
+  do begin
+    ahead_before = ahead;
+    #(20us);
+    ahead = ahead_granted(ids);
+  end while (ahead != ahead_before && $realtime - start < 400us);
+  $display("%t initiators 0 to 14 granted %0d pages ahead, %0d allocated on port 0", $realtime, ahead,
+           uncommitted_pages(0));
+
+  write_register(WEIGHT_15, 32'd1);
+  written = $realtime;
+  do begin
+    #(5us);
+    read_register(16'h002C, staging_value, ok);
+  end while (!(ok && staging_value[0] == 1'b0) && $realtime - written < 200us);
+  $display("%t owner_weight of initiator 15 applied %0.1f us after the write (staging %h)", $realtime,
+           ($realtime - written) / 1us, staging_value);
+  verify(CK_LATE_LEAF, ok && staging_value[0] == 1'b0,
+         $sformatf("owner_weight 1 of initiator 15 still staged %0.1f us after the write", ($realtime - written) / 1us));
+
+  #(30us);
+  late = add(0, 15, 4096);
+  asked = $realtime;
+  while (host[0].transport.granted_of(late) < 4096 && $realtime - asked < 300us)
+    #(1us);
+  if (host[0].transport.granted_of(late) == 4096)
+    granted_at = $realtime;
+  stalled = 0;
+  foreach (ids[i])
+    stalled += int'(outcome_of(0, ids[i]) == PENDING && host[0].transport.transfers[ids[i]].sent == 0);
+  $display("%t initiator 15 granted %0d bytes%s, %0d others stalled, %0d pages granted ahead to them", $realtime,
+           host[0].transport.granted_of(late),
+           granted_at >= 0 ? $sformatf(" %0.1f us after its request", (granted_at - asked) / 1us) : "",
+           stalled, ahead_granted(ids));
+  verify(CK_LATE_LEAF, granted_at >= 0 && granted_at - asked <= 300us && stalled == 15,
+         granted_at < 0
+         ? $sformatf("initiator 15 granted %0d bytes 300 us after its request, %0d pages ahead with initiators 0 to 14",
+                     host[0].transport.granted_of(late), ahead_granted(ids))
+         : $sformatf("initiator 15 granted 4,096 bytes %0.1f us after its request with %0d of 15 others stalled",
+                     (granted_at - asked) / 1us, stalled));
+
+  // the others send their data
+  foreach (ids[i])
+    host[0].transport.hold_back(ids[i], 0);
+  ids.push_back(late);
+  wait_quiet(4ms, "the late leaf");
+  verify(CK_LATE_LEAF, ended(0, ids) && host[0].transport.count_outcome(0) == 16,
+         $sformatf("%0d of 16 transfers committed", host[0].transport.count_outcome(0)));
+endtask
+
 task automatic run_limits_test(output bit found);
   found = 1'b1;
   case (test_name)
@@ -253,6 +431,8 @@ task automatic run_limits_test(output bit found);
     "disabled_port":  test_disabled_answer();
     "line_rate_four": test_line_rate_four_top();
     "pulled_many":    test_pulled_many();
+    "request_burst":  test_request_burst();
+    "late_leaf":      test_late_leaf();
     default: found = 1'b0;
   endcase
 endtask

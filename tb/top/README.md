@@ -15,7 +15,7 @@ The RGMII side of the PHY models ignores `phy_reset_n`, which the core holds low
 
 We configure the chip through the USB bridge as a user would. The bench polls `status` until the pool is ready, every receive clock, the return clock and every channel are present and trained, reads `id`, writes `control` to enable the four ports and the link, and waits for link up. The floors and weights stay at their reset values (1,024 pages a port, 32 pages and weight 1 for each of the 16 initiators) except in the pool test.
 
-A transport host asks for its transfers in the header of its data frames or in request frames of up to 16 entries, keeps up to eight transfers open, and sends data only inside the bytes granted so far. It sends granted data in the order it was granted, a whole grant at a time, so no transfer waits behind newer grants of earlier ones until the engine's data timeout. With `in_turn` set it sends one frame of each transfer with granted data in turn instead. Every byte of a transfer comes from `pattern_word(port, initiator, tag, word)` in `tb/models/wb_transport_pkg.sv`, so every word of every transfer in a run is different. A transfer that hears nothing for 100 us is queried, which recovers a status lost to a transmit reset.
+A transport host asks for its transfers in the header of its data frames or in request frames of up to 16 entries, keeps up to eight transfers open, and sends data only inside the bytes granted so far. It sends granted data in the order it was granted, a whole grant at a time, so no transfer waits behind newer grants of earlier ones until the engine's data timeout. With `in_turn` set it sends one frame of each transfer with granted data in turn instead. With `requests_first` set it sends every request frame it can before any data, with the entry counts taken in order from `request_sizes` (16 once the list is empty). Every byte of a transfer comes from `pattern_word(port, initiator, tag, word)` in `tb/models/wb_transport_pkg.sv`, so every word of every transfer in a run is different. A transfer that hears nothing for 100 us is queried, which recovers a status lost to a transmit reset.
 
 The pool model (`tb/common/wb_pool_model.sv`) sits on the allocator boundary inside the core (`dut.core.allocator` through the core's wires) and is stepped at every falling edge of `core_clk`. It predicts `alloc_ok` and the page of every allocate, and is compared with `free_count`, every bank count and both pointers in every cycle. The owner of each allocate is taken from the engine's sequencer (`g_engine[p].engine.seq_owner`). Pages are marked committed at the commit splice and sent when the drain pops them. The model also takes every admission the rebalancer passes (`admit_ok`, with the initiator and page count of the request) and every cancel, so its held counts are reserved pages, as the rebalancer counts them, and an allocate for an owner with no page admitted and not yet allocated is an error. In every cycle the unreserved pages (free pages less those admitted and not allocated) must be at or above the model's floor reserve, and the rebalancer's `floor_reserve` and `unreserved` must equal the model's figures for the pool six cycles before, with the ports active three cycles before (a `port_floor` write a cycle sooner), as the rebalancer section of the specification gives them. The bench keeps the floors and weights as the rebalancer should hold them: it watches the rebalancer's register port, takes a write that cannot raise the reserve at once, stages one that can, refuses a second raise while one is staged, and applies the staged write in the cycle the rebalancer applies it; `staging` must follow within two cycles. Release port 0 carries the reclaim walk as well as completions; the bench tells the model which one each release is, from the core's registered `release_completion` beside the registered release ports, and the model checks that a completion names a sent page and a reclaim a held one.
 
@@ -57,6 +57,9 @@ All commands are run from the repository root. `make -s -C tb/top bin` builds `b
 | line_rate_four | `make -s -C tb/top pass LOG=line_rate_four CHECKS="..."` | initiators 0 to 3 of port 0 with one 64 KB transfer each, the host sending one 1,476-byte frame of each in turn at line rate, `port_overruns` 0 and all four committed |
 | pulled_many | `make -s -C tb/top pass LOG=pulled_many CHECKS="..."` | port 0 with 48 transfers of 64 and 128 KB open at line rate (16 initiators), its receive clock stopped, the allocated pages and the reservation of its uncommitted transfers (less those whose data was all sent) back within 853 core cycles of the last edge |
 | pulled_enable | `make -s -C tb/top pass LOG=pulled_enable CHECKS="..."` | the same with port 0's enable cleared instead of its clock stopped (`+pull=enable`), counted from the cycle in which the core's port enable falls; `+open=` sets another number of open transfers |
+| request_burst | `make -s -C tb/top pass LOG=request_burst CHECKS="..."` | port 0 at reset values, three request frames of 16 entries back to back (initiator 0 asks for 64 KB, then initiators 1 to 15 for 4 bytes three times each and initiator 0 twice), initiator 0's data in 1,476-byte frames at line rate from its first grant, `port_overruns` 0 and all 48 committed |
+| request_burst_uneven | `make -s -C tb/top pass LOG=request_burst_uneven CHECKS="..."` | the same check with 16 initiators opening three transfers of 64 or 128 KB each in request frames of 13, 16, 7 and 12 entries (`+uneven=1`, about 45 ms of traffic), stopped at the first overrun |
+| late_leaf | `make -s -C tb/top pass LOG=late_leaf CHECKS="..."` | port 0 with initiator 15's `owner_weight` written 0, initiators 0 to 14 asking for 16 KB each in one request frame and sending nothing, then `owner_weight` 1 (staged) and 30 us after it applies a 4 KB request of initiator 15, which must be granted within 300 us while the others stall; then every transfer sends its data and commits |
 
 Several tests share one run in CI, and `make pass LOG=... CHECKS="a;b"` judges one of them: each named check must read `ok`, and no check that every test shares (pool model, back-end, hosts, registers, devices, time limit) may have failed.
 
