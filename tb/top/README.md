@@ -188,3 +188,4 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 * A request to a port whose enable is cleared gets no notify, because the engine's notify queue drops its entries while `port_up` is low. In `disabled_port` nothing came within 300 us, and the host's later query was answered as not known (`top_disabled_port`).
 * With four transfers sent a frame each in turn at line rate, port 0 dropped 2 frames (`port_overruns` 2) and two of the transfers aborted with `offset_gap` (`top_line_rate_four`).
 * With 48 transfers open on port 0, its uncommitted pages and its reservation were back 1,039 core cycles after the last receive clock edge, and 160 reserved pages were still out at 853 (`top_pulled_many`). With its enable cleared instead they were back 1,020 cycles after the enable fell, 64 reserved pages still out at 853 (`top_pulled_enable`).
+* The host model picks the transfer whose data became ready first, and a transfer that is granted more before it runs dry keeps its place, so it sends to its end before any transfer granted later. With 48 transfers of 64 and 128 KB open on one port (`request_burst_uneven`), initiator 13's second transfer was granted its first 4 KB at 9.0 ms, sent nothing, and ended with `timeout` at 20.0 ms, as did four more (`runs/2026-12-23-request-burst-late-leaf`). The request frames themselves caused no overrun in that run, on the engine before or after `744ade0`.
