@@ -88,10 +88,11 @@ log gives one path a clock.
 |---|---|---|
 | Allocator takes four allocates and two releases every core cycle with no bubble, at saturation in the core-level bench | 575,556 cycles of 4 + 2 in a 1.2M-cycle run (500,000 needed), no refusal with 16 or more free, free never below the floor reserve | `runs/2026-12-21-saturation`; `core_saturation_full` runs in CI |
 | Allocator timed alone at 67 MHz (core 50 MHz plus a third) | 88.1 and 89.8 MHz on seeds 1 and 2 | `runs/2026-12-21-allocator-ooc` |
-| Every other unit timed alone with a third to spare | engine 94.17 and 96.44 MHz (67) on the repaired RTL, HyperRAM channel 164.77 and 160.88 MHz (133) with the two-phase read capture, trace 85.26 (67) with the packed ring, MAC 167 MHz on rx_clk and tx_clk on three of four seeds, page map 83.1 and 78.6 (67), rebalancer 69.8 to 73.1 (67), drain 104.3 and 108.0 (67), link 81.5 and 80.3 (67), framer 155.4 (107), status receiver 114.8 (107), USB bridge 179.4 (80), MDIO master 200.6 and 198.3 (67) | `runs/2026-12-23-hr-read-reach`, `runs/2026-12-23-fault-repairs`, `runs/2026-12-22-trace-capacity`, `runs/*-ooc`, `runs/2026-12-22-area`, `runs/2026-12-21-link-lag-slot` |
+| Every other unit timed alone with a third to spare | engine 91.71 and 95.44 MHz (67) and ingress crossbar 95.33 (67, seed 1) on `4e2af1e`, HyperRAM channel 164.77 and 160.88 MHz (133) with the two-phase read capture, trace 85.26 (67) with the packed ring, MAC 167 MHz on rx_clk and tx_clk on three of four seeds, page map 83.1 and 78.6 (67), rebalancer 69.8 to 73.1 (67), drain 104.3 and 108.0 (67), link 81.5 and 80.3 (67), framer 155.4 (107), status receiver 114.8 (107), USB bridge 179.4 (80), MDIO master 200.6 and 198.3 (67) | `runs/2026-12-23-request-bursts`, `runs/2026-12-23-hr-read-reach`, `runs/2026-12-22-trace-capacity`, `runs/*-ooc`, `runs/2026-12-22-area`, `runs/2026-12-21-link-lag-slot` |
 | Every clock met in the whole design on the committed seed (1) and on at least one of three others, all four reported, no `--timing-allow-fail` | on the netlist of `cf5ff9b` (the two-phase read capture; no RTL change since) with the floorplan of `73e8ac9`, seeds 1, 2 and 4 meet every clock and seed 3 was stopped in routing (55,538 wires still overused after 4,749 s): core_clk 58.27 to 60.69 MHz (50), hr_clk 112.02 to 118.62 (100), rx_clk 138.56 to 158.55 (125), tx_clk 153.47 to 161.13 (125), lvds_clk 84.42 to 294.81 (80), lrx_clk 120.53 to 133.56 (80), usb_clk 137.12 to 141.82 (60); 75,299 of 83,640 LUT cells (90%); the crossing, hold, reset network and read-capture skew checks pass on all three; seed 1 packs into a bitstream | `runs/2026-12-23-sixteenth-pnr` |
 | End to end through the real FPGA top with every device modelled at the pins, every page's data checked at the back-end and every allocate predicted by the pool model | short, error, timeout, per-domain reset, pool, port-speed, management, trace, ECC, retraining, kept-ahead, disabled-port, line-rate and pulled-port runs and their planted faults pass in CI | `tb/top`, `tests/manifest/top.txt` |
-| Every enabled leaf keeps an allocated-ahead page of its own | an initiator's 4 KB transfer is granted and commits while another stalls with its pages ahead; with four stalled, all 12 idle initiators are granted (none on `130f68f`) | `engine_ahead_kept*`, `top_ahead_kept`, `runs/2026-12-23-fault-repairs` |
+| Every leaf keeps its part of the three port limits, also when it is enabled late | an initiator's 4 KB transfer is granted and commits while another stalls with its pages ahead; with four stalled, all 12 idle initiators are granted (none on `130f68f`); a leaf enabled while the others hold 23 ahead pages, 63 slots or 864 pages of the cap is granted 46, 44 and 65 cycles after its request, and at the top level after a staged `owner_weight` write 4.0 µs after it (never on `9a1fd9a`) | `engine_ahead_kept*`, `engine_late_leaf_*`, `top_ahead_kept`, `top_late_leaf`, `runs/2026-12-23-request-bursts` |
+| Request and query entries ahead of line-rate data | 48 and 64 request entries in 16-entry frames taken 896 and 1,196 cycles after the first frame, 64 query entries in 1,234, FIFO peak at most 620 of 1,023 words, no overrun, every transfer committed (1,927 and 2,389 cycles and overruns on `9a1fd9a`); at the top level the 48-entry burst with `port_overruns` 0 and 48 committed (1 overrun and an `offset_gap` abort on `9a1fd9a`) | `engine_request_burst_*`, `engine_query_burst`, `top_request_burst`, `runs/2026-12-23-request-bursts`, `runs/2026-12-23-request-burst-late-leaf` |
 | Four transfers of a port in turn at line rate | FIFO peak 381 of 1,023 words, no overrun, all four committed; `port_overruns` 0 at the top level | `engine_line_rate_four`, `top_line_rate_four` |
 | Lending and floors at the top level: unequal floors and weights over the register bus, idle share lent, idle owners reaching their floors within the specified bound, a staged floor raise and a refused one in mid-traffic, reclaims on release port 0 checked by the pool model | `top_pool_*` pass in CI; on `38d4b97` the longest wait below the floor was 19 cycles against 1,024 and owners reached their floors 12, 24,514 and 51,587 cycles after their first request, paced by their own data | `runs/2026-12-22-pool-test` |
 | Unequal weights and minimum floors with 64 busy owners, none starved (review R-7), and admission at the floor after a lost page (R-20) | core level: 3,564 transfers admitted and committed in 100,000 cycles, longest wait 121 cycles; the floor request refused 40 times with `unreserved` one under `floor_reserve`, then admitted | `core_r7_busy_owners`, `core_r20_floor_after_loss` |
@@ -140,7 +141,7 @@ log gives one path a clock.
 9. Only five reclaims reach release port 0 in the CI pool run; the page map uses it only when both read lanes hold a page, so a change in the walk's timing could leave none and fail the check. Borrowers are never short of room in the top-level pool test, so giving share back as transfers end is not exercised there.
 10. `errors` bit 5 is set at every start while the channels train.
 11. No two-turnover 128 KB run has finished with the host model that sends in grant order (`1d62548`); the earlier runs timed out each port's last transfer because the host starved it. No two-turnover run was repeated on the repaired RTL, and the link replays without a fault seen in `runs/2026-12-21-rate-runs` have been checked only by 4 KB runs of 400 and 2,000 transfers a port since their fix (review R-26).
-12. The engine bench does not check that an aborted transfer's ahead entries are freed, nor the rule that a leaf that is not enabled takes only shared ahead pages; no test makes a failure report arrive between a pulled port's splice and the slot's reuse. A class 1 grant, status or reply cannot arise in this build (class 1 requests are refused), so the notify class bit of those kinds is tested only on refusals.
+12. The engine bench does not check that an aborted transfer's ahead entries are freed, nor the sequencer's turn order (two commands at most ahead of each other task, so the sweep gets every twelfth task); no test makes a failure report arrive between a pulled port's splice and the slot's reuse. A class 1 grant, status or reply cannot arise in this build (class 1 requests are refused), so the notify class bit of those kinds is tested only on refusals.
 13. The reset-crossing check does not look at block RAM ports and assumes resets are combined as an AND of active-low signals. In the FPGA build the core, hr, tx, rx and lrx resets are one net, so it cannot see a path that only one of those resets would take; a synthesis of `wb_core` alone with each reset its own port showed none but 280 paths from `tx_arst_n` into the MAC transmit FIFO's storage, read only by logic held in the same reset. The MAC's reset pair has no hold handshake, so a far-side pulse shorter than about two local cycles could be missed. A DELAYF passes only its data input to Z in the check, so a reset that reaches a delay line's LOADN, MOVE or DIRECTION is not followed into the capture flops; the HyperRAM channels' resets load tap 0 that way, which moves the pad data in time but is sampled like pad data.
 14. Interface budgets rest on assumed figures: the HyperRAM write closes only on the assumed skew between two clock nets, the HyperRAM read on the assumed tDV, board skew, DELAYF mismatch and clock jitter with the capture aperture at its 1.07 ns limit, and the USB budgets on assumed USB PLL figures (`doc/timing_budgets.rst`).
 15. Verilator 5.046 loses writes made in nested loops that wait for the clock unless `-fno-life` is given; every bench Makefile sets it. Verilator threads make the top bench slower.
@@ -152,3 +153,5 @@ log gives one path a clock.
 21. The HyperRAM read margin rests on the routed spread of each channel's 36 sample flops, which nextpnr does not time (the paths start at input pads). `scripts/check_read_skew.py` holds it to 1.07 ns a phase, and only the fixed sites of `fpga/floorplan.py`, chosen from a sweep of the one-channel test design, keep it there: the seventeenth run's seeds 1, 2 and 4 reached at most 0.974 ns, while one pattern for every PIO letter gave up to 1.250 ns on the sixteenth run's seeds 2 to 4, a region beside each pin 1.04 to 1.33 ns on the test design and free placement 1.30 to 1.54 ns (`read_skew_placed_freely`, a listed miss of the release checks, `runs/2026-12-23-read-skew-cases`). A congested seed could route a capture pin the long way, so the check must pass on every routed seed. The check takes each route's minimum and maximum delay as independent, which is pessimistic, and it does not model clock skew on the global network (nextpnr writes 0 ps).
 22. The channel bench's capture flops are ideal, with no set-up, hold or routed skew, so `hr_channel_read_reach` tests the eye, the phase choice and the centring, not the routing; the device model also widens its eye when clock-to-data is below its output skew, so the reach tests stay above 3.69 ns.
 23. A retraining reads 256 taps, both capture phases, whatever the eye, so it holds the channel for twice the steps it took with one phase (about 0.2% of the bandwidth at the 100 ms interval) even when phase 0 already sees the whole eye.
+24. A port takes about 0.38 µs an entry, so the specification allows 64 request or query entries in any 32 µs ahead of line-rate data. The benches sent one burst of at most 64 entries each; the window is derived from the FIFO's 32.7 µs, and two bursts 32 µs apart were not run. Small transfers are no longer limited by the port's lane, but each stripe still costs a channel 128 words, so 4-byte transfers on every port at once at line rate ask the eight channels for more stripes than they write.
+25. The engine bench's check that an initiator's admitted but unallocated pages stay within one transfer fires for a while after a mid-transfer abort when the next transfer is admitted before the cancel arrives; it was seen in a burst run on `9a1fd9a` that lost a frame, and no run of the repaired RTL has shown it.

@@ -171,12 +171,9 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 * In the pool test borrowers are never short of room, so an owner's last step to its floor (a request crossing it) waits only for its own data; the wait for borrowers' transfers to end is not exercised at the top level.
 * A transfer in flight at a domain reset may end with any status, as the specification allows, so for those transfers the bench only checks that they end and that their pages come back. The same holds for the access in the first cycle after a reset of a port's domain.
 * The full-length rate runs of `tests/manifest_full/top.txt` (three pool turnovers, 301 to 424 ms simulated) need 23.6 us a second each to end within five hours. Five of them side by side on the shared machine got about 12 us a second each in shortened runs, which is 6.9 to 9.7 hours a run (`runs/2026-12-22-bench-speed`), so they fit only on a machine with a free core for each run. Runs of two turnovers are recorded in `runs/2026-12-21-rate-runs`.
-* After a page map double-bit error the core sets the ECC fatal flag and counts the dropped pages but keeps admitting, where the specification (Error protection) stops every port until a core reset. In the `ecc_fatal` run new 4 KB requests on ports 0 and 2 committed after the flag was set, and those on ports 1 and 3 had no answer within 300 us. `top_ecc_page_map_fatal` is a listed miss until the core gates admission on the flag.
 * The trace at the top level sees the traffic of four gigabit ports, one event every few hundred core cycles, so the top-level captures check the readout path and the entry contents, not a full ring or the allocator at saturation. Four allocates and two releases a cycle are shown only by the core-level trace test.
 * The free list's `ecc_inject` is not used at the top level, because the corrupted entry is a released page that is read only after the whole free list has gone round (about 140 ms at line rate). The free list, transfer record and replay window errors are made by flipping the stored word in the simulation, and only the page map is injected through its register.
 * `errors` bit 5 (HyperRAM error) is set at every start while the channels train, so a test that judges it clears `errors` after configuring.
-* Trace source 5 (any ECC event) does not fire on a corrected replay window error, although the window is one of the tables under SECDED (specification, Error protection), so `top_ecc_trace_source` is a listed miss. It fires for the free list, the page map entry and the transfer record.
-* `errors` bit 1 reads 1 again after a write of 1 once a free-list entry has been dropped, where the register map makes the bit W1C, so `top_ecc_fatal_bit_clear` is a listed miss.
 * The full-size trace run and the 600-transfer retraining run of `tests/manifest_full/top.txt` have not been run to their end. The full trace run fills the 16,384-event ring at the top level's event rate, which takes some 3.6 million core cycles (73 ms) a capture.
 * A receive clock that stops at 1000 Mb/s takes `port_up` down 69 core cycles after its last edge, against the 67 of the interface specification (host ports). The monitor declares the stop up to 67 cycles after the edge, and `port_up` follows it through further registers. At 100 and 10 Mb/s the last edge comes later after the last beacon change, and the port was down after 66 and 59 cycles (`runs/2026-12-22-port-runs`).
 * The link speed is measured in the receive domain, which is held in reset while the port's clock is missing and through the 1.31 ms clean-clock wait. A port whose clock comes back at another speed is therefore up with its old `port_speed` for two to three speed windows, and frames in that time are lost. The specification has the speed follow 10 to 15 us after the clock changes (`top_speed_change`).
@@ -184,8 +181,4 @@ Each clock model takes a whole number of picoseconds a cycle, chosen so that its
 * At 1000 Mb/s port 2 goes down 69 core cycles after its last receive clock edge, against the 67 of the interface specification (`top_pulled_cap_1000`, `runs/2026-12-22-pulled-port-splices`). Its 896 pages are back after 607.
 * The host model rejects a query reply with a state other than committed, aborted or not known for a transfer that the bench has given up with `lose_all`, so replies queued before a stop and sent slowly at 100 Mb/s fail the run (`top_pulled_cap_100`). It should accept any state for such a transfer.
 * The management test does not check that requests to a gated port are answered with `port_down`, nor that a frame arriving as the gate closes is dropped. The history is checked on port 0 for one committed and one aborted transfer, not for a tag reused while its old outcome is in the history.
-* A leaf holding nothing cannot take an ahead page while the port's 8 are held by a stalled initiator, so in `ahead_kept` initiator 1's 4 KB transfer committed only 754 us after its request, once initiator 0's data timeout had ended it (`top_ahead_kept` is a listed miss).
-* A request to a port whose enable is cleared gets no notify, because the engine's notify queue drops its entries while `port_up` is low. In `disabled_port` nothing came within 300 us, and the host's later query was answered as not known (`top_disabled_port`).
-* With four transfers sent a frame each in turn at line rate, port 0 dropped 2 frames (`port_overruns` 2) and two of the transfers aborted with `offset_gap` (`top_line_rate_four`).
-* With 48 transfers open on port 0, its uncommitted pages and its reservation were back 1,039 core cycles after the last receive clock edge, and 160 reserved pages were still out at 853 (`top_pulled_many`). With its enable cleared instead they were back 1,020 cycles after the enable fell, 64 reserved pages still out at 853 (`top_pulled_enable`).
 * The host model picks the transfer whose data became ready first, and a transfer that is granted more before it runs dry keeps its place, so it sends to its end before any transfer granted later. With 48 transfers of 64 and 128 KB open on one port (`request_burst_uneven`), initiator 13's second transfer was granted its first 4 KB at 9.0 ms, sent nothing, and ended with `timeout` at 20.0 ms, as did four more (`runs/2026-12-23-request-burst-late-leaf`). The request frames themselves caused no overrun in that run, on the engine before or after `744ade0`.
