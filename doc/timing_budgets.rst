@@ -320,8 +320,10 @@ capture flops in the three columns beside it, and
 phase in the routed design and fails above 1.07 ns. That limit is the
 0.57 ns of set-up and hold that an IDDRX1F takes plus 0.50 ns for routing.
 With the capture cells on the fixed sites of ``fpga/floorplan.py`` the
-widest aperture was 0.974 ns on the committed seed and 0.964 and 0.963 ns on
-seeds 2 and 4 (``runs/2026-12-23-sixteenth-pnr``). A fabric flop's set-up
+widest aperture was 0.971 ns on the committed seed 3 of the nineteenth run,
+while seeds 1, 2 and 4 of that run reached 1.076 to 1.144 ns, each with one
+capture net routed the long way, and fail the check
+(``runs/2026-12-23-nineteenth-pnr``). A fabric flop's set-up
 and hold there are 0 and 0.268 ns, and the rest is routing, which nextpnr
 does not time, so the figure must be taken again from every routed seed.
 The budget keeps the limit, not the routed figure, and
