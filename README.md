@@ -64,8 +64,10 @@ Synthesis, the reset-crossing check, packing and the planted faults passed
 in the same run. The manifests run six side by side, each one's tests in
 order. That is over the twenty-minute aim: the run shared the machine with
 four place-and-route runs, and the top-level bench build alone took
-1,449 s of it. Later commits change only run records and this
-file.
+1,449 s of it. Later commits change only run records, this file,
+`fpga/seed` (read only by `make full`) and one paragraph of
+`doc/timing_budgets.rst`, whose documents were built again without a
+warning.
 
 Place and route for a release uses HeAP with the regions and the fixed
 read-capture sites of `fpga/floorplan.py` and router1 (`scripts/full.sh`),
