@@ -12,25 +12,36 @@ BIN    := $(BUILD)/obj/Vwb_top_tb
 
 # Every time step evaluates the core's whole act region several times, so
 # the model is built at -O3 and linked with link-time optimization, which
-# inlines Verilator's timing scheduler into it. Variables start at zero, as
-# they do at run time without +verilator+rand+reset.
+# inlines Verilator's timing scheduler into it. The bench's own long
+# coroutines are built at -O0 (tb/top/unoptimized.mk). Variables start at
+# zero, as they do at run time without +verilator+rand+reset.
+JOBS     := $(shell nproc)
 OPTIMIZE := OPT_FAST=-O3 OPT_GLOBAL=-O3
-VFLAGS   := --binary --timing --assert -fno-life -j 3 --timescale 1ns/1ps --x-initial fast -Wno-fatal -Wno-lint -Wno-style \
-            --top-module wb_top_tb -I$(ROOT)/tb/top -MAKEFLAGS "$(OPTIMIZE)"
-LTO      := -CFLAGS -flto -LDFLAGS -flto=3
+VFLAGS   := --cc --main --exe --timing --assert -fno-life -j 3 --timescale 1ns/1ps --x-initial fast -Wno-fatal -Wno-lint \
+            -Wno-style --top-module wb_top_tb -I$(ROOT)/tb/top
+LTO      := -CFLAGS -flto -LDFLAGS -flto=auto
+
+# make -C folder with Verilator's makefile and the -O0 list of the folder
+define compile
+python3 $(ROOT)/scripts/unoptimized_units.py $(1) > $(1)/unoptimized.txt 2>> $(2)
+$(MAKE) --no-print-directory -C $(1) -f Vwb_top_tb.mk -f $(ROOT)/tb/top/unoptimized.mk -j$(JOBS) $(OPTIMIZE) \
+  UNOPTIMIZED="$$(cat $(1)/unoptimized.txt)" $(3) >> $(2) 2>&1 || (tail -40 $(2); exit 1)
+endef
 
 # Long runs use a second build, optimized by GCC from the profile of a
 # training run of the short test. It needs about 30% less time than the CI
-# build and about six minutes to make. The final compile reuses the C++ of
-# the profiled one, because Verilator does not always write the same C++
-# twice and GCC rejects a profile that does not match.
+# build. The final compile reuses the C++ of the profiled one, because
+# Verilator does not always write the same C++ twice and GCC rejects a
+# profile that does not match.
 PGO_BIN      := $(BUILD)/pgo/Vwb_top_tb
 PGO_TRAINING := +test=short
 
-# CI runs, one log each; a run writes its exit status as the log's last line
-CI_RUNS := resets pool short planted errors timeout time_limit unknown trace_pop gearing port_rates management \
-           trace ecc ecc_fatal hr_retrain trace_planted port_rates_planted management_planted \
-           ahead_kept disabled_port line_rate_four pulled_many pulled_enable hr_read_reach request_burst late_leaf
+# CI runs, one log each; a run writes its exit status as the log's last line.
+# The longest come first, so that they start first (seconds at 15 at once:
+# trace 492, port_rates_planted 288, pool 271, hr_retrain 246).
+CI_RUNS := trace trace_planted port_rates_planted pool hr_retrain line_rate_four resets port_rates ecc \
+           management_planted late_leaf management ecc_fatal ahead_kept request_burst pulled_enable pulled_many \
+           short planted errors hr_read_reach timeout disabled_port time_limit trace_pop unknown gearing
 
 .PHONY: bin bin-pgo runs catch run
 
@@ -45,20 +56,21 @@ bin-pgo:
 $(BIN): $(DEPS)
 	cd $(ROOT) && verilator $(VFLAGS) $(LTO) -Mdir $(BUILD)/obj $(RTL) $(MODELS) $(BENCH) > $(BUILD)/build.log 2>&1 \
 	  || (tail -40 $(BUILD)/build.log; exit 1)
+	$(call compile,$(BUILD)/obj,$(BUILD)/build.log,)
 
 # The training run may pass or fail, but it must reach the bench's summary,
 # or the profile would not cover the run.
 $(PGO_BIN): $(DEPS)
 	rm -rf $(BUILD)/pgo
-	cd $(ROOT) && verilator $(VFLAGS) -MAKEFLAGS USER_CPPFLAGS=-fprofile-generate -MAKEFLAGS USER_LDFLAGS=-fprofile-generate \
-	  -Mdir $(BUILD)/pgo $(RTL) $(MODELS) $(BENCH) > $(BUILD)/pgo-build.log 2>&1 || (tail -40 $(BUILD)/pgo-build.log; exit 1)
+	cd $(ROOT) && verilator $(VFLAGS) -Mdir $(BUILD)/pgo $(RTL) $(MODELS) $(BENCH) > $(BUILD)/pgo-build.log 2>&1 \
+	  || (tail -40 $(BUILD)/pgo-build.log; exit 1)
+	$(call compile,$(BUILD)/pgo,$(BUILD)/pgo-build.log,USER_CPPFLAGS=-fprofile-generate USER_LDFLAGS=-fprofile-generate)
 	cd $(ROOT) && { $(PGO_BIN) $(PGO_TRAINING) > $(BUILD)/pgo-training.log 2>&1; test $$? -le 1; } \
 	  && grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/pgo-training.log \
 	  || (tail -20 $(BUILD)/pgo-training.log; echo "training run of the profiled build failed"; rm -f $(PGO_BIN); exit 1)
 	rm -f $(BUILD)/pgo/*.o $(BUILD)/pgo/*.a $(BUILD)/pgo/*.gch $(PGO_BIN)
-	$(MAKE) -C $(BUILD)/pgo -f Vwb_top_tb.mk -j3 $(OPTIMIZE) USER_LDFLAGS=-flto=3 \
-	  USER_CPPFLAGS="-flto -fprofile-use -fprofile-partial-training -Wno-missing-profile" \
-	  >> $(BUILD)/pgo-build.log 2>&1 || (tail -40 $(BUILD)/pgo-build.log; exit 1)
+	$(call compile,$(BUILD)/pgo,$(BUILD)/pgo-build.log,USER_LDFLAGS=-flto=auto \
+	  USER_CPPFLAGS="-flto -fprofile-use -fprofile-partial-training -Wno-missing-profile")
 
 ARGS_short   := +test=short
 ARGS_errors  := +test=errors
@@ -99,9 +111,9 @@ ARGS_late_leaf := +test=late_leaf +time_limit_us=8000
 $(BUILD)/%.log: $(BIN)
 	cd $(ROOT) && { $(BIN) $(ARGS_$*) > $@.part 2>&1; echo "exit status $$?" >> $@.part; }; mv $@.part $@
 
-# every CI run, six at a time
+# every CI run, as many at once as the machine has cores
 runs: bin
-	$(MAKE) --no-print-directory -j6 $(addprefix $(BUILD)/,$(addsuffix .log,$(CI_RUNS)))
+	$(MAKE) --no-print-directory -j$(JOBS) $(addprefix $(BUILD)/,$(addsuffix .log,$(CI_RUNS)))
 
 # A run passes when it exits 0 after its summary line.
 result-%: bin

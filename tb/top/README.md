@@ -25,7 +25,7 @@ A run ends when every transfer has its final status, every registered page is st
 
 ## Tests
 
-All commands are run from the repository root. `make -s -C tb/top bin` builds `build/top_tb/obj/Vwb_top_tb` (about two minutes with three jobs). In CI the first manifest line runs every CI simulation six at a time into `build/top_tb/NAME.log`, and the other lines judge those logs, running a simulation again only when its log is missing or older than the binary.
+All commands are run from the repository root. `make -s -C tb/top bin` builds `build/top_tb/obj/Vwb_top_tb` with as many compile jobs as the machine has cores (127 s on 15 cores, alone on the machine). The model is built at -O3 with link-time optimization. The C++ file that holds the bench's main initial block, one coroutine of about 177,000 lines with every task inlined, is built at -O0 and outside link-time optimization (`scripts/unoptimized_units.py` picks it, `tb/top/unoptimized.mk` sets its flags): GCC needed about 14 minutes for it at -O3 and 15 at -O1, against 52 s at -O0, and the short and pool runs took the same time within 2% either way. In CI the first manifest line runs every CI simulation, the longest first and as many at once as the machine has cores, into `build/top_tb/NAME.log`, and the other lines judge those logs, running a simulation again only when its log is missing or older than the binary.
 
 | Test | Command | What it covers |
 |---|---|---|
