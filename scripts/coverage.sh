@@ -66,7 +66,7 @@ for directory in benches:
     result = subprocess.run(["make", "-s", "-C", directory, "--eval", query, "coverage-settings"],
                             cwd=root, capture_output=True, text=True)
     lines = result.stdout.splitlines()
-    if result.returncode != 0 or len(lines) != 2 or not lines[0] or "--binary" not in lines[1]:
+    if result.returncode != 0 or len(lines) != 2 or not lines[0] or not re.search(r"--binary|--exe", lines[1]):
         print(f"UNUSABLE {directory} takes no BUILD and VFLAGS override")
         continue
     build = lines[0]
@@ -76,7 +76,7 @@ for directory in benches:
     makefile = open(f"{root}/{directory}/Makefile").read()
     target = "bins" if re.search(r"^bins:", makefile, re.M) else "bin"
     # a bench whose own targets start parallel jobs has its tests run alone
-    wide = re.search(r"^\t\$\(MAKE\)[^\n]*\s-j\s*[0-9]", makefile, re.M) is not None
+    wide = re.search(r"^\s*\$\(MAKE\)[^\n]*\s-j\s*([0-9]|\$\()", makefile, re.M) is not None
     name = directory.replace("tb/unit/", "").replace("tb/", "").replace("/", "_")
     flags = f"{lines[1]} --coverage-line {out}/write_at_exit.cpp"
     benches[directory] = (name, os.path.relpath(build, root), f"{out}/{name}", flags, target, wide)

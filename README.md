@@ -57,17 +57,15 @@ release runs (`make full`) have not been run as one target from a clean
 checkout, and the full-length rate runs do not fit in its five hours (Open,
 below).
 
-CI (`.ci/run` from a clean clone with an empty HOME) passed on `8a32396` in
-2,194 s: 541 tests passed, none failed, and the six listed misses (five
-HyperRAM retraining runs and `read_skew_placed_freely`) failed as listed.
-Synthesis, the reset-crossing check, packing and the planted faults passed
-in the same run. The manifests run six side by side, each one's tests in
-order. That is over the twenty-minute aim: the run shared the machine with
-four place-and-route runs, and the top-level bench build alone took
-1,449 s of it. Later commits change only run records, this file,
-`fpga/seed` (read only by `make full`) and one paragraph of
-`doc/timing_budgets.rst`, whose documents were built again without a
-warning.
+CI (`.ci/run` from a clean clone with an empty HOME) passed on `6f368ed` in
+871 s, within the twenty-minute aim: 541 tests passed, none failed, and the
+six listed misses (five HyperRAM retraining runs and
+`read_skew_placed_freely`) failed as listed. Synthesis, the reset-crossing
+check, packing and the planted faults passed in the same run. The manifests
+run six side by side, each one's tests in order; the top-level bench took
+138 s to build and 567 s for its 27 CI simulations, which run longest first
+on every core (`tb/top/README.md`). The machine had 15 cores and nothing else
+to run.
 
 Place and route for a release uses HeAP with the regions and the fixed
 read-capture sites of `fpga/floorplan.py` and router1 (`scripts/full.sh`),
@@ -117,8 +115,9 @@ log gives one path a clock.
 | HyperRAM drift that the board can produce, followed at full load | derived as 0.00016 ps/µs; the retrainer follows 0.25 ps/µs at full load, and no longer 0.5, since a retraining now reads both capture phases (about 1.5 ms at full load) | `doc/specification.rst` (HyperRAM channel), `hr_channel_retrain_board*`, `runs/2026-12-23-hr-read-reach` |
 | Every top-level port has a pin, bank and legal I/O standard, pairs on legal sites, frequencies match the clock table | checked in CI, nine planted faults rejected | `make pins` |
 | Murphi models of the link and the allocator pipeline, each under five minutes | link 46 s, pool 152 s, banks 6 s, six planted rule changes caught | `make model` (not rerun since 2026-12-21; needs rumur, which this machine does not have) |
-| Coverage of 90% of RTL lines | 96.6% of `rtl/core` (2,533 of 2,622 line and branch points) on the tree of `9eb126e`, 272 tests of which the three listed misses failed; 96.9% on `894c082` | `scripts/coverage.sh`, `runs/2026-12-21-coverage` |
+| Coverage of 90% of RTL lines | 96.4% of `rtl/core` (2,582 of 2,678 line and branch points) on the RTL of `4e2af1e` (tree of `6f368ed`), 285 tests of which the five listed misses failed; the transfer engine lowest at 91.3% | `scripts/coverage.sh`, `runs/2026-12-23-coverage-netlist-smoke` |
 | No unknown control output of the core after reset (Icarus, four-state) | 35 checks pass | `scripts/four_state.sh`, in CI |
+| Netlist smoke test: the synthesized `wb_core` answers the ID register read through the USB pins and runs every clock | 36 checks pass in Verilator (two-state) on the netlist of the RTL of `4e2af1e`; Icarus could not elaborate the 73 MB netlist in 30 minutes, so the unknown-value checks cannot fail there | `scripts/netlist_smoke.sh`, `runs/2026-12-23-coverage-netlist-smoke` |
 
 ### Open
 
@@ -130,7 +129,6 @@ log gives one path a clock.
 | LUT estimate (47,700) | not met: 76,137 of 83,640 LUT cells placed (91%) on `4e2af1e` (68,645 LUTs flat on the RTL before it). The engines (3.18 times their estimate, with the 24-entry ahead table and the port-down pass) and the rebalancer (2.32) carry the excess; `doc/utilization.rst` gives the causes |
 | Journal traffic class within the device | not met: with its leaves and the 32-owner port limits the design packed into 85,686 LUT cells, 102% of the device, on `2a2d324` (`runs/2026-12-22-journal-trial`); the repairs since add about 7,000 LUT cells to the normal build, and the journal build has not been tried again |
 | Speed change in mid-traffic at the top level | `top_speed_change` fails: the speed is measured only once the port's receive domain leaves reset after the 1.31 ms clean-clock wait, so the port comes back with its old speed and loses its first frames (known issue 3) |
-| Netlist smoke test | passes in Verilator (two-state) on `e0c59fa`, not run on the repaired netlist; Icarus could not elaborate the 73 MB netlist in 30 minutes |
 
 ### Known issues
 
