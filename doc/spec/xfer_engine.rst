@@ -105,7 +105,9 @@ therefore wait in the receive FIFO, and so do the frames behind them. In
 the engine bench, 48 and 64 request entries in 16-entry frames were taken
 896 and 1,196 cycles after the first request frame, and 64 query entries
 1,234 cycles, with line-rate data frames behind them and at most 620 of the
-FIFO's 1,023 words in use. A host may send up to 64 entries, as many
+FIFO's 1,023 words in use. Those 64 requests followed, 32 µs after their
+last frame, by 64 query entries, with data frames behind both, used at most
+573 words. A host may send up to 64 entries, as many
 requests as a port has slots, in any 32 µs at line rate. More entries than
 that ahead of line-rate data can overrun the receive FIFO, because the
 engine needs about 0.38 µs an entry to catch up.

@@ -8,6 +8,8 @@
   Frame line_control [$];        // request and query frames, sent ahead of any data
   bit   line_host_done = 0;
   int   line_turn = 0;
+  int   line_controls_sent = 0;  // control frames wholly on the line
+  longint line_control_end = -1; // the cycle the last of them ended
 
   function automatic Frame request_frame(Transfer list [$]);
     Frame frame = new();
@@ -50,6 +52,8 @@
       left = 0;
       if (line_control.size() > 0) begin
         line_send(line_control.pop_front());
+        line_controls_sent++;
+        line_control_end = cycle;
         waiting_since = cycle;
         continue;
       end
@@ -212,6 +216,106 @@
     request_burst(list, sizes);
   endtask
 
+  // Two bursts of 64 entries as close as the stated rate allows: the 64
+  // requests of request_burst_64 in four frames, then, 32 us after the last
+  // request frame has left the line, four frames of 16 queries about those
+  // transfers, each burst ahead of line-rate data. No 32 us window holds more
+  // than 64 entries. The second burst arrives while the receive FIFO still
+  // holds data queued behind the first.
+  task automatic test_request_then_query_burst();
+    Transfer list [$];
+    int sizes [$] = '{16, 16, 16, 16};
+    int initiators [$], tags [$], lengths [$];
+    int replies [$];
+    int first = 0, taken = 0, committed = 0, errors = 0, wrong = 0;
+    int fill_at_queries = -1;
+    longint start, queries_start = -1;
+    string detail = "";
+
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < 16; i++)
+        list.push_back(new_transfer(i, 1 + 16 * r + i, (i + r) % 2 == 0 ? 65536 : 131072));
+    foreach (sizes[f]) begin
+      Transfer entries [$];
+      for (int e = first; e < first + sizes[f]; e++)
+        entries.push_back(list[e]);
+      line_control.push_back(request_frame(entries));
+      first += sizes[f];
+    end
+    // every transfer asked about once, in an order unlike the requests'
+    for (int k = 0; k < 64; k++) begin
+      Transfer t = list[(5 * k) % 64];
+      initiators.push_back(t.initiator);
+      tags.push_back(t.tag);
+      lengths.push_back(t.length);
+    end
+
+    wait_cycles(4500);
+    line_active = 1;
+    start = cycle;
+    fork
+      begin
+        line_host(list);
+        line_host_done = 1;
+      end
+      line_reader();
+      begin
+        int gap = 1600;                           // 32 us of 20 ns cycles
+        void'($value$plusargs("query_gap_cycles=%d", gap));
+        wait (line_controls_sent == 4);
+        while (cycle < line_control_end + gap)
+          @(negedge clk);
+        queries_start = cycle;
+        fill_at_queries = line_words_in - line_words_out;
+        for (int f = 0; f < 4; f++)
+          line_control.push_back(query_frame(initiators[16*f : 16*f + 15], tags[16*f : 16*f + 15]));
+      end
+    join
+    line_active = 0;
+
+    foreach (list[i])
+      wait_commit_seen(list[i], 20000);
+    foreach (list[i]) begin
+      taken += int'(list[i].opened);
+      committed += int'(list[i].commit_seen);
+      errors += int'(list[i].error_code >= 0);
+    end
+
+    // the 64 replies in the order of the queries; a transfer asked about 40 us
+    // after its request is waiting, receiving or fully received
+    foreach (notes[i])
+      if (notes[i].kind == REPLY && !notes[i].used)
+        replies.push_back(i);
+    foreach (replies[r])
+      if (r < 64) begin
+        note_t note = notes[replies[r]];
+        bit ok;
+        notes[replies[r]].used = 1;
+        ok = note.initiator == initiators[r] && note.tag == tags[r];
+        case (note.code)
+          1, 3: ok &= note.value == lengths[r];
+          2: ok &= note.value % PAGE_BYTES == 0 && note.value <= lengths[r];
+          default: ok = 0;
+        endcase
+        if (!ok && wrong == 0)
+          detail = $sformatf("reply %0d: initiator %0d tag %0d code %0d value %0d", r, note.initiator, note.tag,
+                             note.code, note.value);
+        wrong += int'(!ok);
+      end
+    $display("request then query burst: queries sent %0d cycles after the first request frame with %0d words in the FIFO; FIFO peak %0d of %0d words, %0d overruns, %0d replies, %0d committed, %0d errors",
+             queries_start < 0 ? -1 : queries_start - start, fill_at_queries, line_peak, FIFO_WORDS, line_overruns,
+             replies.size(), committed, errors);
+
+    check(line_overruns == 0, "two bursts of 64 entries 32 us apart ahead of line-rate data, every frame taken without a receive FIFO overrun",
+          $sformatf("%0d overruns, FIFO peak %0d of %0d words", line_overruns, line_peak, FIFO_WORDS));
+    check(taken == list.size() && committed == list.size() && errors == 0,
+          "every transfer of the two bursts is taken and commits",
+          $sformatf("%0d taken, %0d committed of %0d, %0d errors", taken, committed, list.size(), errors));
+    check(replies.size() == 64 && wrong == 0, "every query of the second burst answered in order with the transfer's state",
+          replies.size() != 64 ? $sformatf("%0d replies", replies.size()) : $sformatf("%0d wrong, first %s", wrong, detail));
+    claim_line_errors(list);
+  endtask
+
   // ---------------------------------------------------------------------
   // query frames back to back ahead of a transfer's next data frames
 
@@ -336,6 +440,15 @@
     if (test_name == "request_burst_uneven") begin
       test_known = 1;
       test_request_burst_uneven();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "request_then_query_burst") begin
+      test_known = 1;
+      test_request_then_query_burst();
       test_done = 1;
     end
   end

@@ -286,7 +286,8 @@
       @(negedge clk);
       half_bytes += 5;
       while (!dropped && written < words && half_bytes >= 2 * (8 + 4 * (written + 1))) begin
-        if (line_words_in - line_words_out >= FIFO_WORDS) begin
+        // the planted fault gives the FIFO model 400 words
+        if (line_words_in - line_words_out >= (plant == "small_fifo" ? 400 : FIFO_WORDS)) begin
           dropped = 1;
           line_words_in -= written;
           line_overruns++;

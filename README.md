@@ -155,5 +155,5 @@ log gives one path a clock.
 21. The HyperRAM read margin rests on the routed spread of each channel's 36 sample flops, which nextpnr does not time (the paths start at input pads). `scripts/check_read_skew.py` holds it to 1.07 ns a phase, and only the fixed sites of `fpga/floorplan.py`, chosen from a sweep of the one-channel test design, keep it there: the seventeenth run's seeds 1, 2 and 4 reached at most 0.974 ns, while one pattern for every PIO letter gave up to 1.250 ns on the sixteenth run's seeds 2 to 4, a region beside each pin 1.04 to 1.33 ns on the test design and free placement 1.30 to 1.54 ns (`read_skew_placed_freely`, a listed miss of the release checks, `runs/2026-12-23-read-skew-cases`). On the nineteenth run (`4e2af1e`) seeds 1, 2 and 4 failed the check at 1.076, 1.080 and 1.144 ns, each from one capture net routed the long way, and seed 3 passed at 0.971 ns and is committed. The check must pass on the committed seed, and a new layout can need several seeds to find one. The check takes each route's minimum and maximum delay as independent, which is pessimistic, and it does not model clock skew on the global network (nextpnr writes 0 ps).
 22. The channel bench's capture flops are ideal, with no set-up, hold or routed skew, so `hr_channel_read_reach` tests the eye, the phase choice and the centring, not the routing; the device model also widens its eye when clock-to-data is below its output skew, so the reach tests stay above 3.69 ns.
 23. A retraining reads 256 taps, both capture phases, whatever the eye, so it holds the channel for twice the steps it took with one phase (about 0.2% of the bandwidth at the 100 ms interval) even when phase 0 already sees the whole eye.
-24. A port takes about 0.38 µs an entry, so the specification allows 64 request or query entries in any 32 µs ahead of line-rate data. The benches sent one burst of at most 64 entries each; the window is derived from the FIFO's 32.7 µs, and two bursts 32 µs apart were not run. Small transfers are no longer limited by the port's lane, but each stripe still costs a channel 128 words, so 4-byte transfers on every port at once at line rate ask the eight channels for more stripes than they write.
-25. The engine bench's check that an initiator's admitted but unallocated pages stay within one transfer fires for a while after a mid-transfer abort when the next transfer is admitted before the cancel arrives; it was seen in a burst run on `9a1fd9a` that lost a frame, and no run of the repaired RTL has shown it.
+24. A port takes about 0.38 µs an entry, so the specification allows 64 request or query entries in any 32 µs ahead of line-rate data. The window is derived from the FIFO's 32.7 µs. The engine bench sent 64 requests and, 32 µs after their last frame, 64 queries, both ahead of line-rate data, with at most 573 of 1,023 FIFO words in use (`engine_request_then_query_burst`); the same 128 entries with no gap (`+query_gap_cycles=0`) used 829 words, so the stated window is not the engine's limit, and no run looked for that limit. The top-level bench sent one burst. Small transfers are no longer limited by the port's lane, but each stripe still costs a channel 128 words, so 4-byte transfers on every port at once at line rate ask the eight channels for more stripes than they write.
+25. The engine bench's check that an initiator's admitted but unallocated pages stay within one transfer fires for a while after a mid-transfer abort when the next transfer is admitted before the cancel arrives; it was seen in a burst run on `9a1fd9a` that lost a frame, and on the RTL of `4e2af1e` in the planted run of `engine_catch_two_bursts_overrun`, whose FIFO model of 400 words drops a frame: initiator 2 held 46 admitted but unallocated pages, 14 of the aborted transfer and 32 of the next, for 261 cycles until the cancel of the 14 arrived. Counted as admitted meanwhile, those pages can only delay other admissions, not over-allocate the pool (derived, not measured); no check bounds the delay.

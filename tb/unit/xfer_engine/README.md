@@ -46,6 +46,7 @@ From the repository root, `python3 scripts/run_tests.py tests/manifest/xfer_engi
 | engine | `line_rate_four` | four transfers in turn at 1000 Mb/s through a model of the MAC's 1,023-word receive FIFO, no overrun |
 | engine | `request_burst_48`, `request_burst_64`, `request_burst_uneven` | request frames back to back ahead of line-rate data through the receive FIFO model: 48 entries for one 64 KB and 47 4-byte transfers, 64 entries for 64 KB and 128 KB transfers, and 48 in frames of 13, 16, 7 and 12 entries, every transfer committed |
 | engine | `query_burst` | four frames of 16 queries ahead of a 128 KB transfer's next data frames, every reply in order |
+| engine | `request_then_query_burst` | the 64 requests of `request_burst_64`, then, 32 us after the last request frame, four frames of 16 queries about them, both bursts ahead of line-rate data: no overrun, every reply in order with a waiting, receiving or received state, every transfer committed; the planted fault `small_fifo` cuts the FIFO model to 400 words |
 | engine | `late_leaf_ahead`, `late_leaf_slot`, `late_leaf_cap` | a leaf enabled while the others hold 23 pages ahead, 63 slots or 864 pages of the cap gets its kept page, slot or 32 pages and its grant |
 | engine | `pulled_48`, `pulled_64` | the port-down round with 48 and 64 transfers open, the last abort splice within 7 cycles a transfer of `port_up` falling |
 | crossbar | `random`, `parallel`, `round_robin`, `stall`, `flight`, `down` | whole stripes, four at once, turns, a stalled channel, eight in flight, a down channel |
