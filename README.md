@@ -57,13 +57,13 @@ release runs (`make full`) have not been run as one target from a clean
 checkout, and the full-length rate runs do not fit in its five hours (Open,
 below).
 
-CI (`.ci/run` from a clean clone with an empty HOME) passed on `6f368ed` in
-871 s, within the twenty-minute aim: 541 tests passed, none failed, and the
+CI (`.ci/run` from a clean clone with an empty HOME) passed on `6b4c2c6` in
+895 s, within the twenty-minute aim: 545 tests passed, none failed, and the
 six listed misses (five HyperRAM retraining runs and
 `read_skew_placed_freely`) failed as listed. Synthesis, the reset-crossing
 check, packing and the planted faults passed in the same run. The manifests
 run six side by side, each one's tests in order; the top-level bench took
-138 s to build and 567 s for its 27 CI simulations, which run longest first
+168 s to build and 567 s for its 27 CI simulations, which run longest first
 on every core (`tb/top/README.md`). The machine had 15 cores and nothing else
 to run.
 
