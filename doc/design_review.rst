@@ -250,10 +250,10 @@ caught).
        port has 32 owners whose floors need 1,024 pages, more than 896.
      - serious
      - Within each port limit, 32 pages, one slot and one ahead page are
-       kept for every enabled leaf. Limits for 32 leaves: 1,280 pages, 64
-       slots, 40 ahead pages. The reclaim still fits one window (R-18). The
-       engine as built keeps the parts for 16 initiators within 896 pages
-       and 24 ahead pages, which covers the first release only.
+       kept for every leaf, enabled or not. Limits for 32 leaves: 1,280
+       pages, 64 slots, 40 ahead pages. The reclaim still fits one window
+       (R-18). The engine as built keeps the parts for 16 initiators within
+       896 pages and 24 ahead pages, which covers the first release only.
      - ``engine_owner_limits``, ``engine_ahead``
      - covered for 16 owners a port (passes); 32 owners open until the
        journal class is built
